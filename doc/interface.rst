@@ -1,0 +1,177 @@
+MARACAS-ARMC interface
+======================
+
+Every stream is a valid/ready link on ``clk``. A beat is transferred in a cycle in which both
+``valid`` and ``ready`` are high at the rising edge. A source must hold a beat, valid
+included, until it is transferred. A packet ends with the beat that has ``last`` set. Every
+output, the ready outputs included, comes from a register, except that ``res_ready`` acts on
+the result queue in the cycle in which it is high. Each input stream lands in a two-entry
+skid register, so its ready output can be registered without losing throughput.
+
+Ports
+-----
+
+Patch streams
+~~~~~~~~~~~~~
+
+One for each list, ``pat0_*`` for list 0 and ``pat1_*`` for list 1.
+
+=================  =====  =====  ================================================================
+Port               Dir    Bits   Meaning
+=================  =====  =====  ================================================================
+patL_valid         in     1      a beat is offered
+patL_ready         out    1      the beat is taken at this edge
+patL_last          in     1      last beat of the block's patch packet
+patL_tag           in     8      block tag
+patL_data          in     256    bits 127:0 even stored row, bits 255:128 the next odd row
+=================  =====  =====  ================================================================
+
+A packet for N candidates has 32 N beats, in the order of the patch layout of the
+specification. ``patL_ready`` is high while the buffer being loaded has room, and one buffer
+can be loaded while the other is searched.
+
+Candidates
+~~~~~~~~~~
+
+=================  =====  =====  ================================================================
+Port               Dir    Bits   Meaning
+=================  =====  =====  ================================================================
+cand_valid         in     1      a beat is offered
+cand_ready         out    1      the beat is taken at this edge
+cand_last          in     1      last candidate of the block
+cand_tag           in     8      block tag
+cand_width         in     2      W code: 0 = 8, 1 = 16, 2 = 32
+cand_height        in     2      H code: 0 = 8, 1 = 16, 2 = 32
+cand_mv0_x         in     18     list 0 vector, x, 1/16 sample, two's complement
+cand_mv0_y         in     18     list 0 vector, y
+cand_mv1_x         in     18     list 1 vector, x
+cand_mv1_y         in     18     list 1 vector, y
+=================  =====  =====  ================================================================
+
+One beat is one candidate. The first beat is original index 0.
+
+Templates
+~~~~~~~~~
+
+=================  =====  =====  ================================================================
+Port               Dir    Bits   Meaning
+=================  =====  =====  ================================================================
+tpl_valid          in     1      a beat is offered
+tpl_ready          out    1      the beat is taken at this edge
+tpl_last           in     1      last beat of the block's template
+tpl_tag            in     8      block tag
+tpl_data           in     128    template samples, packed 10 bits each from bit 0 of beat 0
+=================  =====  =====  ================================================================
+
+``tpl_ready`` is high while a template slot is free. The queue holds 24 templates.
+
+Results
+~~~~~~~
+
+=================  =====  =====  ================================================================
+Port               Dir    Bits   Meaning
+=================  =====  =====  ================================================================
+res_valid          out    1      a result is offered
+res_ready          in     1      the result is taken at this edge
+res_tag            out    8      the candidate packet's tag
+res_count          out    4      candidates used, 1 to 8
+res_order          out    24     bits 3 i + 2 to 3 i: original index at rank i
+res_cost           out    128    bits 16 i + 15 to 16 i: cost at rank i
+res_refined_cost   out    16     cost of the refined centre
+res_mv0_x          out    18     refined list 0 vector, mv0 + d
+res_mv0_y          out    18
+res_mv1_x          out    18     refined list 1 vector, mv1 - d
+res_mv1_y          out    18
+res_error          out    1      the block was malformed
+=================  =====  =====  ================================================================
+
+Ranks at or above ``res_count`` read 0 in both ``res_order`` and ``res_cost``. Results leave
+in block order. The result queue has two entries, and a block is issued only when one is
+free.
+
+Register ring
+~~~~~~~~~~~~~
+
+The ring carries one access a cycle on ``ring_clk`` from node to node. Each node registers
+the incoming beat and drives it on ``ring_out_*`` in the next cycle.
+
+=================  =====  =====  ================================================================
+Port               Dir    Bits   Meaning
+=================  =====  =====  ================================================================
+ring_in_valid      in     1      the beat holds an access
+ring_in_write      in     1      write (1) or read (0)
+ring_in_done       in     1      a node has already served the access
+ring_in_hop        in     4      nodes still to pass before the addressed one
+ring_in_addr       in     4      register address
+ring_in_data       in     32     write data, or read data once done
+ring_out_valid     out    1      the same fields, one ring cycle later
+ring_out_write     out    1
+ring_out_done      out    1
+ring_out_hop       out    4
+ring_out_addr      out    4
+ring_out_data      out    32
+=================  =====  =====  ================================================================
+
+A beat with ``valid`` high, ``done`` low and ``hop`` zero is served by this node: a write
+updates the register, a read replaces the data with the register's value, and the beat
+leaves with ``done`` set. A beat with ``done`` low and ``hop`` not zero leaves with ``hop``
+less one. A beat with ``done`` set, or with ``valid`` low, passes unchanged.
+
+Clocks, resets and scan
+~~~~~~~~~~~~~~~~~~~~~~~
+
+=================  =====  =====  ================================================================
+Port               Dir    Bits   Meaning
+=================  =====  =====  ================================================================
+clk                in     1      core clock, 943 ps
+rst_n              in     1      core reset, asynchronous, active low
+ring_clk           in     1      ring clock, 10 ns
+ring_rst_n         in     1      ring reset, asynchronous, active low
+scan_en            in     1      scan shift enable, also the clock gates' test enable
+scan_in            in     24     chain inputs; chain 0 is on ring_clk, chains 1 to 23 on clk
+scan_out           out    24     chain outputs
+=================  =====  =====  ================================================================
+
+Ring registers
+--------------
+
+All registers are 32 bits wide and live in the ring domain.
+
+=====  =========  ======  =======================================================================
+Addr   Name       Access  Contents
+=====  =========  ======  =======================================================================
+0x0    ID         RO      ``32'h4D41_0100``
+0x1    CONTROL    RW      bit 0 HOLD: no new block is issued while set; reset 0
+0x2    STATUS     RO      bit 0 core in reset (live), bit 1 snapshot stale, bit 2 busy,
+                          bits 12:8 templates queued, bits 17:16 results queued
+0x3    ERROR      RW1C    sticky malformed-block causes, bits 6:0 as in the specification
+0x4    BLOCKS     RO      results delivered since the core reset, modulo 2^32 (snapshot)
+0x5    CYCLES     RO      cycles from the issue of the last finished block to its result
+                          (snapshot)
+=====  =========  ======  =======================================================================
+
+Other addresses read 0 and ignore writes. ``STATUS``, ``BLOCKS`` and ``CYCLES`` come from the
+last snapshot, which the core refreshes continuously through the handshake. While the core
+is in reset no snapshot arrives, so these fields hold their last value, ``STATUS`` bit 0 and
+bit 1 read 1, and an error that the core raised before the reset is still in ``ERROR``. A
+write to ``CONTROL`` reaches the core within four core cycles after the ring's own cycle.
+
+Requests that meet on one resource
+----------------------------------
+
+================================================  ==============================================
+Case                                              Outcome
+================================================  ==============================================
+patch beat for the next block while the           written into the other buffer; the searched
+current one is searched                           buffer is never written
+both buffers of a list hold blocks not yet        ``patL_ready`` stays low until the oldest
+searched                                          block's search ends
+template write and template read in one cycle     a slot is read only after its packet is
+                                                  complete, so the two never meet on one word
+template queue full                               ``tpl_ready`` low until a block is issued
+result queue full                                 no block is issued until an entry is free
+ring access while the core is in reset            served; status reads as stated above
+ring write to ERROR while the core reports a      the new cause is set; write one clears only
+new cause                                         causes that were set before this cycle
+core reset and ring reset together                each domain restarts as if reset alone
+================================================  ==============================================

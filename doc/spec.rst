@@ -1,0 +1,281 @@
+MARACAS-ARMC specification
+==========================
+
+MARACAS-ARMC is the template-matching merge-candidate reorder and refinement engine of a
+video encoder. For every coding block it predicts a one-sample-thick template (the row above
+the block and the column to its left) for each of up to eight bi-prediction merge candidates,
+compares each prediction with the reconstructed template by the sum of absolute differences
+(SAD), sorts the candidates by cost and refines the best one by a cross search. One instance
+sits in each of the four encoding pipelines of a data-center transcoder. The block is hardened
+flat on ASAP7 as the level ``maracas``, whose top module has the same name, and runs at
+1.06 GHz (943 ps) on the core clock ``clk``.
+
+The port list, the transfer rules and the ring registers are in the interface description.
+This document states the function, the timing of the search and the implementation plan.
+
+Function
+--------
+
+Block and candidates
+~~~~~~~~~~~~~~~~~~~~
+
+A block has a width W and a height H, each 8, 16 or 32 samples (size codes 0, 1 and 2), and
+1 to 8 candidates. A candidate holds one motion vector for each reference list, ``mv0`` and
+``mv1``, as 18-bit two's-complement numbers in 1/16 sample. Samples are 10-bit unsigned.
+
+A block is started when three inputs are complete for it: its reference patches on both
+lists, its reconstructed template and its candidate set. The four streams are matched by
+order, so the n-th packet of each stream belongs to the n-th block. Every beat carries the
+block's 8-bit tag, and the four tags are compared when the block is issued.
+
+Template positions
+~~~~~~~~~~~~~~~~~~
+
+The template has W + H samples. Template sample i, for i < W, lies at (x, y) = (i, -1)
+relative to the block's top-left sample. Template sample W + j, for j < H, lies at
+(-1, j).
+
+Prediction
+~~~~~~~~~~
+
+For a vector v = (vx, vy) in 1/16 sample and a template position (x, y), the reference
+position is (x + vx / 16, y + vy / 16). With ix = (x * 16 + vx) >> 4, fx = vx & 15, and
+likewise for y (arithmetic shifts), the four taps are A = R(ix, iy), B = R(ix + 1, iy),
+C = R(ix, iy + 1) and D = R(ix + 1, iy + 1), and the prediction is the bilinear filter with
+the horizontal result kept at full precision and the vertical result rounded::
+
+    h0 = (16 - fx) * A + fx * B
+    h1 = (16 - fx) * C + fx * D
+    P  = ((16 - fy) * h0 + fy * h1 + 128) >> 8
+
+Because h0 and h1 are exact, the same value results when the vertical filter is applied
+first, which the left template uses (see Patch layout).
+
+The two lists are averaged and compared with the reconstructed template sample T::
+
+    Pbi  = (P0 + P1 + 1) >> 1
+    cost = sum over the W + H template samples of |Pbi - T|
+
+A cost fits 16 bits (at most 64 x 1023 = 65,472). The cost 65,535 (``16'hFFFF``) is kept for
+positions that cannot be evaluated and is never produced by a real evaluation.
+
+Sorting
+~~~~~~~
+
+The candidates are sorted by ascending cost. Equal costs keep the order of their original
+index, so the lower index comes first. The result reports for each rank the original index
+(``res_order``) and the cost (``res_cost``).
+
+Refinement
+~~~~~~~~~~
+
+The candidate at rank 0 is refined by a cross search around a centre offset d, which starts
+at (0, 0) with the rank-0 cost. A neighbour at offset d + s is evaluated with the vectors
+``mv0 + (d + s)`` and ``mv1 - (d + s)``, because both vectors of a merge candidate are taken
+to lie on one motion trajectory through the current block. There are three rounds: two
+integer rounds with a step of 16 (one sample) and one quarter-sample round with a step of 4.
+Each round evaluates four neighbours in the order left (-step, 0), right (+step, 0), up
+(0, -step) and down (0, +step), whether or not a position was evaluated before. The best
+neighbour is the first one in that order with the least cost. The centre moves to it only if
+its cost is strictly less than the centre's cost. The offset therefore stays within
+plus or minus 36 (2.25 samples) on each axis.
+
+A neighbour whose list 0 or list 1 vector component leaves the 18-bit range
+(-131,072 to 131,071) gets the cost 65,535 and so never wins. It is still given its
+evaluation slot, so the search time does not change.
+
+The result carries the refined vectors ``mv0 + d`` and ``mv1 - d`` and the centre's final
+cost.
+
+Malformed blocks
+~~~~~~~~~~~~~~~~
+
+A block whose packets disagree is still searched on the data that it has, in the same time,
+and its result has ``res_error`` set. The causes, each with a sticky bit in the ring's
+``ERROR`` register, are:
+
+============  ==============================================================================
+Bit           Cause
+============  ==============================================================================
+0 TAG         the four packets' tags differ (the result carries the candidate tag)
+1 PATCH0      the list 0 patch has other than 32 N beats, with N the candidates used
+2 PATCH1      the same for list 1
+3 TEMPLATE    the template has other than ceil(10 (W + H) / 128) beats
+4 SIZE        a size code of 3 (searched as 32)
+5 MIXED       the size fields differ between the beats of one candidate packet (the first
+              beat's are used)
+6 COUNT       more than eight candidate beats (the first eight are used)
+============  ==============================================================================
+
+The candidate store stops at eight entries, the patch writer at word 255 and the template
+writer at five words per packet. Further beats are accepted and discarded up to the beat
+with ``last`` set, so exactly one packet of each stream is consumed for each block and the
+next block stays paired. Words that a short packet did not write hold older data, so the
+costs, order and vectors of a result with ``res_error`` set are not specified. Its tag,
+count and error flag are.
+
+Search timing
+-------------
+
+Evaluation
+~~~~~~~~~~
+
+One evaluation predicts the whole template for one pair of vectors. Each list has
+``LANES`` = 8 sample lanes. A strip is read from the patch RAMs at one 128-bit word per bank
+and cycle, and a strip of S samples takes R(S) cycles: R(32) = 4, R(16) = 2 and R(8) = 2. An
+evaluation covers the above strip and then the left strip, so it takes
+E = R(W) + R(H) cycles: 8 at 32x32, 6 at 32x8 and 4 at 8x8. Lanes that have no group to
+compute in a cycle carry no valid data.
+
+Candidate latency
+~~~~~~~~~~~~~~~~~
+
+The candidate latency L is counted from the cycle in which an evaluation is issued into
+stage S0 to the cycle in which its cost is registered in the sorter or in the round compare.
+It is the same for a candidate and for a refinement neighbour, and it must not exceed 20
+cycles. The pipeline gives L = E + 9, so 17 at 32x32.
+
+Block time
+~~~~~~~~~~
+
+Candidates are issued every E cycles. The first refinement round is issued in the cycle
+after the last candidate's cost is registered, and each later round in the cycle after the
+previous round's last cost is registered, because the compare and the next-centre select
+take that one cycle. From the issue of the first evaluation, the final centre is therefore
+registered after::
+
+    Tsearch = (N + 8) E + 4 L + 4
+
+cycles, 200 at 32x32 with eight candidates. The time depends only on W, H and N.
+
+The stages are:
+
+=====  ===========  =========================================================================
+Stage  Name         Work
+=====  ===========  =========================================================================
+S0     issue        centre plus neighbour offset, read addresses, window offsets and phases
+S1     read         macro access, buffer select, read data registered
+S2     align        three-word sliding window, selection of LANES + 1 samples of each row
+S3     filter 1     along the stored row, full precision
+S4     filter 2     across rows, plus 128 and shift right 8
+S5     average      bi average and absolute difference against the template sample
+S6     tree         sum over the lanes
+S7     accumulate   cost over the groups of one evaluation
+S8     sort         insertion into the sorter, or the round's compare and centre select
+=====  ===========  =========================================================================
+
+The evaluation pipeline never stalls. A block is issued only when its patches, its template
+and its candidates are complete and a result queue entry is free, so back-pressure stops at
+the stream ports and at block issue. Valid bits travel with the data.
+
+Throughput
+~~~~~~~~~~
+
+A 32x32 block with eight candidates carries 256 patch beats on each list, so with patches at
+one beat a cycle a block is accepted every 256 cycles. The search of one block overlaps the
+patch load of the next, which is written into the other buffer. The workload run of the
+testbench measures the mean interval between results over a steady stream of such blocks,
+reported as the figure ``block_cycles`` and held to at most 256.
+
+Sizing
+~~~~~~
+
+At 8 lanes a strip of 32 needs four groups and four reads per bank, so lanes and reads are
+matched. At 7 lanes an evaluation takes 10 cycles, the candidate latency becomes 19 cycles
+before any transport stage and the block search reaches about 262 cycles, so 7 lanes miss
+both bounds and 6 lanes miss them further. At 9 or 10 lanes the reads still take four cycles
+a strip and the extra lanes stand idle. ``LANES`` is therefore 8.
+
+Memories
+--------
+
+Patch buffers
+~~~~~~~~~~~~~
+
+Each list has two buffers of two ``fakeram_256x128`` macros (single port, 256 words of 128
+bits). While one buffer is searched, the next block's patch is written into the other. The
+two macros of a buffer are banks by row parity, so rows r and r + 1 of a strip are read in
+one cycle from different banks.
+
+Patch layout
+~~~~~~~~~~~~
+
+For each candidate c and list, the patch holds two strips of 8 stored rows by 48 samples.
+Each stored row takes four words of 12 samples, sample k of a word in bits
+10 k + 9 to 10 k, with bits 127 to 120 zero. With (bx, by) = (mv >> 4) for that list's
+vector of candidate c:
+
+* Above strip (strip 0): stored row r (0 to 7) is reference row by - 4 + r, and its sample
+  s (0 to 47) is reference column bx - 3 + s.
+* Left strip (strip 1), stored transposed: stored row r is reference column bx - 4 + r, and
+  its sample s is reference row by - 3 + s.
+
+The taps of an above-template sample at offset d from the candidate vector lie in stored rows
+3 + ((v + d) >> 4) - (v >> 4) and the next one (v the y component), which is 0 to 7, and the
+samples along the row likewise start at the template position plus 0 to 6.
+
+Row r of strip k of candidate c is stored in bank r & 1 at word
+32 c + 16 k + 4 (r >> 1) + w, for word w = 0 to 3 of the row. A patch beat carries the same
+word of an even row (bits 127 to 0) and of the next odd row (bits 255 to 128), and is written
+to both banks at one address. Beat b of a packet goes to address b, so the beats of candidate
+c are beats 32 c to 32 c + 31, and eight candidates fill the 256 words.
+
+Template queue
+~~~~~~~~~~~~~~
+
+Two ``fakeregfile_128x64`` macros (one read and one write port) side by side form a queue of
+128 words by 128 bits. It holds 24 templates in slots of five words. The W + H samples of a
+template are packed densely, 10 bits a sample, template sample 0 first, from bit 0 of the
+first beat, in ceil(10 (W + H) / 128) beats (5 at 32x32, 2 at 8x8). Unused high bits of the
+last beat are zero. Before a block starts, its template is copied into a 640-bit template
+register beside the SAD tree. A read never addresses the word being written in the same
+cycle, because a slot is read only after its packet is complete.
+
+Clocks, resets and modes
+------------------------
+
+========  =========  ========================  =================================
+Clock     Port       Period                    Setup and hold uncertainty
+========  =========  ========================  =================================
+core      clk        943 ps (func), 10 ns      28 ps (300 ps in shift) and 10 ps
+                     (shift)
+ring      ring_clk   10 ns                     300 ps and 10 ps
+========  =========  ========================  =================================
+
+The two clocks are asynchronous. The ring holds its registers in its own domain. Single
+control bits reach the core through two-flop synchronizers, and core status reaches the ring
+as a held snapshot qualified by a toggle handshake, so a ring access never waits on the core.
+
+``rst_n`` and ``ring_rst_n`` are asynchronous, active low, and each is released through a
+reset synchronizer in its own domain. The logic uses synchronous resets, because no ASAP7
+scan flop has an asynchronous one. The ready outputs take their reset one cycle before the
+rest of the logic and leave it in the same cycle, so no beat is accepted in the cycle that
+the reset clears it.
+
+A core reset alone empties the patch buffers, the template queue, the candidate store, the
+pipeline and the result queue; results still queued are lost. All four stream sources must
+then restart with the same block, at a packet boundary, resending any packet that the reset
+discarded, because the streams are paired by order and a source that resumes with a
+different block would stay mispaired for good. The tags flag a pairing that is still wrong.
+The ring keeps running, and its status reads the core as in reset.
+
+A ring reset alone restores the ring registers, and the core keeps running. The core side of
+the status handshake is reset by the ring reset, synchronized into ``clk``, and not by the
+core reset, so a core reset cannot clear a snapshot that the ring is loading, and the ring
+loads no snapshot until the core side has left its reset.
+
+The modes are ``func`` and ``shift``. Every flop is a scan flop; ``SDFH`` flops have only an
+inverted output, so the chains invert. Chains stay within one clock domain. Clock gates are
+ICG cells whose test enable is ``scan_en``.
+
+Floorplan
+---------
+
+The outline is 3.5:1, east-west, sized from 52% utilization at RTL freeze. List 0 lies in the
+west half and list 1 in the east half as mirror images. Each list's four patch macros stand
+upright, flush with the north edge, pins facing a routing channel, with their patch pins on
+the north edge above them. The aligners sit below and beside their macros, the interpolators
+between them and the centre. Averaging, the SAD tree, the template register, the sorter and
+the sequencer sit in the centre next to the candidate and result pins on the south edge. The
+template macros and the template pins are at the west edge, the ring and the scan pins at the
+east edge. Signals use M1 to M7, and M8 and M9 are left to the top.
