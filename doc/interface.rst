@@ -27,8 +27,11 @@ patL_data          in     256    bits 127:0 even stored row, bits 255:128 the ne
 =================  =====  =====  ================================================================
 
 A packet for N candidates has 32 N beats, in the order of the patch layout of the
-specification. ``patL_ready`` is high while the buffer being loaded has room, and one buffer
-can be loaded while the other is searched.
+specification. One buffer can be loaded while the other is searched. A beat is written in the
+cycle after it is transferred, as long as the buffer being loaded does not hold a block
+waiting for its search. ``patL_ready`` goes low only when the skid register is full, which
+happens while both buffers of the list hold blocks whose search has not ended. A buffer is
+freed in the cycle after its block's result is written.
 
 Candidates
 ~~~~~~~~~~
@@ -48,7 +51,9 @@ cand_mv1_x         in     18     list 1 vector, x
 cand_mv1_y         in     18     list 1 vector, y
 =================  =====  =====  ================================================================
 
-One beat is one candidate. The first beat is original index 0.
+One beat is one candidate. The first beat is original index 0. The candidate store holds one
+block. It takes the next block's packet once the current block's candidate costs are sorted,
+so ``cand_ready`` can be low for most of a block's candidate evaluations.
 
 Templates
 ~~~~~~~~~
@@ -63,7 +68,9 @@ tpl_tag            in     8      block tag
 tpl_data           in     128    template samples, packed 10 bits each from bit 0 of beat 0
 =================  =====  =====  ================================================================
 
-``tpl_ready`` is high while a template slot is free. The queue holds 24 templates.
+The queue holds 24 templates. ``tpl_ready`` goes low only when the skid register is full,
+which happens while all 24 slots hold complete templates. A slot is freed when its copy into
+the template register ends, seven cycles after its block is issued.
 
 Results
 ~~~~~~~
@@ -142,19 +149,26 @@ Addr   Name       Access  Contents
 =====  =========  ======  =======================================================================
 0x0    ID         RO      ``32'h4D41_0100``
 0x1    CONTROL    RW      bit 0 HOLD: no new block is issued while set; reset 0
-0x2    STATUS     RO      bit 0 core in reset (live), bit 1 snapshot stale, bit 2 busy,
-                          bits 12:8 templates queued, bits 17:16 results queued
+0x2    STATUS     RO      bit 0 core in reset (live), bit 1 snapshot stale, bit 2 busy
+                          (a block issued and its result not yet written), bits 12:8
+                          templates queued, bits 17:16 results queued
 0x3    ERROR      RW1C    sticky malformed-block causes, bits 6:0 as in the specification
 0x4    BLOCKS     RO      results delivered since the core reset, modulo 2^32 (snapshot)
-0x5    CYCLES     RO      cycles from the issue of the last finished block to its result
+0x5    CYCLES     RO      Tsearch of the last finished block, the cycles from the issue
+                          of its first evaluation to the registering of its final centre
                           (snapshot)
 =====  =========  ======  =======================================================================
 
 Other addresses read 0 and ignore writes. ``STATUS``, ``BLOCKS`` and ``CYCLES`` come from the
 last snapshot, which the core refreshes continuously through the handshake. While the core
 is in reset no snapshot arrives, so these fields hold their last value, ``STATUS`` bit 0 and
-bit 1 read 1, and an error that the core raised before the reset is still in ``ERROR``. A
-write to ``CONTROL`` reaches the core within four core cycles after the ring's own cycle.
+bit 1 read 1, and an error that the core raised before the reset is still in ``ERROR``.
+Bit 1 stays set after the core reset ends until a snapshot taken after it arrives, and after
+a ring reset until the first snapshot arrives, and in that time ``STATUS``, ``BLOCKS`` and
+``CYCLES`` read 0 apart from bits 0 and 1. A snapshot arrives about every four ring cycles,
+so a block's causes reach ``ERROR`` and its delivery reaches ``BLOCKS`` within eight ring
+cycles. A write to ``CONTROL`` reaches the core within four core cycles after the ring's own
+cycle.
 
 Requests that meet on one resource
 ----------------------------------
@@ -168,7 +182,10 @@ both buffers of a list hold blocks not yet        ``patL_ready`` stays low until
 searched                                          block's search ends
 template write and template read in one cycle     a slot is read only after its packet is
                                                   complete, so the two never meet on one word
-template queue full                               ``tpl_ready`` low until a block is issued
+template queue full                               ``tpl_ready`` low until the copy of the
+                                                  oldest template ends
+candidate packet for the next block while the     held in the skid register until the current
+current one is searched                           block's candidate costs are sorted
 result queue full                                 no block is issued until an entry is free
 ring access while the core is in reset            served; status reads as stated above
 ring write to ERROR while the core reports a      the new cause is set; write one clears only

@@ -26,7 +26,8 @@ A block has a width W and a height H, each 8, 16 or 32 samples (size codes 0, 1 
 A block is started when three inputs are complete for it: its reference patches on both
 lists, its reconstructed template and its candidate set. The four streams are matched by
 order, so the n-th packet of each stream belongs to the n-th block. Every beat carries the
-block's 8-bit tag, and the four tags are compared when the block is issued.
+block's 8-bit tag. The tag of a packet's first beat is the packet's tag, and the four packet
+tags are compared when the block is issued.
 
 Template positions
 ~~~~~~~~~~~~~~~~~~
@@ -97,7 +98,7 @@ and its result has ``res_error`` set. The causes, each with a sticky bit in the 
 ============  ==============================================================================
 Bit           Cause
 ============  ==============================================================================
-0 TAG         the four packets' tags differ (the result carries the candidate tag)
+0 TAG         the four packet tags differ (the result carries the candidate tag)
 1 PATCH0      the list 0 patch has other than 32 N beats, with N the candidates used
 2 PATCH1      the same for list 1
 3 TEMPLATE    the template has other than ceil(10 (W + H) / 128) beats
@@ -110,9 +111,12 @@ Bit           Cause
 The candidate store stops at eight entries, the patch writer at word 255 and the template
 writer at five words per packet. Further beats are accepted and discarded up to the beat
 with ``last`` set, so exactly one packet of each stream is consumed for each block and the
-next block stays paired. Words that a short packet did not write hold older data, so the
-costs, order and vectors of a result with ``res_error`` set are not specified. Its tag,
-count and error flag are.
+next block stays paired. Beat counts saturate (511 for a patch, 7 for a template, 15 for
+candidates), so an overlong packet of any length is still reported. Words that a short patch
+did not write hold older data, and template words that a short template did not carry are
+loaded as zero, so the costs, order and vectors of a result with ``res_error`` set are not
+specified. Its tag, count and error flag are. The causes are set in ``ERROR`` when the block
+is issued.
 
 Search timing
 -------------
@@ -148,6 +152,20 @@ registered after::
 
 cycles, 200 at 32x32 with eight candidates. The time depends only on W, H and N.
 
+Blocks are searched one at a time. A block is issued when its three inputs are complete, the
+previous block's result has been written, a result queue entry is free and ``CONTROL.HOLD``
+is clear. A packet's last beat is written in the cycle after it is transferred, and the block
+can be issued in the cycle after that. Its first evaluation is issued nine cycles later, once
+the five template words have been copied into the template register. The result is written
+at the end of the cycle in which the final centre is registered and is offered from the next
+cycle. For an idle engine, a block whose last input beat is transferred at rising edge k of
+``clk`` therefore has ``res_valid`` high at edge::
+
+    k + Tsearch + 12 = k + (N + 12) E + 52      (with L = E + 9)
+
+which is k + 212 at 32x32 with eight candidates and k + 104 at 8x8 with one candidate. The
+register ``CYCLES`` reads Tsearch for the last finished block.
+
 The stages are:
 
 =====  ===========  =========================================================================
@@ -173,9 +191,14 @@ Throughput
 
 A 32x32 block with eight candidates carries 256 patch beats on each list, so with patches at
 one beat a cycle a block is accepted every 256 cycles. The search of one block overlaps the
-patch load of the next, which is written into the other buffer. The workload run of the
-testbench measures the mean interval between results over a steady stream of such blocks,
-reported as the figure ``block_cycles`` and held to at most 256.
+patch load of the next, which is written into the other buffer. A patch buffer is freed in
+the cycle after its block's result is written, the candidate store once the block's
+candidate costs are sorted, and a template slot once its copy into the template register
+ends, so the next block's packets enter during the search. With all inputs waiting, a block
+is issued every Tsearch + 10 cycles (210 at 32x32 with eight candidates), well within the
+256 cycles of the patch load. The workload run of the testbench measures the mean interval
+between results over a steady stream of such blocks, reported as the figure
+``block_cycles`` and held to at most 256.
 
 Sizing
 ~~~~~~
@@ -252,6 +275,15 @@ scan flop has an asynchronous one. The ready outputs take their reset one cycle 
 rest of the logic and leave it in the same cycle, so no beat is accepted in the cycle that
 the reset clears it.
 
+Each synchronizer samples its reset input with two flops. When ``rst_n`` falls before rising
+edge k of ``clk``, the ready outputs are low after edge k + 3 and the core logic is cleared
+from edge k + 4 on. A beat transferred at edge k + 3 or earlier is taken and then discarded
+by the reset. When ``rst_n`` rises before edge m, the logic runs from edge m + 3 and the ready
+outputs are high after it, so the first beat can be transferred at edge m + 4. Outputs are
+not defined before the first reset has taken effect. ``rst_n`` must stay low for at least
+four ``clk`` cycles, and ``ring_rst_n`` for at least four cycles of each clock, with both
+clocks running, because it also resets the core side of the status handshake.
+
 A core reset alone empties the patch buffers, the template queue, the candidate store, the
 pipeline and the result queue; results still queued are lost. All four stream sources must
 then restart with the same block, at a packet boundary, resending any packet that the reset
@@ -266,7 +298,12 @@ loads no snapshot until the core side has left its reset.
 
 The modes are ``func`` and ``shift``. Every flop is a scan flop; ``SDFH`` flops have only an
 inverted output, so the chains invert. Chains stay within one clock domain. Clock gates are
-ICG cells whose test enable is ``scan_en``.
+ICG cells whose test enable is ``scan_en``. Each entry of a skid register has its own gate,
+enabled when the entry takes a beat, so the 256-bit patch entries clock only on a transfer.
+The staging register of the template copy, the sorter and each of the two result registers
+have one gate each, and the datapath gates each list region of the lanes, its sum pipeline
+and each word of the template register. ``res_ready`` reaches the result head register only
+through the enable of its gate, which keeps the load of that input low.
 
 Floorplan
 ---------
