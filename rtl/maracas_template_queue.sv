@@ -100,8 +100,9 @@ module maracas_template_queue (
   // occupancy
   assign slot_free = copy_active && copy_word == WORDS[2:0] - 3'd1;
   assign head_valid = filled != 5'd0;
-  assign head_tag = slot_tag[read_slot];
-  assign head_beats = slot_beats[read_slot];
+  // read_slot never passes 23; the guard keeps the unused codes defined
+  assign head_tag = (read_slot < SLOTS) ? slot_tag[read_slot] : 8'd0;
+  assign head_beats = (read_slot < SLOTS) ? slot_beats[read_slot] : 3'd0;
   assign queued = filled;
 
   always_ff @(posedge clock) begin

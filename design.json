@@ -1,0 +1,87 @@
+{
+  "top": "maracas",
+  "files": [
+    "rtl/maracas.sv",
+    "rtl/maracas_clock_gate.sv",
+    "rtl/maracas_interp.sv",
+    "rtl/maracas_patch_ram.sv",
+    "rtl/maracas_patch_read.sv",
+    "rtl/maracas_patch_write.sv",
+    "rtl/maracas_reset_sync.sv",
+    "rtl/maracas_result.sv",
+    "rtl/maracas_ring.sv",
+    "rtl/maracas_sad.sv",
+    "rtl/maracas_sequencer.sv",
+    "rtl/maracas_skid.sv",
+    "rtl/maracas_sorter.sv",
+    "rtl/maracas_sync.sv",
+    "rtl/maracas_template_queue.sv",
+    "rtl/maracas_template_ram.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "maracas_tb",
+    "files": [
+      "tb/maracas_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=directed",
+      "+test=random",
+      "+test=malformed",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=registers",
+      "+test=result_ready"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/maracas_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/maracas.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_block_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
