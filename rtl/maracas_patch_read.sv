@@ -349,6 +349,6 @@ module maracas_patch_read #(
   );
 
   // evaluations are issued at least E cycles apart
-  assert property (@(posedge clock) disable iff (reset) !(issue_valid && read_active));
+  assert property (@(posedge clock) disable iff (reset !== 1'b0) !(issue_valid && read_active));
 
 endmodule

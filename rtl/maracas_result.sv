@@ -34,7 +34,7 @@ module maracas_result (
   localparam int WIDTH = 253;
 
   logic [WIDTH-1:0] incoming;
-  logic [WIDTH-1:0] head;
+  logic [WIDTH-2:0] head;
   logic [WIDTH-1:0] spare;
   logic             spare_valid;
   logic             take;
@@ -44,7 +44,7 @@ module maracas_result (
 
   assign incoming = {write_error, write_mv1_y, write_mv1_x, write_mv0_y, write_mv0_x,
                      write_refined_cost, write_cost, write_order, write_count, write_tag};
-  assign {res_error, res_mv1_y, res_mv1_x, res_mv0_y, res_mv0_x,
+  assign {res_mv1_y, res_mv1_x, res_mv0_y, res_mv0_x,
           res_refined_cost, res_cost, res_order, res_count, res_tag} = head;
 
   // res_ready takes the head in the same cycle
@@ -57,7 +57,10 @@ module maracas_result (
       spare_valid <= 1'b0;
       taken <= 1'b0;
       delivered <= 32'd0;
+      res_error <= 1'b0;
     end else begin
+      if ((!res_valid || take) && (spare_valid || write))
+        res_error <= spare_valid ? spare[WIDTH-1] : write_error;
       if (!res_valid || take) begin
         res_valid <= spare_valid || write;
         spare_valid <= spare_valid && write;
@@ -86,13 +89,13 @@ module maracas_result (
   );
 
   always_ff @(posedge head_clock) begin
-    head <= spare_valid ? spare : incoming;
+    head <= spare_valid ? spare[WIDTH-2:0] : incoming[WIDTH-2:0];
   end
 
   always_ff @(posedge spare_clock) begin
     spare <= incoming;
   end
 
-  no_overflow: assert property (@(posedge clock) disable iff (reset) !write || !(res_valid && spare_valid && !take));
+  no_overflow: assert property (@(posedge clock) disable iff (reset !== 1'b0) !write || !(res_valid && spare_valid && !take));
 
 endmodule

@@ -190,9 +190,9 @@ module maracas_sad #(
   end
 
   // the two lists stay in step
-  assert property (@(posedge clock) disable iff (reset) group_valid[1] == group_valid[0]);
-  assert property (@(posedge clock) disable iff (reset) group_last[1] == group_last[0]);
-  assert property (@(posedge clock) disable iff (reset)
+  assert property (@(posedge clock) disable iff (reset !== 1'b0) group_valid[1] == group_valid[0]);
+  assert property (@(posedge clock) disable iff (reset !== 1'b0) group_last[1] == group_last[0]);
+  assert property (@(posedge clock) disable iff (reset !== 1'b0)
     !group_valid[0] || (group_first[1] == group_first[0]
                         && group_strip[1] == group_strip[0]
                         && group_index[1] == group_index[0]));

@@ -524,13 +524,13 @@ module maracas_sequencer (
   // datapath latency L = E + DEPTH + 1
   // every cost returns in SEARCH, and after a reset a block needs a whole patch
   // load to get there, so the state guard keeps older issues out of the check
-  latency_4: assert property (@(posedge clock) disable iff (reset)
+  latency_4: assert property (@(posedge clock) disable iff (reset !== 1'b0)
     !($past(issue_valid && block_evaluation_cycles == 4'd4, 4 + DEPTH) && state == SEARCH) || cost_valid);
-  latency_6: assert property (@(posedge clock) disable iff (reset)
+  latency_6: assert property (@(posedge clock) disable iff (reset !== 1'b0)
     !($past(issue_valid && block_evaluation_cycles == 4'd6, 6 + DEPTH) && state == SEARCH) || cost_valid);
-  latency_8: assert property (@(posedge clock) disable iff (reset)
+  latency_8: assert property (@(posedge clock) disable iff (reset !== 1'b0)
     !($past(issue_valid && block_evaluation_cycles == 4'd8, 8 + DEPTH) && state == SEARCH) || cost_valid);
-  cost_after_issue: assert property (@(posedge clock) disable iff (reset)
+  cost_after_issue: assert property (@(posedge clock) disable iff (reset !== 1'b0)
     !cost_valid || state == SEARCH
                 && ($past(issue_valid && block_evaluation_cycles == 4'd4, 4 + DEPTH)
                  || $past(issue_valid && block_evaluation_cycles == 4'd6, 6 + DEPTH)

@@ -73,6 +73,6 @@ module maracas_skid #(
     assign entry[index] = held;
   end
 
-  pop_when_valid: assert property (@(posedge clock) disable iff (reset) !out_pop || out_valid);
+  pop_when_valid: assert property (@(posedge clock) disable iff (reset !== 1'b0) !out_pop || out_valid);
 
 endmodule

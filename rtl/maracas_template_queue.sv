@@ -101,8 +101,8 @@ module maracas_template_queue (
   assign slot_free = copy_active && copy_word == WORDS[2:0] - 3'd1;
   assign head_valid = filled != 5'd0;
   // read_slot never passes 23; the guard keeps the unused codes defined
-  assign head_tag = (read_slot < SLOTS) ? slot_tag[read_slot] : 8'd0;
-  assign head_beats = (read_slot < SLOTS) ? slot_beats[read_slot] : 3'd0;
+  assign head_tag = (read_slot < SLOTS[4:0]) ? slot_tag[read_slot] : 8'd0;
+  assign head_beats = (read_slot < SLOTS[4:0]) ? slot_beats[read_slot] : 3'd0;
   assign queued = filled;
 
   always_ff @(posedge clock) begin
@@ -165,6 +165,6 @@ module maracas_template_queue (
     template_data <= (fetch_word < copy_beats) ? ram_read_data : 128'd0;
   end
 
-  start_when_idle: assert property (@(posedge clock) disable iff (reset) !copy_start || !copy_active && head_valid);
+  start_when_idle: assert property (@(posedge clock) disable iff (reset !== 1'b0) !copy_start || !copy_active && head_valid);
 
 endmodule
