@@ -1,0 +1,439 @@
+#!/usr/bin/env python3
+"""Floorplan and scan targets of a placed or routed DEF, its scan chain list and the flow's settings."""
+
+import argparse
+import collections
+import re
+import sys
+
+from checklib import CannotRun, need_file, open_text, run
+from layout import Connectivity, box_of, read_def, read_library, via_layers
+
+STARTING_UTILIZATION_PCT = 52.0
+# The outline is sized for 52% from the synthesized cells, so a placed design below 50% was sized
+# from another netlist. Scan flops, taps and the 25 to 50% cell growth that the plan allows up to
+# routing add at most about 7 points, so above 60% the design has outgrown its outline.
+UTILIZATION_BAND_PCT = (50.0, 60.0)
+ASPECT_RATIO = 3.5
+ASPECT_TOLERANCE = 0.1
+CHANNEL_UM = 5.0
+# macros are snapped to their own grid, so edges and mirror positions are held to half a micron
+PLACE_TOLERANCE_UM = 0.5
+TOP_LAYER = "M7"
+CHAINS = 24
+CHAIN_LIMIT = 500
+CHAIN_CLOCKS = {0: "ring_clk"}
+DEFAULT_CLOCK = "clk"
+EDGES = [("pat0_", "north"), ("pat1_", "north"), ("cand_", "south"), ("res_", "south"), ("tpl_", "west"),
+         ("ring_", "east"), ("scan_", "east"), ("clk", "south"), ("rst_n", "south")]
+PATCH_CELL = "fakeram_256x128"
+TEMPLATE_CELL = "fakeregfile_128x64"
+PATCH_NAME = re.compile(r"patch_list\[(\d)\]\.patch_bank\[(\d)\]")
+SCAN_FLOP = re.compile(r"^SDFH")
+NOT_PLACED_CELLS = re.compile(r"^(FILLER|DECAP)")
+
+
+def read_settings(path):
+    settings = {}
+    with open_text(path) as handle:
+        for line in handle:
+            match = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)", line)
+            if match:
+                settings[match.group(1)] = match.group(2).strip("{}")
+    return settings
+
+
+def setting(settings, name):
+    if name not in settings:
+        raise CannotRun("the flow's settings have no %s" % name)
+    return settings[name]
+
+
+def layer_index(layers, name):
+    if name not in layers:
+        raise CannotRun("unknown layer %s" % name)
+    return layers.index(name)
+
+
+class Checker:
+    def __init__(self, arguments, report):
+        self.arguments = arguments
+        self.report = report
+        self.library = read_library()
+        self.design = read_def(need_file(arguments.def_file), self.library)
+        self.units = self.design.units
+        self.core = self.design.core()
+        self.layers = self.library.routing_layers()
+        self.top = layer_index(self.layers, TOP_LAYER)
+        order = [name for name, _ in self.library.layers]
+        self.above = set(order[order.index(TOP_LAYER) + 1:])
+        self.settings = read_settings(arguments.settings)
+
+    def um(self, value):
+        return value / self.units
+
+    def master(self, name):
+        master = self.design.components[name]["master"]
+        if master not in self.library.masters:
+            raise CannotRun("cell %s of %s is in no LEF" % (master, name))
+        return self.library.masters[master]
+
+    def result(self, ok, text):
+        if ok:
+            self.report.line("ok   " + text)
+        else:
+            self.report.miss(text)
+
+    def settings_check(self):
+        self.report.line("flow settings %s" % self.arguments.settings)
+        utilization = float(setting(self.settings, "starting_utilization")) * 100
+        self.result(abs(utilization - STARTING_UTILIZATION_PCT) < 0.01,
+                    "starting utilization %.0f%% (the specification's %.0f%%)" % (utilization, STARTING_UTILIZATION_PCT))
+        ratio = float(setting(self.settings, "aspect_ratio"))
+        self.result(ratio == ASPECT_RATIO, "aspect ratio setting %.2f (%.1f)" % (ratio, ASPECT_RATIO))
+        for name in ("signal_layers", "clock_layers"):
+            value = setting(self.settings, name)
+            highest = value.split("-")[-1]
+            self.result(layer_index(self.layers, highest) <= self.top, "%s %s (none above %s)" % (name, value, TOP_LAYER))
+        chains = int(setting(self.settings, "scan_chains"))
+        self.result(chains == CHAINS, "scan chains setting %d (%d)" % (chains, CHAINS))
+        limit = int(setting(self.settings, "scan_chain_limit"))
+        self.result(limit <= CHAIN_LIMIT, "scan chain limit setting %d (at most %d)" % (limit, CHAIN_LIMIT))
+        halo = float(setting(self.settings, "macro_halo"))
+        self.result(halo > 0, "macro keep-out setting %.3f um (more than 0)" % halo)
+        self.halo = int(round(halo * self.units))
+
+    def outline(self):
+        left, bottom, right, top = self.core
+        width, height = self.um(right - left), self.um(top - bottom)
+        ratio = width / height
+        self.report.line("core %.3f x %.3f um, die %.3f x %.3f um" % (width, height, self.um(self.design.die[2] - self.design.die[0]),
+                                                                 self.um(self.design.die[3] - self.design.die[1])))
+        self.result(abs(ratio - ASPECT_RATIO) <= ASPECT_TOLERANCE,
+                    "core aspect ratio %.3f (%.1f within %.1f)" % (ratio, ASPECT_RATIO, ASPECT_TOLERANCE))
+
+        areas = collections.Counter()
+        unplaced = []
+        for name, component in self.design.components.items():
+            master = self.master(name)
+            if component["x"] is None:
+                unplaced.append(name)
+                continue
+            width, height = master["size"]
+            if master["class"].startswith("BLOCK"):
+                areas["macros"] += width * height
+            elif component["master"].startswith("TAPCELL"):
+                areas["taps"] += width * height
+            elif not NOT_PLACED_CELLS.match(component["master"]):
+                areas["cells"] += width * height
+        if unplaced:
+            self.report.miss("%d cells are not placed, %s first" % (len(unplaced), unplaced[0]))
+        core_area = area_um2(self.core, self.units)
+        utilization = 100.0 * sum(areas.values()) / core_area
+        low, high = UTILIZATION_BAND_PCT
+        self.report.line("area: cells %.1f, taps %.1f, macros %.1f um2, core %.1f um2 (fill and decaps left out)"
+                         % (areas["cells"], areas["taps"], areas["macros"], core_area))
+        self.result(low <= utilization <= high, "utilization %.1f%% (%.0f%% to %.0f%%, from the %.0f%% start)"
+                    % (utilization, low, high, STARTING_UTILIZATION_PCT))
+
+    def macros(self):
+        left, bottom, right, top = self.core
+        centre = (left + right) / 2.0
+        patches = {}
+        templates = []
+        for name, component in self.design.components.items():
+            if component["master"] == PATCH_CELL:
+                match = PATCH_NAME.search(name)
+                if not match:
+                    raise CannotRun("cannot tell the list of the patch RAM %s" % name)
+                patches[(int(match.group(1)), int(match.group(2)))] = name
+            elif component["master"] == TEMPLATE_CELL:
+                templates.append(name)
+        if len(patches) != 8 or len(templates) != 2:
+            raise CannotRun("expected 8 patch RAMs and 2 template RAMs, found %d and %d" % (len(patches), len(templates)))
+
+        misses = len(self.report.misses)
+        boxes = {name: box_of(self.design, self.library, name) for name in list(patches.values()) + templates}
+        tolerance = PLACE_TOLERANCE_UM * self.units
+        rows = []
+        for (list_index, bank), name in sorted(patches.items()):
+            box = boxes[name]
+            orient = self.design.components[name]["orient"]
+            half = "west" if box[2] <= centre else ("east" if box[0] >= centre else "centre")
+            rows.append([name, orient, "%.3f" % self.um(box[0]), "%.3f" % self.um(box[1]), half])
+            self.check_upright(name, orient)
+            wanted = "west" if list_index == 0 else "east"
+            if half != wanted:
+                self.report.miss("%s lies in the %s, not the %s half" % (name, half, wanted))
+            if abs(box[3] - top) > tolerance:
+                self.report.miss("%s top edge at %.3f um, not flush with the core's north edge at %.3f um"
+                                 % (name, self.um(box[3]), self.um(top)))
+        for name in sorted(templates):
+            box = boxes[name]
+            orient = self.design.components[name]["orient"]
+            rows.append([name, orient, "%.3f" % self.um(box[0]), "%.3f" % self.um(box[1]), "west edge"])
+            self.check_upright(name, orient)
+        self.report.table(["macro", "orient", "x um", "y um", "place"], rows)
+
+        for bank in range(4):
+            west, east = boxes.get(patches.get((0, bank))), boxes.get(patches.get((1, bank)))
+            if west is None or east is None:
+                raise CannotRun("patch RAM of bank %d missing in a list" % bank)
+            mirrored = abs((west[0] - left) - (right - east[2])) <= tolerance
+            flipped = {self.design.components[patches[(0, bank)]]["orient"],
+                       self.design.components[patches[(1, bank)]]["orient"]} == {"N", "FN"}
+            if not (mirrored and flipped):
+                self.report.miss("patch RAMs of bank %d are not mirror images about the core's centre line" % bank)
+
+        template_boxes = [boxes[name] for name in templates]
+        if min(box[0] for box in template_boxes) - left > tolerance:
+            self.report.miss("no template RAM touches the core's west edge")
+        if max(box[2] for box in template_boxes) >= min(boxes[name][0] for name in patches.values()):
+            self.report.miss("a template RAM lies east of a patch RAM")
+
+        for name, box in boxes.items():
+            self.check_channel(name, box, boxes)
+        if len(self.report.misses) == misses:
+            self.report.line("ok   macro places: list 0 west, list 1 east and mirrored, flush north, templates at the west edge "
+                             "(within %.1f um), pins facing a channel of at least %.0f um" % (PLACE_TOLERANCE_UM, CHANNEL_UM))
+
+    def check_upright(self, name, orient):
+        # N and FN keep the read data at the south end, toward the aligners
+        if orient not in ("N", "FN"):
+            self.report.miss("%s has orientation %s, not N or FN" % (name, orient))
+
+    def check_channel(self, name, box, boxes):
+        master = self.master(name)
+        width = master["size"][0]
+        xs = [rect[0] for pin in master["pins"].values() if pin["use"] != "POWER" and pin["use"] != "GROUND"
+              for rect in pin["rects"]]
+        if not xs:
+            raise CannotRun("%s has no signal pins in its LEF" % name)
+        side = "west" if max(xs) < width / 2 else "east"
+        if self.design.components[name]["orient"] == "FN":
+            side = "east" if side == "west" else "west"
+        channel = int(round(CHANNEL_UM * self.units))
+        if side == "west":
+            strip = (box[0] - channel, box[1], box[0], box[3])
+        else:
+            strip = (box[2], box[1], box[2] + channel, box[3])
+        if strip[0] < self.core[0] or strip[2] > self.core[2]:
+            self.report.miss("the pins of %s face the core edge" % name)
+        for other, other_box in boxes.items():
+            if other != name and overlap(strip, other_box):
+                self.report.miss("the pins of %s face %s closer than %.0f um" % (name, other, CHANNEL_UM))
+
+    def keep_outs(self):
+        macros = [(name, box_of(self.design, self.library, name)) for name in self.design.components
+                  if self.master(name)["class"].startswith("BLOCK")]
+        closest = {}
+        for name, component in self.design.components.items():
+            if self.master(name)["class"].startswith("BLOCK") or component["x"] is None:
+                continue
+            box = box_of(self.design, self.library, name)
+            for macro, macro_box in macros:
+                distance = max(macro_box[0] - box[2], box[0] - macro_box[2], macro_box[1] - box[3], box[1] - macro_box[3])
+                if distance < self.halo and (macro not in closest or distance < closest[macro][0]):
+                    closest[macro] = (distance, name)
+        halos = [name for name, _ in macros if self.design.components[name]["halo"]]
+        for macro, (distance, name) in sorted(closest.items()):
+            self.report.miss("%s lies %.3f um from %s, inside its keep-out of %.3f um"
+                             % (name, self.um(distance), macro, self.um(self.halo)))
+        if not closest:
+            self.report.line("ok   keep-outs: no cell within %.3f um of any of the %d macros (%d carry a DEF halo)"
+                             % (self.um(self.halo), len(macros), len(halos)))
+
+    def pin_edges(self):
+        left, bottom, right, top = self.design.die
+        centre = (left + right) / 2.0
+        tolerance = self.units
+        counts = collections.Counter()
+        wrong = []
+        for name, pin in sorted(self.design.pins.items()):
+            if pin["use"] in ("POWER", "GROUND"):
+                continue
+            edge = next((wanted for prefix, wanted in EDGES if name.startswith(prefix)), None)
+            if edge is None:
+                wrong.append("port %s has no edge rule" % name)
+                continue
+            if pin["x"] is None:
+                wrong.append("port %s is not placed" % name)
+                continue
+            distances = {"west": pin["x"] - left, "east": right - pin["x"], "south": pin["y"] - bottom, "north": top - pin["y"]}
+            found = min(distances, key=distances.get)
+            if distances[found] > tolerance or found != edge:
+                wrong.append("port %s at (%.3f, %.3f) um is on the %s edge, not the %s"
+                             % (name, self.um(pin["x"]), self.um(pin["y"]), found, edge))
+            if name.startswith("pat0_") and pin["x"] >= centre or name.startswith("pat1_") and pin["x"] <= centre:
+                wrong.append("port %s lies over the other list's half" % name)
+            if any(layer_index(self.layers, layer) > self.top for layer in pin["layers"]):
+                wrong.append("port %s is on %s, above %s" % (name, ",".join(sorted(pin["layers"])), TOP_LAYER))
+            counts[edge] += 1
+        self.report.line("ports by edge: %s" % ", ".join("%s %d" % item for item in sorted(counts.items())))
+        for text in wrong[:20]:
+            self.report.miss(text)
+        if len(wrong) > 20:
+            self.report.miss("and %d more misplaced ports" % (len(wrong) - 20))
+
+    def routing_layers(self):
+        above = collections.Counter()
+        for name, net in self.design.nets.items():
+            layers = set(net["layers"])
+            for via in net["vias"]:
+                layers |= via_layers(self.design, self.library, via)
+            for layer in layers:
+                if layer in self.above:
+                    above[name] += 1
+        for name in self.design.special_layers:
+            layers = set(self.design.special_layers[name])
+            for via in self.design.special_vias[name]:
+                layers |= via_layers(self.design, self.library, via)
+            for layer in layers:
+                if layer in self.above:
+                    above[name] += 1
+        for name in sorted(above)[:20]:
+            self.report.miss("net %s has wires or vias above %s" % (name, TOP_LAYER))
+        if len(above) > 20:
+            self.report.miss("and %d more nets above %s" % (len(above) - 20, TOP_LAYER))
+        routed = sum(1 for net in self.design.nets.values() if net["layers"])
+        if not above:
+            self.report.line("ok   routing layers: %d routed signal nets and %d supply nets, none above %s"
+                             % (routed, len(self.design.special_layers), TOP_LAYER))
+
+    def scan_chains(self):
+        chains = read_chains(self.arguments.chains)
+        self.wiring = Connectivity(self.design, self.library)
+
+        flops = {name for name, component in self.design.components.items() if SCAN_FLOP.match(component["master"])}
+        listed = collections.Counter(name for chain in chains.values() for _, name in chain)
+        twice = [name for name, count in listed.items() if count > 1]
+        missing = sorted(flops - set(listed))
+        unknown = sorted(set(listed) - flops)
+        if twice:
+            self.report.miss("%d flops are listed twice, %s first" % (len(twice), twice[0]))
+        if missing:
+            self.report.miss("%d scan flops are on no chain, %s first" % (len(missing), missing[0]))
+        if unknown:
+            self.report.miss("%d listed flops are not scan flops of the DEF, %s first" % (len(unknown), unknown[0]))
+        if sorted(chains) != list(range(CHAINS)):
+            self.report.miss("chains %s listed, expected 0 to %d" % (",".join(str(chain) for chain in sorted(chains)), CHAINS - 1))
+
+        rows = []
+        for chain in sorted(chains):
+            entries = chains[chain]
+            wanted = CHAIN_CLOCKS.get(chain, DEFAULT_CLOCK)
+            clocks = collections.Counter()
+            broken = 0
+            inversions = 0
+            previous = ("port", "scan_in[%d]" % chain)
+            for position, (clock, name) in enumerate(entries):
+                if clock != wanted:
+                    self.report.miss("chain %d lists %s on %s, not %s" % (chain, name, clock, wanted))
+                if name not in flops:
+                    continue
+                clocks[self.wiring.clock_of(name)] += 1
+                source, count = self.source(self.wiring.net_of.get((name, "SI")))
+                inversions += count
+                if source != previous:
+                    broken += 1
+                    if broken <= 3:
+                        self.report.miss("chain %d position %d: %s/SI comes from %s, not %s"
+                                         % (chain, position, name, describe(source), describe(previous)))
+                previous = ("flop", name)
+                inversions += 1
+            source, count = self.source(self.design.pins.get("scan_out[%d]" % chain, {}).get("net"))
+            inversions += count
+            if source != previous:
+                broken += 1
+                self.report.miss("chain %d: scan_out[%d] comes from %s, not %s" % (chain, chain, describe(source), describe(previous)))
+            domains = sorted(clocks)
+            if domains != [wanted]:
+                self.report.miss("chain %d holds flops clocked from %s, not only %s" % (chain, ", ".join(domains) or "nothing", wanted))
+            if len(entries) > CHAIN_LIMIT:
+                self.report.miss("chain %d has %d flops, more than %d" % (chain, len(entries), CHAIN_LIMIT))
+            rows.append([chain, "/".join(domains), len(entries), "odd" if inversions % 2 else "even", "broken" if broken else "connected"])
+        self.report.table(["chain", "clock", "flops", "inversions", "path"], rows)
+        self.report.line("scan flops %d, listed %d" % (len(flops), sum(listed.values())))
+
+    def source(self, net):
+        """What drives a scan input, through buffers and inverters, and the inversions on the way."""
+        wiring = self.wiring
+        inversions = 0
+        for _ in range(64):
+            if net is None or net not in self.design.nets:
+                return ("nothing", str(net)), inversions
+            port = wiring.input_port(net)
+            if port and net not in wiring.driver:
+                return ("port", port), inversions
+            if net not in wiring.driver:
+                return ("nothing", net), inversions
+            component, _ = wiring.driver[net]
+            master = wiring.master(component)
+            if SCAN_FLOP.match(master):
+                return ("flop", component), inversions
+            inputs = wiring.inputs(component)
+            if len(inputs) != 1 or not re.match(r"^(BUF|INV|HB)", master):
+                return ("cell", "%s (%s)" % (component, master)), inversions
+            if master.startswith("INV"):
+                inversions += 1
+            net = wiring.net_of.get((component, inputs[0]))
+        raise CannotRun("a buffer chain longer than 64 cells ends at %s" % net)
+
+
+def describe(source):
+    kind, name = source
+    return "%s %s" % (kind, name)
+
+
+def read_chains(path):
+    chains = collections.defaultdict(list)
+    with open_text(path) as handle:
+        header = handle.readline().split()
+        if header != ["chain", "position", "clock", "instance"]:
+            raise CannotRun("%s does not start with the header 'chain position clock instance'" % path)
+        for number, line in enumerate(handle, start=2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 4 or not fields[0].isdigit() or not fields[1].isdigit():
+                raise CannotRun("%s line %d cannot be read: %r" % (path, number, line.strip()[:80]))
+            chain, position = int(fields[0]), int(fields[1])
+            if position != len(chains[chain]):
+                raise CannotRun("%s line %d: chain %d position %d out of order" % (path, number, chain, position))
+            chains[chain].append((fields[2], fields[3].replace("\\", "")))
+    if not chains:
+        raise CannotRun("%s lists no chain" % path)
+    return dict(chains)
+
+
+def overlap(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+
+
+def area_um2(box, units):
+    return (box[2] - box[0]) * (box[3] - box[1]) / float(units * units)
+
+
+def check(arguments, report):
+    checker = Checker(arguments, report)
+    report.line("design %s" % arguments.def_file)
+    checker.settings_check()
+    checker.outline()
+    checker.macros()
+    checker.keep_outs()
+    checker.pin_edges()
+    checker.routing_layers()
+    report.line("scan chains %s" % arguments.chains)
+    checker.scan_chains()
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file", metavar="DEF", help="placed or routed DEF")
+    parser.add_argument("--chains", default="build/pnr/scan_chains.tsv", help="the flow's scan chain list")
+    parser.add_argument("--settings", default="flow/settings.tcl", help="the flow's settings")
+    parser.add_argument("--report", default="build/checks/floorplan.txt")
+    arguments = parser.parse_args()
+    return run("floorplan", arguments.report, lambda report: check(arguments, report))
+
+
+if __name__ == "__main__":
+    sys.exit(main())
