@@ -53,13 +53,14 @@
       "tests/cases"
     ],
     "plusargs": [
-      "+test=workload",
       "+test=directed",
-      "+test=random",
-      "+test=malformed",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=workload",
+      "+test=malformed +verilator+rand+reset+1",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=registers",
+      "+test=registers +verilator+rand+reset+2 +verilator+seed+11",
       "+test=result_ready"
     ]
   },

@@ -97,3 +97,13 @@ reason = "core status held in the snapshot registers while the ring loads it; th
 [[retimed]]
 registers = ["sequencer.unreachable"]
 reason = "synthesis simplifies the out-of-range flags on the offsets that the sequencer can reach, so their next state differs from the RTL only in states that are never reached; the equivalence check proves the netlist equal to the RTL from reset"
+
+[[coverage.exclude]]
+module = "maracas_sorter"
+text = ["end else if (insert) begin"]
+reason = "the sorter's clock gate opens only for a reset, a clear or an insert, so the arm with none of them never runs"
+
+[[coverage.exclude]]
+module = "maracas_template_queue"
+text = ["? slot_tag[read_slot] : 8'd0;", "? slot_beats[read_slot] : 3'd0;"]
+reason = "read_slot counts 0 to 23 and wraps, so the guard's arm for the eight unused slot codes is never taken"

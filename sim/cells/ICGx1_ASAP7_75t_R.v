@@ -1,0 +1,17 @@
+// Behavioural model of the kit's clock gate for simulation only: the enable is
+// latched while CLK is low and ANDed with CLK. The sign-off flow uses its own model.
+module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input  ENA;
+  input  SE;
+  input  CLK;
+
+  reg enable_latched;
+
+  always @(CLK or ENA or SE)
+    if (!CLK)
+      enable_latched <= ENA | SE;
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
