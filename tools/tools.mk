@@ -67,3 +67,9 @@ $(EQUIV_RESULT): $(EQUIV_NETLIST) $(RTL_FILES) tools/eqcheck.yaml.in tools/strip
 	cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml > eqcheck.out 2>&1; \
 		status=$$?; grep -h 'Verdict' eqcheck.out; exit $$status
 	touch $(EQUIV_RESULT)
+
+# testbench runs in Verilator and in the four-state simulator
+BENCH_FOUR_STATE := poppy sim
+
+bench-local:
+	python3 tests/run_bench.py --four-state "$(BENCH_FOUR_STATE)" --jobs 4
