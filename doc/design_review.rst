@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
 plan, each working concrete cases through it. A second set of cases came from a later reading
 of the plan and the requirements. Each row gives the failing case, its severity, the fix in the
 specification and the bench run or layout run that covers it. Bench runs are named by their
-plusargs, as in the test plan.
+plusargs, as in the testbench plan, section Runs, and each is one of the bench runs of the
+design description.
 
 First review
 ------------
@@ -25,34 +26,40 @@ First review
        f = 14/16 and d = +2.25 the taps need rows +3 and +4.
      - Both strips start three samples or rows before the template and cover -3 to +4 across
        and -3 to W + 3 along.
-     - ``test=edges``: phases 13 to 15 with d = +2.25 and -2.25 on each list and strip.
+     - ``test=directed``: fractions 13, 14 and 15 with the offset at +2.25 and -2.25 samples
+       on both axes of both lists, at 32x32, 8x8 and 16x32.
    * - DR-02
      - high
      - A two-word window cannot feed every group at offsets 3 and 4, so an evaluation took 9
        or 10 cycles and the block time depended on the search path.
      - Three-word window per row, one read per bank every cycle, each strip given its
        worst-case read count.
-     - ``test=edges``: offsets 0 to 6 at every strip start; ``test=sizes``: fixed result time.
+     - ``test=directed``: window offsets 0 to 6 on both axes of both lists for every W and H.
+       The result time and ``CYCLES`` of every block against the formulas in
+       ``test=directed``, ``test=malformed`` and ``test=registers``.
    * - DR-03
      - medium
      - Latency was counted from different points for candidates and neighbours, and the
        centre-to-address step added a cycle.
      - S0 adds the offset to the registered centre; latency runs from issue into S0 to the
        cost registered in the sorter or round compare.
-     - ``test=workload``: latency printed and held to 20 cycles; the sequencer's latency
-       assertion in every run.
+     - ``test=workload``: ``FIGURE latency_cycles`` (17), held to 20 by the project's latency
+       check. The sequencer's latency assertions, which hold candidates and neighbours alike,
+       in every run.
    * - DR-04
      - low
      - At 7 lanes E = 10 and the block search takes about 262 cycles; 9 and 10 lanes bring
        no gain.
      - ``LANES`` = 8, stated in the specification with the reason.
-     - First synthesis cell count in runs/.
+     - First synthesis: 28,232 cells (run record First synthesis at full size), and the
+       decision in the specification, section Sizing.
    * - DR-05
      - low
      - An 8-sample strip at offset 4 or more needs two words for one group, so 8x8 takes 4
        cycles, not 2.
      - Evaluation time is the worst-case read count per strip: 4 at 32, 2 at 16 and at 8.
-     - ``test=sizes``: 8x8, 8x32 and 32x8 result times against the formula.
+     - ``test=directed``: every W and H, 8x8, 8x32 and 32x8 included, with one, eight and a
+       third candidate count, result time against the formula.
    * - DR-06
      - high
      - A core reset in mid-traffic left ready high in the cycle the reset cleared the input
@@ -60,43 +67,53 @@ First review
        ring loaded it.
      - Ready outputs reset one cycle early, tags on every stream, restart at a packet
        boundary, snapshot handshake outside the core reset, core-in-reset status bit.
-     - ``test=core_reset`` and ``test=ring_reset``.
+     - ``test=core_reset``: four core resets in mid-traffic, a beat offered in each cycle
+       around the assertion, a ring read during the reset, the first beat after the release.
+       ``test=ring_reset``: the same for the ring reset alone, and both resets together.
    * - DR-07
      - medium
      - A ninth candidate, a 160-beat patch with six candidates and a short template were
        not detected and corrupted later blocks.
      - Beat counts checked at issue, stores capped, extra beats discarded up to the last
        beat, ``res_error`` and a sticky bit.
-     - ``test=malformed``.
+     - ``test=malformed``: ninth and seventeenth candidate, short and long patch on each list,
+       short and long template, size code 3, mixed sizes, tag mismatches, each followed by a
+       normal block.
    * - DR-08
      - medium
      - mv0_x = 131,050 with d = +2.25 wraps to a negative vector while the cost belongs to
        the true position.
      - A neighbour whose vector leaves the 18-bit range gets the cost 65,535.
-     - ``test=edges``: both ends of every vector component of both lists.
+     - ``test=directed`` and ``test=random`` (seeds 1 and 2): both ends of every vector
+       component of both lists, neighbours on the last value inside and the first outside.
    * - DR-09
      - high
      - With ``res_ready`` only registered, a result held with ready high is taken twice.
      - ``res_ready`` drives the result queue's advance directly; input streams land in
        two-entry skid registers.
-     - ``test=backpressure``; placed timing of the ``res_ready`` paths in runs/.
+     - ``test=result_ready``: ``res_ready`` held high over back-to-back results, toggled
+       every cycle and random. Routed timing of the ``res_ready`` paths in the sign-off check
+       slack (223 ps of setup slack at SS in the run t1).
    * - DR-10
      - medium
      - The grid was held to the whole 3% from ideal feed points, though the top's own drop
        to those points adds, and the template macros draw 5.3 W/mm2.
      - Feed points at the top's M8 crossings, design target 2% under the 3% limit, denser
        straps over the template macros.
-     - Sign-off IR run with those feed points, and the project's 2% check.
+     - Sign-off check ir with the feed points of the integration notes, and the project's
+       IR share check on its report. The run t1 fed the M7 pins instead.
    * - DR-11
      - low
      - The widest long bus is the 128-bit template copy from the west edge to the centre.
      - Routed on M6 and M7 over the list 0 macros, with a register stage midway if needed.
-     - Placed timing of the template copy path in runs/.
+     - The project's placed-timing check, template path: the copy's two segments had 537 and
+       595 ps of slack on the placed layout (``build/checks/template_path.txt``).
    * - DR-12
      - low
      - The unit estimates summed to 32,600 and the window adds about 900 cells.
      - Estimate corrected to 33,600 cells after synthesis.
-     - First synthesis cell count against the unit table in runs/.
+     - First synthesis cell count against the unit estimates (run record First synthesis
+       at full size).
 
 Second reading
 --------------
@@ -117,21 +134,25 @@ Second reading
        for good.
      - The specification requires all four sources to restart with the same block after a
        core reset, resending discarded packets.
-     - ``test=core_reset``: templates queued ahead, all sources restart from one block.
+     - ``test=core_reset``: a core reset with templates queued far ahead of the patches, all
+       sources restarting from one block.
    * - DR-14
      - high
      - A template packet of 129 beats or more fills the queue, its last beat never enters,
        and all streams stop.
      - The template writer stores at most five words a packet and discards further beats up
        to the last one, with a saturating beat count for the length check.
-     - ``test=malformed``: template of 130 beats, then a normal block.
+     - ``test=malformed``: templates 128 and 256 beats longer than their size needs, each
+       followed by a normal block.
    * - DR-15
      - medium
      - The core side of the status handshake had no reset, so power-up could load a random
        snapshot and set false sticky errors.
      - The core side is reset by the ring reset synchronized into ``clk``, and the ring loads
        no snapshot until that reset has ended.
-     - ``test=ring_reset`` from random and all-ones start states; ERROR reads zero.
+     - Every run reads ``ERROR`` as zero after power-up, ``test=malformed`` from flops at all
+       ones and ``test=registers`` from random values. Sign-off gatesim repeats every run from
+       three random starts and from all ones.
    * - DR-16
      - medium
      - Nothing held the block to its 2% share of the IR-drop limit, so a block at 2.8% would

@@ -161,8 +161,9 @@ Addr   Name       Access  Contents
 
 Other addresses read 0 and ignore writes. ``STATUS``, ``BLOCKS`` and ``CYCLES`` come from the
 last snapshot, which the core refreshes continuously through the handshake. While the core
-is in reset no snapshot arrives, so these fields hold their last value, ``STATUS`` bit 0 and
-bit 1 read 1, and an error that the core raised before the reset is still in ``ERROR``.
+is in reset the snapshots carry only the core-in-reset flag, so these fields hold their last
+value, ``STATUS`` bit 0 and bit 1 read 1, and an error that the core raised before the reset
+is still in ``ERROR``.
 Bit 1 stays set after the core reset ends until a snapshot taken after it arrives, and after
 a ring reset until the first snapshot arrives, and in that time ``STATUS``, ``BLOCKS`` and
 ``CYCLES`` read 0 apart from bits 0 and 1. A snapshot arrives about every four ring cycles,

@@ -137,7 +137,9 @@ Candidate latency
 The candidate latency L is counted from the cycle in which an evaluation is issued into
 stage S0 to the cycle in which its cost is registered in the sorter or in the round compare.
 It is the same for a candidate and for a refinement neighbour, and it must not exceed 20
-cycles. The pipeline gives L = E + 9, so 17 at 32x32.
+cycles. The pipeline gives L = E + 9 (see Pipeline), which is 17 at 32x32 and leaves three
+cycles of the bound for transport stages. The workload run of the testbench measures the same
+value (bench run ``+test=workload`` in the sign-off run fn1, ``build/so/fn1.log``).
 
 Block time
 ~~~~~~~~~~
@@ -164,23 +166,52 @@ cycle. For an idle engine, a block whose last input beat is transferred at risin
     k + Tsearch + 12 = k + (N + 12) E + 52      (with L = E + 9)
 
 which is k + 212 at 32x32 with eight candidates and k + 104 at 8x8 with one candidate. The
-register ``CYCLES`` reads Tsearch for the last finished block.
+register ``CYCLES`` reads Tsearch for the last finished block. The directed run of the
+testbench checks the result time and ``CYCLES`` of each of its 142 blocks, which cover every W
+and H with one, eight and a third candidate count, against these two formulas, and every block
+matches (bench run ``+test=directed`` in the sign-off run fn1).
 
-The stages are:
+Pipeline
+~~~~~~~~
 
-=====  ===========  =========================================================================
-Stage  Name         Work
-=====  ===========  =========================================================================
-S0     issue        centre plus neighbour offset, read addresses, window offsets and phases
-S1     read         macro access, buffer select, read data registered
-S2     align        three-word sliding window, selection of LANES + 1 samples of each row
-S3     filter 1     along the stored row, full precision
-S4     filter 2     across rows, plus 128 and shift right 8
-S5     average      bi average and absolute difference against the template sample
-S6     tree         sum over the lanes
-S7     accumulate   cost over the groups of one evaluation
-S8     sort         insertion into the sorter, or the round's compare and centre select
-=====  ===========  =========================================================================
+The sequencer computes the issue bundle (centre plus neighbour offset, window offsets and
+phases of both lists) in the cycle before the issue and holds it in registers during the issue
+cycle. Each list's patch read then reads one word per bank in every cycle of the evaluation,
+the first word addressed straight from the bundle and the others from its own read counter,
+and each word read gives one group of ``LANES`` samples, except the second word of a strip of
+8, which carries none. The table gives, as built, the cycle in which each stage works on the
+group read in cycle j (0 to E - 1), counted from the issue cycle, and the registers that it
+loads at the end of that cycle.
+
+=====  ==========  ============  ==========================================  ==========================
+Stage  Name        Cycle         Work                                        Registers loaded
+=====  ==========  ============  ==========================================  ==========================
+S0     issue       j             macro address and enable                    macro address, read
+                                                                             controls (``access_*``)
+S1     read        j + 1         macro clock-to-output, buffer and bank      newest window word
+                                 select                                      (``newest_row*``), window
+                                                                             start (``slot_*``)
+S2     align       j + 2, j + 3  start decode while word j + 1 arrives,      ``align_*``, then
+                                 then selection of LANES + 1 samples of      ``lane_row*``
+                                 each row
+S3     filter 1    j + 4         along the stored row, full precision        ``filtered*``
+S4     filter 2    j + 5         across rows, plus 128 and shift right 8     ``prediction``, template
+                                                                             select
+S5     average     j + 6         bi average less the template sample, as     ``lane_difference``
+                                 one sum
+S6     tree        j + 7         sum of the magnitudes over the lanes        ``total``
+S7     accumulate  j + 8         cost over the groups of one evaluation      ``cost``, ``cost_valid``
+S8     sort        E + 8         insertion into the sorter, or the round's   sorter entries,
+                                 compare and centre select                   ``best_cost``
+=====  ==========  ============  ==========================================  ==========================
+
+The alignment takes two cycles because the nine samples of a group can reach into the word
+after its own, so the select waits until that word is the newest of the three-word window.
+The phase across and the group controls run one cycle ahead of the samples, so that the
+template select is registered beside the SAD tree in S4. ``cost_valid`` of an evaluation is
+therefore high in cycle E + 8, and the sorter or the round compare registers the cost at the
+end of that cycle, which gives the latency L = E + 9. The sequencer's latency assertions hold
+every returned cost to exactly that cycle in every bench run.
 
 The evaluation pipeline never stalls. A block is issued only when its patches, its template
 and its candidates are complete and a result queue entry is free, so back-pressure stops at
@@ -198,7 +229,8 @@ ends, so the next block's packets enter during the search. With all inputs waiti
 is issued every Tsearch + 10 cycles (210 at 32x32 with eight candidates), well within the
 256 cycles of the patch load. The workload run of the testbench measures the mean interval
 between results over a steady stream of such blocks, reported as the figure
-``block_cycles`` and held to at most 256.
+``block_cycles`` and held to at most 256. It measures 256 cycles, the rate of the patch load
+(bench run ``+test=workload`` in the sign-off run fn1).
 
 Sizing
 ~~~~~~
@@ -208,6 +240,14 @@ matched. At 7 lanes an evaluation takes 10 cycles, the candidate latency becomes
 before any transport stage and the block search reaches about 262 cycles, so 7 lanes miss
 both bounds and 6 lanes miss them further. At 9 or 10 lanes the reads still take four cycles
 a strip and the extra lanes stand idle. ``LANES`` is therefore 8.
+
+The first synthesis at eight lanes gave 28,232 cells, 7,204 of them flops (synthesis cell
+table, ``build/syn/cell_table.txt``), and the routed layout holds 37,720 cells without fill,
+decaps and taps (sign-off run t1, ``build/so/t1/report.json``). Both are well below the
+estimates that the block was planned with, 33,600 cells after synthesis from the unit estimates
+and 50,000 placed. The lane count is not raised to fill that estimate, because lanes beyond
+eight would stand idle and bring no bound closer, and no logic is added to reach a size. The
+size estimate is instead corrected to the measured counts.
 
 Memories
 --------
@@ -296,14 +336,66 @@ the status handshake is reset by the ring reset, synchronized into ``clk``, and 
 core reset, so a core reset cannot clear a snapshot that the ring is loading, and the ring
 loads no snapshot until the core side has left its reset.
 
-The modes are ``func`` and ``shift``. Every flop is a scan flop; ``SDFH`` flops have only an
-inverted output, so the chains invert. Chains stay within one clock domain. Clock gates are
-ICG cells whose test enable is ``scan_en``. Each entry of a skid register has its own gate,
-enabled when the entry takes a beat, so the 256-bit patch entries clock only on a transfer.
-The staging register of the template copy, the sorter and each of the two result registers
-have one gate each, and the datapath gates each list region of the lanes, its sum pipeline
-and each word of the template register. ``res_ready`` reaches the result head register only
-through the enable of its gate, which keeps the load of that input low.
+Modes and clock gates
+~~~~~~~~~~~~~~~~~~~~~
+
+The modes are ``func`` and ``shift``. In ``func`` the scan enable is low and every clock gate
+follows its enable. In ``shift`` the scan enable is high, which opens every clock gate, and both
+clocks run at 10 ns. The clock gates are ICG cells behind ``maracas_clock_gate``, each with its
+test enable on ``scan_en``. The RTL has the 20 gates below, and the synthesized netlist holds
+exactly these (synthesis cell table, ``build/syn/cell_table.txt``).
+
+==============  ==========================  =====  ===========================  =============================
+Gate            Module                      Count  Enabled when                 Registers clocked
+==============  ==========================  =====  ===========================  =============================
+``entry_gate``  ``maracas_skid``            8      the entry takes a beat       one entry of a skid register,
+                                                                                two for each of the four
+                                                                                input streams
+``data_gate``   ``maracas_template_queue``  1      a queue word is fetched for  staging register of the
+                                                   the template copy            template copy
+``lane_gate``   ``maracas_patch_read``      2      an evaluation is issued,     the list's read, window and
+                                                   read or in the lanes         alignment registers and its
+                                                                                interpolators
+``sum_gate``    ``maracas_sad``             1      a group is in flight         template select, differences,
+                                                                                tree and cost
+``word_gate``   ``maracas_sad``             5      the copy writes that word    one 128-bit word of the
+                                                                                template register
+``sort_gate``   ``maracas_sorter``          1      a clear, an insert or reset  sorter entries
+``head_gate``   ``maracas_result``          1      the head is free or taken    result head register
+                                                   and a result waits
+``spare_gate``  ``maracas_result``          1      a result is written          second result register
+==============  ==========================  =====  ===========================  =============================
+
+The 256-bit patch entries of the skid registers therefore clock only on a transfer.
+``res_ready`` reaches the result head register only through the enable of its gate, which
+keeps the load of that input low.
+
+Scan chains
+~~~~~~~~~~~
+
+Every flop is a scan flop. The synthesized flops are replaced by ``SDFH`` scan flops after the
+floorplan, and the chains are stitched by location after global placement. There are 24
+chains, each within one clock domain and at most 500 flops long. Chain 0 holds the whole
+``ring_clk`` domain. Chains 1 to 23 cut the ``clk`` domain into east-west bands of equal flop
+count, in the order of their pins up the east edge, and each band runs west along its lower
+half and back east along its upper half, so that both ends of a chain lie near its pins. The
+first stage of a synchronizer is always followed in its chain by its own second stage. The
+lengths of the current placement are (``build/pnr/scan_chains.tsv``):
+
+==========  ============  ==========  ======
+Chains      Clock         Flops each  Flops
+==========  ============  ==========  ======
+0           ``ring_clk``  119         119
+1 to 13     ``clk``       308         4,004
+14          ``clk``       310         310
+15 and 16   ``clk``       307         614
+17 to 22    ``clk``       308         1,848
+23          ``clk``       309         309
+all                                   7,204
+==========  ============  ==========  ======
+
+``SDFH`` flops have only an inverted output, so a chain of odd length returns the complement
+of the bits shifted in. The longest chain is loaded in 310 shift cycles, 3.1 us at 10 ns.
 
 Floorplan
 ---------
@@ -315,4 +407,128 @@ the north edge above them. The aligners sit below and beside their macros, the i
 between them and the centre. Averaging, the SAD tree, the template register, the sorter and
 the sequencer sit in the centre next to the candidate and result pins on the south edge. The
 template macros and the template pins are at the west edge, the ring and the scan pins at the
-east edge. Signals use M1 to M7, and M8 and M9 are left to the top.
+east edge. Signals may use M1 to M7, and M8 and M9 are left to the top. The router takes
+signals on M2 to M7 only, because M1 holds the cells' own wiring and a signal routed on it broke the
+V0 rule at a cell contact.
+
+Outline
+~~~~~~~
+
+The outline follows from the synthesized netlist, the macros, the starting utilization of 52%
+and the aspect ratio of 3.5:1. The standard cells of the netlist cover 4,470.5 um2, which is
+the 16,028.4 um2 of the synthesis area report (``build/syn/area.txt``) less the 11,557.9 um2
+that the macros' Liberty views state. The macros' LEF outlines cover 11,797.6 um2 (eight of
+16.72 x 84.0 um and two of 8.36 x 33.6 um). Widths and heights are rounded up to steps of
+2.16 um, eight rows of 0.27 um, so that rows, the macros' M4 pins and the core's top edge share
+one grid, and the same step is kept as the margin between core and die.
+
+=====================  ===============  ===================================================
+Quantity               Value            Derivation
+=====================  ===============  ===================================================
+needed core area       31,284.9 um2     (4,470.5 + 11,797.6) um2 / 0.52
+core width             332.64 um        sqrt(31,284.9 x 3.5) = 330.9 um, rounded up
+core height            95.04 um         332.64 um / 3.5, rounded up
+core area              31,614.1 um2     51.5% filled at the start
+die                    336.96 x 99.36   core plus the 2.16 um margin on each side
+                       um
+die area               33,480.3 um2     aspect 3.39:1, the core's 3.5:1 with the margin
+=====================  ===============  ===================================================
+
+The floorplan stage computes the same figures from the netlist (``build/pnr/1_floorplan.log``
+and ``build/pnr/reports/1_floorplan_size.txt``), and the sign-off run t1 measures the same die
+and core. After routing, cells, taps and macros fill 56.3% of the core (sign-off run t1).
+
+Macros
+~~~~~~
+
+All ten macros stand flush with the core's north edge at y = 97.20 um and keep 1.08 um of
+keep-out. Each bank's two buffers are a mirror pair whose pins face a 13.824 um channel, where
+they share the write data and the buffer select of the read data, and the two banks of a list
+stand back to back. List 1 is the mirror image of list 0 about the core's centre line, true
+to within the shift of under one M5 pitch (48 nm) that puts each RAM's pin column between two
+M5 tracks, because the router cannot drop vias onto pins at their 144 nm pitch. The places are
+those of the current floorplan (``build/pnr/1_floorplan.log``), with the patch RAMs numbered
+2 x buffer + bank. The two template RAMs stand 7.776 um apart, their pins facing each other.
+
+=================  ============  ================  ==============  ================
+Macros             West to east  x um              y um            Orientation
+=================  ============  ================  ==============  ================
+template RAMs      0, 1          2.20 to 26.72     63.60 to 97.20  0 mirrored, 1 R0
+list 0 patch RAMs  0, 2, 1, 3    37.62 to 132.33   13.20 to 97.20  each pair faces
+                                                                   its channel
+list 1 patch RAMs  3, 1, 2, 0    204.66 to 299.37  13.20 to 97.20  each pair faces
+                                                                   its channel
+=================  ============  ================  ==============  ================
+
+The pins and their edges are given in the integration notes, section Pins.
+
+Power grid
+~~~~~~~~~~
+
+The grid ends on M7, where the block's supply pins are, and the top feeds it where its own M8
+straps cross the block's M7 straps. The core grid has rails on M1 and M2 along every row and
+straps on M5, M6 and M7. The macros' supply pins run east-west on M4, and each macro has a
+grid of its own on M5 and M6 that ties those pins to the M7 straps above it. The template
+macros draw 5.3 W/mm2 (1.5 mW on 280.9 um2) and the patch macros 2.1 W/mm2 (3 mW on
+1,404.5 um2), so the straps over the template macros are denser. Every figure below is a
+setting of the flow (``flow/settings.tcl``).
+
+=============  =====  ===========  ========  ========  ===============================
+Grid           Layer  Direction    Width um  Pitch um  Note
+=============  =====  ===========  ========  ========  ===============================
+core           M1     east-west    0.018     0.27      one rail on every row boundary,
+                                                       VDD and VSS alternating
+core           M2     east-west    0.018     0.27      over each M1 rail
+core           M5     north-south  0.120     5.4       0.072 um between VDD and VSS
+core           M6     east-west    0.288     5.4       0.096 um between VDD and VSS
+core           M7     north-south  0.288     5.4       2.412 um between VDD and VSS,
+                                                       the supply pins
+patch RAMs     M5     north-south  0.120     4.0
+patch RAMs     M6     east-west    0.288     4.0
+template RAMs  M5     north-south  0.120     1.08
+template RAMs  M6     east-west    0.288     2.16
+=============  =====  ===========  ========  ========  ===============================
+
+The V6 cuts between M6 and M7 are placed at 0.34 um by 0.08 um, because the kit's rule deck
+wants 45 nm between V6 cuts where the via rule leaves 34 nm. The static IR drop is limited to
+3% of the supply on each rail, and the drops of block and top add. The block's grid is
+designed to 2% from the feed points to the cells, which leaves 1% for the top's own drop to
+the feed points, and a check of the project fails when sign-off reports more than 2% on either
+rail. The sign-off run t1 measured 0.73% on VDD and 1.03% on VSS (7.2 mV). These are
+estimates, because the macros' power is taken as the figures above and their views are typical
+only, and that run fed the grid over its M7 pins rather than at the feed points.
+
+Timing budget
+~~~~~~~~~~~~~
+
+A register-to-register path of the core at the slow corner has the budget below. The 5% late
+derate applies to the whole path from the launching clock pin to the capturing D pin, so the
+888 ps that remain after uncertainty and setup hold 846 ps of underated delay. The
+clock-to-output is that of ``SDFHx1_ASAP7_75t_R`` at SS with a 40 ps clock slew and a 1.44 fF
+load, the worse of rise and fall in its Liberty view. The setup time is that of the routed
+timing report (``build/pnr/reports/5_route_timing.txt``).
+
+=====================================  ======
+Item                                   ps
+=====================================  ======
+clock period                           943
+setup uncertainty                      28
+setup time                             27
+5% derate on 846 ps                    42
+flop clock-to-output                   93
+logic and wire                         753
+=====================================  ======
+
+A read from a patch RAM starts at the macro's clock-to-output of 218 ps in its typical view,
+or 240 ps with the 10% derate that every typical-only view gets. The read data therefore has
+943 - 28 - 27 - 240 = 648 ps to the window register, or 617 ps of underated delay, for the
+buffer and bank select and the wire, and it is registered after that one select level. The
+RAM clock pins are aimed 80 ps ahead of the mean clock arrival at the registers
+(``flow/settings.tcl``), and the routed tree puts them 57 ps ahead at the slow corner
+(``build/pnr/reports/5_route_clocks.txt``), which adds to the read path and is taken from the
+address path. The macro figures are estimates, because the macros' timing views are typical
+only.
+
+The sign-off run t1 measured a worst setup slack of 36 ps at the slow corner, from a lane phase
+register of the patch read into the first filter, and a worst hold slack of 8 ps at the fast
+corner. Neither path touches a macro.
