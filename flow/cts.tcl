@@ -1,0 +1,167 @@
+source [file join [file dirname [info script]] open.tcl]
+
+open_stage 3_place
+unset_dont_use [get_lib_cells $hold_cells]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# The tree builder would give the RAMs a tree of their own, clocked well ahead of the registers,
+# so their clock pins are taken off before the tree and hung on the register tree after it.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
+        lappend macro_clocks [list $iterm [$iterm getNet]]
+        $iterm disconnect
+    }
+}
+
+# clock wires are estimated on M5, where the tree is routed
+set_wire_rc -clock -layer $clock_wire_layer
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -max_skew $clock_max_skew -max_slew $clock_max_slew
+
+# Each RAM clock pin gets a buffer of its own, fed from the net of the ungated register tree that
+# brings it closest to its aim near by: ahead of the registers by the set lead, which covers the
+# RAMs' 50 ps of hold on their inputs and gives their read data more time.
+estimate_parasitics -placement
+set register_latency 0.0
+set registers 0
+set tree_nets {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match SDFH* [$master getName]]} {
+        set register_latency [expr {$register_latency + [get_property [sta::find_pin "[$inst getName]/CLK"] arrival_max_rise]}]
+        incr registers
+        continue
+    }
+    if {![string match clkbuf* [$inst getName]]} continue
+    set output [lindex [lmap pin [$inst getITerms] { expr {[$pin isOutputSignal] ? $pin : [continue]} }] 0]
+    set net [$output getNet]
+    if {[clock_source $net] ne {clk 0}} continue
+    lassign [$inst getLocation] x y
+    set arrival [get_property [sta::find_pin "[$inst getName]/[[$output getMTerm] getName]"] arrival_max_rise]
+    lappend tree_nets [list $net $x $y $arrival]
+}
+set macro_target [expr {$register_latency / $registers - $macro_clock_lead}]
+
+proc tree_net_for {x y aim} {
+    global tree_nets macro_distance_cost
+    set best ""
+    set best_cost 1e12
+    foreach tree_net $tree_nets {
+        lassign $tree_net net net_x net_y arrival
+        set cost [expr {abs($arrival - $aim) + $macro_distance_cost * (abs($net_x - $x) + abs($net_y - $y)) / 1000.0}]
+        if {$cost < $best_cost} {
+            set best [list $net $arrival]
+            set best_cost $cost
+        }
+    }
+    if {$best eq ""} {
+        error "no net of the register tree near ($x, $y)"
+    }
+    return $best
+}
+proc pin_arrival {iterm} {
+    get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise
+}
+
+set buffers {}
+foreach macro_clock $macro_clocks {
+    lassign $macro_clock iterm old_net
+    lassign [$iterm getAvgXY] found x y
+    lassign [tree_net_for $x $y [expr {$macro_target - $macro_buffer_delay}]] feed feed_arrival
+    set index [llength $buffers]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] "clkbuf_macro_$index"]
+    set net [odb::dbNet_create $block "clknet_macro_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend buffers [list $iterm $buffer $x $y $feed_arrival]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# one more look, now that each buffer's own delay is known
+foreach entry $buffers {
+    lassign $entry iterm buffer x y feed_arrival
+    set miss [expr {$macro_target - [pin_arrival $iterm]}]
+    if {abs($miss) > $macro_clock_tolerance} {
+        lassign [tree_net_for $x $y [expr {$feed_arrival + $miss}]] feed
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $feed
+    }
+}
+estimate_parasitics -placement
+set handle [open $report_dir/4_cts_macro_clocks.txt w]
+puts $handle [format "mean late register latency %.1f ps, aim at the RAM clock pins %.1f ps" [expr {$register_latency / $registers}] $macro_target]
+foreach entry $buffers {
+    lassign $entry iterm buffer
+    puts $handle [format "%-50s %6.1f ps from %s" "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" \
+        [pin_arrival $iterm] [[[$buffer findITerm A] getNet] getName]]
+}
+close $handle
+repair_clock_nets
+
+# port budgets now follow the tree
+set ::clock_tree_built 1
+read_constraints
+unset_dont_use [get_lib_cells $hold_cells]
+set_wire_rc -clock -layer $clock_wire_layer
+
+estimate_parasitics -placement
+repair_timing -setup_margin 0 -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+save_stage 4_cts
+
+# tree and timing
+estimate_parasitics -placement
+report_cts -out_file $report_dir/4_cts_tree.txt
+report_clock_pins $report_dir/4_cts_clocks.txt
+report_clock_skew -digits 1 >> $report_dir/4_cts_clocks.txt
+report_clock_latency -digits 1 >> $report_dir/4_cts_clocks.txt
+report_worst_slack -max -digits 1 > $report_dir/4_cts_timing.txt
+report_tns -max -digits 1 >> $report_dir/4_cts_timing.txt
+report_worst_slack -min -digits 1 >> $report_dir/4_cts_timing.txt
+report_tns -min -digits 1 >> $report_dir/4_cts_timing.txt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+    -fields {slew capacitance fanout} -digits 1 >> $report_dir/4_cts_timing.txt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+    -digits 1 >> $report_dir/4_cts_timing.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/4_cts_limits.txt
+report_design_area > $report_dir/4_cts_area.txt
+
+# scan enable tree: levels of buffers and the widest net
+set level 0
+set nets [list [[$block findBTerm scan_en] getNet]]
+set handle [open $report_dir/4_cts_scan_enable.txt w]
+while {[llength $nets]} {
+    set next {}
+    set sinks 0
+    set widest 0
+    foreach net $nets {
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            incr loads
+            set inst [$iterm getInst]
+            set outputs [lmap pin [$inst getITerms] { expr {[$pin isOutputSignal] ? $pin : [continue]} }]
+            if {[llength $outputs] == 1 && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+                lappend next [[lindex $outputs 0] getNet]
+            } else {
+                incr sinks
+            }
+        }
+        set widest [expr {max($widest, $loads)}]
+    }
+    puts $handle [format "level %d: %4d nets, widest %3d loads, %5d scan enable and gate pins" $level [llength $nets] $widest $sinks]
+    set nets $next
+    incr level
+}
+close $handle

@@ -1,0 +1,237 @@
+source [file join [file dirname [info script]] open.tcl]
+
+read_libraries
+read_verilog $netlist
+link_design $design
+read_constraints
+set block [ord::get_db_block]
+
+# core size from the starting utilization
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / 1.0e6}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set needed_area [expr {($cell_area + $macro_area) / $starting_utilization}]
+set core_width [expr {ceil(sqrt($needed_area * $aspect_ratio) / $floorplan_step) * $floorplan_step}]
+set core_height [expr {ceil($core_width / $aspect_ratio / $floorplan_step) * $floorplan_step}]
+set core [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+set die [list 0 0 [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}]]
+lassign $core core_left core_bottom core_right core_top
+
+set handle [open $report_dir/1_floorplan_size.txt w]
+puts $handle [format "cell area        %10.1f um2 (netlist, before scan)" $cell_area]
+puts $handle [format "macro area       %10.1f um2" $macro_area]
+puts $handle [format "utilization      %10.2f" $starting_utilization]
+puts $handle [format "needed core      %10.1f um2" $needed_area]
+puts $handle [format "core             %10.3f x %.3f um = %.1f um2" $core_width $core_height [expr {$core_width * $core_height}]]
+puts $handle [format "die              %10.3f x %.3f um" [lindex $die 2] [lindex $die 3]]
+puts $handle [format "utilization then %10.3f" [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
+close $handle
+
+initialize_floorplan -die_area $die -core_area $core -site $site
+source $platform_dir/openRoad/make_tracks.tcl
+
+# macros by name
+set patch_rams {}
+set template_rams {}
+foreach inst [$block getInsts] {
+    set cell [[$inst getMaster] getName]
+    if {$cell eq $patch_ram_cell} {
+        if {![regexp $patch_ram_pattern [$inst getName] -> list index]} {
+            error "patch RAM [$inst getName] does not match $patch_ram_pattern"
+        }
+        dict set patch_rams $list $index [$inst getName]
+    } elseif {$cell eq $template_ram_cell} {
+        if {![regexp $template_ram_pattern [$inst getName] -> index]} {
+            error "template RAM [$inst getName] does not match $template_ram_pattern"
+        }
+        dict set template_rams $index [$inst getName]
+    }
+}
+if {[llength [dict keys $patch_rams]] != 2 || [llength [dict keys $template_rams]] != 2} {
+    error "expected two lists of patch RAMs and two template RAMs, found $patch_rams $template_rams"
+}
+
+set patch_master [[ord::get_db] findMaster $patch_ram_cell]
+set patch_width [expr {[$patch_master getWidth] / 1000.0}]
+set patch_height [expr {[$patch_master getHeight] / 1000.0}]
+set template_master [[ord::get_db] findMaster $template_ram_cell]
+set template_width [expr {[$template_master getWidth] / 1000.0}]
+set template_height [expr {[$template_master getHeight] / 1000.0}]
+
+# A RAM's M4 pins must be reached along M4 from the channel. Where the pin column lies on an M5
+# track, the router drops vias onto the pins instead, which the 144 nm pin pitch does not allow, so
+# each RAM is moved east by under one M5 pitch until its pin column falls between two tracks.
+proc place_ram {name x y width orient} {
+    global m5_pitch m5_offset
+    set pin_x [expr {$orient in {MY R180} ? $x + $width - 0.012 : $x + 0.012}]
+    set between [expr {round(($m5_offset + $m5_pitch / 2.0) * 1000)}]
+    set step [expr {round($m5_pitch * 1000)}]
+    set shift [expr {(($between - round($pin_x * 1000)) % $step + $step) % $step}]
+    set x [expr {$x + $shift / 1000.0}]
+    place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+    return $x
+}
+
+# template RAMs: a mirror pair at the west edge, flush north, pins facing the channel between them
+set template_bottom [expr {$core_top - $template_height}]
+set x [place_ram [dict get $template_rams 0] $core_left $template_bottom $template_width MY]
+set x [place_ram [dict get $template_rams 1] [expr {$x + $template_width + $template_channel}] $template_bottom \
+    $template_width R0]
+set template_right [expr {$x + $template_width}]
+
+# Patch RAMs: index 2 * buffer + bank. Each bank's two buffers form a mirror pair around one
+# channel, where they share the write data and the buffer select of the read data. List 0 lies
+# west of the template RAMs' logic, list 1 is its mirror image about the core's centre line, true
+# to within the track shift above.
+set patch_bottom [expr {$core_top - $patch_height}]
+set group_left [expr {ceil(($template_right + $template_gap) / $macro_step) * $macro_step}]
+set x $group_left
+foreach bank {0 1} {
+    foreach buffer {0 1} {
+        set index [expr {2 * $buffer + $bank}]
+        set orient [expr {$buffer ? "R0" : "MY"}]
+        set mirror_orient [expr {$buffer ? "MY" : "R0"}]
+        set x [place_ram [dict get $patch_rams 0 $index] $x $patch_bottom $patch_width $orient]
+        place_ram [dict get $patch_rams 1 $index] [expr {$core_left + $core_right - $x - $patch_width}] $patch_bottom \
+            $patch_width $mirror_orient
+        set x [expr {$x + $patch_width + ($buffer ? $patch_back_gap : $patch_channel)}]
+    }
+}
+set pair_width [expr {2 * $patch_width + $patch_channel}]
+set group_right [expr {$group_left + 2 * $pair_width}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+
+# taps, with endcaps so that short rows beside the macros get their own
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Pins by interface and edge. The patch data of each bank enters above the channel between its
+# two RAMs and a little over their pin edges, so the wires drop straight into the channel.
+proc ports_of {patterns} {
+    set names {}
+    foreach port [get_ports $patterns] {
+        lappend names [get_full_name $port]
+    }
+    return $names
+}
+proc bus_bits {bus first last} {
+    set names {}
+    for {set bit $first} {$bit <= $last} {incr bit} {
+        lappend names "$bus\[$bit\]"
+    }
+    return $names
+}
+
+foreach list {0 1} {
+    foreach bank {0 1} {
+        set left [expr {$group_left + $bank * $pair_width + $patch_width - $patch_pin_overhang}]
+        set right [expr {$left + $patch_channel + 2 * $patch_pin_overhang}]
+        if {$list} {
+            lassign [list [expr {$core_left + $core_right - $right}] [expr {$core_left + $core_right - $left}]] left right
+        }
+        set bits [bus_bits pat${list}_data [expr {128 * $bank}] [expr {128 * $bank + 127}]]
+        set_io_pin_constraint -pin_names $bits -region top:$left-$right
+    }
+    set left [expr {$list ? $core_left + $core_right - $group_right : $group_left}]
+    set right [expr {$list ? $core_left + $core_right - $group_left : $group_right}]
+    set_io_pin_constraint -pin_names [ports_of [list pat${list}_valid pat${list}_ready pat${list}_last pat${list}_tag*]] \
+        -region top:$left-$right
+}
+
+set centre [expr {($core_left + $core_right) / 2.0}]
+set half_span [expr {$centre_pin_share * $core_width / 2.0}]
+set_io_pin_constraint -pin_names [ports_of {cand_* res_* clk rst_n}] \
+    -region bottom:[expr {$centre - $half_span}]-[expr {$centre + $half_span}]
+set_io_pin_constraint -pin_names [ports_of tpl_*] \
+    -region left:$core_bottom-[expr {$template_bottom - $macro_halo}]
+set_io_pin_constraint -pin_names [ports_of {ring_* scan_en}] -region right:*
+
+# Scan pins go up the east edge in chain order, each pair at the height of its chain's band.
+set die_right [lindex $die 2]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set y [expr {$core_bottom + ($chain + 0.5) * $core_height / $scan_chains}]
+    place_pin -pin_name "scan_in\[$chain\]" -layer $pin_layer_horizontal -location [list $die_right [expr {$y - 0.5}]] \
+        -force_to_die_boundary
+    place_pin -pin_name "scan_out\[$chain\]" -layer $pin_layer_horizontal -location [list $die_right [expr {$y + 0.5}]] \
+        -force_to_die_boundary
+}
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+    -write_pin_placement $report_dir/1_floorplan_pins.txt
+
+# power grid
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name core -voltage_domains CORE -pins M7
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 {*}[options $strap_m5]
+add_pdn_stripe -grid core -layer M6 {*}[options $strap_m6]
+add_pdn_stripe -grid core -layer M7 {*}[options $strap_m7]
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $via6_cut_pitch
+
+# The patch RAMs' supply pins run east-west on M4; straps over them reach the core grid's M7.
+define_pdn_grid -name patch_rams -macro -cells $patch_ram_cell -voltage_domains CORE -halo $macro_halo
+add_pdn_stripe -grid patch_rams -layer M5 {*}[options $patch_strap_m5]
+add_pdn_stripe -grid patch_rams -layer M6 {*}[options $patch_strap_m6]
+add_pdn_connect -grid patch_rams -layers {M4 M5}
+add_pdn_connect -grid patch_rams -layers {M5 M6}
+add_pdn_connect -grid patch_rams -layers {M6 M7} -cut_pitch $via6_cut_pitch
+
+# The template RAMs draw about 5 W/mm2, so their straps are denser.
+define_pdn_grid -name template_rams -macro -cells $template_ram_cell -voltage_domains CORE -halo $macro_halo
+add_pdn_stripe -grid template_rams -layer M5 {*}[options $template_strap_m5]
+add_pdn_stripe -grid template_rams -layer M6 {*}[options $template_strap_m6]
+add_pdn_connect -grid template_rams -layers {M4 M5}
+add_pdn_connect -grid template_rams -layers {M5 M6}
+add_pdn_connect -grid template_rams -layers {M6 M7} -cut_pitch $via6_cut_pitch
+pdngen
+
+# feed points where the top's M8 straps cross the M7 straps
+set feed [open $build_dir/feed_points.toml w]
+puts $feed "# the top's M8 straps of each supply every $top_m8_pitch um, VDD from y = $top_m8_offset um, VSS half a pitch above"
+puts $feed {[power]}
+foreach net {VDD VSS} shift {0.0 0.5} {
+    set xs {}
+    set bottom 1e9
+    set top 0
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M7" || [$box getDX] > [$box getDY]} continue
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+            set bottom [expr {min($bottom, [$box yMin] / 1000.0)}]
+            set top [expr {max($top, [$box yMax] / 1000.0)}]
+        }
+    }
+    set points {}
+    for {set y [expr {$top_m8_offset + $shift * $top_m8_pitch}]} {$y < $top} {set y [expr {$y + $top_m8_pitch}]} {
+        if {$y <= $bottom} continue
+        foreach x [lsort -real -unique $xs] {
+            lappend points [format {["M7", %.3f, %.3f]} $x $y]
+        }
+    }
+    puts $feed "sources.$net = \[[join $points {, }]\]"
+}
+close $feed
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+report_design_area > $report_dir/1_floorplan_area.txt
+save_stage 1_floorplan

@@ -1,0 +1,133 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+set_thread_count $thread_count
+file mkdir $report_dir
+
+proc read_libraries {} {
+    global platform_dir thresholds corners macro_cells
+    read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+    foreach vt $thresholds {
+        read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    foreach cell $macro_cells {
+        read_lef $platform_dir/lef/$cell.lef
+    }
+
+    # one corner per process, macros with their typical view everywhere
+    define_corners {*}[dict keys $corners]
+    set library $platform_dir/lib/NLDM
+    dict for {corner process} $corners {
+        foreach vt $thresholds {
+            read_liberty -corner $corner $library/asap7sc7p5t_AO_${vt}VT_${process}_nldm_211120.lib.gz
+            read_liberty -corner $corner $library/asap7sc7p5t_INVBUF_${vt}VT_${process}_nldm_220122.lib.gz
+            read_liberty -corner $corner $library/asap7sc7p5t_OA_${vt}VT_${process}_nldm_211120.lib.gz
+            read_liberty -corner $corner $library/asap7sc7p5t_SIMPLE_${vt}VT_${process}_nldm_211120.lib.gz
+            read_liberty -corner $corner $library/asap7sc7p5t_SEQ_${vt}VT_${process}_nldm_220123.lib
+        }
+        foreach cell $macro_cells {
+            read_liberty -corner $corner $library/$cell.lib
+        }
+    }
+}
+
+proc read_constraints {} {
+    global platform_dir sdc_file dont_use_cells
+    read_sdc $sdc_file
+    source $platform_dir/setRC.tcl
+    set_dont_use $dont_use_cells
+}
+
+proc options {settings} {
+    concat {*}[lmap {key value} $settings { list -$key $value }]
+}
+
+# Behind the clock tree the port budgets count from the tree's mean arrival, so the constraints
+# are read with ::clock_tree_built set.
+proc open_stage {name {tree_built 0}} {
+    global build_dir
+    read_libraries
+    read_db $build_dir/$name.odb
+    set ::clock_tree_built $tree_built
+    read_constraints
+}
+
+# the clock port behind a clock net, through buffers, inverters and clock gates, and whether a gate
+# lies on the way
+proc clock_source {net} {
+    set gated 0
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            return [list [$bterm getName] $gated]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            set gated 1
+            set net [[$inst findITerm CLK] getNet]
+            continue
+        }
+        set inputs [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        if {[llength $inputs] != 1} {
+            break
+        }
+        set net [[lindex $inputs 0] getNet]
+    }
+    return [list "" $gated]
+}
+
+proc save_stage {name} {
+    global build_dir
+    write_db $build_dir/$name.odb
+    write_def $build_dir/$name.def
+}
+
+# Clock arrival at register and RAM clock pins by corner, midway between early and late as the port
+# budgets count it, and the slews at those pins against the limit at the typical corner.
+proc report_clock_pins {file} {
+    global corners clock_pin_slew_limit macro_cells
+    set handle [open $file w]
+    puts $handle [format "%-9s %-8s %-9s %5s %8s %8s %8s %8s" clock corner pins count first mean last "max slew"]
+    set over 0
+    foreach clock [get_clocks *] {
+        set name [get_name $clock]
+        set pins [all_registers -clock $clock -clock_pins]
+        foreach corner [dict keys $corners] {
+            set rows {}
+            foreach pin $pins {
+                set inst [$pin instance]
+                if {[string match ICG* [get_property $inst ref_name]]} continue
+                set kind [expr {[get_property $inst ref_name] in $macro_cells ? "RAMs" : "registers"}]
+                with_output_to_variable arrival { report_arrival -scene $corner -digits 2 $pin }
+                with_output_to_variable slew { report_slews -scenes $corner $pin }
+                if {![regexp {\(\S+ \^\) r ([\d.]+):([\d.]+)} $arrival -> early late]} continue
+                regexp {\^ [\d.]+:([\d.]+) v [\d.]+:([\d.]+)} $slew -> rise fall
+                dict lappend rows $kind [list [expr {($early + $late) / 2.0}] [expr {max($rise, $fall)}] [get_full_name $pin]]
+            }
+            dict for {kind values} $rows {
+                set times [lmap value $values { lindex $value 0 }]
+                set slews [lsort -real -index 1 $values]
+                puts $handle [format "%-9s %-8s %-9s %5d %8.1f %8.1f %8.1f %8.1f" $name $corner $kind [llength $values] \
+                    [tcl::mathfunc::min {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+                    [tcl::mathfunc::max {*}$times] [lindex $slews end 1]]
+                if {$corner eq "typical"} {
+                    foreach value $values {
+                        if {[lindex $value 1] > $clock_pin_slew_limit} {
+                            puts $handle "  slew [lindex $value 1] over $clock_pin_slew_limit ps at [lindex $value 2]"
+                            incr over
+                        }
+                    }
+                }
+            }
+        }
+    }
+    puts $handle "clock pins over the typical slew limit of $clock_pin_slew_limit ps: $over"
+    close $handle
+}

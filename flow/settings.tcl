@@ -1,0 +1,103 @@
+# design and platform
+set design maracas
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set build_dir [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "build/pnr"}]
+set report_dir $build_dir/reports
+set netlist [expr {[info exists ::env(PNR_NETLIST)] ? $::env(PNR_NETLIST) : "build/syn/maracas.v"}]
+set sdc_file [expr {[info exists ::env(PNR_SDC)] ? $::env(PNR_SDC) : "constraints/maracas.sdc"}]
+set thread_count 8
+
+# libraries, RVT and LVT as synthesis maps them
+set thresholds {R L}
+set corners {slow SS fast FF typical TT}
+set macro_cells {fakeram_256x128 fakeregfile_128x64}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLLx* SDF* ICG*}
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set tie_low_cell TIELOx1_ASAP7_75t_R
+set filler_cells [concat {*}[lmap vt $thresholds { lmap cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { string cat $cell _ASAP7_75t_ $vt } }]]
+
+# floorplan
+set starting_utilization 0.52
+set aspect_ratio 3.5
+# The margin is a whole number of 8-row steps (2.16 um), so rows, the macros' M4 pins and the
+# core's top edge share one grid.
+set core_margin 2.16
+set floorplan_step 2.16
+set macro_step 0.432
+set macro_halo 1.08
+set patch_channel 13.824
+set template_channel 7.776
+set template_gap 10.8
+set patch_back_gap 0.096
+set m5_pitch 0.048
+set m5_offset 0.012
+
+# macro instances, found by pattern in the netlist
+set patch_ram_cell fakeram_256x128
+set patch_ram_pattern {patch_list\D*(\d)\D*patch_bank\D*(\d)}
+set template_ram_cell fakeregfile_128x64
+set template_ram_pattern {template_half\D*(\d)}
+
+# pins
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+set centre_pin_share 0.40
+set patch_pin_overhang 4.0
+
+# power grid
+set rail_width 0.018
+set strap_m5 {width 0.120 spacing 0.072 pitch 5.400 offset 0.300}
+set strap_m6 {width 0.288 spacing 0.096 pitch 5.400 offset 0.513}
+set strap_m7 {width 0.288 spacing 2.412 pitch 5.400 offset 1.000}
+set template_strap_m5 {width 0.120 spacing 0.072 pitch 1.080 offset 0.300}
+set template_strap_m6 {width 0.288 spacing 0.096 pitch 2.160 offset 0.513}
+set patch_strap_m5 {width 0.120 spacing 0.072 pitch 4.000 offset 1.000}
+set patch_strap_m6 {width 0.288 spacing 0.096 pitch 4.000 offset 1.000}
+# The deck wants 45 nm between V6 cuts, where the via rule leaves 34.
+set via6_cut_pitch {0.340 0.080}
+# pitch of the top level's M8 straps of each supply, which feed the block where they cross its M7
+set top_m8_pitch 10.0
+set top_m8_offset 2.5
+
+# Routing stays within M7. M1 holds the cells' own wiring, and a signal routed on it broke the
+# deck's V0 rule at a cell contact, so signals start on M2.
+set signal_layers M2-M7
+set clock_layers M2-M7
+
+# scan
+set scan_chains 24
+set scan_ring_chain 0
+set scan_chain_limit 500
+set scan_flop {DFFHQNx(\d)_ASAP7_75t_(\w+)}
+set scan_cell {SDFHx%s_ASAP7_75t_%s}
+set synchronizer_first_stage {*sync[./]first*}
+
+# placement
+set place_density 0.60
+set place_seed 1
+
+# clock tree
+# LVT clock buffers keep the insertion delay, and with it the 5% derate on the tree, short.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set macro_clock_buffer BUFx8_ASAP7_75t_L
+set macro_clock_lead 80
+set macro_clock_tolerance 10
+set macro_buffer_delay 35
+set macro_distance_cost 0.5
+set clock_max_skew 30
+set clock_max_slew 55
+set clock_pin_slew_limit 60
+set clock_wire_layer M5
+set hold_margin 5
+# The platform bars the slow HB cells along with every *xp* cell, but they pad hold with far fewer cells.
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# routing
+set layer_adjustment {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+set detailed_route_iterations 64
+
+# sign-off views
+set layout_picture_width 2400
