@@ -11,7 +11,7 @@ PNR_KLAYOUT ?= klayout
 PNR_COMMON := flow/settings.tcl flow/open.tcl
 PNR_ENV := PNR_DIR=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC)
 
-.PHONY: pnr pnr-floorplan pnr-scan pnr-place pnr-cts pnr-route pnr-gds pnr-picture pnr-early-def FORCE
+.PHONY: pnr pnr-floorplan pnr-scan pnr-place pnr-check pnr-cts pnr-route pnr-gds pnr-picture FORCE
 FORCE:
 
 pnr: pnr-gds pnr-picture
@@ -23,14 +23,19 @@ pnr-route: $(PNR_DIR)/5_route.odb
 pnr-gds: $(PNR_DIR)/final.gds
 pnr-picture: $(PNR_DIR)/final.png
 
-# stage name, inputs, script
-define pnr_stage
+# checksums of a step's inputs, rewritten only when they change: name, inputs
+define pnr_sum
 $(PNR_DIR)/$(1).sum: $(2) FORCE
 	@mkdir -p $(PNR_DIR)
 	@sha256sum $(2) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
 
-$(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).sum
+# stage name, inputs, script, further outputs
+define pnr_stage
+$(call pnr_sum,$(1),$(2))
+
+$(PNR_DIR)/$(1).odb $(4) &: $(PNR_DIR)/$(1).sum
 	@echo "layout stage $(1)"
 	@start=$$$$(date +%s); \
 	$(PNR_ENV) $(PNR_TOOL) -exit $(3) > $(PNR_DIR)/$(1).log 2>&1 \
@@ -38,24 +43,29 @@ $(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).sum
 	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" >> $(PNR_DIR)/run_times.txt
 endef
 
-$(eval $(call pnr_stage,1_floorplan,flow/floorplan.tcl $(PNR_COMMON) $(PNR_NETLIST) $(PNR_SDC),flow/floorplan.tcl))
-$(eval $(call pnr_stage,2_scan,flow/scan_swap.tcl $(PNR_COMMON) $(PNR_SDC) $(PNR_DIR)/1_floorplan.odb,flow/scan_swap.tcl))
-$(eval $(call pnr_stage,3_place,flow/place.tcl flow/scan_stitch.tcl $(PNR_COMMON) $(PNR_SDC) $(PNR_DIR)/2_scan.odb,flow/place.tcl))
-$(eval $(call pnr_stage,4_cts,flow/cts.tcl $(PNR_COMMON) $(PNR_SDC) $(PNR_DIR)/3_place.odb,flow/cts.tcl))
-$(eval $(call pnr_stage,5_route,flow/route.tcl $(PNR_COMMON) $(PNR_SDC) $(PNR_DIR)/4_cts.odb,flow/route.tcl))
+$(eval $(call pnr_stage,1_floorplan,flow/floorplan.tcl $(PNR_COMMON) $(PNR_NETLIST) $(PNR_SDC),flow/floorplan.tcl,\
+	$(PNR_DIR)/1_floorplan.def $(PNR_DIR)/feed_points.toml))
+$(eval $(call pnr_stage,2_scan,flow/scan_swap.tcl $(PNR_COMMON) $(PNR_SDC) $(PNR_DIR)/1_floorplan.odb,flow/scan_swap.tcl,$(PNR_DIR)/2_scan.def))
+$(eval $(call pnr_stage,3_place,flow/place.tcl flow/scan_stitch.tcl $(PNR_COMMON) $(PNR_SDC) $(PNR_DIR)/2_scan.odb,\
+	flow/place.tcl,$(PNR_DIR)/3_place.def $(PNR_DIR)/scan_chains.tsv))
+$(eval $(call pnr_stage,4_cts,flow/cts.tcl $(PNR_COMMON) $(PNR_SDC) $(PNR_DIR)/3_place.odb,flow/cts.tcl,$(PNR_DIR)/4_cts.def))
+$(eval $(call pnr_stage,5_route,flow/route.tcl $(PNR_COMMON) $(PNR_SDC) $(PNR_DIR)/4_cts.odb $(PNR_DIR)/scan_chains.tsv,\
+	flow/route.tcl,$(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final.sdc))
 
-# outputs written by the stages beside their databases
-$(PNR_DIR)/1_floorplan.def $(PNR_DIR)/feed_points.toml: $(PNR_DIR)/1_floorplan.odb
-$(PNR_DIR)/3_place.def $(PNR_DIR)/scan_chains.tsv: $(PNR_DIR)/3_place.odb
-$(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final.sdc: $(PNR_DIR)/5_route.odb
+# placed design held to its constraints, macros and supplies, as CI runs it
+pnr-check: $(PNR_DIR)/3_place.odb
+	$(PNR_ENV) $(PNR_TOOL) -exit flow/check_place.tcl > $(PNR_DIR)/3_place_checks.log 2>&1 \
+		|| { tail -20 $(PNR_DIR)/3_place_checks.log; exit 1; }
 
 # GDS: the cells' layouts merged into the routed DEF
-$(PNR_DIR)/final.gds: $(PNR_DIR)/final.def flow/gds_merge.py flow/settings.tcl
+$(eval $(call pnr_sum,final_gds,$(PNR_DIR)/final.def flow/gds_merge.py flow/settings.tcl))
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final_gds.sum
 	$(PNR_KLAYOUT) -zz -rd layout_def=$(PNR_DIR)/final.def -rd layout_gds=$@ -r flow/gds_merge.py \
 		> $(PNR_DIR)/final_gds.log 2>&1 || { tail -20 $(PNR_DIR)/final_gds.log; exit 1; }
 
 # layout picture
-$(PNR_DIR)/%.png: $(PNR_DIR)/%.def flow/picture.tcl
-	PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
-		$(PNR_PICTURE_TOOL) -exit flow/picture.tcl > $(PNR_DIR)/$*_picture.log 2>&1 \
-		|| { tail -20 $(PNR_DIR)/$*_picture.log; exit 1; }
+$(eval $(call pnr_sum,final_png,$(PNR_DIR)/final.def flow/picture.tcl flow/settings.tcl))
+$(PNR_DIR)/final.png: $(PNR_DIR)/final_png.sum
+	PICTURE_DEF=$(PNR_DIR)/final.def PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+		$(PNR_PICTURE_TOOL) -exit flow/picture.tcl > $(PNR_DIR)/final_picture.log 2>&1 \
+		|| { tail -20 $(PNR_DIR)/final_picture.log; exit 1; }
