@@ -1,31 +1,55 @@
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.DEFAULT_GOAL := synth
+.DEFAULT_GOAL := final
 
 include tools/tools.mk
+include tools/pnr.mk
+include tools/views.mk
+include scripts/checks.mk
 
 SIGNOFF_CONFIG := signoff/maracas.toml
 SIGNOFF_CORES := 8
+SIGNOFF_OUT := build/signoff/maracas
 
-.PHONY: synth equiv floorplan place cts route final bench signoff signoff-early ci
+.PHONY: synth equiv floorplan place cts route final bench signoff signoff-early signoff-checks ci
 
+# flow
 synth: $(SYNTH_NETLIST)
+
+floorplan: pnr-floorplan
+
+place: pnr-place
+
+cts: pnr-cts
+
+route: pnr-route
+
+final: pnr views
 
 equiv: $(EQUIV_RESULT)
 
-floorplan place cts route final:
-	@echo "$@: the layout stages are not written yet" >&2
-	@exit 1
-
+# sign-off command, whole, then the project's own checks on the routed design
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only design,bench --out build/signoff-bench
 
 signoff: final
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)
+	$(MAKE) signoff-checks
 
-signoff-early: $(SYNTH_NETLIST)
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(SYNTH_NETLIST) --out build/signoff-early
+signoff-checks: final bench-local
+	$(MAKE) -k check-xcheck check-latency check-ir check-slvt check-floorplan check-scan check-timing \
+		CHECK_NETLIST=build/pnr/final.v CHECK_PLACED_DEF=build/pnr/final.def \
+		CHECK_SCAN_NETLIST=build/pnr/final.def CHECK_TIMING_DEF=build/pnr/final.def \
+		CHECK_SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json \
+		CHECK_TIMING_OPTIONS="--parasitics extract --propagated"
 
+signoff-early: pnr-place
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early build/pnr/3_place.def --out build/signoff-early
+
+# CI: function checks, the flow through global placement with its checks, equivalence of the
+# synthesized netlist, the early sign-off run, and the project's checks on their bad inputs
 ci:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff-ci
-	$(MAKE) synth equiv signoff-early
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/ci/function
+	$(MAKE) synth equiv pnr-place pnr-check
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early build/pnr/3_place.def --out build/ci/early
+	$(MAKE) check-floorplan check-xcheck check-cases
