@@ -5,6 +5,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
+source [file join [file dirname [info script]] clone.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # every switching port meets a buffer of its own, scan ports included now that they are stitched

@@ -20,6 +20,7 @@ set filler_cells [concat {*}[lmap vt $thresholds { lmap cell {FILLERxp5 FILLER D
 
 # floorplan
 set starting_utilization 0.52
+# The slot at the top is 3.5:1, so the die holds that ratio and the core is the die less the margin.
 set aspect_ratio 3.5
 # The margin is a whole number of 8-row steps (2.16 um), so rows, the macros' M4 pins and the
 # core's top edge share one grid.
@@ -77,6 +78,21 @@ set synchronizer_first_stage {*sync[./]first*}
 # placement
 set place_density 0.60
 set place_seed 1
+
+# Register cloning. A lane group is the interpolator lanes of one list that lie together: global
+# placement puts lanes 0 to 3 of each list south of lanes 4 to 7, about 15 um apart, so each list
+# gives two groups. A register whose loads reach more than one group gets a copy for each further
+# group, named with the suffix _clone and the group's index here. The SAD's lanes form no group:
+# placement interleaves lanes 0 to 3 and 4 to 7 of the sum across the same 90 um, so a copy of the
+# template select for lanes 4 to 7 spread its loads as wide as the register did (89.7 against
+# 89.8 um), and the select has over 90 ps of placed slack.
+set lane_groups {
+    {{list 0 lanes 0-3} {^read_list\[0\]\.interp_lane\[[0-3]\]\.}}
+    {{list 0 lanes 4-7} {^read_list\[0\]\.interp_lane\[[4-7]\]\.}}
+    {{list 1 lanes 0-3} {^read_list\[1\]\.interp_lane\[[0-3]\]\.}}
+    {{list 1 lanes 4-7} {^read_list\[1\]\.interp_lane\[[4-7]\]\.}}
+}
+set clone_suffix _clone
 
 # clock tree
 # LVT clock buffers keep the insertion delay, and with it the 5% derate on the tree, short.
