@@ -15,7 +15,7 @@ STARTING_UTILIZATION_PCT = 52.0
 # routing add at most about 7 points, so above 60% the design has outgrown its outline.
 UTILIZATION_BAND_PCT = (50.0, 60.0)
 ASPECT_RATIO = 3.5
-ASPECT_TOLERANCE = 0.1
+ASPECT_TOLERANCE = 0.01
 CHANNEL_UM = 5.0
 # macros are snapped to their own grid, so edges and mirror positions are held to half a micron
 PLACE_TOLERANCE_UM = 0.5
@@ -106,11 +106,13 @@ class Checker:
     def outline(self):
         left, bottom, right, top = self.core
         width, height = self.um(right - left), self.um(top - bottom)
-        ratio = width / height
-        self.report.line("core %.3f x %.3f um, die %.3f x %.3f um" % (width, height, self.um(self.design.die[2] - self.design.die[0]),
-                                                                 self.um(self.design.die[3] - self.design.die[1])))
+        die_width = self.um(self.design.die[2] - self.design.die[0])
+        die_height = self.um(self.design.die[3] - self.design.die[1])
+        self.report.line("core %.3f x %.3f um, die %.3f x %.3f um" % (width, height, die_width, die_height))
+        # the top places the die, so the die holds the slot's aspect ratio
+        ratio = die_width / die_height
         self.result(abs(ratio - ASPECT_RATIO) <= ASPECT_TOLERANCE,
-                    "core aspect ratio %.3f (%.1f within %.1f)" % (ratio, ASPECT_RATIO, ASPECT_TOLERANCE))
+                    "die aspect ratio %.3f (%.1f within %.2f)" % (ratio, ASPECT_RATIO, ASPECT_TOLERANCE))
 
         areas = collections.Counter()
         unplaced = []
