@@ -415,28 +415,31 @@ Outline
 ~~~~~~~
 
 The outline follows from the synthesized netlist, the macros, the starting utilization of 52%
-and the aspect ratio of 3.5:1. The standard cells of the netlist cover 4,470.5 um2, which is
-the 16,028.4 um2 of the synthesis area report (``build/syn/area.txt``) less the 11,557.9 um2
-that the macros' Liberty views state. The macros' LEF outlines cover 11,797.6 um2 (eight of
-16.72 x 84.0 um and two of 8.36 x 33.6 um). Widths and heights are rounded up to steps of
-2.16 um, eight rows of 0.27 um, so that rows, the macros' M4 pins and the core's top edge share
-one grid, and the same step is kept as the margin between core and die.
+and the aspect ratio of 3.5:1, which the die holds because the die is what the top places. The
+standard cells of the netlist cover 4,470.5 um2, which is the 16,028.4 um2 of the synthesis area
+report less the 11,557.9 um2 that the macros' Liberty views state. The macros' LEF outlines
+cover 11,797.6 um2 (eight of 16.72 x 84.0 um and two of 8.36 x 33.6 um). Widths and heights
+are whole steps of 2.16 um, eight rows of 0.27 um, so that rows, the macros' M4 pins and the
+core's top edge share one grid, and one step is kept as the margin between core and die. A die
+width of exactly 3.5 times its height is a whole number of steps only when the height is an
+even number of steps, so the die height goes up in steps of 4.32 um until the core, the die
+less the margin, holds the needed area.
 
 =====================  ===============  ===================================================
 Quantity               Value            Derivation
 =====================  ===============  ===================================================
 needed core area       31,284.9 um2     (4,470.5 + 11,797.6) um2 / 0.52
-core width             332.64 um        sqrt(31,284.9 x 3.5) = 330.9 um, rounded up
-core height            95.04 um         332.64 um / 3.5, rounded up
-core area              31,614.1 um2     51.5% filled at the start
-die                    336.96 x 99.36   core plus the 2.16 um margin on each side
-                       um
-die area               33,480.3 um2     aspect 3.39:1, the core's 3.5:1 with the margin
+die height             99.36 um         46 steps; 95.04 um (44 steps) leaves a core of
+                                        328.32 x 90.72 um = 29,785 um2, too small
+die width              347.76 um        3.5 x 99.36 um, 161 steps
+die area               34,553.4 um2     aspect 3.5:1
+core width             343.44 um        die width less 2 x 2.16 um
+core height            95.04 um         die height less 2 x 2.16 um
+core area              32,640.5 um2     49.8% filled at the start
 =====================  ===============  ===================================================
 
-The floorplan stage computes the same figures from the netlist (``build/pnr/1_floorplan.log``
-and ``build/pnr/reports/1_floorplan_size.txt``), and the sign-off run t1 measures the same die
-and core. After routing, cells, taps and macros fill 56.3% of the core (sign-off run t1).
+The floorplan stage computes the same figures from the netlist and prints them in its log, and
+the sign-off run r04 (runs/r04_routed_signoff.rst) measures the same die and core.
 
 Macros
 ~~~~~~
@@ -447,7 +450,7 @@ they share the write data and the buffer select of the read data, and the two ba
 stand back to back. List 1 is the mirror image of list 0 about the core's centre line, true
 to within the shift of under one M5 pitch (48 nm) that puts each RAM's pin column between two
 M5 tracks, because the router cannot drop vias onto pins at their 144 nm pitch. The places are
-those of the current floorplan (``build/pnr/1_floorplan.log``), with the patch RAMs numbered
+those that the floorplan stage printed for run r04, with the patch RAMs numbered
 2 x buffer + bank. The two template RAMs stand 7.776 um apart, their pins facing each other.
 
 =================  ============  ================  ==============  ================
@@ -456,7 +459,7 @@ Macros             West to east  x um              y um            Orientation
 template RAMs      0, 1          2.20 to 26.72     63.60 to 97.20  0 mirrored, 1 R0
 list 0 patch RAMs  0, 2, 1, 3    37.62 to 132.33   13.20 to 97.20  each pair faces
                                                                    its channel
-list 1 patch RAMs  3, 1, 2, 0    204.66 to 299.37  13.20 to 97.20  each pair faces
+list 1 patch RAMs  3, 1, 2, 0    215.46 to 310.17  13.20 to 97.20  each pair faces
                                                                    its channel
 =================  ============  ================  ==============  ================
 

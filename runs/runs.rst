@@ -1,0 +1,20 @@
+Runs
+====
+
+Each run that decided something, with the commit of the files it ran. Slack is at the slow
+corner (SS) in ``func`` for setup and at the fast corner (FF) for hold. Records of each run are
+in this folder.
+
+=====  =========  ====================  ========  =====  ========  ========  ======  ==============
+Run    Commit     Stage                 WNS ps    TNS    Hold ps   Overflow  DRC     Core um2, util
+=====  =========  ====================  ========  =====  ========  ========  ======  ==============
+r01    49d6812    synthesis             +1 (est)  0      n/a       n/a       n/a     n/a
+r02    6edccd1    placement             +40.3     0      n/a       n/a       n/a     31,614
+r03    6edccd1    routed, sign-off      +41.5     0      +5.1      0         0       31,614, 55.4%
+r04    5369b7f    routed, sign-off      +32.4     0      +10.7     0         0       32,641, 53.8%
+=====  =========  ====================  ========  =====  ========  ========  ======  ==============
+
+r01: runs/r01_first_synthesis.rst. r02: runs/r02_first_layout.rst. r03:
+runs/r03_first_full_signoff.rst. r04: runs/r04_routed_signoff.rst. The r03 layout was made on
+flow files committed in 6edccd1, before the 3.5:1 die and the cloning; r04 is the layout of
+the README's status table.
