@@ -93,7 +93,7 @@ First review
        two-entry skid registers.
      - ``test=result_ready``: ``res_ready`` held high over back-to-back results, toggled
        every cycle and random. Routed timing of the ``res_ready`` paths in the sign-off check
-       slack (223 ps of setup slack at SS in the run t1).
+       slack (met at SS in the run r04, whose worst path anywhere had +32.4 ps).
    * - DR-10
      - medium
      - The grid was held to the whole 3% from ideal feed points, though the top's own drop
@@ -101,13 +101,13 @@ First review
      - Feed points at the top's M8 crossings, design target 2% under the 3% limit, denser
        straps over the template macros.
      - Sign-off check ir with the feed points of the integration notes, and the project's
-       IR share check on its report. The run t1 fed the M7 pins instead.
+       IR share check on its report: 0.98% on VDD and 1.15% on VSS in the run r04.
    * - DR-11
      - low
      - The widest long bus is the 128-bit template copy from the west edge to the centre.
      - Routed on M6 and M7 over the list 0 macros, with a register stage midway if needed.
-     - The project's placed-timing check, template path: the copy's two segments had 537 and
-       595 ps of slack on the placed layout (``build/checks/template_path.txt``).
+     - The project's placed-timing check, template path: the copy's two segments had 664.7 and
+       721.6 ps of slack on the routed layout of the run r04.
    * - DR-12
      - low
      - The unit estimates summed to 32,600 and the window adds about 900 cells.
@@ -152,11 +152,13 @@ Second reading
        no snapshot until that reset has ended.
      - Every run reads ``ERROR`` as zero after power-up, ``test=malformed`` from flops at all
        ones and ``test=registers`` from random values. Sign-off gatesim repeats every run from
-       three random starts and from all ones.
+       three random starts and from all ones. The four-state check reads all 16 ring
+       addresses after power-up and fails on any unknown read data bit.
    * - DR-16
      - medium
      - Nothing held the block to its 2% share of the IR-drop limit, so a block at 2.8% would
        pass and the top's own 1% would take cells to 3.8%.
      - A project check fails when the drop that sign-off reports exceeds 2% on either rail;
        the 3% limit stays as it is.
-     - The project's IR share check on the sign-off report.
+     - The project's IR share check on the sign-off report (1.15% worst in the run r04), seen to
+       fail on a report of 2.41%.

@@ -1,8 +1,8 @@
 MARACAS-ARMC integration notes
 ==============================
 
-MARACAS-ARMC is hardened flat as the level ``maracas``, a die of 336.96 x 99.36 um whose core
-has the 3.5:1 aspect of its slot in the transcoder. The reference fetch engine lies to the
+MARACAS-ARMC is hardened flat as the level ``maracas``, a die of 347.76 x 99.36 um with the 3.5:1
+aspect of its slot in the transcoder. The reference fetch engine lies to the
 north, the mode decision unit to the south, the reconstruction loop's template stream enters
 at the west end and the register ring at the east end. The transcoder places one instance in
 each of its four encoding pipelines. Inside are ten SRAM macros, the core logic on ``clk`` at
@@ -22,7 +22,7 @@ The chip team receives these views of one routed database:
 View     Content
 =======  ==============================================================================
 GDS      the routed block with every cell's layout merged in
-LEF      the abstract: outline of 336.96 x 99.36 um, signal pins at the die edge and
+LEF      the abstract: outline of 347.76 x 99.36 um, signal pins at the die edge and
          the supply pins on M7
 Liberty  timing of every port at the SS, TT and FF corners (paths through the macros
          are estimates)
@@ -44,7 +44,7 @@ Figure               Value       Condition                    Source
 ===================  ==========  ===========================  =================================
 candidate latency L  17 cycles   32x32                        ``FIGURE latency_cycles``, bench
                                                               run ``+test=workload``, sign-off
-                                                              run fn1 (``build/so/fn1.log``)
+                                                              run r04
 result interval      256 cycles  mean over a steady stream    ``FIGURE block_cycles``, the same
                                  of 32x32 blocks with eight   run
                                  candidates, patches at full
@@ -52,9 +52,9 @@ result interval      256 cycles  mean over a steady stream    ``FIGURE block_cyc
 search time Tsearch  200 cycles  32x32, eight candidates      ``CYCLES`` in bench runs
                                                               ``+test=workload`` and
                                                               ``+test=directed``, sign-off run
-                                                              fn1
+                                                              r04
 result time          212 cycles  from the last input beat to  bench run ``+test=directed``,
-                                 ``res_valid``, idle engine,  sign-off run fn1
+                                 ``res_valid``, idle engine,  sign-off run r04
                                  32x32, eight candidates
 ===================  ==========  ===========================  =================================
 
@@ -62,15 +62,15 @@ Clocks and resets
 -----------------
 
 The two clocks are asynchronous to each other. Insertion delays are the mean clock arrival at
-the registers in the sign-off run t1 (``build/so/t1/report.json``). In that run the registers
-on port paths lay within 21 ps of the mean at SS, against the 47 ps that sign-off allows.
+the registers in the sign-off run r04. In that run the registers
+on port paths lay within 16.6 ps of the mean at SS, against the 47 ps that sign-off allows.
 
 ============  ==================  ===========================  ====================  =====
 Port          Period              Setup and hold uncertainty   Mean insertion at SS  Edge
 ============  ==================  ===========================  ====================  =====
-``clk``       943 ps (``func``),  28 ps (300 ps in ``shift``)  261 ps                south
+``clk``       943 ps (``func``),  28 ps (300 ps in ``shift``)  259 ps                south
               10 ns (``shift``)   and 10 ps
-``ring_clk``  10 ns               300 ps and 10 ps             67 ps                 east
+``ring_clk``  10 ns               300 ps and 10 ps             64 ps                 east
 ============  ==================  ===========================  ====================  =====
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous and active low, and each is synchronized inside
@@ -100,8 +100,8 @@ the next edge. An output budget is the time that the top needs before the next e
 block's output may change right after the arrival. The block's share is the period less the
 budget and the setup uncertainty. Every output comes from a register, and every input stream
 lands in a two-entry skid register. ``res_ready`` is the exception among the inputs, because it
-acts on the result queue in the cycle in which it is high. Its paths had 223 ps of setup slack
-at SS within its share in the sign-off run t1. The constraints (``constraints/maracas.sdc``) set
+acts on the result queue in the cycle in which it is high. Its paths met setup at SS within its share in the
+sign-off run r04, whose worst setup slack over all paths was +32.4 ps. The constraints (``constraints/maracas.sdc``) set
 the budgets below, drive every input from ``BUFx4_ASAP7_75t_R`` and load every output with
 5 fF.
 
@@ -128,8 +128,9 @@ the block's own constraints and need nothing from the top.
 Pins
 ----
 
-The pins lie on the die edge, on the layers below, as placed by the current floorplan
-(``build/pnr/reports/1_floorplan_pins.txt`` and ``build/pnr/1_floorplan.log``). Coordinates are
+The pins lie on the die edge, on the layers below, as placed by the floorplan of an earlier
+layout on a die 10.8 um narrower; the 3.5:1 floorplan of run r04 keeps the edges and layers,
+and its pin places are printed by the floorplan stage. Coordinates are
 in the block's frame, with the origin at the die's south-west corner.
 
 =====  ==================================================================  =====  ===================
@@ -156,15 +157,14 @@ The supply pins are the block's M7 straps. They run north-south over the whole c
 at x = 5.86 + 5.4 k um (61 straps). The top must run its M8 straps of each supply east-west
 across the block every 10.0 um, VDD at y = 2.5 + 10 k um and VSS at y = 7.5 + 10 k um, and
 connect them to every M7 strap of the same supply that they cross. This gives 610 VDD and 558
-VSS feed points, which the floorplan stage lists in ``build/pnr/feed_points.toml`` from the
+VSS feed points, which the floorplan stage lists and signoff/feed_points.toml holds from the
 flow's settings (``top_m8_pitch`` and ``top_m8_offset`` in ``flow/settings.tcl``). The block
 uses no M8 or M9, so the top's straps and wires can cross it freely.
 
 The specification limits the static IR drop to 3% of the supply on each rail, from the top's
 supply to the cells. The block's grid is designed to 2% from the feed points to its cells, so
-the top's own drop to the feed points must stay within the remaining 1%. The sign-off run t1
-measured 0.73% on VDD and 1.03% on VSS, fed over the M7 pins rather than at the feed points.
-That run also gave 78.8 mW for the block at the TT corner on the testbench's workload, 63.1 mW
+the top's own drop to the feed points must stay within the remaining 1%. The sign-off run r04
+measured 0.98% on VDD and 1.15% on VSS, fed at these points. That run also gave 77.8 mW for the block at the TT corner on the testbench's workload, 63.1 mW
 of it in the macros. Both figures are estimates, because the macros' views are typical only
 and their power is the specification's 3 mW for each patch RAM and 1.5 mW for each template
 RAM.
@@ -175,18 +175,19 @@ Scan
 The block has full scan in 24 chains, with ``scan_en``, ``scan_in[23:0]`` and
 ``scan_out[23:0]`` on the east edge. ``scan_en`` high selects shift in every scan flop and
 opens every clock gate, and both clocks then run at 10 ns. ``scan_en`` must be low in
-functional mode. The chains of the current placement (``build/pnr/scan_chains.tsv``) are:
+functional mode. The chains of the layout of run r04 are:
 
 =======  ============  =============================
 Chains   Clock         Flops
 =======  ============  =============================
 0        ``ring_clk``  119
-1 to 23  ``clk``       307 to 310 each, 7,085 in all
+1 to 23  ``clk``       310 or 311 each, 7,141 in all
 =======  ============  =============================
 
-Every scan flop has only an inverted output, so chains 0, 15, 16 and 23, whose lengths are odd,
+Every scan flop has only an inverted output, so chain 0 and the chains of 311 flops, whose
+lengths are odd,
 return the complement of the bits shifted in. The order and the flops of each chain are listed
-in the same file, and the specification gives the stitching in its section Scan chains.
+in the placement stage's chain list, and the specification gives the stitching in its section Scan chains.
 
 Register ring
 -------------
@@ -205,17 +206,8 @@ description, sections Register ring and Ring registers.
 Not yet signed off
 ------------------
 
-The block is not signed off. The integrator completes this section from the sign-off results
-of the design that is handed off. When these notes were written, the open items were these:
-
-* The latest full sign-off run (t1, ``build/so/t1.log``), made on an earlier routed layout,
-  fails the electrical check because 53 ports meet logic with no buffer between, and it did
-  not run lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure,
-  crossings, frozen, drc, lvs, rebuilt, levels, goals, faults and record. Design, bench and
-  coverage passed in the run fn1, and mutants and gatesim in the run mut1.
-* The sign-off configuration does not yet name the feed points as the supplies of the IR-drop
-  check, and the project's 2% check has not yet run on a sign-off report
-  (``build/checks/ir_drop.txt``).
-* The Makefile does not yet build the LEF, Liberty and SPEF views.
-* The scan shift simulation passed on an earlier placement (``build/checks/scan_shift.txt``),
-  whose chains differ in length from the current ones.
+The block is not signed off. The whole sign-off run r04 on the routed layout passed every
+check but ``rtl``, whose random runs differ from the RTL only at registers fed by cloned
+registers; that item stands in the project's pending list as a fault of the check, with the
+equivalence proofs that stand in for it (see the README). The DRC deck ran on 70 of the die's
+350 windows, and power and IR drop are estimates because the macros' views are typical only.
