@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 100000
+cells = 50000
 
 [limits]
 ir_drop_pct = 3
@@ -74,3 +74,8 @@ max = 256
 [[goal]]
 figure = "macro_area_um2"
 min = 11797
+
+# outline: 52% starting utilization of the core at 3.5:1, with a 2.16 um core margin
+[[goal]]
+figure = "die_area_um2"
+max = 33160
