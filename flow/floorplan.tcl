@@ -21,19 +21,34 @@ foreach inst [$block getInsts] {
 set needed_area [expr {($cell_area + $macro_area) / $starting_utilization}]
 
 # The top sees the die, so the die holds the aspect ratio and the core is the die less the margin.
-# Height and width are whole steps, the width exactly the aspect ratio times the height.
-set steps 1
-while 1 {
-    set die_height [expr {$steps * $floorplan_step}]
-    set die_width [expr {$aspect_ratio * $die_height}]
-    set width_steps [expr {$die_width / $floorplan_step}]
-    set core_width [expr {$die_width - 2 * $core_margin}]
-    set core_height [expr {$die_height - 2 * $core_margin}]
-    if {abs($width_steps - round($width_steps)) < 1e-6 && $core_width * $core_height >= $needed_area} {
-        break
+# The die height that gives the needed core area exactly at the aspect ratio is rounded to the
+# nearest whole step (eight rows), which keeps rows, the macros' M4 pins and the core's top edge on
+# one grid; the width is the aspect ratio times the height, a whole number of sites for any step
+# count. Rounding to the nearest step, not up, keeps the start within a fraction of a point of the
+# starting utilization either way.
+set a $aspect_ratio
+set m [expr {2.0 * $core_margin}]
+set b [expr {-($a + 1.0) * $m}]
+set c [expr {$m * $m - $needed_area}]
+set exact_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
+set steps [expr {round($exact_height / $floorplan_step)}]
+set die_height [expr {$steps * $floorplan_step}]
+set die_width [expr {$aspect_ratio * $die_height}]
+set site_width 0
+foreach lib [[ord::get_db] getLibs] {
+    set found [$lib findSite $site]
+    if {$found ne "NULL" && $found ne ""} {
+        set site_width [expr {[$found getWidth] / 1000.0}]
     }
-    incr steps
 }
+if {$site_width == 0} {
+    error "site $site not found in the libraries"
+}
+if {abs($die_width / $site_width - round($die_width / $site_width)) > 1e-6} {
+    error "die width $die_width um is not a whole number of $site_width um sites"
+}
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
 set core [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
 set die [list 0 0 $die_width $die_height]
 lassign $core core_left core_bottom core_right core_top
@@ -43,6 +58,8 @@ set size_lines [list \
     [format "macro area       %10.1f um2" $macro_area] \
     [format "utilization      %10.2f" $starting_utilization] \
     [format "needed core      %10.1f um2" $needed_area] \
+    [format "exact die        %10.3f x %.3f um at the aspect ratio, %d steps of %.2f um nearest" \
+        [expr {$aspect_ratio * $exact_height}] $exact_height $steps $floorplan_step] \
     [format "die              %10.3f x %.3f um = %.1f um2, aspect %.3f" $die_width $die_height \
         [expr {$die_width * $die_height}] [expr {$die_width / $die_height}]] \
     [format "core             %10.3f x %.3f um = %.1f um2, aspect %.3f" $core_width $core_height \
