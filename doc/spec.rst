@@ -416,48 +416,50 @@ The outline follows from the synthesized netlist, the macros, the starting utili
 and the aspect ratio of 3.5:1, which the die holds because the die is what the top places. The
 standard cells of the netlist cover 4,470.5 um2, which is the 16,028.4 um2 of the synthesis area
 report less the 11,557.9 um2 that the macros' Liberty views state. The macros' LEF outlines
-cover 11,797.6 um2 (eight of 16.72 x 84.0 um and two of 8.36 x 33.6 um). Widths and heights
-are whole steps of 2.16 um, eight rows of 0.27 um, so that rows, the macros' M4 pins and the
-core's top edge share one grid, and one step is kept as the margin between core and die. A die
-width of exactly 3.5 times its height is a whole number of steps only when the height is an
-even number of steps, so the die height goes up in steps of 4.32 um until the core, the die
-less the margin, holds the needed area.
+cover 11,797.6 um2 (eight of 16.72 x 84.0 um and two of 8.36 x 33.6 um). The die height is a
+whole number of steps of 2.16 um, eight rows of 0.27 um, so that rows, the macros' M4 pins and
+the core's top edge share one grid, and one step is kept as the margin between core and die. The
+die height that gives the needed core area exactly at 3.5:1 is 97.33 um, and it is rounded to
+the nearest step. The die width, 3.5 times the height, is then a whole number of 0.054 um sites
+(140 sites a step), although not a whole number of steps. Rounding to the nearest step rather
+than up keeps the start within a fraction of a point of 52%.
 
 =====================  ===============  ===================================================
 Quantity               Value            Derivation
 =====================  ===============  ===================================================
 needed core area       31,284.9 um2     (4,470.5 + 11,797.6) um2 / 0.52
-die height             99.36 um         46 steps; 95.04 um (44 steps) leaves a core of
-                                        328.32 x 90.72 um = 29,785 um2, too small
-die width              347.76 um        3.5 x 99.36 um, 161 steps
-die area               34,553.4 um2     aspect 3.5:1
-core width             343.44 um        die width less 2 x 2.16 um
-core height            95.04 um         die height less 2 x 2.16 um
-core area              32,640.5 um2     49.8% filled at the start
+exact die              340.67 x 97.33   (3.5 h - 4.32)(h - 4.32) = 31,284.9
+die height             97.20 um         45 steps, the nearest to 97.33 um
+die width              340.20 um        3.5 x 97.20 um, 6,300 sites
+die area               33,067.4 um2     aspect 3.5:1
+core width             335.88 um        die width less 2 x 2.16 um
+core height            92.88 um         die height less 2 x 2.16 um
+core area              31,196.5 um2     52.1% filled at the start
 =====================  ===============  ===================================================
 
 The floorplan stage computes the same figures from the netlist and prints them in its log, and
-the sign-off run r04 (runs/r04_routed_signoff.rst) measures the same die and core.
+the sign-off run r05 (runs/r05_outline_signoff.rst) measures the same die and core.
 
 Macros
 ~~~~~~
 
-All ten macros stand flush with the core's north edge at y = 97.20 um and keep 1.08 um of
+All ten macros stand flush with the core's north edge at y = 95.04 um and keep 1.08 um of
 keep-out. Each bank's two buffers are a mirror pair whose pins face a 13.824 um channel, where
 they share the write data and the buffer select of the read data, and the two banks of a list
 stand back to back. List 1 is the mirror image of list 0 about the core's centre line, true
 to within the shift of under one M5 pitch (48 nm) that puts each RAM's pin column between two
 M5 tracks, because the router cannot drop vias onto pins at their 144 nm pitch. The places are
-those that the floorplan stage printed for run r04, with the patch RAMs numbered
+those that the floorplan stage printed for run r05, with the patch RAMs numbered
 2 x buffer + bank. The two template RAMs stand 7.776 um apart, their pins facing each other.
+The patch RAMs leave a band of 8.88 um between their south edges and the core's.
 
 =================  ============  ================  ==============  ================
 Macros             West to east  x um              y um            Orientation
 =================  ============  ================  ==============  ================
-template RAMs      0, 1          2.20 to 26.72     63.60 to 97.20  0 mirrored, 1 R0
-list 0 patch RAMs  0, 2, 1, 3    37.62 to 132.33   13.20 to 97.20  each pair faces
+template RAMs      0, 1          2.20 to 26.72     61.44 to 95.04  0 mirrored, 1 R0
+list 0 patch RAMs  0, 2, 1, 3    37.62 to 132.33   11.04 to 95.04  each pair faces
                                                                    its channel
-list 1 patch RAMs  3, 1, 2, 0    215.46 to 310.17  13.20 to 97.20  each pair faces
+list 1 patch RAMs  3, 1, 2, 0    207.87 to 302.58  11.04 to 95.04  each pair faces
                                                                    its channel
 =================  ============  ================  ==============  ================
 
