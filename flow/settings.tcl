@@ -107,7 +107,7 @@ set clock_max_skew 30
 set clock_max_slew 55
 set clock_pin_slew_limit 60
 set clock_wire_layer M5
-set hold_margin 5
+set hold_margin 12
 # The platform bars the slow HB cells along with every *xp* cell, but they pad hold with far fewer cells.
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
