@@ -12,9 +12,12 @@ r01    49d6812    synthesis             +1 (est)  0      n/a       n/a       n/a
 r02    6edccd1    placement             +40.3     0      n/a       n/a       n/a     31,614
 r03    6edccd1    routed, sign-off      +41.5     0      +5.1      0         0       31,614, 55.4%
 r04    5369b7f    routed, sign-off      +32.4     0      +10.7     0         0       32,641, 53.8%
+r05    30b0976    routed, sign-off      +45.4     0      +0.8      6         0       31,197, 56.3%
+r06    67f64c1    routed, sign-off      +36.9     0      +12.6     3         0       31,197, 56.5%
 =====  =========  ====================  ========  =====  ========  ========  ======  ==============
 
 r01: runs/r01_first_synthesis.rst. r02: runs/r02_first_layout.rst. r03:
-runs/r03_first_full_signoff.rst. r04: runs/r04_routed_signoff.rst. The r03 layout was made on
-flow files committed in 6edccd1, before the 3.5:1 die and the cloning; r04 is the layout of
-the README's status table.
+runs/r03_first_full_signoff.rst. r04: runs/r04_routed_signoff.rst. r05 and r06: runs/r05_outline_signoff.rst. The r03 layout was made on
+flow files committed in 6edccd1, before the 3.5:1 die and the cloning. r05 and r06 are on the
+52% outline (340.20 x 97.20 um); r04 was on the earlier 347.76 x 99.36 um die. Overflow is the
+global route's total on M6, which detailed routing cleared.
