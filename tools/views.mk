@@ -1,18 +1,25 @@
-# Hand-off views of the routed block, made from the layout stages' final files: the abstract,
-# and a timing model and parasitics for each corner, each written by laypnr in a session of its
-# own. The netlist, the constraints and the GDS are copied beside them.
+# Hand-off views of the routed block, made from the layout stages' final files, each step in a
+# session of its own: laypnr writes the abstract and a timing model for each corner, and OpenROAD,
+# the extractor and timer that sign-off runs, extracts the parasitics once for the three corners and
+# writes the constraints of each mode. The netlist and the GDS are copied beside them.
 
 TOP ?= maracas
 PNR_DIR ?= build/pnr
 VIEWS_DIR ?= build/views
 VIEWS_TOOL ?= laypnr
+VIEWS_TIMER ?= openroad -no_splash -no_init
 VIEWS_THREADS ?= 4
 VIEWS_CORNERS := SS TT FF
+VIEWS_MODES := func shift
 VIEWS_SCRIPTS := flow/views.tcl flow/settings.tcl
-VIEWS_ENV := PNR_DIR=$(PNR_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEWS_THREADS=$(VIEWS_THREADS)
+VIEWS_SDC ?= constraints/maracas.sdc
+VIEWS_KEEP_DRIVERS ?= 0
+VIEWS_ENV := PNR_DIR=$(PNR_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEWS_THREADS=$(VIEWS_THREADS) PNR_SDC=$(VIEWS_SDC) \
+	VIEWS_KEEP_DRIVERS=$(VIEWS_KEEP_DRIVERS)
 VIEWS_FILES := $(VIEWS_DIR)/$(TOP).lef \
 	$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef) \
-	$(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).sdc $(VIEWS_DIR)/$(TOP).gds
+	$(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc) \
+	$(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).gds
 
 .PHONY: views
 views: $(VIEWS_FILES)
@@ -20,22 +27,32 @@ views: $(VIEWS_FILES)
 # one session after another, so that each has the whole thread budget
 .NOTPARALLEL: views
 
-# one laypnr session of flow/views.tcl: the abstract, or one corner's model and parasitics
+# one session of flow/views.tcl: step, tool
 define views_session
 @mkdir -p $(VIEWS_DIR)/logs
 @echo "views $(1)"
 @start=$$(date +%s); \
-$(VIEWS_ENV) VIEWS_STEP=$(1) $(VIEWS_TOOL) -exit flow/views.tcl > $(VIEWS_DIR)/logs/$(1).log 2>&1 \
+$(VIEWS_ENV) VIEWS_STEP=$(1) $(2) -exit flow/views.tcl > $(VIEWS_DIR)/logs/$(1).log 2>&1 \
 	|| { tail -20 $(VIEWS_DIR)/logs/$(1).log; rm -f $@; exit 1; }; \
 echo "$(1) $$(( $$(date +%s) - start )) s" >> $(VIEWS_DIR)/logs/run_times.txt
 endef
 
 $(VIEWS_DIR)/$(TOP).lef: $(PNR_DIR)/final.def $(VIEWS_SCRIPTS)
-	$(call views_session,abstract)
+	$(call views_session,abstract,$(VIEWS_TOOL))
 
-$(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef: $(PNR_DIR)/final.def $(PNR_DIR)/final.sdc $(VIEWS_SCRIPTS)
-	$(call views_session,$*)
+$(VIEWS_DIR)/$(TOP)_SS.spef: $(PNR_DIR)/final.def $(VIEWS_SCRIPTS)
+	$(call views_session,parasitics,$(VIEWS_TIMER))
 
-$(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).sdc $(VIEWS_DIR)/$(TOP).gds: $(VIEWS_DIR)/$(TOP).%: $(PNR_DIR)/final.%
+$(VIEWS_DIR)/$(TOP)_TT.spef $(VIEWS_DIR)/$(TOP)_FF.spef: $(VIEWS_DIR)/$(TOP)_SS.spef
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP)_%.lib: $(PNR_DIR)/final.def $(VIEWS_DIR)/$(TOP)_%.spef $(VIEWS_SDC) $(VIEWS_SCRIPTS)
+	$(call views_session,$*,$(VIEWS_TOOL))
+
+$(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_shift.sdc: $(VIEWS_DIR)/$(TOP)_%.sdc: \
+		$(PNR_DIR)/final.def $(VIEWS_DIR)/$(TOP)_SS.spef $(VIEWS_SDC) $(VIEWS_SCRIPTS)
+	$(call views_session,$*,$(VIEWS_TIMER))
+
+$(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).gds: $(VIEWS_DIR)/$(TOP).%: $(PNR_DIR)/final.%
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
