@@ -36,12 +36,14 @@ signoff: final
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)
 	$(MAKE) signoff-checks
 
+# the stage table and the clone report take sign-off's parasitics; RUN names the run in the report
+RUN ?= local
 signoff-checks: final bench-local
-	$(MAKE) -k check-xcheck check-latency check-ir check-slvt check-floorplan check-scan check-timing \
+	$(MAKE) -k check-xcheck check-latency check-ir check-slvt check-floorplan check-scan check-timing clone-report check-offset \
 		CHECK_NETLIST=build/pnr/final.v CHECK_PLACED_DEF=build/pnr/final.def \
 		CHECK_SCAN_NETLIST=build/pnr/final.def CHECK_TIMING_DEF=build/pnr/final.def \
-		CHECK_SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json \
-		CHECK_TIMING_OPTIONS="--parasitics extract --propagated"
+		CHECK_SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json CHECK_TIMING_SIGNOFF=$(SIGNOFF_OUT) \
+		CHECK_CLONE_RUN=$(RUN)
 
 signoff-early: pnr-place
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early build/pnr/3_place.def --out build/signoff-early
@@ -52,4 +54,4 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/ci/function
 	$(MAKE) synth equiv pnr-place pnr-check
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early build/pnr/3_place.def --out build/ci/early
-	$(MAKE) check-floorplan check-xcheck check-cases
+	$(MAKE) check-floorplan check-xcheck check-offset check-cases

@@ -15,7 +15,20 @@ CHECK_SCAN_NETLIST ?= $(CHECK_PLACED_DEF)
 CHECK_TIMING_DEF ?= $(CHECK_PLACED_DEF)
 CHECK_TIMING_OPTIONS ?=
 
-.PHONY: check-xcheck check-slvt check-latency check-ir check-floorplan check-scan check-timing check-cases
+# hand-off views against the routed layout and the parasitics of the sign-off run that judged it
+CHECK_VIEWS_DIR ?= build/views
+CHECK_ROUTED_DEF ?= build/pnr/final.def
+CHECK_PARASITICS ?= build/signoff/maracas/parasitics
+
+# a sign-off run's folder: the routed timing then takes its parasitics at SS and FF and is compared
+# with its report, and the clone report takes its slack from the same parasitics
+CHECK_TIMING_SIGNOFF ?=
+CHECK_CLONE_DEF ?= build/pnr/final.def
+CHECK_CLONE_LIST ?= build/pnr/clones.tsv
+CHECK_CLONE_RUN ?=
+
+.PHONY: check-xcheck check-slvt check-latency check-ir check-floorplan check-scan check-timing clone-report check-cases
+.PHONY: check-model check-lef
 
 check-xcheck:
 	python3 scripts/xcheck.py --simulator "$(XCHECK_SIMULATOR)" --failure-pattern "$(XCHECK_FAILURE)" \
@@ -39,14 +52,40 @@ check-scan:
 		--build $(CHECK_REPORTS)/scan_shift --report $(CHECK_REPORTS)/scan_shift.txt
 
 check-timing:
-	python3 scripts/placed_timing.py $(CHECK_TIMING_DEF) $(CHECK_TIMING_OPTIONS) --threads $(CHECK_THREADS) \
-		--out $(CHECK_REPORTS)/timing --reports $(CHECK_REPORTS)
+	python3 scripts/placed_timing.py $(CHECK_TIMING_DEF) $(CHECK_TIMING_OPTIONS) \
+		$(if $(CHECK_TIMING_SIGNOFF),--parasitics $(CHECK_TIMING_SIGNOFF)/parasitics/SS.spef \
+		--fast-parasitics $(CHECK_TIMING_SIGNOFF)/parasitics/FF.spef --propagated \
+		--signoff-report $(CHECK_TIMING_SIGNOFF)/report.json) \
+		--threads $(CHECK_THREADS) --out $(CHECK_REPORTS)/timing --reports $(CHECK_REPORTS)
 
-# every check above, run on its bad input, must fail
+clone-report:
+	python3 scripts/clone_report.py $(CHECK_CLONE_DEF) --clones $(CHECK_CLONE_LIST) \
+		--run $(or $(CHECK_CLONE_RUN),$(error clone-report needs CHECK_CLONE_RUN, the name of the layout's run)) \
+		--parasitics $(or $(CHECK_TIMING_SIGNOFF),$(error clone-report needs CHECK_TIMING_SIGNOFF, a sign-off run's folder))/parasitics/SS.spef \
+		--propagated --threads $(CHECK_THREADS) --out $(CHECK_REPORTS)/clone_timing --report runs/clone_report.txt
+
+check-model:
+	python3 scripts/model_check.py $(CHECK_VIEWS_DIR)/maracas_SS.lib --corner SS --def $(CHECK_ROUTED_DEF) \
+		--spef $(CHECK_PARASITICS)/SS.spef --threads $(CHECK_THREADS) \
+		--work $(CHECK_REPORTS)/model_SS --report $(CHECK_REPORTS)/model_SS.txt
+	python3 scripts/model_check.py $(CHECK_VIEWS_DIR)/maracas_FF.lib --corner FF --def $(CHECK_ROUTED_DEF) \
+		--spef $(CHECK_PARASITICS)/FF.spef --threads $(CHECK_THREADS) \
+		--work $(CHECK_REPORTS)/model_FF --report $(CHECK_REPORTS)/model_FF.txt
+
+check-lef:
+	python3 scripts/lef_pins.py $(CHECK_VIEWS_DIR)/maracas.lef --report $(CHECK_REPORTS)/lef_pins.txt
+
+# Every check above, run on its bad input, must fail. The model check needs a routed layout and a
+# sign-off run's parasitics, so its failing case is run by hand: an SS model written by OpenROAD's
+# own model writer with the driving cell left in, which the layout tool's writer ignores.
+#   make build/views_driver/maracas_SS.lib VIEWS_DIR=build/views_driver VIEWS_KEEP_DRIVERS=1 \
+#     VIEWS_TOOL="openroad -no_splash -no_init"
+#   python3 scripts/model_check.py build/views_driver/maracas_SS.lib --corner SS --def build/pnr/final.def \
+#     --spef build/signoff/maracas/parasitics/SS.spef --work build/checks/cases/model --report build/checks/cases/model.txt
 CASES := $(CHECK_REPORTS)/cases
 EXPECT_FAILURE := python3 scripts/expect_failure.py
 
-check-cases:
+check-cases: check-offset-case
 	$(EXPECT_FAILURE) --says "of register 3" -- \
 		python3 scripts/xcheck.py --simulator "$(XCHECK_SIMULATOR)" --patch tests/cases/xcheck_ring_error_reset.patch \
 		--build $(CASES)/xcheck --report $(CASES)/xcheck.txt
@@ -63,6 +102,51 @@ check-cases:
 	$(EXPECT_FAILURE) --says "chain 1 returns" -- \
 		python3 scripts/scan_shift.py tests/cases/scan_cut.v --chains tests/cases/scan_cut_chains.tsv \
 		--threads $(CHECK_THREADS) --build $(CASES)/scan_shift --report $(CASES)/scan_shift.txt
-	$(EXPECT_FAILURE) --says "negative slack" --says "match no pattern" --says "has no copy" -- \
+	$(EXPECT_FAILURE) --says "negative setup slack" --says "match no pattern" --says "apart (at most 5.0)" -- \
 		python3 scripts/placed_timing.py $(CHECK_PLACED_DEF) --sdc tests/cases/maracas_tight.sdc \
-		--stage-map tests/cases/stage_map_incomplete.tsv --threads $(CHECK_THREADS) --out $(CASES)/timing --reports $(CASES)
+		--stage-map tests/cases/stage_map_incomplete.tsv --signoff-report tests/cases/signoff_slack.json \
+		--threads $(CHECK_THREADS) --out $(CASES)/timing --reports $(CASES)
+	$(EXPECT_FAILURE) --exit 2 --says "missing file tests/cases/missing_SS.spef" -- \
+		python3 scripts/placed_timing.py $(CHECK_PLACED_DEF) --parasitics tests/cases/missing_SS.spef \
+		--fast-parasitics tests/cases/missing_FF.spef --threads $(CHECK_THREADS) --out $(CASES)/timing_spef --reports $(CASES)
+	$(EXPECT_FAILURE) --says "is missing from the layout" --says "has the D other_buffer/Y" -- \
+		python3 scripts/clone_report.py tests/cases/clone_bad.def --clones tests/cases/clone_bad.tsv --run "bad input" \
+		--parasitics placement --threads $(CHECK_THREADS) --out $(CASES)/clone_timing --report $(CASES)/clone_report.txt
+	$(EXPECT_FAILURE) --says "tpl_valid of the templates" --says "obstructs M8" -- \
+		python3 scripts/lef_pins.py tests/cases/lef_pins_moved.lef --report $(CASES)/lef_pins.txt
+
+# sign-off keeps its bench to the design's ports, so the checker bound into the sequencer joins
+# every run of the bench here instead, in both simulators
+OFFSET_CHECKER := tb/maracas_offset_check.sv
+OFFSET_BUILD := $(CHECK_REPORTS)/offset
+with_checker = python3 -c 'import json, sys; design = json.load(open("design.json")); \
+	design["bench"]["files"].append("$(OFFSET_CHECKER)"); json.dump(design, sys.stdout, indent=2)'
+
+.PHONY: check-offset check-offset-case
+
+check-offset:
+	mkdir -p $(OFFSET_BUILD)
+	$(with_checker) > $(OFFSET_BUILD)/design.json
+	python3 tests/run_bench.py --design $(OFFSET_BUILD)/design.json --four-state "$(BENCH_FOUR_STATE)" \
+		--jobs $(CHECK_THREADS) --build $(OFFSET_BUILD)
+
+# the same checker on a copy of the RTL whose quarter-sample round steps by 8
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+OFFSET_CASE := $(CASES)/offset
+OFFSET_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+OFFSET_RUN := +test=directed +period_ns=$(OFFSET_PERIOD)
+
+check-offset-case:
+	rm -rf $(OFFSET_CASE)
+	mkdir -p $(OFFSET_CASE)
+	cp --parents $(RTL_FILES) $(OFFSET_CASE)
+	patch -s -p1 --batch --forward -d $(OFFSET_CASE) < tests/cases/sequencer_half_sample_step.patch
+	printf '%s\n' $(addprefix $(OFFSET_CASE)/,$(RTL_FILES)) sim/macros/*.v sim/cells/*.v $(BENCH_FILES) \
+		$(OFFSET_CHECKER) > $(OFFSET_CASE)/files.f
+	verilator --binary --timing -j $(CHECK_THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module maracas_tb \
+		-Mdir $(OFFSET_CASE)/obj -o maracas_tb -f $(OFFSET_CASE)/files.f > $(OFFSET_CASE)/build.log 2>&1 \
+		|| { tail -20 $(OFFSET_CASE)/build.log; exit 1; }
+	$(EXPECT_FAILURE) --says "at offset (8, -32), which the search cannot reach" -- \
+		$(OFFSET_CASE)/obj/maracas_tb $(OFFSET_RUN)
+	$(EXPECT_FAILURE) --says "at offset (8, -32), which the search cannot reach" -- \
+		$(BENCH_FOUR_STATE) -f $(OFFSET_CASE)/files.f --top maracas_tb $(OFFSET_RUN)

@@ -1,24 +1,26 @@
 #!/usr/bin/env python3
-"""Per-stage slack table, port register clocks, clone report and template copy timing of a placed or routed DEF."""
+"""Per-stage setup and hold slack, port register clocks and template copy timing of a placed or routed DEF."""
 
 import argparse
 import collections
+import json
 import os
 import re
 import subprocess
 import sys
 
 from checklib import CANNOT_RUN, CannotRun, need_file, open_text, run
-from layout import Connectivity, box_of, read_def, read_library
+from layout import Connectivity, box_of, read_def, read_library, unescape
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 STAGES = ["S%d" % stage for stage in range(9)]
 OPENROAD_SECONDS = 1800
 SEQUENTIAL = re.compile(r"^(SDFH|DFF)")
 EXCLUDED_PORTS = re.compile(r"^(clk|ring_clk|rst_n|ring_rst_n|scan_en|scan_in|scan_out)(\[|$)")
-LANE_GROUPS = [(re.compile(r"^read_list\[(\d)\]\.interp_lane\[(\d+)\]\."), "list {0} lane {1}"),
-               (re.compile(r"^sad\.lanes\[(\d+)\]\."), "sum lane {0}")]
-COPY_MARKER = re.compile(r"_(copy|clone|split)\d*$")
+SLOW, FAST = "SS", "FF"
+SIGNOFF_MATCH_PS = 5.0
+DERATE = re.compile(r"^set_timing_derate(?: -(cell_delay|net_delay|cell_check))? -(early|late) ([0-9.]+)"
+                    r"(?: \[get_lib_cells \{[^/}]+/([^/}]+)\}\])?$")
 
 
 def glob_regex(pattern):
@@ -52,48 +54,118 @@ def register_name(pin):
     return pin.rsplit("/", 1)[0]
 
 
-def bit_key(instance):
-    """(register stem, bit) of a flop, with the synthesis suffix and any copy marker removed."""
-    name = re.sub(r"\$_.*$", "", instance)
-    name = COPY_MARKER.sub("", name)
-    match = re.match(r"^(.*?)(?:\[(\d+)\])?$", name)
-    stem = COPY_MARKER.sub("", match.group(1))
-    return stem, match.group(2)
+def parasitics_text(parasitics):
+    return {"placement": "estimated from placement", "extract": "extracted by this check from the routed wires"}.get(
+        parasitics, "read from %s" % parasitics)
+
+
+class Session:
+    """One openroad session at one corner, setup at the slow corner or hold at the fast one."""
+
+    def __init__(self, arguments, corner, parasitics, threads):
+        self.arguments = arguments
+        self.corner = corner
+        self.delay = "max" if corner == SLOW else "min"
+        self.check = "setup" if corner == SLOW else "hold"
+        self.parasitics = parasitics
+        if parasitics not in ("placement", "extract"):
+            self.parasitics = os.path.abspath(need_file(parasitics))
+        self.threads = threads
+        self.def_file = os.path.abspath(need_file(arguments.def_file))
+        self.sdc = os.path.abspath(need_file(arguments.sdc))
+        self.out = os.path.join(os.path.abspath(arguments.out), corner)
+        self.log = os.path.join(self.out, "openroad.log")
+
+    def start(self):
+        os.makedirs(self.out, exist_ok=True)
+        for name in ("done", "unannotated.txt"):
+            if os.path.exists(os.path.join(self.out, name)):
+                os.remove(os.path.join(self.out, name))
+        environment = dict(os.environ, CHECK_DEF=self.def_file, CHECK_OUT=self.out, CHECK_SDC=self.sdc,
+                           CHECK_PARASITICS=self.parasitics,
+                           CHECK_PROPAGATED="1" if self.arguments.propagated else "0", CHECK_CORNER=self.corner,
+                           CHECK_DELAY=self.delay, CHECK_MODE=self.arguments.mode)
+        try:
+            self.handle = open(self.log, "w")
+            self.process = subprocess.Popen(["openroad", "-exit", "-no_init", "-threads", str(self.threads),
+                                             os.path.join(ROOT, "scripts", "placed_timing.tcl")],
+                                            cwd=ROOT, env=environment, stdout=self.handle, stderr=subprocess.STDOUT)
+        except FileNotFoundError:
+            raise CannotRun("openroad is not installed")
+
+    def finish(self):
+        try:
+            code = self.process.wait(timeout=OPENROAD_SECONDS)
+        except subprocess.TimeoutExpired:
+            self.process.kill()
+            self.process.wait()
+            raise CannotRun("openroad at %s ran past %d s, see %s" % (self.corner, OPENROAD_SECONDS, self.log))
+        finally:
+            self.handle.close()
+        if code != 0 or not os.path.exists(os.path.join(self.out, "done")):
+            raise CannotRun("openroad at %s stopped with %d, see %s" % (self.corner, code, self.log))
+
+    def facts(self):
+        path = os.path.join(self.out, "session.tsv")
+        worst, derates = None, []
+        with open_text(path) as handle:
+            for number, line in enumerate(handle, start=1):
+                fields = line.rstrip("\n").split("\t")
+                if fields[0] == "worst" and len(fields) == 4:
+                    worst = (slack(fields[1], path), fields[2], fields[3])
+                elif fields[0] == "derate" and len(fields) == 2:
+                    derates.append(fields[1])
+                else:
+                    raise CannotRun("%s line %d cannot be read" % (path, number))
+        if worst is None or worst[0] is None:
+            raise CannotRun("%s gives no worst path" % path)
+        if not derates:
+            raise CannotRun("the constraints as read at %s set no timing derate" % self.corner)
+        return worst, derates
+
+    def endpoints(self):
+        path = os.path.join(self.out, "endpoints.tsv")
+        rows = read_table(path, ["pin", "slack_ps", "start"])
+        if not rows:
+            raise CannotRun("%s lists no endpoint" % path)
+        return [(pin, slack(value, path), start) for pin, value, start in rows]
+
+
+def run_sessions(sessions):
+    for session in sessions:
+        session.start()
+    failures = []
+    for session in sessions:
+        try:
+            session.finish()
+        except CannotRun as error:
+            failures.append(str(error))
+    if failures:
+        raise CannotRun("; ".join(failures))
 
 
 class Context:
     def __init__(self, arguments):
         self.arguments = arguments
-        self.out = os.path.abspath(arguments.out)
         self._design = None
 
-    def run_openroad(self):
-        need_file(self.arguments.def_file)
-        parasitics = self.arguments.parasitics
-        if parasitics not in ("placement", "extract"):
-            parasitics = os.path.abspath(need_file(parasitics))
-        os.makedirs(self.out, exist_ok=True)
-        done = os.path.join(self.out, "done")
-        if os.path.exists(done):
-            os.remove(done)
-        environment = dict(os.environ, CHECK_DEF=os.path.abspath(self.arguments.def_file), CHECK_OUT=self.out,
-                           CHECK_SDC=os.path.abspath(need_file(self.arguments.sdc)), CHECK_PARASITICS=parasitics,
-                           CHECK_PROPAGATED="1" if self.arguments.propagated else "0")
-        log = os.path.join(self.out, "openroad.log")
-        try:
-            with open(log, "w") as handle:
-                process = subprocess.run(["openroad", "-exit", "-no_init", "-threads", str(self.arguments.threads),
-                                          os.path.join(ROOT, "scripts", "placed_timing.tcl")],
-                                         cwd=ROOT, env=environment, stdout=handle, stderr=subprocess.STDOUT,
-                                         timeout=OPENROAD_SECONDS)
-        except FileNotFoundError:
-            raise CannotRun("openroad is not installed")
-        except subprocess.TimeoutExpired:
-            raise CannotRun("openroad ran past %d s, see %s" % (OPENROAD_SECONDS, log))
-        if process.returncode != 0 or not os.path.exists(done):
-            raise CannotRun("openroad stopped with %d, see %s" % (process.returncode, log))
-        with open(done) as handle:
-            self.analysis = handle.read().strip()
+    def run_openroad(self, report):
+        arguments = self.arguments
+        fast = arguments.fast_parasitics
+        if fast is None:
+            if arguments.parasitics not in ("placement", "extract"):
+                raise CannotRun("a SPEF for the slow corner needs --fast-parasitics, the fast corner's own")
+            fast = arguments.parasitics
+        threads = max(1, arguments.threads // 2)
+        self.sessions = {SLOW: Session(arguments, SLOW, arguments.parasitics, threads),
+                         FAST: Session(arguments, FAST, fast, threads)}
+        run_sessions(list(self.sessions.values()))
+        for session in self.sessions.values():
+            report.line("%s at %s: parasitics %s, %s clocks, mode %s, log %s"
+                        % (session.check, session.corner, parasitics_text(session.parasitics),
+                           "propagated" if arguments.propagated else "ideal", arguments.mode, session.log))
+        self.analysis = "%s clocks, mode %s, %s corner, parasitics %s" % (
+            "propagated" if arguments.propagated else "ideal", arguments.mode, SLOW, parasitics_text(arguments.parasitics))
 
     def design(self):
         if self._design is None:
@@ -108,32 +180,70 @@ class Context:
         return ((box[0] + box[2]) / 2 / units, (box[1] + box[3]) / 2 / units)
 
     def registers(self):
-        path = os.path.join(self.out, "registers.tsv")
+        path = os.path.join(self.sessions[SLOW].out, "registers.tsv")
         return {row[0]: (row[1], slack(row[2], path), slack(row[3], path))
                 for row in read_table(path, ["instance", "cell", "output_slack_ps", "clock_arrival_ps"])}
 
 
-def stage_table(context, report):
+def unannotated_nets(context, session):
+    """Nets with loads whose driver the SPEF left without parasitics."""
+    path = os.path.join(session.out, "unannotated.txt")
+    design = context.design()
+    wiring = context.wiring
+    loaded = []
+    with open_text(path) as handle:
+        for number, line in enumerate(handle, start=1):
+            if not line.strip() or re.match(r"^Found \d+ (partially )?unannotated drivers\.$", line.strip()):
+                continue
+            if not line.startswith(" "):
+                raise CannotRun("%s line %d cannot be read" % (path, number))
+            pin = unescape(line.strip())
+            if "/" in pin:
+                net = wiring.net_of.get(tuple(pin.rsplit("/", 1)))
+                ports = design.nets[net]["ports"] if net else []
+            else:
+                net = design.pins.get(pin, {}).get("net")
+                ports = []
+            if net and (wiring.loads.get(net) or ports):
+                loaded.append(net)
+    return loaded
+
+
+def derate_text(lines):
+    """The derates of the constraints as written back, grouped by the delays and cells that they cover."""
+    factors = collections.defaultdict(dict)
+    for line in lines:
+        match = DERATE.match(line)
+        if not match:
+            raise CannotRun("cannot read the derate %r" % line)
+        kind, side, factor, cell = match.groups()
+        covered = {"cell_delay": "cells", "net_delay": "nets", "cell_check": "cell checks", None: "cells and nets"}[kind]
+        if cell:
+            covered = "%s %s" % (cell, covered)
+        factors[covered][side] = float(factor)
+    return ", ".join("%s early %.2f late %.2f" % (covered, sides.get("early", 1.0), sides.get("late", 1.0))
+                     for covered, sides in sorted(factors.items()))
+
+
+def read_stage_map(path):
     patterns = []
-    with open_text(context.arguments.stage_map) as handle:
+    with open_text(path) as handle:
         for number, line in enumerate(handle, start=1):
             if not line.strip() or line.startswith("#"):
                 continue
             fields = line.rstrip("\n").split("\t")
-            if len(fields) != 2:
-                raise CannotRun("%s line %d cannot be read" % (context.arguments.stage_map, number))
+            if len(fields) != 2 or not fields[0] or not fields[1]:
+                raise CannotRun("%s line %d cannot be read" % (path, number))
             patterns.append((glob_regex(fields[0]), fields[1]))
-    path = os.path.join(context.out, "endpoints.tsv")
-    endpoints = read_table(path, ["pin", "slack_ps"])
-    if not endpoints:
-        raise CannotRun("%s lists no endpoint" % path)
+    return patterns
 
+
+def worst_by_stage(endpoints, patterns):
     worst = {}
     counts = collections.Counter()
     untimed = collections.Counter()
     unmapped = []
-    for pin, text in endpoints:
-        value = slack(text, path)
+    for pin, value, start in endpoints:
         group = next((group for pattern, group in patterns if pattern.match(pin)), None)
         if group is None:
             unmapped.append(pin)
@@ -142,27 +252,100 @@ def stage_table(context, report):
         if value is None:
             untimed[group] += 1
         elif group not in worst or value < worst[group][0]:
-            worst[group] = (value, pin)
+            worst[group] = (value, start, pin)
+    return worst, counts, untimed, unmapped
 
-    report.line("design %s, %s, slow corner, functional mode" % (context.arguments.def_file, context.analysis))
-    report.line("worst setup slack at the endpoints of each stage (register data pins, macro inputs, clock gate enables)")
+
+def signoff_figures(path, mode):
+    with open(need_file(path)) as handle:
+        try:
+            result = json.load(handle)
+        except json.JSONDecodeError as error:
+            raise CannotRun("%s is not JSON: %s" % (path, error))
+    slack_check = result.get("checks", {}).get("slack")
+    if not isinstance(slack_check, dict):
+        raise CannotRun("the sign-off run %s did not run the check slack" % path)
+    figures = {}
+    for check, corner in (("setup", SLOW), ("hold", FAST)):
+        name = "%s_slack_%s_%s_ns" % (check, mode, corner)
+        value = slack_check.get("figures", {}).get(name, {}).get("value")
+        if not isinstance(value, (int, float)):
+            raise CannotRun("%s has no figure %s" % (path, name))
+        item = next((item for item in slack_check.get("items", []) if item.get("name") == "%s/%s/%s" % (check, mode, corner)), None)
+        if item is None:
+            raise CannotRun("%s has no item %s/%s/%s" % (path, check, mode, corner))
+        figures[corner] = (value * 1000.0, item.get("text", "").split(", ", 1)[-1])
+    return figures
+
+
+def stage_table(context, report):
+    arguments = context.arguments
+    patterns = read_stage_map(arguments.stage_map)
+    report.line("design %s, mode %s, %s clocks" % (arguments.def_file, arguments.mode,
+                                                  "propagated" if arguments.propagated else "ideal"))
+    results = {}
+    for corner, session in context.sessions.items():
+        worst, derates = session.facts()
+        report.line("%s at %s: libraries of the %s corner, parasitics %s" % (session.check, corner, corner,
+                                                                          parasitics_text(session.parasitics)))
+        if session.parasitics not in ("placement", "extract"):
+            loaded = unannotated_nets(context, session)
+            if loaded:
+                raise CannotRun("the SPEF %s leaves %d nets with loads unannotated, for example %s"
+                                % (session.parasitics, len(loaded), ", ".join(loaded[:3])))
+            report.line("  every net with loads is annotated")
+        report.line("  derates as read: %s" % derate_text(derates))
+        results[corner] = (worst, worst_by_stage(session.endpoints(), patterns))
+    report.line("endpoints: register data pins, macro inputs and clock gate enables, by %s" % arguments.stage_map)
+    report.line()
+
+    for corner, session in context.sessions.items():
+        worst, (stages, counts, untimed, unmapped) = results[corner]
+        report.line("worst %s slack of each stage at %s, in ps" % (session.check, corner))
+        rows = []
+        for group in STAGES + sorted(set(counts) - set(STAGES)):
+            if group in stages:
+                value, start, end = stages[group]
+                rows.append([group, counts[group], untimed[group], "%+.1f" % value, start, end])
+            else:
+                rows.append([group, counts[group], untimed[group], "none", "", ""])
+            if group == STAGES[-1]:
+                rows.append(["", "", "", "", "", ""])
+        report.table(["stage", "endpoints", "untimed", "slack", "start", "end"], rows)
+        report.line("worst %s path of the session at %s: %+.1f ps, %s to %s (%s)"
+                    % (session.check, corner, worst[0], worst[1], worst[2], os.path.join(session.out, "worst_path.rpt")))
+        report.line()
+        for group in STAGES:
+            if group not in stages:
+                report.miss("stage %s has no timed endpoint at %s" % (group, corner))
+            elif stages[group][0] <= 0:
+                report.miss("stage %s has negative %s slack %.1f ps at %s, %s" % (group, session.check, stages[group][0],
+                                                                                  corner, stages[group][2]))
+        if unmapped:
+            report.miss("%d endpoints match no pattern of %s, for example %s"
+                        % (len(unmapped), arguments.stage_map, ", ".join(unmapped[:3])))
+
+    setup_stages = results[SLOW][1][0]
+    timed = [group for group in STAGES if group in setup_stages]
+    if not arguments.signoff_report or not timed:
+        report.line("no sign-off report given, so the table is not compared with sign-off")
+        return
+    figures = signoff_figures(arguments.signoff_report, arguments.mode)
+    least = min(timed, key=lambda group: setup_stages[group][0])
     rows = []
-    for group in STAGES + sorted(set(counts) - set(STAGES)):
-        if group in worst:
-            rows.append([group, counts[group], untimed[group], "%.1f" % worst[group][0], worst[group][1]])
-        else:
-            rows.append([group, counts[group], untimed[group], "none", ""])
-        if group == STAGES[-1]:
-            rows.append(["", "", "", "", ""])
-    report.table(["stage", "endpoints", "untimed", "slack ps", "worst endpoint"], rows)
-    for group in STAGES:
-        if group not in worst:
-            report.miss("stage %s has no timed endpoint" % group)
-        elif worst[group][0] <= 0:
-            report.miss("stage %s has negative slack %.1f ps at %s" % (group, worst[group][0], worst[group][1]))
-    if unmapped:
-        report.miss("%d endpoints match no pattern of %s, for example %s"
-                    % (len(unmapped), context.arguments.stage_map, ", ".join(unmapped[:3])))
+    checks = [("setup", SLOW, "worst stage %s" % least, setup_stages[least][0]),
+              ("hold", FAST, "worst path of the session", results[FAST][0][0])]
+    for check, corner, what, value in checks:
+        signoff, path = figures[corner]
+        rows.append(["%s %s" % (check, corner), "%+.1f" % signoff, what, "%+.1f" % value,
+                     "%+.1f" % (round(value - signoff, 1) + 0.0), path])
+    report.line("sign-off %s, mode %s" % (arguments.signoff_report, arguments.mode))
+    report.table(["check", "sign-off ps", "here", "ps", "difference", "sign-off path"], rows)
+    for check, corner, what, value in checks:
+        signoff = figures[corner][0]
+        if abs(value - signoff) > SIGNOFF_MATCH_PS:
+            report.miss("%s at %s: %s reads %+.1f ps, sign-off %+.1f ps, %.1f ps apart (at most %.1f)"
+                        % (check, corner, what, value, signoff, abs(value - signoff), SIGNOFF_MATCH_PS))
 
 
 def port_registers(context):
@@ -240,107 +423,10 @@ def port_clocks(context, report):
     report.line("the bound on these registers is judged by sign-off (check clocks)")
 
 
-def lane_group(instance):
-    for pattern, label in LANE_GROUPS:
-        match = pattern.match(instance)
-        if match:
-            return label.format(*match.groups())
-    return None
-
-
-def clone_report(context, report):
-    design = context.design()
-    wiring = context.wiring
-    registers = context.registers()
-    sys.setrecursionlimit(20000)
-    memo = {}
-
-    def reach(net):
-        """Lane groups and the box of their registers that a net reaches through logic."""
-        if net in memo:
-            return memo[net]
-        memo[net] = (frozenset(), None)
-        groups = set()
-        box = None
-        for component, pin in wiring.loads.get(net, []):
-            master = wiring.master(component)
-            if SEQUENTIAL.match(master):
-                group = lane_group(component) if pin == "D" else None
-                if group:
-                    groups.add(group)
-                    x, y = context.centre(component)
-                    box = merge(box, (x, y, x, y))
-            elif not master.startswith("ICG") and not master.startswith("fake"):
-                for output in wiring.outputs(component):
-                    if (component, output) in wiring.net_of:
-                        more, more_box = reach(wiring.net_of[(component, output)])
-                        groups |= more
-                        box = merge(box, more_box)
-        memo[net] = (frozenset(groups), box)
-        return memo[net]
-
-    bits = collections.defaultdict(list)
-    for name, component in design.components.items():
-        if not SEQUENTIAL.match(component["master"]):
-            continue
-        net = wiring.net_of.get((name, "QN"))
-        if net is None:
-            continue
-        groups, box = reach(net)
-        if len(groups) < 2:
-            continue
-        if name not in registers:
-            raise CannotRun("no timing for the register %s" % name)
-        loads = len(wiring.loads[net]) + len(design.nets[net]["ports"])
-        bits[bit_key(name)].append((name, loads, len(groups), box, registers[name][1]))
-
-    detail = os.path.join(context.out, "clones.tsv")
-    with open(detail, "w") as handle:
-        handle.write("register\tbit\tcopy\tfanout\tlane_groups\tbox_width_um\tbox_height_um\toutput_slack_ps\n")
-        for (stem, bit), copies in sorted(bits.items()):
-            for name, loads, groups, box, value in copies:
-                handle.write("%s\t%s\t%s\t%d\t%d\t%.1f\t%.1f\t%s\n" % (stem, bit, name, loads, groups, box[2] - box[0],
-                                                                         box[3] - box[1], "none" if value is None else "%.1f" % value))
-
-    stems = collections.defaultdict(list)
-    for (stem, bit), copies in bits.items():
-        stems[stem].append(copies)
-    report.line("design %s, %s" % (context.arguments.def_file, context.analysis))
-    report.line("registers whose loads reach registers of more than one lane group (one lane of one list, or one lane of the sum);")
-    report.line("copies share the register's name apart from a _copyN, _cloneN or _splitN marker; the box holds the lane registers reached")
-    rows = []
-    for stem in sorted(stems):
-        entries = stems[stem]
-        copies = [len(copies) for copies in entries]
-        flat = [copy for copies in entries for copy in copies]
-        slacks = [copy[4] for copy in flat if copy[4] is not None]
-        rows.append([stem, len(entries), "%d" % min(copies) if min(copies) == max(copies) else "%d-%d" % (min(copies), max(copies)),
-                     max(copy[1] for copy in flat), max(copy[2] for copy in flat),
-                     "%.1f x %.1f" % (max(copy[3][2] - copy[3][0] for copy in flat), max(copy[3][3] - copy[3][1] for copy in flat)),
-                     "%.1f" % min(slacks) if slacks else "none"])
-    report.table(["register", "bits", "copies", "fanout", "groups", "box um", "slack ps"], rows)
-    report.line("each copy with its loads: %s" % detail)
-    uncloned = [(stem, bit, copies[0]) for (stem, bit), copies in sorted(bits.items())
-                if len(copies) == 1 and copies[0][4] is not None and copies[0][4] < 0]
-    for stem, bit, copy in uncloned[:10]:
-        report.miss("%s[%s] reaches %d lane groups with %.1f ps slack and has no copy" % (stem, bit, copy[2], copy[4]))
-    if len(uncloned) > 10:
-        report.miss("and %d more register bits with negative slack and no copy" % (len(uncloned) - 10))
-    if not bits:
-        raise CannotRun("no register reaches more than one lane group, so the lane names no longer match")
-
-
-def merge(first, second):
-    if first is None:
-        return second
-    if second is None:
-        return first
-    return (min(first[0], second[0]), min(first[1], second[1]), max(first[2], second[2]), max(first[3], second[3]))
-
-
 def template_path(context, report):
     context.design()
-    path = os.path.join(context.out, "template_path.tsv")
+    out = context.sessions[SLOW].out
+    path = os.path.join(out, "template_path.tsv")
     rows = read_table(path, ["segment", "slack_ps", "start", "end"])
     if [row[0] for row in rows] != ["read", "copy"]:
         raise CannotRun("%s lacks a segment" % path)
@@ -351,30 +437,32 @@ def template_path(context, report):
         table.append([{"read": "queue read data to staging register", "copy": "staging register to template register"}[segment],
                       value, start, end, "%.1f" % (abs(first[0] - last[0]) + abs(first[1] - last[1]))])
     report.table(["segment", "slack ps", "start", "end", "distance um"], table)
-    report.line("paths: %s and %s" % (os.path.join(context.out, "template_read.rpt"), os.path.join(context.out, "template_copy.rpt")))
+    report.line("paths: %s and %s" % (os.path.join(out, "template_read.rpt"), os.path.join(out, "template_copy.rpt")))
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", metavar="DEF", help="placed or routed DEF")
     parser.add_argument("--parasitics", default="placement",
-                        help="placement (estimated from placement), extract (from the routed wires), or a SPEF file")
+                        help="at the slow corner: placement (estimated from placement), extract (from the routed wires), or a SPEF file")
+    parser.add_argument("--fast-parasitics", help="at the fast corner, as --parasitics; by default the same method")
     parser.add_argument("--propagated", action="store_true", help="time with the built clock tree")
+    parser.add_argument("--mode", default="func", help="the SDC's mode (SIGNOFF_MODE)")
+    parser.add_argument("--signoff-report", help="a sign-off report.json to compare the worst slack with")
     parser.add_argument("--sdc", default="constraints/maracas.sdc")
     parser.add_argument("--stage-map", default="scripts/stage_map.tsv")
-    parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--threads", type=int, default=2, help="threads of both corner sessions together")
     parser.add_argument("--out", default="build/checks/timing")
     parser.add_argument("--reports", default="build/checks")
     arguments = parser.parse_args()
 
     context = Context(arguments)
-    status = run("openroad timing", os.path.join(arguments.reports, "timing_run.txt"), lambda report: context.run_openroad())
+    status = run("openroad timing", os.path.join(arguments.reports, "timing_run.txt"), context.run_openroad)
     if status:
         return CANNOT_RUN
     statuses = [run(name, os.path.join(arguments.reports, file_name), lambda report, body=body: body(context, report))
                 for name, file_name, body in [("stage slack", "stage_slack.txt", stage_table),
                                               ("port clocks", "port_clocks.txt", port_clocks),
-                                              ("clones", "clones.txt", clone_report),
                                               ("template path", "template_path.txt", template_path)]]
     return max(statuses)
 

@@ -1,10 +1,13 @@
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set out $::env(CHECK_OUT)
+set corner $::env(CHECK_CORNER)
+set delay $::env(CHECK_DELAY)
+set mode $::env(CHECK_MODE)
+set propagated $::env(CHECK_PROPAGATED)
 set thresholds {R L SL}
-set corners {RVT LVT SLVT}
 set macro_cells {fakeram_256x128 fakeregfile_128x64}
 
-# libraries, slow corner only
+# libraries of one corner, macros with their typical view
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt $thresholds {
     read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -13,32 +16,45 @@ foreach cell $macro_cells {
     read_lef $platform_dir/lef/$cell.lef
 }
 set library $platform_dir/lib/NLDM
-foreach vt $corners {
-    read_liberty $library/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $library/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-    read_liberty $library/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $library/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $library/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+foreach vt $thresholds {
+    read_liberty $library/asap7sc7p5t_AO_${vt}VT_${corner}_nldm_211120.lib.gz
+    read_liberty $library/asap7sc7p5t_INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz
+    read_liberty $library/asap7sc7p5t_OA_${vt}VT_${corner}_nldm_211120.lib.gz
+    read_liberty $library/asap7sc7p5t_SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz
+    read_liberty $library/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
 }
 foreach cell $macro_cells {
     read_liberty $library/$cell.lib
 }
 
-# design, functional mode
+# design
 read_def $::env(CHECK_DEF)
-set ::env(SIGNOFF_MODE) func
-read_sdc $::env(CHECK_SDC)
 source $platform_dir/setRC.tcl
+
+# A SPEF is read before the constraints, as sign-off does, because the port budgets take the mean
+# clock arrival while the SDC is read.
 set parasitics $::env(CHECK_PARASITICS)
+if {$parasitics ni {placement extract}} {
+    read_spef $parasitics
+    with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+    set handle [open $out/unannotated.txt w]
+    puts -nonewline $handle $annotation
+    close $handle
+}
+
+# constraints of one mode, named as sign-off names them
+set ::clock_tree_built $propagated
+set ::env(SIGNOFF_MODE) $mode
+set ::env(SIGNOFF_CORNER) $corner
+set ::env(SIGNOFF_ROLE) [expr {$delay eq "max" ? "slow" : "fast"}]
+read_sdc $::env(CHECK_SDC)
 if {$parasitics eq "placement"} {
     estimate_parasitics -placement
 } elseif {$parasitics eq "extract"} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-} else {
-    read_spef $parasitics
 }
-if {$::env(CHECK_PROPAGATED)} {
+if {$propagated} {
     set_propagated_clock [all_clocks]
 }
 
@@ -49,33 +65,76 @@ proc value {number} {
     return [format %.1f $number]
 }
 
+# worst path to every endpoint
+set worst [dict create]
+foreach path [find_timing_paths -path_delay $delay -group_path_count 10000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set end [get_full_name [get_property $path endpoint]]
+    set slack [get_property $path slack]
+    if {![dict exists $worst $end] || $slack < [lindex [dict get $worst $end] 0]} {
+        dict set worst $end [list $slack [get_full_name [get_property $path startpoint]]]
+    }
+}
+
+proc endpoint_row {pin} {
+    global worst
+    if {![dict exists $worst $pin]} {
+        return "$pin\tnone\t"
+    }
+    lassign [dict get $worst $pin] slack start
+    return "$pin\t[value $slack]\t$start"
+}
+
 # endpoints: register data pins, macro inputs and clock gate enables
 set endpoints [open $out/endpoints.tsv w]
 set registers [open $out/registers.tsv w]
-puts $endpoints "pin\tslack_ps"
+puts $endpoints "pin\tslack_ps\tstart"
 puts $registers "instance\tcell\toutput_slack_ps\tclock_arrival_ps"
 foreach cell [get_cells *] {
     set master [get_property $cell ref_name]
     set name [get_full_name $cell]
     if {[regexp {^(SDFH|DFF)} $master]} {
-        puts $endpoints "$name/D\t[value [get_property [get_pins $name/D] slack_max]]"
+        puts $endpoints [endpoint_row $name/D]
         set arrival 0.0
-        if {$::env(CHECK_PROPAGATED)} {
+        if {$propagated} {
             set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
         }
-        puts $registers "$name\t$master\t[value [get_property [get_pins $name/QN] slack_max]]\t[value $arrival]"
+        puts $registers "$name\t$master\t[value [get_property [get_pins $name/QN] slack_$delay]]\t[value $arrival]"
     } elseif {[regexp {^ICG} $master]} {
-        puts $endpoints "$name/ENA\t[value [get_property [get_pins $name/ENA] slack_max]]"
+        puts $endpoints [endpoint_row $name/ENA]
     } elseif {$master in $macro_cells} {
         foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
             set pin_name [get_property $pin lib_pin_name]
             if {$pin_name in {clk rclk wclk}} continue
-            puts $endpoints "[get_full_name $pin]\t[value [get_property $pin slack_max]]"
+            puts $endpoints [endpoint_row [get_full_name $pin]]
         }
     }
 }
 close $endpoints
 close $registers
+
+# worst path of the session and the derates as read
+set session [open $out/session.tsv w]
+set least ""
+dict for {end entry} $worst {
+    if {$least eq "" || [lindex $entry 0] < [lindex $least 0]} {
+        set least [list {*}$entry $end]
+    }
+}
+if {$least eq ""} {
+    error "no timed path"
+}
+lassign $least slack start end
+puts $session "worst\t[value $slack]\t$start\t$end"
+report_checks -path_delay $delay -group_path_count 1 -format full_clock_expanded -fields {fanout capacitance slew} -digits 1 > $out/worst_path.rpt
+write_sdc -no_timestamp $out/constraints.sdc
+set handle [open $out/constraints.sdc]
+foreach line [split [read $handle] \n] {
+    if {[regexp {^set_timing_derate} $line]} {
+        puts $session "derate\t$line"
+    }
+}
+close $handle
+close $session
 
 # template copy: queue read data to the staging register, staging register to the template register
 proc register_pins {pattern pin} {
@@ -90,25 +149,27 @@ proc register_pins {pattern pin} {
     }
     return $found
 }
-set template_outputs [get_pins -of_objects [get_cells -filter "ref_name == fakeregfile_128x64"] -filter "direction == output"]
-set staging_inputs [register_pins {^template_queue\.template_data} D]
-set staging_clocks [register_pins {^template_queue\.template_data} CLK]
-set template_inputs [register_pins {^sad\.template_words\[\d+\]\.word_data} D]
+if {$delay eq "max"} {
+    set template_outputs [get_pins -of_objects [get_cells -filter "ref_name == fakeregfile_128x64"] -filter "direction == output"]
+    set staging_inputs [register_pins {^template_queue\.template_data} D]
+    set staging_clocks [register_pins {^template_queue\.template_data} CLK]
+    set template_inputs [register_pins {^sad\.template_words\[\d+\]\.word_data} D]
 
-set handle [open $out/template_path.tsv w]
-puts $handle "segment\tslack_ps\tstart\tend"
-foreach {segment from to} [list read $template_outputs $staging_inputs copy $staging_clocks $template_inputs] {
-    set paths [find_timing_paths -from $from -to $to -path_delay max -group_path_count 1]
-    if {![llength $paths]} {
-        error "no timed path for the template $segment segment"
+    set handle [open $out/template_path.tsv w]
+    puts $handle "segment\tslack_ps\tstart\tend"
+    foreach {segment from to} [list read $template_outputs $staging_inputs copy $staging_clocks $template_inputs] {
+        set paths [find_timing_paths -from $from -to $to -path_delay max -group_path_count 1]
+        if {![llength $paths]} {
+            error "no timed path for the template $segment segment"
+        }
+        set path [lindex $paths 0]
+        puts $handle "$segment\t[value [get_property $path slack]]\t[get_full_name [get_property $path startpoint]]\t[get_full_name [get_property $path endpoint]]"
     }
-    set path [lindex $paths 0]
-    puts $handle "$segment\t[value [get_property $path slack]]\t[get_full_name [get_property $path startpoint]]\t[get_full_name [get_property $path endpoint]]"
+    close $handle
+    report_checks -from $template_outputs -to $staging_inputs -path_delay max -fields {fanout capacitance slew} -digits 1 > $out/template_read.rpt
+    report_checks -from $staging_clocks -to $template_inputs -path_delay max -fields {fanout capacitance slew} -digits 1 > $out/template_copy.rpt
 }
-close $handle
-report_checks -from $template_outputs -to $staging_inputs -path_delay max -fields {fanout capacitance slew} -digits 1 > $out/template_read.rpt
-report_checks -from $staging_clocks -to $template_inputs -path_delay max -fields {fanout capacitance slew} -digits 1 > $out/template_copy.rpt
 
 set done [open $out/done w]
-puts $done "[expr {$::env(CHECK_PROPAGATED) ? "propagated" : "ideal"}] clocks, parasitics from [file tail $parasitics]"
+puts $done "$corner [expr {$propagated ? "propagated" : "ideal"}]"
 close $done
