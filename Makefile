@@ -39,11 +39,11 @@ signoff: final
 # the stage table and the clone report take sign-off's parasitics; RUN names the run in the report
 RUN ?= local
 signoff-checks: final bench-local
-	$(MAKE) -k check-xcheck check-latency check-ir check-slvt check-floorplan check-scan check-timing clone-report check-offset \
+	$(MAKE) -k check-xcheck check-latency check-ir check-slvt check-floorplan check-scan check-timing clone-report check-offset check-model check-lef \
 		CHECK_NETLIST=build/pnr/final.v CHECK_PLACED_DEF=build/pnr/final.def \
 		CHECK_SCAN_NETLIST=build/pnr/final.def CHECK_TIMING_DEF=build/pnr/final.def \
 		CHECK_SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json CHECK_TIMING_SIGNOFF=$(SIGNOFF_OUT) \
-		CHECK_CLONE_RUN=$(RUN)
+		CHECK_CLONE_RUN=$(RUN) CHECK_PARASITICS=$(SIGNOFF_OUT)/parasitics
 
 signoff-early: pnr-place
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early build/pnr/3_place.def --out build/signoff-early

@@ -13,49 +13,55 @@ of a data-center transcoder.
 
 ## Status
 
-The block is **not signed off**. The whole sign-off run r04 (runs/r04_routed_signoff.rst) on
-the routed layout of the flow at commit 5369b7f passed 28 checks and failed one, ``rtl``, whose
-random runs differ from the RTL only at registers fed by cloned registers. That item stands in
-signoff/pending as a 'tool:' row: the check appears to start each copy from a value of its own.
-Standing in for it, sign-off's equiv check proves the routed netlist, copies included, equal to
-the synthesized netlist, and ``make equiv`` proves that equal to the RTL. With the row listed,
-the next whole run is expected to read SIGNOFF OPEN, not PASS; that run has not been made.
+The block is **not signed off**: the whole sign-off run r07 reads SIGNOFF OPEN, for one item
+alone. That run (runs/r07_routed_signoff.rst), on the routed layout of the flow at commit
+67f64c1, passed 28 checks and left ``rtl`` open: its random runs differ from the RTL only at
+interpolator registers that cloned registers feed. The item stands in signoff/pending as a
+'tool:' row. The check starts each copy from a value of its own: the copies match their
+originals in cell, clock gate, D and scan enable, and the routed netlist simulated beside the
+RTL from one start state had no difference in 240,000 cycles with each copy started from its
+original's value, and reproduced the check's differences, in the lanes that the copies feed
+only, with each copy started from its own. Standing in for the item, sign-off's equiv check
+proves the routed netlist, copies included, equal to the synthesized netlist, and
+``make equiv`` proves that equal to the RTL.
 
-The RTL is frozen at commit 49d6812. From here an RTL change needs a reason from a report, a
-review or a failing test, named in its commit. The outline, set at the freeze from 52%
-starting utilization at 3.5:1: die 347.76 x 99.36 um (34,553.4 um2), core 343.44 x 95.04 um
-(32,640.5 um2), derived in doc/spec.rst, section Outline.
+The RTL is frozen at commit 49d6812. The outline follows from 52% starting utilization at
+3.5:1: die 340.20 x 97.20 um (33,067.4 um2), core 335.88 x 92.88 um (31,196.5 um2), derived
+in doc/spec.rst, section Outline.
 
 | Target (specification) | Measured | Run, commit |
 |---|---|---|
-| clock `clk` 943 ps, setup slack >= 0 at SS | +32.4 ps (func), +590.7 ps (shift) | r04, 5369b7f |
-| hold slack >= 0 | +10.7 ps (FF) | r04, 5369b7f |
-| every pipeline stage at positive slack | S0 to S8 all positive, least S4 +59.0 ps (project timing) | r04, 5369b7f |
-| block interval <= 256 cycles (32x32, N = 8) | 256 | r04 bench |
-| candidate latency <= 20 cycles | 17 | r04 bench, check-latency |
-| port registers within the locked skew of the mean arrival | 16.6 ps (limit 47.15) | r04 |
-| clock-pin slew <= 60 ps at TT | 38.1 ps | r04 |
-| IR drop <= 3% per rail; block share <= 2% | VDD 0.98%, VSS 1.15% (estimate) | r04, check-ir |
-| SLVT share <= 35% | 0% | r04 layout, check-slvt |
-| DRC, LVS, routing | 0 judged DRC markers on 70 of 350 windows; LVS and routing pass | r04 |
-| coverage >= 90% lines and branches | 100% and 100% | r04 |
-| mutants | 29 of 30, control 19 of 20; survivors in tb/test_plan.rst | r04 |
-| netlist equal to RTL (rtl) | proof passes; random runs: 58 differences at clone-fed registers (tool row) | r04 |
-| placed cells (estimate 50,000) | 36,027 placed, 28,222 synthesized, at 8 lanes | r04, r01 |
-| utilization | 53.8% routed (49.8% at the start) | r04 |
-| clone report complete | 56 registers, one copy each | r04, check-timing |
-| power (not a limit) | 77.8 mW at TT on the workload (estimate) | r04 |
+| clock `clk` 943 ps, setup slack >= 0 at SS | +36.9 ps (func), +527.4 ps (shift) | r07, 67f64c1 |
+| hold slack >= 0 at FF, 6 ps kept for flat timing | +12.6 ps | r07, 67f64c1 |
+| every pipeline stage at positive slack | S0 to S8 all positive, least S6 +36.9 ps, on sign-off's parasitics | r07, check-timing |
+| block interval <= 256 cycles (32x32, N = 8) | 256 | r07 bench |
+| candidate latency <= 20 cycles | 17 | r07 bench, check-latency |
+| die area (goal) <= 33,160 um2, 52% start | 33,067 um2, 52.1% at the start | r07, 67f64c1 |
+| port registers within the locked skew of the mean arrival | 20.9 ps (limit 47.15) | r07 |
+| clock-pin slew <= 60 ps at TT | 38.2 ps | r07 |
+| IR drop <= 3% per rail; block share <= 2% | VDD 0.68%, VSS 1.15% (estimate) | r07, check-ir |
+| SLVT share <= 35% | 0% | r07 layout, check-slvt |
+| DRC, LVS, routing | 0 judged DRC markers on three draws of 70 of 350 windows; LVS and routing pass | r07 |
+| coverage >= 90% lines and branches | 100% and 100% | r07 |
+| mutants | 29 of 30, control 19 of 20; survivors in tb/test_plan.rst | r07 |
+| netlist equal to RTL (rtl) | proof passes; random runs: 77 differences at clone-fed registers (tool row) | r07 |
+| placed cells (estimate 50,000) | 36,794 placed, 28,222 synthesized, at 8 lanes | r07, r01 |
+| utilization | 56.5% routed (52.1% at the start) | r07 |
+| clone report complete | runs/clone_report.txt: 56 registers cloned once each, 8 template-select bits left with +91.0 ps | r07, make clone-report |
+| hand-off models against the routed block | SS within -3.8 ps in setup, hold up to -15.1 ps pessimistic on two ring inputs | r07, check-model |
+| power (not a limit) | 78.0 mW at TT on the workload (estimate) | r07 |
 
 Closed: function and bench, coverage, mutants, timing in both modes at all corners, clocks,
 electrical, placement, routing, DRC on the windows drawn, LVS, IR drop, power, crossings,
-constraints, equivalence with the synthesized netlist, the project's own checks (four-state,
-latency, IR share, SLVT share, floorplan, scan shift, stage slack, port clocks, clone report,
-template path).
+constraints, the die-area goal, equivalence with the synthesized netlist, the project's own
+checks (four-state, latency, IR share, SLVT share, floorplan, scan shift, stage slack, port
+clocks, clone report, template path, offset checker, hand-off models, abstract pins).
 
-Open: the ``rtl`` random item (tool row above); the locked cell ceiling of 100,000, which
-misstates the specification's 50,000 (row ``lock-cells`` in signoff/pending); the DRC deck ran
-on 70 of the die's 350 windows only; power and IR drop are estimates, because the macros' views
-are typical only. The block is one flat level, so there is no hierarchy to time flat.
+Open: the ``rtl`` random item (tool row above). The DRC deck ran on three draws of 70 of the
+die's 350 windows, not on all of them. Power and IR drop are estimates, because the macros'
+views are typical only. The SS model reads the hold of ``ring_in_data`` and ``ring_in_hop`` up
+to 15.1 ps pessimistic against the routed block, for a reason not found. The block is one flat
+level, so there is no hierarchy to time flat.
 
 ## Documents
 
@@ -78,6 +84,7 @@ content of one of its inputs changes.
 | `make synth` | synthesized netlist and cell table in build/syn |
 | `make place` | floorplan, scan swap, global placement, cloning, scan stitching (build/pnr) |
 | `make final` | clock tree, routing, GDS, layout picture and the hand-off views (build/views) |
+| `make views` | GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, and the SDC of each mode, from the routed layout |
 | `make equiv` | equivalence of the synthesized netlist with the RTL |
 | `make bench-local` | all bench runs in Verilator and in the four-state simulator |
 | `make signoff` | the sign-off command, whole, then the project's own checks on the routed design |
