@@ -93,7 +93,8 @@ First review
        two-entry skid registers.
      - ``test=result_ready``: ``res_ready`` held high over back-to-back results, toggled
        every cycle and random. Routed timing of the ``res_ready`` paths in the sign-off check
-       slack (met at SS in the run r04, whose worst path anywhere had +32.4 ps).
+       slack (met at SS in the run r07, +113.4 ps from ``res_ready``, whose worst path anywhere
+       had +36.9 ps).
    * - DR-10
      - medium
      - The grid was held to the whole 3% from ideal feed points, though the top's own drop
@@ -101,13 +102,13 @@ First review
      - Feed points at the top's M8 crossings, design target 2% under the 3% limit, denser
        straps over the template macros.
      - Sign-off check ir with the feed points of the integration notes, and the project's
-       IR share check on its report: 0.98% on VDD and 1.15% on VSS in the run r04.
+       IR share check on its report: 0.68% on VDD and 1.15% on VSS in the run r07.
    * - DR-11
      - low
      - The widest long bus is the 128-bit template copy from the west edge to the centre.
      - Routed on M6 and M7 over the list 0 macros, with a register stage midway if needed.
-     - The project's placed-timing check, template path: the copy's two segments had 664.7 and
-       721.6 ps of slack on the routed layout of the run r04.
+     - The project's placed-timing check, template path: the copy's two segments had 602.1 and
+       546.4 ps of slack on the routed layout of the run r07, on sign-off's parasitics.
    * - DR-12
      - low
      - The unit estimates summed to 32,600 and the window adds about 900 cells.
@@ -160,5 +161,5 @@ Second reading
        pass and the top's own 1% would take cells to 3.8%.
      - A project check fails when the drop that sign-off reports exceeds 2% on either rail;
        the 3% limit stays as it is.
-     - The project's IR share check on the sign-off report (1.15% worst in the run r04), seen to
+     - The project's IR share check on the sign-off report (1.15% worst in the run r07), seen to
        fail on a report of 2.41%.

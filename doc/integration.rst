@@ -1,7 +1,7 @@
 MARACAS-ARMC integration notes
 ==============================
 
-MARACAS-ARMC is hardened flat as the level ``maracas``, a die of 347.76 x 99.36 um with the 3.5:1
+MARACAS-ARMC is hardened flat as the level ``maracas``, a die of 340.20 x 97.20 um with the 3.5:1
 aspect of its slot in the transcoder. The reference fetch engine lies to the
 north, the mode decision unit to the south, the reconstruction loop's template stream enters
 at the west end and the register ring at the east end. The transcoder places one instance in
@@ -13,27 +13,62 @@ specification and the MARACAS-ARMC interface description. Every figure below nam
 report that it comes from. Layout figures are those of the files named, which change with
 each layout run.
 
+Outline
+-------
+
+The die is 340.20 x 97.20 um (33,067 um2) and the core 335.88 x 92.88 um, 2.16 um inside it.
+It follows from the specification's 52% starting utilization at the slot's 3.5:1: the
+synthesized standard cells (4,470.5 um2) and the ten macros (11,797.6 um2) need a core of
+31,284.9 um2, which at 3.5:1 with the margin gives a die height of 97.33 um, rounded to the
+nearest step of eight rows (2.16 um). The core then starts 52.1% full, and the routed layout of
+run r07 fills 56.5% of it. The specification derives the figures in its section Outline.
+
 Hand-off
 --------
 
-The chip team receives these views of one routed database:
+The chip team receives these views of one routed database. ``make views`` builds them from the
+routed layout in ``build/pnr`` into ``build/views``, each step in a session of its own, and
+``make final`` builds them after the layout. None of them is kept in the repository.
 
-=======  ==============================================================================
-View     Content
-=======  ==============================================================================
-GDS      the routed block with every cell's layout merged in
-LEF      the abstract: outline of 347.76 x 99.36 um, signal pins at the die edge and
-         the supply pins on M7
-Liberty  timing of every port at the SS, TT and FF corners (paths through the macros
-         are estimates)
-netlist  the routed Verilog netlist, scan chains and clock tree included
-SPEF     parasitics of the routed block at each corner, extracted with the kit's
-         one set of RC rules
-SDC      ``constraints/maracas.sdc``, the mode taken from ``SIGNOFF_MODE`` (``func`` or
-         ``shift``), with the port budgets set through the sign-off command's SDC
-         procedure for the mean clock arrival
-latency  the candidate latency measured by the testbench, in the table below
-=======  ==============================================================================
+=====================  ====================================================================
+View                   Content
+=====================  ====================================================================
+``maracas.gds``        the routed block with every cell's layout merged in
+``maracas.lef``        the abstract: outline of 340.20 x 97.20 um, signal pins at the die
+                       edge on M4 and M5, supply pins on M7, M1 to M7 obstructed over the
+                       die, nothing on M8 or M9
+``maracas_SS.lib``,    timing models of every port at SS, TT and FF, written one corner a
+``_TT``, ``_FF``       session (paths through the macros are estimates)
+``maracas.v``          the routed Verilog netlist, scan chains and clock tree included
+``maracas_SS.spef``,   parasitics of the routed block, extracted once with the kit's one set
+``_TT``, ``_FF``       of RC rules, so the three files hold the same values
+``maracas_func.sdc``,  ``constraints/maracas.sdc`` as the timer reads it on the routed layout
+``maracas_shift.sdc``  in each mode, with every port budget written against the register that
+                       the mean clock arrival selects, so a top reads them without the
+                       project's environment
+latency                the candidate latency measured by the testbench, in the table below
+=====================  ====================================================================
+
+The models are written from the functional constraints, with ``scan_en`` held low, on the
+extracted parasitics and without the input drivers, because a driver counted into a model's
+arcs would add to every path that the top already drives. Their setup and hold values include
+the block's 5% on-chip variation, but their clock-to-output arcs are nominal, so the top must
+derate the block's cell delays like its own (early 0.95, late 1.05) and must not derate its
+checks. Held so, the SS model gave the slack of the routed block at 64 port checks of every
+interface within 1.2 ps at most ports and within 3.8 ps at the worst (``pat1_valid``, setup),
+and the FF model within 0.7 ps at most ports (``make check-model`` on the parasitics of run
+r07). The hold of ``ring_in_data[31]`` and ``ring_in_hop[3]`` reads up to 15.1 ps worse in the
+SS model and 7.6 ps worse in the FF model than in the routed block, which errs on the safe side.
+``make check-lef`` holds the abstract's pins to the edges and layers of the section Pins.
+
+For scan shift, the top runs ``clk`` and ``ring_clk`` at 10 ns and holds ``scan_en`` high by
+case analysis, and gives ``scan_in`` and ``scan_out`` budgets of 5 ns in and out from the mean
+clock arrival, on ``ring_clk`` for chain 0 and on ``clk`` for chains 1 to 23, as
+``maracas_shift.sdc`` gives them. The models carry the checks on ``scan_in`` and the arcs to
+``scan_out`` of the functional mode only, so flat timing of shift reads the netlist, the SPEF
+and ``maracas_shift.sdc``. ``scan_en`` has no timing arc in the models, and a change of it
+must reach the block's pin by the mean clock arrival of the edge before the first one that
+uses it.
 
 The testbench measured the figures below at 943 ps. The candidate latency counts from the
 cycle in which an evaluation is issued to the cycle in which its cost is registered in the
@@ -44,7 +79,7 @@ Figure               Value       Condition                    Source
 ===================  ==========  ===========================  =================================
 candidate latency L  17 cycles   32x32                        ``FIGURE latency_cycles``, bench
                                                               run ``+test=workload``, sign-off
-                                                              run r04
+                                                              run r07
 result interval      256 cycles  mean over a steady stream    ``FIGURE block_cycles``, the same
                                  of 32x32 blocks with eight   run
                                  candidates, patches at full
@@ -52,26 +87,46 @@ result interval      256 cycles  mean over a steady stream    ``FIGURE block_cyc
 search time Tsearch  200 cycles  32x32, eight candidates      ``CYCLES`` in bench runs
                                                               ``+test=workload`` and
                                                               ``+test=directed``, sign-off run
-                                                              r04
+                                                              r07
 result time          212 cycles  from the last input beat to  bench run ``+test=directed``,
-                                 ``res_valid``, idle engine,  sign-off run r04
+                                 ``res_valid``, idle engine,  sign-off run r07
                                  32x32, eight candidates
 ===================  ==========  ===========================  =================================
 
 Clocks and resets
 -----------------
 
-The two clocks are asynchronous to each other. Insertion delays are the mean clock arrival at
-the registers in the sign-off run r04. In that run the registers
-on port paths lay within 16.6 ps of the mean at SS, against the 47 ps that sign-off allows.
+The two clocks are asynchronous to each other. ``clk`` enters at the south edge and
+``ring_clk`` at the east edge.
 
-============  ==================  ===========================  ====================  =====
-Port          Period              Setup and hold uncertainty   Mean insertion at SS  Edge
-============  ==================  ===========================  ====================  =====
-``clk``       943 ps (``func``),  28 ps (300 ps in ``shift``)  259 ps                south
+============  ==================  ===========================
+Port          Period              Setup and hold uncertainty
+============  ==================  ===========================
+``clk``       943 ps (``func``),  28 ps (300 ps in ``shift``)
               10 ns (``shift``)   and 10 ps
-``ring_clk``  10 ns               300 ps and 10 ps             64 ps                 east
-============  ==================  ===========================  ====================  =====
+``ring_clk``  10 ns               300 ps and 10 ps
+============  ==================  ===========================
+
+The insertion delay is the mean clock arrival at the registers, which the port budgets count
+from, in the sign-off run r07. The spread is the earliest and latest arrival at the registers
+in the routing stage's clock report of the same layout, on the flow's own extraction. The
+registers on port paths lay within 20.9 ps of the mean at every corner, against the 47.15 ps
+that sign-off allows, and the clock pins' slew was at most 38.2 ps at TT.
+
+============  ======  ================  ==================  =====================
+Clock         Corner  Mean insertion    Registers, first    Skew over the
+                      ps (sign-off)     to last ps (flow)   registers ps (flow)
+============  ======  ================  ==================  =====================
+``clk``       SS      258               239.6 to 276.7      37.1
+``clk``       TT      187               173.5 to 201.4      27.9
+``clk``       FF      148               136.0 to 165.2      29.2
+``ring_clk``  SS      67                67.2 to 68.8        1.6
+``ring_clk``  TT      49                48.9 to 50.4        1.5
+``ring_clk``  FF      39                38.7 to 40.2        1.5
+============  ======  ================  ==================  =====================
+
+The ten RAMs' clock pins are aimed 80 ps ahead of the registers' mean arrival, and the routed
+tree puts them 71 ps ahead on average at SS.
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous and active low, and each is synchronized inside
 the block in every domain that it resets, so the top needs no reset synchronizer. ``rst_n``
@@ -100,10 +155,9 @@ the next edge. An output budget is the time that the top needs before the next e
 block's output may change right after the arrival. The block's share is the period less the
 budget and the setup uncertainty. Every output comes from a register, and every input stream
 lands in a two-entry skid register. ``res_ready`` is the exception among the inputs, because it
-acts on the result queue in the cycle in which it is high. Its paths met setup at SS within its share in the
-sign-off run r04, whose worst setup slack over all paths was +32.4 ps. The constraints (``constraints/maracas.sdc``) set
-the budgets below, drive every input from ``BUFx4_ASAP7_75t_R`` and load every output with
-5 fF.
+acts on the result queue in the cycle in which it is high. The constraints
+(``constraints/maracas.sdc``) set the budgets below, drive every input from
+``BUFx4_ASAP7_75t_R`` and load every output with 5 fF.
 
 =====================================  ============  ============================  =================
 Ports                                  Clock         Input and output budget       Left to the block
@@ -121,6 +175,29 @@ Ports                                  Clock         Input and output budget    
                                                      no hold check
 =====================================  ============  ============================  =================
 
+The block meets every budget with the slack below, the worst port of each interface in the
+sign-off run r07 (setup at SS and hold at FF, in ``func``). A top that times the block flat
+should find hold a few ps worse than the block alone, and the block keeps at least 12.6 ps of
+hold inside for that.
+
+==============  ===========  ==============  ==========  ===============
+Interface       Setup ps     Worst port      Hold ps     Worst port
+==============  ===========  ==============  ==========  ===============
+``pat0_`` in    +71.8        ``pat0_valid``  +15.8       ``pat0_data``
+``pat0_`` out   +325.1       ``pat0_ready``  +82.5       ``pat0_ready``
+``pat1_`` in    +148.1       ``pat1_valid``  +18.1       ``pat1_data``
+``pat1_`` out   +288.7       ``pat1_ready``  +78.2       ``pat1_ready``
+``cand_`` in    +167.4       ``cand_valid``  +14.8       ``cand_mv1_y``
+``cand_`` out   +347.3       ``cand_ready``  +66.3       ``cand_ready``
+``res_`` in     +113.4       ``res_ready``   +17.9       ``res_ready``
+``res_`` out    +232.2       ``res_valid``   +66.4       ``res_mv0_x``
+``tpl_`` in     +56.3        ``tpl_valid``   +36.7       ``tpl_tag``
+``tpl_`` out    +165.9       ``tpl_ready``   +95.9       ``tpl_ready``
+``ring_in_``    +4,226.1     ``ring_in_hop`` +17.7       ``ring_in_data``
+``ring_out_``   +4,518.9     ``ring_out_``   +46.3       ``ring_out_addr``
+                             ``valid``
+==============  ===========  ==============  ==========  ===============
+
 ``scan_en`` has no budget, because it is static in each mode and held by case analysis in
 timing. Crossings between the two clocks inside the block are bounded to one core period by
 the block's own constraints and need nothing from the top.
@@ -128,44 +205,43 @@ the block's own constraints and need nothing from the top.
 Pins
 ----
 
-The pins lie on the die edge, on the layers below, as placed by the floorplan of an earlier
-layout on a die 10.8 um narrower; the 3.5:1 floorplan of run r04 keeps the edges and layers,
-and its pin places are printed by the floorplan stage. Coordinates are
-in the block's frame, with the origin at the die's south-west corner.
+The pins lie on the die edge, on the layers below, as the floorplan stage placed them for the
+layout of run r07 (its pin list is written beside the floorplan). Coordinates are in the
+block's frame, with the origin at the die's south-west corner.
 
 =====  ==================================================================  =====  ===================
 Edge   Ports                                                               Layer  Place um
 =====  ==================================================================  =====  ===================
-north  ``pat0_data``, in two groups of 128 bits, each over                 M5     x 55.2 to 114.3
+north  ``pat0_data``, in two groups of 128 bits, each over                 M5     x 55.6 to 114.3
        the channel of its bank's RAM pair
 north  ``pat0_valid``, ``pat0_ready``, ``pat0_last``, ``pat0_tag``         M5     x 131.1 to 132.1
-north  ``pat1_valid``, ``pat1_ready``, ``pat1_last``, ``pat1_tag``         M5     x 204.9 to 205.8
-north  ``pat1_data``, as for list 0                                        M5     x 221.8 to 281.7
-south  ``cand_*``, ``res_*``, ``clk`` and ``rst_n``, in the                M5     x 102.0 to 216.3
+north  ``pat1_valid``, ``pat1_ready``, ``pat1_last``, ``pat1_tag``         M5     x 208.1 to 209.1
+north  ``pat1_data``, as for list 0                                        M5     x 225.1 to 285.0
+south  ``cand_*``, ``res_*``, ``clk`` and ``rst_n``, in the                M5     x 104.0 to 208.6
        centre 40% of the edge
-west   ``tpl_*``, below the template RAMs                                  M4     y 49.3 to 62.5
-east   ``ring_*`` (``ring_clk`` and ``ring_rst_n`` included), ``scan_en``  M4     y 33.3 to 55.2
-east   ``scan_in[n]`` and ``scan_out[n]``, at the height of                M4     y 3.64 + 3.96 n and
-       chain n's band, moved by at most 0.02 um to a track                        4.64 + 3.96 n
+west   ``tpl_*``, below the template RAMs                                  M4     y 47.1 to 60.3
+east   ``ring_*`` (``ring_clk`` and ``ring_rst_n`` included), ``scan_en``  M4     y 32.8 to 54.8
+east   ``scan_in[n]`` and ``scan_out[n]``, at the height of                M4     y 3.60 + 3.87 n and
+       chain n's band, moved by at most 0.024 um to a track                       4.60 + 3.87 n
 =====  ==================================================================  =====  ===================
 
 Power
 -----
 
 The supply pins are the block's M7 straps. They run north-south over the whole core height,
-0.288 um wide, each supply every 5.4 um, with VSS at x = 3.16 + 5.4 k um (62 straps) and VDD
-at x = 5.86 + 5.4 k um (61 straps). The top must run its M8 straps of each supply east-west
+0.288 um wide, each supply every 5.4 um, with VSS at x = 3.16 + 5.4 k um (63 straps) and VDD
+at x = 5.86 + 5.4 k um (62 straps). The top must run its M8 straps of each supply east-west
 across the block every 10.0 um, VDD at y = 2.5 + 10 k um and VSS at y = 7.5 + 10 k um, and
-connect them to every M7 strap of the same supply that they cross. This gives 610 VDD and 558
+connect them to every M7 strap of the same supply that they cross. This gives 620 VDD and 567
 VSS feed points, which the floorplan stage lists and signoff/feed_points.toml holds from the
 flow's settings (``top_m8_pitch`` and ``top_m8_offset`` in ``flow/settings.tcl``). The block
 uses no M8 or M9, so the top's straps and wires can cross it freely.
 
 The specification limits the static IR drop to 3% of the supply on each rail, from the top's
 supply to the cells. The block's grid is designed to 2% from the feed points to its cells, so
-the top's own drop to the feed points must stay within the remaining 1%. The sign-off run r04
-measured 0.98% on VDD and 1.15% on VSS, fed at these points. That run also gave 77.8 mW for the block at the TT corner on the testbench's workload, 63.1 mW
-of it in the macros. Both figures are estimates, because the macros' views are typical only
+the top's own drop to the feed points must stay within the remaining 1%. The sign-off run r07
+measured 0.68% on VDD and 1.15% on VSS, fed at these points. That run also gave 78.0 mW for
+the block at the TT corner on the testbench's workload, 63.1 mW of it in the macros. Both figures are estimates, because the macros' views are typical only
 and their power is the specification's 3 mW for each patch RAM and 1.5 mW for each template
 RAM.
 
@@ -175,7 +251,7 @@ Scan
 The block has full scan in 24 chains, with ``scan_en``, ``scan_in[23:0]`` and
 ``scan_out[23:0]`` on the east edge. ``scan_en`` high selects shift in every scan flop and
 opens every clock gate, and both clocks then run at 10 ns. ``scan_en`` must be low in
-functional mode. The chains of the layout of run r04 are:
+functional mode. The chains of the layout of run r07 are:
 
 =======  ============  =============================
 Chains   Clock         Flops
@@ -201,13 +277,26 @@ valid, not yet done and has a hop count of zero. It returns the beat with ``done
 a read, the register's value in the data. ``ring_in_addr`` selects one of the six registers,
 and the ``ID`` register at address 0x0 identifies the block. The 4-bit hop count reaches at
 most 16 nodes from a master. The ring's ports and registers are specified in the interface
-description, sections Register ring and Ring registers.
+description, sections Register ring and Ring registers, whose map is:
+
+=====  ===========  ======
+Addr   Register     Access
+=====  ===========  ======
+0x0    ``ID``       RO
+0x1    ``CONTROL``  RW
+0x2    ``STATUS``   RO
+0x3    ``ERROR``    RW1C
+0x4    ``BLOCKS``   RO
+0x5    ``CYCLES``   RO
+=====  ===========  ======
 
 Not yet signed off
 ------------------
 
-The block is not signed off. The whole sign-off run r04 on the routed layout passed every
-check but ``rtl``, whose random runs differ from the RTL only at registers fed by cloned
-registers; that item stands in the project's pending list as a fault of the check, with the
-equivalence proofs that stand in for it (see the README). The DRC deck ran on 70 of the die's
-350 windows, and power and IR drop are estimates because the macros' views are typical only.
+The block is not signed off. The whole sign-off run r07 on the routed layout reads SIGNOFF
+OPEN: it passed every check but ``rtl``, whose random runs differ from the RTL only at
+interpolator registers that cloned registers feed, because the check starts each copy from a
+value of its own. That item stands in signoff/pending as a 'tool:' row, with the equivalence
+proofs that stand in for it (see the README). The DRC deck ran on three draws of 70 of the
+die's 350 windows, and power and IR drop are estimates because the macros' views are typical
+only.

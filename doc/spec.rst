@@ -139,7 +139,7 @@ stage S0 to the cycle in which its cost is registered in the sorter or in the ro
 It is the same for a candidate and for a refinement neighbour, and it must not exceed 20
 cycles. The pipeline gives L = E + 9 (see Pipeline), which is 17 at 32x32 and leaves three
 cycles of the bound for transport stages. The workload run of the testbench measures the same
-value (bench run ``+test=workload`` in the sign-off run r04).
+value (bench run ``+test=workload`` in the sign-off run r07).
 
 Block time
 ~~~~~~~~~~
@@ -169,7 +169,7 @@ which is k + 212 at 32x32 with eight candidates and k + 104 at 8x8 with one cand
 register ``CYCLES`` reads Tsearch for the last finished block. The directed run of the
 testbench checks the result time and ``CYCLES`` of each of its 142 blocks, which cover every W
 and H with one, eight and a third candidate count, against these two formulas, and every block
-matches (bench run ``+test=directed`` in the sign-off run r04).
+matches (bench run ``+test=directed`` in the sign-off run r07).
 
 Pipeline
 ~~~~~~~~
@@ -230,7 +230,7 @@ is issued every Tsearch + 10 cycles (210 at 32x32 with eight candidates), well w
 256 cycles of the patch load. The workload run of the testbench measures the mean interval
 between results over a steady stream of such blocks, reported as the figure
 ``block_cycles`` and held to at most 256. It measures 256 cycles, the rate of the patch load
-(bench run ``+test=workload`` in the sign-off run r04).
+(bench run ``+test=workload`` in the sign-off run r07).
 
 Sizing
 ~~~~~~
@@ -242,8 +242,8 @@ both bounds and 6 lanes miss them further. At 9 or 10 lanes the reads still take
 a strip and the extra lanes stand idle. ``LANES`` is therefore 8.
 
 The first synthesis at eight lanes gave 28,232 cells, 7,204 of them flops (synthesis cell
-table), and the routed layout holds 36,027 cells without fill,
-decaps and taps (sign-off run r04). Both are well below the
+table), and the routed layout holds 36,794 cells without fill,
+decaps and taps (sign-off run r07). Both are well below the
 estimates that the block was planned with, 33,600 cells after synthesis from the unit estimates
 and 50,000 placed. The lane count is not raised to fill that estimate, because lanes beyond
 eight would stand idle and bring no bound closer, and no logic is added to reach a size. The
@@ -380,7 +380,7 @@ chains, each within one clock domain and at most 500 flops long. Chain 0 holds t
 count, in the order of their pins up the east edge, and each band runs west along its lower
 half and back east along its upper half, so that both ends of a chain lie near its pins. The
 first stage of a synchronizer is always followed in its chain by its own second stage. The
-lengths of the layout of run r04, with the 56 register copies of the cloning, are:
+lengths of the layout of run r07, with the 56 register copies of the cloning, are:
 
 ==========  ============  ==========  ======
 Chains      Clock         Flops each  Flops
@@ -390,7 +390,7 @@ Chains      Clock         Flops each  Flops
 all                                   7,260
 ==========  ============  ==========  ======
 
-Chains 3, 5, 7, 9, 11, 13, 14, 17, 19, 21 and 23 hold 311 flops, the others of ``clk`` 310.
+Chains 3, 5, 7, 9, 11, 13, 15, 16, 17, 19 and 21 hold 311 flops, the others of ``clk`` 310.
 
 ``SDFH`` flops have only an inverted output, so a chain of odd length returns the complement
 of the bits shifted in. The longest chain is loaded in 311 shift cycles, 3.1 us at 10 ns.
@@ -497,7 +497,7 @@ wants 45 nm between V6 cuts where the via rule leaves 34 nm. The static IR drop 
 3% of the supply on each rail, and the drops of block and top add. The block's grid is
 designed to 2% from the feed points to the cells, which leaves 1% for the top's own drop to
 the feed points, and a check of the project fails when sign-off reports more than 2% on either
-rail. The sign-off run r04 measured 0.98% on VDD and 1.15% on VSS (8.1 mV), fed at the feed
+rail. The sign-off run r07 measured 0.68% on VDD and 1.15% on VSS (8.0 mV), fed at the feed
 points. These are estimates, because the macros' power is taken as the figures above and
 their views are typical only.
 
@@ -509,7 +509,7 @@ derate applies to the whole path from the launching clock pin to the capturing D
 888 ps that remain after uncertainty and setup hold 846 ps of underated delay. The
 clock-to-output is that of ``SDFHx1_ASAP7_75t_R`` at SS with a 40 ps clock slew and a 1.44 fF
 load, the worse of rise and fall in its Liberty view. The setup time is that of the routed
-timing report of run r04.
+timing report of run r07.
 
 =====================================  ======
 Item                                   ps
@@ -527,11 +527,12 @@ or 240 ps with the 10% derate that every typical-only view gets. The read data t
 943 - 28 - 27 - 240 = 648 ps to the window register, or 617 ps of underated delay, for the
 buffer and bank select and the wire, and it is registered after that one select level. The
 RAM clock pins are aimed 80 ps ahead of the mean clock arrival at the registers
-(``flow/settings.tcl``), and the routed tree of run r04 puts them 73 ps ahead on average at the slow corner
+(``flow/settings.tcl``), and the routed tree of run r07 puts them 71 ps ahead on average at the slow corner
 (clock report of the routing stage), which adds to the read path and is taken from the
 address path. The macro figures are estimates, because the macros' timing views are typical
 only.
 
-The sign-off run r04 measured a worst setup slack of 32.4 ps at the slow corner, from a copy
-of a lane phase register of the patch read into a prediction register, and a worst hold slack
-of 10.7 ps at the fast corner. Neither path touches a macro.
+The sign-off run r07 measured a worst setup slack of 36.9 ps at the slow corner, from a lane
+difference register of the SAD into the total, and a worst hold slack of 12.6 ps at the fast
+corner, between the two entries of the template queue's skid register. Neither path touches a
+macro.
