@@ -102,7 +102,9 @@ First review
      - Feed points at the top's M8 crossings, design target 2% under the 3% limit, denser
        straps over the template macros.
      - Sign-off check ir with the feed points of the integration notes, and the project's
-       IR share check on its report: 0.68% on VDD and 1.15% on VSS in the run r07.
+       IR share check on its report: 0.68% on VDD and 1.15% on VSS in the run r07. The drop
+       map of that run (runs/ir_drop.png, ``make drop-map``) puts the template macros at 0.46% and
+       0.42%, and the worst point, 1.15%, at the clock buffer between them.
    * - DR-11
      - low
      - The widest long bus is the 128-bit template copy from the west edge to the centre.

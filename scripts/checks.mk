@@ -28,7 +28,7 @@ CHECK_CLONE_LIST ?= build/pnr/clones.tsv
 CHECK_CLONE_RUN ?=
 
 .PHONY: check-xcheck check-slvt check-latency check-ir check-floorplan check-scan check-timing clone-report check-cases
-.PHONY: check-model check-lef
+.PHONY: check-model check-lef drop-map
 
 check-xcheck:
 	python3 scripts/xcheck.py --simulator "$(XCHECK_SIMULATOR)" --failure-pattern "$(XCHECK_FAILURE)" \
@@ -75,6 +75,17 @@ check-model:
 check-lef:
 	python3 scripts/lef_pins.py $(CHECK_VIEWS_DIR)/maracas.lef --report $(CHECK_REPORTS)/lef_pins.txt
 
+# picture of the static IR drop of both rails from a sign-off run's ir folder; DROP_MAP_RUN names the run
+DROP_MAP_IR ?= build/signoff/maracas/ir
+DROP_MAP_DEF ?= build/pnr/final.def
+DROP_MAP_PNG ?= runs/ir_drop.png
+DROP_MAP_RUN ?=
+
+drop-map:
+	python3 scripts/drop_map.py --vdd $(DROP_MAP_IR)/VDD.voltage.csv --vss $(DROP_MAP_IR)/VSS.voltage.csv \
+		--def $(DROP_MAP_DEF) --run $(or $(DROP_MAP_RUN),$(error drop-map needs DROP_MAP_RUN, the name of the sign-off run)) \
+		--png $(DROP_MAP_PNG)
+
 # Every check above, run on its bad input, must fail. The model check needs a routed layout and a
 # sign-off run's parasitics, so its failing case is run by hand: an SS model written by OpenROAD's
 # own model writer with the driving cell left in, which the layout tool's writer ignores.
@@ -114,6 +125,9 @@ check-cases: check-offset-case
 		--parasitics placement --threads $(CHECK_THREADS) --out $(CASES)/clone_timing --report $(CASES)/clone_report.txt
 	$(EXPECT_FAILURE) --says "tpl_valid of the templates" --says "obstructs M8" -- \
 		python3 scripts/lef_pins.py tests/cases/lef_pins_moved.lef --report $(CASES)/lef_pins.txt
+	$(EXPECT_FAILURE) --exit 2 --says "line 8 of tests/cases/ir_voltage_truncated.csv has 4 fields" -- \
+		python3 scripts/drop_map.py --vdd tests/cases/ir_voltage_truncated.csv --vss tests/cases/ir_voltage_truncated.csv \
+		--def $(CHECK_PLACED_DEF) --run "bad input" --png $(CASES)/ir_drop.png
 
 # sign-off keeps its bench to the design's ports, so the checker bound into the sequencer joins
 # every run of the bench here instead, in both simulators
