@@ -11,7 +11,7 @@ SIGNOFF_CONFIG := signoff/maracas.toml
 SIGNOFF_CORES := 8
 SIGNOFF_OUT := build/signoff/maracas
 
-.PHONY: synth equiv floorplan place cts route final bench signoff signoff-early signoff-checks ci
+.PHONY: synth equiv floorplan place cts route final bench signoff signoff-early signoff-checks release ci
 
 # flow
 synth: $(SYNTH_NETLIST)
@@ -36,14 +36,20 @@ signoff: final
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)
 	$(MAKE) signoff-checks
 
-# the stage table and the clone report take sign-off's parasitics; RUN names the run in the report
+# the stage table, the clone report and the drop map take the sign-off run's results; RUN names the
+# run in the generated reports
 RUN ?= local
 signoff-checks: final bench-local
-	$(MAKE) -k check-xcheck check-latency check-ir check-slvt check-floorplan check-scan check-timing clone-report check-offset check-model check-lef \
+	$(MAKE) -k check-xcheck check-latency check-ir check-slvt check-floorplan check-scan check-timing clone-report check-offset check-model check-lef drop-map \
 		CHECK_NETLIST=build/pnr/final.v CHECK_PLACED_DEF=build/pnr/final.def \
 		CHECK_SCAN_NETLIST=build/pnr/final.def CHECK_TIMING_DEF=build/pnr/final.def \
 		CHECK_SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json CHECK_TIMING_SIGNOFF=$(SIGNOFF_OUT) \
-		CHECK_CLONE_RUN=$(RUN) CHECK_PARASITICS=$(SIGNOFF_OUT)/parasitics
+		CHECK_CLONE_RUN=$(RUN) CHECK_PARASITICS=$(SIGNOFF_OUT)/parasitics \
+		DROP_MAP_IR=$(SIGNOFF_OUT)/ir DROP_MAP_RUN=$(RUN)
+
+# the release bars, after make signoff on the same checkout
+release:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --release --out build/signoff/release
 
 signoff-early: pnr-place
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early build/pnr/3_place.def --out build/signoff-early

@@ -87,7 +87,8 @@ content of one of its inputs changes.
 | `make views` | GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, and the SDC of each mode, from the routed layout |
 | `make equiv` | equivalence of the synthesized netlist with the RTL |
 | `make bench-local` | all bench runs in Verilator and in the four-state simulator |
-| `make signoff` | the sign-off command, whole, then the project's own checks on the routed design |
+| `make signoff` | the sign-off command, whole, then the project's own checks on the routed design, with the generated clone report and drop map (`RUN=` names the run) |
+| `make release` | the sign-off command with its release bars, after `make signoff` |
 | `make ci` | the test command: function checks with mutants and coverage, the flow through global placement with its checks, equivalence, the early sign-off run, and the project's checks on their bad inputs |
 
 CI runs `bash .ci/run`, which installs what it needs and calls `make ci`.
