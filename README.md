@@ -9,55 +9,59 @@ the level `maracas`, with eight 256x128 patch RAMs and two 128x64 template regis
 1.06 GHz (943 ps) on the core clock. One instance serves each of the four encoding pipelines
 of a data-center transcoder.
 
-![Routed layout of maracas](runs/layout.png)
+![Routed layout of maracas, run r08](runs/layout.png)
 
 ## Status
 
-The block is **not signed off**: the whole sign-off run r07 reads SIGNOFF OPEN, for one item
-alone. That run (runs/r07_routed_signoff.rst), on the routed layout of the flow at commit
-67f64c1, passed 28 checks and left ``rtl`` open: its random runs differ from the RTL only at
-interpolator registers that cloned registers feed. The item stands in signoff/pending as a
-'tool:' row. The check starts each copy from a value of its own: the copies match their
-originals in cell, clock gate, D and scan enable, and the routed netlist simulated beside the
-RTL from one start state had no difference in 240,000 cycles with each copy started from its
-original's value, and reproduced the check's differences, in the lanes that the copies feed
-only, with each copy started from its own. Standing in for the item, sign-off's equiv check
-proves the routed netlist, copies included, equal to the synthesized netlist, and
-``make equiv`` proves that equal to the RTL.
+The block is **not signed off**, for one reason alone: the sign-off check ``rtl`` starts each
+copy of a cloned register from a value of its own in its random runs, so those runs differ from
+the RTL at the interpolator registers that the copies feed. Release 1.0 (tag ``v1.0``) goes out
+from the layout of run r08 (runs/r08_release.rst): ``make signoff`` on a clean checkout of
+commit 52c2f0c read SIGNOFF OPEN, 29 checks passed and ``rtl`` open, and every project check
+passed; ``make release``, whose bars allow no open item, read SIGNOFF FAIL on that item alone. The item stands in signoff/pending as a 'tool:'
+row. The copies match their originals in cell, clock gate, D and scan enable, and the routed
+netlist simulated beside the RTL from one start state had no difference in 240,000 cycles with
+each copy started from its original's value, and reproduced the check's differences, in the
+lanes that the copies feed only, with each copy started from its own
+(runs/r07_routed_signoff.rst). Standing in for the item, sign-off's equiv check proves the
+routed netlist, copies included, equal to the synthesized netlist, and ``make equiv`` proves
+that equal to the RTL.
 
 The RTL is frozen at commit 49d6812. The outline follows from 52% starting utilization at
 3.5:1: die 340.20 x 97.20 um (33,067.4 um2), core 335.88 x 92.88 um (31,196.5 um2), derived
-in doc/spec.rst, section Outline.
+in doc/spec.rst, section Outline. The layout of runs r06, r07 and r08 is the same, byte for
+byte.
 
 | Target (specification) | Measured | Run, commit |
 |---|---|---|
-| clock `clk` 943 ps, setup slack >= 0 at SS | +36.9 ps (func), +527.4 ps (shift) | r07, 67f64c1 |
-| hold slack >= 0 at FF, 6 ps kept for flat timing | +12.6 ps | r07, 67f64c1 |
-| every pipeline stage at positive slack | S0 to S8 all positive, least S6 +36.9 ps, on sign-off's parasitics | r07, check-timing |
-| block interval <= 256 cycles (32x32, N = 8) | 256 | r07 bench |
-| candidate latency <= 20 cycles | 17 | r07 bench, check-latency |
-| die area (goal) <= 33,160 um2, 52% start | 33,067 um2, 52.1% at the start | r07, 67f64c1 |
-| port registers within the locked skew of the mean arrival | 20.9 ps (limit 47.15) | r07 |
-| clock-pin slew <= 60 ps at TT | 38.2 ps | r07 |
-| IR drop <= 3% per rail; block share <= 2% | VDD 0.68%, VSS 1.15% (estimate) | r07, check-ir |
-| SLVT share <= 35% | 0% | r07 layout, check-slvt |
-| DRC, LVS, routing | 0 judged DRC markers on three draws of 70 of 350 windows; LVS and routing pass | r07 |
-| coverage >= 90% lines and branches | 100% and 100% | r07 |
-| mutants | 29 of 30, control 19 of 20; survivors in tb/test_plan.rst | r07 |
-| netlist equal to RTL (rtl) | proof passes; random runs: 77 differences at clone-fed registers (tool row) | r07 |
-| placed cells (estimate 50,000) | 36,794 placed, 28,222 synthesized, at 8 lanes | r07, r01 |
-| utilization | 56.5% routed (52.1% at the start) | r07 |
-| clone report complete | runs/clone_report.txt: 56 registers cloned once each, 8 template-select bits left with +91.0 ps | r07, make clone-report |
-| hand-off models against the routed block | SS within -3.8 ps in setup, hold up to -15.1 ps pessimistic on two ring inputs | r07, check-model |
-| power (not a limit) | 78.0 mW at TT on the workload (estimate) | r07 |
+| clock `clk` 943 ps, setup slack >= 0 at SS | +36.9 ps (func), +527.4 ps (shift) | r08, 52c2f0c |
+| hold slack >= 0 at FF, 6 ps kept for flat timing | +12.6 ps | r08, 52c2f0c |
+| every pipeline stage at positive slack | S0 to S8 all positive, least S6 +36.9 ps, on sign-off's parasitics | r08, check-timing |
+| block interval <= 256 cycles (32x32, N = 8) | 256 | r08 bench |
+| candidate latency <= 20 cycles | 17 | r08 bench, check-latency |
+| die area (goal) <= 33,160 um2, 52% start | 33,067 um2, 52.1% at the start | r08, 52c2f0c |
+| port registers within the locked skew of the mean arrival | 20.9 ps (limit 47.15) | r08 |
+| clock-pin slew <= 60 ps at TT | 38.2 ps | r08 |
+| IR drop <= 3% per rail; block share <= 2% | VDD 0.68%, VSS 1.15% (estimate), map in runs/ir_drop.png | r08, check-ir |
+| SLVT share <= 35% | 0% | r08 layout, check-slvt |
+| DRC, LVS, routing | 0 judged DRC markers on five draws of 70 of 350 windows; LVS and routing pass | r08 |
+| coverage >= 90% lines and branches | 100% and 100% | r08 |
+| mutants | 29 of 30, control 19 of 20; survivors in tb/test_plan.rst | r08 |
+| netlist equal to RTL (rtl) | proof passes; random runs: 77 differences at clone-fed registers (tool row) | r08 |
+| placed cells (estimate 50,000) | 36,794 placed, 28,222 synthesized, at 8 lanes | r08, r01 |
+| utilization | 56.5% routed (52.1% at the start) | r08 |
+| clone report complete | runs/clone_report.txt: 56 registers cloned once each, 8 template-select bits left with +91.0 ps | r08, make clone-report |
+| hand-off models against the routed block | SS within -3.8 ps in setup, hold up to -15.1 ps pessimistic on two ring inputs | r08, check-model |
+| power (not a limit) | 78.0 mW at TT on the workload (estimate) | r08 |
 
 Closed: function and bench, coverage, mutants, timing in both modes at all corners, clocks,
 electrical, placement, routing, DRC on the windows drawn, LVS, IR drop, power, crossings,
 constraints, the die-area goal, equivalence with the synthesized netlist, the project's own
 checks (four-state, latency, IR share, SLVT share, floorplan, scan shift, stage slack, port
-clocks, clone report, template path, offset checker, hand-off models, abstract pins).
+clocks, clone report, template path, offset checker, hand-off models, abstract pins, drop
+map).
 
-Open: the ``rtl`` random item (tool row above). The DRC deck ran on three draws of 70 of the
+Open: the ``rtl`` random item (tool row above). The DRC deck ran on five draws of 70 of the
 die's 350 windows, not on all of them. Power and IR drop are estimates, because the macros'
 views are typical only. The SS model reads the hold of ``ring_in_data`` and ``ring_in_hop`` up
 to 15.1 ps pessimistic against the routed block, for a reason not found. The block is one flat
