@@ -293,10 +293,10 @@ Addr   Register     Access
 Not yet signed off
 ------------------
 
-The block is not signed off. The whole sign-off run r07 on the routed layout reads SIGNOFF
-OPEN: it passed every check but ``rtl``, whose random runs differ from the RTL only at
-interpolator registers that cloned registers feed, because the check starts each copy from a
-value of its own. That item stands in signoff/pending as a 'tool:' row, with the equivalence
-proofs that stand in for it (see the README). The DRC deck ran on three draws of 70 of the
-die's 350 windows, and power and IR drop are estimates because the macros' views are typical
-only.
+The block is not signed off. The whole sign-off runs r07 and r08 (release 1.0) on the routed
+layout read SIGNOFF OPEN, and the release bars read SIGNOFF FAIL, on one item alone: ``rtl``,
+whose random runs differ from the RTL only at interpolator registers that cloned registers
+feed, because the check starts each copy from a value of its own. That item stands in
+signoff/pending as a 'tool:' row, with the equivalence proofs that stand in for it (see the
+README). The DRC deck ran on five draws of 70 of the die's 350 windows, and power and IR drop
+are estimates because the macros' views are typical only.
