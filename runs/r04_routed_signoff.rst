@@ -18,10 +18,10 @@ faults and record had nothing to judge (record wrote runs/signoff.csv)::
 Every difference lies at an interpolator register that a copy of a lane row feeds, and the
 layout before cloning (run r03) had none. The same run proved the copies' next states equal to
 the RTL, and its equiv check proved every register of the routed netlist, copies included,
-equal to the synthesized netlist, which eqcheck proves equal to the RTL (``make equiv``). The
+equal to the synthesized netlist, which the equivalence checker proves equal to the RTL (``make equiv``). The
 differences are taken to come from the copies' start states in the random runs, and the item
 stands in signoff/pending as a 'tool:' row. An equivalence run of the routed netlist itself
-against the RTL (eqcheck) ended undecided: it found no relation between the registers of the
+against the RTL (the equivalence checker) ended undecided: it found no relation between the registers of the
 scan netlist and the RTL.
 
 ================================  ==========================================
