@@ -298,5 +298,5 @@ layout read SIGNOFF OPEN, and the release bars read SIGNOFF FAIL, on one item al
 whose random runs differ from the RTL only at interpolator registers that cloned registers
 feed, because the check starts each copy from a value of its own. That item stands in
 signoff/pending as a 'tool:' row, with the equivalence proofs that stand in for it (see the
-README). The DRC deck ran on five draws of 70 of the die's 350 windows, and power and IR drop
+README). The DRC deck ran on nine draws of 70 of the die's 350 windows, about 180 of them in all, and power and IR drop
 are estimates because the macros' views are typical only.

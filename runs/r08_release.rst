@@ -46,10 +46,12 @@ Views built (``build/views``, not kept in the repository): ``maracas.gds`` (57.7
 ``maracas_FF.spef`` (60.8 MB each, the same values), ``maracas_func.sdc`` and
 ``maracas_shift.sdc``.
 
-The DRC deck ran on 70 of the die's 350 windows in each whole run. On this layout five draws
-were made (the default and seeds 2 and 3 on the identical layout of run r06, seeds 4 and 5 on
-that of run r07), all without a judged marker; which windows the draws share was not worked
-out.
+The DRC deck ran on 70 of the die's 350 windows in each whole run. On this layout nine draws
+were made (the default and seeds 2 and 3 on the identical layout of run r06, seeds 4 to 9 on
+that of run r07, each ``--only drc``), all without a judged marker. Placing each window by
+the shapes in its GDS file puts the draws together at about 180 distinct windows of the 350;
+the draws repeat windows over the logic more often than over the macros, which cover 36% of
+the die.
 
 The model check was seen to fail on a model written with the input drivers kept: the layout
 tool writes the same file with or without them, so the failing model was written by

@@ -44,7 +44,7 @@ byte.
 | clock-pin slew <= 60 ps at TT | 38.2 ps | r08 |
 | IR drop <= 3% per rail; block share <= 2% | VDD 0.68%, VSS 1.15% (estimate), map in runs/ir_drop.png | r08, check-ir |
 | SLVT share <= 35% | 0% | r08 layout, check-slvt |
-| DRC, LVS, routing | 0 judged DRC markers on five draws of 70 of 350 windows; LVS and routing pass | r08 |
+| DRC, LVS, routing | 0 judged DRC markers on nine draws of 70 of 350 windows, about 180 windows in all; LVS and routing pass | r08 |
 | coverage >= 90% lines and branches | 100% and 100% | r08 |
 | mutants | 29 of 30, control 19 of 20; survivors in tb/test_plan.rst | r08 |
 | netlist equal to RTL (rtl) | proof passes; random runs: 77 differences at clone-fed registers (tool row) | r08 |
@@ -61,8 +61,8 @@ checks (four-state, latency, IR share, SLVT share, floorplan, scan shift, stage 
 clocks, clone report, template path, offset checker, hand-off models, abstract pins, drop
 map).
 
-Open: the ``rtl`` random item (tool row above). The DRC deck ran on five draws of 70 of the
-die's 350 windows, not on all of them. Power and IR drop are estimates, because the macros'
+Open: the ``rtl`` random item (tool row above). The DRC deck ran on nine draws of 70 of the
+die's 350 windows, about 180 of them in all, not on every window. Power and IR drop are estimates, because the macros'
 views are typical only. The SS model reads the hold of ``ring_in_data`` and ``ring_in_hop`` up
 to 15.1 ps pessimistic against the routed block, for a reason not found. The block is one flat
 level, so there is no hierarchy to time flat.
