@@ -2,14 +2,35 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := final
 
+# Grade: 1g06 (1.06 GHz, the default, release 1.0's) or 1g20 (1.20 GHz). Each grade builds into
+# folders of its own and is judged by a sign-off configuration of its own; the SDC and the flow's
+# settings take the grade from MARACAS_GRADE.
+GRADE ?= 1g06
+GRADES := 1g06 1g20
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error unknown GRADE '$(GRADE)', expected one of $(GRADES))
+endif
+export MARACAS_GRADE := $(GRADE)
+ifeq ($(GRADE),1g06)
+BUILD := build
+SIGNOFF_NAME := maracas
+GRADE_SUFFIX :=
+GRADE_SETTINGS :=
+else
+BUILD := build/$(GRADE)
+SIGNOFF_NAME := maracas-$(GRADE)
+GRADE_SUFFIX := _$(GRADE)
+GRADE_SETTINGS := flow/grade_$(GRADE).tcl
+endif
+
 include tools/tools.mk
 include tools/pnr.mk
 include tools/views.mk
 include scripts/checks.mk
 
-SIGNOFF_CONFIG := signoff/maracas.toml
+SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 SIGNOFF_CORES := 8
-SIGNOFF_OUT := build/signoff/maracas
+SIGNOFF_OUT := build/signoff/$(SIGNOFF_NAME)
 
 .PHONY: synth equiv floorplan place cts route final bench signoff signoff-early signoff-checks release ci
 
@@ -41,23 +62,26 @@ signoff: final
 RUN ?= local
 signoff-checks: final bench-local
 	$(MAKE) -k check-xcheck check-latency check-ir check-slvt check-floorplan check-scan check-timing clone-report check-offset check-model check-lef drop-map \
-		CHECK_NETLIST=build/pnr/final.v CHECK_PLACED_DEF=build/pnr/final.def \
-		CHECK_SCAN_NETLIST=build/pnr/final.def CHECK_TIMING_DEF=build/pnr/final.def \
+		CHECK_NETLIST=$(PNR_DIR)/final.v CHECK_PLACED_DEF=$(PNR_DIR)/final.def \
+		CHECK_SCAN_NETLIST=$(PNR_DIR)/final.def CHECK_TIMING_DEF=$(PNR_DIR)/final.def \
 		CHECK_SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json CHECK_TIMING_SIGNOFF=$(SIGNOFF_OUT) \
 		CHECK_CLONE_RUN=$(RUN) CHECK_PARASITICS=$(SIGNOFF_OUT)/parasitics \
 		DROP_MAP_IR=$(SIGNOFF_OUT)/ir DROP_MAP_RUN=$(RUN)
 
 # the release bars, after make signoff on the same checkout
 release:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --release --out build/signoff/release
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --release --out build/signoff/release$(GRADE_SUFFIX)
 
 signoff-early: pnr-place
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early build/pnr/3_place.def --out build/signoff-early
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(PNR_DIR)/3_place.def --out build/signoff-early$(GRADE_SUFFIX)
 
-# CI: function checks, the flow through global placement with its checks, equivalence of the
-# synthesized netlist, the early sign-off run, and the project's checks on their bad inputs
+# CI: function checks, then for each grade the flow through placement with its checks, equivalence
+# of the synthesized netlist and the early sign-off run, and the project's checks on their bad inputs
 ci:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/ci/function
-	$(MAKE) synth equiv pnr-place pnr-check
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early build/pnr/3_place.def --out build/ci/early
-	$(MAKE) check-floorplan check-xcheck check-offset check-cases
+	signoff run signoff/maracas.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/ci/function
+	$(MAKE) GRADE=1g06 synth equiv pnr-place pnr-check
+	signoff run signoff/maracas.toml -j $(SIGNOFF_CORES) --early build/pnr/3_place.def --out build/ci/early
+	$(MAKE) GRADE=1g06 check-floorplan check-xcheck check-offset check-cases
+	$(MAKE) GRADE=1g20 synth equiv pnr-place pnr-check
+	signoff run signoff/maracas-1g20.toml -j $(SIGNOFF_CORES) --early build/1g20/pnr/3_place.def --out build/ci/early_1g20
+	$(MAKE) GRADE=1g20 check-floorplan check-slvt CHECK_NETLIST=build/1g20/pnr/3_place.def

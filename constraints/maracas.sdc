@@ -8,8 +8,20 @@ if {$mode ni {"" func shift}} {
     error "maracas.sdc: unknown mode '$mode'"
 }
 
+# Grade: the 1.06 GHz grade (1g06, the default) runs the core clock at 943 ps and the 1.20 GHz grade
+# (1g20) at 833 ps. The flow and sign-off name the grade in MARACAS_GRADE.
+set grade 1g06
+if {[info exists ::env(MARACAS_GRADE)] && $::env(MARACAS_GRADE) ne ""} {
+    set grade $::env(MARACAS_GRADE)
+}
+set grade_periods {1g06 943 1g20 833}
+if {![dict exists $grade_periods $grade]} {
+    error "maracas.sdc: unknown grade '$grade'"
+}
+set func_period [dict get $grade_periods $grade]
+
 # core clock
-set core_period 943
+set core_period $func_period
 set core_setup_uncertainty 28
 if {$mode eq "shift"} {
     set core_period 10000
@@ -100,7 +112,7 @@ if {$mode eq ""} {
 }
 
 # asynchronous resets
-set asynchronous_bound 943
+set asynchronous_bound $func_period
 set resets [get_ports {rst_n ring_rst_n}]
 # each reset enters a two-flop synchronizer of its own domain; bound the wire from the pin to one core period
 set_max_delay -ignore_clock_latency $asynchronous_bound -from $resets

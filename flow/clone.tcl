@@ -163,6 +163,7 @@ proc box_size {box} {
 # registers whose loads lie in more than one lane group
 estimate_parasitics -placement
 set cloned {}
+set candidates {}
 foreach inst [$block getInsts] {
     if {![is_register $inst]} continue
     set output [[$inst findITerm QN] getNet]
@@ -180,8 +181,39 @@ foreach inst [$block getInsts] {
     }
     if {[llength $groups] < 2} continue
     set slack [get_property [sta::find_pin "[$inst getName]/QN"] slack_max]
-    lappend cloned [list $inst $output $loads $tree [lsort -integer $groups] $slack]
+    lassign [box_size [box_of_loads $loads]] width height
+    set spread [expr {max($width, $height)}]
+    set timed [string is double -strict $slack]
+    if {$clone_rule eq "groups"} {
+        set decision cloned
+        set reason "its loads lie in [llength $groups] lane groups"
+    } elseif {$clone_rule ne "timing"} {
+        error "unknown clone rule '$clone_rule'"
+    } elseif {!$timed} {
+        set decision kept
+        set reason "its output has no timed path"
+    } elseif {$slack >= $clone_slack_limit} {
+        set decision kept
+        set reason [format "slack %.1f ps is not under %.1f ps" $slack $clone_slack_limit]
+    } elseif {$spread <= $clone_spread_limit} {
+        set decision kept
+        set reason [format "loads spread over %.1f um, not over %.1f um" $spread $clone_spread_limit]
+    } else {
+        set decision cloned
+        set reason [format "slack %.1f ps under %.1f ps, loads spread over %.1f um" $slack $clone_slack_limit $spread]
+    }
+    lappend candidates [list [plain_name [$inst getName]] [llength $groups] [llength $loads] [format %.1f $spread] \
+        [expr {$timed ? [format %.1f $slack] : "none"}] $decision $reason]
+    if {$decision eq "cloned"} {
+        lappend cloned [list $inst $output $loads $tree [lsort -integer $groups] $slack]
+    }
 }
+set handle [open $build_dir/clone_candidates.tsv w]
+puts $handle [join {register lane_groups loads spread_um placed_slack_ps decision reason} \t]
+foreach row $candidates {
+    puts $handle [join $row \t]
+}
+close $handle
 
 # Every further lane group gets a copy of the register with the same data, clock and scan
 # connections, placed at the centroid of its loads, and a copy of the buffers and inverters in front

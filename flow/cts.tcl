@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] open.tcl]
 
 open_stage 3_place
 unset_dont_use [get_lib_cells $hold_cells]
+free_repair_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
@@ -111,6 +112,7 @@ repair_clock_nets
 set ::clock_tree_built 1
 read_constraints
 unset_dont_use [get_lib_cells $hold_cells]
+free_repair_cells
 set_wire_rc -clock -layer $clock_wire_layer
 
 estimate_parasitics -placement

@@ -45,5 +45,9 @@ missing = sorted(name for name in used - replaced if name not in macro_cells and
 if missing:
     sys.exit(f"cells without a layout: {' '.join(missing[:20])}")
 
-layout.write(layout_gds)
+# No time stamps, so that the same DEF always gives the same file, byte for byte.
+save_options = pya.SaveLayoutOptions()
+save_options.set_format_from_filename(layout_gds)
+save_options.gds2_write_timestamps = False
+layout.write(layout_gds, save_options)
 print(f"wrote {layout_gds}: {len(replaced & used)} cell layouts, RAMs kept as LEF pins")

@@ -31,10 +31,22 @@ proc read_libraries {} {
 }
 
 proc read_constraints {} {
-    global platform_dir sdc_file dont_use_cells
+    global platform_dir sdc_file dont_use_cells repair_only_cells
     read_sdc $sdc_file
     source $platform_dir/setRC.tcl
     set_dont_use $dont_use_cells
+    if {[llength $repair_only_cells]} {
+        set_dont_use $repair_only_cells
+    }
+}
+
+# Timing repair after the tree may use the repair-only cells, but still none that the flow bars.
+proc free_repair_cells {} {
+    global dont_use_cells repair_only_cells
+    if {[llength $repair_only_cells]} {
+        unset_dont_use [get_lib_cells $repair_only_cells]
+        set_dont_use $dont_use_cells
+    }
 }
 
 proc options {settings} {

@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] open.tcl]
 open_stage 4_cts 1
 set block [ord::get_db_block]
 unset_dont_use [get_lib_cells $hold_cells]
+free_repair_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment

@@ -93,6 +93,15 @@ set lane_groups {
     {{list 1 lanes 4-7} {^read_list\[1\]\.interp_lane\[[4-7]\]\.}}
 }
 set clone_suffix _clone
+# Which registers of more than one lane group get copies: every one (groups), or only those whose
+# output slack at global placement is under clone_slack_limit ps while their loads spread over more
+# than clone_spread_limit um (timing). The grade's settings may choose the second.
+set clone_rule groups
+set clone_slack_limit 0
+set clone_spread_limit 0
+
+# cells that only timing repair may use, after the clock tree; none in this grade
+set repair_only_cells {}
 
 # clock tree
 # LVT clock buffers keep the insertion delay, and with it the 5% derate on the tree, short.
@@ -117,3 +126,8 @@ set detailed_route_iterations 64
 
 # sign-off views
 set layout_picture_width 2400
+
+# A grade other than the 1.06 GHz one (MARACAS_GRADE) changes the settings above in a file of its own.
+if {[info exists ::env(MARACAS_GRADE)] && $::env(MARACAS_GRADE) ni {"" 1g06}} {
+    source [file join [file dirname [info script]] grade_$::env(MARACAS_GRADE).tcl]
+}

@@ -1,34 +1,40 @@
 include tools/xcheck.mk
 
 CHECK_THREADS := 2
-CHECK_REPORTS := build/checks
+CHECK_REPORTS := $(BUILD)/checks
 
 # inputs of the placed design; after routing, make signoff passes CHECK_NETLIST=build/pnr/final.v,
 # CHECK_SCAN_NETLIST=build/pnr/final.def, CHECK_TIMING_DEF=build/pnr/final.def and
 # CHECK_TIMING_OPTIONS="--parasitics extract --propagated"
-CHECK_NETLIST ?= build/syn/maracas.v
+CHECK_NETLIST ?= $(SYNTH_NETLIST)
 CHECK_BENCH_LOG ?= build/tb/verilator_test-workload.log
-CHECK_SIGNOFF_REPORT ?= build/signoff/maracas/report.json
-CHECK_PLACED_DEF ?= build/pnr/3_place.def
-CHECK_SCAN_CHAINS ?= build/pnr/scan_chains.tsv
+CHECK_SIGNOFF_REPORT ?= build/signoff/$(SIGNOFF_NAME)/report.json
+CHECK_PLACED_DEF ?= $(PNR_DIR)/3_place.def
+CHECK_SCAN_CHAINS ?= $(PNR_DIR)/scan_chains.tsv
 CHECK_SCAN_NETLIST ?= $(CHECK_PLACED_DEF)
 CHECK_TIMING_DEF ?= $(CHECK_PLACED_DEF)
 CHECK_TIMING_OPTIONS ?=
 
 # hand-off views against the routed layout and the parasitics of the sign-off run that judged it
-CHECK_VIEWS_DIR ?= build/views
-CHECK_ROUTED_DEF ?= build/pnr/final.def
-CHECK_PARASITICS ?= build/signoff/maracas/parasitics
+CHECK_VIEWS_DIR ?= $(VIEWS_DIR)
+CHECK_ROUTED_DEF ?= $(PNR_DIR)/final.def
+CHECK_PARASITICS ?= build/signoff/$(SIGNOFF_NAME)/parasitics
 
 # a sign-off run's folder: the routed timing then takes its parasitics at SS and FF and is compared
 # with its report, and the clone report takes its slack from the same parasitics
 CHECK_TIMING_SIGNOFF ?=
-CHECK_CLONE_DEF ?= build/pnr/final.def
-CHECK_CLONE_LIST ?= build/pnr/clones.tsv
+CHECK_CLONE_DEF ?= $(PNR_DIR)/final.def
+CHECK_CLONE_LIST ?= $(PNR_DIR)/clones.tsv
+CHECK_CLONE_CANDIDATES ?= $(PNR_DIR)/clone_candidates.tsv
 CHECK_CLONE_RUN ?=
 
 .PHONY: check-xcheck check-slvt check-latency check-ir check-floorplan check-scan check-timing clone-report check-cases
-.PHONY: check-model check-lef drop-map
+.PHONY: check-model check-lef drop-map gds-digest
+
+# content digest of the routed GDS, time stamps aside; GDS_DIGEST_WITH names earlier builds to compare
+GDS_DIGEST_WITH ?=
+gds-digest:
+	python3 scripts/gds_digest.py $(PNR_DIR)/final.gds $(GDS_DIGEST_WITH) --report $(CHECK_REPORTS)/gds_digest.txt
 
 check-xcheck:
 	python3 scripts/xcheck.py --simulator "$(XCHECK_SIMULATOR)" --failure-pattern "$(XCHECK_FAILURE)" \
@@ -62,7 +68,7 @@ clone-report:
 	python3 scripts/clone_report.py $(CHECK_CLONE_DEF) --clones $(CHECK_CLONE_LIST) \
 		--run $(or $(CHECK_CLONE_RUN),$(error clone-report needs CHECK_CLONE_RUN, the name of the layout's run)) \
 		--parasitics $(or $(CHECK_TIMING_SIGNOFF),$(error clone-report needs CHECK_TIMING_SIGNOFF, a sign-off run's folder))/parasitics/SS.spef \
-		--propagated --threads $(CHECK_THREADS) --out $(CHECK_REPORTS)/clone_timing --report runs/clone_report.txt
+		--propagated --threads $(CHECK_THREADS) --out $(CHECK_REPORTS)/clone_timing --candidates $(CHECK_CLONE_CANDIDATES) --report runs/clone_report$(GRADE_SUFFIX).txt
 
 check-model:
 	python3 scripts/model_check.py $(CHECK_VIEWS_DIR)/maracas_SS.lib --corner SS --def $(CHECK_ROUTED_DEF) \
@@ -76,9 +82,9 @@ check-lef:
 	python3 scripts/lef_pins.py $(CHECK_VIEWS_DIR)/maracas.lef --report $(CHECK_REPORTS)/lef_pins.txt
 
 # picture of the static IR drop of both rails from a sign-off run's ir folder; DROP_MAP_RUN names the run
-DROP_MAP_IR ?= build/signoff/maracas/ir
-DROP_MAP_DEF ?= build/pnr/final.def
-DROP_MAP_PNG ?= runs/ir_drop.png
+DROP_MAP_IR ?= build/signoff/$(SIGNOFF_NAME)/ir
+DROP_MAP_DEF ?= $(PNR_DIR)/final.def
+DROP_MAP_PNG ?= runs/ir_drop$(GRADE_SUFFIX).png
 DROP_MAP_RUN ?=
 
 drop-map:
@@ -97,6 +103,11 @@ CASES := $(CHECK_REPORTS)/cases
 EXPECT_FAILURE := python3 scripts/expect_failure.py
 
 check-cases: check-offset-case
+	mkdir -p $(CASES)/gds
+	python3 tests/cases/gds_pair.py $(CASES)/gds
+	python3 scripts/gds_digest.py $(CASES)/gds/a.gds $(CASES)/gds/b.gds --report $(CASES)/gds_digest_alike.txt
+	$(EXPECT_FAILURE) --says "the files' contents differ" -- \
+		python3 scripts/gds_digest.py $(CASES)/gds/a.gds $(CASES)/gds/c.gds --report $(CASES)/gds_digest.txt
 	$(EXPECT_FAILURE) --says "of register 3" -- \
 		python3 scripts/xcheck.py --simulator "$(XCHECK_SIMULATOR)" --patch tests/cases/xcheck_ring_error_reset.patch \
 		--build $(CASES)/xcheck --report $(CASES)/xcheck.txt

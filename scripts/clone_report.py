@@ -208,6 +208,23 @@ def read_clones(path):
     return clones
 
 
+CANDIDATE_COLUMNS = ["register", "lane_groups", "loads", "spread_um", "placed_slack_ps", "decision", "reason"]
+
+
+def read_candidates(path):
+    """The placement stage's decision for each register of more than one lane group."""
+    candidates = collections.OrderedDict()
+    for row in read_table(path, CANDIDATE_COLUMNS):
+        entry = dict(zip(CANDIDATE_COLUMNS, row))
+        if entry["decision"] not in ("cloned", "kept"):
+            raise CannotRun("%s holds the decision %r for %s" % (path, entry["decision"], entry["register"]))
+        entry["placed_slack_ps"] = slack(entry["placed_slack_ps"], path)
+        candidates[entry["register"]] = entry
+    if not candidates:
+        raise CannotRun("%s lists no register" % path)
+    return candidates
+
+
 def routed_slack(arguments):
     session = Session(arguments, SLOW, arguments.parasitics, arguments.threads)
     run_sessions([session])
@@ -231,6 +248,7 @@ def clone_report(arguments, report):
     groups, suffix = flow_settings(arguments.settings)
     groups = groups + [(name, re.compile(pattern)) for name, pattern in SAD_GROUPS]
     clones = read_clones(arguments.clones)
+    candidates = read_candidates(arguments.candidates) if arguments.candidates else None
     layout = Layout(arguments.def_file, groups)
     components = layout.design.components
     copy_marker = re.compile(re.escape(suffix) + r"\d+$")
@@ -263,6 +281,14 @@ def clone_report(arguments, report):
     unlisted = [name for name in components if copy_marker.search(name) and layout.is_register(name) and name not in copy_of]
     for name in unlisted:
         report.miss("the copy %s is not in clones.tsv" % name)
+    if candidates is not None:
+        for register, entry in candidates.items():
+            if (entry["decision"] == "cloned") != (register in clones):
+                report.miss("%s is %s in %s but %s clones.tsv" % (register, entry["decision"], arguments.candidates,
+                                                                "in" if register in clones else "not in"))
+        for register in clones:
+            if register not in candidates:
+                report.miss("%s of clones.tsv is not among the candidates of %s" % (register, arguments.candidates))
     if report.misses:
         return
 
@@ -310,6 +336,11 @@ def clone_report(arguments, report):
     report.line("Its lane groups are those whose register data pins it reaches through logic. The spread is the larger side")
     report.line("of the box of the loads' centres, before cloning and at placement as clones.tsv gives it, routed as measured here.")
     least = min((slacks.get(register) for register in uncloned if slacks.get(register) is not None), default=None)
+    if candidates is not None:
+        report.line("At placement (%s), each register of more than one of the cloning step's lane groups was cloned or kept by"
+                    % arguments.candidates)
+        report.line("the step's rule, with its output slack at global placement and the spread of its loads then; the SAD's")
+        report.line("groups are not the step's, and are reported here only.")
     report.line("%d registers reach more than one lane group: %d cloned with %d copies, %d not cloned%s"
                 % (len(reaching), len(cloned), sum(len(clones[register]) - 1 for register in cloned), len(uncloned),
                    "" if least is None else " (least routed slack %+.1f ps)" % least))
@@ -328,6 +359,10 @@ def clone_report(arguments, report):
                          slack_text(entry["placed_slack_ps"]) if first else "", slack_text(slacks.get(entry["copy"]))])
     report.table(["register", "kind", "copy", "lane group", "loads", "before um", "placed um", "routed um",
                   "placed slack ps", "routed slack ps"], rows)
+    if candidates is not None:
+        report.line("why each was cloned, at placement:")
+        for register in cloned:
+            report.line("  %s: %s" % (register, candidates[register]["reason"]))
     report.line()
 
     report.line("registers not cloned")
@@ -339,6 +374,9 @@ def clone_report(arguments, report):
         value = slacks.get(register)
         if set(reaching[register]) <= set(group_names[-2:]):
             reason = "the SAD's lanes lie together in the centre (x %.1f to %.1f um), so " % (sad_box[0], sad_box[2])
+        elif candidates is not None and register in candidates:
+            reason = "kept at placement, %s (placed slack %s ps); " % (candidates[register]["reason"],
+                                                                    slack_text(candidates[register]["placed_slack_ps"]))
         else:
             reason = "not cloned at placement, and "
         if all(part is not None and part >= ALIKE * whole for part in by_group):
@@ -384,6 +422,7 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl", help="the flow's settings, with the lane groups")
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--out", default="build/checks/clone_timing", help="folder of the timing session")
+    parser.add_argument("--candidates", help="the placement stage's decisions for the registers of more than one lane group")
     parser.add_argument("--report", default="runs/clone_report.txt")
     arguments = parser.parse_args()
     return run("clone report", arguments.report, lambda report: clone_report(arguments, report))

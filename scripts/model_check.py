@@ -25,7 +25,7 @@ PORTS = {
 
 CHECKS = {"SS": ["setup", "hold"], "TT": ["setup", "hold"], "FF": ["hold"]}
 PATH_DELAY = {"setup": "max", "hold": "min"}
-THRESHOLDS = ["R", "L"]
+THRESHOLDS = ["R", "L", "SL"]
 MACROS = ["fakeram_256x128", "fakeregfile_128x64"]
 
 

@@ -84,7 +84,9 @@ class Session:
         environment = dict(os.environ, CHECK_DEF=self.def_file, CHECK_OUT=self.out, CHECK_SDC=self.sdc,
                            CHECK_PARASITICS=self.parasitics,
                            CHECK_PROPAGATED="1" if self.arguments.propagated else "0", CHECK_CORNER=self.corner,
-                           CHECK_DELAY=self.delay, CHECK_MODE=self.arguments.mode)
+                           CHECK_DELAY=self.delay, CHECK_MODE=self.arguments.mode,
+                           CHECK_STAGE_MAP=os.path.abspath(need_file(getattr(self.arguments, "stage_map", None)
+                                                                     or os.path.join(ROOT, "scripts", "stage_map.tsv"))))
         try:
             self.handle = open(self.log, "w")
             self.process = subprocess.Popen(["openroad", "-exit", "-no_init", "-threads", str(self.threads),
@@ -278,6 +280,33 @@ def signoff_figures(path, mode):
     return figures
 
 
+PARTS = ["stage", "end", "slack_ps", "start", "launch_ps", "clock_to_output_ps", "cells_ps", "cell_stages", "wires_ps",
+         "capture_ps", "end_check_ps"]
+
+
+def path_parts(session, report):
+    """The three worst setup paths of each stage, split into their parts."""
+    path = os.path.join(session.out, "path_parts.tsv")
+    rows = read_table(path, PARTS)
+    by_stage = collections.defaultdict(list)
+    for row in rows:
+        by_stage[row[0]].append(row)
+    missing = [group for group in STAGES if group not in by_stage]
+    if missing:
+        raise CannotRun("%s has no path of %s" % (path, ", ".join(missing)))
+    report.line("worst setup paths of each stage at %s, split: launch clock arrival + clock to output + cells + wires "
+                "= data arrival; capture clock arrival; end check = period + capture - required (setup or gate check "
+                "and uncertainty, less the common-path credit); in ps" % session.corner)
+    table = []
+    for group in STAGES + sorted(set(by_stage) - set(STAGES)):
+        for row in by_stage[group]:
+            for index in (2, 4, 5, 6, 8, 9, 10):
+                slack(row[index], path)
+            table.append([row[0], row[2], row[4], row[5], "%s/%s" % (row[6], row[7]), row[8], row[9], row[10], row[3], row[1]])
+    report.table(["stage", "slack", "launch", "clk-q", "cells/n", "wires", "capture", "end check", "start", "end"], table)
+    report.line()
+
+
 def stage_table(context, report):
     arguments = context.arguments
     patterns = read_stage_map(arguments.stage_map)
@@ -315,6 +344,8 @@ def stage_table(context, report):
         report.line("worst %s path of the session at %s: %+.1f ps, %s to %s (%s)"
                     % (session.check, corner, worst[0], worst[1], worst[2], os.path.join(session.out, "worst_path.rpt")))
         report.line()
+        if corner == SLOW:
+            path_parts(session, report)
         for group in STAGES:
             if group not in stages:
                 report.miss("stage %s has no timed endpoint at %s" % (group, corner))

@@ -49,6 +49,8 @@ set ::env(SIGNOFF_CORNER) $corner
 set ::env(SIGNOFF_ROLE) [expr {$delay eq "max" ? "slow" : "fast"}]
 read_sdc $::env(CHECK_SDC)
 if {$parasitics eq "placement"} {
+    # clock wires as the layout flow estimates them, on M5 where the tree is routed
+    set_wire_rc -clock -layer M5
     estimate_parasitics -placement
 } elseif {$parasitics eq "extract"} {
     define_process_corner -ext_model_index 0 X
@@ -111,6 +113,106 @@ foreach cell [get_cells *] {
 }
 close $endpoints
 close $registers
+
+# Worst setup paths of each stage split into their parts: the launch clock's arrival, clock to
+# output, cell delays, wire delays, then the capture clock's early arrival and what the capture end
+# takes (the period plus that arrival, less the required time: the library's setup or gate check,
+# the uncertainty, less any common-path credit). Path objects are read out before any pin is
+# queried, since a pin query can start a new search that frees them.
+proc stage_patterns {path} {
+    set patterns {}
+    set handle [open $path]
+    foreach line [split [read $handle] \n] {
+        if {[string trim $line] eq "" || [string index $line 0] eq "#"} continue
+        lassign [split $line \t] pattern group
+        regsub -all {[][\\.$^(){}+?|]} $pattern {\\&} pattern
+        lappend patterns "^[string map {* .*} $pattern]\$" $group
+    }
+    close $handle
+    return $patterns
+}
+proc clock_pin_of {pin} {
+    set inst [$pin instance]
+    foreach name {CLK clk rclk wclk} {
+        set found [get_pins -quiet [get_full_name $inst]/$name]
+        if {[llength $found]} {
+            return $found
+        }
+    }
+    return ""
+}
+proc path_parts {end_pin} {
+    set paths [find_timing_paths -to $end_pin -path_delay max -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $paths]} {
+        error "no setup path to $end_pin"
+    }
+    set path [lindex $paths 0]
+    set path_slack [get_property $path slack]
+    set start [get_full_name [get_property $path startpoint]]
+    set points {}
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        lappend points [list $pin [get_property $pin direction] [get_full_name [$pin instance]] [get_property $point arrival]]
+    }
+    lassign [lindex $points 0] first - first_inst arrival
+    set launch $arrival
+    set clock_to_output 0.0
+    if {$first_inst ne ""} {
+        set launch [get_property [clock_pin_of $first] arrival_max_rise]
+        set clock_to_output [expr {$arrival - $launch}]
+    }
+    set cells 0.0
+    set wires 0.0
+    set previous $arrival
+    set stages 0
+    foreach point [lrange $points 1 end] {
+        lassign $point pin direction inst arrival
+        if {$direction eq "output" && $inst ne ""} {
+            set cells [expr {$cells + $arrival - $previous}]
+            incr stages
+        } else {
+            set wires [expr {$wires + $arrival - $previous}]
+        }
+        set previous $arrival
+    }
+    lassign [lindex $points end] end - end_inst
+    set required [expr {$previous + $path_slack}]
+    set capture 0.0
+    if {$end_inst ne ""} {
+        set clock_pin [clock_pin_of $end]
+        if {$clock_pin ne ""} {
+            set capture [get_property $clock_pin arrival_min_rise]
+        }
+    }
+    set period [get_property [get_clocks clk] period]
+    set end_check [expr {$period + $capture - $required}]
+    return [list $path_slack $start $launch $clock_to_output $cells $stages $wires $capture $end_check]
+}
+if {$delay eq "max"} {
+    set patterns [stage_patterns $::env(CHECK_STAGE_MAP)]
+    set by_stage [dict create]
+    dict for {end entry} $worst {
+        foreach {pattern group} $patterns {
+            if {[regexp $pattern $end]} {
+                dict lappend by_stage $group [list [lindex $entry 0] $end]
+                break
+            }
+        }
+    }
+    set handle [open $out/path_parts.tsv w]
+    puts $handle "stage\tend\tslack_ps\tstart\tlaunch_ps\tclock_to_output_ps\tcells_ps\tcell_stages\twires_ps\tcapture_ps\tend_check_ps"
+    dict for {group entries} $by_stage {
+        set entries [lsort -real -index 0 [lmap entry $entries { expr {[lindex $entry 0] in {INF -INF ""} ? [continue] : $entry} }]]
+        foreach entry [lrange $entries 0 2] {
+            set end_name [lindex $entry 1]
+            set end_object [expr {[string first / $end_name] >= 0 ? [get_pins $end_name] : [get_ports $end_name]}]
+            lassign [path_parts $end_object] path_slack start launch clock_to_output cells stages wires capture end_check
+            puts $handle [join [list $group [lindex $entry 1] [value $path_slack] $start [value $launch] [value $clock_to_output] \
+                [value $cells] $stages [value $wires] [value $capture] [value $end_check]] \t]
+        }
+    }
+    close $handle
+}
 
 # worst path of the session and the derates as read
 set session [open $out/session.tsv w]
