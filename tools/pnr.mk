@@ -2,13 +2,13 @@
 # redone when the content of one of its inputs changes: its inputs' checksums are kept in a .sum
 # file that is only rewritten when they differ.
 
-PNR_DIR ?= build/pnr
+PNR_DIR ?= $(BUILD)/pnr
 PNR_NETLIST ?= $(SYNTH_NETLIST)
 PNR_SDC ?= $(SDC_FILE)
 PNR_TOOL ?= laypnr
 PNR_PICTURE_TOOL ?= openroad
 PNR_KLAYOUT ?= klayout
-PNR_COMMON := flow/settings.tcl flow/open.tcl
+PNR_COMMON := flow/settings.tcl flow/open.tcl $(GRADE_SETTINGS)
 PNR_ENV := PNR_DIR=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC)
 
 .PHONY: pnr pnr-floorplan pnr-scan pnr-place pnr-check pnr-cts pnr-route pnr-gds pnr-picture FORCE
@@ -47,7 +47,7 @@ $(eval $(call pnr_stage,1_floorplan,flow/floorplan.tcl $(PNR_COMMON) $(PNR_NETLI
 	$(PNR_DIR)/1_floorplan.def $(PNR_DIR)/feed_points.toml))
 $(eval $(call pnr_stage,2_scan,flow/scan_swap.tcl $(PNR_COMMON) $(PNR_SDC) $(PNR_DIR)/1_floorplan.odb,flow/scan_swap.tcl,$(PNR_DIR)/2_scan.def))
 $(eval $(call pnr_stage,3_place,flow/place.tcl flow/clone.tcl flow/scan_stitch.tcl $(PNR_COMMON) $(PNR_SDC) $(PNR_DIR)/2_scan.odb,\
-	flow/place.tcl,$(PNR_DIR)/3_place.def $(PNR_DIR)/scan_chains.tsv $(PNR_DIR)/clones.tsv))
+	flow/place.tcl,$(PNR_DIR)/3_place.def $(PNR_DIR)/scan_chains.tsv $(PNR_DIR)/clones.tsv $(PNR_DIR)/clone_candidates.tsv))
 $(eval $(call pnr_stage,4_cts,flow/cts.tcl $(PNR_COMMON) $(PNR_SDC) $(PNR_DIR)/3_place.odb,flow/cts.tcl,$(PNR_DIR)/4_cts.def))
 $(eval $(call pnr_stage,5_route,flow/route.tcl $(PNR_COMMON) $(PNR_SDC) $(PNR_DIR)/4_cts.odb $(PNR_DIR)/scan_chains.tsv,\
 	flow/route.tcl,$(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final.sdc))
@@ -58,13 +58,13 @@ pnr-check: $(PNR_DIR)/3_place.odb
 		|| { tail -20 $(PNR_DIR)/3_place_checks.log; exit 1; }
 
 # GDS: the cells' layouts merged into the routed DEF
-$(eval $(call pnr_sum,final_gds,$(PNR_DIR)/final.def flow/gds_merge.py flow/settings.tcl))
+$(eval $(call pnr_sum,final_gds,$(PNR_DIR)/final.def flow/gds_merge.py flow/settings.tcl $(GRADE_SETTINGS)))
 $(PNR_DIR)/final.gds: $(PNR_DIR)/final_gds.sum
 	$(PNR_KLAYOUT) -zz -rd layout_def=$(PNR_DIR)/final.def -rd layout_gds=$@ -r flow/gds_merge.py \
 		> $(PNR_DIR)/final_gds.log 2>&1 || { tail -20 $(PNR_DIR)/final_gds.log; exit 1; }
 
 # layout picture
-$(eval $(call pnr_sum,final_png,$(PNR_DIR)/final.def flow/picture.tcl flow/settings.tcl))
+$(eval $(call pnr_sum,final_png,$(PNR_DIR)/final.def flow/picture.tcl flow/settings.tcl $(GRADE_SETTINGS)))
 $(PNR_DIR)/final.png: $(PNR_DIR)/final_png.sum
 	PICTURE_DEF=$(PNR_DIR)/final.def PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 		$(PNR_PICTURE_TOOL) -exit flow/picture.tcl > $(PNR_DIR)/final_picture.log 2>&1 \

@@ -4,14 +4,14 @@
 # writes the constraints of each mode. The netlist and the GDS are copied beside them.
 
 TOP ?= maracas
-PNR_DIR ?= build/pnr
-VIEWS_DIR ?= build/views
+PNR_DIR ?= $(BUILD)/pnr
+VIEWS_DIR ?= $(BUILD)/views
 VIEWS_TOOL ?= laypnr
 VIEWS_TIMER ?= openroad -no_splash -no_init
 VIEWS_THREADS ?= 4
 VIEWS_CORNERS := SS TT FF
 VIEWS_MODES := func shift
-VIEWS_SCRIPTS := flow/views.tcl flow/settings.tcl
+VIEWS_SCRIPTS := flow/views.tcl flow/settings.tcl $(GRADE_SETTINGS)
 VIEWS_SDC ?= constraints/maracas.sdc
 VIEWS_KEEP_DRIVERS ?= 0
 VIEWS_ENV := PNR_DIR=$(PNR_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEWS_THREADS=$(VIEWS_THREADS) PNR_SDC=$(VIEWS_SDC) \
