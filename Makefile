@@ -61,7 +61,7 @@ signoff: final
 # run in the generated reports
 RUN ?= local
 signoff-checks: final bench-local
-	$(MAKE) -k check-xcheck check-latency check-ir check-slvt check-floorplan check-scan check-timing clone-report check-offset check-model check-lef drop-map \
+	$(MAKE) -k check-xcheck check-latency check-ir check-slvt check-floorplan check-scan check-timing clone-report check-offset check-model check-lef drop-map interface-slack \
 		CHECK_NETLIST=$(PNR_DIR)/final.v CHECK_PLACED_DEF=$(PNR_DIR)/final.def \
 		CHECK_SCAN_NETLIST=$(PNR_DIR)/final.def CHECK_TIMING_DEF=$(PNR_DIR)/final.def \
 		CHECK_SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json CHECK_TIMING_SIGNOFF=$(SIGNOFF_OUT) \

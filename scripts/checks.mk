@@ -29,7 +29,23 @@ CHECK_CLONE_CANDIDATES ?= $(PNR_DIR)/clone_candidates.tsv
 CHECK_CLONE_RUN ?=
 
 .PHONY: check-xcheck check-slvt check-latency check-ir check-floorplan check-scan check-timing clone-report check-cases
-.PHONY: check-model check-lef drop-map gds-digest
+.PHONY: check-model check-lef drop-map gds-digest interface-slack
+
+# worst setup slack at SS and hold slack at FF of each interface's inputs and outputs, on the
+# routed layout and a sign-off run's parasitics, in mode func
+interface_session = SLACK_DEF=$(CHECK_ROUTED_DEF) SLACK_SPEF=$(CHECK_PARASITICS)/$(1).spef SLACK_SDC=constraints/maracas.sdc \
+	SLACK_CORNER=$(1) SLACK_DELAY=$(2) SLACK_OUT=$(CHECK_REPORTS)/interface/$(1).tsv \
+	openroad -exit -no_init -threads 1 scripts/interface_slack.tcl > $(CHECK_REPORTS)/interface/$(1).log 2>&1 \
+	|| { tail -5 $(CHECK_REPORTS)/interface/$(1).log; exit 1; }
+interface-slack:
+	mkdir -p $(CHECK_REPORTS)/interface
+	rm -f $(CHECK_REPORTS)/interface/*.tsv
+	$(call interface_session,SS,max)
+	$(call interface_session,FF,min)
+	{ echo "layout $(CHECK_ROUTED_DEF), parasitics $(CHECK_PARASITICS), mode func"; echo "setup at SS"; \
+		cat $(CHECK_REPORTS)/interface/SS.tsv; echo "hold at FF"; cat $(CHECK_REPORTS)/interface/FF.tsv; } \
+		> $(CHECK_REPORTS)/interface_slack.txt
+	cat $(CHECK_REPORTS)/interface_slack.txt
 
 # content digest of the routed GDS, time stamps aside; GDS_DIGEST_WITH names earlier builds to compare
 GDS_DIGEST_WITH ?=
