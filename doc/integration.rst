@@ -240,10 +240,20 @@ uses no M8 or M9, so the top's straps and wires can cross it freely.
 The specification limits the static IR drop to 3% of the supply on each rail, from the top's
 supply to the cells. The block's grid is designed to 2% from the feed points to its cells, so
 the top's own drop to the feed points must stay within the remaining 1%. The sign-off run r07
-measured 0.68% on VDD and 1.15% on VSS, fed at these points. That run also gave 78.0 mW for
-the block at the TT corner on the testbench's workload, 63.1 mW of it in the macros. Both figures are estimates, because the macros' views are typical only
-and their power is the specification's 3 mW for each patch RAM and 1.5 mW for each template
-RAM.
+measured 0.68% on VDD and 1.15% on VSS, fed at these points.
+
+Sign-off's power check gave 78.0 mW for the block at the TT corner on the testbench's workload
+(runs r07 and r08, one layout). Of that, 63.14 mW is in the ten macros, and 14.87 mW in the
+standard cells: 6.98 mW sequential, 5.60 mW combinational and 2.29 mW in the clock tree, with
+1.30 mW of leakage among them. The macros' figure has two parts, as the check's table of
+instances of run r07 shows: 36.14 mW that the macros' own Liberty views give on the workload
+(3.03 to 3.08 mW for each patch RAM, 5.84 mW for each template RAM), and 27.0 mW, the
+specification's 3 mW for each patch RAM and 1.5 mW for each template RAM, which the
+configuration gives sign-off (``power.macro_mw``) and which it adds to each macro. The IR check
+loads each macro with the same sum, 6.05 to 6.08 mW for a patch RAM and 7.34 mW for a template
+RAM (its script in run r07). The power and the drop are estimates, because the macros' views
+are typical only; and where the specification's figures already cover what the Liberty views
+model, the macros are counted twice, which errs high.
 
 Scan
 ----

@@ -130,7 +130,7 @@ Clocks, resets and scan
 =================  =====  =====  ================================================================
 Port               Dir    Bits   Meaning
 =================  =====  =====  ================================================================
-clk                in     1      core clock, 943 ps
+clk                in     1      core clock, 943 ps (1.06 GHz grade) or 833 ps (1.20 GHz grade)
 rst_n              in     1      core reset, asynchronous, active low
 ring_clk           in     1      ring clock, 10 ns
 ring_rst_n         in     1      ring reset, asynchronous, active low

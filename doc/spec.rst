@@ -7,8 +7,9 @@ the block and the column to its left) for each of up to eight bi-prediction merg
 compares each prediction with the reconstructed template by the sum of absolute differences
 (SAD), sorts the candidates by cost and refines the best one by a cross search. One instance
 sits in each of the four encoding pipelines of a data-center transcoder. The block is hardened
-flat on ASAP7 as the level ``maracas``, whose top module has the same name, and runs at
-1.06 GHz (943 ps) on the core clock ``clk``.
+flat on ASAP7 as the level ``maracas``, whose top module has the same name, in two grades: at
+1.06 GHz (943 ps) on the core clock ``clk``, and at 1.20 GHz (833 ps) for a faster grade of the
+transcoder, in the same slot (section Grades).
 
 The port list, the transfer rules and the ring registers are in the interface description.
 This document states the function, the timing of the search and the implementation plan.
@@ -305,6 +306,9 @@ core      clk        943 ps (func), 10 ns      28 ps (300 ps in shift) and 10 ps
 ring      ring_clk   10 ns                     300 ps and 10 ps
 ========  =========  ========================  =================================
 
+In the 1.20 GHz grade the core clock runs at 833 ps in ``func``, with the same uncertainty;
+every other clock, mode and budget is as above (section Grades).
+
 The two clocks are asynchronous. The ring holds its registers in its own domain. Single
 control bits reach the core through two-flop synchronizers, and core status reaches the ring
 as a held snapshot qualified by a toggle handshake, so a ring access never waits on the core.
@@ -498,8 +502,34 @@ wants 45 nm between V6 cuts where the via rule leaves 34 nm. The static IR drop 
 designed to 2% from the feed points to the cells, which leaves 1% for the top's own drop to
 the feed points, and a check of the project fails when sign-off reports more than 2% on either
 rail. The sign-off run r07 measured 0.68% on VDD and 1.15% on VSS (8.0 mV), fed at the feed
-points. These are estimates, because the macros' power is taken as the figures above and
-their views are typical only.
+points. These are estimates, because the macros' views are typical only, and sign-off loads each
+macro with the power that its Liberty view gives on the workload plus the figure above (the
+integration notes, section Power, give the split).
+
+Grades
+~~~~~~
+
+The block is built in two grades from the same RTL, with the same ports and port budgets in ps,
+the same die, macro places, pins and layers, power grid and M8 feed points, so that a top can
+take either grade in the slot:
+
+========  =======  ==========================================================================
+Grade     Period   How it is built
+========  =======  ==========================================================================
+1g06      943 ps   release 1.0 as released: RVT and LVT, lane-group registers cloned by
+                   membership of two lane groups (``make``, the default)
+1g20      833 ps   synthesized at 833 ps in RVT and LVT; SLVT kept for timing repair after the
+                   clock tree, at most 35% of the placed cells; lane-group registers cloned only
+                   where their slack at global placement and the spread of their loads call for
+                   it (``make GRADE=1g20``, settings in ``flow/grade_1g20.tcl``)
+========  =======  ==========================================================================
+
+The SDC takes the grade from ``MARACAS_GRADE``, which the makefile sets from ``GRADE`` and each
+grade's sign-off configuration sets for its modes (``signoff/maracas.toml`` and
+``signoff/maracas-1g20.toml``). The 1.20 GHz grade's scan ports get half its period in
+``func``, 416.5 ps, and its asynchronous bound is 833 ps. Run r09 (runs/r09_grade_probe.rst)
+placed release 1.0's netlist at 833 ps and found every stage logic-bound, with wires a small
+share, which set the plan above.
 
 Timing budget
 ~~~~~~~~~~~~~

@@ -41,7 +41,7 @@ global-route overflow             0 after two extra iterations
 router violations                 0
 DRC                               0 judged markers (70 of 350 windows)
 IR drop at the M8 feed points     VDD 0.98%, VSS 1.15% (estimate)
-power, TT, workload               77.8 mW, 63.1 mW of it in macros (estimate)
+power, TT, workload               77.8 mW, 63.1 mW of it in macros (estimate; macros' Liberty power plus ``power.macro_mw``, see r07's correction)
 mutants caught                    29 of 30, 19 of 20 in control logic
 coverage                          lines 100%, branches 100%
 block interval, latency           256 cycles, 17 cycles

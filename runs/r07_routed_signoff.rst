@@ -26,7 +26,7 @@ clock ``clk``, mean insertion      258 ps SS, 187 ps TT, 148 ps FF
 port registers from the mean       19.8 ps SS, 17.7 ps TT, 20.9 ps FF (limit 47.15)
 clock-pin slew at TT               38.2 ps (limit 60)
 IR drop at the M8 feed points      VDD 0.68%, VSS 1.15% (estimate)
-power, TT, workload                78.0 mW, 63.1 mW of it in macros (estimate)
+power, TT, workload                78.0 mW, 63.1 mW of it in macros (estimate; split below)
 DRC                                0 judged markers on 70 of 350 windows
 mutants, coverage                  29 of 30, 19 of 20; lines and branches 100%
 block interval, latency            256 cycles, 17 cycles
@@ -122,5 +122,20 @@ evaluation is issued, read or in the lanes. After a reset the gate stays closed 
 evaluation, whose lane rows are written before the interpolators read them, so they do not
 load on unwritten rows in operation; they did so in the random runs only because those start
 the gate's enable at random. On the workload, the interpolators and their gates drew 2.7 mW of
-the 51 mW that the power report gives to cells (run r05), and their registers 0.8 mW, so a gate
+the 14.87 mW that the power check gives to standard cells (its table of instances in this run,
+r07), and their registers 0.8 mW, so a gate
 by each stage's data valid was judged not worth an RTL change after the freeze.
+
+Correction, power
+-----------------
+
+Earlier versions of this record gave the interpolators' 2.7 mW against "the 51 mW that the
+power report gives to cells (run r05)". The 51.0 mW is the sum of the power check's table of
+instances, which holds the standard cells (14.87 mW) and the macros as their Liberty views give
+them on the workload (36.14 mW), not the cells alone. The check's own figures for this run are:
+macros 63.14 mW, sequential 6.98, combinational 5.60, clock 2.29, leakage 1.30 (within the
+others), 78.0 mW in all. The macros' 63.14 mW is their Liberty power, 36.14 mW, plus the 27.0 mW
+of ``power.macro_mw`` (3 mW for each patch RAM, 1.5 mW for each template RAM), which the check
+adds to each macro, as the IR check does in its script. The interpolators and their gates drew
+2.70 mW of the cells' 14.87 mW (18%), and their registers 0.83 mW. The figures were read again
+from the run's files on 2026-12-23; nothing was rerun.
