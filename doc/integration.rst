@@ -180,23 +180,22 @@ sign-off run r07 (setup at SS and hold at FF, in ``func``). A top that times the
 should find hold a few ps worse than the block alone, and the block keeps at least 12.6 ps of
 hold inside for that.
 
-==============  ===========  ==============  ==========  ===============
-Interface       Setup ps     Worst port      Hold ps     Worst port
-==============  ===========  ==============  ==========  ===============
-``pat0_`` in    +71.8        ``pat0_valid``  +15.8       ``pat0_data``
-``pat0_`` out   +325.1       ``pat0_ready``  +82.5       ``pat0_ready``
-``pat1_`` in    +148.1       ``pat1_valid``  +18.1       ``pat1_data``
-``pat1_`` out   +288.7       ``pat1_ready``  +78.2       ``pat1_ready``
-``cand_`` in    +167.4       ``cand_valid``  +14.8       ``cand_mv1_y``
-``cand_`` out   +347.3       ``cand_ready``  +66.3       ``cand_ready``
-``res_`` in     +113.4       ``res_ready``   +17.9       ``res_ready``
-``res_`` out    +232.2       ``res_valid``   +66.4       ``res_mv0_x``
-``tpl_`` in     +56.3        ``tpl_valid``   +36.7       ``tpl_tag``
-``tpl_`` out    +165.9       ``tpl_ready``   +95.9       ``tpl_ready``
-``ring_in_``    +4,226.1     ``ring_in_hop`` +17.7       ``ring_in_data``
-``ring_out_``   +4,518.9     ``ring_out_``   +46.3       ``ring_out_addr``
-                             ``valid``
-==============  ===========  ==============  ==========  ===============
+=============  ========  ==================  =======  =================
+Interface      Setup ps  Worst port          Hold ps  Worst port
+=============  ========  ==================  =======  =================
+``pat0_`` in   +71.8     ``pat0_valid``      +15.8    ``pat0_data``
+``pat0_`` out  +325.1    ``pat0_ready``      +82.5    ``pat0_ready``
+``pat1_`` in   +148.1    ``pat1_valid``      +18.1    ``pat1_data``
+``pat1_`` out  +288.7    ``pat1_ready``      +78.2    ``pat1_ready``
+``cand_`` in   +167.4    ``cand_valid``      +14.8    ``cand_mv1_y``
+``cand_`` out  +347.3    ``cand_ready``      +66.3    ``cand_ready``
+``res_`` in    +113.4    ``res_ready``       +17.9    ``res_ready``
+``res_`` out   +232.2    ``res_valid``       +66.4    ``res_mv0_x``
+``tpl_`` in    +56.3     ``tpl_valid``       +36.7    ``tpl_tag``
+``tpl_`` out   +165.9    ``tpl_ready``       +95.9    ``tpl_ready``
+``ring_in_``   +4,226.1  ``ring_in_hop``     +17.7    ``ring_in_data``
+``ring_out_``  +4,518.9  ``ring_out_valid``  +46.3    ``ring_out_addr``
+=============  ========  ==================  =======  =================
 
 ``scan_en`` has no budget, because it is static in each mode and held by case analysis in
 timing. Crossings between the two clocks inside the block are bounded to one core period by
@@ -300,10 +299,97 @@ Addr   Register     Access
 0x5    ``CYCLES``   RO
 =====  ===========  ======
 
+The 1.20 GHz grade
+------------------
+
+The 1.20 GHz grade is the same block at 833 ps on ``clk``, built by ``make GRADE=1g20`` into
+``build/1g20`` (views in ``build/1g20/views``). It has the same die, macro places, pins and
+layers, power grid and M8 feed points as the 1.06 GHz grade, so a top can take either grade in
+the slot; its abstract passes the same pin check. Everything above holds for it except the
+figures below, all from its sign-off run r10 (runs/r10_grade_signoff.rst) and the project's
+checks on that run, beside release 1.0's from run r08 (the layout of r07).
+
+Budgets and slack left, in ps. Each interface keeps its budget in ps, so the block's share
+shrinks by the 110 ps of period. The scan ports get half the period in ``func``, and the resets
+and the crossings are bounded to one period.
+
+=====================================  ======  ==================  ==================
+Ports                                  Budget  Left, 1.06 GHz      Left, 1.20 GHz
+=====================================  ======  ==================  ==================
+``pat0_*``, ``pat1_*``                 400     515                 405
+``cand_*``                             380     535                 425
+``res_*``                              420     495                 385
+``tpl_*``                              520     395                 285
+``scan_in``, ``scan_out`` in ``func``  half    471.5               416.5
+``rst_n``, ``ring_rst_n``, crossings   bound   943                 833
+=====================================  ======  ==================  ==================
+
+Worst slack at each interface, setup at SS and hold at FF in ``func`` (``make interface-slack``
+on each run's parasitics: r07 for 1.06 GHz, r10 for 1.20 GHz):
+
+==============  =================  =================  ==============  ==============
+Interface       Setup, 1.06 GHz    Setup, 1.20 GHz    Hold, 1.06 GHz  Hold, 1.20 GHz
+==============  =================  =================  ==============  ==============
+``pat0_`` in    +71.8              +77.2              +15.8           +11.6
+``pat0_`` out   +325.1             +209.5             +82.5           +64.9
+``pat1_`` in    +148.1             +88.3              +18.1           +17.7
+``pat1_`` out   +288.7             +241.0             +78.2           +53.9
+``cand_`` in    +167.4             +120.4             +14.8           +23.5
+``cand_`` out   +347.3             +225.4             +66.3           +65.6
+``res_`` in     +113.4             +49.9              +17.9           +27.3
+``res_`` out    +232.2             +183.1             +66.4           +50.8
+``tpl_`` in     +56.3              +22.6              +36.7           +18.5
+``tpl_`` out    +165.9             +133.2             +95.9           +58.9
+``ring_in_``    +4,226.1           +4,199.4           +17.7           +15.1
+``ring_out_``   +4,518.9           +4,511.5           +46.3           +50.2
+==============  =================  =================  ==============  ==============
+
+Clock insertion of ``clk``: the mean arrival at the registers from sign-off, and the earliest and
+latest arrival at the registers from the routing stage's clock report (the flow's extraction).
+
+======  ==========================  ==========================
+Corner  1.06 GHz (r08, r07 flow)    1.20 GHz (r10)
+======  ==========================  ==========================
+SS      258, 239.6 to 276.7         255, 235.4 to 264.8
+TT      187, 173.5 to 201.4         184, 170.4 to 191.4
+FF      148, 136.0 to 165.2         144, 132.8 to 151.9
+======  ==========================  ==========================
+
+``ring_clk`` has 64 ps of insertion at SS in the 1.20 GHz grade (67 in the 1.06 GHz grade). Port
+registers lie within 17.0 ps of the mean (limit 41.65 ps, 5% of 833), and the clock pins' slew
+is at most 38.5 ps at TT. The RAMs' clock pins are aimed 80 ps ahead of the registers, as in
+the 1.06 GHz grade.
+
+Other figures:
+
+=================================  =========================  =========================
+Figure                             1.06 GHz (r08)             1.20 GHz (r10)
+=================================  =========================  =========================
+setup slack inside, SS             +36.9 ps                   +18.3 ps
+hold slack inside, FF              +12.6 ps                   +11.6 ps
+hold repair margin of the flow     12 ps                      12 ps
+threshold mix of placed cells      RVT 84.2%, LVT 15.8%,      RVT 78.7%, LVT 16.5%,
+                                   SLVT 0%                    SLVT 4.9%
+power at TT on the workload        78.0 mW                    85.5 mW
+  of it in the macros              63.14 mW                   67.76 mW
+  of it in standard cells          14.87 mW                   17.75 mW
+leakage at TT                      1.30 mW                    1.31 mW
+IR drop, VDD and VSS               0.68% and 1.15%            1.09% and 1.22%
+SS model against the block         setup within 3.8 ps, hold  setup within 1.6 ps, hold
+                                   up to 15.1 ps pessimistic  up to 14.0 ps pessimistic
+=================================  =========================  =========================
+
+The power and leakage count the macros as described in the section Power; nearly all of the
+leakage at TT is the macros', and the 1.20 GHz grade's 1,909 SLVT cells leak 0.015 mW of it. The
+workload of the 1.20 GHz grade runs the core clock at 833 ps. The grade's models hold the same
+cell derates for the top as the 1.06 GHz grade's, and its SDC of each mode is written by the same
+step from ``constraints/maracas.sdc`` with ``MARACAS_GRADE=1g20``.
+
 Not yet signed off
 ------------------
 
-The block is not signed off. The whole sign-off runs r07 and r08 (release 1.0) on the routed
+The 1.20 GHz grade is signed off: its whole sign-off run r10 read SIGNOFF PASS. The 1.06 GHz
+grade is not signed off. The whole sign-off runs r07 and r08 (release 1.0) on its routed
 layout read SIGNOFF OPEN, and the release bars read SIGNOFF FAIL, on one item alone: ``rtl``,
 whose random runs differ from the RTL only at interpolator registers that cloned registers
 feed, because the check starts each copy from a value of its own. That item stands in

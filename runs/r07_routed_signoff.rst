@@ -1,5 +1,5 @@
 Routed layout on the 52% outline, recorded sign-off (run r07)
-============================================================
+=============================================================
 
 The layout is that of run r06: the flow of commit 67f64c1 on the RTL of commit 49d6812, die
 340.20 x 97.20 um, hold repaired to a 12 ps margin (``make pnr``, 8 threads, 74 s). The sign-off

@@ -100,6 +100,7 @@ Layout
 ------
 
 runs/layout_1g20.png; drop map runs/ir_drop_1g20.png and runs/ir_drop_1g20.txt (generated).
-Global route left 8 gcell edges over their adjusted capacity, all with free tracks, and detailed
-routing ended with 0 violations. The flow's own times: floorplan 3 s, scan 1 s, placement 13 s,
+The first global route left 14 gcell edges one track over their adjusted capacity, all with
+free tracks, and 7 after the incremental routes of repair (1.06 GHz grade: 3); detailed routing
+ended with 0 violations. The flow's own times: floorplan 3 s, scan 1 s, placement 13 s,
 tree 21 s, routing 42 s.

@@ -16,6 +16,11 @@ r05    30b0976    routed, sign-off      +45.4     0      +0.8      6         0  
 r06    67f64c1    routed, sign-off      +36.9     0      +12.6     3         0       31,197, 56.5%
 r07    67f64c1    routed, sign-off      +36.9     0      +12.6     3         0       31,197, 56.5%
 r08    52c2f0c    release, clean        +36.9     0      +12.6     3         0       31,197, 56.5%
+r09    bc06a9d    1.0 netlist at 833,   +18.0     0      n/a       n/a       n/a     31,197
+                  tree and repair
+r10    d08c97f    1.20 GHz, sign-off    +18.3     0      +11.6     14        0       31,197, 57.3%
+r11    b8d2362    1.06 GHz, clean       +36.9     0      +12.6     3         0       31,197, 56.5%
+r12    b8d2362    1.20 GHz, clean       +18.3     0      +11.6     14        0       31,197, 57.3%
 =====  =========  ====================  ========  =====  ========  ========  ======  ==============
 
 r01: runs/r01_first_synthesis.rst. r02: runs/r02_first_layout.rst. r03:
@@ -24,3 +29,14 @@ runs/r08_release.rst. The r03 layout was made on
 flow files committed in 6edccd1, before the 3.5:1 die and the cloning. r05 and r06 are on the
 52% outline (340.20 x 97.20 um), and r06 to r08 share one layout; r04 was on the earlier 347.76 x 99.36 um die. Overflow is the
 global route's total on M6, which detailed routing cleared.
+
+From r09 on there are two grades. r09 (runs/r09_grade_probe.rst) placed release 1.0's netlist
+at 833 ps through the tree and its repair, unrouted, and its slack is the project's stage table
+on placement parasitics. r10 (runs/r10_grade_signoff.rst) is the 1.20 GHz grade's layout and
+recorded whole sign-off run; its first global route left 14 gcell edges one track over their
+adjusted capacity, all with free tracks, 7 after the incremental routes of repair, and detailed
+routing ended with 0 violations (the overflow column counts such tracks for every run). r11 and r12
+(runs/r11_r12_release_1_1.rst) are ``make signoff`` of each grade on a clean checkout of release
+1.1's build files, with build/ empty: r11 rebuilt the 1.06 GHz grade's layout of r06 to r08 and
+r12 that of r10, byte for byte. Slack figures are sign-off's, at SS (setup) and FF (hold) in
+``func``, and the period is 943 ps for the 1.06 GHz grade and 833 ps for the 1.20 GHz grade.

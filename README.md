@@ -5,27 +5,102 @@ video encoder. For each coding block it predicts the template above and left of 
 up to eight bi-prediction merge candidates, costs each prediction by SAD against the
 reconstructed template, sorts the candidates by cost and refines the best one by a cross
 search of two integer rounds and one quarter-sample round. It is hardened flat on ASAP7 as
-the level `maracas`, with eight 256x128 patch RAMs and two 128x64 template register files, at
-1.06 GHz (943 ps) on the core clock. One instance serves each of the four encoding pipelines
-of a data-center transcoder.
+the level `maracas`, with eight 256x128 patch RAMs and two 128x64 template register files. One
+instance serves each of the four encoding pipelines of a data-center transcoder.
 
-![Routed layout of maracas, run r08](runs/layout.png)
+The block comes in two grades from the same RTL, on the same die (340.20 x 97.20 um), macro
+places, pins and layers, power grid and M8 feed points, so that a top can take either one in the
+slot: **1.06 GHz** (943 ps on the core clock, `make`, release 1.0 as released) and **1.20 GHz**
+(833 ps, `make GRADE=1g20`). The specification describes both (doc/spec.rst, section Grades).
+
+| 1.06 GHz grade, run r08 | 1.20 GHz grade, run r10 |
+|---|---|
+| ![Routed layout of the 1.06 GHz grade, run r08](runs/layout.png) | ![Routed layout of the 1.20 GHz grade, run r10](runs/layout_1g20.png) |
+
+## Releases
+
+| Release | Commit | Runs | Verdict | Contains |
+|---|---|---|---|---|
+| 1.0 | 81aca01 (layout and figures of 52c2f0c) | r07 (recorded), r08 (clean checkout) | `make signoff`: SIGNOFF OPEN, 29 passed, `rtl` open (tool row); `make release`: SIGNOFF FAIL on `rtl` alone | the 1.06 GHz grade |
+| 1.1 | b8d2362 (build and sign-off files; later commits change documents and reports) | r10 (1.20 GHz, recorded), r11 and r12 (clean checkouts, runs/r11_r12_release_1_1.rst) | 1.06 GHz, `make signoff`: SIGNOFF OPEN, 29 passed, `rtl` open (tool row), as 1.0; 1.20 GHz, `make signoff GRADE=1g20`: SIGNOFF PASS, 30 passed; `make release GRADE=1g20`: SIGNOFF PASS, 30 passed | the 1.06 GHz grade as in 1.0, byte for byte in its layout, and the 1.20 GHz grade |
+
+Release 1.0 was tagged `v1.0` on the machine that built it; that tag did not reach the
+repository, so this list is the record of releases (tags `v1.0` and `v1.1` are added where the
+repository keeps tags).
+
+The 1.06 GHz grade's GDS now carries no time stamps, so one layout gives one file: sha256
+c3fc18d55af23e9775660e81c6ded39595aa1b9e7713d77a3b63a9f959268ae1. Before commit bc06a9d the GDS
+writer stamped each file with its build time, in the library and in every structure, so the
+checksum of a 1.0 GDS changed with the time of the build: 2aa3c867... for this working copy's
+build of the released layout (stamped 2026-12-22 20:54:09), and 329e5374... for a rebuild of
+81aca01 made elsewhere, whose file was not at hand here. `make gds-digest` hashes a GDS with its
+time stamps set to zero: the stamped file gives c3fc18d5..., the same as the new file's own
+checksum. The routed DEF, routed netlist, synthesized netlist and clone list rebuilt from the
+1.1 files are byte for byte those of the released layout (runs r08 and r11).
 
 ## Status
 
-The block is **not signed off**, for one reason alone: the sign-off check ``rtl`` starts each
+### 1.20 GHz grade: signed off
+
+The whole sign-off run r10 (runs/r10_grade_signoff.rst) on the grade's routed layout read
+**SIGNOFF PASS maracas-1g20**, 29 checks passed, and every project check passed. Release 1.1's
+clean checkout repeated it (run r12, 30 passed with the record compared), and the release bars
+(`make release GRADE=1g20`) read SIGNOFF PASS on that checkout. The grade was planned from run r09
+(runs/r09_grade_probe.rst), which placed release 1.0's netlist at 833 ps and found every stage
+logic-bound: the grade is synthesized at 833 ps, SLVT is kept for timing repair after the clock
+tree, and lane-group registers are cloned only where placed slack and load spread call for it.
+
+| Target (specification and grade) | Measured | Run, commit |
+|---|---|---|
+| clock `clk` 833 ps, setup slack >= 0 at SS (goal period_ns <= 0.833) | +18.3 ps (func), +423.5 ps (shift) | r10, d08c97f |
+| hold slack >= 6 ps at FF inside the block | +11.6 ps | r10 |
+| every pipeline stage at positive slack, on sign-off's parasitics | S0 to S8 all positive, least S3 +18.3 ps, then S4 +21.5 ps | r10, check-timing |
+| SLVT share <= 35% of placed cells | 4.9% (1,909 cells); LVT 16.5% | r10, check-slvt |
+| leakage at TT (1.0: 1.30 mW) | 1.31 mW, 0.02 mW of it in standard cells | r10 |
+| power at TT on the workload at 833 ps (not a limit) | 85.5 mW (estimate): macros 67.8, cells 17.8 | r10 |
+| IR drop <= 3% per rail; block share <= 2% | VDD 1.09%, VSS 1.22% (estimate), map in runs/ir_drop_1g20.png | r10, check-ir |
+| block interval <= 256 cycles, candidate latency <= 20 | 256, 17 | r10 bench, check-latency |
+| die, macros, pins, grid, feed points as 1.06 GHz | same die 33,067 um2; feed points rebuilt equal; abstract pins pass | r10, check-lef |
+| port registers within 5% of the period of the mean arrival | 17.0 ps (limit 41.65) | r10 |
+| clock-pin slew <= 60 ps at TT; insertion | 38.5 ps; 255 ps at SS | r10 |
+| clones decided by placed timing, each listed | 7 cloned (placed slack under 25 ps, loads over 33 um), 57 kept with reasons: runs/clone_report_1g20.txt | r10, clone-report |
+| netlist equal to RTL (rtl), random runs included | pass | r10 |
+| DRC, LVS, routing | 0 judged DRC markers on 70 of 350 windows; LVS and routing pass | r10 |
+| coverage, mutants | 100% and 100%; 29 of 30, 19 of 20 | r10 |
+| placed cells (estimate 50,000) | 39,235 placed, 28,643 synthesized | r10 |
+| hand-off models against the routed block | SS setup within 1.6 ps; hold up to 14.0 ps pessimistic on ring inputs | r10, check-model |
+
+Closed for the 1.20 GHz grade: every check of the sign-off command (function and bench,
+coverage, mutants, gate-level simulation, equivalence with the RTL and with the synthesized
+netlist, timing in both modes at all corners, clocks, electrical, placement, routing, DRC on the
+windows drawn, LVS, power, IR drop, crossings, constraints, the period and die-area goals) and
+the project's own checks (four-state reset, latency, IR share, SLVT share, floorplan, scan
+shift, stage slack, port clocks, clone report, template path, offset checker, hand-off models,
+abstract pins, drop map).
+
+Open for the 1.20 GHz grade: the DRC deck ran on one draw of 70 of the die's 350 windows, not on
+every window. Power and IR drop are estimates, because the macros' views are typical only and
+sign-off adds the specification's macro figures to the macros' Liberty power. The SS model
+reads the hold of the ring inputs and `tpl_valid` up to 14.0 ps pessimistic against the routed
+block, for a reason not found.
+
+### 1.06 GHz grade (release 1.0): not signed off
+
+The block at 1.06 GHz is **not signed off**, for one reason alone: the sign-off check ``rtl`` starts each
 copy of a cloned register from a value of its own in its random runs, so those runs differ from
-the RTL at the interpolator registers that the copies feed. Release 1.0 (tag ``v1.0``) goes out
+the RTL at the interpolator registers that the copies feed. Release 1.0 goes out
 from the layout of run r08 (runs/r08_release.rst): ``make signoff`` on a clean checkout of
 commit 52c2f0c read SIGNOFF OPEN, 29 checks passed and ``rtl`` open, and every project check
 passed; ``make release``, whose bars allow no open item, read SIGNOFF FAIL on that item alone. The item stands in signoff/pending as a 'tool:'
-row. The copies match their originals in cell, clock gate, D and scan enable, and the routed
+row. It was tried again with signoff 1.6d on 2026-12-23 (``--only rtl`` on the same layout) and
+failed as before, with 77 differences. The copies match their originals in cell, clock gate, D and scan enable, and the routed
 netlist simulated beside the RTL from one start state had no difference in 240,000 cycles with
 each copy started from its original's value, and reproduced the check's differences, in the
 lanes that the copies feed only, with each copy started from its own
 (runs/r07_routed_signoff.rst). Standing in for the item, sign-off's equiv check proves the
 routed netlist, copies included, equal to the synthesized netlist, and ``make equiv`` proves
-that equal to the RTL.
+that equal to the RTL. Release 1.1's clean checkout rebuilt this grade with the same layout and
+verdict (run r11).
 
 The RTL is frozen at commit 49d6812. The outline follows from 52% starting utilization at
 3.5:1: die 340.20 x 97.20 um (33,067.4 um2), core 335.88 x 92.88 um (31,196.5 um2), derived
@@ -50,18 +125,18 @@ byte.
 | netlist equal to RTL (rtl) | proof passes; random runs: 77 differences at clone-fed registers (tool row) | r08 |
 | placed cells (estimate 50,000) | 36,794 placed, 28,222 synthesized, at 8 lanes | r08, r01 |
 | utilization | 56.5% routed (52.1% at the start) | r08 |
-| clone report complete | runs/clone_report.txt: 56 registers cloned once each, 8 template-select bits left with +91.0 ps | r08, make clone-report |
+| clone report complete | runs/clone_report.txt: 56 registers cloned once each (by membership of two lane groups), 8 template-select bits left with +91.0 ps | r08 and r11, make clone-report |
 | hand-off models against the routed block | SS within -3.8 ps in setup, hold up to -15.1 ps pessimistic on two ring inputs | r08, check-model |
-| power (not a limit) | 78.0 mW at TT on the workload (estimate) | r08 |
+| power (not a limit) | 78.0 mW at TT on the workload (estimate): macros 63.1 (their Liberty power 36.1 plus the specification's 27.0), cells 14.9, leakage 1.30 | r08 |
 
-Closed: function and bench, coverage, mutants, timing in both modes at all corners, clocks,
+Closed for the 1.06 GHz grade: function and bench, coverage, mutants, timing in both modes at all corners, clocks,
 electrical, placement, routing, DRC on the windows drawn, LVS, IR drop, power, crossings,
 constraints, the die-area goal, equivalence with the synthesized netlist, the project's own
 checks (four-state, latency, IR share, SLVT share, floorplan, scan shift, stage slack, port
 clocks, clone report, template path, offset checker, hand-off models, abstract pins, drop
 map).
 
-Open: the ``rtl`` random item (tool row above). The DRC deck ran on nine draws of 70 of the
+Open for the 1.06 GHz grade: the ``rtl`` random item (tool row above). The DRC deck ran on nine draws of 70 of the
 die's 350 windows, about 180 of them in all, not on every window. Power and IR drop are estimates, because the macros'
 views are typical only. The SS model reads the hold of ``ring_in_data`` and ``ring_in_hop`` up
 to 15.1 ps pessimistic against the routed block, for a reason not found. The block is one flat
@@ -81,7 +156,9 @@ level, so there is no hierarchy to time flat.
 ## Building and testing
 
 Every result is rebuilt from the committed files by `make`. A layout stage is redone when the
-content of one of its inputs changes.
+content of one of its inputs changes. `GRADE` chooses the grade: `1g06` (the default, 1.06 GHz,
+into build/) or `1g20` (1.20 GHz, into build/1g20/, judged by signoff/maracas-1g20.toml); every
+target below takes it, so `make signoff GRADE=1g20` builds and signs off the 1.20 GHz grade.
 
 | Target | Result |
 |---|---|
@@ -93,7 +170,9 @@ content of one of its inputs changes.
 | `make bench-local` | all bench runs in Verilator and in the four-state simulator |
 | `make signoff` | the sign-off command, whole, then the project's own checks on the routed design, with the generated clone report and drop map (`RUN=` names the run) |
 | `make release` | the sign-off command with its release bars, after `make signoff` |
-| `make ci` | the test command: function checks with mutants and coverage, the flow through global placement with its checks, equivalence, the early sign-off run, and the project's checks on their bad inputs |
+| `make interface-slack` | each interface's worst setup and hold slack on the routed layout and a sign-off run's parasitics |
+| `make gds-digest` | the routed GDS's checksum with its time stamps set aside (`GDS_DIGEST_WITH=` compares other files) |
+| `make ci` | the test command: function checks with mutants and coverage, then for each grade the flow through placement with its checks, equivalence and the early sign-off run, and the project's checks on their bad inputs |
 
 CI runs `bash .ci/run`, which installs what it needs and calls `make ci`.
 
