@@ -388,7 +388,9 @@ step from ``constraints/maracas.sdc`` with ``MARACAS_GRADE=1g20``.
 Not yet signed off
 ------------------
 
-The 1.20 GHz grade is signed off: its whole sign-off run r10 read SIGNOFF PASS. The 1.06 GHz
+The 1.20 GHz grade is signed off: its whole sign-off run r10 read SIGNOFF PASS, as did the
+clean checkout r12 and the release bars on it. Its DRC deck ran on six draws of 70 of the 350
+windows, without a judged marker. The 1.06 GHz
 grade is not signed off. The whole sign-off runs r07 and r08 (release 1.0) on its routed
 layout read SIGNOFF OPEN, and the release bars read SIGNOFF FAIL, on one item alone: ``rtl``,
 whose random runs differ from the RTL only at interpolator registers that cloned registers

@@ -104,3 +104,11 @@ The first global route left 14 gcell edges one track over their adjusted capacit
 free tracks, and 7 after the incremental routes of repair (1.06 GHz grade: 3); detailed routing
 ended with 0 violations. The flow's own times: floorplan 3 s, scan 1 s, placement 13 s,
 tree 21 s, routing 42 s.
+
+Further DRC draws
+-----------------
+
+After the release runs, the DRC deck ran on five more draws of 70 windows on this layout
+(``signoff run signoff/maracas-1g20.toml -j 8 --only drc --seed N``, N = 2 to 6, 233 to 302 s
+each), with no judged marker in any. With the whole run's draw that is six draws of 70 of the
+die's 350 windows; how many distinct windows they cover was not worked out.

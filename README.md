@@ -65,7 +65,7 @@ tree, and lane-group registers are cloned only where placed slack and load sprea
 | clock-pin slew <= 60 ps at TT; insertion | 38.5 ps; 255 ps at SS | r10 |
 | clones decided by placed timing, each listed | 7 cloned (placed slack under 25 ps, loads over 33 um), 57 kept with reasons: runs/clone_report_1g20.txt | r10, clone-report |
 | netlist equal to RTL (rtl), random runs included | pass | r10 |
-| DRC, LVS, routing | 0 judged DRC markers on 70 of 350 windows; LVS and routing pass | r10 |
+| DRC, LVS, routing | 0 judged DRC markers on six draws of 70 of 350 windows; LVS and routing pass | r10, seeds 2 to 6 |
 | coverage, mutants | 100% and 100%; 29 of 30, 19 of 20 | r10 |
 | placed cells (estimate 50,000) | 39,235 placed, 28,643 synthesized | r10 |
 | hand-off models against the routed block | SS setup within 1.6 ps; hold up to 14.0 ps pessimistic on ring inputs | r10, check-model |
@@ -78,8 +78,9 @@ the project's own checks (four-state reset, latency, IR share, SLVT share, floor
 shift, stage slack, port clocks, clone report, template path, offset checker, hand-off models,
 abstract pins, drop map).
 
-Open for the 1.20 GHz grade: the DRC deck ran on one draw of 70 of the die's 350 windows, not on
-every window. Power and IR drop are estimates, because the macros' views are typical only and
+Open for the 1.20 GHz grade: the DRC deck ran on six draws of 70 of the die's 350 windows (the
+whole run's and seeds 2 to 6), not on every window; how many distinct windows they cover was not
+worked out. Power and IR drop are estimates, because the macros' views are typical only and
 sign-off adds the specification's macro figures to the macros' Liberty power. The SS model
 reads the hold of the ring inputs and `tpl_valid` up to 14.0 ps pessimistic against the routed
 block, for a reason not found.
