@@ -81,11 +81,11 @@ set place_seed 1
 
 # Register cloning. A lane group is the interpolator lanes of one list that lie together: global
 # placement puts lanes 0 to 3 of each list south of lanes 4 to 7, about 15 um apart, so each list
-# gives two groups. A register whose loads reach more than one group gets a copy for each further
-# group, named with the suffix _clone and the group's index here. The SAD's lanes form no group:
-# placement interleaves lanes 0 to 3 and 4 to 7 of the sum across the same 90 um, so a copy of the
-# template select for lanes 4 to 7 spread its loads as wide as the register did (89.7 against
-# 89.8 um), and the select has over 90 ps of placed slack.
+# gives two groups. A register whose loads reach more than one group, and which the rule below
+# picks, gets a copy for each further group, named with the suffix _clone and the group's index
+# here. The SAD's lanes form no group: placement interleaves lanes 0 to 3 and 4 to 7 of the sum
+# across the same 90 um, so a copy of the template select for lanes 4 to 7 spread its loads as
+# wide as the register did (89.7 against 89.8 um), and the select has over 90 ps of placed slack.
 set lane_groups {
     {{list 0 lanes 0-3} {^read_list\[0\]\.interp_lane\[[0-3]\]\.}}
     {{list 0 lanes 4-7} {^read_list\[0\]\.interp_lane\[[4-7]\]\.}}
@@ -94,11 +94,13 @@ set lane_groups {
 }
 set clone_suffix _clone
 # Which registers of more than one lane group get copies: every one (groups), or only those whose
-# output slack at global placement is under clone_slack_limit ps while their loads spread over more
-# than clone_spread_limit um (timing). The grade's settings may choose the second.
-set clone_rule groups
-set clone_slack_limit 0
-set clone_spread_limit 0
+# output slack at global placement, before any repair, is under clone_slack_limit ps while their
+# loads spread over more than clone_spread_limit um (timing). The limit is the most that the tree,
+# repair and routing were seen to take from such a register between global placement and sign-off:
+# 46.1 ps (lane_phase_across[2] of list 0 in the 1.20 GHz grade, run r10), rounded up.
+set clone_rule timing
+set clone_slack_limit 50
+set clone_spread_limit 10.0
 
 # cells that only timing repair may use, after the clock tree; none in this grade
 set repair_only_cells {}
