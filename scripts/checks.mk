@@ -29,7 +29,7 @@ CHECK_CLONE_CANDIDATES ?= $(PNR_DIR)/clone_candidates.tsv
 CHECK_CLONE_RUN ?=
 
 .PHONY: check-xcheck check-slvt check-latency check-ir check-floorplan check-scan check-timing clone-report check-cases
-.PHONY: check-model check-lef drop-map gds-digest interface-slack
+.PHONY: check-model check-lef drop-map gds-digest interface-slack drc-windows
 
 # worst setup slack at SS and hold slack at FF of each interface's inputs and outputs, on the
 # routed layout and a sign-off run's parasitics, in mode func
@@ -46,6 +46,13 @@ interface-slack:
 		cat $(CHECK_REPORTS)/interface/SS.tsv; echo "hold at FF"; cat $(CHECK_REPORTS)/interface/FF.tsv; } \
 		> $(CHECK_REPORTS)/interface_slack.txt
 	cat $(CHECK_REPORTS)/interface_slack.txt
+
+# distinct windows that the DRC deck ran on, over the drc folders of several sign-off runs of one
+# layout (the whole run's and those of --only drc --seed N)
+DRC_RUNS ?=
+drc-windows:
+	python3 scripts/drc_windows.py $(or $(DRC_RUNS),$(error drc-windows needs DRC_RUNS, sign-off run folders of one layout)) \
+		--report $(CHECK_REPORTS)/drc_windows.txt
 
 # content digest of the routed GDS, time stamps aside; GDS_DIGEST_WITH names earlier builds to compare
 GDS_DIGEST_WITH ?=
@@ -124,6 +131,11 @@ check-cases: check-offset-case
 	python3 scripts/gds_digest.py $(CASES)/gds/a.gds $(CASES)/gds/b.gds --report $(CASES)/gds_digest_alike.txt
 	$(EXPECT_FAILURE) --says "the files' contents differ" -- \
 		python3 scripts/gds_digest.py $(CASES)/gds/a.gds $(CASES)/gds/c.gds --report $(CASES)/gds_digest.txt
+	mkdir -p $(CASES)/drc_windows
+	python3 tests/cases/drc_windows_runs.py $(CASES)/drc_windows
+	python3 scripts/drc_windows.py $(CASES)/drc_windows/good --report $(CASES)/drc_windows_good.txt
+	$(EXPECT_FAILURE) --exit 2 --says "no tile stands out" -- \
+		python3 scripts/drc_windows.py $(CASES)/drc_windows/spread --report $(CASES)/drc_windows.txt
 	$(EXPECT_FAILURE) --says "of register 3" -- \
 		python3 scripts/xcheck.py --simulator "$(XCHECK_SIMULATOR)" --patch tests/cases/xcheck_ring_error_reset.patch \
 		--build $(CASES)/xcheck --report $(CASES)/xcheck.txt
