@@ -1,5 +1,6 @@
 # Hand-off views of the routed block, made from the layout stages' final files, each step in a
-# session of its own: laypnr writes the abstract and a timing model for each corner, and OpenROAD,
+# session of its own: laypnr writes the abstract and a timing model for each corner (entered through
+# views_model.tcl, which times each input of a gate alone, as sign-off does), and OpenROAD,
 # the extractor and timer that sign-off runs, extracts the parasitics once for the three corners and
 # writes the constraints of each mode. The netlist and the GDS are copied beside them.
 
@@ -14,6 +15,8 @@ VIEWS_MODES := func shift
 VIEWS_SCRIPTS := flow/views.tcl flow/settings.tcl $(GRADE_SETTINGS)
 VIEWS_SDC ?= constraints/maracas.sdc
 VIEWS_KEEP_DRIVERS ?= 0
+VIEWS_MODEL_SCRIPT ?= tools/views_model.tcl
+VIEWS_MODEL_SCRIPTS := $(VIEWS_SCRIPTS) $(filter-out flow/views.tcl,$(VIEWS_MODEL_SCRIPT))
 VIEWS_ENV := PNR_DIR=$(PNR_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEWS_THREADS=$(VIEWS_THREADS) PNR_SDC=$(VIEWS_SDC) \
 	VIEWS_KEEP_DRIVERS=$(VIEWS_KEEP_DRIVERS)
 VIEWS_FILES := $(VIEWS_DIR)/$(TOP).lef \
@@ -27,12 +30,12 @@ views: $(VIEWS_FILES)
 # one session after another, so that each has the whole thread budget
 .NOTPARALLEL: views
 
-# one session of flow/views.tcl: step, tool
+# one session of flow/views.tcl: step, tool, and the script that enters it if not flow/views.tcl
 define views_session
 @mkdir -p $(VIEWS_DIR)/logs
 @echo "views $(1)"
 @start=$$(date +%s); \
-$(VIEWS_ENV) VIEWS_STEP=$(1) $(2) -exit flow/views.tcl > $(VIEWS_DIR)/logs/$(1).log 2>&1 \
+$(VIEWS_ENV) VIEWS_STEP=$(1) $(2) -exit $(or $(3),flow/views.tcl) > $(VIEWS_DIR)/logs/$(1).log 2>&1 \
 	|| { tail -20 $(VIEWS_DIR)/logs/$(1).log; rm -f $@; exit 1; }; \
 echo "$(1) $$(( $$(date +%s) - start )) s" >> $(VIEWS_DIR)/logs/run_times.txt
 endef
@@ -46,8 +49,8 @@ $(VIEWS_DIR)/$(TOP)_SS.spef: $(PNR_DIR)/final.def $(VIEWS_SCRIPTS)
 $(VIEWS_DIR)/$(TOP)_TT.spef $(VIEWS_DIR)/$(TOP)_FF.spef: $(VIEWS_DIR)/$(TOP)_SS.spef
 	cp $< $@
 
-$(VIEWS_DIR)/$(TOP)_%.lib: $(PNR_DIR)/final.def $(VIEWS_DIR)/$(TOP)_%.spef $(VIEWS_SDC) $(VIEWS_SCRIPTS)
-	$(call views_session,$*,$(VIEWS_TOOL))
+$(VIEWS_DIR)/$(TOP)_%.lib: $(PNR_DIR)/final.def $(VIEWS_DIR)/$(TOP)_%.spef $(VIEWS_SDC) $(VIEWS_MODEL_SCRIPTS)
+	$(call views_session,$*,$(VIEWS_TOOL),$(VIEWS_MODEL_SCRIPT))
 
 $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_shift.sdc: $(VIEWS_DIR)/$(TOP)_%.sdc: \
 		$(PNR_DIR)/final.def $(VIEWS_DIR)/$(TOP)_SS.spef $(VIEWS_SDC) $(VIEWS_SCRIPTS)
