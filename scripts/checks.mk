@@ -116,12 +116,19 @@ drop-map:
 		--png $(DROP_MAP_PNG)
 
 # Every check above, run on its bad input, must fail. The model check needs a routed layout and a
-# sign-off run's parasitics, so its failing case is run by hand: an SS model written by OpenROAD's
-# own model writer with the driving cell left in, which the layout tool's writer ignores.
+# sign-off run's parasitics, so its two failing cases are run by hand. The first is an SS model
+# written by OpenROAD's own model writer with the driving cell left in, which the layout tool's
+# writer ignores, and reads too well. The second is written by the layout tool without the views'
+# model script, so that two inputs of a gate on one net switch together, and reads the ring inputs'
+# hold too badly.
 #   make build/views_driver/maracas_SS.lib VIEWS_DIR=build/views_driver VIEWS_KEEP_DRIVERS=1 \
-#     VIEWS_TOOL="openroad -no_splash -no_init"
+#     VIEWS_TOOL="openroad -no_splash -no_init" VIEWS_MODEL_SCRIPT=flow/views.tcl
 #   python3 scripts/model_check.py build/views_driver/maracas_SS.lib --corner SS --def build/pnr/final.def \
 #     --spef build/signoff/maracas/parasitics/SS.spef --work build/checks/cases/model --report build/checks/cases/model.txt
+#   make build/views_joint/maracas_SS.lib VIEWS_DIR=build/views_joint VIEWS_MODEL_SCRIPT=flow/views.tcl
+#   python3 scripts/model_check.py build/views_joint/maracas_SS.lib --corner SS --def build/pnr/final.def \
+#     --spef build/signoff/maracas/parasitics/SS.spef --work build/checks/cases/model_joint \
+#     --report build/checks/cases/model_joint.txt
 CASES := $(CHECK_REPORTS)/cases
 EXPECT_FAILURE := python3 scripts/expect_failure.py
 

@@ -357,7 +357,7 @@ def main():
     parser.add_argument("--checks", help="comma-separated, from setup and hold; default by corner")
     parser.add_argument("--tolerance", type=float, default=5.0,
                         help="ps by which the model's slack may exceed the routed slack")
-    parser.add_argument("--pessimism", type=float, default=20.0,
+    parser.add_argument("--pessimism", type=float, default=5.0,
                         help="ps by which the model's slack may fall below the routed slack")
     parser.add_argument("--work", type=Path, required=True)
     parser.add_argument("--report", type=Path, required=True)
