@@ -57,8 +57,13 @@ derate the block's cell delays like its own (early 0.95, late 1.05) and must not
 checks. Held so, the SS model gave the slack of the routed block at 64 port checks of every
 interface within 1.2 ps at most ports and within 3.8 ps at the worst (``pat1_valid``, setup),
 and the FF model within 0.7 ps at most ports (``make check-model`` on the parasitics of run
-r07). The hold of ``ring_in_data[31]`` and ``ring_in_hop[3]`` reads up to 15.1 ps worse in the
-SS model and 7.6 ps worse in the FF model than in the routed block, which errs on the safe side.
+r07). The models of releases 1.0 and 1.1 read the hold of ``ring_in_data[31]`` and
+``ring_in_hop[3]`` up to 15.1 ps worse at SS and 7.6 ps worse at FF than the routed block, and
+``tpl_valid`` 8.8 ps worse at SS in the 1.20 GHz grade. Synthesis ties two inputs of some gates
+to one net, and the layout tool timed such inputs as switching together, which sign-off's timer
+and a top's flat timing do not. The models are now written with each input timed alone, and on
+the builds of commit 19a445d both grades' SS and FF models give every checked port within 2.0 ps
+of the routed block (run record Hold of the ring inputs in the hand-off models).
 ``make check-lef`` holds the abstract's pins to the edges and layers of the section Pins.
 
 For scan shift, the top runs ``clk`` and ``ring_clk`` at 10 ns and holds ``scan_en`` high by
@@ -375,8 +380,10 @@ power at TT on the workload        78.0 mW                    85.5 mW
   of it in standard cells          14.87 mW                   17.75 mW
 leakage at TT                      1.30 mW                    1.31 mW
 IR drop, VDD and VSS               0.68% and 1.15%            1.09% and 1.22%
-SS model against the block         setup within 3.8 ps, hold  setup within 1.6 ps, hold
-                                   up to 15.1 ps pessimistic  up to 14.0 ps pessimistic
+SS model against the block, as     setup within 3.8 ps, hold  setup within 1.6 ps, hold
+released                           up to 15.1 ps pessimistic  up to 14.0 ps pessimistic
+models against the block, each     within 2.0 ps              within 1.6 ps
+input timed alone (19a445d)
 =================================  =========================  =========================
 
 The power and leakage count the macros as described in the section Power; nearly all of the

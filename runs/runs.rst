@@ -40,3 +40,8 @@ routing ended with 0 violations (the overflow column counts such tracks for ever
 1.1's build files, with build/ empty: r11 rebuilt the 1.06 GHz grade's layout of r06 to r08 and
 r12 that of r10, byte for byte. Slack figures are sign-off's, at SS (setup) and FF (hold) in
 ``func``, and the period is 943 ps for the 1.06 GHz grade and 833 ps for the 1.20 GHz grade.
+
+The record Hold of the ring inputs in the hand-off models is no layout run of the table. It
+traced the models' pessimistic hold on the ring inputs on builds of both grades from commit
+19a445d, with only sign-off's parasitics group run, and the models are written as it found from
+commit f367a14 on.

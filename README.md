@@ -68,7 +68,7 @@ tree, and lane-group registers are cloned only where placed slack and load sprea
 | DRC, LVS, routing | 0 judged DRC markers on six draws of 70 of 350 windows; LVS and routing pass | r10, seeds 2 to 6 |
 | coverage, mutants | 100% and 100%; 29 of 30, 19 of 20 | r10 |
 | placed cells (estimate 50,000) | 39,235 placed, 28,643 synthesized | r10 |
-| hand-off models against the routed block | SS setup within 1.6 ps; hold up to 14.0 ps pessimistic on ring inputs | r10, check-model |
+| hand-off models against the routed block | as released: SS setup within 1.6 ps, hold up to 14.0 ps pessimistic on ring inputs; each input timed alone: within 1.6 ps at SS and 1.3 ps at FF | r10, and the build of 19a445d (check-model) |
 
 Closed for the 1.20 GHz grade: every check of the sign-off command (function and bench,
 coverage, mutants, gate-level simulation, equivalence with the RTL and with the synthesized
@@ -82,8 +82,10 @@ Open for the 1.20 GHz grade: the DRC deck ran on six draws of 70 of the die's 35
 whole run's and seeds 2 to 6), not on every window; how many distinct windows they cover was not
 worked out. Power and IR drop are estimates, because the macros' views are typical only and
 sign-off adds the specification's macro figures to the macros' Liberty power. The SS model
-reads the hold of the ring inputs and `tpl_valid` up to 14.0 ps pessimistic against the routed
-block, for a reason not found.
+read the hold of the ring inputs and `tpl_valid` up to 14.0 ps pessimistic against the routed
+block, because the layout tool timed two inputs of a gate on one net as switching together. The
+models are now written as sign-off times such gates, and agree within 1.6 ps (the run record Hold of the ring inputs in the hand-off models).
+The released 1.1 models are not rewritten.
 
 ### 1.06 GHz grade (release 1.0): not signed off
 
@@ -127,7 +129,7 @@ byte.
 | placed cells (estimate 50,000) | 36,794 placed, 28,222 synthesized, at 8 lanes | r08, r01 |
 | utilization | 56.5% routed (52.1% at the start) | r08 |
 | clone report complete | runs/clone_report.txt: 56 registers cloned once each (by membership of two lane groups), 8 template-select bits left with +91.0 ps | r08 and r11, make clone-report |
-| hand-off models against the routed block | SS within -3.8 ps in setup, hold up to -15.1 ps pessimistic on two ring inputs | r08, check-model |
+| hand-off models against the routed block | as released: SS within -3.8 ps in setup, hold up to -15.1 ps pessimistic on two ring inputs; each input timed alone: within 2.0 ps | r08, and the build of 19a445d (check-model) |
 | power (not a limit) | 78.0 mW at TT on the workload (estimate): macros 63.1 (their Liberty power 36.1 plus the specification's 27.0), cells 14.9, leakage 1.30 | r08 |
 
 Closed for the 1.06 GHz grade: function and bench, coverage, mutants, timing in both modes at all corners, clocks,
@@ -139,8 +141,10 @@ map).
 
 Open for the 1.06 GHz grade: the ``rtl`` random item (tool row above). The DRC deck ran on nine draws of 70 of the
 die's 350 windows, about 180 of them in all, not on every window. Power and IR drop are estimates, because the macros'
-views are typical only. The SS model reads the hold of ``ring_in_data`` and ``ring_in_hop`` up
-to 15.1 ps pessimistic against the routed block, for a reason not found. The block is one flat
+views are typical only. Release 1.0's SS model reads the hold of ``ring_in_data`` and ``ring_in_hop`` up
+to 15.1 ps pessimistic against the routed block, because the layout tool timed two inputs of a gate on one
+net as switching together. Models written now time each input alone, as sign-off does, and agree within
+2.0 ps (the run record Hold of the ring inputs in the hand-off models). The block is one flat
 level, so there is no hierarchy to time flat.
 
 ## Documents
