@@ -15,6 +15,11 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 improve_placement
+
+# Legalization moved some registers by up to 20 um, so the spare groups are aimed at the legal
+# places, and the cells under the groups are then legalized again around them.
+source [file join [file dirname [info script]] spares.tcl]
+detailed_placement
 check_placement -verbose
 
 save_stage 3_place
@@ -23,6 +28,14 @@ save_stage 3_place
 estimate_parasitics -placement
 report_design_area > $report_dir/3_place_area.txt
 report_cell_usage -verbose > $report_dir/3_place_cells.txt
+
+# placed cells with and without the spares, as report_cell_usage counts them (macros and taps included)
+set placed [llength [$block getInsts]]
+set spares [llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }] "$spare_prefix*"]]
+set handle [open $report_dir/3_place_spares.txt a]
+puts $handle [format "placed cells %d with spares, %d without, %d spares (%.2f%%)" $placed [expr {$placed - $spares}] \
+    $spares [expr {100.0 * $spares / ($placed - $spares)}]]
+close $handle
 report_worst_slack -max -digits 1 > $report_dir/3_place_timing.txt
 report_tns -max -digits 1 >> $report_dir/3_place_timing.txt
 report_worst_slack -min -digits 1 >> $report_dir/3_place_timing.txt

@@ -102,6 +102,36 @@ set clone_rule timing
 set clone_slack_limit 50
 set clone_spread_limit 10.0
 
+# Spare cells for metal-only fixes, in groups of the cells below and one tie cell that holds every
+# input low. The named groups sit at the centre of the registers that their pattern matches, and
+# each further group goes where registers lie farthest from every group so far. No register may lie
+# farther than the distance from a group, centre to centre. Instance names are
+# spare_GROUP_KIND_INDEX, so group names have no underscore.
+set spare_prefix spare_
+set spare_cells {
+    INVx1_ASAP7_75t_R 2
+    NAND2x1_ASAP7_75t_R 2
+    NOR2x1_ASAP7_75t_R 2
+    AOI21x1_ASAP7_75t_R 1
+    OAI21x1_ASAP7_75t_R 1
+    OAI22x1_ASAP7_75t_R 1
+    AO22x1_ASAP7_75t_R 1
+    XOR2x2_ASAP7_75t_R 1
+    BUFx4_ASAP7_75t_R 1
+    SDFHx1_ASAP7_75t_R 1
+}
+set spare_tie_cell TIELOx1_ASAP7_75t_R
+set spare_groups {
+    {sequencer {^sequencer\.}}
+    {sorter {^sorter\.}}
+    {ring {^ring\.}}
+    {lanes0 {^read_list\[0\]\.patch_read\.lane_phase_}}
+    {lanes1 {^read_list\[1\]\.patch_read\.lane_phase_}}
+}
+set spare_cover_groups 22
+set spare_distance 25.0
+set spare_group_rows 2
+
 # cells that only timing repair may use, after the clock tree; none in this grade
 set repair_only_cells {}
 
