@@ -46,7 +46,7 @@ endef
 $(eval $(call pnr_stage,1_floorplan,flow/floorplan.tcl $(PNR_COMMON) $(PNR_NETLIST) $(PNR_SDC),flow/floorplan.tcl,\
 	$(PNR_DIR)/1_floorplan.def $(PNR_DIR)/feed_points.toml))
 $(eval $(call pnr_stage,2_scan,flow/scan_swap.tcl $(PNR_COMMON) $(PNR_SDC) $(PNR_DIR)/1_floorplan.odb,flow/scan_swap.tcl,$(PNR_DIR)/2_scan.def))
-$(eval $(call pnr_stage,3_place,flow/place.tcl flow/clone.tcl flow/scan_stitch.tcl $(PNR_COMMON) $(PNR_SDC) $(PNR_DIR)/2_scan.odb,\
+$(eval $(call pnr_stage,3_place,flow/place.tcl flow/clone.tcl flow/scan_stitch.tcl flow/spares.tcl $(PNR_COMMON) $(PNR_SDC) $(PNR_DIR)/2_scan.odb,\
 	flow/place.tcl,$(PNR_DIR)/3_place.def $(PNR_DIR)/scan_chains.tsv $(PNR_DIR)/clones.tsv $(PNR_DIR)/clone_candidates.tsv))
 $(eval $(call pnr_stage,4_cts,flow/cts.tcl $(PNR_COMMON) $(PNR_SDC) $(PNR_DIR)/3_place.odb,flow/cts.tcl,$(PNR_DIR)/4_cts.def))
 $(eval $(call pnr_stage,5_route,flow/route.tcl $(PNR_COMMON) $(PNR_SDC) $(PNR_DIR)/4_cts.odb $(PNR_DIR)/scan_chains.tsv,\
