@@ -1,13 +1,15 @@
 #!/usr/bin/env python3
-"""Floorplan and scan targets of a placed or routed DEF, its scan chain list and the flow's settings."""
+"""Floorplan, spare cell and scan targets of a placed or routed DEF, its scan chain list and the flow's settings."""
 
 import argparse
 import collections
+import math
 import re
 import sys
 
 from checklib import CannotRun, need_file, open_text, run
 from layout import Connectivity, box_of, read_def, read_library, via_layers
+from spare_cells import spare_groups, spare_settings
 
 STARTING_UTILIZATION_PCT = 52.0
 # The outline is sized for 52% from the synthesized cells, so a placed design below 50% was sized
@@ -302,11 +304,93 @@ class Checker:
             self.report.line("ok   routing layers: %d routed signal nets and %d supply nets, none above %s"
                              % (routed, len(self.design.special_layers), TOP_LAYER))
 
+    def spares(self):
+        settings = spare_settings(self.arguments.settings)
+        self.wiring = Connectivity(self.design, self.library)
+        groups = spare_groups(self.design, settings["prefix"])
+        self.spare_names = {name for names in groups.values() for name in names}
+        mix = collections.Counter(settings["cells"])
+        mix[settings["tie"]] += 1
+        wanted_groups = len(settings["groups"]) + settings["further"]
+        self.result(len(groups) == wanted_groups, "spare groups: %d placed, %d set (%d named and %d further)"
+                    % (len(groups), wanted_groups, len(settings["groups"]), settings["further"]))
+        for name in settings["groups"]:
+            if name not in groups:
+                self.report.miss("the spare group %s is missing" % name)
+
+        counts = collections.Counter(self.design.components[name]["master"] for name in self.spare_names)
+        rows = []
+        for cell in sorted(set(mix) | set(counts)):
+            wanted = mix[cell] * wanted_groups
+            rows.append([cell, counts[cell], wanted])
+            if counts[cell] != wanted:
+                self.report.miss("spare %s: %d placed, %d set (%d in each of %d groups)"
+                                 % (cell, counts[cell], wanted, mix[cell], wanted_groups))
+        self.report.table(["spare cell", "placed", "set"], rows)
+        uneven = [group for group, names in groups.items()
+                  if collections.Counter(self.design.components[name]["master"] for name in names) != mix]
+        for group in uneven[:5]:
+            self.report.miss("the spare group %s does not hold the cells that the settings give a group" % group)
+
+        # every input on its own group's tie, the flop's clock from a clock port, every output open
+        wrong = []
+        for group, names in groups.items():
+            ties = [name for name in names if self.design.components[name]["master"] == settings["tie"]]
+            tie_nets = {self.wiring.net_of.get((name, pin)) for name in ties for pin in self.wiring.outputs(name)}
+            for name in names:
+                for pin in self.wiring.inputs(name):
+                    net = self.wiring.net_of.get((name, pin))
+                    if pin == "CLK":
+                        if self.wiring.clock_of(name) not in ("clk", "ring_clk"):
+                            wrong.append("the spare %s is clocked from %s, not a clock port" % (name, self.wiring.clock_of(name)))
+                    elif net is None or net not in tie_nets:
+                        wrong.append("%s/%s is on %s, not on its group's tie" % (name, pin, net))
+                if name in ties:
+                    continue
+                for pin in self.wiring.outputs(name):
+                    net = self.wiring.net_of.get((name, pin))
+                    if net is not None and (self.wiring.loads.get(net) or self.design.nets[net]["ports"]):
+                        wrong.append("the spare %s drives %s" % (name, net))
+        for text in wrong[:10]:
+            self.report.miss(text)
+        if len(wrong) > 10:
+            self.report.miss("and %d more spare pins not as set" % (len(wrong) - 10))
+
+        # distance from each register's centre to the centre of its nearest group
+        centres = {}
+        for group, names in groups.items():
+            boxes = [box_of(self.design, self.library, name) for name in names]
+            centres[group] = ((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2.0,
+                              (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2.0)
+        if not centres:
+            self.report.miss("no spare group to measure the registers' distance from")
+            return
+        worst = (0.0, None, None)
+        far = []
+        for name, component in self.design.components.items():
+            if not SCAN_FLOP.match(component["master"]) or name in self.spare_names:
+                continue
+            box = box_of(self.design, self.library, name)
+            x, y = (box[0] + box[2]) / 2.0, (box[1] + box[3]) / 2.0
+            group = min(centres, key=lambda group: math.hypot(x - centres[group][0], y - centres[group][1]))
+            distance = self.um(math.hypot(x - centres[group][0], y - centres[group][1]))
+            if distance > worst[0]:
+                worst = (distance, name, group)
+            if distance > settings["distance"]:
+                far.append((distance, name, group))
+        for distance, name, group in sorted(far, reverse=True)[:5]:
+            self.report.miss("register %s lies %.1f um from its nearest spare group (%s), more than %.1f um"
+                             % (name, distance, group, settings["distance"]))
+        if len(far) > 5:
+            self.report.miss("and %d more registers farther than %.1f um from every spare group" % (len(far) - 5, settings["distance"]))
+        self.report.line("greatest distance from a register to its nearest spare group %.1f um (%s, group %s), limit %.1f um"
+                         % (worst[0], worst[1], worst[2], settings["distance"]))
+
     def scan_chains(self):
         chains = read_chains(self.arguments.chains)
-        self.wiring = Connectivity(self.design, self.library)
 
-        flops = {name for name, component in self.design.components.items() if SCAN_FLOP.match(component["master"])}
+        flops = {name for name, component in self.design.components.items()
+                 if SCAN_FLOP.match(component["master"]) and name not in self.spare_names}
         listed = collections.Counter(name for chain in chains.values() for _, name in chain)
         twice = [name for name, count in listed.items() if count > 1]
         missing = sorted(flops - set(listed))
@@ -423,6 +507,8 @@ def check(arguments, report):
     checker.keep_outs()
     checker.pin_edges()
     checker.routing_layers()
+    report.line("spare cells, settings %s" % arguments.settings)
+    checker.spares()
     report.line("scan chains %s" % arguments.chains)
     checker.scan_chains()
 

@@ -6,7 +6,7 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 336960 99360 ) ;
 ROW ROW_0 asap7sc7p5t 2160 2160 N DO 6160 BY 1 STEP 54 0 ;
 ROW ROW_352 asap7sc7p5t 2160 96930 FS DO 6160 BY 1 STEP 54 0 ;
-COMPONENTS 36 ;
+COMPONENTS 39 ;
     - patch_list\[0\].patch_bank\[0\].patch_ram.ram fakeram_256x128 + FIXED ( 37584 13200 ) FN ;
     - patch_list\[0\].patch_bank\[1\].patch_ram.ram fakeram_256x128 + FIXED ( 84848 13200 ) FN ;
     - patch_list\[0\].patch_bank\[2\].patch_ram.ram fakeram_256x128 + FIXED ( 68128 13200 ) N ;
@@ -42,7 +42,10 @@ COMPONENTS 36 ;
     - chain_flop_21 SDFHx1_ASAP7_75t_R + PLACED ( 322680 2160 ) N ;
     - chain_flop_22 SDFHx1_ASAP7_75t_R + PLACED ( 323760 2160 ) N ;
     - chain_flop_23 SDFHx1_ASAP7_75t_R + PLACED ( 324840 2160 ) N ;
-    - spare_flop SDFHx1_ASAP7_75t_R + PLACED ( 200000 2160 ) N ;
+    - loose_flop SDFHx1_ASAP7_75t_R + PLACED ( 200000 2160 ) N ;
+    - spare_sorter_sdfh_0 SDFHx1_ASAP7_75t_R + FIXED ( 20000 2160 ) N ;
+    - spare_sorter_nand2_0 NAND2x1_ASAP7_75t_R + FIXED ( 21350 2160 ) N ;
+    - spare_sorter_tielo_0 TIELOx1_ASAP7_75t_R + FIXED ( 21674 2160 ) N ;
 END COMPONENTS
 PINS 59 ;
     - pat0_valid + NET pat0_valid + DIRECTION INPUT + USE SIGNAL + LAYER M5 ( -12 0 ) ( 12 48 ) + PLACED ( 60000 99360 ) N ;
@@ -105,11 +108,12 @@ PINS 59 ;
     - scan_in[23] + NET scan_in[23] + DIRECTION INPUT + USE SIGNAL + LAYER M4 ( 0 -12 ) ( 48 12 ) + PLACED ( 336960 63248 ) W ;
     - scan_out[23] + NET scan_out[23] + DIRECTION OUTPUT + USE SIGNAL + LAYER M4 ( 0 -12 ) ( 48 12 ) + PLACED ( 336960 63536 ) W ;
 END PINS
-NETS 52 ;
+NETS 53 ;
     - pat0_valid ( PIN pat0_valid ) ( stray A ) + USE SIGNAL + ROUTED M5 ( 60000 99360 ) ( 60000 90000 ) VIA78 NEW M8 ( 60000 90000 ) ( 70000 90000 ) ;
-    - clk ( PIN clk ) ( chain_flop_1 CLK ) ( chain_flop_2 CLK ) ( chain_flop_4 CLK ) ( chain_flop_5 CLK ) ( chain_flop_6 CLK ) ( chain_flop_7 CLK ) ( chain_flop_8 CLK ) ( chain_flop_9 CLK ) ( chain_flop_10 CLK ) ( chain_flop_11 CLK ) ( chain_flop_12 CLK ) ( chain_flop_13 CLK ) ( chain_flop_14 CLK ) ( chain_flop_15 CLK ) ( chain_flop_16 CLK ) ( chain_flop_17 CLK ) ( chain_flop_18 CLK ) ( chain_flop_19 CLK ) ( chain_flop_20 CLK ) ( chain_flop_21 CLK ) ( chain_flop_22 CLK ) ( chain_flop_23 CLK ) ( spare_flop CLK ) + USE CLOCK ;
+    - clk ( PIN clk ) ( chain_flop_1 CLK ) ( chain_flop_2 CLK ) ( chain_flop_4 CLK ) ( chain_flop_5 CLK ) ( chain_flop_6 CLK ) ( chain_flop_7 CLK ) ( chain_flop_8 CLK ) ( chain_flop_9 CLK ) ( chain_flop_10 CLK ) ( chain_flop_11 CLK ) ( chain_flop_12 CLK ) ( chain_flop_13 CLK ) ( chain_flop_14 CLK ) ( chain_flop_15 CLK ) ( chain_flop_16 CLK ) ( chain_flop_17 CLK ) ( chain_flop_18 CLK ) ( chain_flop_19 CLK ) ( chain_flop_20 CLK ) ( chain_flop_21 CLK ) ( chain_flop_22 CLK ) ( chain_flop_23 CLK ) ( loose_flop CLK ) ( spare_sorter_sdfh_0 CLK ) + USE CLOCK ;
     - ring_clk ( PIN ring_clk ) ( chain_flop_0 CLK ) ( chain_flop_3 CLK ) + USE CLOCK ;
     - scan_en ( PIN scan_en ) + USE SIGNAL ;
+    - spare_sorter_low ( spare_sorter_tielo_0 L ) ( spare_sorter_sdfh_0 D ) ( spare_sorter_sdfh_0 SE ) ( spare_sorter_sdfh_0 SI ) ( spare_sorter_nand2_0 A ) + USE SIGNAL ;
     - scan_in[0] ( PIN scan_in[0] ) ( chain_flop_0 SI ) + USE SIGNAL ;
     - scan_out[0] ( PIN scan_out[0] ) ( chain_flop_0 QN ) + USE SIGNAL ;
     - scan_in[1] ( PIN scan_in[1] ) ( chain_flop_1 SI ) + USE SIGNAL ;
