@@ -58,10 +58,10 @@ signoff: final
 	$(MAKE) signoff-checks
 
 # the stage table, the clone report and the drop map take the sign-off run's results; RUN names the
-# run in the generated reports
+# run in the generated reports, and the spare list follows the routed layout
 RUN ?= local
 signoff-checks: final bench-local
-	$(MAKE) -k check-xcheck check-latency check-ir check-slvt check-floorplan check-scan check-timing clone-report check-offset check-model check-lef drop-map interface-slack \
+	$(MAKE) -k check-xcheck check-latency check-ir check-slvt check-floorplan check-scan check-timing clone-report check-offset check-model check-lef drop-map interface-slack spare-list \
 		CHECK_NETLIST=$(PNR_DIR)/final.v CHECK_PLACED_DEF=$(PNR_DIR)/final.def \
 		CHECK_SCAN_NETLIST=$(PNR_DIR)/final.def CHECK_TIMING_DEF=$(PNR_DIR)/final.def \
 		CHECK_SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json CHECK_TIMING_SIGNOFF=$(SIGNOFF_OUT) \

@@ -29,7 +29,7 @@ CHECK_CLONE_CANDIDATES ?= $(PNR_DIR)/clone_candidates.tsv
 CHECK_CLONE_RUN ?=
 
 .PHONY: check-xcheck check-slvt check-latency check-ir check-floorplan check-scan check-timing clone-report check-cases
-.PHONY: check-model check-lef drop-map gds-digest interface-slack drc-windows
+.PHONY: check-model check-lef drop-map gds-digest interface-slack drc-windows spare-list
 
 # worst setup slack at SS and hold slack at FF of each interface's inputs and outputs, on the
 # routed layout and a sign-off run's parasitics, in mode func
@@ -103,6 +103,12 @@ check-model:
 
 check-lef:
 	python3 scripts/lef_pins.py $(CHECK_VIEWS_DIR)/maracas.lef --report $(CHECK_REPORTS)/lef_pins.txt
+
+# list of the routed layout's spare cells, kept in runs/ for metal-only fixes
+SPARE_DEF ?= $(PNR_DIR)/final.def
+
+spare-list:
+	python3 scripts/spare_list.py $(SPARE_DEF) --out runs/spares$(GRADE_SUFFIX).txt
 
 # picture of the static IR drop of both rails from a sign-off run's ir folder; DROP_MAP_RUN names the run
 DROP_MAP_IR ?= build/signoff/$(SIGNOFF_NAME)/ir
