@@ -164,6 +164,8 @@ check-cases: check-offset-case
 		--says "spare_sorter_nand2_0/B is on None, not on its group's tie" --says "from its nearest spare group (sorter)" -- \
 		python3 scripts/floorplan_check.py tests/cases/floorplan_bad.def --chains tests/cases/floorplan_bad_chains.tsv \
 		--report $(CASES)/floorplan.txt
+	$(EXPECT_FAILURE) --exit 2 --says "holds no instance named spare_" -- \
+		python3 scripts/spare_list.py tests/cases/clone_bad.def --out $(CASES)/spares.txt
 	$(EXPECT_FAILURE) --says "chain 1 returns" -- \
 		python3 scripts/scan_shift.py tests/cases/scan_cut.v --chains tests/cases/scan_cut_chains.tsv \
 		--threads $(CHECK_THREADS) --build $(CASES)/scan_shift --report $(CASES)/scan_shift.txt
