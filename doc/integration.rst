@@ -304,6 +304,61 @@ Addr   Register     Access
 0x5    ``CYCLES``   RO
 =====  ===========  ======
 
+Spare cells
+-----------
+
+Each grade holds 378 spare cells in 27 groups, so that a fault found after tape-out can be
+fixed in the metal and via masks alone. The specification, section Spare cells, gives their
+cells and places. runs/spares.txt (1.06 GHz) and runs/spares_1g20.txt (1.20 GHz) list every
+spare of the routed layout with its cell, place and group, and the centre and flop clock of
+every group. ``make spare-list`` writes them from the routed DEF.
+
+A group holds two inverters, two NAND2, two NOR2, one each of AOI21, OAI21, OAI22, AO22 (the
+multiplexer), XOR2 and a BUFx4 buffer, one ``SDFHx1`` flop and a ``TIELOx1`` tie cell. Every input
+is on the group's tie net, ``spare_GROUP_low``, and every output is open. The flop's clock pin
+is on a leaf of the clock tree. Instances are named ``spare_GROUP_KIND_INDEX``, for example
+``spare_sorter_nand2_1``.
+
+A metal-only change uses them as follows:
+
+#. Find the group nearest the logic to change. The list gives each group's centre, and every
+   register lies within 25 um of one. Take spares whose list entry reads ``used no``, from the
+   next group out if the nearest has none left.
+#. For each spare input that the fix uses, disconnect it from the tie net and connect it to its
+   functional net. Connect the output to the loads that it must drive, after disconnecting them
+   from their old driver. A NAND2 or NOR2 used as an inverter has both inputs joined.
+#. Leave every input that the fix does not use on the tie net. A spare flop keeps SE and SI on
+   the tie, so it stays in functional mode and off the scan chains, and its clock pin stays on
+   the tree. A reset for it is gated into D through a NOR2 or the OAI22 of the group.
+#. Clear dont_touch on the spares, tie nets and functional nets that the fix rewires, because
+   the flow sets it on every spare and tie net.
+#. Route the change on the routed database alone. Start an incremental global route, make the
+   connections, destroy the wires of each net whose pins changed, end the incremental route,
+   and route in detail. Nothing is placed, resized, buffered or filled, because any of those
+   changes the base layers.
+#. Write the routed DEF, run ``make spare-list`` to record which spares are now used, and sign
+   off the change with the fix's own configuration.
+
+The fix's sign-off configuration has the same limits as the grade's and a ``[frozen]`` table
+whose start is the routed database of the released layout. Its ``keep`` names the checks that a
+metal-only change must hold:
+
+================  ===============================================================
+Check             What stays as released
+================  ===============================================================
+``base_layers``   the same cells in the same places, fill included
+``placement``     no cell moved or removed
+``clock_tree``    the tree's cells, places and sinks, spare flops included
+``ports``         the port list
+``pins``          the shapes of the pins
+``pin_order``     the edge and order of the pins
+``outline``       the die and the core
+================  ===============================================================
+
+``logic`` and ``netlist`` are not kept, because a fix changes the function, and the changed logic
+is proved by the fix's own equivalence check. ``layers`` can name the metal layers that the mask
+change must leave untouched.
+
 The 1.20 GHz grade
 ------------------
 

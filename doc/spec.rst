@@ -506,6 +506,93 @@ points. These are estimates, because the macros' views are typical only, and sig
 macro with the power that its Liberty view gives on the workload plus the figure above (the
 integration notes, section Power, give the split).
 
+Spare cells
+~~~~~~~~~~~
+
+Both grades carry spare cells, so that a fix after tape-out can be made in the metal and via
+masks alone. The placement stage places them (``flow/spares.tcl``) from settings that both
+grades share (``flow/settings.tcl``, placement).
+
+A fix is most likely to touch the control logic: the sequencer, the sorter, the lane controls
+and the ring registers. These registers are ``SDFHx1_ASAP7_75t_R``, synthesized as
+``DFFHQNx1_ASAP7_75t_R`` and swapped for their scan twin after the floorplan. They have no
+reset pin, because no ASAP7 scan flop has an asynchronous reset, so each synchronous reset and
+hold enters the gate in front of D, which is an ``OAI22x1`` for 594 of the sequencer's 1,016
+registers and mostly an ``AO32x1``, ``AO21x1`` or ``OAI21x1`` for the others (placed layout of
+run r13). The reset term is a
+buffered copy of ``core_reset_sync.reset`` in the core and of ``ring_reset_sync.reset`` in the
+ring. The library has no 2:1 multiplexer, and synthesis builds selects from ``AO22x1`` and wider
+AO cells, so the multiplexer spare is an ``AO22x1`` with a spare inverter on its select. Every
+spare is RVT, the threshold of the flops and of 86% of the synthesized cells, and has the drive
+that synthesis maps that function to. The flow bars the ``xp`` and ``x1p5`` sizes for synthesis,
+as the platform does (``dont_use_cells``), so the netlist has none of them, and a spare keeps to
+the sizes around it because it cannot be resized in metal. ``SDF*`` cells are barred only because
+the scan swap inserts them, and the spare flop is the same ``SDFHx1_ASAP7_75t_R`` as the control
+registers.
+
+Each group holds the cells below. A group is two rows high and 6.0 um of cells long, about 3 um
+wide.
+
+=============  =======================  =====  ======  ======================================
+Function       Cell                     Group  Block   Use in a fix
+=============  =======================  =====  ======  ======================================
+inverter       ``INVx1_ASAP7_75t_R``    2      54      polarity, multiplexer select,
+                                                       a constant 1
+NAND2          ``NAND2x1_ASAP7_75t_R``  2      54      enables and decodes
+NOR2           ``NOR2x1_ASAP7_75t_R``   2      54      a synchronous reset in front of D
+AOI21          ``AOI21x1_ASAP7_75t_R``  1      27      and-or terms
+OAI21          ``OAI21x1_ASAP7_75t_R``  1      27      or-and terms
+OAI22          ``OAI22x1_ASAP7_75t_R``  1      27      the hold and reset gate of a register
+multiplexer    ``AO22x1_ASAP7_75t_R``   1      27      2:1 select, with an inverter
+XOR2           ``XOR2x2_ASAP7_75t_R``   1      27      compares, counters
+buffer         ``BUFx4_ASAP7_75t_R``    1      27      a long wire
+flop           ``SDFHx1_ASAP7_75t_R``   1      27      a control register
+tie            ``TIELOx1_ASAP7_75t_R``  1      27      holds the group's inputs low
+all                                     14     378
+=============  =======================  =====  ======  ======================================
+
+The 378 cells are 1.03% of the 36,855 cells that the placement stage places without them in the
+1.06 GHz grade and 1.01% of the 37,365 of the 1.20 GHz grade, macros and taps included (runs r13
+and r14). The placement stage reports both counts, and the estimate of 50,000 placed cells is
+compared without the spares.
+
+Five groups stand beside the units named above, each at the centre of that unit's registers:
+the sequencer, the sorter, the ring and the lane controls of each list (the ``lane_phase``
+registers of its patch read, which every lane of the list reads). The other 22 are placed one at
+a time where the registers lie farthest from every group so far, each at the centre of the
+registers within 25 um of the farthest one that no group reaches yet. A group takes the free
+sites nearest its aim. Every register must lie within 25 um of a group, measured from the
+centre of the register to the centre of the group, and the greatest distance is 22.5 um in the
+1.06 GHz grade and 23.9 um in the 1.20 GHz grade (runs r13 and r14). The floorplan check holds
+the placed and the routed layout to that distance and to the counts above (``make
+check-floorplan``). Registers fill the 13.8 um channels between the patch RAMs up to the north
+edge, so most of the further groups stand in the channels and in the band south of the RAMs.
+runs/spares.txt and runs/spares_1g20.txt list the places (``make spare-list``).
+
+The groups are placed after the scan chains are stitched, because the stitcher takes every
+``SDFH`` flop by location and must never take a spare. They are also placed after the first
+detailed placement, which moved some registers by up to 20 um, so that the groups are aimed at
+registers in their legal places. The standard cells are then legalized again around the fixed
+groups, which moved them by at most 1.4 um (runs r13 and r14).
+
+Every input of a spare is tied low through its own group's tie cell, so a fix rewires only
+near the group and no tie net crosses the block. Outputs are left open. No group has a
+``TIEHI``, because a fix that needs a constant 1 can take it from a spare inverter. The flop's
+D, SE and SI are tied low like any other input, which also keeps it off the scan chains. Its
+clock pin is on the clock tree, on the ungated clock of the register nearest the group
+(``ring_clk`` for the ring's group, ``clk`` for every other), so the tree builder balances it with
+the registers. A fix then adds a register without touching the clock tree, and sign-off times it
+like every other register. The cost is 27 more clock pins. A fix that needs a reset gates D
+with a NOR2 or the OAI22 of the group and the reset term of the nearest registers.
+
+The spares and their tie nets are set dont_touch and their placement is fixed, so that design
+and timing repair, hold repair, the clock tree and the fill leave them as placed. Sign-off's
+equivalence check proves the functional registers (7,206 in the 1.06 GHz grade) and leaves out
+the spares, whose outputs reach nothing. Its structure check reports no spare as a constant output or an unread
+input, so sign-off needs no entry for them. LVS finds every spare in the GDS (runs r13 and
+r14). How a metal-only change uses the spares is described in the integration notes, section
+Spare cells.
+
 Grades
 ~~~~~~
 

@@ -40,6 +40,17 @@ checksum. The routed DEF, routed netlist, synthesized netlist and clone list reb
 
 ## Status
 
+### Spare cells
+
+Both grades now carry 378 spare cells in 27 groups for metal-only fixes, with every register
+within 25 um of a group (22.5 um at 1.06 GHz, 23.9 um at 1.20 GHz), as the specification
+describes in its section Spare cells. runs/spares.txt and runs/spares_1g20.txt list them, and
+the integration notes say how a fix uses them. Partial sign-off runs r13 and r14
+(runs/r13_r14_spares.rst) passed structure, equivalence, placement, LVS, slack and electrical
+on both layouts, with +43.6 and +21.9 ps of setup at SS and +15.4 and +12.7 ps of hold at FF.
+These layouts have had no whole sign-off run yet, so the tables below still give the layouts of
+runs r08 and r10, which have no spares.
+
 ### 1.20 GHz grade: signed off
 
 The whole sign-off run r10 (runs/r10_grade_signoff.rst) on the grade's routed layout read
@@ -157,6 +168,7 @@ level, so there is no hierarchy to time flat.
 | doc/design_review.rst | review findings of the plan and the test or run that covers each |
 | tb/test_plan.rst | which bench run covers which case |
 | runs/ | the run table and a record of each run that decided something |
+| runs/spares.txt, runs/spares_1g20.txt | each grade's spare cells, their places and groups |
 
 ## Building and testing
 
@@ -176,6 +188,7 @@ target below takes it, so `make signoff GRADE=1g20` builds and signs off the 1.2
 | `make signoff` | the sign-off command, whole, then the project's own checks on the routed design, with the generated clone report and drop map (`RUN=` names the run) |
 | `make release` | the sign-off command with its release bars, after `make signoff` |
 | `make interface-slack` | each interface's worst setup and hold slack on the routed layout and a sign-off run's parasitics |
+| `make spare-list` | the list of the routed layout's spare cells in runs/ |
 | `make gds-digest` | the routed GDS's checksum with its time stamps set aside (`GDS_DIGEST_WITH=` compares other files) |
 | `make ci` | the test command: function checks with mutants and coverage, then for each grade the flow through placement with its checks, equivalence and the early sign-off run, and the project's checks on their bad inputs |
 
