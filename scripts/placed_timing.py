@@ -362,9 +362,11 @@ def stage_table(context, report):
         report.line("no sign-off report given, so the table is not compared with sign-off")
         return
     figures = signoff_figures(arguments.signoff_report, arguments.mode)
-    least = min(timed, key=lambda group: setup_stages[group][0])
+    # Sign-off's worst path can lie outside the stages, on a port's skid register say, so the
+    # table's worst group of any kind is compared with it.
+    least = min(setup_stages, key=lambda group: setup_stages[group][0])
     rows = []
-    checks = [("setup", SLOW, "worst stage %s" % least, setup_stages[least][0]),
+    checks = [("setup", SLOW, "worst %s %s" % ("stage" if least in STAGES else "group", least), setup_stages[least][0]),
               ("hold", FAST, "worst path of the session", results[FAST][0][0])]
     for check, corner, what, value in checks:
         signoff, path = figures[corner]
