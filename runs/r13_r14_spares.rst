@@ -75,9 +75,29 @@ without spares are those of run r10. The flow's own routed slack read +32.8 and 
 spares, against +19.5 and +8.2 ps without. Global routing ended with 1 and 14 gcell edges over
 capacity (3 and 14 without), and detailed routing with 0 violations in both grades.
 
+Project checks
+--------------
+
+``make check-floorplan`` passed on the placed and routed DEF of both grades, and ``make
+check-cases`` saw the floorplan check and the spare list fail on their bad inputs. The scan shift
+simulation passed on the 1.06 GHz grade's routed DEF, with the spare flops left out of the 24
+chains, and so did the clone report on its parasitics. The stage table (``make check-timing`` on
+each run's parasitics) failed twice on these layouts before it passed::
+
+    MISS 27 endpoints match no pattern of scripts/stage_map.tsv, for example spare_cover10_sdfh_0/D, ...
+    MISS setup at SS: worst stage S4 reads +27.0 ps, sign-off +21.9 ps, 5.1 ps apart (at most 5.0)
+
+The stage map now puts the spare flops in a group of their own, and the table is compared with
+sign-off by its worst group of any kind, because the 1.20 GHz grade's worst setup path at
+sign-off now starts at a template input, outside the pipeline stages. Every stage is positive:
+the least is S6 at +43.6 ps in the 1.06 GHz grade and S4 at +27.0 ps in the 1.20 GHz grade, and
+each table's worst path equals sign-off's to 0.1 ps in setup and hold.
+
 Not run
 -------
 
 The whole sign-off run was not started, so DRC, routing, antennas, power, IR drop, gate-level
 simulation, crossings, clocks, rtl and the record were not judged on these layouts, and the
-power of the 27 spare flops' clock pins was not measured.
+power of the 27 spare flops' clock pins was not measured. Of the project's own checks, the scan
+shift and the clone report ran on the 1.06 GHz grade alone, and the hand-off models, abstract
+pins, IR share and drop map were not run.
