@@ -603,13 +603,23 @@ take either grade in the slot:
 ========  =======  ==========================================================================
 Grade     Period   How it is built
 ========  =======  ==========================================================================
-1g06      943 ps   release 1.0 as released: RVT and LVT, lane-group registers cloned by
-                   membership of two lane groups (``make``, the default)
+1g06      943 ps   RVT and LVT; lane-group registers cloned where their slack at global
+                   placement is under 50 ps and their loads spread over more than 10 um
+                   (``make``, the default)
 1g20      833 ps   synthesized at 833 ps in RVT and LVT; SLVT kept for timing repair after the
-                   clock tree, at most 35% of the placed cells; lane-group registers cloned only
-                   where their slack at global placement and the spread of their loads call for
-                   it (``make GRADE=1g20``, settings in ``flow/grade_1g20.tcl``)
+                   clock tree, at most 35% of the placed cells; lane-group registers cloned
+                   where their slack at global placement is under 25 ps and their loads spread
+                   over more than 10 um (``make GRADE=1g20``, settings in
+                   ``flow/grade_1g20.tcl``)
 ========  =======  ==========================================================================
+
+Both grades carry the same spare cells (section Spare cells). The clone limits are the most
+that the tree, repair and routing take from such a register between global placement and
+sign-off, in ps and not a share of the period: 46.1 ps at most in the 1.20 GHz grade (run r10),
+so 50 ps for the 1.06 GHz grade, while the 1.20 GHz grade keeps the 25 ps with which it was
+released and with which every register that it kept ended at +21.5 ps or more. Release 1.0
+copied every register of two lane groups, 56 in all, whatever its slack (run r16 compares the
+rules).
 
 The SDC takes the grade from ``MARACAS_GRADE``, which the makefile sets from ``GRADE`` and each
 grade's sign-off configuration sets for its modes (``signoff/maracas.toml`` and

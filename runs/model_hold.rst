@@ -94,9 +94,9 @@ parasitics. The 20 ps that it allowed on the pessimistic side hid the fault thro
 Fix
 ---
 
-Commit f367a14 writes the models through a script in the tool folder that turns the joint timing
+Commit b3f2196 writes the models through a script in the tool folder that turns the joint timing
 off before the views script runs (the tool notes, section Steps). The layout stages keep the
-default, so hold repair goes on reading these gates at their faster speed. Commit f6c01e2 holds
+default, so hold repair goes on reading these gates at their faster speed. Commit 517bf0e holds
 the check to 5 ps on the pessimistic side as on the optimistic one, and lists its second failing
 case. Both failing cases were run on the 1.06 GHz build and failed::
 

@@ -21,7 +21,7 @@ What it showed
 
 - Global placement, before any repair: worst setup slack -88.9 ps at SS
   (``sad.template_select[2]`` to ``sad.lanes[3].lane_difference[9]``), 55 failing endpoints,
-  in S3, S4, S5 and S6 as the issue's scaling from 943 ps expected.
+  in S3, S4, S5 and S6, as scaling release 1.0's stage slack from 943 ps predicted.
 - After the tree and the flow's timing repair: every stage positive. The flow read +8.2 ps, the
   stage table +18.0 ps at its worst stage (S3). Repair closed the 89 ps by threshold swaps and
   sizing alone: LVT went from 19.8% of placed cells (1.0's layout at the same stage) to 25.7%,

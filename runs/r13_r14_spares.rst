@@ -5,7 +5,7 @@ What was run
 ------------
 
 Both grades were built with the spare cells of the specification, section Spare cells, from the
-flow files of commit c68e432: ``make pnr`` (r13, 1.06 GHz) and ``make pnr GRADE=1g20`` (r14,
+flow files of commit 89341d0: ``make pnr`` (r13, 1.06 GHz) and ``make pnr GRADE=1g20`` (r14,
 1.20 GHz). Each routed layout was judged by two partial sign-off runs, ``--only
 structure,lvs,equiv,placement`` and ``--only slack,electrical``, and its placed and routed DEF by
 ``make check-floorplan``. The layouts of commit 19a445d, without spares, were judged by ``--only

@@ -1,4 +1,4 @@
-Release 1.1 rebuilt from its commit (run r13)
+Release 1.1 rebuilt from its commit (run r15)
 =============================================
 
 A fresh clone of commit b8d2362, beside the project's lock and with an empty build folder,
@@ -23,7 +23,7 @@ The ``rtl`` check on the rebuilt layouts
 
 The same checkout then ran ``signoff run CONFIG -j 4 --only rtl`` on each layout, with
 signoff 1.6d, to have both grades' random runs side by side before the 1.06 GHz grade's clone
-rule was changed (runs/r14_clone_rule_1g06.rst)::
+rule was changed (runs/r16_clone_rule_1g06.rst)::
 
     1g06  OPEN  rtl  6 of 7 items passed, 87 s
           fail random: 77 differences from the RTL in 64 random runs of 20000 cycles:

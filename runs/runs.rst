@@ -21,9 +21,9 @@ r09    bc06a9d    1.0 netlist at 833,   +18.0     0      n/a       n/a       n/a
 r10    d08c97f    1.20 GHz, sign-off    +18.3     0      +11.6     14        0       31,197, 57.3%
 r11    b8d2362    1.06 GHz, clean       +36.9     0      +12.6     3         0       31,197, 56.5%
 r12    b8d2362    1.20 GHz, clean       +18.3     0      +11.6     14        0       31,197, 57.3%
-r13    c68e432    1.06 GHz, spares,     +43.6     0      +15.4     1         n/a     31,197, 56.7%
+r13    89341d0    1.06 GHz, spares,     +43.6     0      +15.4     1         n/a     31,197, 56.7%
                   partial sign-off
-r14    c68e432    1.20 GHz, spares,     +21.9     0      +12.7     14        n/a     31,197, 57.6%
+r14    89341d0    1.20 GHz, spares,     +21.9     0      +12.7     14        n/a     31,197, 57.6%
                   partial sign-off
 =====  =========  ====================  ========  =====  ========  ========  ======  ==============
 
@@ -48,7 +48,7 @@ r12 that of r10, byte for byte. Slack figures are sign-off's, at SS (setup) and 
 The record Hold of the ring inputs in the hand-off models is no layout run of the table. It
 traced the models' pessimistic hold on the ring inputs on builds of both grades from commit
 19a445d, with only sign-off's parasitics group run, and the models are written as it found from
-commit f367a14 on.
+commit b3f2196 on.
 
 r13 and r14 (runs/r13_r14_spares.rst) are the two grades with 378 spare cells each, judged by
 partial sign-off runs (structure, LVS, equivalence, placement, slack and electrical), so the DRC
