@@ -17,8 +17,9 @@ from checklib import CannotRun, need_file, run
 BOUNDARY_LAYER = (235, 0)
 # a window's file also holds shapes up to about a micron beyond its edge
 MARGIN_UM = 1.0
+# the window's tile is overlapped by nearly all of its shapes, and one in twenty of them misses any other
 BEST_SHARE = 0.9
-SECOND_SHARE = 0.6
+LEAD_SHARE = 0.05
 
 
 def windows_of_report(path):
@@ -94,7 +95,7 @@ def tile_of(path, die, boxes, width, height, columns, rows):
     order = numpy.argsort(counts.ravel())[::-1]
     best, second = counts.ravel()[order[0]], counts.ravel()[order[1]]
     tile = tuple(int(index) for index in numpy.unravel_index(order[0], counts.shape))
-    if best < BEST_SHARE or second > SECOND_SHARE:
+    if best < BEST_SHARE or best - second < LEAD_SHARE:
         raise CannotRun("%s: no tile stands out (%.1f%% of shapes on %s, %.1f%% on the next)"
                         % (path, 100 * best, tile, 100 * second))
     return tile, best
