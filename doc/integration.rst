@@ -21,7 +21,7 @@ It follows from the specification's 52% starting utilization at the slot's 3.5:1
 synthesized standard cells (4,470.5 um2) and the ten macros (11,797.6 um2) need a core of
 31,284.9 um2, which at 3.5:1 with the margin gives a die height of 97.33 um, rounded to the
 nearest step of eight rows (2.16 um). The core then starts 52.1% full, and the routed layout of
-run r07 fills 56.5% of it. The specification derives the figures in its section Outline.
+run r17 fills 56.7% of it. The specification derives the figures in its section Outline.
 
 Hand-off
 --------
@@ -55,15 +55,14 @@ arcs would add to every path that the top already drives. Their setup and hold v
 the block's 5% on-chip variation, but their clock-to-output arcs are nominal, so the top must
 derate the block's cell delays like its own (early 0.95, late 1.05) and must not derate its
 checks. Held so, the SS model gave the slack of the routed block at 64 port checks of every
-interface within 1.2 ps at most ports and within 3.8 ps at the worst (``pat1_valid``, setup),
-and the FF model within 0.7 ps at most ports (``make check-model`` on the parasitics of run
-r07). The models of releases 1.0 and 1.1 read the hold of ``ring_in_data[31]`` and
+interface within 2.1 ps (``res_valid``, setup), and the FF model within 1.1 ps (``make
+check-model`` on the parasitics of run r17; 2.0 and 1.4 ps in the 1.20 GHz grade, run r18). The
+models of releases 1.0 and 1.1 read the hold of ``ring_in_data[31]`` and
 ``ring_in_hop[3]`` up to 15.1 ps worse at SS and 7.6 ps worse at FF than the routed block, and
 ``tpl_valid`` 8.8 ps worse at SS in the 1.20 GHz grade. Synthesis ties two inputs of some gates
 to one net, and the layout tool timed such inputs as switching together, which sign-off's timer
-and a top's flat timing do not. The models are now written with each input timed alone, and on
-the builds of commit 19a445d both grades' SS and FF models give every checked port within 2.0 ps
-of the routed block (run record Hold of the ring inputs in the hand-off models).
+and a top's flat timing do not. The models are now written with each input timed alone, as release 1.2's are
+(run record Hold of the ring inputs in the hand-off models).
 ``make check-lef`` holds the abstract's pins to the edges and layers of the section Pins.
 
 For scan shift, the top runs ``clk`` and ``ring_clk`` at 10 ns and holds ``scan_en`` high by
@@ -84,7 +83,7 @@ Figure               Value       Condition                    Source
 ===================  ==========  ===========================  =================================
 candidate latency L  17 cycles   32x32                        ``FIGURE latency_cycles``, bench
                                                               run ``+test=workload``, sign-off
-                                                              run r07
+                                                              run r17
 result interval      256 cycles  mean over a steady stream    ``FIGURE block_cycles``, the same
                                  of 32x32 blocks with eight   run
                                  candidates, patches at full
@@ -92,9 +91,9 @@ result interval      256 cycles  mean over a steady stream    ``FIGURE block_cyc
 search time Tsearch  200 cycles  32x32, eight candidates      ``CYCLES`` in bench runs
                                                               ``+test=workload`` and
                                                               ``+test=directed``, sign-off run
-                                                              r07
+                                                              r17
 result time          212 cycles  from the last input beat to  bench run ``+test=directed``,
-                                 ``res_valid``, idle engine,  sign-off run r07
+                                 ``res_valid``, idle engine,  sign-off run r17
                                  32x32, eight candidates
 ===================  ==========  ===========================  =================================
 
@@ -113,25 +112,26 @@ Port          Period              Setup and hold uncertainty
 ============  ==================  ===========================
 
 The insertion delay is the mean clock arrival at the registers, which the port budgets count
-from, in the sign-off run r07. The spread is the earliest and latest arrival at the registers
+from, in the sign-off run r17. The spread is the earliest and latest arrival at the registers
 in the routing stage's clock report of the same layout, on the flow's own extraction. The
-registers on port paths lay within 20.9 ps of the mean at every corner, against the 47.15 ps
-that sign-off allows, and the clock pins' slew was at most 38.2 ps at TT.
+registers on port paths lay within 23.6 ps of the mean at every corner, against the 47.15 ps
+that sign-off allows, and the clock pins' slew was at most 38.5 ps at TT. The 27 spare flops
+are on the tree and counted here.
 
 ============  ======  ================  ==================  =====================
 Clock         Corner  Mean insertion    Registers, first    Skew over the
                       ps (sign-off)     to last ps (flow)   registers ps (flow)
 ============  ======  ================  ==================  =====================
-``clk``       SS      258               239.6 to 276.7      37.1
-``clk``       TT      187               173.5 to 201.4      27.9
-``clk``       FF      148               136.0 to 165.2      29.2
-``ring_clk``  SS      67                67.2 to 68.8        1.6
-``ring_clk``  TT      49                48.9 to 50.4        1.5
-``ring_clk``  FF      39                38.7 to 40.2        1.5
+``clk``       SS      263               235.5 to 280.5      45.0
+``clk``       TT      190               172.0 to 202.8      30.8
+``clk``       FF      149               135.8 to 159.6      23.8
+``ring_clk``  SS      68                67.4 to 69.3        1.9
+``ring_clk``  TT      50                49.4 to 51.2        1.8
+``ring_clk``  FF      40                39.3 to 41.0        1.7
 ============  ======  ================  ==================  =====================
 
 The ten RAMs' clock pins are aimed 80 ps ahead of the registers' mean arrival, and the routed
-tree puts them 71 ps ahead on average at SS.
+tree puts them 69 ps ahead on average at SS (run r17's layout).
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous and active low, and each is synchronized inside
 the block in every domain that it resets, so the top needs no reset synchronizer. ``rst_n``
@@ -181,25 +181,25 @@ Ports                                  Clock         Input and output budget    
 =====================================  ============  ============================  =================
 
 The block meets every budget with the slack below, the worst port of each interface in the
-sign-off run r07 (setup at SS and hold at FF, in ``func``). A top that times the block flat
-should find hold a few ps worse than the block alone, and the block keeps at least 12.6 ps of
-hold inside for that.
+sign-off run r17 (setup at SS and hold at FF, in ``func``, ``make interface-slack``). A top that
+times the block flat should find hold a few ps worse than the block alone, and the block keeps
+at least 15.4 ps of hold inside for that.
 
 =============  ========  ==================  =======  =================
 Interface      Setup ps  Worst port          Hold ps  Worst port
 =============  ========  ==================  =======  =================
-``pat0_`` in   +71.8     ``pat0_valid``      +15.8    ``pat0_data``
-``pat0_`` out  +325.1    ``pat0_ready``      +82.5    ``pat0_ready``
-``pat1_`` in   +148.1    ``pat1_valid``      +18.1    ``pat1_data``
-``pat1_`` out  +288.7    ``pat1_ready``      +78.2    ``pat1_ready``
-``cand_`` in   +167.4    ``cand_valid``      +14.8    ``cand_mv1_y``
-``cand_`` out  +347.3    ``cand_ready``      +66.3    ``cand_ready``
-``res_`` in    +113.4    ``res_ready``       +17.9    ``res_ready``
-``res_`` out   +232.2    ``res_valid``       +66.4    ``res_mv0_x``
-``tpl_`` in    +56.3     ``tpl_valid``       +36.7    ``tpl_tag``
-``tpl_`` out   +165.9    ``tpl_ready``       +95.9    ``tpl_ready``
-``ring_in_``   +4,226.1  ``ring_in_hop``     +17.7    ``ring_in_data``
-``ring_out_``  +4,518.9  ``ring_out_valid``  +46.3    ``ring_out_addr``
+``pat0_`` in   +123.6    ``pat0_valid``      +28.7    ``pat0_data``
+``pat0_`` out  +342.4    ``pat0_ready``      +60.2    ``pat0_ready``
+``pat1_`` in   +130.6    ``pat1_valid``      +22.4    ``pat1_data``
+``pat1_`` out  +376.2    ``pat1_ready``      +48.4    ``pat1_ready``
+``cand_`` in   +96.9     ``cand_valid``      +28.5    ``cand_mv1_x``
+``cand_`` out  +338.7    ``cand_ready``      +67.9    ``cand_ready``
+``res_`` in    +111.2    ``res_ready``       +28.4    ``res_ready``
+``res_`` out   +240.5    ``res_valid``       +49.0    ``res_mv1_x``
+``tpl_`` in    +63.1     ``tpl_valid``       +27.9    ``tpl_data``
+``tpl_`` out   +230.1    ``tpl_ready``       +59.3    ``tpl_ready``
+``ring_in_``   +4,229.1  ``ring_in_hop``     +15.4    ``ring_in_addr``
+``ring_out_``  +4,529.6  ``ring_out_valid``  +45.9    ``ring_out_addr``
 =============  ========  ==================  =======  =================
 
 ``scan_en`` has no budget, because it is static in each mode and held by case analysis in
@@ -210,7 +210,7 @@ Pins
 ----
 
 The pins lie on the die edge, on the layers below, as the floorplan stage placed them for the
-layout of run r07 (its pin list is written beside the floorplan). Coordinates are in the
+layout of every run since r05 (its pin list is written beside the floorplan). Coordinates are in the
 block's frame, with the origin at the die's south-west corner.
 
 =====  ==================================================================  =====  ===================
@@ -243,14 +243,14 @@ uses no M8 or M9, so the top's straps and wires can cross it freely.
 
 The specification limits the static IR drop to 3% of the supply on each rail, from the top's
 supply to the cells. The block's grid is designed to 2% from the feed points to its cells, so
-the top's own drop to the feed points must stay within the remaining 1%. The sign-off run r07
-measured 0.68% on VDD and 1.15% on VSS, fed at these points.
+the top's own drop to the feed points must stay within the remaining 1%. The sign-off run r17
+measured 0.88% on VDD and 1.14% on VSS, fed at these points (1.03% and 1.23% in the 1.20 GHz
+grade, run r18).
 
-Sign-off's power check gave 78.0 mW for the block at the TT corner on the testbench's workload
-(runs r07 and r08, one layout). Of that, 63.14 mW is in the ten macros, and 14.87 mW in the
-standard cells: 6.98 mW sequential, 5.60 mW combinational and 2.29 mW in the clock tree, with
-1.30 mW of leakage among them. The macros' figure has two parts, as the check's table of
-instances of run r07 shows: 36.14 mW that the macros' own Liberty views give on the workload
+Sign-off's power check gave 78.1 mW for the block at the TT corner on the testbench's workload
+(run r17). Of that, 63.14 mW is in the ten macros, and 14.96 mW in the standard cells: 6.95 mW
+sequential, 5.61 mW combinational and 2.40 mW in the clock tree, with 1.30 mW of leakage among
+them. The macros' figure has two parts, as the check's table of instances of run r07 shows: 36.14 mW that the macros' own Liberty views give on the workload
 (3.03 to 3.08 mW for each patch RAM, 5.84 mW for each template RAM), and 27.0 mW, the
 specification's 3 mW for each patch RAM and 1.5 mW for each template RAM, which the
 configuration gives sign-off (``power.macro_mw``) and which it adds to each macro. The IR check
@@ -265,18 +265,18 @@ Scan
 The block has full scan in 24 chains, with ``scan_en``, ``scan_in[23:0]`` and
 ``scan_out[23:0]`` on the east edge. ``scan_en`` high selects shift in every scan flop and
 opens every clock gate, and both clocks then run at 10 ns. ``scan_en`` must be low in
-functional mode. The chains of the layout of run r07 are:
+functional mode. The chains of the layout of run r17 are:
 
 =======  ============  =============================
 Chains   Clock         Flops
 =======  ============  =============================
 0        ``ring_clk``  119
-1 to 23  ``clk``       310 or 311 each, 7,141 in all
+1 to 23  ``clk``       308 to 310 each, 7,087 in all
 =======  ============  =============================
 
-Every scan flop has only an inverted output, so chain 0 and the chains of 311 flops, whose
-lengths are odd,
-return the complement of the bits shifted in. The order and the flops of each chain are listed
+Every scan flop has only an inverted output, so chain 0 and the chain of 309 flops, whose
+lengths are odd, return the complement of the bits shifted in. The 1.20 GHz grade's chains
+hold 307 to 309 flops each, 7,092 in all. The spare flops are on no chain. The order and the flops of each chain are listed
 in the placement stage's chain list, and the specification gives the stitching in its section Scan chains.
 
 Register ring
@@ -359,104 +359,124 @@ Check             What stays as released
 is proved by the fix's own equivalence check. ``layers`` can name the metal layers that the mask
 change must leave untouched.
 
-The 1.20 GHz grade
-------------------
+Grades and releases
+-------------------
 
 The 1.20 GHz grade is the same block at 833 ps on ``clk``, built by ``make GRADE=1g20`` into
 ``build/1g20`` (views in ``build/1g20/views``). It has the same die, macro places, pins and
 layers, power grid and M8 feed points as the 1.06 GHz grade, so a top can take either grade in
 the slot; its abstract passes the same pin check. Everything above holds for it except the
-figures below, all from its sign-off run r10 (runs/r10_grade_signoff.rst) and the project's
-checks on that run, beside release 1.0's from run r08 (the layout of r07).
+figures below. Release 1.2's figures come from the sign-off runs r17 (1.06 GHz) and r18
+(1.20 GHz) and the project's checks on them (runs/r17_r20_release_1_2.rst), release 1.1's from
+runs r08 (1.06 GHz, the layout of release 1.0) and r10 (1.20 GHz).
 
 Budgets and slack left, in ps. Each interface keeps its budget in ps, so the block's share
 shrinks by the 110 ps of period. The scan ports get half the period in ``func``, and the resets
 and the crossings are bounded to one period.
 
-=====================================  ======  ==================  ==================
-Ports                                  Budget  Left, 1.06 GHz      Left, 1.20 GHz
-=====================================  ======  ==================  ==================
-``pat0_*``, ``pat1_*``                 400     515                 405
-``cand_*``                             380     535                 425
-``res_*``                              420     495                 385
-``tpl_*``                              520     395                 285
-``scan_in``, ``scan_out`` in ``func``  half    471.5               416.5
-``rst_n``, ``ring_rst_n``, crossings   bound   943                 833
-=====================================  ======  ==================  ==================
+=====================================  ======  ==============  ==============
+Ports                                  Budget  Left, 1.06 GHz  Left, 1.20 GHz
+=====================================  ======  ==============  ==============
+``pat0_*``, ``pat1_*``                 400     515             405
+``cand_*``                             380     535             425
+``res_*``                              420     495             385
+``tpl_*``                              520     395             285
+``scan_in``, ``scan_out`` in ``func``  half    471.5           416.5
+``rst_n``, ``ring_rst_n``, crossings   bound   943             833
+=====================================  ======  ==============  ==============
 
-Worst slack at each interface, setup at SS and hold at FF in ``func`` (``make interface-slack``
-on each run's parasitics: r07 for 1.06 GHz, r10 for 1.20 GHz):
+Worst setup slack at each interface at SS in ``func``, in ps (``make interface-slack`` on each
+run's parasitics):
 
-==============  =================  =================  ==============  ==============
-Interface       Setup, 1.06 GHz    Setup, 1.20 GHz    Hold, 1.06 GHz  Hold, 1.20 GHz
-==============  =================  =================  ==============  ==============
-``pat0_`` in    +71.8              +77.2              +15.8           +11.6
-``pat0_`` out   +325.1             +209.5             +82.5           +64.9
-``pat1_`` in    +148.1             +88.3              +18.1           +17.7
-``pat1_`` out   +288.7             +241.0             +78.2           +53.9
-``cand_`` in    +167.4             +120.4             +14.8           +23.5
-``cand_`` out   +347.3             +225.4             +66.3           +65.6
-``res_`` in     +113.4             +49.9              +17.9           +27.3
-``res_`` out    +232.2             +183.1             +66.4           +50.8
-``tpl_`` in     +56.3              +22.6              +36.7           +18.5
-``tpl_`` out    +165.9             +133.2             +95.9           +58.9
-``ring_in_``    +4,226.1           +4,199.4           +17.7           +15.1
-``ring_out_``   +4,518.9           +4,511.5           +46.3           +50.2
-==============  =================  =================  ==============  ==============
+=============  =============  =============  =============  =============
+Interface      1.06 GHz, 1.1  1.06 GHz, 1.2  1.20 GHz, 1.1  1.20 GHz, 1.2
+=============  =============  =============  =============  =============
+``pat0_`` in   +71.8          +123.6         +77.2          +77.3
+``pat0_`` out  +325.1         +342.4         +209.5         +216.9
+``pat1_`` in   +148.1         +130.6         +88.3          +85.7
+``pat1_`` out  +288.7         +376.2         +241.0         +242.0
+``cand_`` in   +167.4         +96.9          +120.4         +88.6
+``cand_`` out  +347.3         +338.7         +225.4         +235.2
+``res_`` in    +113.4         +111.2         +49.9          +49.2
+``res_`` out   +232.2         +240.5         +183.1         +177.4
+``tpl_`` in    +56.3          +63.1          +22.6          +21.9
+``tpl_`` out   +165.9         +230.1         +133.2         +88.3
+``ring_in_``   +4,226.1       +4,229.1       +4,199.4       +4,196.0
+``ring_out_``  +4,518.9       +4,529.6       +4,511.5       +4,511.8
+=============  =============  =============  =============  =============
 
-Clock insertion of ``clk``: the mean arrival at the registers from sign-off, and the earliest and
-latest arrival at the registers from the routing stage's clock report (the flow's extraction).
+Worst hold slack at each interface at FF in ``func``, in ps:
 
-======  ==========================  ==========================
-Corner  1.06 GHz (r08, r07 flow)    1.20 GHz (r10)
-======  ==========================  ==========================
-SS      258, 239.6 to 276.7         255, 235.4 to 264.8
-TT      187, 173.5 to 201.4         184, 170.4 to 191.4
-FF      148, 136.0 to 165.2         144, 132.8 to 151.9
-======  ==========================  ==========================
+=============  =============  =============  =============  =============
+Interface      1.06 GHz, 1.1  1.06 GHz, 1.2  1.20 GHz, 1.1  1.20 GHz, 1.2
+=============  =============  =============  =============  =============
+``pat0_`` in   +15.8          +28.7          +11.6          +33.7
+``pat0_`` out  +82.5          +60.2          +64.9          +65.4
+``pat1_`` in   +18.1          +22.4          +17.7          +23.3
+``pat1_`` out  +78.2          +48.4          +53.9          +56.4
+``cand_`` in   +14.8          +28.5          +23.5          +24.1
+``cand_`` out  +66.3          +67.9          +65.6          +64.0
+``res_`` in    +17.9          +28.4          +27.3          +32.4
+``res_`` out   +66.4          +49.0          +50.8          +48.6
+``tpl_`` in    +36.7          +27.9          +18.5          +18.1
+``tpl_`` out   +95.9          +59.3          +58.9          +83.9
+``ring_in_``   +17.7          +15.4          +15.1          +16.4
+``ring_out_``  +46.3          +45.9          +50.2          +50.1
+=============  =============  =============  =============  =============
 
-``ring_clk`` has 64 ps of insertion at SS in the 1.20 GHz grade (67 in the 1.06 GHz grade). Port
-registers lie within 17.0 ps of the mean (limit 41.65 ps, 5% of 833), and the clock pins' slew
-is at most 38.5 ps at TT. The RAMs' clock pins are aimed 80 ps ahead of the registers, as in
-the 1.06 GHz grade.
+Clock insertion of ``clk`` in ps: the mean arrival at the registers from sign-off, and the
+earliest and latest arrival at the registers from the routing stage's clock report (the flow's
+extraction).
+
+======  ===================  ===================  ===================  ===================
+Corner  1.06 GHz, 1.1        1.06 GHz, 1.2        1.20 GHz, 1.1        1.20 GHz, 1.2
+======  ===================  ===================  ===================  ===================
+SS      258, 239.6 to 276.7  263, 235.5 to 280.5  255, 235.4 to 264.8  258, 238.9 to 295.6
+TT      187, 173.5 to 201.4  190, 172.0 to 202.8  184, 170.4 to 191.4  187, 174.5 to 211.8
+FF      148, 136.0 to 165.2  149, 135.8 to 159.6  144, 132.8 to 151.9  147, 136.0 to 164.5
+======  ===================  ===================  ===================  ===================
+
+``ring_clk`` has 64 ps of insertion at SS in the 1.20 GHz grade of release 1.2 (68 in the 1.06 GHz
+grade). The clock pins' slew is at most 38.5 ps at TT in both grades. The RAMs' clock pins are
+aimed 80 ps ahead of the registers in both.
 
 Other figures:
 
-=================================  =========================  =========================
-Figure                             1.06 GHz (r08)             1.20 GHz (r10)
-=================================  =========================  =========================
-setup slack inside, SS             +36.9 ps                   +18.3 ps
-hold slack inside, FF              +12.6 ps                   +11.6 ps
-hold repair margin of the flow     12 ps                      12 ps
-threshold mix of placed cells      RVT 84.2%, LVT 15.8%,      RVT 78.7%, LVT 16.5%,
-                                   SLVT 0%                    SLVT 4.9%
-power at TT on the workload        78.0 mW                    85.5 mW
-  of it in the macros              63.14 mW                   67.76 mW
-  of it in standard cells          14.87 mW                   17.75 mW
-leakage at TT                      1.30 mW                    1.31 mW
-IR drop, VDD and VSS               0.68% and 1.15%            1.09% and 1.22%
-SS model against the block, as     setup within 3.8 ps, hold  setup within 1.6 ps, hold
-released                           up to 15.1 ps pessimistic  up to 14.0 ps pessimistic
-models against the block, each     within 2.0 ps              within 1.6 ps
-input timed alone (19a445d)
-=================================  =========================  =========================
+===============================  ==============  ==============  ================  ================
+Figure                           1.06 GHz, 1.1   1.06 GHz, 1.2   1.20 GHz, 1.1     1.20 GHz, 1.2
+===============================  ==============  ==============  ================  ================
+setup slack inside, SS           +36.9 ps        +43.6 ps        +18.3 ps          +21.9 ps
+hold slack inside, FF            +12.6 ps        +15.4 ps        +11.6 ps          +12.7 ps
+hold repair margin of the flow   12 ps           12 ps           12 ps             12 ps
+RVT, LVT, SLVT of placed cells   84.2, 15.8, 0%  82.6, 17.4, 0%  78.7, 16.5, 4.9%  80.8, 14.2, 5.0%
+placed cells, spares apart       36,794          37,418 + 378    39,235            39,511 + 378
+lane-group copies                56              2               7                 7
+power at TT on the workload      78.0 mW         78.1 mW         85.5 mW           85.7 mW
+  of it in the macros            63.14 mW        63.14 mW        67.76 mW          67.75 mW
+  of it in standard cells        14.87 mW        14.96 mW        17.75 mW          17.99 mW
+leakage at TT                    1.30 mW         1.30 mW         1.31 mW           1.31 mW
+IR drop, VDD and VSS             0.68, 1.15%     0.88, 1.14%     1.09, 1.22%       1.03, 1.23%
+port registers from the mean     20.9 ps         23.6 ps         17.0 ps           20.4 ps
+models against the block, worst  -15.1 ps        -2.1 ps         -14.0 ps          -2.0 ps
+===============================  ==============  ==============  ================  ================
 
 The power and leakage count the macros as described in the section Power; nearly all of the
-leakage at TT is the macros', and the 1.20 GHz grade's 1,909 SLVT cells leak 0.015 mW of it. The
-workload of the 1.20 GHz grade runs the core clock at 833 ps. The grade's models hold the same
-cell derates for the top as the 1.06 GHz grade's, and its SDC of each mode is written by the same
-step from ``constraints/maracas.sdc`` with ``MARACAS_GRADE=1g20``.
+leakage at TT is the macros'. The workload of the 1.20 GHz grade runs the core clock at 833 ps.
+The models row gives the largest difference of model less routed block at the checked ports:
+the models of release 1.1 read the ring inputs' hold pessimistic, and those of release 1.2 are
+written with each gate input timed alone (section Hand-off). The grade's models hold the same
+cell derates for the top as the 1.06 GHz grade's, and its SDC of each mode is written by the
+same step from ``constraints/maracas.sdc`` with ``MARACAS_GRADE=1g20``.
 
-Not yet signed off
-------------------
+Not signed off
+--------------
 
-The 1.20 GHz grade is signed off: its whole sign-off run r10 read SIGNOFF PASS, as did the
-clean checkout r12 and the release bars on it. Its DRC deck ran on six draws of 70 of the 350
-windows, without a judged marker. The 1.06 GHz
-grade is not signed off. The whole sign-off runs r07 and r08 (release 1.0) on its routed
-layout read SIGNOFF OPEN, and the release bars read SIGNOFF FAIL, on one item alone: ``rtl``,
-whose random runs differ from the RTL only at interpolator registers that cloned registers
-feed, because the check starts each copy from a value of its own. That item stands in
-signoff/pending as a 'tool:' row, with the equivalence proofs that stand in for it (see the
-README). The DRC deck ran on nine draws of 70 of the die's 350 windows, about 180 of them in all, and power and IR drop
-are estimates because the macros' views are typical only.
+The 1.06 GHz grade of release 1.2 is signed off: the whole sign-off run r17 and the clean
+checkout r19 read SIGNOFF PASS, and so did the release bars. The 1.20 GHz grade of release 1.2
+is not: its ``rtl`` check's random runs give 60 differences at interpolator registers that its
+seven copies feed, on a layout whose copies are release 1.1's, which passed the same check. The
+item stands in signoff/pending as a 'tool:' row, with the equivalence proofs that stand in for
+it, so the grade reads SIGNOFF OPEN and its release bars fail on that item alone (runs r18 and
+r20). The DRC deck runs on drawn windows only (runs/r17_r20_release_1_2.rst gives how many
+distinct windows the draws covered), and power and IR drop are estimates because the macros'
+views are typical only.

@@ -243,8 +243,8 @@ both bounds and 6 lanes miss them further. At 9 or 10 lanes the reads still take
 a strip and the extra lanes stand idle. ``LANES`` is therefore 8.
 
 The first synthesis at eight lanes gave 28,232 cells, 7,204 of them flops (synthesis cell
-table), and the routed layout holds 36,794 cells without fill,
-decaps and taps (sign-off run r07). Both are well below the
+table), and the routed layout of release 1.2 holds 37,418 cells without fill, decaps, taps
+and the 378 spare cells (sign-off run r17; 36,794 in release 1.0, run r07). Both are well below the
 estimates that the block was planned with, 33,600 cells after synthesis from the unit estimates
 and 50,000 placed. The lane count is not raised to fill that estimate, because lanes beyond
 eight would stand idle and bring no bound closer, and no logic is added to reach a size. The
@@ -384,20 +384,22 @@ chains, each within one clock domain and at most 500 flops long. Chain 0 holds t
 count, in the order of their pins up the east edge, and each band runs west along its lower
 half and back east along its upper half, so that both ends of a chain lie near its pins. The
 first stage of a synchronizer is always followed in its chain by its own second stage. The
-lengths of the layout of run r07, with the 56 register copies of the cloning, are:
+lengths of the 1.06 GHz grade's layout of run r17, with the two register copies of the
+cloning, are:
 
 ==========  ============  ==========  ======
 Chains      Clock         Flops each  Flops
 ==========  ============  ==========  ======
 0           ``ring_clk``  119         119
-1 to 23     ``clk``       310 or 311  7,141
-all                                   7,260
+1 to 23     ``clk``       308 to 310  7,087
+all                                   7,206
 ==========  ============  ==========  ======
 
-Chains 3, 5, 7, 9, 11, 13, 15, 16, 17, 19 and 21 hold 311 flops, the others of ``clk`` 310.
+Chain 8 holds 309 flops and chain 16 holds 310, the others of ``clk`` 308. The spare flops
+are on no chain.
 
 ``SDFH`` flops have only an inverted output, so a chain of odd length returns the complement
-of the bits shifted in. The longest chain is loaded in 311 shift cycles, 3.1 us at 10 ns.
+of the bits shifted in. The longest chain is loaded in 310 shift cycles, 3.1 us at 10 ns.
 
 Floorplan
 ---------
@@ -501,7 +503,7 @@ wants 45 nm between V6 cuts where the via rule leaves 34 nm. The static IR drop 
 3% of the supply on each rail, and the drops of block and top add. The block's grid is
 designed to 2% from the feed points to the cells, which leaves 1% for the top's own drop to
 the feed points, and a check of the project fails when sign-off reports more than 2% on either
-rail. The sign-off run r07 measured 0.68% on VDD and 1.15% on VSS (8.0 mV), fed at the feed
+rail. The sign-off run r17 measured 0.88% on VDD and 1.14% on VSS (8.0 mV), fed at the feed
 points. These are estimates, because the macros' views are typical only, and sign-off loads each
 macro with the power that its Liberty view gives on the workload plus the figure above (the
 integration notes, section Power, give the split).
@@ -659,7 +661,7 @@ RAM clock pins are aimed 80 ps ahead of the mean clock arrival at the registers
 address path. The macro figures are estimates, because the macros' timing views are typical
 only.
 
-The sign-off run r07 measured a worst setup slack of 36.9 ps at the slow corner, from a lane
-difference register of the SAD into the total, and a worst hold slack of 12.6 ps at the fast
-corner, between the two entries of the template queue's skid register. Neither path touches a
-macro.
+The sign-off run r17 of release 1.2 measured a worst setup slack of 43.6 ps at the slow corner,
+from a lane difference register of the SAD into the total, and a worst hold slack of 15.4 ps at
+the fast corner, from ``ring_in_addr[3]`` into the ring's output register. Neither path touches
+a macro. Release 1.0 (run r07) read 36.9 ps on the same kind of setup path.

@@ -25,6 +25,16 @@ r13    89341d0    1.06 GHz, spares,     +43.6     0      +15.4     1         n/a
                   partial sign-off
 r14    89341d0    1.20 GHz, spares,     +21.9     0      +12.7     14        n/a     31,197, 57.6%
                   partial sign-off
+r15    b8d2362    release 1.1 rebuilt,  n/a       n/a    n/a       n/a       n/a     31,197
+                  layout stages
+r16    19a445d    1.06 GHz, clones by   +11.8     0      +15.7     3         n/a     31,197
+                  timing, partial
+r17    0c14d0a    1.06 GHz, release     +43.6     0      +15.4     1         0       31,197, 56.7%
+                  1.2, sign-off
+r18    0c14d0a    1.20 GHz, release     +21.9     0      +12.7     14        0       31,197, 57.6%
+                  1.2, sign-off
+r19    285878a    1.06 GHz, clean       +43.6     0      +15.4     1         0       31,197, 56.7%
+r20    285878a    1.20 GHz, clean       +21.9     0      +12.7     14        0       31,197, 57.6%
 =====  =========  ====================  ========  =====  ========  ========  ======  ==============
 
 r01: runs/r01_first_synthesis.rst. r02: runs/r02_first_layout.rst. r03:
@@ -54,3 +64,13 @@ r13 and r14 (runs/r13_r14_spares.rst) are the two grades with 378 spare cells ea
 partial sign-off runs (structure, LVS, equivalence, placement, slack and electrical), so the DRC
 deck was not run on them. The routed DEF of the 1.06 GHz grade without spares, from commit
 19a445d, read +11.8 ps of setup slack and +15.7 ps of hold in the same slack check.
+
+r15 (runs/r15_release_1_1_rebuild.rst) rebuilt release 1.1's layouts from a clean clone of its
+commit, to compare the GDS digests with the release list, and ran the ``rtl`` check alone on
+both. r16 (runs/r16_clone_rule_1g06.rst) is the 1.06 GHz grade cloned by placed timing, before
+the spare cells, judged by partial runs (``rtl``, ``equiv``, slack, clocks, electrical); its
+overflow is the flow's first global route. r17 and r18 (runs/r17_r20_release_1_2.rst) are
+release 1.2's layouts with recorded whole sign-off runs, and r19 and r20 ``make signoff`` and
+``make release`` of each grade on a clean checkout of release 1.2's commit, with build/ empty.
+The DRC deck's further draws on the layouts of r17 and r18 are in the same record.
+
