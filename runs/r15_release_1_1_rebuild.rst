@@ -34,3 +34,25 @@ In both, the proof leaves the interpolators' ``filtered0``, ``filtered1`` and ``
 registers of every lane of both lists to the random runs (548 and 570 points, the check's
 points.txt), so the registers that the copies feed are judged by the random runs in both
 grades.
+
+DRC windows of release 1.1
+--------------------------
+
+The records of release 1.1 give the DRC draws that were made on its layouts (runs r06 to r08 and
+r10) but not how many distinct windows they covered, and the draws' folders were not kept. The
+same draws were made again on the rebuilt layouts, which are those of the records byte for
+byte: ``signoff run CONFIG -j 4 --only drc`` with no seed and with ``--seed N`` for the seeds
+that the records name, one folder each, and ``make drc-windows`` counted the windows. No draw
+had a judged marker.
+
+=============  =========================  ============================================  ========
+Layout         Draws                      New windows in each draw                      Distinct
+=============  =========================  ============================================  ========
+1.06 GHz, 1.1  the run's and seeds 2 to   70, 40, 27, 9, 15, 8, 6, 13, 4                192
+               9 (nine)
+1.20 GHz, 1.1  the run's and seeds 2 to   70, 40, 26, 9, 18, 8                          171
+               6 (six)
+=============  =========================  ============================================  ========
+
+So the 1.06 GHz grade of releases 1.0 and 1.1 was drawn on 192 of the die's 350 windows (run
+r08 had estimated about 180), and the 1.20 GHz grade of release 1.1 on 171.

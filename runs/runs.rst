@@ -66,8 +66,9 @@ deck was not run on them. The routed DEF of the 1.06 GHz grade without spares, f
 19a445d, read +11.8 ps of setup slack and +15.7 ps of hold in the same slack check.
 
 r15 (runs/r15_release_1_1_rebuild.rst) rebuilt release 1.1's layouts from a clean clone of its
-commit, to compare the GDS digests with the release list, and ran the ``rtl`` check alone on
-both. r16 (runs/r16_clone_rule_1g06.rst) is the 1.06 GHz grade cloned by placed timing, before
+commit, to compare the GDS digests with the release list, ran the ``rtl`` check alone on both,
+and drew the DRC windows of release 1.1's records again to count the distinct windows (192 and
+171 of 350). r16 (runs/r16_clone_rule_1g06.rst) is the 1.06 GHz grade cloned by placed timing, before
 the spare cells, judged by partial runs (``rtl``, ``equiv``, slack, clocks, electrical); its
 overflow is the flow's first global route. r17 and r18 (runs/r17_r20_release_1_2.rst) are
 release 1.2's layouts with recorded whole sign-off runs, and r19 and r20 ``make signoff`` and
