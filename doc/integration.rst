@@ -477,6 +477,6 @@ is not: its ``rtl`` check's random runs give 60 differences at interpolator regi
 seven copies feed, on a layout whose copies are release 1.1's, which passed the same check. The
 item stands in signoff/pending as a 'tool:' row, with the equivalence proofs that stand in for
 it, so the grade reads SIGNOFF OPEN and its release bars fail on that item alone (runs r18 and
-r20). The DRC deck runs on drawn windows only (runs/r17_r20_release_1_2.rst gives how many
-distinct windows the draws covered), and power and IR drop are estimates because the macros'
+r20). The DRC deck runs on drawn windows only: ten draws on each grade's layout covered 198 and
+201 of the die's 350 windows (runs/r17_r20_release_1_2.rst), and power and IR drop are estimates because the macros'
 views are typical only.

@@ -111,20 +111,21 @@ DRC windows
 
 The deck runs on 70 of the die's 350 windows in each sign-off run, and ``--seed N`` draws
 others. After r17 and r18, ``signoff run CONFIG -j 4 --only drc --seed N`` ran on each grade's
-layout for N = 2 to 6, with no judged marker in any draw. ``make drc-windows`` placed each
+layout for N = 2 to 10, with no judged marker in any draw. ``make drc-windows`` placed each
 window file on the die's tiling of 9.72 um squares (35 columns and 10 rows) and counted the
-distinct windows over the six draws of each layout:
+distinct windows over the ten draws of each layout:
 
-=============  ======  ==========================================  ========
-Layout         Draws   New windows in each draw                    Distinct
-=============  ======  ==========================================  ========
-1.06 GHz, 1.2  6       70, 38, 29, 8, 16, 8                        169
-1.20 GHz, 1.2  6       70, 40, 25, 10, 19, 9                       173
-=============  ======  ==========================================  ========
+=============  =====  ==================================  ========
+Layout         Draws  New windows in each draw            Distinct
+=============  =====  ==================================  ========
+1.06 GHz, 1.2  10     70, 38, 29, 8, 16, 8, 6, 13, 6, 4   198
+1.20 GHz, 1.2  10     70, 40, 25, 10, 19, 9, 7, 13, 5, 3  201
+=============  =====  ==================================  ========
 
-So the six draws covered 48% and 49% of the die, and later draws repeat earlier windows more
-and more: six draws of 70 windows drawn evenly would cover about 258. The draws favour the
-windows over the logic, as run r08 found. At least 93.5% of a window file's shapes lay on its
+The first six draws covered 169 and 173 windows. So ten draws covered 57% of the die, and later
+draws repeat earlier windows more and more: ten draws of 70 windows drawn evenly would cover
+about 312. The draws favour the windows over the logic, as run r08 found: in the 1.06 GHz
+grade, 57% of the 152 windows that no draw reached lie more than half over a macro, against 22%
+of the 198 drawn (macro outlines of the routed DEF). At least 93.5% of a window file's shapes lay on its
 tile, and the next tile had at least 5% fewer. Every window left undrawn is unchecked by the
 deck.
-

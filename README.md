@@ -72,9 +72,9 @@ Open:
   reads SIGNOFF OPEN and its release bars fail on that item alone. The 1.06 GHz grade passes
   the item on this layout only: since the outcome behind the same copies changed with the
   layout in both grades, a later layout of that grade can fail it again.
-- DRC runs on drawn windows only, 70 of the die's 350 in each run: six draws on each grade's
-  layout covered 169 (1.06 GHz) and 173 (1.20 GHz) distinct windows, about half the die, with
-  no judged marker (runs/r17_r20_release_1_2.rst). The rest of the die is unchecked by the deck.
+- DRC runs on drawn windows only, 70 of the die's 350 in each run: ten draws on each grade's
+  layout covered 198 (1.06 GHz) and 201 (1.20 GHz) distinct windows, 57% of the die, with no
+  judged marker (runs/r17_r20_release_1_2.rst). The rest of the die is unchecked by the deck.
 - Power and IR drop are estimates: the macros' views are typical only, and sign-off adds the
   specification's macro figures to the macros' Liberty power.
 - A metal-only change with the spares is described (doc/integration.rst) but was not tried.
