@@ -147,11 +147,13 @@ All registers are 32 bits wide and live in the ring domain.
 =====  =========  ======  =======================================================================
 Addr   Name       Access  Contents
 =====  =========  ======  =======================================================================
-0x0    ID         RO      ``32'h4D41_0100``
+0x0    ID         RO      ``32'h4D41_0100``; ``32'h4D41_0101`` from metal revision 1 (the low
+                          byte counts metal revisions)
 0x1    CONTROL    RW      bit 0 HOLD: no new block is issued while set; reset 0
 0x2    STATUS     RO      bit 0 core in reset (live), bit 1 snapshot stale, bit 2 busy
-                          (a block issued and its result not yet written), bits 12:8
-                          templates queued, bits 17:16 results queued
+                          (a block issued and its result not yet written), bit 3 HELD
+                          (metal revision 1, below; 0 before it), bits 12:8 templates
+                          queued, bits 17:16 results queued
 0x3    ERROR      RW1C    sticky malformed-block causes, bits 6:0 as in the specification
 0x4    BLOCKS     RO      results delivered since the core reset, modulo 2^32 (snapshot)
 0x5    CYCLES     RO      Tsearch of the last finished block, the cycles from the issue
@@ -170,6 +172,42 @@ a ring reset until the first snapshot arrives, and in that time ``STATUS``, ``BL
 so a block's causes reach ``ERROR`` and its delivery reaches ``BLOCKS`` within eight ring
 cycles. A write to ``CONTROL`` reaches the core within four core cycles after the ring's own
 cycle.
+
+Drain flag (metal revision 1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Metal revision 1 adds ``STATUS`` bit 3, HELD, so that software which sets ``CONTROL.HOLD`` to
+reconfigure the encoder knows when the block has drained, and sets the low byte of ``ID`` to 1.
+Releases up to 1.2 read bit 3 as 0 and ``ID`` as ``32'h4D41_0100``.
+
+- The core takes HELD into each snapshot with the other fields: 1 when, at the core clock edge
+  that takes the snapshot, HOLD has reached the core (the core's synchronized copy of
+  ``CONTROL.HOLD``, the one that stops the issue of a block, is 1) and no block is in flight
+  (bit 2's condition is false), and 0 in every other case, in every snapshot taken while the
+  core is in reset among them. Since the core issues no block while its copy of HOLD is 1, a
+  snapshot that shows HELD stays true until HOLD is cleared.
+- The ring reads bit 3 as the HELD of the last snapshot that it loaded, and as 0 while bit 0
+  reads 1. After a ring reset it reads 0 until a snapshot arrives. So bit 3 reads 0 whenever
+  bit 1 reads 1: in the core reset, after it until a snapshot taken after it arrives (the
+  snapshots taken in the reset carry HELD 0), and after a ring reset until the first snapshot.
+- After the ring cycle of a write that sets HOLD, with no block in flight, bit 3 reads 1 within
+  eight ring cycles (at 10 ns and a core clock of 943 or 833 ps); with a block in flight, within
+  eight ring cycles of the cycle in which its result is written.
+- After the ring cycle of a write that clears HOLD, bit 3 reads 0 within eight ring cycles. A
+  block can only be issued once the cleared HOLD has reached the core, so bit 3 reads 0 within
+  eight ring cycles of a write that clears HOLD and before or within eight ring cycles of the
+  issue of the next block.
+- A ring reset clears HOLD and bit 3 together (bit 3 reads 0 from the ring reset on). A core
+  reset makes bit 3 read 0 from the cycle in which bit 0 reads 1; HOLD is kept, so after the
+  core reset bit 3 reads 1 again once a snapshot taken after it arrives, the core being idle.
+- Software that clears HOLD and sets it again waits eight ring cycles after the clearing write,
+  or until bit 3 reads 0, before it takes bit 3 as a sign that the block has drained, because
+  until then bit 3 may still show the snapshot of the earlier HOLD.
+
+The new snapshot bit crosses from ``clk`` to ``ring_clk`` like the other snapshot fields: it is
+held in a core register that changes only when the core takes a snapshot, and the ring loads it
+only on the synchronized toggle of the handshake (the specification, section Clocks, resets and
+modes).
 
 Requests that meet on one resource
 ----------------------------------

@@ -311,7 +311,8 @@ every other clock, mode and budget is as above (section Grades).
 
 The two clocks are asynchronous. The ring holds its registers in its own domain. Single
 control bits reach the core through two-flop synchronizers, and core status reaches the ring
-as a held snapshot qualified by a toggle handshake, so a ring access never waits on the core.
+as a held snapshot qualified by a toggle handshake, so a ring access never waits on the core. Metal
+revision 1 adds one bit, HELD, to the snapshot (section Metal revision 1).
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous, active low, and each is released through a
 reset synchronizer in its own domain. The logic uses synchronous resets, because no ASAP7
@@ -629,6 +630,40 @@ grade's sign-off configuration sets for its modes (``signoff/maracas.toml`` and
 ``func``, 416.5 ps, and its asynchronous bound is 833 ps. Run r09 (runs/r09_grade_probe.rst)
 placed release 1.0's netlist at 833 ps and found every stage logic-bound, with wires a small
 share, which set the plan above.
+
+Metal revision 1
+~~~~~~~~~~~~~~~~
+
+Metal revision 1 changes both grades in the metal and via layers alone, with the spare cells
+(section Spare cells), and keeps every layer below the change, every cell and its place, the
+clock tree, the ports and the pins of release 1.2. It adds the drain flag HELD to ``STATUS``
+(bit 3) and sets ``ID`` to ``32'h4D41_0101``, whose low byte counts metal revisions (the
+interface, sections Ring registers and Drain flag). In the register ring:
+
+- a core register ``snapshot_held``, in the core side of the status handshake: cleared by the
+  handshake's reset (the synchronized ring reset), and loaded at each snapshot with
+  ``hold && !busy && !reset``, where ``hold`` is the synchronized HOLD that the sequencer reads,
+  ``busy`` the condition of ``STATUS`` bit 2 and ``reset`` the core's synchronized reset; it
+  keeps its value between snapshots;
+- a ring register ``status_held``: cleared by the ring reset and loaded from ``snapshot_held``
+  whenever the ring loads a snapshot;
+- ``STATUS`` bit 3 reads ``status_held && !core_reset_seen``, ``core_reset_seen`` being bit 0.
+
+Because every snapshot taken in a core reset or after a handshake reset carries 0, and a ring
+reset clears ``status_held`` while it sets the stale flag, bit 3 reads 0 whenever bit 1 reads 1.
+The core issues no block while ``hold`` is 1, so a snapshot that shows HELD stays true until
+HOLD is cleared; a snapshot is taken and loaded within eight ring cycles of any change, as for
+``BLOCKS`` and ``ERROR``.
+
+The new bit crosses from ``clk`` to ``ring_clk`` as the other snapshot fields do (section Clocks,
+resets and modes): ``snapshot_held`` changes only at a capture, when the core's toggle and the
+synchronized acknowledge agree, and ``status_held`` loads it only when the synchronized toggle
+differs from the acknowledge, so the ring never loads it while it changes. The configurations of
+the revised grades list it as a qualified crossing beside ``ring.snapshot_*``.
+
+The change is made as patches to copies of the RTL and the bench (``eco/``), so ``rtl/`` and the
+bench keep building release 1.2. How it is made in each grade, the spares used and the masks
+that change are in the integration notes, section Metal revision 1.
 
 Timing budget
 ~~~~~~~~~~~~~
