@@ -27,6 +27,7 @@ include tools/tools.mk
 include tools/pnr.mk
 include tools/views.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 SIGNOFF_CORES := 8
