@@ -28,6 +28,7 @@ include tools/pnr.mk
 include tools/views.mk
 include scripts/checks.mk
 include eco/eco.mk
+include tools/eco.mk
 
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 SIGNOFF_CORES := 8
