@@ -101,6 +101,23 @@ def tile_of(path, die, boxes, width, height, columns, rows):
     return tile, best
 
 
+def changed_tiles(path, die, width, height, columns, rows):
+    """Windows that a revision's changed routing pieces touch, with the count of pieces in each."""
+    import csv
+
+    tiles = {}
+    with open(need_file(path)) as handle:
+        for row in csv.DictReader(handle, delimiter="\t"):
+            x0, y0, x1, y1 = (float(row[key]) for key in ("x0_um", "y0_um", "x1_um", "y1_um"))
+            for column in range(int((x0 - die[0]) // width), int((x1 - die[0]) // width) + 1):
+                for row_index in range(int((y0 - die[1]) // height), int((y1 - die[1]) // height) + 1):
+                    if 0 <= column < columns and 0 <= row_index < rows:
+                        tiles[(column, row_index)] = tiles.get((column, row_index), 0) + 1
+    if not tiles:
+        raise CannotRun("%s lists no changed routing piece on the die" % path)
+    return tiles
+
+
 def check(arguments, report):
     import klayout.db as klayout
 
@@ -133,6 +150,14 @@ def check(arguments, report):
     report.table(["run", "drc", "windows", "new", "distinct so far"], rows_out)
     report.line("least share of a window's shapes on its tile: %.1f%%" % (100 * least))
     report.line("distinct windows: %d of %d (%.1f%%)" % (len(seen), total, 100.0 * len(seen) / total))
+    if arguments.changed:
+        changed = changed_tiles(arguments.changed, die, width, height, columns, rows)
+        drawn = sorted(tile for tile in changed if tile in seen)
+        report.line("windows that hold a changed routing piece: %d, drawn %d, not drawn %d"
+                    % (len(changed), len(drawn), len(changed) - len(drawn)))
+        report.table(["window (column, row)", "x um", "y um", "pieces", "first drawn in"],
+                     [["%d, %d" % tile, "%.2f" % (die[0] + tile[0] * width), "%.2f" % (die[1] + tile[1] * height),
+                       str(count), seen.get(tile, "not drawn")] for tile, count in sorted(changed.items())])
     failed = [row[0] for row in rows_out if row[1] != "pass"]
     for folder in failed:
         report.miss("the drc check of %s did not pass" % folder)
@@ -142,6 +167,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("runs", nargs="+", help="sign-off run folders of one layout, each with report.json and drc/")
     parser.add_argument("--report", default="build/checks/drc_windows.txt")
+    parser.add_argument("--changed", help="a revision's changed routing pieces (scripts/eco_changes.py), whose windows are listed")
     arguments = parser.parse_args()
     return run("drc windows", arguments.report, lambda report: check(arguments, report))
 
