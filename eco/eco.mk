@@ -16,3 +16,25 @@ $(ECO_SOURCES)/applied: $(RTL_FILES) tb/maracas_tb.sv eco/rtl.patch eco/tb.patch
 	patch -p1 --no-backup-if-mismatch -d $(ECO_SOURCES) < eco/rtl.patch
 	patch -p1 --no-backup-if-mismatch -d $(ECO_SOURCES) < eco/tb.patch
 	touch $@
+
+# the revised bench on release 1.2's RTL, which has no HELD and the old ID, must fail its held run
+ECO_CASE := $(CASES)/held_release
+ECO_CASE_RUN := +test=held +period_ns=$(OFFSET_PERIOD)
+ECO_CASE_SAYS := --says "ID: register 0 read 4d410100" --says "HOLD set with a block in flight: bit 3 wrong in" \
+	--says "HOLD set when idle: bit 3 wrong in" --says "core reset: bit 3 wrong in" --says "BENCH FAIL"
+
+.PHONY: eco-held-case
+check-cases: eco-held-case
+
+eco-held-case:
+	rm -rf $(ECO_CASE)
+	mkdir -p $(ECO_CASE)/src
+	cp -r rtl tb $(ECO_CASE)/src/
+	patch -s -p1 --batch --forward -d $(ECO_CASE)/src < eco/tb.patch
+	printf '%s\n' $(addprefix $(ECO_CASE)/src/,$(RTL_FILES) tb/maracas_tb.sv) sim/macros/*.v sim/cells/*.v \
+		> $(ECO_CASE)/files.f
+	verilator --binary --timing -j $(CHECK_THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module maracas_tb \
+		-Mdir $(ECO_CASE)/obj -o maracas_tb -f $(ECO_CASE)/files.f > $(ECO_CASE)/build.log 2>&1 \
+		|| { tail -20 $(ECO_CASE)/build.log; exit 1; }
+	$(EXPECT_FAILURE) --exit 0 $(ECO_CASE_SAYS) -- $(ECO_CASE)/obj/maracas_tb $(ECO_CASE_RUN)
+	$(EXPECT_FAILURE) --exit 0 $(ECO_CASE_SAYS) -- $(BENCH_FOUR_STATE) -f $(ECO_CASE)/files.f --top maracas_tb $(ECO_CASE_RUN)
