@@ -38,3 +38,25 @@ eco-held-case:
 		|| { tail -20 $(ECO_CASE)/build.log; exit 1; }
 	$(EXPECT_FAILURE) --exit 0 $(ECO_CASE_SAYS) -- $(ECO_CASE)/obj/maracas_tb $(ECO_CASE_RUN)
 	$(EXPECT_FAILURE) --exit 0 $(ECO_CASE_SAYS) -- $(BENCH_FOUR_STATE) -f $(ECO_CASE)/files.f --top maracas_tb $(ECO_CASE_RUN)
+
+# the revised bench's held and registers runs on a routed netlist, in Verilator with the kit's
+# cell models and the macro models; the netlist's own folder takes the build and the report
+ECO_GATE_NETLIST ?= $(PNR_DIR)/final.v
+ECO_GATE_PERIOD := $(if $(filter 1g20,$(GRADE)),0.833,0.943)
+ECO_GATE_TESTS ?= held,registers
+ECO_GATE_JOBS := 4
+ECO_GATE_OUT = $(dir $(ECO_GATE_NETLIST))gate_bench
+
+.PHONY: eco-gate-bench eco-gate-case
+eco-gate-bench: $(ECO_SOURCES)/applied
+	python3 scripts/gate_bench.py $(ECO_GATE_NETLIST) --bench $(ECO_BENCH) --design eco/design.json \
+		--tests $(ECO_GATE_TESTS) --period $(ECO_GATE_PERIOD) --jobs $(ECO_GATE_JOBS) \
+		--build $(ECO_GATE_OUT) --report $(ECO_GATE_OUT).txt
+
+# a netlist that is not there stops the run before the build
+check-cases: eco-gate-case
+
+eco-gate-case: $(ECO_SOURCES)/applied
+	$(EXPECT_FAILURE) --exit 2 --says "missing file tests/cases/missing_final.v" -- \
+		python3 scripts/gate_bench.py tests/cases/missing_final.v --bench $(ECO_BENCH) --design eco/design.json \
+		--build $(CASES)/gate_bench --report $(CASES)/gate_bench.txt
