@@ -248,7 +248,7 @@
      opened = cycle;
      ring_write(ADDRESS_CONTROL, 32'h0);
      wait_results(12, 4000, "blocks after HOLD cleared");
-@@ -1288,6 +1422,89 @@
+@@ -1288,6 +1422,104 @@
      idle_checks("result ready");
    endtask
  
@@ -320,14 +320,29 @@
 +    check_held_core_reset(first, "held: core reset");
 +    ring_expect(ADDRESS_CONTROL, 32'h1, 32'h1, "held: CONTROL after the core reset");
 +
-+    // ring reset with HELD read as 1: HOLD and bit 3 cleared, block 2 issued
++    // ring resets with HELD read as 1, at four phases of the status handshake, each clearing
++    // HOLD and bit 3 together
++    for (int phase = 0; phase < 4; phase++) begin
++      if (phase > 0) begin
++        ring_write(ADDRESS_CONTROL, 32'h1);
++        ring_cycles(HELD_BOUND + 4 + phase);
++        ring_expect(ADDRESS_STATUS, 32'hF, 32'h8, "held: STATUS before the ring reset");
++      end
++      first = status_log_count;
++      ring_reset(6);
++      ring_expect(ADDRESS_CONTROL, 32'h1, 32'h0, "held: CONTROL after the ring reset");
++      ring_cycles(HELD_BOUND + 4);
++      check_held(first, 1'b1, ring_reset_time, 1'b0, ring_reset_time, RING_RESET_SETTLE,
++                 $sformatf("held: ring reset %0d", phase + 1));
++    end
++
++    // block 2 issued with HOLD cleared by the ring reset
 +    first = status_log_count;
-+    ring_reset(6);
-+    ring_expect(ADDRESS_CONTROL, 32'h1, 32'h0, "held: CONTROL after the ring reset");
 +    set_limits(3);
 +    wait_results(3, 4000, "block 2 after the ring reset");
 +    ring_cycles(HELD_BOUND + 4);
-+    check_held(first, 1'b1, ring_reset_time, 1'b0, ring_reset_time, RING_RESET_SETTLE, "held: ring reset");
++    if (status_seen(first, 32'h8, 32'h8))
++      fail("held: bit 3 read 1 after the ring reset cleared HOLD");
 +    ring_status_reads = 0;
 +
 +    set_limits(sequence_length);
@@ -338,7 +353,7 @@
    // clocks
    initial begin
      real high;
-@@ -1354,6 +1571,14 @@
+@@ -1354,6 +1586,14 @@
      ring_stream_lost = 0;
      ring_checked_served = 0;
      ring_checked_passed = 0;
@@ -353,7 +368,7 @@
      for (int i = 0; i < 2; i++) begin
        ring_history[i] = '0;
        ring_history_request[i] = 0;
-@@ -1373,6 +1598,7 @@
+@@ -1373,6 +1613,7 @@
      for (int q = 0; q < SEQUENCE_DEPTH; q++) begin
        result_first_valid[q] = -1;
        result_taken[q] = -1;
@@ -361,7 +376,7 @@
        for (int s = 0; s < STREAMS; s++)
          packet_done_cycle[s][q] = -1;
      end
-@@ -1403,6 +1629,7 @@
+@@ -1403,6 +1644,7 @@
        "ring_reset": case_name = "reset";
        "registers": case_name = "registers";
        "result_ready": case_name = "ready";
@@ -369,7 +384,7 @@
        default: abort({"unknown test ", test_name});
      endcase
      void'($value$plusargs("watchdog=%d", watchdog_cycles));
-@@ -1422,6 +1649,7 @@
+@@ -1422,6 +1664,7 @@
        "ring_reset": run_ring_reset();
        "registers": run_registers();
        "result_ready": run_result_ready();
