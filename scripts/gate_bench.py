@@ -32,8 +32,8 @@ def command(arguments, log, seconds):
     return process.returncode
 
 
-# The kit models only the RVT cells. The LVT and SLVT cells have the same functions, so their
-# models are the RVT ones renamed, without the second copy of the shared primitives.
+# the kit models only its RVT cells, so the LVT and SLVT cells, which have the same functions,
+# get renamed copies of those models without a second copy of the shared primitives
 def cell_models(build, cells):
     sources = [need_file(os.path.join(CELL_DIR, name)) for name in CELL_FILES]
     thresholds = sorted({match.group(1) for match in (re.search(r"_ASAP7_75t_(R|L|SL)$", cell) for cell in cells)
