@@ -60,3 +60,30 @@ eco-gate-case: $(ECO_SOURCES)/applied
 	$(EXPECT_FAILURE) --exit 2 --says "missing file tests/cases/missing_final.v" -- \
 		python3 scripts/gate_bench.py tests/cases/missing_final.v --bench $(ECO_BENCH) --design eco/design.json \
 		--build $(CASES)/gate_bench --report $(CASES)/gate_bench.txt
+
+# sign-off of the grade's revision, whole, then the project's checks on the revised layout
+ECO_SIGNOFF_NAME := $(SIGNOFF_NAME)-$(ECO_REVISION)
+ECO_SIGNOFF_CONFIG := signoff/$(ECO_SIGNOFF_NAME).toml
+ECO_SIGNOFF_OUT := build/signoff/$(ECO_SIGNOFF_NAME)
+ECO_CHECKS := $(BUILD)/$(ECO_REVISION)/checks
+
+.PHONY: eco-signoff eco-signoff-checks eco-release
+eco-signoff: eco
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_OUT)
+	$(MAKE) eco-signoff-checks
+
+# The revised layout keeps release 1.2's scan chains; the spares that the revision uses are held
+# off the floorplan check's tie and open rules, and their list goes to runs/ beside 1.2's.
+eco-signoff-checks: eco eco-masks
+	$(MAKE) -k check-ir check-slvt check-floorplan check-scan check-timing check-model check-lef interface-slack spare-list \
+		CHECK_REPORTS=$(ECO_CHECKS) CHECK_NETLIST=$(ECO_PNR_DIR)/final.v CHECK_PLACED_DEF=$(ECO_PNR_DIR)/final.def \
+		CHECK_SCAN_NETLIST=$(ECO_PNR_DIR)/final.def CHECK_TIMING_DEF=$(ECO_PNR_DIR)/final.def \
+		CHECK_ROUTED_DEF=$(ECO_PNR_DIR)/final.def CHECK_VIEWS_DIR=$(ECO_DIR)/views CHECK_SPARES_USED=$(ECO_MAPPING) \
+		CHECK_SIGNOFF_REPORT=$(ECO_SIGNOFF_OUT)/report.json CHECK_TIMING_SIGNOFF=$(ECO_SIGNOFF_OUT) \
+		CHECK_PARASITICS=$(ECO_SIGNOFF_OUT)/parasitics SPARE_DEF=$(ECO_PNR_DIR)/final.def \
+		SPARE_LIST=runs/spares$(GRADE_SUFFIX)_$(ECO_REVISION).txt
+	python3 scripts/eco_changes.py $(PNR_DIR)/final.def $(ECO_PNR_DIR)/final.def --out $(ECO_DIR)/changes.tsv
+	python3 scripts/gds_digest.py $(ECO_PNR_DIR)/final.gds --report $(ECO_CHECKS)/gds_digest.txt
+
+eco-release:
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --release --out build/signoff/release-$(ECO_SIGNOFF_NAME)

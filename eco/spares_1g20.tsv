@@ -7,7 +7,7 @@ spare_cover11_nand2_0	cover11	snapshot value of HELD, inverted	A=eco1_idle B=eco
 spare_cover11_inv_0	cover11	capture	A=ring._0424_ Y=eco1_capture	ring._0424_ is high when the toggle and the synchronized acknowledge differ, which is no capture
 spare_cover11_oai22_0	cover11	snapshot_held next value	A1=ring._0424_ A2=eco1_held_next_n B1=eco1_capture B2=eco1_snapshot_held_n Y=eco1_snapshot_held_next	an OAI22 on inverted inputs is a 2:1 multiplexer: the new value at a capture, else the flop's own QN inverted, so no feedback inverter is needed
 spare_cover11_sdfh_0	cover11	snapshot_held	D=eco1_snapshot_held_next SE=ring._0534_ QN=eco1_snapshot_held_n	the group's flop is on the core clock tree already; SE takes the handshake reset (ring._0534_) and selects SI, which stays on the tie net, so the reset clears it
-spare_ring_oai22_0	ring	status_held next value	A1=ring._0290_ A2=eco1_snapshot_held_n B1=ring._0288_ B2=eco1_status_held_n Y=eco1_status_held_next	ring._0288_ is the load-or-ring-reset select of every status register and ring._0290_ its inverse; the multiplexer takes the snapshot at a load, else keeps the flop's value
+spare_ring_oai22_0	ring	status_held next value	A1=ring._0288_ A2=eco1_status_held_n B1=ring._0290_ B2=eco1_snapshot_held_n Y=eco1_status_held_next	ring._0288_ is the load-or-ring-reset select of every status register and ring._0290_ its inverse; the multiplexer takes the snapshot at a load, else keeps the flop's value; with ring._0290_ on A1 the router moved an M4 jog and a V3 cut of that net to reach the pin, so the pairs are swapped
 spare_ring_sdfh_0	ring	status_held	D=eco1_status_held_next SE=ring._0186_ QN=eco1_status_held_n	the group's flop is on the ring clock tree; SE takes the ring reset (ring._0186_) and selects SI on the tie net, which clears it
 spare_ring_nand2_0	ring	STATUS read served, inverted	A=ring._0159_ B=ring._0148_ Y=eco1_status_read_n	ring._0159_ decodes address 2 and ring._0148_ is a read served at this node
 spare_ring_nor2_0	ring	ring and core out of reset	A=ring._0186_ B=ring._0160_ Y=eco1_both_up	ring._0186_ is the ring reset of the status registers and ring._0160_ the synchronized core reset (STATUS bit 0), both routed low beside the group

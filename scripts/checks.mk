@@ -72,9 +72,10 @@ check-latency:
 check-ir:
 	python3 scripts/ir_drop.py $(CHECK_SIGNOFF_REPORT) --report $(CHECK_REPORTS)/ir_drop.txt
 
+CHECK_SPARES_USED ?=
 check-floorplan:
 	python3 scripts/floorplan_check.py $(CHECK_PLACED_DEF) --chains $(CHECK_SCAN_CHAINS) \
-		--report $(CHECK_REPORTS)/floorplan.txt
+		$(if $(CHECK_SPARES_USED),--used $(CHECK_SPARES_USED)) --report $(CHECK_REPORTS)/floorplan.txt
 
 check-scan:
 	python3 scripts/scan_shift.py $(CHECK_SCAN_NETLIST) --chains $(CHECK_SCAN_CHAINS) --threads $(CHECK_THREADS) \
@@ -106,9 +107,10 @@ check-lef:
 
 # list of the routed layout's spare cells, kept in runs/ for metal-only fixes
 SPARE_DEF ?= $(PNR_DIR)/final.def
+SPARE_LIST ?= runs/spares$(GRADE_SUFFIX).txt
 
 spare-list:
-	python3 scripts/spare_list.py $(SPARE_DEF) --out runs/spares$(GRADE_SUFFIX).txt
+	python3 scripts/spare_list.py $(SPARE_DEF) --out $(SPARE_LIST)
 
 # picture of the static IR drop of both rails from a sign-off run's ir folder; DROP_MAP_RUN names the run
 DROP_MAP_IR ?= build/signoff/$(SIGNOFF_NAME)/ir

@@ -309,6 +309,12 @@ class Checker:
         self.wiring = Connectivity(self.design, self.library)
         groups = spare_groups(self.design, settings["prefix"])
         self.spare_names = {name for names in groups.values() for name in names}
+        used = used_spares(self.arguments.used) if self.arguments.used else set()
+        unknown = sorted(used - self.spare_names)
+        if unknown:
+            raise CannotRun("the revision's mapping names %s, which is no spare of the layout" % unknown[0])
+        if used:
+            self.report.line("used by the revision (%s): %d spares, %s" % (self.arguments.used, len(used), ", ".join(sorted(used))))
         mix = collections.Counter(settings["cells"])
         mix[settings["tie"]] += 1
         wanted_groups = len(settings["groups"]) + settings["further"]
@@ -340,12 +346,14 @@ class Checker:
             for name in names:
                 for pin in self.wiring.inputs(name):
                     net = self.wiring.net_of.get((name, pin))
+                    if name in used and pin != "CLK":
+                        continue
                     if pin == "CLK":
                         if self.wiring.clock_of(name) not in ("clk", "ring_clk"):
                             wrong.append("the spare %s is clocked from %s, not a clock port" % (name, self.wiring.clock_of(name)))
                     elif net is None or net not in tie_nets:
                         wrong.append("%s/%s is on %s, not on its group's tie" % (name, pin, net))
-                if name in ties:
+                if name in ties or name in used:
                     continue
                 for pin in self.wiring.outputs(name):
                     net = self.wiring.net_of.get((name, pin))
@@ -385,6 +393,35 @@ class Checker:
             self.report.miss("and %d more registers farther than %.1f um from every spare group" % (len(far) - 5, settings["distance"]))
         self.report.line("greatest distance from a register to its nearest spare group %.1f um (%s, group %s), limit %.1f um"
                          % (worst[0], worst[1], worst[2], settings["distance"]))
+        if used:
+            self.unused_reach(settings, used)
+
+    def unused_reach(self, settings, used):
+        """What the spares that a revision left unused still reach: for each cell, the greatest distance
+        from a register to the nearest unused spare of that cell, against the plan's distance."""
+        spares = collections.defaultdict(list)
+        for name in self.spare_names - used:
+            master = self.design.components[name]["master"]
+            if master == settings["tie"]:
+                continue
+            box = box_of(self.design, self.library, name)
+            spares[master].append(((box[0] + box[2]) / 2.0, (box[1] + box[3]) / 2.0))
+        registers = []
+        for name, component in self.design.components.items():
+            if SCAN_FLOP.match(component["master"]) and name not in self.spare_names:
+                box = box_of(self.design, self.library, name)
+                registers.append((name, (box[0] + box[2]) / 2.0, (box[1] + box[3]) / 2.0))
+        rows = []
+        for master in sorted(set(settings["cells"])):
+            places = spares.get(master, [])
+            if not places:
+                rows.append([master, 0, "none left", ""])
+                continue
+            worst = max((min(math.hypot(x - px, y - py) for px, py in places), name) for name, x, y in registers)
+            rows.append([master, len(places), "%.1f" % self.um(worst[0]), worst[1]])
+        self.report.line("after the revision, the nearest unused spare of each cell, from the farthest register "
+                         "(the plan's %.1f um holds for the groups, not for each cell once some are used):" % settings["distance"])
+        self.report.table(["spare cell", "unused", "greatest distance um", "register"], rows)
 
     def scan_chains(self):
         chains = read_chains(self.arguments.chains)
@@ -490,6 +527,21 @@ def read_chains(path):
     return dict(chains)
 
 
+def used_spares(path):
+    """Spare instances that a revision's mapping rewires (its first column)."""
+    names = set()
+    with open(need_file(path)) as handle:
+        for line in handle:
+            if line.startswith("#") or not line.strip():
+                continue
+            name = line.split("\t")[0]
+            if name.startswith("spare_"):
+                names.add(name)
+    if not names:
+        raise CannotRun("%s names no spare" % path)
+    return names
+
+
 def overlap(first, second):
     return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
 
@@ -519,6 +571,7 @@ def main():
     parser.add_argument("--chains", default="build/pnr/scan_chains.tsv", help="the flow's scan chain list")
     parser.add_argument("--settings", default="flow/settings.tcl", help="the flow's settings")
     parser.add_argument("--report", default="build/checks/floorplan.txt")
+    parser.add_argument("--used", help="a metal revision's spare mapping, whose spares are exempt from the tie and open rules")
     arguments = parser.parse_args()
     return run("floorplan", arguments.report, lambda report: check(arguments, report))
 
