@@ -7,7 +7,9 @@ ECO_DIR := $(BUILD)/$(ECO_REVISION)
 ECO_PNR_DIR := $(ECO_DIR)/pnr
 ECO_SYNTH_DIR := $(ECO_DIR)/syn
 ECO_MAPPING := eco/spares_$(GRADE).tsv
-ECO_START := $(PNR_DIR)/5_route.odb
+# the grade's release 1.2 layout, named from BUILD so that a view step given PNR_DIR keeps it
+ECO_BASE := $(BUILD)/pnr
+ECO_START := $(ECO_BASE)/5_route.odb
 ECO_ROUTE_HOOKS := tools/eco_route.tcl
 ECO_INPUTS := $(ECO_START) $(ECO_MAPPING) flow/eco.tcl $(ECO_ROUTE_HOOKS) $(PNR_COMMON)
 
@@ -37,7 +39,7 @@ $(ECO_PNR_DIR)/final.def $(ECO_PNR_DIR)/final.v $(ECO_PNR_DIR)/5_route.odb &: $(
 		$(PNR_TOOL) -exit flow/eco.tcl > $(ECO_PNR_DIR)/eco.log 2>&1 \
 		|| { tail -20 $(ECO_PNR_DIR)/eco.log; rm -f $(ECO_PNR_DIR)/final.def; exit 1; }; \
 	echo "$(ECO_REVISION) $$(( $$(date +%s) - start )) s" >> $(ECO_PNR_DIR)/run_times.txt
-	cp $(PNR_DIR)/feed_points.toml $(ECO_PNR_DIR)/feed_points.toml
+	cp $(ECO_BASE)/feed_points.toml $(ECO_PNR_DIR)/feed_points.toml
 
 $(ECO_PNR_DIR)/final.gds: $(ECO_PNR_DIR)/final.def flow/gds_merge.py
 	$(PNR_KLAYOUT) -zz -rd layout_def=$(ECO_PNR_DIR)/final.def -rd layout_gds=$@ -r flow/gds_merge.py \
@@ -54,6 +56,6 @@ eco-views: $(ECO_PNR_DIR)/final.def $(ECO_PNR_DIR)/final.gds
 # the masks of the revision: the GDS layers that differ from release 1.2's, which may only be the
 # planned V1, M2, V2 and M3 (flow/settings.tcl, metal revision)
 ECO_MASKS := 21/0 20/0 25/0 30/0
-eco-masks: $(ECO_PNR_DIR)/final.gds $(PNR_DIR)/final.gds
-	python3 scripts/gds_layers.py $(PNR_DIR)/final.gds $(ECO_PNR_DIR)/final.gds --may-differ $(ECO_MASKS) \
+eco-masks: $(ECO_PNR_DIR)/final.gds $(ECO_BASE)/final.gds
+	python3 scripts/gds_layers.py $(ECO_BASE)/final.gds $(ECO_PNR_DIR)/final.gds --may-differ $(ECO_MASKS) \
 		--report $(ECO_DIR)/masks.txt
