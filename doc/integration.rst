@@ -137,7 +137,9 @@ tree puts them 69 ps ahead on average at SS (run r17's layout).
 the block in every domain that it resets, so the top needs no reset synchronizer. ``rst_n``
 must stay low for at least four ``clk`` cycles, and ``ring_rst_n`` for at least four cycles of
 each clock with both clocks running, because it also resets the core side of the status
-handshake. No port accepts a transfer while the logic behind it is in reset, because every
+handshake. For ``STATUS`` and ``BLOCKS`` to show a core reset, ``rst_n`` must stay low for at
+least four ``ring_clk`` cycles (40 ns); a shorter one clears the core but may not show in the
+ring registers. No port accepts a transfer while the logic behind it is in reset, because every
 ready output falls a cycle before the logic enters reset and rises only after it has left.
 The cycle-by-cycle timing is given in the specification, section Clocks, resets and modes.
 
@@ -319,24 +321,32 @@ is on the group's tie net, ``spare_GROUP_low``, and every output is open. The fl
 is on a leaf of the clock tree. Instances are named ``spare_GROUP_KIND_INDEX``, for example
 ``spare_sorter_nand2_1``.
 
-A metal-only change uses them as follows:
+A metal-only change uses them as follows. Metal revision 1 (below) was made this way, by
+``flow/eco.tcl`` from a mapping file that names each rewired cell.
 
 #. Find the group nearest the logic to change. The list gives each group's centre, and every
    register lies within 25 um of one. Take spares whose list entry reads ``used no``, from the
    next group out if the nearest has none left.
 #. For each spare input that the fix uses, disconnect it from the tie net and connect it to its
    functional net. Connect the output to the loads that it must drive, after disconnecting them
-   from their old driver. A NAND2 or NOR2 used as an inverter has both inputs joined.
-#. Leave every input that the fix does not use on the tie net. A spare flop keeps SE and SI on
-   the tie, so it stays in functional mode and off the scan chains, and its clock pin stays on
-   the tree. A reset for it is gated into D through a NOR2 or the OAI22 of the group.
-#. Clear dont_touch on the spares, tie nets and functional nets that the fix rewires, because
-   the flow sets it on every spare and tie net.
-#. Route the change on the routed database alone. Start an incremental global route, make the
-   connections, destroy the wires of each net whose pins changed, end the incremental route,
-   and route in detail. Nothing is placed, resized, buffered or filled, because any of those
-   changes the base layers.
-#. Write the routed DEF, run ``make spare-list`` to record which spares are now used, and sign
+   from their old driver. A NAND2 or NOR2 used as an inverter has both inputs joined. An OAI22
+   whose inputs are inverted is a 2:1 multiplexer, and an XOR2 is the OR of two terms that are
+   never high together.
+#. Leave every input that the fix does not use on the tie net. The flop's SI must stay there in
+   both grades, because the tie net's M2 runs across the SI pin's M2 shape. Its SE can take a
+   synchronous reset term, which then clears the flop through SI, and its D the next value, so
+   the flop leaves the scan chains and its clock pin stays on the tree.
+#. Take functional nets where they run low beside the group. A net whose nearest wire is a high
+   trunk gets its branch there, and the change then reaches the upper masks. A long connection
+   is best a new net, driven by a spare buffer near the source.
+#. Route the change on the routed database alone, with nothing placed, resized, buffered or
+   filled, because any of those changes the base layers. Free the tie pins first, taking out
+   only the cut onto each freed pin, and hold the tie nets as fixed wiring while the router
+   works. Left in the router's edit session, the tie nets would be pruned down to their
+   remaining pins, on M4 too. Then make the connections and route what changed on the planned
+   layers.
+#. Write the routed DEF, compare its GDS with the released one layer by layer (``make
+   eco-masks``), record the spares used (``make eco-signoff-checks`` writes the list), and sign
    off the change with the fix's own configuration.
 
 The fix's sign-off configuration has the same limits as the grade's and a ``[frozen]`` table

@@ -190,9 +190,14 @@ Releases up to 1.2 read bit 3 as 0 and ``ID`` as ``32'h4D41_0100``.
   reads 1. After a ring reset it reads 0 until a snapshot arrives. So bit 3 reads 0 whenever
   bit 1 reads 1: in the core reset, after it until a snapshot taken after it arrives (the
   snapshots taken in the reset carry HELD 0), and after a ring reset until the first snapshot.
-- After the ring cycle of a write that sets HOLD, with no block in flight, bit 3 reads 1 within
-  eight ring cycles (at 10 ns and a core clock of 943 or 833 ps); with a block in flight, within
-  eight ring cycles of the cycle in which its result is written.
+- A write that sets HOLD reaches the core at most four core cycles after its ring cycle. With
+  no block in flight when it does, bit 3 reads 1 within eight ring cycles of the write (at 10 ns
+  and a core clock of 943 or 833 ps). A block in flight then, one issued in those four core
+  cycles among them, delays it to within eight ring cycles of the cycle in which that block's
+  result is written.
+- HELD says that no block is in flight, not that every result has left: bits 17:16 can still
+  count results queued behind a low ``res_ready``. Software that needs every result delivered
+  also waits for bits 17:16 to read 0.
 - After the ring cycle of a write that clears HOLD, bit 3 reads 0 within eight ring cycles. A
   block can only be issued once the cleared HOLD has reached the core, so bit 3 reads 0 within
   eight ring cycles of a write that clears HOLD and before or within eight ring cycles of the
@@ -200,6 +205,12 @@ Releases up to 1.2 read bit 3 as 0 and ``ID`` as ``32'h4D41_0100``.
 - A ring reset clears HOLD and bit 3 together (bit 3 reads 0 from the ring reset on). A core
   reset makes bit 3 read 0 from the cycle in which bit 0 reads 1; HOLD is kept, so after the
   core reset bit 3 reads 1 again once a snapshot taken after it arrives, the core being idle.
+- ``STATUS`` reads in the four ring cycles after ``ring_rst_n`` falls, before the ring reset reaches
+  the ring's registers, may return any value of the snapshot fields, bit 3 among them, because
+  the core side of the handshake is already being cleared.
+- A core reset shows in bit 3 only as the ring sees it in bits 0 and 1, so only if ``rst_n``
+  stays low for at least four ring cycles (the specification, section Clocks, resets and
+  modes).
 - Software that clears HOLD and sets it again waits eight ring cycles after the clearing write,
   or until bit 3 reads 0, before it takes bit 3 as a sign that the block has drained, because
   until then bit 3 may still show the snapshot of the earlier HOLD.

@@ -329,6 +329,14 @@ not defined before the first reset has taken effect. ``rst_n`` must stay low for
 four ``clk`` cycles, and ``ring_rst_n`` for at least four cycles of each clock, with both
 clocks running, because it also resets the core side of the status handshake.
 
+The ring sees a core reset only through its own synchronizer, at 10 ns, and through the next
+snapshot, which the core takes about once every three ring cycles. ``STATUS`` and ``BLOCKS``
+therefore show a core reset only if ``rst_n`` stays low for at least four ``ring_clk`` cycles
+(40 ns). A shorter reset clears the core all the same, but ``STATUS`` bits 0 and 1 may never
+read 1 for it, ``BLOCKS`` may read the count from before it until the first snapshot taken
+after it, and HELD may read 1 with no sign of it. A later base-layer revision is to hold the
+reset in a core-side flag until the next capture, as the error causes are held.
+
 A core reset alone empties the patch buffers, the template queue, the candidate store, the
 pipeline and the result queue; results still queued are lost. All four stream sources must
 then restart with the same block, at a packet boundary, resending any packet that the reset
