@@ -405,7 +405,11 @@ all                                   7,206
 ==========  ============  ==========  ======
 
 Chain 8 holds 309 flops and chain 16 holds 310, the others of ``clk`` 308. The spare flops
-are on no chain.
+are on no chain. Metal revision 1 makes two of them functional registers (``snapshot_held`` on
+``clk`` and ``status_held`` on ``ring_clk``, section Metal revision 1), whose SE pins carry a
+reset term and whose SI pins stay tied low, so in that revision every flop but those two is
+on a chain. Their state is set only by function in test, which costs test coverage of the
+drain flag's logic; the next base-layer revision is to put them on chains 0 and 1.
 
 ``SDFH`` flops have only an inverted output, so a chain of odd length returns the complement
 of the bits shifted in. The longest chain is loaded in 310 shift cycles, 3.1 us at 10 ns.
@@ -599,7 +603,8 @@ with a NOR2 or the OAI22 of the group and the reset term of the nearest register
 The spares and their tie nets are set dont_touch and their placement is fixed, so that design
 and timing repair, hold repair, the clock tree and the fill leave them as placed. Sign-off's
 equivalence check proves the functional registers (7,206 in the 1.06 GHz grade) and leaves out
-the spares, whose outputs reach nothing. Its structure check reports no spare as a constant output or an unread
+the spares, whose outputs reach nothing. In metal revision 1 the spares that the revision uses
+are proved as the new registers and gates against the revised synthesis. Its structure check reports no spare as a constant output or an unread
 input, so sign-off needs no entry for them. LVS finds every spare in the GDS (runs r13 and
 r14). How a metal-only change uses the spares is described in the integration notes, section
 Spare cells.

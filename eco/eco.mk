@@ -84,6 +84,23 @@ eco-signoff-checks: eco eco-masks
 		SPARE_LIST=runs/spares$(GRADE_SUFFIX)_$(ECO_REVISION).txt
 	python3 scripts/eco_changes.py $(PNR_DIR)/final.def $(ECO_PNR_DIR)/final.def --out $(ECO_DIR)/changes.tsv
 	python3 scripts/gds_digest.py $(ECO_PNR_DIR)/final.gds --report $(ECO_CHECKS)/gds_digest.txt
+	diff $(VIEWS_DIR)/maracas.lef $(ECO_DIR)/views/maracas.lef > $(ECO_CHECKS)/abstract_diff.txt \
+		&& echo "abstract equal to release 1.2's" | tee -a $(ECO_CHECKS)/abstract_diff.txt
+	$(MAKE) eco-paths
+
+# setup at SS and hold at FF of every path through the pins that the revision connects, on the
+# revised layout and its sign-off parasitics
+eco_paths_session = ECO_DEF=$(ECO_PNR_DIR)/final.def ECO_SPEF=$(ECO_SIGNOFF_OUT)/parasitics/$(1).spef \
+	ECO_SDC=constraints/maracas.sdc ECO_CORNER=$(1) ECO_DELAY=$(2) ECO_MAPPING=$(ECO_MAPPING) \
+	ECO_OUT=$(ECO_CHECKS)/paths/$(1).tsv openroad -exit -no_init -threads 1 scripts/eco_paths.tcl \
+	> $(ECO_CHECKS)/paths/$(1).log 2>&1 || { tail -5 $(ECO_CHECKS)/paths/$(1).log; exit 1; }
+
+.PHONY: eco-paths
+eco-paths:
+	mkdir -p $(ECO_CHECKS)/paths
+	$(call eco_paths_session,SS,max)
+	$(call eco_paths_session,FF,min)
+	cat $(ECO_CHECKS)/paths/SS.tsv $(ECO_CHECKS)/paths/FF.tsv
 
 eco-release:
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --release --out build/signoff/release-$(ECO_SIGNOFF_NAME)

@@ -1,6 +1,6 @@
 # metal revision 1, 1.06 GHz grade: the cells that the change rewires in release 1.2's routed layout
 # instance	group	function	pins	reason
-spare_cover20_inv_0	cover20	the core's synchronized HOLD	A=_3030_ Y=eco1_hold_local	ring.hold_sync.second, whose QN is _3030_, stands 5.5 um away beside the sequencer and 150 um from the snapshot registers
+spare_cover20_inv_0	cover20	the core's synchronized HOLD	A=_3030_ Y=eco1_hold_local	ring.hold_sync.second, whose QN is _3030_, stands on the north edge 5.5 um from cover20 and 150 um from the snapshot registers
 spare_cover20_buf_0	cover20	long-wire driver of HOLD	A=eco1_hold_local Y=eco1_hold_far	drives the 150 um to cover11 so that the synchronizer, whose output also reaches the issue logic, sees only the inverter
 spare_cover11_nor2_0	cover11	neither in reset nor busy	A=net2931 B=net2654 Y=eco1_idle	net2931 is the core reset and net2654 the buffered busy that the snapshot registers take; cover11 is the core-clock group nearest them (30 um)
 spare_cover11_nand2_0	cover11	snapshot value of HELD, inverted	A=eco1_idle B=eco1_hold_far Y=eco1_held_next_n	hold and not busy and not in reset, inverted for the multiplexer
