@@ -165,3 +165,101 @@ Second reading
        the 3% limit stays as it is.
      - The project's IR share check on the sign-off report (1.15% worst in the run r07), seen to
        fail on a report of 2.41%.
+
+Metal revision 1
+----------------
+
+Metal revision 1 (the specification, section Metal revision 1) was read against the
+specification and the netlists at commit 069eff8, when the mapping of both grades and the first
+trial layouts existed and before any sign-off run, and again at the commits up to 6d4bee1. The
+reading traced every mapped net in release 1.2's routed netlists of both grades, evaluated the
+four changed next-state functions over all their inputs with the Liberty cell functions (no
+mismatch in either grade), simulated the patched ring module alone over handshake phases and
+reset lengths, and read the layout tool's timing of the trial layouts. It found the faults
+below; MR-01 dates from release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - MR-01
+     - high
+     - HOLD set, core idle, ``BLOCKS`` at 5. ``rst_n`` low for 9 ``clk`` cycles falls between
+       two captures and between two ring edges: the first reads after it give ``STATUS``
+       ``32'h8`` (bits 1:0 at 00, HELD 1) and ``BLOCKS`` 5, then ``BLOCKS`` 0 two ring cycles
+       later. The ring samples the reset at 10 ns and the core takes a snapshot once every three
+       ring cycles, so a reset shorter than about 34 ns can be missed; at the documented
+       minimum of four ``clk`` cycles 12 of 43 start phases saw bit 0 read 1.
+     - The specification and the interface now state that ``STATUS`` and ``BLOCKS`` show a core
+       reset only if ``rst_n`` stays low for four ``ring_clk`` cycles (40 ns), and what a
+       shorter one does. The fix in logic, a core-side flag that holds the reset until the next
+       capture, needs a base-layer revision, because the only core-clock spare flop near the
+       ring is now used.
+     - ``test=held``: core resets of 40 ns at four handshake phases with HOLD set. The short
+       resets stay a known fault, shown by ``test=held_short_reset`` (``make eco-short-reset``,
+       not in the bench's run list), which fails on the revised RTL.
+   * - MR-02
+     - medium
+     - The documents still described release 1.2's spares: the integration notes had no section
+       on the revision and told a spare flop to keep SE and SI tied, the specification said
+       that every flop is on a chain and that equivalence leaves the spares out, no spare list
+       of the revision was kept, and the 1.06 GHz mapping placed ``ring.hold_sync.second``
+       beside the sequencer.
+     - The integration notes gained the section Metal revision 1 and a procedure that lets SE
+       take a reset; the specification's sections Scan chains and Spare cells were corrected;
+       the spare lists of both revisions are kept in runs/; the mapping's reason was corrected.
+     - ``make eco-signoff-checks``: the spare lists, and the floorplan check with the
+       revision's mapping, which fails on the revised layout without it.
+   * - MR-03
+     - medium
+     - ``snapshot_held`` and ``status_held`` are spare flops whose SE carries a reset and whose
+       SI stays tied, so they are on no scan chain and set only by function in test.
+     - Written down as an exception of the revision in the specification, section Scan chains,
+       with the move onto chains 0 and 1 for a base-layer revision.
+     - The scan shift check on the revised layout (``make eco-signoff-checks``), which holds
+       the 7,206 chained flops as released. The test coverage of the new logic was not measured.
+   * - MR-04
+     - low
+     - A write that sets HOLD while a block's last input beat is taken lets the block issue
+       before HOLD reaches the core; bit 3 then rises after that block's result, about 20 ring
+       cycles later, not within eight ring cycles of the write.
+     - The interface counts a block issued in the four core cycles before HOLD reaches the core
+       as in flight.
+     - ``test=held``: a HOLD write in the ring cycle of a block's last input beat.
+   * - MR-05
+     - low
+     - Bit 3 reads 1 while bits 17:16 count results queued behind a low ``res_ready``.
+     - The interface says that HELD means no block in flight, and that software which needs
+       every result delivered also waits for bits 17:16 to read 0.
+     - ``test=held``: reads of bit 3 at 1 with ``res_ready`` low are logged with bits 17:16.
+   * - MR-06
+     - low
+     - When ``ring_rst_n`` falls, the handshake reset clears the core side's snapshot fields a
+       few core cycles later, while the ring can still load for two or three ring edges, so a
+       ``STATUS`` read then can return any bit 3 (as for every snapshot field since release
+       1.0).
+     - The interface leaves reads in the four ring cycles after ``ring_rst_n`` falls undefined.
+     - ``test=held``: after each ring reset bit 3 is checked from four ring cycles after the
+       fall of ``ring_rst_n``.
+   * - MR-07
+     - low
+     - The layout stage accepts 23 (1.06 GHz) and 21 (1.20 GHz) dead ends of the tie nets at
+       freed pins, runs no antenna check, and the router also rewired ``ring._0182_`` of the
+       1.06 GHz grade, which the mapping does not name.
+     - None needed: sign-off's routing and LVS checks pass with the dead ends, ASAP7 has no
+       antenna rules (sign-off's antenna check is not applicable), and sign-off's frozen check
+       counts every rerouted net, that one included.
+     - Sign-off runs r21 and r22: routing, LVS and frozen pass; nets rerouted 35 and 31.
+   * - MR-08
+     - low
+     - At the commit read first, eco/tb.patch did not exist, so the revised bench could not be
+       built, and the 1.20 GHz mapping of that commit changed wires up to M7; a later one moved
+       an M4 jog and a V3 cut of ``ring._0290_``.
+     - The bench patch landed; the 1.20 GHz mapping swaps the pairs of the ring group's OAI22.
+     - ``make eco-gate-bench`` on both revised netlists; ``make eco-masks``: V1, M2, V2 and M3
+       only in both grades.
