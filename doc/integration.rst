@@ -478,6 +478,105 @@ written with each gate input timed alone (section Hand-off). The grade's models 
 cell derates for the top as the 1.06 GHz grade's, and its SDC of each mode is written by the
 same step from ``constraints/maracas.sdc`` with ``MARACAS_GRADE=1g20``.
 
+Metal revision 1
+----------------
+
+Metal revision 1 of both grades adds ``STATUS`` bit 3, HELD, and reads ``ID`` as
+``32'h4D41_0101`` (the interface, section Drain flag (metal revision 1); the specification,
+section Metal revision 1). It is made on release 1.2's routed layout of each grade by rewiring
+spare cells alone: ``make GRADE=1g06 eco`` and ``make GRADE=1g20 eco`` build it into
+``build/eco1`` and ``build/1g20/eco1``, with the views in ``views/`` there, and ``make
+eco-signoff`` signs it off with ``signoff/maracas-eco1.toml`` or
+``signoff/maracas-1g20-eco1.toml``. The revised RTL and bench are patches (``eco/``) applied to
+copies, so the head still builds release 1.2 byte for byte.
+
+The logic is two registers and a read term. ``snapshot_held`` is a core-clock spare flop near
+the snapshot registers: its D is an OAI22 multiplexer of the new value (HOLD at the core, not
+busy, not in reset) at a capture and its own value otherwise, and its SE takes the handshake
+reset, which clears it through the tied SI. ``status_held`` is the ring group's flop, loaded the
+same way at each snapshot load and cleared by the ring reset. An AO22 ORs the STATUS read of it
+into the next value of ``ring_out_data[3]``, and the address-0 decode is ORed into the read
+terms of ``ring_out_data[0]``. The synchronized HOLD comes from a spare inverter and buffer next
+to its synchronizer, 100 to 150 um away. eco/spares_1g06.tsv and eco/spares_1g20.tsv give every
+cell with its group, function, pins and the reason for the choice.
+
+===============================  ============================  ============================
+Item                             1.06 GHz                      1.20 GHz
+===============================  ============================  ============================
+spares used                      16: cover20 (INV, BUF),       14: cover12 (INV, BUF),
+                                 cover11 (NOR2, NAND2, INV,    cover11 (NAND2, INV, OAI22,
+                                 OAI22, SDFH), ring (OAI22,    SDFH), ring (AOI21, OAI22,
+                                 SDFH, two INV, two NAND2,     SDFH, NAND2, two NOR2, AO22,
+                                 two NOR2, AO22)               XOR2)
+other pins moved                 D of ``ring_out_data[3]``,    D of ``ring_out_data[3]``,
+                                 B3 of ``ring._0563_``         B3 of ``ring._0564_``
+nets rerouted (frozen check)     35                            31
+cells added, removed, resized,   0, 0, 0, 0                    0, 0, 0, 0
+moved
+masks changed                    V1, M2, V2, M3                V1, M2, V2, M3
+===============================  ============================  ============================
+
+The change is routed on M2 and M3, with first-level cuts onto the pins, and M1 keeps its
+merged shapes, so the revision changes four masks: V1, M2, V2 and M3 (``make eco-masks``
+compares each GDS layer with release 1.2's). The pins of ASAP7's cells are on M1, so no change
+can avoid V1 and M2, and M3 carries the vertical runs. Both configurations keep V3 and every
+layer above it frozen. The tie nets keep their wires but for the cut onto each freed pin, so
+they end in short dead ends there, which sign-off's routing and LVS checks pass. The two used
+flops are off the scan chains, as every spare flop was (the specification, section Scan chains).
+
+Figures of the revised grades from sign-off runs r21 and r22 and the project's checks on them,
+beside release 1.2's (runs r17 and r18):
+
+===================================  ==============  ==============  ==============  ==============
+Figure                               1.06 GHz, 1.2   1.06 GHz, rev1  1.20 GHz, 1.2   1.20 GHz, rev1
+===================================  ==============  ==============  ==============  ==============
+setup slack at SS, ps                +43.6           +43.6           +21.9           +22.0
+hold slack at FF, ps                 +15.4           +15.4           +12.7           +12.7
+least pipeline stage, ps             S6 +43.6        S6 +43.6        S4 +27.0        S4 +27.0
+new paths, setup at SS, ps           n/a             +324.7          n/a             +216.5
+new paths, hold at FF, ps            n/a             +34.1           n/a             +34.2
+crossing of the new bit, ps          n/a             +729.8 of 943   n/a             +604.4 of 833
+power at TT on the workload          78.1 mW         78.1 mW         85.7 mW         85.7 mW
+IR drop, VDD and VSS                 0.88, 1.14%     0.88, 1.14%     1.03, 1.23%     1.03, 1.23%
+port registers from the mean         23.6 ps         23.6 ps         20.4 ps         20.4 ps
+models against the block, worst      -2.1 ps         -2.1 ps         -2.0 ps         -2.0 ps
+abstract                             n/a             equal to 1.2's  n/a             equal to 1.2's
+===================================  ==============  ==============  ==============  ==============
+
+The new paths' figures are the worst through any pin that the revision connects
+(``make eco-paths``): in the core, from ``sequencer.state[1]`` through busy into
+``snapshot_held``; the hold figures are the flops' own feedback. The crossing is bounded to one
+core period. GDS digests (sha256, no time stamps): 1.06 GHz
+7867c2f8eb01a6b157efc77f92b44ded0d94e90051f214ce1ff7d156c2034fd4, 1.20 GHz
+b5e2348d33a4c7ae3f0965cd28bf3b51fa5d00a5057887a5a75c7a0a4b02e7a4.
+
+Each release placed every register within 25 um of a spare group. The revision uses up some
+cells of the groups at the ring, the snapshot registers and the HOLD synchronizer, so for each
+cell the distance from the farthest register to the nearest unused spare of that cell is now
+(the floorplan check of the revision, ``make eco-signoff-checks``, on the layouts of r21 and
+r22):
+
+=========  ==========  ==========
+Cell       1.06 GHz    1.20 GHz
+=========  ==========  ==========
+INVx1      48.1 um     23.5 um
+NAND2x1    48.2 um     23.6 um
+NOR2x1     48.2 um     55.0 um
+AOI21x1    22.6 um     55.6 um
+OAI21x1    22.4 um     23.9 um
+OAI22x1    60.5 um     74.1 um
+AO22x1     49.1 um     56.0 um
+XOR2x2     22.5 um     56.6 um
+BUFx4      26.2 um     34.3 um
+SDFHx1     60.2 um     74.4 um
+=========  ==========  ==========
+
+The farthest registers are the ring's in both grades. A further fix at the ring takes its cells
+from the next groups out (cover11, cover4 or cover14 in the 1.06 GHz grade, cover11 or cover3
+in the 1.20 GHz grade). The next base-layer revision's spare plan should hold two flops, two
+OAI22 and two AO22 at the ring and at the snapshot registers, where both of this revision's flops
+went, and put the used flops on the scan chains.
+
 Not signed off
 --------------
 
