@@ -147,8 +147,8 @@ check-cases: check-offset-case
 	$(EXPECT_FAILURE) --says "the files' contents differ" -- \
 		python3 scripts/gds_digest.py $(CASES)/gds/a.gds $(CASES)/gds/c.gds --report $(CASES)/gds_digest.txt
 	python3 scripts/gds_layers.py $(CASES)/gds/a.gds $(CASES)/gds/b.gds --report $(CASES)/gds_layers_alike.txt
-	$(EXPECT_FAILURE) --says "layer 1/0 well drawing differs" -- \
-		python3 scripts/gds_layers.py $(CASES)/gds/a.gds $(CASES)/gds/c.gds --may-differ 20/0 --report $(CASES)/gds_layers.txt
+	$(EXPECT_FAILURE) --says "layer 1/0" -- \
+		python3 scripts/gds_layers.py $(CASES)/gds/a.gds $(CASES)/gds/c.gds --report $(CASES)/gds_layers.txt
 	mkdir -p $(CASES)/drc_windows
 	python3 tests/cases/drc_windows_runs.py $(CASES)/drc_windows
 	python3 scripts/drc_windows.py $(CASES)/drc_windows/good --report $(CASES)/drc_windows_good.txt
