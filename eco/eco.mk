@@ -39,6 +39,27 @@ eco-held-case:
 	$(EXPECT_FAILURE) --exit 0 $(ECO_CASE_SAYS) -- $(ECO_CASE)/obj/maracas_tb $(ECO_CASE_RUN)
 	$(EXPECT_FAILURE) --exit 0 $(ECO_CASE_SAYS) -- $(BENCH_FOUR_STATE) -f $(ECO_CASE)/files.f --top maracas_tb $(ECO_CASE_RUN)
 
+# the held run's core reset rules with resets of four and nine core cycles, shorter than STATUS
+# must show; the specification keeps these as a known fault of metal revision 1, so the run is in
+# neither the run list, check-cases nor CI, and the target fails for as long as the fault stands
+ECO_SHORT_RESET := $(BUILD)/$(ECO_REVISION)/short_reset
+ECO_BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("eco/design.json"))["clocks"][0]["period_ns"])')
+ECO_SHORT_RESET_RUN := +test=held_short_reset +period_ns=$(ECO_BENCH_PERIOD)
+
+.PHONY: eco-short-reset
+eco-short-reset: $(ECO_SOURCES)/applied
+	rm -rf $(ECO_SHORT_RESET)
+	mkdir -p $(ECO_SHORT_RESET)
+	printf '%s\n' $(ECO_RTL_FILES) sim/macros/*.v sim/cells/*.v $(ECO_BENCH) > $(ECO_SHORT_RESET)/files.f
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module maracas_tb \
+		-Mdir $(ECO_SHORT_RESET)/obj -o maracas_tb -f $(ECO_SHORT_RESET)/files.f > $(ECO_SHORT_RESET)/build.log 2>&1 \
+		|| { tail -20 $(ECO_SHORT_RESET)/build.log; exit 1; }
+	timeout 300 $(ECO_SHORT_RESET)/obj/maracas_tb $(ECO_SHORT_RESET_RUN) > $(ECO_SHORT_RESET)/run.log 2>&1; \
+		status=$$?; grep -E 'mismatch|core reset of|BENCH' $(ECO_SHORT_RESET)/run.log; \
+		last=$$(grep -v '^- ' $(ECO_SHORT_RESET)/run.log | grep . | tail -1); \
+		echo "held_short_reset: exit $$status, last line '$$last', log $(ECO_SHORT_RESET)/run.log"; \
+		test $$status -eq 0 && test "$$last" = "BENCH PASS"
+
 # the revised bench's held and registers runs on a routed netlist, in Verilator with the kit's
 # cell models and the macro models; the netlist's own folder takes the build and the report
 ECO_GATE_NETLIST ?= $(PNR_DIR)/final.v

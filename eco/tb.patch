@@ -459,7 +459,7 @@
      opened = cycle;
      ring_write(ADDRESS_CONTROL, 32'h0);
      wait_results(12, 4000, "blocks after HOLD cleared");
-@@ -1288,6 +1612,231 @@
+@@ -1288,6 +1612,246 @@
      idle_checks("result ready");
    endtask
  
@@ -688,10 +688,25 @@
 +    idle_checks("held");
 +  endtask
 +
++  // core resets shorter than STATUS must show, kept out of the run list because the
++  // specification keeps them as a known fault of metal revision 1
++  task automatic run_held_short_reset();
++    set_gaps(0, 0);
++    ready_mode = READY_HIGH;
++    set_limits(0);
++    ring_status_reads = 1;
++    held_reset_phases(4, "held short reset");
++    held_reset_phases(9, "held short reset");
++    ring_status_reads = 0;
++    set_limits(sequence_length);
++    wait_results(sequence_length, 600 * sequence_length, "held short reset run");
++    idle_checks("held short reset");
++  endtask
++
    // clocks
    initial begin
      real high;
-@@ -1354,6 +1903,18 @@
+@@ -1354,6 +1918,18 @@
      ring_stream_lost = 0;
      ring_checked_served = 0;
      ring_checked_passed = 0;
@@ -710,7 +725,7 @@
      for (int i = 0; i < 2; i++) begin
        ring_history[i] = '0;
        ring_history_request[i] = 0;
-@@ -1373,8 +1934,11 @@
+@@ -1373,8 +1949,11 @@
      for (int q = 0; q < SEQUENCE_DEPTH; q++) begin
        result_first_valid[q] = -1;
        result_taken[q] = -1;
@@ -722,19 +737,21 @@
      end
      for (int w = 0; w < 3; w++)
        for (int h = 0; h < 3; h++)
-@@ -1403,6 +1967,7 @@
+@@ -1403,6 +1982,8 @@
        "ring_reset": case_name = "reset";
        "registers": case_name = "registers";
        "result_ready": case_name = "ready";
 +      "held": case_name = "workload";
++      "held_short_reset": case_name = "workload";
        default: abort({"unknown test ", test_name});
      endcase
      void'($value$plusargs("watchdog=%d", watchdog_cycles));
-@@ -1422,6 +1987,7 @@
+@@ -1422,6 +2003,8 @@
        "ring_reset": run_ring_reset();
        "registers": run_registers();
        "result_ready": run_result_ready();
 +      "held": run_held();
++      "held_short_reset": run_held_short_reset();
        default: ;
      endcase
      if (results_received != sequence_length)
