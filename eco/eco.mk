@@ -95,7 +95,7 @@ eco-signoff: eco
 
 # The revised layout keeps release 1.2's scan chains; the spares that the revision uses are held
 # off the floorplan check's tie and open rules, and their list goes to runs/ beside 1.2's.
-eco-signoff-checks: eco eco-masks
+eco-signoff-checks: eco eco-masks $(VIEWS_DIR)/$(TOP).lef
 	$(MAKE) -k check-ir check-slvt check-floorplan check-scan check-timing check-model check-lef interface-slack spare-list \
 		CHECK_REPORTS=$(ECO_CHECKS) CHECK_NETLIST=$(ECO_PNR_DIR)/final.v CHECK_PLACED_DEF=$(ECO_PNR_DIR)/final.def \
 		CHECK_SCAN_NETLIST=$(ECO_PNR_DIR)/final.def CHECK_TIMING_DEF=$(ECO_PNR_DIR)/final.def \
