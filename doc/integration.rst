@@ -589,3 +589,12 @@ it, so the grade reads SIGNOFF OPEN and its release bars fail on that item alone
 r20). The DRC deck runs on drawn windows only: ten draws on each grade's layout covered 198 and
 201 of the die's 350 windows (runs/r17_r20_release_1_2.rst), and power and IR drop are estimates because the macros'
 views are typical only.
+
+Metal revision 1 of the 1.06 GHz grade is signed off: the recorded run r21 and the clean
+checkout r23 read SIGNOFF PASS, and so did the release bars. The 1.20 GHz grade's revision is
+not, for the same ``rtl`` item behind the same seven copies (50 differences in runs r22 and
+r24), which stands in signoff/pending as a 'tool:' row for ``maracas-1g20-eco1``. The revision
+changed windows of the die that its DRC draws did not all reach: 7 of 21 in the 1.06 GHz grade
+and 6 of 26 in the 1.20 GHz grade (runs/r21_r25_metal_revision_1.rst). Core resets shorter than
+four ``ring_clk`` cycles may not show in ``STATUS`` (the specification, section Clocks, resets
+and modes).

@@ -35,9 +35,19 @@ r18    0c14d0a    1.20 GHz, release     +21.9     0      +12.7     14        0  
                   1.2, sign-off
 r19    285878a    1.06 GHz, clean       +43.6     0      +15.4     1         0       31,197, 56.7%
 r20    285878a    1.20 GHz, clean       +21.9     0      +12.7     14        0       31,197, 57.6%
+r21    6d4bee1    1.06 GHz, metal       +43.6     0      +15.4     n/a       0       31,197, 56.7%
+                  revision 1, sign-off
+r22    6d4bee1    1.20 GHz, metal       +22.0     0      +12.7     n/a       0       31,197, 57.6%
+                  revision 1, sign-off
+r23    4170efe    1.06 GHz rev1, clean  +43.6     0      +15.4     n/a       0       31,197, 56.7%
+r24    d4a6e21    1.20 GHz rev1, clean  +22.0     0      +12.7     n/a       0       31,197, 57.6%
+r25    4170efe    1.20 GHz 1.2, rtl     n/a       n/a    n/a       n/a       n/a     31,197
+                  only
 =====  =========  ====================  ========  =====  ========  ========  ======  ==============
 
-r01: runs/r01_first_synthesis.rst. r02: runs/r02_first_layout.rst. r03:
+r21 to r25: runs/r21_r25_metal_revision_1.rst; the revisions are routed by the layout tool's
+edit session on release 1.2's routed databases, with no global route of their own, so the
+overflow column does not apply. r01: runs/r01_first_synthesis.rst. r02: runs/r02_first_layout.rst. r03:
 runs/r03_first_full_signoff.rst. r04: runs/r04_routed_signoff.rst. r05 and r06: runs/r05_outline_signoff.rst. r07: runs/r07_routed_signoff.rst. r08:
 runs/r08_release.rst. The r03 layout was made on
 flow files committed in 6edccd1, before the 3.5:1 die and the cloning. r05 and r06 are on the
