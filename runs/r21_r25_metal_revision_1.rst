@@ -186,6 +186,16 @@ release list's digests. The revised GDS had 7867c2f8eb01a6b157efc77f92b44ded0d94
 (1.06 GHz) and b5e2348d33a4c7ae3f0965cd28bf3b51fa5d00a5057887a5a75c7a0a4b02e7a4 (1.20 GHz), as
 in r21 and r22, and differ from release 1.2's on V1, M2, V2 and M3 only.
 
+CI
+--
+
+``bash .ci/run`` on a fresh clone of commit df3fe20 (later commits change documents and records),
+with an empty HOME, exited 0 in 409 s on this machine: the function checks of release 1.2, the
+revised bench on the patched RTL through sign-off's lock, design and bench checks, both grades
+through placement with their checks and early sign-off, and the bad-input cases, among them the
+revised bench's new cases on the unpatched RTL, which fail as they must. The landing's own CI
+result is not known at the time of writing.
+
 Not checked or open
 -------------------
 
