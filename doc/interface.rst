@@ -147,13 +147,12 @@ All registers are 32 bits wide and live in the ring domain.
 =====  =========  ======  =======================================================================
 Addr   Name       Access  Contents
 =====  =========  ======  =======================================================================
-0x0    ID         RO      ``32'h4D41_0100``; ``32'h4D41_0101`` from metal revision 1 (the low
-                          byte counts metal revisions)
+0x0    ID         RO      ``32'h4D41_0200`` (base-layer revision 2; below for earlier releases)
 0x1    CONTROL    RW      bit 0 HOLD: no new block is issued while set; reset 0
 0x2    STATUS     RO      bit 0 core in reset (live), bit 1 snapshot stale, bit 2 busy
                           (a block issued and its result not yet written), bit 3 HELD
-                          (metal revision 1, below; 0 before it), bits 12:8 templates
-                          queued, bits 17:16 results queued
+                          (drained, below), bits 12:8 templates queued, bits 17:16 results
+                          queued
 0x3    ERROR      RW1C    sticky malformed-block causes, bits 6:0 as in the specification
 0x4    BLOCKS     RO      results delivered since the core reset, modulo 2^32 (snapshot)
 0x5    CYCLES     RO      Tsearch of the last finished block, the cycles from the issue
@@ -162,23 +161,70 @@ Addr   Name       Access  Contents
 =====  =========  ======  =======================================================================
 
 Other addresses read 0 and ignore writes. ``STATUS``, ``BLOCKS`` and ``CYCLES`` come from the
-last snapshot, which the core refreshes continuously through the handshake. While the core
-is in reset the snapshots carry only the core-in-reset flag, so these fields hold their last
-value, ``STATUS`` bit 0 and bit 1 read 1, and an error that the core raised before the reset
-is still in ``ERROR``.
-Bit 1 stays set after the core reset ends until a snapshot taken after it arrives, and after
-a ring reset until the first snapshot arrives, and in that time ``STATUS``, ``BLOCKS`` and
-``CYCLES`` read 0 apart from bits 0 and 1. A snapshot arrives about every four ring cycles,
-so a block's causes reach ``ERROR`` and its delivery reaches ``BLOCKS`` within eight ring
-cycles. A write to ``CONTROL`` reaches the core within four core cycles after the ring's own
-cycle.
+last snapshot, which the core refreshes continuously through the handshake; the ring loads one
+every three ring cycles while the core runs. A block's causes reach ``ERROR`` and its delivery
+reaches ``BLOCKS`` within eight ring cycles. A write to ``CONTROL`` reaches the core within four
+core cycles after the ring's own cycle.
 
-Drain flag (metal revision 1)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Revision in ID
+~~~~~~~~~~~~~~
 
-Metal revision 1 adds ``STATUS`` bit 3, HELD, so that software which sets ``CONTROL.HOLD`` to
-reconfigure the encoder knows when the block has drained, and sets the low byte of ``ID`` to 1.
-Releases up to 1.2 read bit 3 as 0 and ``ID`` as ``32'h4D41_0100``.
+``ID`` reads ``32'h4D41`` in its upper half. Its second byte counts base-layer revisions, which
+change every mask, and its low byte counts metal revisions of that base, which change only metal
+and via masks:
+
+=======  ==================  ====================================================================
+Release  ID                  Layout
+=======  ==================  ====================================================================
+1.0-1.2  ``32'h4D41_0100``   base-layer revision 1; ``STATUS`` bit 3 reads 0
+1.3      ``32'h4D41_0101``   metal revision 1 of base 1: HELD from spare cells, and the
+                             40 ns condition on core resets below
+2.0      ``32'h4D41_0200``   base-layer revision 2: HELD and the reset report in the RTL
+=======  ==================  ====================================================================
+
+Core reset in STATUS
+~~~~~~~~~~~~~~~~~~~~
+
+From release 2.0 every core reset that meets the specification's minimum (``rst_n`` low for four
+``clk`` cycles), at any phase of ``ring_clk`` and of the status handshake, shows in ``STATUS``
+(the specification, section Clocks, resets and modes, gives the logic and the crossings). Times
+are in ring cycles of 10 ns, with the core clock at either grade's period:
+
+- Bit 0 reads the core's reset as the ring's synchronizer sees it, so a reset shorter than a
+  ring cycle may not show in it.
+- Bit 1 reads 1 from at most five ring cycles after ``rst_n`` falls, and stays 1 until the ring
+  loads the renewed snapshot: the first snapshot that the core takes once it has been out of
+  reset for 31 core cycles. Bit 1 then reads 0 in the same ring cycle as the fields of the renewed
+  snapshot first read, and not again until the next reset. It reads 1 for at least one ring
+  cycle.
+- While bit 1 reads 1, ``BLOCKS``, ``CYCLES`` and bits 2 and 17:8 of ``STATUS`` hold the values
+  of the last snapshot taken before the reset, and bit 3 reads 0. From the ring cycle in which bit
+  1 reads 0, they hold the renewed snapshot's values: ``BLOCKS`` the count since the reset, so it
+  reads its cleared value only once bit 1 has read 1 and then 0, and bit 3 the HELD of a
+  snapshot taken after the reset.
+- The renewed snapshot's values read from at most eight ring cycles after ``rst_n`` rises.
+- These bounds hold when each synchronizer on the way takes two cycles of its clock, as in
+  simulation. A synchronizer whose input changes close to its clock edge can take three, which
+  adds one ring cycle to the first bound and two to the second. Reads are counted at the ring
+  cycle in which this node serves them.
+- A reset that starts before the renewed snapshot of an earlier one is loaded is reported with
+  it: bit 1 stays 1 until the renewed snapshot that follows the later reset.
+- An error that the core raised before the reset is still in ``ERROR``.
+
+After a ring reset, bit 1 reads 1 until the first snapshot arrives, and ``STATUS``, ``BLOCKS``
+and ``CYCLES`` read 0 apart from bits 0 and 1 in that time.
+
+Releases 1.0 to 1.3 showed a core reset only if ``rst_n`` stayed low for at least four ring
+cycles (40 ns): a shorter one could be missed by bits 0 and 1, with ``BLOCKS`` reading the count
+from before it until a later snapshot and HELD reading 1 with no sign of the reset.
+
+Drain flag
+~~~~~~~~~~
+
+``STATUS`` bit 3, HELD, tells software that sets ``CONTROL.HOLD`` to reconfigure the encoder when
+the block has drained. Metal revision 1 (release 1.3) added it with spare cells, and release 2.0
+has it in the RTL with the same behaviour, apart from the core reset rules above. Releases up to
+1.2 read bit 3 as 0.
 
 - The core takes HELD into each snapshot with the other fields: 1 when, at the core clock edge
   that takes the snapshot, HOLD has reached the core (the core's synchronized copy of
@@ -186,10 +232,8 @@ Releases up to 1.2 read bit 3 as 0 and ``ID`` as ``32'h4D41_0100``.
   (bit 2's condition is false), and 0 in every other case, in every snapshot taken while the
   core is in reset among them. Since the core issues no block while its copy of HOLD is 1, a
   snapshot that shows HELD stays true until HOLD is cleared.
-- The ring reads bit 3 as the HELD of the last snapshot that it loaded, and as 0 while bit 0
-  reads 1. After a ring reset it reads 0 until a snapshot arrives. So bit 3 reads 0 whenever
-  bit 1 reads 1: in the core reset, after it until a snapshot taken after it arrives (the
-  snapshots taken in the reset carry HELD 0), and after a ring reset until the first snapshot.
+- The ring reads bit 3 as the HELD of the last snapshot that it loaded while bit 1 reads 0, and
+  as 0 while bit 1 reads 1. After a ring reset it reads 0 until a snapshot arrives.
 - A write that sets HOLD reaches the core at most four core cycles after its ring cycle. With
   no block in flight when it does, bit 3 reads 1 within eight ring cycles of the write (at 10 ns
   and a core clock of 943 or 833 ps). A block in flight then, one issued in those four core
@@ -203,22 +247,18 @@ Releases up to 1.2 read bit 3 as 0 and ``ID`` as ``32'h4D41_0100``.
   eight ring cycles of a write that clears HOLD and before or within eight ring cycles of the
   issue of the next block.
 - A ring reset clears HOLD and bit 3 together (bit 3 reads 0 from the ring reset on). A core
-  reset makes bit 3 read 0 from the cycle in which bit 0 reads 1; HOLD is kept, so after the
-  core reset bit 3 reads 1 again once a snapshot taken after it arrives, the core being idle.
+  reset makes bit 3 read 0 from the cycle in which bit 1 reads 1; HOLD is kept, so after the
+  core reset bit 3 reads 1 again from the renewed snapshot, the core being idle.
 - ``STATUS`` reads in the four ring cycles after ``ring_rst_n`` falls, before the ring reset reaches
   the ring's registers, may return any value of the snapshot fields, bit 3 among them, because
   the core side of the handshake is already being cleared.
-- A core reset shows in bit 3 only as the ring sees it in bits 0 and 1, so only if ``rst_n``
-  stays low for at least four ring cycles (the specification, section Clocks, resets and
-  modes).
 - Software that clears HOLD and sets it again waits eight ring cycles after the clearing write,
   or until bit 3 reads 0, before it takes bit 3 as a sign that the block has drained, because
   until then bit 3 may still show the snapshot of the earlier HOLD.
 
-The new snapshot bit crosses from ``clk`` to ``ring_clk`` like the other snapshot fields: it is
-held in a core register that changes only when the core takes a snapshot, and the ring loads it
-only on the synchronized toggle of the handshake (the specification, section Clocks, resets and
-modes).
+HELD crosses from ``clk`` to ``ring_clk`` like the other snapshot fields: it is held in a core
+register that changes only when the core takes a snapshot, and the ring loads it only on the
+synchronized toggle of the handshake (the specification, section Clocks, resets and modes).
 
 Requests that meet on one resource
 ----------------------------------

@@ -311,8 +311,9 @@ every other clock, mode and budget is as above (section Grades).
 
 The two clocks are asynchronous. The ring holds its registers in its own domain. Single
 control bits reach the core through two-flop synchronizers, and core status reaches the ring
-as a held snapshot qualified by a toggle handshake, so a ring access never waits on the core. Metal
-revision 1 adds one bit, HELD, to the snapshot (section Metal revision 1).
+as a held snapshot qualified by a toggle handshake, so a ring access never waits on the core. The
+snapshot carries the drain flag HELD, which metal revision 1 added and base-layer revision 2 has in
+the RTL (sections Metal revision 1 and Base-layer revision 2).
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous, active low, and each is released through a
 reset synchronizer in its own domain. The logic uses synchronous resets, because no ASAP7
@@ -329,13 +330,39 @@ not defined before the first reset has taken effect. ``rst_n`` must stay low for
 four ``clk`` cycles, and ``ring_rst_n`` for at least four cycles of each clock, with both
 clocks running, because it also resets the core side of the status handshake.
 
-The ring sees a core reset only through its own synchronizer, at 10 ns, and through the next
-snapshot, which the core takes about once every three ring cycles. ``STATUS`` and ``BLOCKS``
-therefore show a core reset only if ``rst_n`` stays low for at least four ``ring_clk`` cycles
-(40 ns). A shorter reset clears the core all the same, but ``STATUS`` bits 0 and 1 may never
-read 1 for it, ``BLOCKS`` may read the count from before it until the first snapshot taken
-after it, and HELD may read 1 with no sign of it. A later base-layer revision is to hold the
-reset in a core-side flag until the next capture, as the error causes are held.
+The ring sees a core reset through two synchronizers and through the snapshots. Releases up to
+1.3 had only the first and the snapshots, so a reset shorter than four ``ring_clk`` cycles could
+be missed by ``STATUS``; from base-layer revision 2 every reset that meets the four-cycle minimum
+above is reported, at any phase of ``ring_clk`` and of the handshake:
+
+- ``core_reset_sync.reset`` crosses to the ring through a two-flop synchronizer, as before, and
+  reads as ``STATUS`` bit 0. A reset shorter than a ring cycle may not show there.
+- The core register ``ring.reset_report`` is set by the core's reset and cleared by the renewed
+  snapshot, the first snapshot taken once the core has been out of reset for 31 cycles (a
+  five-bit count, ``ring.reset_settle``, which holds back only that snapshot). The level is
+  therefore high for at least 33 core cycles, 27.5 ns at 833 ps, longer than two ring cycles at
+  either grade's period and in ``shift``. It crosses to the ring through a two-flop synchronizer
+  (``ring.reset_report_sync``): a single level, sampled high at least once a ring cycle before
+  the renewed snapshot can be loaded, since that snapshot's toggle leaves the core only as the
+  level falls and passes a synchronizer of the same length, followed by the load's register.
+- The snapshot carries ``ring.snapshot_renewed``, 1 only in the renewed snapshot, beside
+  ``ring.snapshot_reset`` (taken in the reset) and ``ring.snapshot_held``. Like the other
+  snapshot fields they change only when the core takes a snapshot and are read by the ring only
+  in the cycle in which it loads one, on the synchronized toggle: a qualified crossing.
+- The ring register ``ring.status_renewing`` is set while the synchronized report level is high
+  and cleared when the ring loads the renewed snapshot; the load wins when both fall in one
+  cycle, since the level seen then is the one that the renewed snapshot ended. ``STATUS`` bit 1
+  reads ``core_reset_seen || status_reset || status_renewing``, and bit 3 reads HELD only while
+  bit 1 reads 0.
+
+So bit 1 reads 1 from at most five ring cycles after ``rst_n`` falls until the renewed snapshot is
+loaded, at most eight ring cycles after ``rst_n`` rises, for at least one ring cycle; ``BLOCKS`` and
+the other snapshot fields keep their values from before the reset for as long as bit 1 reads 1,
+and hold the renewed snapshot's from the cycle in which it reads 0. The bounds assume that each
+synchronizer takes two cycles of its clock, as in simulation; one that takes three adds a ring
+cycle to the first and two to the second. The interface, section Core reset in STATUS, states
+the same for software, and the bench's short-reset run checks it at the four-cycle minimum
+over start phases across the handshake and ``ring_clk``.
 
 A core reset alone empties the patch buffers, the template queue, the candidate store, the
 pipeline and the result queue; results still queued are lost. All four stream sources must
@@ -405,11 +432,15 @@ all                                   7,206
 ==========  ============  ==========  ======
 
 Chain 8 holds 309 flops and chain 16 holds 310, the others of ``clk`` 308. The spare flops
-are on no chain. Metal revision 1 makes two of them functional registers (``snapshot_held`` on
-``clk`` and ``status_held`` on ``ring_clk``, section Metal revision 1), whose SE pins carry a
-reset term and whose SI pins stay tied low, so in that revision every flop but those two is
-on a chain. Their state is set only by function in test, which costs test coverage of the
-drain flag's logic; the next base-layer revision is to put them on chains 0 and 1.
+are on no chain. Metal revision 1 (release 1.3) made two of them functional registers
+(``snapshot_held`` on ``clk`` and ``status_held`` on ``ring_clk``, section Metal revision 1), whose
+SE pins carry a reset term and whose SI pins stay tied low, so in that revision every flop but
+those two was on a chain. Base-layer revision 2 has those registers and the reset report's in the
+RTL, so they are scan flops like every other and the stitcher puts them on chains by location:
+``ring.reset_report_sync``'s two stages and ``ring.status_renewing`` and ``ring.status_held``
+on chain 0 with the rest of ``ring_clk``, and ``ring.reset_report``, ``ring.reset_settle``,
+``ring.snapshot_renewed`` and ``ring.snapshot_held`` on the ``clk`` chains (section Base-layer
+revision 2 gives its lengths). Only the spare flops are off the chains.
 
 ``SDFH`` flops have only an inverted output, so a chain of odd length returns the complement
 of the bits shifted in. The longest chain is loaded in 310 shift cycles, 3.1 us at 10 ns.
@@ -674,9 +705,49 @@ synchronized acknowledge agree, and ``status_held`` loads it only when the synch
 differs from the acknowledge, so the ring never loads it while it changes. The configurations of
 the revised grades list it as a qualified crossing beside ``ring.snapshot_*``.
 
-The change is made as patches to copies of the RTL and the bench (``eco/``), so ``rtl/`` and the
-bench keep building release 1.2. How it is made in each grade, the spares used and the masks
-that change are in the integration notes, section Metal revision 1.
+The change was made as patches to copies of the RTL and the bench, so that ``rtl/`` and the bench
+kept building release 1.2; the patches and the spare mappings belong to release 1.3 (its commit
+in the README's release list). How it was made in each grade, the spares used and the masks that
+changed are in the integration notes, section Metal revision 1. Base-layer revision 2 has the
+same logic in ``rtl/`` (next section).
+
+Base-layer revision 2
+~~~~~~~~~~~~~~~~~~~~~
+
+Base-layer revision 2 is release 2.0 of both grades, laid out anew from the revised RTL on release
+1.2's die, macro places, pins, pin order, power grid and M8 feed points, so that a top can take
+either grade of either release in the slot. Its RTL changes are all in the register ring
+(``rtl/maracas_ring.sv``):
+
+- ``ID`` reads ``32'h4D41_0200``: the second byte counts base-layer revisions and the low byte
+  metal revisions of that base (the interface, section Revision in ID).
+- HELD as metal revision 1 defines it: ``snapshot_held`` (core) loaded at each snapshot with
+  ``hold && !busy && !reset``, and ``status_held`` (ring) loaded from it with the snapshot.
+- The reset report (section Clocks, resets and modes): ``reset_report``, ``reset_settle`` and
+  ``snapshot_renewed`` in the core, ``reset_report_sync`` and ``status_renewing`` in the ring.
+  ``STATUS`` bit 1 reads ``core_reset_seen || status_reset || status_renewing``, and bit 3
+  ``status_held`` only while bit 1 reads 0. This replaces the 40 ns condition of releases up to
+  1.3 (design review MR-01).
+
+New registers, their domains and crossings:
+
+=============================  ============  ====  ================================================
+Register                       Clock         Bits  Crossing
+=============================  ============  ====  ================================================
+``ring.reset_report``          ``clk``       1     to the ring through ``reset_report_sync``: a
+                                                   synchronizer, since it is a single level
+``ring.reset_settle``          ``clk``       5     none; read only by the core side
+``ring.snapshot_renewed``      ``clk``       1     qualified, a snapshot field loaded on the toggle
+``ring.snapshot_held``         ``clk``       1     qualified, a snapshot field loaded on the toggle
+``ring.reset_report_sync``     ``ring_clk``  2     the synchronizer's two stages
+``ring.status_renewing``       ``ring_clk``  1     none; ring side
+``ring.status_held``           ``ring_clk``  1     none; ring side
+=============================  ============  ====  ================================================
+
+Each grade's sign-off configuration lists the synchronizer and the two qualified fields as
+crossings of their own, ahead of the entry for the other snapshot fields. All 12 bits are scan
+flops on the chains (section Scan chains), and the spare plan gives the groups at the ring and at
+the snapshot registers more flops, OAI22 and AO22 cells (section Spare cells).
 
 Timing budget
 ~~~~~~~~~~~~~
