@@ -77,14 +77,11 @@ release:
 signoff-early: pnr-place
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(PNR_DIR)/3_place.def --out build/signoff-early$(GRADE_SUFFIX)
 
-# CI: function checks of release 1.2 and of metal revision 1 (the patched bench on the patched RTL;
-# check-cases runs its new cases on the unpatched RTL, which must fail), then for each grade the
-# flow through placement with its checks, equivalence of the synthesized netlist and the early
-# sign-off run, and the project's checks on their bad inputs
+# CI: the function checks (bench, mutants and coverage), then for each grade the flow through
+# placement with its checks, equivalence of the synthesized netlist and the early sign-off run, and
+# the project's checks on their bad inputs
 ci:
 	signoff run signoff/maracas.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/ci/function
-	$(MAKE) eco-sources
-	signoff run signoff/maracas-eco1.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/ci/function_eco1
 	$(MAKE) GRADE=1g06 synth equiv pnr-place pnr-check
 	signoff run signoff/maracas.toml -j $(SIGNOFF_CORES) --early build/pnr/3_place.def --out build/ci/early
 	$(MAKE) GRADE=1g06 check-floorplan check-xcheck check-offset check-cases

@@ -55,6 +55,21 @@ from = ["ring.toggle", "core_reset_sync.reset", "handshake_reset_sync.reset"]
 reason = "core to ring: the snapshot toggle, the core-in-reset level and the handshake's reset level are single bits, each taken through a two-flop synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["ring.reset_report"]
+reason = "core to ring: the core reset report is a single level, set by the core's reset and cleared by the renewed snapshot, high for at least 33 core cycles, taken through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["ring.snapshot_renewed"]
+reason = "core to ring: the renewed-snapshot flag is a snapshot field, changed only when the core takes a snapshot and read by the ring only in the cycle in which it loads one, on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["ring.snapshot_held"]
+reason = "core to ring: HELD is a snapshot field, changed only when the core takes a snapshot and loaded by the ring only on the synchronized toggle"
+
+[[crossing]]
 scheme = "qualified"
 from = ["ring.snapshot_*"]
 reason = "core status held in the snapshot registers while the ring loads it; the load follows the synchronized toggle"
