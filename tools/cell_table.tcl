@@ -46,19 +46,19 @@ if {![dict exists $modules $top]} {
     error "cell_table: no module $top in $folder/cells_by_module.txt"
 }
 
-# instances of each module below the top
-set instances [dict create $top 1]
-set pending [list $top]
-while {[llength $pending]} {
-    set pending [lassign $pending module]
+# instances of each module below the top, along every path, since a module can have several parents
+proc count_instances {module copies} {
+    global modules instances
+    dict incr instances $module $copies
     dict for {child count} [dict get $modules $module children] {
         if {![dict exists $modules $child]} {
             error "cell_table: $module instantiates $child, which the report lacks"
         }
-        dict incr instances $child [expr {$count * [dict get $instances $module]}]
-        lappend pending $child
+        count_instances $child [expr {$count * $copies}]
     }
 }
+set instances {}
+count_instances $top 1
 
 # per module, variants joined
 set rows {}
