@@ -121,12 +121,23 @@ set spare_cells {
     SDFHx1_ASAP7_75t_R 1
 }
 set spare_tie_cell TIELOx1_ASAP7_75t_R
+
+# The ring's registers and the core side of the status handshake each get a group of their own,
+# on their own clock. Metal revision 1 used every flop, OAI22 and AO22 of the groups there, so
+# these two groups hold the extra cells below on top of the cells above.
 set spare_groups {
     {sequencer {^sequencer\.}}
     {sorter {^sorter\.}}
-    {ring {^ring\.}}
+    {ring {^ring\.(status_|error_sticky|control_hold|acknowledge(\$|$)|ring_out_|(toggle|core_reset|reset_report|handshake_reset)_sync\.)|^ring_reset_sync\.}}
+    {snapshot {^ring\.(snapshot_|toggle(\$|$)|pending|reset_report(\$|$)|reset_settle|(acknowledge|hold)_sync\.)|^handshake_reset_sync\.}}
     {lanes0 {^read_list\[0\]\.patch_read\.lane_phase_}}
     {lanes1 {^read_list\[1\]\.patch_read\.lane_phase_}}
+}
+set spare_extra_groups {ring snapshot}
+set spare_extra_cells {
+    OAI22x1_ASAP7_75t_R 1
+    AO22x1_ASAP7_75t_R 1
+    SDFHx1_ASAP7_75t_R 1
 }
 set spare_cover_groups 22
 set spare_distance 25.0

@@ -40,21 +40,36 @@ foreach inst [$block getInsts] {
     dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
 }
 
-# one group's cells, widest first
-set group_cells {}
-dict for {cell count} $spare_cells {
-    set master [$db findMaster $cell]
-    if {$master eq "NULL"} {
-        error "spare cell $cell is in no library"
+# the cells of each kind of group, widest first, and the row length that they take
+proc group_cells {mix} {
+    global db spare_tie_cell spare_group_rows
+    set cells {}
+    dict for {cell count} $mix {
+        set master [$db findMaster $cell]
+        if {$master eq "NULL"} {
+            error "spare cell $cell is in no library"
+        }
+        for {set index 0} {$index < $count} {incr index} {
+            lappend cells [list [$master getWidth] $master $index]
+        }
     }
-    for {set index 0} {$index < $count} {incr index} {
-        lappend group_cells [list [$master getWidth] $master $index]
+    set tie_master [$db findMaster $spare_tie_cell]
+    lappend cells [list [$tie_master getWidth] $tie_master 0]
+    set cells [lsort -integer -decreasing -index 0 $cells]
+    set width [expr {[tcl::mathop::+ {*}[lmap entry $cells { lindex $entry 0 }]] / $spare_group_rows}]
+    list $cells $width
+}
+
+set extra_mix $spare_cells
+dict for {cell count} $spare_extra_cells {
+    dict incr extra_mix $cell $count
+}
+set kinds [dict create normal [group_cells $spare_cells] extra [group_cells $extra_mix]]
+foreach name $spare_extra_groups {
+    if {$name ni [lmap group $spare_groups { lindex $group 0 }]} {
+        error "spare group '$name' takes extra cells but is not a named group"
     }
 }
-set tie_master [$db findMaster $spare_tie_cell]
-lappend group_cells [list [$tie_master getWidth] $tie_master 0]
-set group_cells [lsort -integer -decreasing -index 0 $group_cells]
-set row_width [expr {[tcl::mathop::+ {*}[lmap entry $group_cells { lindex $entry 0 }]] / $spare_group_rows}]
 
 proc segment_at {y left right} {
     global rows
@@ -78,8 +93,8 @@ proc site_after {x} {
 # The cells of a group as {master index x y orient}, packed into the rows above the given corner,
 # each into the row that is least filled and around the fixed cells there, or nothing when a row
 # segment cannot hold them.
-proc pack {left bottom} {
-    global group_cells spare_group_rows row_height row_width taken
+proc pack {group_cells row_width left bottom} {
+    global spare_group_rows row_height taken
     set occupied $taken
     set lines {}
     for {set line 0} {$line < $spare_group_rows} {incr line} {
@@ -131,8 +146,9 @@ set offsets [lsort -real -index 0 $offsets]
 
 # Each group goes to the free place nearest its aim, as instances fixed there with their own tie.
 set groups {}
-proc place_group {name aim_x aim_y} {
-    global block offsets rows row_height row_width spare_group_rows spare_prefix taken groups registers
+proc place_group {name kind pattern aim_x aim_y} {
+    global block offsets rows row_height spare_group_rows spare_prefix taken groups registers kinds
+    lassign [dict get $kinds $kind] group_cells row_width
     set first_row [tcl::mathfunc::min {*}[dict keys $rows]]
     set left [expr {$aim_x - $row_width / 2}]
     set bottom [expr {$aim_y - $spare_group_rows * $row_height / 2}]
@@ -140,7 +156,7 @@ proc place_group {name aim_x aim_y} {
     set placed ""
     foreach offset $offsets {
         lassign $offset distance dx dy
-        set placed [pack [expr {$left + $dx}] [expr {$bottom + $dy}]]
+        set placed [pack $group_cells $row_width [expr {$left + $dx}] [expr {$bottom + $dy}]]
         if {$placed ne ""} break
     }
     if {$placed eq ""} {
@@ -176,11 +192,14 @@ proc place_group {name aim_x aim_y} {
     set centre_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
     set centre_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
 
-    # the flops take the clock of the register nearest the group, before any gate
+    # The flops take the ungated clock of the register nearest the group. A named group looks only
+    # at the registers that its pattern matches, because the ring's group and the snapshot group
+    # lie among registers of the other clock.
     set nearest ""
     set nearest_distance 1e30
     foreach register $registers {
         lassign $register inst x y
+        if {$pattern ne "" && ![regexp $pattern [string map {\\ {}} [$inst getName]]]} continue
         set distance [expr {hypot($x - $centre_x, $y - $centre_y)}]
         if {$distance < $nearest_distance} {
             set nearest $inst
@@ -205,7 +224,7 @@ proc place_group {name aim_x aim_y} {
         $inst setDoNotTouch 1
     }
     $tie_net setDoNotTouch 1
-    lappend groups [list $name $centre_x $centre_y $clock [llength $insts]]
+    lappend groups [list $name $centre_x $centre_y $clock [llength $insts] [string map {\\ {}} [$nearest getName]]]
     return [list $centre_x $centre_y]
 }
 
@@ -242,7 +261,8 @@ foreach group $spare_groups {
     if {![llength $xs] || [string first _ $name] >= 0} {
         error "spare group '$name' has an underscore or matches no register ($pattern)"
     }
-    cover [place_group $name [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    set kind [expr {$name in $spare_extra_groups ? "extra" : "normal"}]
+    cover [place_group $name $kind $pattern [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
 }
 
 # Each further group goes where the registers lie farthest from every group so far, at the centre of
@@ -261,7 +281,7 @@ for {set count 1} {$count <= $spare_cover_groups} {incr count} {
         }
         incr index
     }
-    cover [place_group cover$count [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    cover [place_group cover$count normal "" [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
 }
 global_connect
 
@@ -269,13 +289,13 @@ global_connect
 set worst [tcl::mathfunc::max {*}$nearest]
 set worst_register [lindex $registers [lsearch -exact $nearest $worst] 0]
 set handle [open $report_dir/3_place_spares.txt w]
-puts $handle [format "%d spare groups of %d cells, %d cells in all" [llength $groups] [llength $group_cells] \
-    [expr {[llength $groups] * [llength $group_cells]}]]
+set cells [tcl::mathop::+ {*}[lmap group $groups { lindex $group 4 }]]
+puts $handle [format "%d spare groups, %d cells in all" [llength $groups] $cells]
 puts $handle [format "greatest distance from a register to its nearest group before the last legalization: %.1f um (%s), limit %.1f um" \
     [expr {$worst / $dbu}] [string map {\\ {}} [$worst_register getName]] $spare_distance]
-puts $handle [format "%-12s %8s %8s %-9s %5s" group x_um y_um clock cells]
+puts $handle [format "%-12s %8s %8s %-9s %5s  %s" group x_um y_um clock cells "clock taken from"]
 foreach group $groups {
-    lassign $group name x y clock cells
-    puts $handle [format "%-12s %8.2f %8.2f %-9s %5d" $name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $clock $cells]
+    lassign $group name x y clock cells register
+    puts $handle [format "%-12s %8.2f %8.2f %-9s %5d  %s" $name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $clock $cells $register]
 }
 close $handle
