@@ -165,10 +165,15 @@ check-cases: check-offset-case
 		python3 scripts/ir_drop.py tests/cases/ir_drop_high.json --report $(CASES)/ir_drop.txt
 	$(EXPECT_FAILURE) --says "utilization 37.3%" --says "orientation S" --says "not flush" --says "mirror images" \
 		--says "inside its keep-out" --says "tpl_valid" --says "above M7" --says "loose_flop" --says "chain 3 holds" \
-		--says "spare groups: 1 placed, 27 set" --says "spare NAND2x1_ASAP7_75t_R: 1 placed, 54 set" \
+		--says "spare groups: 1 placed, 28 set" --says "spare NAND2x1_ASAP7_75t_R: 1 placed, 56 set" \
 		--says "spare_sorter_nand2_0/B is on None, not on its group's tie" --says "from its nearest spare group (sorter)" -- \
 		python3 scripts/floorplan_check.py tests/cases/floorplan_bad.def --chains tests/cases/floorplan_bad_chains.tsv \
 		--report $(CASES)/floorplan.txt
+	$(EXPECT_FAILURE) --says "ok   spare group ring: 2 AO22x1_ASAP7_75t_R, 2 OAI22x1_ASAP7_75t_R, 2 SDFHx1_ASAP7_75t_R, its 2 flops on ring_clk" \
+		--says "the spare group snapshot holds 1 SDFHx1_ASAP7_75t_R, fewer than 2" \
+		--says "the spare spare_snapshot_sdfh_0 is clocked from ring_clk, not clk" -- \
+		python3 scripts/floorplan_check.py tests/cases/floorplan_spares_bad.def --chains tests/cases/floorplan_bad_chains.tsv \
+		--report $(CASES)/floorplan_spares.txt
 	$(EXPECT_FAILURE) --exit 2 --says "holds no instance named spare_" -- \
 		python3 scripts/spare_list.py tests/cases/clone_bad.def --out $(CASES)/spares.txt
 	$(EXPECT_FAILURE) --says "chain 1 returns" -- \

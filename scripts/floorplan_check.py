@@ -9,7 +9,7 @@ import sys
 
 from checklib import CannotRun, need_file, open_text, run
 from layout import Connectivity, box_of, read_def, read_library, via_layers
-from spare_cells import spare_groups, spare_settings
+from spare_cells import group_mix, spare_groups, spare_settings
 
 STARTING_UTILIZATION_PCT = 52.0
 # The outline is sized for 52% from the synthesized cells, so a placed design below 50% was sized
@@ -32,6 +32,11 @@ PATCH_CELL = "fakeram_256x128"
 TEMPLATE_CELL = "fakeregfile_128x64"
 PATCH_NAME = re.compile(r"patch_list\[(\d)\]\.patch_bank\[(\d)\]")
 SCAN_FLOP = re.compile(r"^SDFH")
+# Metal revision 1 used every flop, OAI22 and AO22 of the groups at the ring and at the snapshot
+# registers, so each of these two groups holds at least two of each, and its flops are on the
+# clock of the registers that it serves.
+LARGER_GROUP_CLOCKS = {"ring": "ring_clk", "snapshot": "clk"}
+LARGER_GROUP_LEAST = {"SDFHx1_ASAP7_75t_R": 2, "OAI22x1_ASAP7_75t_R": 2, "AO22x1_ASAP7_75t_R": 2}
 NOT_PLACED_CELLS = re.compile(r"^(FILLER|DECAP)")
 
 
@@ -315,28 +320,58 @@ class Checker:
             raise CannotRun("the revision's mapping names %s, which is no spare of the layout" % unknown[0])
         if used:
             self.report.line("used by the revision (%s): %d spares, %s" % (self.arguments.used, len(used), ", ".join(sorted(used))))
-        mix = collections.Counter(settings["cells"])
-        mix[settings["tie"]] += 1
-        wanted_groups = len(settings["groups"]) + settings["further"]
-        self.result(len(groups) == wanted_groups, "spare groups: %d placed, %d set (%d named and %d further)"
-                    % (len(groups), wanted_groups, len(settings["groups"]), settings["further"]))
+        planned = list(settings["groups"]) + ["cover%d" % index for index in range(1, settings["further"] + 1)]
+        larger = [name for name in planned if name in settings["larger"]]
+        self.result(len(groups) == len(planned), "spare groups: %d placed, %d set (%d named, %d of them larger, and %d further)"
+                    % (len(groups), len(planned), len(settings["groups"]), len(larger), settings["further"]))
         for name in settings["groups"]:
             if name not in groups:
                 self.report.miss("the spare group %s is missing" % name)
 
+        # each kind of group holds its own mix
+        small_mix = group_mix(settings, "")
+        larger_mix = group_mix(settings, larger[0]) if larger else small_mix
+        wanted = collections.Counter()
+        for name in planned:
+            wanted.update(group_mix(settings, name))
         counts = collections.Counter(self.design.components[name]["master"] for name in self.spare_names)
         rows = []
-        for cell in sorted(set(mix) | set(counts)):
-            wanted = mix[cell] * wanted_groups
-            rows.append([cell, counts[cell], wanted])
-            if counts[cell] != wanted:
-                self.report.miss("spare %s: %d placed, %d set (%d in each of %d groups)"
-                                 % (cell, counts[cell], wanted, mix[cell], wanted_groups))
-        self.report.table(["spare cell", "placed", "set"], rows)
+        for cell in sorted(set(wanted) | set(counts)):
+            rows.append([cell, small_mix[cell], larger_mix[cell], counts[cell], wanted[cell]])
+            if counts[cell] != wanted[cell]:
+                self.report.miss("spare %s: %d placed, %d set (%d in each of %d groups and %d in each of %d larger)"
+                                 % (cell, counts[cell], wanted[cell], small_mix[cell], len(planned) - len(larger),
+                                    larger_mix[cell], len(larger)))
+        self.report.table(["spare cell", "a group", "a larger group", "placed", "set"], rows)
         uneven = [group for group, names in groups.items()
-                  if collections.Counter(self.design.components[name]["master"] for name in names) != mix]
+                  if collections.Counter(self.design.components[name]["master"] for name in names) != group_mix(settings, group)]
         for group in uneven[:5]:
-            self.report.miss("the spare group %s does not hold the cells that the settings give a group" % group)
+            self.report.miss("the spare group %s does not hold the cells that the settings give a%s group"
+                             % (group, " larger" if group in settings["larger"] else ""))
+
+        # the two larger groups: enough cells, and flops on the clock of their registers
+        for group, clock in sorted(LARGER_GROUP_CLOCKS.items()):
+            if group not in settings["larger"]:
+                self.report.miss("the settings give the spare group %s no extra cells" % group)
+            names = groups.get(group)
+            if not names:
+                if group not in settings["groups"]:
+                    self.report.miss("the spare group %s is missing" % group)
+                continue
+            held = collections.Counter(self.design.components[name]["master"] for name in names)
+            flops = [name for name in names if SCAN_FLOP.match(self.design.components[name]["master"])]
+            misses = len(self.report.misses)
+            for cell, least in sorted(LARGER_GROUP_LEAST.items()):
+                if held[cell] < least:
+                    self.report.miss("the spare group %s holds %d %s, fewer than %d" % (group, held[cell], cell, least))
+            for name in flops:
+                if self.wiring.clock_of(name) != clock:
+                    self.report.miss("the spare %s is clocked from %s, not %s as its group's registers"
+                                     % (name, self.wiring.clock_of(name), clock))
+            if len(self.report.misses) == misses:
+                self.report.line("ok   spare group %s: %s, its %d flops on %s"
+                                 % (group, ", ".join("%d %s" % (held[cell], cell) for cell in sorted(LARGER_GROUP_LEAST)),
+                                    len(flops), clock))
 
         # every input on its own group's tie, the flop's clock from a clock port, every output open
         wrong = []

@@ -14,12 +14,15 @@ puts "tie\\t$spare_tie_cell"
 puts "distance\\t$spare_distance"
 puts "further\\t$spare_cover_groups"
 dict for {cell count} $spare_cells { puts "cell\\t$cell\\t$count" }
+dict for {cell count} $spare_extra_cells { puts "extra\\t$cell\\t$count" }
 foreach group $spare_groups { puts "group\\t[lindex $group 0]\\t[lindex $group 1]" }
+foreach name $spare_extra_groups { puts "larger\\t$name" }
 """
 
 
 def spare_settings(path):
-    """The spare cells' settings of the flow: prefix, tie cell, distance, cells of a group and groups."""
+    """The spare cells' settings of the flow: prefix, tie cell, distance, cells of a group, the extra
+    cells of the larger groups, the named groups and which of them are larger."""
     try:
         process = subprocess.run(["tclsh"], input=SETTINGS_SCRIPT % path, stdout=subprocess.PIPE,
                                  stderr=subprocess.STDOUT, text=True, cwd=ROOT, timeout=60)
@@ -27,13 +30,15 @@ def spare_settings(path):
         raise CannotRun("tclsh is not installed")
     if process.returncode != 0:
         raise CannotRun("%s cannot be read: %s" % (path, process.stdout.strip()))
-    settings = {"cells": collections.OrderedDict(), "groups": []}
+    settings = {"cells": collections.OrderedDict(), "extra": collections.OrderedDict(), "groups": [], "larger": []}
     for line in process.stdout.splitlines():
         fields = line.split("\t")
-        if fields[0] == "cell" and len(fields) == 3 and fields[2].isdigit():
-            settings["cells"][fields[1]] = int(fields[2])
+        if fields[0] in ("cell", "extra") and len(fields) == 3 and fields[2].isdigit():
+            settings["cells" if fields[0] == "cell" else "extra"][fields[1]] = int(fields[2])
         elif fields[0] == "group" and len(fields) == 3:
             settings["groups"].append(fields[1])
+        elif fields[0] == "larger" and len(fields) == 2:
+            settings["larger"].append(fields[1])
         elif fields[0] in ("prefix", "tie") and len(fields) == 2:
             settings[fields[0]] = fields[1]
         elif fields[0] == "distance" and len(fields) == 2:
@@ -47,7 +52,19 @@ def spare_settings(path):
             raise CannotRun("%s gives no spare %s" % (path, key))
     if not settings["cells"] or not settings["groups"]:
         raise CannotRun("%s gives no spare cells or no spare groups" % path)
+    strays = [name for name in settings["larger"] if name not in settings["groups"]]
+    if strays:
+        raise CannotRun("%s gives extra cells to %s, which is no named spare group" % (path, strays[0]))
     return settings
+
+
+def group_mix(settings, group):
+    """The cells that the settings give one group, its tie cell included."""
+    mix = collections.Counter(settings["cells"])
+    if group in settings["larger"]:
+        mix.update(settings["extra"])
+    mix[settings["tie"]] += 1
+    return mix
 
 
 def natural(name):
