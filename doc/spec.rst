@@ -576,60 +576,90 @@ the sizes around it because it cannot be resized in metal. ``SDF*`` cells are ba
 the scan swap inserts them, and the spare flop is the same ``SDFHx1_ASAP7_75t_R`` as the control
 registers.
 
-Each group holds the cells below. A group is two rows high and 6.0 um of cells long, about 3 um
-wide.
+Each group holds the cells below. The groups at the ring's registers and at the snapshot
+registers are larger, with a second flop, OAI22 and AO22. Metal revision 1 added a register on
+each side of the status handshake, each with an OAI22 as its hold and reset gate, and an AO22 in
+the read path. It used the flop and OAI22 of the group at the snapshot registers and the flop,
+OAI22 and AO22 of the ring's group in both grades, which left the ring's farthest registers 49 to
+74 um from the nearest unused flop, OAI22 or AO22 (the integration notes, section Metal revision
+1). A group is two rows high and 6.0 um of cells long, about 3 um wide, and a larger group is
+8.4 um long, about 4.2 um wide.
 
-=============  =======================  =====  ======  ======================================
-Function       Cell                     Group  Block   Use in a fix
-=============  =======================  =====  ======  ======================================
-inverter       ``INVx1_ASAP7_75t_R``    2      54      polarity, multiplexer select,
-                                                       a constant 1
-NAND2          ``NAND2x1_ASAP7_75t_R``  2      54      enables and decodes
-NOR2           ``NOR2x1_ASAP7_75t_R``   2      54      a synchronous reset in front of D
-AOI21          ``AOI21x1_ASAP7_75t_R``  1      27      and-or terms
-OAI21          ``OAI21x1_ASAP7_75t_R``  1      27      or-and terms
-OAI22          ``OAI22x1_ASAP7_75t_R``  1      27      the hold and reset gate of a register
-multiplexer    ``AO22x1_ASAP7_75t_R``   1      27      2:1 select, with an inverter
-XOR2           ``XOR2x2_ASAP7_75t_R``   1      27      compares, counters
-buffer         ``BUFx4_ASAP7_75t_R``    1      27      a long wire
-flop           ``SDFHx1_ASAP7_75t_R``   1      27      a control register
-tie            ``TIELOx1_ASAP7_75t_R``  1      27      holds the group's inputs low
-all                                     14     378
-=============  =======================  =====  ======  ======================================
+=============  =======================  =====  ======  ======  ==================================
+Function       Cell                     Group  Larger  Block   Use in a fix
+=============  =======================  =====  ======  ======  ==================================
+inverter       ``INVx1_ASAP7_75t_R``    2      2       56      polarity, multiplexer select,
+                                                               a constant 1
+NAND2          ``NAND2x1_ASAP7_75t_R``  2      2       56      enables and decodes
+NOR2           ``NOR2x1_ASAP7_75t_R``   2      2       56      a synchronous reset in front of D
+AOI21          ``AOI21x1_ASAP7_75t_R``  1      1       28      and-or terms
+OAI21          ``OAI21x1_ASAP7_75t_R``  1      1       28      or-and terms
+OAI22          ``OAI22x1_ASAP7_75t_R``  1      2       30      the hold and reset gate of a
+                                                               register
+multiplexer    ``AO22x1_ASAP7_75t_R``   1      2       30      2:1 select, with an inverter
+XOR2           ``XOR2x2_ASAP7_75t_R``   1      1       28      compares, counters
+buffer         ``BUFx4_ASAP7_75t_R``    1      1       28      a long wire
+flop           ``SDFHx1_ASAP7_75t_R``   1      2       30      a control register
+tie            ``TIELOx1_ASAP7_75t_R``  1      1       28      holds the group's inputs low
+all                                     14     17      398
+=============  =======================  =====  ======  ======  ==================================
 
-The 378 cells are 1.03% of the 36,855 cells that the placement stage places without them in the
-1.06 GHz grade and 1.01% of the 37,365 of the 1.20 GHz grade, macros and taps included (runs r13
-and r14). The placement stage reports both counts, and the estimate of 50,000 placed cells is
+The block holds 28 groups, 26 of 14 cells and 2 of 17. The 398 cells are 1.08% of the 36,824
+cells that the placement stage places without them in the 1.06 GHz grade and 1.06% of the
+37,470 of the 1.20 GHz grade, macros and taps included (placement of release 2.0 at commit
+d291adf). The placement stage reports both counts, and the estimate of 50,000 placed cells is
 compared without the spares.
 
-Five groups stand beside the units named above, each at the centre of that unit's registers:
-the sequencer, the sorter, the ring and the lane controls of each list (the ``lane_phase``
-registers of its patch read, which every lane of the list reads). The other 22 are placed one at
-a time where the registers lie farthest from every group so far, each at the centre of the
-registers within 25 um of the farthest one that no group reaches yet. A group takes the free
-sites nearest its aim. Every register must lie within 25 um of a group, measured from the
-centre of the register to the centre of the group, and the greatest distance is 22.5 um in the
-1.06 GHz grade and 23.9 um in the 1.20 GHz grade (runs r13 and r14). The floorplan check holds
-the placed and the routed layout to that distance and to the counts above (``make
-check-floorplan``). Registers fill the 13.8 um channels between the patch RAMs up to the north
-edge, so most of the further groups stand in the channels and in the band south of the RAMs.
-runs/spares.txt and runs/spares_1g20.txt list the places (``make spare-list``).
+Six groups stand beside the units named above, each at the centre of the registers that its
+pattern matches:
+
+=========  ============  ==================================================================
+Group      Flop clock    Registers
+=========  ============  ==================================================================
+sequencer  ``clk``       the sequencer's
+sorter     ``clk``       the sorter's
+ring       ``ring_clk``  the ring side of the register ring: ``status_*``,
+                         ``error_sticky``, ``control_hold``, ``acknowledge``,
+                         ``ring_out_*``, the four ``ring_clk`` synchronizers and
+                         ``ring_reset_sync``
+snapshot   ``clk``       the core side of the status handshake: ``snapshot_*``,
+                         ``toggle``, ``pending``, ``reset_report``, ``reset_settle``, the
+                         ``acknowledge`` and ``hold`` synchronizers and
+                         ``handshake_reset_sync``
+lanes0     ``clk``       the ``lane_phase`` registers of list 0's patch read
+lanes1     ``clk``       the ``lane_phase`` registers of list 1's patch read
+=========  ============  ==================================================================
+
+The lane controls are the registers that every lane of a list reads. The ring and snapshot groups
+stand 7 to 10 um apart at the east edge. The other 22 are placed one at a time where the
+registers lie farthest from every group so far, each at the centre of the registers within 25 um
+of the farthest one that no group reaches yet. A group takes the free sites nearest its aim.
+Every register must lie within 25 um of a group, measured from the centre of the register to the
+centre of the group, and the greatest distance is 22.5 um in the 1.06 GHz grade and 23.5 um in
+the 1.20 GHz grade (placement of release 2.0 at commit d291adf). The floorplan check holds the
+placed and the routed layout to that distance, to the counts of each kind of group above and to
+the clocks of the ring and snapshot groups' flops (``make check-floorplan``). Registers fill the
+13.8 um channels between the patch RAMs up to the north edge, so most of the further groups
+stand in the channels and in the band south of the RAMs. runs/spares.txt and
+runs/spares_1g20.txt list the places (``make spare-list``).
 
 The groups are placed after the scan chains are stitched, because the stitcher takes every
 ``SDFH`` flop by location and must never take a spare. They are also placed after the first
 detailed placement, which moved some registers by up to 20 um, so that the groups are aimed at
 registers in their legal places. The standard cells are then legalized again around the fixed
-groups, which moved them by at most 1.4 um (runs r13 and r14).
+groups, which moved them by at most 1.3 um (placement of release 2.0 at commit d291adf).
 
 Every input of a spare is tied low through its own group's tie cell, so a fix rewires only
 near the group and no tie net crosses the block. Outputs are left open. No group has a
 ``TIEHI``, because a fix that needs a constant 1 can take it from a spare inverter. The flop's
 D, SE and SI are tied low like any other input, which also keeps it off the scan chains. Its
-clock pin is on the clock tree, on the ungated clock of the register nearest the group
-(``ring_clk`` for the ring's group, ``clk`` for every other), so the tree builder balances it with
-the registers. A fix then adds a register without touching the clock tree, and sign-off times it
-like every other register. The cost is 27 more clock pins. A fix that needs a reset gates D
-with a NOR2 or the OAI22 of the group and the reset term of the nearest registers.
+clock pin is on the clock tree, on the ungated clock of the nearest register: for a named group
+the nearest register that its pattern matches, for any other the nearest register of all. The
+ring and snapshot groups lie among registers of both clocks, and the pattern puts each on the
+clock of its own registers. The tree builder balances the flops with the registers, so a fix
+adds a register without touching the clock tree, and sign-off times it like every other
+register. The cost is 30 more clock pins. A fix that needs a reset gates D with a NOR2 or an
+OAI22 of the group and the reset term of the nearest registers.
 
 The spares and their tie nets are set dont_touch and their placement is fixed, so that design
 and timing repair, hold repair, the clock tree and the fill leave them as placed. Sign-off's
