@@ -116,8 +116,30 @@ free_repair_cells
 set_wire_rc -clock -layer $clock_wire_layer
 
 estimate_parasitics -placement
+
+# A gate whose enable comes from an input port has its clock pin near the root of the tree, well
+# ahead of the registers that launch into the port's budget, and little time is left for its
+# enable. The repair does not resize a clock gate, so a gate with little enable slack takes the
+# gate of a faster threshold, whose setup time is 16 ps (LVT) or 23 ps (SLVT) shorter at the slow
+# corner.
+set handle [open $report_dir/4_cts_clock_gates.txt w]
+set fast_gate [[ord::get_db] findMaster $clock_gate_fast_cell]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $clock_gate_cell} continue
+    set slack [get_property [sta::find_pin "[$inst getName]/ENA"] slack_max]
+    if {$slack < $clock_gate_slack_limit} {
+        $inst swapMaster $fast_gate
+        puts $handle [format "%-55s enable slack %6.1f ps, now %s" [$inst getName] $slack $clock_gate_fast_cell]
+    } else {
+        puts $handle [format "%-55s enable slack %6.1f ps" [$inst getName] $slack]
+    }
+}
+close $handle
+estimate_parasitics -placement
+
 repair_timing -setup_margin 0 -hold_margin $hold_margin
 detailed_placement
+
 check_placement -verbose
 
 save_stage 4_cts

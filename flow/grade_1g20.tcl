@@ -4,8 +4,8 @@
 
 # SLVT cells are loaded, but kept for timing repair after the clock tree (at the tree, at global
 # route and after detailed route), so that only paths that still miss take them. Synthesis maps to
-# RVT and LVT as in the 1.06 GHz grade, and the flops, clock gates and clock buffers keep their
-# threshold.
+# RVT and LVT as in the 1.06 GHz grade, and the flops and clock buffers keep their threshold, as do
+# the clock gates but those short of enable slack after the tree (below).
 set thresholds {R L SL}
 set repair_only_cells {*_ASAP7_75t_SL}
 
@@ -18,3 +18,6 @@ set clone_spread_limit 10.0
 
 # SLVT cells sit in rows that need SLVT filler, so the fill takes every flavour.
 set filler_cells [concat {*}[lmap vt $thresholds { lmap cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { string cat $cell _ASAP7_75t_ $vt } }]]
+
+# clock gates short of enable slack after the tree take the SLVT gate, as repair takes SLVT cells
+set clock_gate_fast_cell ICGx1_ASAP7_75t_SL

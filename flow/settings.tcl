@@ -139,7 +139,7 @@ set spare_extra_cells {
     AO22x1_ASAP7_75t_R 1
     SDFHx1_ASAP7_75t_R 1
 }
-set spare_cover_groups 22
+set spare_cover_groups 23
 set spare_distance 25.0
 set spare_group_rows 2
 
@@ -156,6 +156,10 @@ set macro_clock_tolerance 10
 set macro_buffer_delay 35
 set macro_distance_cost 0.5
 set clock_max_skew 30
+# clock gates with less enable slack than this after the tree take the LVT gate
+set clock_gate_cell ICGx1_ASAP7_75t_R
+set clock_gate_fast_cell ICGx1_ASAP7_75t_L
+set clock_gate_slack_limit 20.0
 set clock_max_slew 55
 set clock_pin_slew_limit 60
 set clock_wire_layer M5
