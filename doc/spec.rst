@@ -417,6 +417,15 @@ The 256-bit patch entries of the skid registers therefore clock only on a transf
 ``res_ready`` reaches the result head register only through the enable of its gate, which
 keeps the load of that input low.
 
+The gates are synthesized as ``ICGx1_ASAP7_75t_R``. A gate sits near the root of its tree, about
+160 ps ahead of the registers, so a gate whose enable comes from an input port has little of the
+port's budget left. After the tree, the layout's clock-tree stage gives every gate whose enable
+slack is under 20 ps the LVT gate (SLVT in the 1.20 GHz grade), whose setup time at SS is 16 ps
+(23 ps) shorter: the template skid's second entry gate in the 1.06 GHz grade, and both template
+skid entry gates and the result head gate in the 1.20 GHz grade (runs r27 and r28). Release 2.0's
+first layout of the 1.20 GHz grade, without this, missed setup by 9.2 ps from ``tpl_valid`` to
+the template skid's gate.
+
 Scan chains
 ~~~~~~~~~~~
 
@@ -595,26 +604,26 @@ OAI22 and AO22 of the ring's group in both grades, which left the ring's farthes
 =============  =======================  =====  ======  ======  ==================================
 Function       Cell                     Group  Larger  Block   Use in a fix
 =============  =======================  =====  ======  ======  ==================================
-inverter       ``INVx1_ASAP7_75t_R``    2      2       56      polarity, multiplexer select,
+inverter       ``INVx1_ASAP7_75t_R``    2      2       58      polarity, multiplexer select,
                                                                a constant 1
-NAND2          ``NAND2x1_ASAP7_75t_R``  2      2       56      enables and decodes
-NOR2           ``NOR2x1_ASAP7_75t_R``   2      2       56      a synchronous reset in front of D
-AOI21          ``AOI21x1_ASAP7_75t_R``  1      1       28      and-or terms
-OAI21          ``OAI21x1_ASAP7_75t_R``  1      1       28      or-and terms
-OAI22          ``OAI22x1_ASAP7_75t_R``  1      2       30      the hold and reset gate of a
+NAND2          ``NAND2x1_ASAP7_75t_R``  2      2       58      enables and decodes
+NOR2           ``NOR2x1_ASAP7_75t_R``   2      2       58      a synchronous reset in front of D
+AOI21          ``AOI21x1_ASAP7_75t_R``  1      1       29      and-or terms
+OAI21          ``OAI21x1_ASAP7_75t_R``  1      1       29      or-and terms
+OAI22          ``OAI22x1_ASAP7_75t_R``  1      2       31      the hold and reset gate of a
                                                                register
-multiplexer    ``AO22x1_ASAP7_75t_R``   1      2       30      2:1 select, with an inverter
-XOR2           ``XOR2x2_ASAP7_75t_R``   1      1       28      compares, counters
-buffer         ``BUFx4_ASAP7_75t_R``    1      1       28      a long wire
-flop           ``SDFHx1_ASAP7_75t_R``   1      2       30      a control register
-tie            ``TIELOx1_ASAP7_75t_R``  1      1       28      holds the group's inputs low
-all                                     14     17      398
+multiplexer    ``AO22x1_ASAP7_75t_R``   1      2       31      2:1 select, with an inverter
+XOR2           ``XOR2x2_ASAP7_75t_R``   1      1       29      compares, counters
+buffer         ``BUFx4_ASAP7_75t_R``    1      1       29      a long wire
+flop           ``SDFHx1_ASAP7_75t_R``   1      2       31      a control register
+tie            ``TIELOx1_ASAP7_75t_R``  1      1       29      holds the group's inputs low
+all                                     14     17      412
 =============  =======================  =====  ======  ======  ==================================
 
-The block holds 28 groups, 26 of 14 cells and 2 of 17. The 398 cells are 1.08% of the 36,824
-cells that the placement stage places without them in the 1.06 GHz grade and 1.06% of the
-37,470 of the 1.20 GHz grade, macros and taps included (placement of release 2.0 at commit
-d291adf). The placement stage reports both counts, and the estimate of 50,000 placed cells is
+The block holds 29 groups, 27 of 14 cells and 2 of 17. The 412 cells are 1.11% of the 37,011
+cells that the placement stage places without them in the 1.06 GHz grade and 1.10% of the
+37,553 of the 1.20 GHz grade, macros and taps included (layouts of release 2.0 at commit
+58b0e98, runs r27 and r28). The placement stage reports both counts, and the estimate of 50,000 placed cells is
 compared without the spares.
 
 Six groups stand beside the units named above, each at the centre of the registers that its
@@ -638,12 +647,13 @@ lanes1     ``clk``       the ``lane_phase`` registers of list 1's patch read
 =========  ============  ==================================================================
 
 The lane controls are the registers that every lane of a list reads. The ring and snapshot groups
-stand 7 to 10 um apart at the east edge. The other 22 are placed one at a time where the
+stand 7 to 10 um apart at the east edge. The other 23 are placed one at a time where the
 registers lie farthest from every group so far, each at the centre of the registers within 25 um
 of the farthest one that no group reaches yet. A group takes the free sites nearest its aim.
 Every register must lie within 25 um of a group, measured from the centre of the register to the
-centre of the group, and the greatest distance is 22.5 um in the 1.06 GHz grade and 23.5 um in
-the 1.20 GHz grade (placement of release 2.0 at commit d291adf). The floorplan check holds the
+centre of the group, and the greatest distance is 22.6 um in the 1.06 GHz grade and 24.0 um in
+the 1.20 GHz grade (runs r27 and r28). Release 1.2 placed 22 such groups; with the 2.0 RTL two
+registers of the 1.20 GHz grade then lay 25.1 um from the nearest group, so one more was added. The floorplan check holds the
 placed and the routed layout to that distance, to the counts of each kind of group above and to
 the clocks of the ring and snapshot groups' flops (``make check-floorplan``). Registers fill the
 13.8 um channels between the patch RAMs up to the north edge, so most of the further groups
