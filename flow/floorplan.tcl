@@ -205,8 +205,21 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     place_pin -pin_name "scan_out\[$chain\]" -layer $pin_layer_horizontal -location [list $die_right [expr {$y + 0.5}]] \
         -force_to_die_boundary
 }
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-    -write_pin_placement $report_dir/1_floorplan_pins.txt
+if {$pin_places eq ""} {
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+        -write_pin_placement $report_dir/1_floorplan_pins.txt
+} else {
+    # a release's pins, kept so that a top can take this layout in the same slot
+    source $pin_places
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        set bpins [$bterm getBPins]
+        if {![llength $bpins] || [[lindex $bpins 0] getPlacementStatus] eq "NONE"} {
+            error "$pin_places gives no place for the port [$bterm getName]"
+        }
+    }
+    file copy -force $pin_places $report_dir/1_floorplan_pins.txt
+}
 
 # power grid
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

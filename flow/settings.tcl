@@ -45,6 +45,8 @@ set template_ram_pattern {template_half\D*(\d)}
 set pin_layer_vertical M5
 set pin_layer_horizontal M4
 set centre_pin_share 0.40
+# pins of an earlier release, or empty for pins placed in the regions above
+set pin_places flow/pins_release_1_2.tcl
 set patch_pin_overhang 4.0
 
 # power grid
