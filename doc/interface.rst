@@ -207,8 +207,10 @@ are in ring cycles of 10 ns, with the core clock at either grade's period:
   simulation. A synchronizer whose input changes close to its clock edge can take three, which
   adds one ring cycle to the first bound and two to the second. Reads are counted at the ring
   cycle in which this node serves them.
-- A reset that starts before the renewed snapshot of an earlier one is loaded is reported with
-  it: bit 1 stays 1 until the renewed snapshot that follows the later reset.
+- A reset that starts before the renewed snapshot of an earlier one is taken is reported with
+  it: bit 1 stays 1 until the renewed snapshot that follows the later reset. A reset that starts
+  after that snapshot was taken is reported on its own, so bit 1 can read 0 for one to three ring
+  cycles between the two reports, with the fields of the earlier reset's renewed snapshot.
 - An error that the core raised before the reset is still in ``ERROR``.
 
 After a ring reset, bit 1 reads 1 until the first snapshot arrives, and ``STATUS``, ``BLOCKS``

@@ -349,9 +349,16 @@ above is reported, at any phase of ``ring_clk`` and of the handshake:
   ``ring.snapshot_reset`` (taken in the reset) and ``ring.snapshot_held``. Like the other
   snapshot fields they change only when the core takes a snapshot and are read by the ring only
   in the cycle in which it loads one, on the synchronized toggle: a qualified crossing.
-- The ring register ``ring.status_renewing`` is set while the synchronized report level is high
-  and cleared when the ring loads the renewed snapshot; the load wins when both fall in one
-  cycle, since the level seen then is the one that the renewed snapshot ended. ``STATUS`` bit 1
+- The ring register ``ring.status_renewing`` is set while the synchronized report level or bit 0
+  is high, and cleared when the ring loads the renewed snapshot. The load wins when both fall in
+  one cycle, since the level seen then is the one that the renewed snapshot ended. Bit 0 sets it
+  too because the report level rises a core cycle after the reset and passes its synchronizer
+  later than the reset's own, so a short reset could otherwise show in bit 0 and then read 00
+  for a ring cycle before the report arrives. Bit 0 has fallen long before the renewed snapshot
+  is loaded, 31 core cycles and a synchronizer's delay after the reset ends.
+- A handshake reset keeps a report that is already raised, so that a renewed snapshot follows
+  it. Cleared there instead, a report still in its synchronizer could set ``status_renewing``
+  after the ring's reset with no renewed snapshot to clear it. ``STATUS`` bit 1
   reads ``core_reset_seen || status_reset || status_renewing``, and bit 3 reads HELD only while
   bit 1 reads 0.
 

@@ -92,7 +92,8 @@ module maracas_ring (
     if (handshake_reset) begin
       toggle <= 1'b0;
       pending <= 7'd0;
-      reset_report <= reset;
+      // a report raised before the handshake reset is kept, so that a renewed snapshot ends it
+      reset_report <= reset || reset_report;
       snapshot_reset <= 1'b1;
       snapshot_renewed <= 1'b0;
       snapshot_busy <= 1'b0;
@@ -214,10 +215,11 @@ module maracas_ring (
         status_blocks <= snapshot_blocks;
         status_cycles <= snapshot_cycles;
       end
-      // the renewed snapshot ends the report; a report seen at the same edge is the earlier one
+      // The renewed snapshot ends the report, and wins over a report seen at the same edge, which is
+      // the one that it ended. Bit 0 sets it too, since the report reaches the ring a cycle later.
       if (load && snapshot_renewed)
         status_renewing <= 1'b0;
-      else if (reset_report_seen)
+      else if (reset_report_seen || core_reset_seen)
         status_renewing <= 1'b1;
       if (serve && ring_in_write && ring_in_addr == ADDRESS_CONTROL)
         control_hold <= ring_in_data[0];
