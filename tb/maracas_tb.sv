@@ -24,7 +24,7 @@ module maracas_tb;
   localparam logic [3:0] ADDRESS_ERROR = 4'h3;
   localparam logic [3:0] ADDRESS_BLOCKS = 4'h4;
   localparam logic [3:0] ADDRESS_CYCLES = 4'h5;
-  localparam logic [31:0] ID_VALUE = 32'h4D41_0101;
+  localparam logic [31:0] ID_VALUE = 32'h4D41_0200;
 
   // beats later than this many ring cycles after a ring reset must be served
   localparam int RING_RESET_SETTLE = 4;
