@@ -33,8 +33,12 @@ module maracas_tb;
   localparam int LATENCY_BOUND = 20;
   // STATUS bit 3 follows a HOLD write or a block's result within this many ring cycles
   localparam int HELD_BOUND = 8;
-  // a core reset shows in STATUS and BLOCKS only if rst_n stays low this many ring cycles
+  // the held run's core resets: rst_n low this many ring cycles, as releases up to 1.3 needed
   localparam int CORE_RESET_SHOWN = 4;
+  // STATUS bit 1 reads 1 from this many ring cycles after rst_n falls, and the renewed snapshot
+  // reads from this many after it rises
+  localparam int STALE_BOUND = 5;
+  localparam int RENEWED_BOUND = 8;
   localparam real RING_PERIOD = 10.0;
   localparam int STATUS_LOG_DEPTH = 1024;
   localparam int BLOCK_CYCLES_BOUND = 256;
@@ -254,6 +258,8 @@ module maracas_tb;
   realtime ring_served_time;
   realtime ring_result_time;
   realtime ring_reset_time;
+  realtime ring_release_time;
+  bit     ring_reset_window;
   bit     ring_status_reads;
 
   // every STATUS read served, with the time of the ring edge that served it
@@ -266,6 +272,16 @@ module maracas_tb;
   realtime blocks_log_time [STATUS_LOG_DEPTH];
   int     blocks_log_count;
   bit     blocks_polling;
+
+  // worst cases of the short-reset run, in ring cycles
+  real    worst_quiet;
+  real    worst_stale_onset;
+  real    worst_last_stale;
+  real    worst_renewed;
+  real    least_stale_span;
+  real    worst_ring_loaded;
+  int     resets_measured;
+  int     ring_resets_measured;
 
   // pseudo-random numbers, identical in every simulator
   function automatic int next_random(int index);
@@ -915,11 +931,17 @@ module maracas_tb;
 
   task automatic poll_blocks();
     logic [31:0] value;
+    bit served;
     while (blocks_polling) begin
-      ring_read(ADDRESS_BLOCKS, value);
-      blocks_log_value[blocks_log_count % STATUS_LOG_DEPTH] = value;
-      blocks_log_time[blocks_log_count % STATUS_LOG_DEPTH] = ring_result_time;
-      blocks_log_count++;
+      // a ring reset drops the reads that it meets
+      ring_access(1'b0, ADDRESS_BLOCKS, 32'h0, value, served);
+      if (!served && !ring_reset_window)
+        fail($sformatf("ring read of %h not served", ADDRESS_BLOCKS));
+      if (served) begin
+        blocks_log_value[blocks_log_count % STATUS_LOG_DEPTH] = value;
+        blocks_log_time[blocks_log_count % STATUS_LOG_DEPTH] = ring_result_time;
+        blocks_log_count++;
+      end
       // every other poll waits a cycle more, so the reads do not keep one phase of the
       // three-cycle handshake
       if (blocks_log_count % 2 == 0)
@@ -941,7 +963,7 @@ module maracas_tb;
     int late;
     int checked;
     logic [31:0] example;
-    settled = core_release_time + 4 * period_ns + HELD_BOUND * RING_PERIOD;
+    settled = core_release_time + RENEWED_BOUND * RING_PERIOD;
     shown = -1.0;
     fresh = -1.0;
     renewed = -1.0;
@@ -1019,15 +1041,274 @@ module maracas_tb;
       fail($sformatf("%s: BLOCKS read %0d from before the reset at %0.1f ring cycles after rst_n fell, after reading 0 at %0.1f",
                      what, earlier_count, (stale - core_fall_time) / RING_PERIOD, (renewed - core_fall_time) / RING_PERIOD));
     if (checked == 0)
-      fail($sformatf("%s: no STATUS read came %0d ring cycles after the core reset", what, HELD_BOUND));
+      fail($sformatf("%s: no STATUS read came %0d ring cycles after the core reset", what, RENEWED_BOUND));
     else if (late > 0)
       fail($sformatf("%s: %0d reads from %0d ring cycles after the core reset on were not those of a fresh snapshot with HOLD set", what,
-                     late, HELD_BOUND));
+                     late, RENEWED_BOUND));
     if (shown >= 0.0 && fresh >= 0.0)
       $display("%s: bits 1:0 read nonzero from %0.1f and 00 again from %0.1f, BLOCKS 0 from %0.1f ring cycles after rst_n fell (released at %0.1f), %0d STATUS and %0d BLOCKS reads",
                what, (shown - core_fall_time) / RING_PERIOD, (fresh - core_fall_time) / RING_PERIOD,
                (renewed - core_fall_time) / RING_PERIOD, (core_release_time - core_fall_time) / RING_PERIOD,
                status_log_count - status_first, blocks_log_count - blocks_first);
+  endtask
+
+  // The rules of base-layer revision 2 for one core reset, or two that are reported as one:
+  // STATUS bit 1 in every read from STALE_BOUND ring cycles after fall until the renewed snapshot,
+  // the count from before the reset in BLOCKS until then, bit 1 and that count in no read after the
+  // first renewed one, and only renewed values from RENEWED_BOUND ring cycles after rise or from
+  // settled_from, whichever is later. Reads served in a ring reset's first ring cycles, from
+  // blind_start to blind_end, may hold any value and are skipped; with a ring reset, BLOCKS reads 0
+  // before the renewed snapshot too, so only STATUS marks that snapshot.
+  task automatic check_reset_bounds(input int status_first, input int blocks_first, input int earlier_count,
+                                    input realtime fall, input realtime rise, input realtime settled_from,
+                                    input realtime blind_start, input realtime blind_end,
+                                    input logic renewed_held, input string what);
+    realtime onset;
+    realtime settled;
+    realtime first_stale;
+    realtime last_stale;
+    realtime renewed;
+    realtime quiet;
+    realtime gap;
+    logic [31:0] gap_value;
+    logic [31:0] last_stale_value;
+    logic [31:0] late_value;
+    bit ring_too;
+    int late;
+    int checked;
+    real onset_cycles;
+    real renewed_cycles;
+    real span_cycles;
+    ring_too = blind_end > blind_start;
+    onset = fall + STALE_BOUND * RING_PERIOD;
+    settled = rise + RENEWED_BOUND * RING_PERIOD;
+    if (settled_from > settled)
+      settled = settled_from;
+    first_stale = -1.0;
+    last_stale = -1.0;
+    renewed = -1.0;
+    quiet = fall;
+    gap = -1.0;
+    gap_value = '0;
+    last_stale_value = '0;
+    late_value = '0;
+    late = 0;
+    checked = 0;
+    if (status_log_count - status_first > STATUS_LOG_DEPTH || blocks_log_count - blocks_first > STATUS_LOG_DEPTH)
+      abort({what, ": more reads than the logs hold"});
+
+    // renewed snapshot: the first read after bit 1 showed the reset with bits 1:0 at 00, or BLOCKS at 0
+    for (int i = status_first; i < status_log_count; i++) begin
+      logic [31:0] value;
+      realtime served;
+      value = status_log_value[i % STATUS_LOG_DEPTH];
+      served = status_log_time[i % STATUS_LOG_DEPTH];
+      if (served < fall || (served > blind_start && served <= blind_end))
+        continue;
+      if (first_stale < 0.0 && value[1] === 1'b1)
+        first_stale = served;
+      else if (first_stale >= 0.0 && renewed < 0.0 && value[1:0] === 2'b00 && (!ring_too || served >= onset))
+        renewed = served;
+      if (first_stale < 0.0 && value[1] === 1'b0)
+        quiet = served;
+    end
+    if (!ring_too)
+      for (int i = blocks_first; i < blocks_log_count; i++)
+        if (blocks_log_time[i % STATUS_LOG_DEPTH] >= fall && blocks_log_value[i % STATUS_LOG_DEPTH] === 32'h0
+            && (renewed < 0.0 || blocks_log_time[i % STATUS_LOG_DEPTH] < renewed)) begin
+          renewed = blocks_log_time[i % STATUS_LOG_DEPTH];
+          break;
+        end
+
+    for (int i = status_first; i < status_log_count; i++) begin
+      logic [31:0] value;
+      realtime served;
+      value = status_log_value[i % STATUS_LOG_DEPTH];
+      served = status_log_time[i % STATUS_LOG_DEPTH];
+      if (served < fall || (served > blind_start && served <= blind_end))
+        continue;
+      if (served >= onset && (renewed < 0.0 || served < renewed) && value[1] !== 1'b1 && gap < 0.0) begin
+        gap = served;
+        gap_value = value;
+      end
+      if (value[1] !== 1'b0 && served > last_stale) begin
+        last_stale = served;
+        last_stale_value = value;
+      end
+      if (renewed >= 0.0 && served >= renewed && value[1:0] === 2'b00 && value[3] !== renewed_held) begin
+        if (late == 0)
+          late_value = value;
+        late++;
+      end
+      if (served >= settled) begin
+        checked++;
+        if (value[1:0] !== 2'b00 || value[3] !== renewed_held) begin
+          if (late == 0)
+            late_value = value;
+          late++;
+        end
+      end
+    end
+    for (int i = blocks_first; i < blocks_log_count; i++) begin
+      logic [31:0] value;
+      realtime served;
+      value = blocks_log_value[i % STATUS_LOG_DEPTH];
+      served = blocks_log_time[i % STATUS_LOG_DEPTH];
+      if (served < fall || (served > blind_start && served <= blind_end))
+        continue;
+      if (value !== 32'h0 && first_stale >= 0.0 && served > first_stale && served > last_stale) begin
+        last_stale = served;
+        last_stale_value = value;
+      end
+      if (served >= settled) begin
+        checked++;
+        if (value !== 32'h0) begin
+          if (late == 0)
+            late_value = value;
+          late++;
+        end
+      end
+    end
+
+    if (first_stale < 0.0) begin
+      fail($sformatf("%s: bit 1 read 1 in no STATUS read after rst_n fell", what));
+      return;
+    end
+    if (renewed < 0.0) begin
+      fail($sformatf("%s: no read showed the renewed snapshot", what));
+      return;
+    end
+    if (gap >= 0.0)
+      fail($sformatf("%s: STATUS read %h at %0.1f ring cycles after rst_n fell, before the renewed snapshot: bit 1 not set %0d ring cycles after the fall",
+                     what, gap_value, (gap - fall) / RING_PERIOD, STALE_BOUND));
+    if (last_stale > renewed)
+      fail($sformatf("%s: read %h at %0.1f ring cycles after rst_n fell shows the reset or the count from before it, after the renewed snapshot read at %0.1f",
+                     what, last_stale_value, (last_stale - fall) / RING_PERIOD, (renewed - fall) / RING_PERIOD));
+    if (checked == 0)
+      fail($sformatf("%s: no read came %0d ring cycles after rst_n rose", what, RENEWED_BOUND));
+    else if (late > 0)
+      fail($sformatf("%s: %0d reads after the renewed snapshot, or %0d ring cycles after rst_n rose, read other values, the first %h",
+                     what, late, RENEWED_BOUND, late_value));
+
+    onset_cycles = (first_stale - fall) / RING_PERIOD;
+    renewed_cycles = (renewed - rise) / RING_PERIOD;
+    span_cycles = (renewed - first_stale) / RING_PERIOD;
+    if (!ring_too) begin
+      if ((quiet - fall) / RING_PERIOD > worst_quiet)
+        worst_quiet = (quiet - fall) / RING_PERIOD;
+      if (onset_cycles > worst_stale_onset)
+        worst_stale_onset = onset_cycles;
+      if ((last_stale - rise) / RING_PERIOD > worst_last_stale)
+        worst_last_stale = (last_stale - rise) / RING_PERIOD;
+      if (renewed_cycles > worst_renewed)
+        worst_renewed = renewed_cycles;
+      if (span_cycles < least_stale_span)
+        least_stale_span = span_cycles;
+      resets_measured++;
+    end
+    $display("%s: bit 1 read 0 until %0.1f and 1 from %0.1f ring cycles after rst_n fell (bound %0d); the reset last read at %0.1f and the renewed snapshot first at %0.1f ring cycles after rst_n rose (bound %0d)",
+             what, (quiet - fall) / RING_PERIOD, onset_cycles, STALE_BOUND, (last_stale - rise) / RING_PERIOD,
+             renewed_cycles, RENEWED_BOUND);
+  endtask
+
+  // After a ring reset alone, read from RING_RESET_SETTLE ring cycles after ring_rst_n falls: bit 1
+  // and nothing but bit 0 beside it until the first snapshot, BLOCKS 0, then bits 1:0 at 00 for good,
+  // bit 3 at 0 and BLOCKS at the core's count, between lowest and highest. The first snapshot must
+  // read from RING_RESET_SETTLE + HELD_BOUND ring cycles after ring_rst_n rises.
+  task automatic check_ring_reset_rules(input int status_first, input int blocks_first, input int lowest,
+                                        input int highest, input string what);
+    realtime blind_end;
+    realtime settled;
+    realtime last_stale;
+    realtime loaded;
+    int wrong;
+    int late;
+    int checked;
+    logic [31:0] example;
+    realtime example_time;
+    real loaded_cycles;
+    blind_end = ring_reset_time + RING_RESET_SETTLE * RING_PERIOD;
+    settled = ring_release_time + (RING_RESET_SETTLE + HELD_BOUND) * RING_PERIOD;
+    last_stale = -1.0;
+    loaded = -1.0;
+    wrong = 0;
+    late = 0;
+    checked = 0;
+    example = '0;
+    example_time = 0.0;
+    if (status_log_count - status_first > STATUS_LOG_DEPTH || blocks_log_count - blocks_first > STATUS_LOG_DEPTH)
+      abort({what, ": more reads than the logs hold"});
+
+    for (int i = status_first; i < status_log_count; i++) begin
+      logic [31:0] value;
+      realtime served;
+      value = status_log_value[i % STATUS_LOG_DEPTH];
+      served = status_log_time[i % STATUS_LOG_DEPTH];
+      if (served <= blind_end)
+        continue;
+      if (loaded < 0.0 && value[1] === 1'b0)
+        loaded = served;
+      if (value[1] !== 1'b0)
+        last_stale = served;
+      if ((loaded < 0.0 && (value & 32'h0003_1F0C) !== 32'h0) || (loaded >= 0.0 && (value & 32'hB) !== 32'h0)) begin
+        if (wrong == 0) begin
+          example = value;
+          example_time = served;
+        end
+        wrong++;
+      end
+      if (served >= settled) begin
+        checked++;
+        if (value[1:0] !== 2'b00)
+          late++;
+      end
+    end
+    for (int i = blocks_first; i < blocks_log_count; i++) begin
+      logic [31:0] value;
+      realtime served;
+      value = blocks_log_value[i % STATUS_LOG_DEPTH];
+      served = blocks_log_time[i % STATUS_LOG_DEPTH];
+      if (served <= blind_end)
+        continue;
+      if ((served < last_stale && value !== 32'h0)
+          || (loaded >= 0.0 && served > loaded && (value < 32'(lowest) || value > 32'(highest)))
+          || (served >= last_stale && (loaded < 0.0 || served <= loaded) && value !== 32'h0
+              && (value < 32'(lowest) || value > 32'(highest)))) begin
+        if (wrong == 0) begin
+          example = value;
+          example_time = served;
+        end
+        wrong++;
+      end
+      if (served >= settled) begin
+        checked++;
+        if (value < 32'(lowest) || value > 32'(highest))
+          late++;
+      end
+    end
+
+    if (loaded < 0.0) begin
+      fail($sformatf("%s: no STATUS read showed a snapshot after the ring reset", what));
+      return;
+    end
+    if (last_stale > loaded)
+      fail($sformatf("%s: bit 1 read 1 again at %0.1f ring cycles after ring_rst_n rose, after the first snapshot at %0.1f",
+                     what, (last_stale - ring_release_time) / RING_PERIOD, (loaded - ring_release_time) / RING_PERIOD));
+    if (wrong > 0)
+      fail($sformatf("%s: %0d reads after the ring reset read other values than the reset's or the first snapshot's, the first %h at %0.1f ring cycles after ring_rst_n rose",
+                     what, wrong, example, (example_time - ring_release_time) / RING_PERIOD));
+    if (checked == 0)
+      fail($sformatf("%s: no read came %0d ring cycles after ring_rst_n rose", what, RING_RESET_SETTLE + HELD_BOUND));
+    else if (late > 0)
+      fail($sformatf("%s: %0d reads from %0d ring cycles after ring_rst_n rose did not show a snapshot", what, late,
+                     RING_RESET_SETTLE + HELD_BOUND));
+    loaded_cycles = (loaded - ring_release_time) / RING_PERIOD;
+    if (loaded_cycles > worst_ring_loaded)
+      worst_ring_loaded = loaded_cycles;
+    ring_resets_measured++;
+    $display("%s: first snapshot read at %0.1f ring cycles after ring_rst_n rose (bound %0d), bit 1 last read at %0.1f",
+             what, loaded_cycles, RING_RESET_SETTLE + HELD_BOUND,
+             last_stale < 0.0 ? -1.0 : (last_stale - ring_release_time) / RING_PERIOD);
   endtask
 
   // source control
@@ -1687,8 +1968,9 @@ module maracas_tb;
   endtask
 
   // core resets of length clk cycles at four phases of the status handshake, one ring cycle
-  // apart, each after one block and with HOLD set and bit 3 read as 1
-  task automatic held_reset_phases(input int length, input string what);
+  // apart, each after one block and with HOLD set and bit 3 read as 1; the reset follows the
+  // first core edge after offset ns into the ring cycle
+  task automatic held_reset_phases(input int length, input real offset, input string what);
     for (int phase = 0; phase < 4; phase++) begin
       string name;
       int earlier_count;
@@ -1696,7 +1978,7 @@ module maracas_tb;
       int blocks_first;
       realtime anchor;
       realtime start;
-      name = $sformatf("%s: core reset of %0d cycles at phase %0d", what, length, phase);
+      name = $sformatf("%s: core reset of %0d cycles at phase %0d, %0.1f ns", what, length, phase, offset);
       ring_write(ADDRESS_CONTROL, 32'h0);
       set_limits(results_received + 1);
       wait_results(results_received + 1, 4000, name);
@@ -1707,7 +1989,7 @@ module maracas_tb;
       status_first = status_log_count;
       ring_write(ADDRESS_CONTROL, 32'h1);
       held_anchor(status_first, name, anchor);
-      start = anchor - RING_PERIOD + (6 + phase) * RING_PERIOD + 1.0;
+      start = anchor - RING_PERIOD + (6 + phase) * RING_PERIOD + offset;
       blocks_first = blocks_log_count;
       blocks_polling = 1;
       fork
@@ -1724,6 +2006,8 @@ module maracas_tb;
       $display("%s: rst_n fell %0.2f ring cycles after a snapshot load", name,
                (core_fall_time - anchor + RING_PERIOD) / RING_PERIOD);
       check_reset_shown(status_first, blocks_first, earlier_count, name);
+      check_reset_bounds(status_first, blocks_first, earlier_count, core_fall_time, core_release_time, 0.0, 0.0, 0.0,
+                         1'b1, name);
       ring_expect(ADDRESS_CONTROL, 32'h1, 32'h1, {name, ": CONTROL after the core reset"});
     end
     ring_write(ADDRESS_CONTROL, 32'h0);
@@ -1829,7 +2113,7 @@ module maracas_tb;
     held_results_queued(5, "held: HOLD set with two results queued");
 
     // core resets of the shortest length that STATUS must show, rounded up to whole cycles
-    held_reset_phases(int'($ceil(CORE_RESET_SHOWN * RING_PERIOD / period_ns)), "held");
+    held_reset_phases(int'($ceil(CORE_RESET_SHOWN * RING_PERIOD / period_ns)), 1.0, "held");
     ring_status_reads = 0;
 
     set_limits(sequence_length);
@@ -1837,19 +2121,227 @@ module maracas_tb;
     idle_checks("held");
   endtask
 
-  // core resets shorter than STATUS must show, kept out of the run list because the
-  // specification keeps them as a known fault of metal revision 1
-  task automatic run_held_short_reset();
+  // ring_rst_n low from start for exactly length ring_clk edges; start must lie clear of an edge
+  task automatic pulse_ring_reset(input int length, input realtime start);
+    if (start > $realtime)
+      #(start - $realtime);
+    ring_reset_window = 1;
+    ring_rst_n = 1'b0;
+    ring_reset_time = $realtime;
+    ring_cycles(length);
+    #1.7 ring_rst_n = 1'b1;
+    ring_release_time = $realtime;
+    ring_cycles(RING_RESET_SETTLE + 2);
+    ring_reset_window = 0;
+  endtask
+
+  // one block delivered, then HOLD set and bit 3 read as 1 with the core idle; anchor is the
+  // serving edge of that read, one ring cycle after the snapshot load
+  task automatic settle_held(input string what, output int earlier_count, output realtime anchor);
+    int first;
+    ring_write(ADDRESS_CONTROL, 32'h0);
+    set_limits(results_received + 1);
+    wait_results(results_received + 1, 4000, what);
+    wait_snapshot(what);
+    earlier_count = blocks_since_core_reset;
+    first = status_log_count;
+    ring_write(ADDRESS_CONTROL, 32'h1);
+    held_anchor(first, what, anchor);
+  endtask
+
+  // two core resets of length cycles, the second falling gap core cycles after the first rises,
+  // so STATUS reports them as one
+  task automatic back_to_back_resets(input int length, input int gap, input string what);
+    string name;
+    int earlier_count;
+    int status_first;
+    int blocks_first;
+    realtime anchor;
+    realtime first_fall;
+    realtime first_release;
+    name = $sformatf("%s: core resets of %0d cycles, %0d cycles apart", what, length, gap);
+    settle_held(name, earlier_count, anchor);
+    blocks_first = blocks_log_count;
+    blocks_polling = 1;
+    fork
+      poll_blocks();
+      begin
+        #(anchor + 5 * RING_PERIOD + 2.0 - $realtime);
+        status_first = status_log_count;
+        pulse_core_reset(length);
+        first_fall = core_fall_time;
+        first_release = core_release_time;
+        core_cycles(gap - 1);
+        pulse_core_reset(length);
+        #(4 * period_ns + (RENEWED_BOUND + 4) * RING_PERIOD);
+        blocks_polling = 0;
+      end
+    join
+    $display("%s: second fall %0.2f ring cycles after the first release", name,
+             (core_fall_time - first_release) / RING_PERIOD);
+    core_fall_time = first_fall;
+    check_reset_shown(status_first, blocks_first, earlier_count, name);
+    check_reset_bounds(status_first, blocks_first, earlier_count, first_fall, core_release_time, 0.0, 0.0, 0.0,
+                       1'b1, name);
+    ring_expect(ADDRESS_CONTROL, 32'h1, 32'h1, {name, ": CONTROL after the core resets"});
+  endtask
+
+  // ring resets of length ring cycles at four phases of the status handshake, offset ns into the
+  // ring cycle, each with HOLD set and bit 3 read as 1
+  task automatic ring_reset_phases(input int length, input real offset, input string what);
+    for (int phase = 0; phase < 4; phase++) begin
+      string name;
+      int earlier_count;
+      int status_first;
+      int blocks_first;
+      realtime anchor;
+      name = $sformatf("%s: ring reset of %0d cycles at phase %0d, %0.1f ns", what, length, phase, offset);
+      settle_held(name, earlier_count, anchor);
+      blocks_first = blocks_log_count;
+      blocks_polling = 1;
+      fork
+        poll_blocks();
+        begin
+          #(anchor - RING_PERIOD + (6 + phase) * RING_PERIOD + offset - $realtime);
+          status_first = status_log_count;
+          pulse_ring_reset(length, $realtime);
+          #((HELD_BOUND + 4) * RING_PERIOD);
+          blocks_polling = 0;
+        end
+      join
+      $display("%s: ring_rst_n fell %0.2f ring cycles after a snapshot load", name,
+               (ring_reset_time - anchor + RING_PERIOD) / RING_PERIOD);
+      check_held(status_first, 1'b1, ring_reset_time, 1'b0, ring_reset_time, RING_RESET_SETTLE, name);
+      check_ring_reset_rules(status_first, blocks_first, earlier_count, earlier_count, name);
+      ring_expect(ADDRESS_CONTROL, 32'h1, 32'h0, {name, ": CONTROL after the ring reset"});
+    end
+  endtask
+
+  // a ring reset of length ring cycles, delay ring cycles after a block was seen busy, with HOLD
+  // clear; the core finishes the block, and BLOCKS counts its result once a snapshot is loaded
+  task automatic ring_reset_in_flight(input int length, input int delay, input string what);
+    string name;
+    int earlier_count;
+    int status_first;
+    int blocks_first;
+    int target;
+    name = $sformatf("%s: ring reset of %0d cycles, %0d ring cycles into a block", what, length, delay);
+    ring_write(ADDRESS_CONTROL, 32'h0);
+    wait_snapshot(name);
+    earlier_count = blocks_since_core_reset;
+    target = results_received + 1;
+    set_limits(target);
+    wait_status(32'h4, 32'h4, 400, name);
+    blocks_first = blocks_log_count;
+    blocks_polling = 1;
+    fork
+      poll_blocks();
+      begin
+        ring_cycles(delay);
+        #1.7;
+        status_first = status_log_count;
+        pulse_ring_reset(length, $realtime);
+        wait_results(target, 4000, name);
+        #((RING_RESET_SETTLE + HELD_BOUND + 4) * RING_PERIOD);
+        blocks_polling = 0;
+      end
+    join
+    if (result_written_time[results_received - 1] < ring_release_time)
+      $display("%s: result written %0.1f ring cycles before ring_rst_n rose", name,
+               (ring_release_time - result_written_time[results_received - 1]) / RING_PERIOD);
+    else
+      $display("%s: result written %0.1f ring cycles after ring_rst_n rose", name,
+               (result_written_time[results_received - 1] - ring_release_time) / RING_PERIOD);
+    check_ring_reset_rules(status_first, blocks_first, earlier_count, earlier_count + 1, name);
+    wait_snapshot(name);
+    ring_expect(ADDRESS_CONTROL, 32'h1, 32'h0, {name, ": CONTROL after the ring reset"});
+  endtask
+
+  // a core reset of core_length cycles falling offset ns after ring_rst_n falls, before it when
+  // negative, with ring_rst_n low for ring_length ring cycles, HOLD set and the core idle; each
+  // domain restarts as if reset alone, so HOLD and bit 3 end cleared and BLOCKS at 0
+  task automatic overlapping_resets(input int core_length, input int ring_length, input real offset,
+                                    input string what);
+    string name;
+    int earlier_count;
+    int status_first;
+    int blocks_first;
+    realtime anchor;
+    realtime ring_start;
+    realtime settled_from;
+    name = $sformatf("%s: core reset of %0d cycles %0.1f ns after a ring reset of %0d cycles falls", what,
+                     core_length, offset, ring_length);
+    settle_held(name, earlier_count, anchor);
+    ring_start = anchor + 6 * RING_PERIOD + 1.7;
+    blocks_first = blocks_log_count;
+    status_first = status_log_count;
+    blocks_polling = 1;
+    fork
+      poll_blocks();
+      begin
+        fork
+          pulse_ring_reset(ring_length, ring_start);
+          begin
+            #(ring_start + offset - $realtime);
+            pulse_core_reset(core_length);
+          end
+        join
+        #((RING_RESET_SETTLE + HELD_BOUND + 4) * RING_PERIOD);
+        blocks_polling = 0;
+      end
+    join
+    $display("%s: rst_n fell %0.2f and rose %0.2f ring cycles after ring_rst_n fell, which rose at %0.2f", name,
+             (core_fall_time - ring_reset_time) / RING_PERIOD, (core_release_time - ring_reset_time) / RING_PERIOD,
+             (ring_release_time - ring_reset_time) / RING_PERIOD);
+    settled_from = ring_release_time + (RING_RESET_SETTLE + HELD_BOUND) * RING_PERIOD;
+    check_held(status_first, 1'b1, core_fall_time < ring_reset_time ? core_fall_time : ring_reset_time, 1'b0,
+               ring_reset_time, RING_RESET_SETTLE, name);
+    check_reset_bounds(status_first, blocks_first, earlier_count, core_fall_time, core_release_time, settled_from,
+                       ring_reset_time, ring_reset_time + RING_RESET_SETTLE * RING_PERIOD, 1'b0, name);
+    ring_expect(ADDRESS_CONTROL, 32'h1, 32'h0, {name, ": CONTROL after both resets"});
+  endtask
+
+  // core resets of four and nine cycles, at the held run's four phases and three more points of
+  // the ring cycle, back to back, ring resets of the minimum length alone and in mid-block, and
+  // core and ring resets together
+  task automatic run_short_reset();
+    real offsets [4];
+    offsets = '{1.0, 3.5, 6.0, 8.5};
     set_gaps(0, 0);
     ready_mode = READY_HIGH;
     set_limits(0);
     ring_status_reads = 1;
-    held_reset_phases(4, "held short reset");
-    held_reset_phases(9, "held short reset");
+    foreach (offsets[k]) begin
+      held_reset_phases(4, offsets[k], "short reset");
+      held_reset_phases(9, offsets[k], "short reset");
+    end
+    $display("short reset: worst of %0d core resets alone: bit 1 read 0 until %0.1f and 1 from %0.1f ring cycles after rst_n fell (bound %0d), the reset last read at %0.1f and the renewed snapshot first at %0.1f after it rose (bound %0d), bit 1 read for at least %0.1f",
+             resets_measured, worst_quiet, worst_stale_onset, STALE_BOUND, worst_last_stale, worst_renewed, RENEWED_BOUND,
+             least_stale_span);
+
+    back_to_back_resets(4, 8, "short reset");
+    back_to_back_resets(4, 24, "short reset");
+    back_to_back_resets(9, 30, "short reset");
+
+    ring_reset_phases(4, 1.7, "short reset");
+    ring_reset_phases(4, 6.7, "short reset");
+    ring_reset_in_flight(4, 3, "short reset");
+    ring_reset_in_flight(4, 12, "short reset");
+    $display("short reset: ring resets, worst of %0d: first snapshot %0.1f ring cycles after ring_rst_n rose (bound %0d)",
+             ring_resets_measured, worst_ring_loaded, RING_RESET_SETTLE + HELD_BOUND);
+
+    overlapping_resets(4, 4, -15.0, "short reset");
+    overlapping_resets(4, 4, -3.0, "short reset");
+    overlapping_resets(4, 4, 12.0, "short reset");
+    overlapping_resets(4, 4, 37.0, "short reset");
+    overlapping_resets(4, 4, 45.0, "short reset");
+    overlapping_resets(4, 4, 70.0, "short reset");
+    overlapping_resets(60, 4, -15.0, "short reset");
+
     ring_status_reads = 0;
     set_limits(sequence_length);
-    wait_results(sequence_length, 600 * sequence_length, "held short reset run");
-    idle_checks("held short reset");
+    wait_results(sequence_length, 600 * sequence_length, "short reset run");
+    idle_checks("short reset");
   endtask
 
   // clocks
@@ -1922,7 +2414,17 @@ module maracas_tb;
     ring_served_time = 0.0;
     ring_result_time = 0.0;
     ring_reset_time = 0.0;
+    ring_release_time = 0.0;
+    ring_reset_window = 0;
     ring_status_reads = 0;
+    worst_quiet = 0.0;
+    worst_stale_onset = 0.0;
+    worst_last_stale = 0.0;
+    worst_renewed = 0.0;
+    least_stale_span = 1000.0;
+    worst_ring_loaded = 0.0;
+    resets_measured = 0;
+    ring_resets_measured = 0;
     status_log_count = 0;
     blocks_log_count = 0;
     blocks_polling = 0;
@@ -1983,7 +2485,10 @@ module maracas_tb;
       "registers": case_name = "registers";
       "result_ready": case_name = "ready";
       "held": case_name = "workload";
-      "held_short_reset": case_name = "workload";
+      "short_reset": begin
+        case_name = "workload";
+        repeats = 4;
+      end
       default: abort({"unknown test ", test_name});
     endcase
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
@@ -2004,7 +2509,7 @@ module maracas_tb;
       "registers": run_registers();
       "result_ready": run_result_ready();
       "held": run_held();
-      "held_short_reset": run_held_short_reset();
+      "short_reset": run_short_reset();
       default: ;
     endcase
     if (results_received != sequence_length)
