@@ -61,7 +61,9 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=registers +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=result_ready"
+      "+test=result_ready",
+      "+test=held",
+      "+test=short_reset"
     ]
   },
   "spec": "doc/spec.rst",
