@@ -225,3 +225,88 @@ check-offset-case:
 		$(OFFSET_CASE)/obj/maracas_tb $(OFFSET_RUN)
 	$(EXPECT_FAILURE) --says "at offset (8, -32), which the search cannot reach" -- \
 		$(BENCH_FOUR_STATE) -f $(OFFSET_CASE)/files.f --top maracas_tb $(OFFSET_RUN)
+
+# The bench on copies of the RTL with a faulty register ring, each in both simulators. The ring
+# modules are release 1.3's (metal revision 1), that of commit 9b1e4c3 (HELD not masked by HOLD)
+# and that of commit d697396 (a reset report lost to the handshake reset or read 00 too early);
+# the patches change one line or constant of rtl/maracas_ring.sv.
+RING_CASE_RTL := $(filter-out rtl/maracas_ring.sv,$(RTL_FILES))
+
+# $(1) case name, $(2) ring module or patch, $(3) plusargs, $(4) texts that both simulators print,
+# $(5) texts that only Verilator prints, since the four-state simulator serves some ring reads in
+# other cycles
+define ring_case
+	rm -rf $(CASES)/$(1)
+	mkdir -p $(CASES)/$(1)/rtl
+	$(if $(filter %.patch,$(2)),cp rtl/maracas_ring.sv $(CASES)/$(1)/rtl/ && \
+		patch -s -p1 --batch --forward -d $(CASES)/$(1) < $(2),cp $(2) $(CASES)/$(1)/rtl/maracas_ring.sv)
+	printf '%s\n' $(RING_CASE_RTL) $(CASES)/$(1)/rtl/maracas_ring.sv sim/macros/*.v sim/cells/*.v $(BENCH_FILES) \
+		> $(CASES)/$(1)/files.f
+	verilator --binary --timing -j $(CHECK_THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module maracas_tb \
+		-Mdir $(CASES)/$(1)/obj -o maracas_tb -f $(CASES)/$(1)/files.f > $(CASES)/$(1)/build.log 2>&1 \
+		|| { tail -20 $(CASES)/$(1)/build.log; exit 1; }
+	$(EXPECT_FAILURE) --exit 0 $(4) $(5) --says "BENCH FAIL" -- \
+		$(CASES)/$(1)/obj/maracas_tb $(3) +mismatch_lines=1000
+	$(EXPECT_FAILURE) --exit 0 $(4) --says "BENCH FAIL" -- \
+		$(BENCH_FOUR_STATE) -f $(CASES)/$(1)/files.f --top maracas_tb $(3) +mismatch_lines=1000
+endef
+
+.PHONY: ring-case-release-1.3 ring-case-held-unmasked ring-case-report-dropped ring-case-late-renewed
+.PHONY: ring-case-first-snapshot ring-case-ring-reset-stale
+check-cases: ring-case-release-1.3 ring-case-held-unmasked ring-case-report-dropped ring-case-late-renewed
+check-cases: ring-case-first-snapshot ring-case-ring-reset-stale
+
+RELEASE_1.3_SAYS := --says "ID: register 0 read 4d410101" \
+	--says "core reset of 4 cycles at phase 0, 1.0 ns: bit 1 read 1 in no STATUS read after rst_n fell" \
+	--says "core reset of 9 cycles at phase 3, 6.0 ns: no STATUS read showed the core reset" \
+	--says "core resets of 4 cycles, 24 cycles apart: bit 1 read 1 in no STATUS read after rst_n fell" \
+	--says "ring reset of 4 cycles at phase 1, 1.7 ns: bit 3 wrong in" \
+	--says "core reset of 4 cycles -15.0 ns after a ring reset of 4 cycles falls: bit 3 wrong in"
+RELEASE_1.3_VERILATOR_SAYS := --says "core reset of 9 cycles at phase 2, 1.0 ns: bit 1 read 1 again"
+
+ring-case-release-1.3:
+	$(call ring_case,ring_release_1.3,tests/cases/maracas_ring_metal_revision_1.sv,\
+		+test=short_reset +period_ns=$(OFFSET_PERIOD),$(RELEASE_1.3_SAYS),$(RELEASE_1.3_VERILATOR_SAYS))
+
+HELD_UNMASKED_SAYS := --says "ring reset of 4 cycles at phase 1, 1.7 ns: bit 3 wrong in" \
+	--says "ring reset of 4 cycles at phase 0, 6.7 ns: 2 reads after the ring reset read other values"
+HELD_UNMASKED_VERILATOR_SAYS := \
+	--says "core reset of 4 cycles 70.0 ns after a ring reset of 4 cycles falls: bit 3 wrong in"
+
+ring-case-held-unmasked:
+	$(call ring_case,ring_held_unmasked,tests/cases/maracas_ring_held_unmasked.sv,\
+		+test=short_reset +period_ns=$(OFFSET_PERIOD),$(HELD_UNMASKED_SAYS),$(HELD_UNMASKED_VERILATOR_SAYS))
+
+# the lost report shows at 833 ps, where the short resets fall in other phases of the ring clock
+REPORT_DROPPED_SAYS := \
+	--says "core reset of 4 cycles -3.0 ns after a ring reset of 4 cycles falls: 2 reads after the renewed snapshot"
+REPORT_DROPPED_VERILATOR_SAYS := --says "core reset of 9 cycles at phase 2, 6.0 ns: bit 1 read 1 again"
+
+ring-case-report-dropped:
+	$(call ring_case,ring_report_dropped,tests/cases/maracas_ring_report_dropped.sv,\
+		+test=short_reset +period_ns=0.833,$(REPORT_DROPPED_SAYS),$(REPORT_DROPPED_VERILATOR_SAYS))
+
+LATE_RENEWED_SAYS := \
+	--says "held: core reset of 43 cycles at phase 0, 1.0 ns: 1 reads after the renewed snapshot, or 8 ring cycles after rst_n rose" \
+	--says "held: core reset of 43 cycles at phase 2, 1.0 ns: 1 reads from 8 ring cycles after the core reset on were not"
+
+ring-case-late-renewed:
+	$(call ring_case,ring_late_renewed,tests/cases/ring_late_renewed_snapshot.patch,\
+		+test=held +period_ns=$(OFFSET_PERIOD),$(LATE_RENEWED_SAYS),)
+
+FIRST_SNAPSHOT_SAYS := \
+	--says "ring reset of 4 cycles, 3 ring cycles into a block: 1 reads after the ring reset read other values" \
+	--says "ring reset of 4 cycles, 12 ring cycles into a block: 1 reads after the ring reset read other values" \
+	--says "core resets of 9 cycles, 30 cycles apart: read 00000001"
+
+ring-case-first-snapshot:
+	$(call ring_case,ring_first_snapshot,tests/cases/ring_first_snapshot_empty.patch,\
+		+test=short_reset +period_ns=$(OFFSET_PERIOD),$(FIRST_SNAPSHOT_SAYS),)
+
+RING_RESET_STALE_SAYS := \
+	--says "core reset of 60 cycles -15.0 ns after a ring reset of 4 cycles falls: STATUS read 00000000" \
+	--says "core reset of 4 cycles -3.0 ns after a ring reset of 4 cycles falls: STATUS read 00000000"
+
+ring-case-ring-reset-stale:
+	$(call ring_case,ring_reset_stale,tests/cases/ring_reset_without_stale.patch,\
+		+test=short_reset +period_ns=$(OFFSET_PERIOD),$(RING_RESET_STALE_SAYS),)

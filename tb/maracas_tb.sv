@@ -189,6 +189,7 @@ module maracas_tb;
   real   period_ns;
   int    watchdog_cycles;
   int    error_count;
+  int    mismatch_lines;
   bit    finished;
 
   longint cycle;
@@ -303,7 +304,7 @@ module maracas_tb;
   // reporting
   task automatic fail(input string message);
     error_count++;
-    if (error_count <= 40)
+    if (error_count <= mismatch_lines)
       $display("[%0d] mismatch: %s", cycle, message);
   endtask
 
@@ -2472,6 +2473,7 @@ module maracas_tb;
       random_state[i] = 32'h9E37_79B9 * (seed + 1) + 32'h7F4A_7C15 * (i + 1);
     repeats = 1;
     watchdog_cycles = 400000;
+    mismatch_lines = 40;
     case (test_name)
       "directed": case_name = "directed";
       "random": case_name = "random";
@@ -2492,6 +2494,7 @@ module maracas_tb;
       default: abort({"unknown test ", test_name});
     endcase
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    void'($value$plusargs("mismatch_lines=%d", mismatch_lines));
     load_cases(case_name);
     sequence_length = block_count * repeats;
     if (sequence_length > SEQUENCE_DEPTH)
