@@ -310,3 +310,25 @@ RING_RESET_STALE_SAYS := \
 ring-case-ring-reset-stale:
 	$(call ring_case,ring_reset_stale,tests/cases/ring_reset_without_stale.patch,\
 		+test=short_reset +period_ns=$(OFFSET_PERIOD),$(RING_RESET_STALE_SAYS),)
+
+# the bench's held and registers runs on a routed netlist, in Verilator with the kit's cell models
+# and the macro models, at the grade's core clock; the netlist's own folder takes the build and the report
+GATE_NETLIST ?= $(PNR_DIR)/final.v
+GATE_PERIOD := $(if $(filter 1g20,$(GRADE)),0.833,0.943)
+GATE_TESTS ?= held,registers
+GATE_JOBS := 4
+GATE_OUT = $(dir $(GATE_NETLIST))gate_bench
+
+.PHONY: gate-bench gate-bench-case
+gate-bench:
+	python3 scripts/gate_bench.py $(GATE_NETLIST) --bench tb/maracas_tb.sv --design design.json \
+		--tests $(GATE_TESTS) --period $(GATE_PERIOD) --jobs $(GATE_JOBS) \
+		--build $(GATE_OUT) --report $(GATE_OUT).txt
+
+# a netlist that is not there stops the run before the build
+check-cases: gate-bench-case
+
+gate-bench-case:
+	$(EXPECT_FAILURE) --exit 2 --says "missing file tests/cases/missing_final.v" -- \
+		python3 scripts/gate_bench.py tests/cases/missing_final.v --bench tb/maracas_tb.sv --design design.json \
+		--build $(CASES)/gate_bench --report $(CASES)/gate_bench.txt

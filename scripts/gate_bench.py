@@ -140,8 +140,8 @@ def check(arguments, report):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist", help="routed netlist (Verilog)")
-    parser.add_argument("--bench", default="build/eco1/src/tb/maracas_tb.sv", help="testbench source")
-    parser.add_argument("--design", default="eco/design.json", help="design description with the bench runs")
+    parser.add_argument("--bench", default="tb/maracas_tb.sv", help="testbench source")
+    parser.add_argument("--design", default="design.json", help="design description with the bench runs")
     parser.add_argument("--tests", default="held,registers", help="tests to run, by the name of +test=")
     parser.add_argument("--period", type=float, default=0.0, help="core clock period in ns (the description's by default)")
     parser.add_argument("--jobs", type=int, default=4, help="threads for the Verilator build")
