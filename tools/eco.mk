@@ -59,3 +59,14 @@ ECO_MASKS := 21/0 20/0 25/0 30/0
 eco-masks: $(ECO_PNR_DIR)/final.gds $(ECO_BASE)/final.gds
 	python3 scripts/gds_layers.py $(ECO_BASE)/final.gds $(ECO_PNR_DIR)/final.gds --may-differ $(ECO_MASKS) \
 		--report $(ECO_DIR)/masks.txt
+
+# the revision's layout stage stops on a mapping that names a cell the layout does not hold; the
+# placed database serves as the start, since the stage reads the mapping before it routes
+.PHONY: eco-mapping-case
+check-cases: eco-mapping-case
+
+eco-mapping-case: $(PNR_DIR)/3_place.odb
+	mkdir -p $(CASES)/eco
+	$(EXPECT_FAILURE) --says "the mapping names spare_nowhere_inv_0, which the layout does not hold" -- \
+		env PNR_DIR=$(CASES)/eco ECO_START=$(PNR_DIR)/3_place.odb ECO_MAPPING=tests/cases/eco_mapping_unknown.tsv \
+		ECO_ROUTE_HOOKS=$(ECO_ROUTE_HOOKS) $(PNR_TOOL) -exit flow/eco.tcl
