@@ -1,21 +1,26 @@
-# Metal revision 1: the RTL and bench changes are patches applied to copies in the build folder,
-# so that rtl/ and the bench keep building release 1.2
+# A metal revision of the current base: the RTL change is a patch (eco/rtl.patch, with
+# eco/tb.patch if the bench changes) applied to copies in the build folder, so that rtl/ and the
+# bench keep building the base, and the spare mappings are eco/spares_GRADE.tsv. Release 2.0 has
+# no metal revision yet; release 1.3's patches and mappings are in its commit (tag v1.3).
 
 ECO_REVISION := eco1
 ECO_SOURCES := build/$(ECO_REVISION)/src
 ECO_RTL_FILES := $(addprefix $(ECO_SOURCES)/,$(RTL_FILES))
 ECO_BENCH := $(ECO_SOURCES)/tb/maracas_tb.sv
+ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
 
 .PHONY: eco-sources
 eco-sources: $(ECO_SOURCES)/applied
 
-$(ECO_SOURCES)/applied: $(RTL_FILES) tb/maracas_tb.sv eco/rtl.patch eco/tb.patch
+$(ECO_SOURCES)/applied: $(RTL_FILES) tb/maracas_tb.sv $(ECO_PATCHES)
 	rm -rf $(ECO_SOURCES)
 	mkdir -p $(ECO_SOURCES)
 	cp -r rtl tb $(ECO_SOURCES)/
-	patch -p1 --no-backup-if-mismatch -d $(ECO_SOURCES) < eco/rtl.patch
-	patch -p1 --no-backup-if-mismatch -d $(ECO_SOURCES) < eco/tb.patch
+	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_SOURCES) < $$patch || exit 1; done
 	touch $@
+
+eco/rtl.patch:
+	@echo "no metal revision of this base is defined: eco/rtl.patch is missing"; exit 1
 
 # sign-off of the grade's revision, whole, then the project's checks on the revised layout
 ECO_SIGNOFF_NAME := $(SIGNOFF_NAME)-$(ECO_REVISION)
