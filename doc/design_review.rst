@@ -263,3 +263,106 @@ below; MR-01 dates from release 1.0.
      - The bench patch landed; the 1.20 GHz mapping swaps the pairs of the ring group's OAI22.
      - ``make eco-gate-bench`` on both revised netlists; ``make eco-masks``: V1, M2, V2 and M3
        only in both grades.
+
+Base-layer revision 2
+---------------------
+
+Base-layer revision 2 (the specification, section Base-layer revision 2) was read against the
+specification, the interface, the RTL and release 1.3's revised bench at commits d697396 (RTL)
+and 4248ac0 (documents), before any layout of the revised RTL was judged. The reading simulated
+release 1.3's revised bench with the 2.0 ID at both grades' periods, the same bench with the start
+of the reset swept over the ring cycle in 0.5 ns steps, and a ring-level testbench with random
+core, ring, overlapping and back-to-back resets, with a synchronizer model that resolves one cycle
+late. It ran no synthesis, timing, gate-level or four-state simulation. It found the faults R2-01
+to R2-06; the bench's new short-reset run found R2-07 afterwards.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - R2-01
+     - high
+     - A core reset shorter than about ten core cycles whose ``rst_n`` falls in a one-core-cycle
+       window of the ring cycle: bit 0 reads 1 for one ring cycle, then bits 1:0 read 00 for one
+       ring cycle with HELD and ``BLOCKS`` from before the reset, then bit 1 reads 1 until the
+       renewed snapshot. The report level rises a core cycle after the reset and passes its own
+       synchronizer and a ring register, so it takes over from bit 0 a ring cycle late. Release
+       1.3's bench missed it because it starts every reset 1.0 ns after a ring edge.
+     - Bit 0 also sets ``status_renewing`` (commit 9b1e4c3).
+     - ``test=short_reset``: core resets of 4 and 9 cycles at 1.0, 3.5, 6.0 and 8.5 ns into the
+       ring cycle at four handshake phases; ``make ring-case-report-dropped`` fails on d697396's
+       ring; ``make check-ring``, the ring-level testbench.
+   * - R2-02
+     - high
+     - A core reset that ends inside the handshake reset, with the report's synchronizer taking
+       three cycles: the handshake reset cleared the report with no renewed snapshot, the copy
+       still in the synchronizer set ``status_renewing`` after the ring's reset, and bit 1 read 1
+       and bit 3 read 0 until the next core reset.
+     - The handshake reset keeps a raised report, so a renewed snapshot always follows
+       (commit 9b1e4c3).
+     - ``make check-ring`` with the three-cycle synchronizer model; ``test=short_reset``, core and
+       ring resets overlapping.
+   * - R2-03
+     - high
+     - At the commits read, the bench in tb/ still expected ``ID`` ``32'h4D41_0100`` and had no
+       held or short-reset run, ``eco/rtl.patch`` no longer applied, so CI and ``check-cases``
+       stopped, and the commit message of d697396 named a bench that was not committed.
+     - Release 1.3's revised bench moved into tb/ with the 2.0 ID and the short-reset run in the
+       run list; release 1.3's patches, mappings and configurations left the head.
+     - ``make check-cases`` and CI on the head; sign-off's bench check (runs r27 to r30).
+   * - R2-04
+     - low
+     - Two resets close together: when the later ``rst_n`` falls after the earlier reset's renewed
+       snapshot is taken, bit 1 reads 0 for one to three ring cycles between the two reports. The
+       interface had said that bit 1 stays 1 until the renewed snapshot of the later reset.
+     - The interface now says when two resets are reported apart; no logic can hold bit 1 across
+       the load of a snapshot taken before the later reset reached the core.
+     - ``test=short_reset``, the back-to-back pairs; ``make check-ring``, back-to-back resets
+       20 to 80 ns apart, checked against the restated rule.
+   * - R2-05
+     - low
+     - The specification said that the sign-off configurations list the new synchronizer and the
+       two qualified fields as crossings of their own; at the commit read they did not.
+     - The entries were added (commit c6ace16).
+     - Sign-off's crossings check, runs r27 and r28.
+   * - R2-06
+     - low
+     - The specification's section Scan chains pointed to chain lengths that no section gave.
+     - The lengths of release 2.0's layouts are given in that section.
+     - ``make check-scan`` on runs r27 and r28.
+   * - R2-07
+     - medium
+     - A ring reset of the four-cycle minimum with HOLD set and the core idle: 4.8 to 5.8 ring
+       cycles after ``ring_rst_n`` rises, two ``STATUS`` reads gave ``32'h8`` (HELD 1) with HOLD
+       already cleared, at 5 of 8 phases at 943 ps and 6 of 8 at 833 ps. The core side of the
+       handshake leaves its reset a few core cycles after the rise, before the ring's reset clears
+       HOLD, and takes one more snapshot with the old HOLD. Release 1.3 has the same fault; its
+       held run used ring resets of six cycles.
+     - Bit 3 reads HELD only while ``CONTROL.HOLD`` is set (commit c077626).
+     - ``test=short_reset``, ring resets of four cycles at several phases; ``make
+       ring-case-held-unmasked`` fails on 9b1e4c3's ring.
+
+Release 1.3's findings in release 2.0:
+
+=====  =========================================================================================
+ID     Status in release 2.0
+=====  =========================================================================================
+MR-01  Closed by the reset report: ``test=short_reset`` passes at the four-cycle minimum in both
+       simulators at both periods, in sign-off's bench and gate-level checks (runs r27 to r30),
+       and ``make check-ring`` passes with both synchronizer models.
+MR-02  Closed: the integration notes, section Base-layer revision 2, and the spare lists of runs
+       r27 and r28 (runs/spares.txt, runs/spares_1g20.txt) describe release 2.0.
+MR-03  Closed: the new registers are scan flops on the chains (``make check-scan`` on runs r27
+       and r28); only the spare flops are off the chains.
+MR-04  Closed: ``test=held`` is in the run list and passes (runs r27 to r30).
+MR-05  Closed: documented in the interface; ``test=held`` logs bits 17:16 under HELD.
+MR-06  Stands as documented: reads in the four ring cycles after ``ring_rst_n`` falls are
+       undefined. ``test=short_reset`` checks every read from four ring cycles after the fall.
+MR-07  Belongs to release 1.3's revision stage (runs r21 and r22); release 2.0 has no revision.
+MR-08  Closed: the bench is in tb/, and release 1.3's patches are in its commit.
+=====  =========================================================================================
