@@ -234,8 +234,12 @@ has it in the RTL with the same behaviour, apart from the core reset rules above
   (bit 2's condition is false), and 0 in every other case, in every snapshot taken while the
   core is in reset among them. Since the core issues no block while its copy of HOLD is 1, a
   snapshot that shows HELD stays true until HOLD is cleared.
-- The ring reads bit 3 as the HELD of the last snapshot that it loaded while bit 1 reads 0, and
-  as 0 while bit 1 reads 1. After a ring reset it reads 0 until a snapshot arrives.
+- The ring reads bit 3 as the HELD of the last snapshot that it loaded while bit 1 reads 0 and
+  ``CONTROL.HOLD`` reads 1, and as 0 otherwise. After a ring reset it reads 0 until HOLD is set
+  again. Release 1.3 did not mask bit 3 with HOLD, so after a ring reset of the four-cycle minimum
+  it could read 1 for a snapshot that the core took with its copy of HOLD from before the reset,
+  because the core side of the handshake leaves its reset a few core cycles after ``ring_rst_n``
+  rises and the ring's own reset clears HOLD a few ring cycles later.
 - A write that sets HOLD reaches the core at most four core cycles after its ring cycle. With
   no block in flight when it does, bit 3 reads 1 within eight ring cycles of the write (at 10 ns
   and a core clock of 943 or 833 ps). A block in flight then, one issued in those four core
@@ -244,19 +248,17 @@ has it in the RTL with the same behaviour, apart from the core reset rules above
 - HELD says that no block is in flight, not that every result has left: bits 17:16 can still
   count results queued behind a low ``res_ready``. Software that needs every result delivered
   also waits for bits 17:16 to read 0.
-- After the ring cycle of a write that clears HOLD, bit 3 reads 0 within eight ring cycles. A
-  block can only be issued once the cleared HOLD has reached the core, so bit 3 reads 0 within
-  eight ring cycles of a write that clears HOLD and before or within eight ring cycles of the
-  issue of the next block.
+- From the ring cycle after a write that clears HOLD, bit 3 reads 0. A block can only be issued
+  once the cleared HOLD has reached the core, so bit 3 reads 0 before the issue of the next block.
 - A ring reset clears HOLD and bit 3 together (bit 3 reads 0 from the ring reset on). A core
   reset makes bit 3 read 0 from the cycle in which bit 1 reads 1; HOLD is kept, so after the
   core reset bit 3 reads 1 again from the renewed snapshot, the core being idle.
 - ``STATUS`` reads in the four ring cycles after ``ring_rst_n`` falls, before the ring reset reaches
   the ring's registers, may return any value of the snapshot fields, bit 3 among them, because
   the core side of the handshake is already being cleared.
-- Software that clears HOLD and sets it again waits eight ring cycles after the clearing write,
-  or until bit 3 reads 0, before it takes bit 3 as a sign that the block has drained, because
-  until then bit 3 may still show the snapshot of the earlier HOLD.
+- Software that clears HOLD and sets it again waits eight ring cycles after the clearing write
+  before it takes bit 3 as a sign that the block has drained, because until then bit 3 may
+  still show the snapshot of the earlier HOLD.
 
 HELD crosses from ``clk`` to ``ring_clk`` like the other snapshot fields: it is held in a core
 register that changes only when the core takes a snapshot, and the ring loads it only on the

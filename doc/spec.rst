@@ -763,7 +763,7 @@ either grade of either release in the slot. Its RTL changes are all in the regis
 - The reset report (section Clocks, resets and modes): ``reset_report``, ``reset_settle`` and
   ``snapshot_renewed`` in the core, ``reset_report_sync`` and ``status_renewing`` in the ring.
   ``STATUS`` bit 1 reads ``core_reset_seen || status_reset || status_renewing``, and bit 3
-  ``status_held`` only while bit 1 reads 0. This replaces the 40 ns condition of releases up to
+  ``status_held`` only while bit 1 reads 0 and ``CONTROL.HOLD`` is set. This replaces the 40 ns condition of releases up to
   1.3 (design review MR-01).
 
 New registers, their domains and crossings:

@@ -176,13 +176,15 @@ module maracas_ring (
   // STATUS bit 1: the core is in reset, the loaded snapshot was taken in a reset, or the ring has
   // seen a core reset reported and not yet loaded the renewed snapshot that follows it
   assign status_stale = core_reset_seen || status_reset || status_renewing;
+  // HELD reads only under HOLD: after a short ring reset the core side leaves its reset before the
+  // ring's clears HOLD, and can take one more snapshot with the old HOLD
 
   always_comb begin
     case (ring_in_addr)
       ADDRESS_ID:      read_value = IDENTIFIER;
       ADDRESS_CONTROL: read_value = {31'd0, control_hold};
       ADDRESS_STATUS:  read_value = {14'd0, status_results, 3'd0, status_templates, 4'd0,
-                                     status_held && !status_stale, status_busy,
+                                     status_held && control_hold && !status_stale, status_busy,
                                      status_stale, core_reset_seen};
       ADDRESS_ERROR:   read_value = {25'd0, error_sticky};
       ADDRESS_BLOCKS:  read_value = status_blocks;
