@@ -412,6 +412,10 @@ module maracas_ring_tb;
       return;
     end
 
+    // HOLD, cleared by each ring reset, is set again by the bench from the ring cycle after its write
+    if (is_status && ring_out_data[3] && !(hold_time > ring_fall && edge_time > hold_time))
+      mismatch("held without hold", $sformatf("STATUS reads bit 3 as 1 with CONTROL.HOLD clear (%08h)", ring_out_data));
+
     // snapshots load in order, and a ring reset alone returns them to zero
     if (seen_epoch == 0) begin
       if (ring_loaded[ring_index])
