@@ -29,6 +29,7 @@ include tools/views.mk
 include scripts/checks.mk
 include eco/eco.mk
 include tools/eco.mk
+include tb/ring.mk
 
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 SIGNOFF_CORES := 8
@@ -82,6 +83,7 @@ signoff-early: pnr-place
 # the project's checks on their bad inputs
 ci:
 	signoff run signoff/maracas.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/ci/function
+	$(MAKE) check-ring
 	$(MAKE) GRADE=1g06 synth equiv pnr-place pnr-check
 	signoff run signoff/maracas.toml -j $(SIGNOFF_CORES) --early build/pnr/3_place.def --out build/ci/early
 	$(MAKE) GRADE=1g06 check-floorplan check-xcheck check-offset check-cases
