@@ -29,7 +29,7 @@ ring_sweep = log=$(RING_BUILD)/$(1)-$(2).run.log; \
 	{ echo "$(1) $(2) ps: exit $$status"; grep "^RING \|^MISMATCH" $$log; } >> $(RING_BUILD)/sweeps.txt; \
 	if [ $$status -ne 0 ] || ! grep -q "^RING PASS" $$log; then failed=1; echo "ring sweep $(1) at $(2) ps failed, see $$log"; fi;
 
-.PHONY: check-ring
+.PHONY: check-ring check-ring-case
 
 $(RING_BUILD)/two/maracas_ring_tb: $(RING_TWO_FILES)
 	$(call ring_verilate,$(RING_BUILD)/two,$(RING_TWO_FILES))
@@ -44,3 +44,19 @@ check-ring: $(RING_BUILD)/two/maracas_ring_tb $(RING_BUILD)/slow/maracas_ring_tb
 	$(foreach model,$(RING_MODELS),$(foreach period,$(RING_PERIODS),$(call ring_sweep,$(model),$(period)))) \
 	grep "^RING WORST\|^RING SHORTEST\|^RING LONGEST\|^[a-z]* [0-9]* ps" $(RING_BUILD)/sweeps.txt; \
 	exit $$failed
+
+# the ring of commit d697396, before the reset report's two fixes: a short reset that shows in
+# bit 0 and then reads 00 with the fields from before it, and with a synchronizer that takes three
+# cycles, a core reset ending inside the handshake reset that leaves bit 1 stuck
+RING_CASE := $(CASES)/ring
+RING_CASE_RING := tests/cases/maracas_ring_before_report_fixes.sv
+
+check-ring-case:
+	$(call ring_verilate,$(RING_CASE)/two,$(RING_CASE_RING) rtl/maracas_reset_sync.sv rtl/maracas_sync.sv $(RING_BENCH))
+	$(call ring_verilate,$(RING_CASE)/slow,-DRING_SLOW_SYNC $(RING_CASE_RING) rtl/maracas_reset_sync.sv $(RING_SLOW_SYNC) $(RING_BENCH))
+	$(EXPECT_FAILURE) --says "after that reset showed" --says "bit 1 reads 1 again after bits 1:0 read 00" -- \
+		$(RING_CASE)/two/maracas_ring_tb +clock_ps=943 +seed=$(RING_SEED) +events=$(RING_EVENTS)
+	$(EXPECT_FAILURE) --says "after that reset showed" --says "STATUS bit 1 still reads 1" -- \
+		$(RING_CASE)/slow/maracas_ring_tb +clock_ps=943 +seed=$(RING_SEED) +events=$(RING_EVENTS) $(RING_LATE_three)
+
+check-cases: check-ring-case
