@@ -512,6 +512,18 @@ module maracas_ring_tb;
                (edge_time - last_release) / RING_PERIOD, ring_out_data, RENEWED_BOUND));
   endfunction
 
+  function automatic string late_setting();
+`ifdef RING_SLOW_SYNC
+    int share = 50;
+    int window = 100;
+    void'($value$plusargs("late_share=%d", share));
+    void'($value$plusargs("late_window=%d", window));
+    return $sformatf(" (%0d%% of the changes in the last %0d%% of a period late)", share, window);
+`else
+    return "";
+`endif
+  endfunction
+
   // the ring master's own generator, apart from the one of the reset events
   function automatic int unsigned next_choice();
     choice_state = choice_state ^ (choice_state << 13);
@@ -800,8 +812,8 @@ module maracas_ring_tb;
     if (measured_falls == 0 || measured_renewed == 0 || measured_overlap == 0 || measured_ring == 0)
       mismatch("coverage", "a bound was never measured");
 
-    $display("RING RUN clock %0d ps, %s synchronizers, seed %0d, %0d events (core %0d, back-to-back %0d, ring %0d, overlapping %0d)",
-             clock_ps, SYNCHRONIZERS, seed, events, kind_count[KIND_CORE], kind_count[KIND_BACK_TO_BACK],
+    $display("RING RUN clock %0d ps, %s synchronizers%s, seed %0d, %0d events (core %0d, back-to-back %0d, ring %0d, overlapping %0d)",
+             clock_ps, SYNCHRONIZERS, late_setting(), seed, events, kind_count[KIND_CORE], kind_count[KIND_BACK_TO_BACK],
              kind_count[KIND_RING], kind_count[KIND_OVERLAP]);
     $display("RING RUN %0d core resets, %0d ring resets, %0d reads (%0d of STATUS), %0.1f us", resets, ring_resets, reads,
              status_reads, $realtime / 1000.0);
