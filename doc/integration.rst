@@ -137,9 +137,9 @@ tree puts them 69 ps ahead on average at SS (run r17's layout).
 the block in every domain that it resets, so the top needs no reset synchronizer. ``rst_n``
 must stay low for at least four ``clk`` cycles, and ``ring_rst_n`` for at least four cycles of
 each clock with both clocks running, because it also resets the core side of the status
-handshake. For ``STATUS`` and ``BLOCKS`` to show a core reset, ``rst_n`` must stay low for at
-least four ``ring_clk`` cycles (40 ns); a shorter one clears the core but may not show in the
-ring registers. No port accepts a transfer while the logic behind it is in reset, because every
+handshake. From release 2.0 every core reset of that minimum shows in ``STATUS`` bit 1 before
+``BLOCKS`` reads its cleared value (the interface, section Core reset in STATUS); releases up to
+1.3 showed it only if ``rst_n`` stayed low for at least four ``ring_clk`` cycles (40 ns). No port accepts a transfer while the logic behind it is in reset, because every
 ready output falls a cycle before the logic enters reset and rises only after it has left.
 The cycle-by-cycle timing is given in the specification, section Clocks, resets and modes.
 

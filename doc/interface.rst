@@ -210,7 +210,13 @@ are in ring cycles of 10 ns, with the core clock at either grade's period:
 - A reset that starts before the renewed snapshot of an earlier one is taken is reported with
   it: bit 1 stays 1 until the renewed snapshot that follows the later reset. A reset that starts
   after that snapshot was taken is reported on its own, so bit 1 can read 0 for one to three ring
-  cycles between the two reports, with the fields of the earlier reset's renewed snapshot.
+  cycles between the two reports (four when a synchronizer takes three cycles), with the fields
+  of the earlier reset's renewed snapshot.
+- Bit 1 can read 1 for as little as one ring cycle, so software that must see every core reset
+  reads ``STATUS`` in every ring cycle from the reset on, rather than alternating it with other
+  reads.
+- When a ring reset and a core reset overlap, the renewed snapshot's values read from at most
+  eight ring cycles after the later of ``rst_n`` and ``ring_rst_n`` rises.
 - An error that the core raised before the reset is still in ``ERROR``.
 
 After a ring reset, bit 1 reads 1 until the first snapshot arrives, and ``STATUS``, ``BLOCKS``
