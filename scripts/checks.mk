@@ -165,7 +165,7 @@ check-cases: check-offset-case
 		python3 scripts/ir_drop.py tests/cases/ir_drop_high.json --report $(CASES)/ir_drop.txt
 	$(EXPECT_FAILURE) --says "utilization 37.3%" --says "orientation S" --says "not flush" --says "mirror images" \
 		--says "inside its keep-out" --says "tpl_valid" --says "above M7" --says "loose_flop" --says "chain 3 holds" \
-		--says "spare groups: 1 placed, 28 set" --says "spare NAND2x1_ASAP7_75t_R: 1 placed, 56 set" \
+		--says "spare groups: 1 placed, 29 set" --says "spare NAND2x1_ASAP7_75t_R: 1 placed, 58 set" \
 		--says "spare_sorter_nand2_0/B is on None, not on its group's tie" --says "from its nearest spare group (sorter)" -- \
 		python3 scripts/floorplan_check.py tests/cases/floorplan_bad.def --chains tests/cases/floorplan_bad_chains.tsv \
 		--report $(CASES)/floorplan.txt
