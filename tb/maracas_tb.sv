@@ -2014,6 +2014,114 @@ module maracas_tb;
     ring_write(ADDRESS_CONTROL, 32'h0);
   endtask
 
+  // HOLD cleared with block number waiting and the next template queued, the write served phase
+  // ring cycles after a snapshot load. The issue sets bit 2 seven core cycles before the freed slot
+  // lowers the template count, so up to the block's result a read with bit 2 at 0 must still show
+  // both templates. A lower count there comes from a later core edge than the rest of the snapshot.
+  task automatic held_issue_phase(input int phase, input string what);
+    string name;
+    int number;
+    int first;
+    int anchor_index;
+    int waiting;
+    int issued;
+    int freed;
+    int broken;
+    logic [31:0] example;
+    realtime example_time;
+    realtime anchor;
+    realtime write_time;
+    realtime result_time;
+    realtime busy_time;
+    number = results_received;
+    name = $sformatf("%s: HOLD cleared with two templates queued at phase %0d", what, phase);
+    if (number + 2 > sequence_length)
+      abort({name, ": too few blocks left in the case set"});
+
+    ring_write(ADDRESS_CONTROL, 32'h1);
+    core_cycles(8);
+    first = status_log_count;
+    set_limit(PAT0, number + 1);
+    set_limit(PAT1, number + 1);
+    set_limit(CAND, number + 1);
+    set_limit(TPL, number + 2);
+    wait_packets(PAT0, number + 1, 4000, {name, ", patch 0"});
+    wait_packets(PAT1, number + 1, 4000, {name, ", patch 1"});
+    wait_packets(CAND, number + 1, 4000, {name, ", candidates"});
+    wait_packets(TPL, number + 2, 4000, {name, ", templates"});
+
+    // the first read of both templates is served one ring cycle after the load that took them,
+    // and the loads follow every third ring cycle
+    anchor_index = -1;
+    for (int wait_cycles = 0; wait_cycles < 2 * HELD_BOUND && anchor_index < 0; wait_cycles++) begin
+      for (int i = first; i < status_log_count && anchor_index < 0; i++)
+        if (status_log_value[i % STATUS_LOG_DEPTH][12:8] === 5'd2)
+          anchor_index = i;
+      if (anchor_index < 0)
+        @(posedge ring_clk);
+    end
+    if (anchor_index < 0)
+      abort({name, ": no STATUS read showed two templates queued"});
+    anchor = status_log_time[anchor_index % STATUS_LOG_DEPTH];
+
+    // the write is served two ring edges after the one that starts it
+    @(posedge ring_clk);
+    while (int'(($realtime - anchor) / RING_PERIOD) % 3 != phase)
+      @(posedge ring_clk);
+    #1.0;
+    ring_write(ADDRESS_CONTROL, 32'h0);
+    write_time = ring_result_time;
+    if (int'((write_time - anchor) / RING_PERIOD + 1.0) % 3 != phase)
+      abort($sformatf("%s: write served %0.1f ring cycles after a snapshot load", name,
+                      (write_time - anchor) / RING_PERIOD + 1.0));
+
+    wait_results(number + 1, 4000, {name, ", result"});
+    result_time = result_written_time[number];
+    ring_cycles(2);
+    if (status_log_count - anchor_index > STATUS_LOG_DEPTH)
+      abort({name, ": more STATUS reads than the log holds"});
+
+    // bits 17:16, 12:8 and 2 of each read before the result come from one snapshot
+    waiting = 0;
+    issued = 0;
+    freed = 0;
+    broken = 0;
+    example = '0;
+    example_time = 0.0;
+    busy_time = -1.0;
+    for (int i = anchor_index; i < status_log_count; i++) begin
+      logic [31:0] value;
+      realtime served;
+      value = status_log_value[i % STATUS_LOG_DEPTH];
+      served = status_log_time[i % STATUS_LOG_DEPTH];
+      if (served < result_time) begin
+        if (busy_time < 0.0 && value[2] === 1'b1)
+          busy_time = served;
+        if (value[17:16] === 2'd0 && value[12:8] === 5'd2 && value[2] === 1'b0)
+          waiting++;
+        else if (value[17:16] === 2'd0 && value[12:8] === 5'd2 && value[2] === 1'b1)
+          issued++;
+        else if (value[17:16] === 2'd0 && value[12:8] === 5'd1 && value[2] === 1'b1)
+          freed++;
+        else begin
+          if (broken == 0) begin
+            example = value;
+            example_time = served;
+          end
+          broken++;
+        end
+      end
+    end
+    if (broken > 0)
+      fail($sformatf("%s: %0d STATUS reads before the result do not match one snapshot, the first %h at %0.1f ring cycles after the write",
+                     name, broken, example, (example_time - write_time) / RING_PERIOD));
+    if (busy_time < 0.0)
+      fail($sformatf("%s: no STATUS read showed block %0d in flight", name, number));
+    else
+      $display("%s: bit 2 read 1 from %0.1f ring cycles after the write, %0d reads before the result with bit 2 at 0, %0d at 1 with both templates and %0d at 1 with one",
+               name, (busy_time - write_time) / RING_PERIOD, waiting, issued, freed);
+  endtask
+
   task automatic run_held();
     int first;
     realtime hold_time;
@@ -2115,6 +2223,10 @@ module maracas_tb;
 
     // core resets of the shortest length that STATUS must show, rounded up to whole cycles
     held_reset_phases(int'($ceil(CORE_RESET_SHOWN * RING_PERIOD / period_ns)), 1.0, "held");
+
+    // HOLD cleared at each ring cycle of the status handshake
+    for (int phase = 0; phase < 3; phase++)
+      held_issue_phase(phase, "held");
     ring_status_reads = 0;
 
     set_limits(sequence_length);
