@@ -257,9 +257,9 @@ define ring_case
 endef
 
 .PHONY: ring-case-release-1.3 ring-case-held-unmasked ring-case-report-dropped ring-case-late-renewed
-.PHONY: ring-case-first-snapshot ring-case-ring-reset-stale
+.PHONY: ring-case-first-snapshot ring-case-ring-reset-stale ring-case-templates-outside-capture
 check-cases: ring-case-release-1.3 ring-case-held-unmasked ring-case-report-dropped ring-case-late-renewed
-check-cases: ring-case-first-snapshot ring-case-ring-reset-stale
+check-cases: ring-case-first-snapshot ring-case-ring-reset-stale ring-case-templates-outside-capture
 
 RELEASE_1.3_SAYS := --says "ID: register 0 read 4d410101" \
 	--says "core reset of 4 cycles at phase 0, 1.0 ns: bit 1 read 1 in no STATUS read after rst_n fell" \
@@ -315,6 +315,14 @@ RING_RESET_STALE_SAYS := \
 ring-case-ring-reset-stale:
 	$(call ring_case,ring_reset_stale,tests/cases/ring_reset_without_stale.patch,\
 		+test=short_reset +period_ns=$(OFFSET_PERIOD),$(RING_RESET_STALE_SAYS),)
+
+# the template count loaded in the cycles between captures, so a read can show it newer than bit 2
+TEMPLATES_OUTSIDE_CAPTURE_SAYS := \
+	--says "held: HOLD cleared with two templates queued at phase 1: 3 STATUS reads before the result do not match one snapshot"
+
+ring-case-templates-outside-capture:
+	$(call ring_case,ring_templates_outside_capture,tests/cases/ring_templates_outside_capture.patch,\
+		+test=held +period_ns=$(OFFSET_PERIOD),$(TEMPLATES_OUTSIDE_CAPTURE_SAYS),)
 
 # the bench's held and registers runs on a routed netlist, in Verilator with the kit's cell models
 # and the macro models, at the grade's core clock; the netlist's own folder takes the build and the report
