@@ -317,8 +317,8 @@ ring-case-ring-reset-stale:
 		+test=short_reset +period_ns=$(OFFSET_PERIOD),$(RING_RESET_STALE_SAYS),)
 
 # The template count is loaded in the cycles between captures, so a read can show it newer than
-# bit 2. At phase 2 the freed slot reaches the snapshot within a core cycle of the next load at
-# 943 ps, so only phases 0 and 1 are required.
+# bit 2. At phase 2 the freed slot reaches the snapshot only just before the next load, so only
+# phases 0 and 1 are required.
 TEMPLATES_OUTSIDE_CAPTURE_SAYS := \
 	--says "held: HOLD cleared with two templates queued at phase 0: 3 STATUS reads before the result do not match one snapshot" \
 	--says "held: HOLD cleared with two templates queued at phase 1: 3 STATUS reads before the result do not match one snapshot"
