@@ -1,34 +1,34 @@
 name,figure,value
 maracas,bench_block_cycles,256
 maracas,bench_latency_cycles,17
-maracas,cell_area_um2,5738.21
+maracas,cell_area_um2,5788.38
 maracas,core_area_um2,31196.5
 maracas,die_area_um2,33067.4
-maracas,excepted_endpoints,288
+maracas,excepted_endpoints,300
 maracas,exceptions,8
-maracas,hold_slack_ns,0.015383
+maracas,hold_slack_ns,0.015042
 maracas,max_delays_ns,0.943
 maracas,period_ns,0.943
-maracas,power_mw,78.0951
-maracas,setup_slack_ns,0.043573
-maracas,synth_cells,28222
-maracas,timed_endpoints,32042
-maracas,wire_length_um,290401
+maracas,power_mw,78.1419
+maracas,setup_slack_ns,0.031088
+maracas,synth_cells,28260
+maracas,timed_endpoints,32126
+maracas,wire_length_um,287948
 maracas-1g20,bench_block_cycles,256
 maracas-1g20,bench_latency_cycles,17
-maracas-1g20,cell_area_um2,6013.74
+maracas-1g20,cell_area_um2,5989.48
 maracas-1g20,core_area_um2,31196.5
 maracas-1g20,die_area_um2,33067.4
-maracas-1g20,excepted_endpoints,288
+maracas-1g20,excepted_endpoints,300
 maracas-1g20,exceptions,8
-maracas-1g20,hold_slack_ns,0.012722
+maracas-1g20,hold_slack_ns,0.012529
 maracas-1g20,max_delays_ns,0.833
 maracas-1g20,period_ns,0.833
-maracas-1g20,power_mw,85.7453
-maracas-1g20,setup_slack_ns,0.02186
-maracas-1g20,synth_cells,28643
-maracas-1g20,timed_endpoints,32062
-maracas-1g20,wire_length_um,298979
+maracas-1g20,power_mw,85.9566
+maracas-1g20,setup_slack_ns,0.021896
+maracas-1g20,synth_cells,28611
+maracas-1g20,timed_endpoints,32110
+maracas-1g20,wire_length_um,299060
 maracas-1g20-eco1,bench_block_cycles,256
 maracas-1g20-eco1,bench_latency_cycles,17
 maracas-1g20-eco1,cell_area_um2,6013.74
