@@ -243,8 +243,9 @@ both bounds and 6 lanes miss them further. At 9 or 10 lanes the reads still take
 a strip and the extra lanes stand idle. ``LANES`` is therefore 8.
 
 The first synthesis at eight lanes gave 28,232 cells, 7,204 of them flops (synthesis cell
-table), and the routed layout of release 1.2 holds 37,418 cells without fill, decaps, taps
-and the 378 spare cells (sign-off run r17; 36,794 in release 1.0, run r07). Both are well below the
+table), and the routed layout of release 2.0 holds 37,185 cells without fill, decaps, taps
+and the 412 spare cells (run r27; 37,418 in release 1.2, run r17, and 36,794 in release 1.0,
+run r07). Both are well below the
 estimates that the block was planned with, 33,600 cells after synthesis from the unit estimates
 and 50,000 placed. The lane count is not raised to fill that estimate, because lanes beyond
 eight would stand idle and bring no bound closer, and no logic is added to reach a size. The
@@ -421,8 +422,8 @@ The gates are synthesized as ``ICGx1_ASAP7_75t_R``. A gate sits near the root of
 160 ps ahead of the registers, so a gate whose enable comes from an input port has little of the
 port's budget left. After the tree, the layout's clock-tree stage gives every gate whose enable
 slack is under 20 ps the LVT gate (SLVT in the 1.20 GHz grade), whose setup time at SS is 16 ps
-(23 ps) shorter: the template skid's second entry gate in the 1.06 GHz grade, and both template
-skid entry gates and the result head gate in the 1.20 GHz grade (runs r27 and r28). Release 2.0's
+(23 ps) shorter: both template skid entry gates in the 1.06 GHz grade, and those and the result
+head gate in the 1.20 GHz grade (runs r27 and r28). Release 2.0's
 first layout of the 1.20 GHz grade, without this, missed setup by 9.2 ps from ``tpl_valid`` to
 the template skid's gate.
 
@@ -436,30 +437,31 @@ chains, each within one clock domain and at most 500 flops long. Chain 0 holds t
 count, in the order of their pins up the east edge, and each band runs west along its lower
 half and back east along its upper half, so that both ends of a chain lie near its pins. The
 first stage of a synchronizer is always followed in its chain by its own second stage. The
-lengths of the 1.06 GHz grade's layout of run r17, with the two register copies of the
+lengths of release 2.0's layouts (runs r27 and r28), with 11 and 7 register copies of the
 cloning, are:
 
-==========  ============  ==========  ======
-Chains      Clock         Flops each  Flops
-==========  ============  ==========  ======
-0           ``ring_clk``  119         119
-1 to 23     ``clk``       308 to 310  7,087
-all                                   7,206
-==========  ============  ==========  ======
+==========  ============  ===================  ===================
+Chains      Clock         1.06 GHz, flops      1.20 GHz, flops
+==========  ============  ===================  ===================
+0           ``ring_clk``  123                  123
+1 to 23     ``clk``       307 to 311, 7,104    307 to 309, 7,100
+all                       7,227                7,223
+==========  ============  ===================  ===================
 
-Chain 8 holds 309 flops and chain 16 holds 310, the others of ``clk`` 308. The spare flops
-are on no chain. Metal revision 1 (release 1.3) made two of them functional registers
+In the 1.06 GHz grade chain 1 holds 307 flops, chains 8, 16 and 21 hold 308 and chain 12
+holds 311, the others 309. Release 1.2's 1.06 GHz layout (run r17) had 119 flops on chain 0 and
+7,206 in all. The spare flops are on no chain. Metal revision 1 (release 1.3) made two of them functional registers
 (``snapshot_held`` on ``clk`` and ``status_held`` on ``ring_clk``, section Metal revision 1), whose
 SE pins carry a reset term and whose SI pins stay tied low, so in that revision every flop but
 those two was on a chain. Base-layer revision 2 has those registers and the reset report's in the
 RTL, so they are scan flops like every other and the stitcher puts them on chains by location:
 ``ring.reset_report_sync``'s two stages and ``ring.status_renewing`` and ``ring.status_held``
 on chain 0 with the rest of ``ring_clk``, and ``ring.reset_report``, ``ring.reset_settle``,
-``ring.snapshot_renewed`` and ``ring.snapshot_held`` on the ``clk`` chains (section Base-layer
-revision 2 gives its lengths). Only the spare flops are off the chains.
+``ring.snapshot_renewed`` and ``ring.snapshot_held`` on the ``clk`` chains. Only the spare flops
+are off the chains, and ``make check-scan`` shifts every chain of both layouts (runs r27 and r28).
 
 ``SDFH`` flops have only an inverted output, so a chain of odd length returns the complement
-of the bits shifted in. The longest chain is loaded in 310 shift cycles, 3.1 us at 10 ns.
+of the bits shifted in. The longest chain is loaded in 311 shift cycles, 3.11 us at 10 ns.
 
 Floorplan
 ---------
@@ -563,8 +565,8 @@ wants 45 nm between V6 cuts where the via rule leaves 34 nm. The static IR drop 
 3% of the supply on each rail, and the drops of block and top add. The block's grid is
 designed to 2% from the feed points to the cells, which leaves 1% for the top's own drop to
 the feed points, and a check of the project fails when sign-off reports more than 2% on either
-rail. The sign-off run r17 measured 0.88% on VDD and 1.14% on VSS (8.0 mV), fed at the feed
-points. These are estimates, because the macros' views are typical only, and sign-off loads each
+rail. The sign-off run r27 of release 2.0 measured 1.07% on VDD and 1.04% on VSS (7.5 mV), fed
+at the feed points (release 1.2, run r17: 0.88% and 1.14%). These are estimates, because the macros' views are typical only, and sign-off loads each
 macro with the power that its Liberty view gives on the workload plus the figure above (the
 integration notes, section Power, give the split).
 
@@ -620,10 +622,9 @@ tie            ``TIELOx1_ASAP7_75t_R``  1      1       29      holds the group's
 all                                     14     17      412
 =============  =======================  =====  ======  ======  ==================================
 
-The block holds 29 groups, 27 of 14 cells and 2 of 17. The 412 cells are 1.11% of the 37,011
+The block holds 29 groups, 27 of 14 cells and 2 of 17. The 412 cells are 1.11% of the 37,185
 cells that the placement stage places without them in the 1.06 GHz grade and 1.10% of the
-37,553 of the 1.20 GHz grade, macros and taps included (layouts of release 2.0 at commit
-58b0e98, runs r27 and r28). The placement stage reports both counts, and the estimate of 50,000 placed cells is
+37,529 of the 1.20 GHz grade, macros and taps included (runs r27 and r28). The placement stage reports both counts, and the estimate of 50,000 placed cells is
 compared without the spares.
 
 Six groups stand beside the units named above, each at the centre of the registers that its
@@ -651,7 +652,7 @@ stand 7 to 10 um apart at the east edge. The other 23 are placed one at a time w
 registers lie farthest from every group so far, each at the centre of the registers within 25 um
 of the farthest one that no group reaches yet. A group takes the free sites nearest its aim.
 Every register must lie within 25 um of a group, measured from the centre of the register to the
-centre of the group, and the greatest distance is 22.6 um in the 1.06 GHz grade and 24.0 um in
+centre of the group, and the greatest distance is 22.6 um in the 1.06 GHz grade and 23.9 um in
 the 1.20 GHz grade (runs r27 and r28). Release 1.2 placed 22 such groups; with the 2.0 RTL two
 registers of the 1.20 GHz grade then lay 25.1 um from the nearest group, so one more was added. The floorplan check holds the
 placed and the routed layout to that distance, to the counts of each kind of group above and to
@@ -680,7 +681,7 @@ OAI22 of the group and the reset term of the nearest registers.
 
 The spares and their tie nets are set dont_touch and their placement is fixed, so that design
 and timing repair, hold repair, the clock tree and the fill leave them as placed. Sign-off's
-equivalence check proves the functional registers (7,206 in the 1.06 GHz grade) and leaves out
+equivalence check proves the functional registers (7,227 in release 2.0's 1.06 GHz grade) and leaves out
 the spares, whose outputs reach nothing. In metal revision 1 the spares that the revision uses
 are proved as the new registers and gates against the revised synthesis. Its structure check reports no spare as a constant output or an unread
 input, so sign-off needs no entry for them. LVS finds every spare in the GDS (runs r13 and
@@ -827,7 +828,7 @@ RAM clock pins are aimed 80 ps ahead of the mean clock arrival at the registers
 address path. The macro figures are estimates, because the macros' timing views are typical
 only.
 
-The sign-off run r17 of release 1.2 measured a worst setup slack of 43.6 ps at the slow corner,
-from a lane difference register of the SAD into the total, and a worst hold slack of 15.4 ps at
-the fast corner, from ``ring_in_addr[3]`` into the ring's output register. Neither path touches
-a macro. Release 1.0 (run r07) read 36.9 ps on the same kind of setup path.
+The sign-off run r27 of release 2.0 measured a worst setup slack of 31.1 ps at the slow corner,
+from ``res_ready`` into the enable of the result head gate, and a worst hold slack of 15.0 ps at
+the fast corner. Release 1.2 (run r17) read 43.6 ps from a lane difference register of the SAD
+into the total, and release 1.0 (run r07) 36.9 ps on the same kind of path.
