@@ -348,3 +348,19 @@ gate-bench-case:
 	$(EXPECT_FAILURE) --exit 2 --says "missing file tests/cases/missing_final.v" -- \
 		python3 scripts/gate_bench.py tests/cases/missing_final.v --bench tb/maracas_tb.sv --design design.json \
 		--build $(CASES)/gate_bench --report $(CASES)/gate_bench.txt
+
+# setup at SS and hold at FF into and out of the registers that release 2.0 adds, on the routed
+# layout and the sign-off run's parasitics
+NEW_REGISTERS := ring.reset_report* ring.reset_settle* ring.snapshot_renewed* ring.snapshot_held* \
+	ring.reset_report_sync.first* ring.reset_report_sync.second* ring.status_renewing* ring.status_held*
+new_paths_session = NEW_DEF=$(PNR_DIR)/final.def NEW_SPEF=$(SIGNOFF_OUT)/parasitics/$(1).spef \
+	NEW_SDC=constraints/maracas.sdc NEW_CORNER=$(1) NEW_DELAY=$(2) NEW_REGISTERS="$(NEW_REGISTERS)" \
+	NEW_OUT=$(CHECK_REPORTS)/new_paths/$(1).tsv openroad -exit -no_init -threads 1 scripts/new_paths.tcl \
+	> $(CHECK_REPORTS)/new_paths/$(1).log 2>&1 || { tail -5 $(CHECK_REPORTS)/new_paths/$(1).log; exit 1; }
+
+.PHONY: new-paths
+new-paths:
+	mkdir -p $(CHECK_REPORTS)/new_paths
+	$(call new_paths_session,SS,max)
+	$(call new_paths_session,FF,min)
+	cat $(CHECK_REPORTS)/new_paths/SS.tsv $(CHECK_REPORTS)/new_paths/FF.tsv
