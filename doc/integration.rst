@@ -309,14 +309,16 @@ Addr   Register     Access
 Spare cells
 -----------
 
-Each grade holds 378 spare cells in 27 groups, so that a fault found after tape-out can be
-fixed in the metal and via masks alone. The specification, section Spare cells, gives their
+Each grade of release 2.0 holds 412 spare cells in 29 groups (378 in 27 groups in releases 1.2
+and 1.3), so that a fault found after tape-out can be fixed in the metal and via masks alone. The specification, section Spare cells, gives their
 cells and places. runs/spares.txt (1.06 GHz) and runs/spares_1g20.txt (1.20 GHz) list every
 spare of the routed layout with its cell, place and group, and the centre and flop clock of
 every group. ``make spare-list`` writes them from the routed DEF.
 
 A group holds two inverters, two NAND2, two NOR2, one each of AOI21, OAI21, OAI22, AO22 (the
-multiplexer), XOR2 and a BUFx4 buffer, one ``SDFHx1`` flop and a ``TIELOx1`` tie cell. Every input
+multiplexer), XOR2 and a BUFx4 buffer, one ``SDFHx1`` flop and a ``TIELOx1`` tie cell. The groups at the
+ring's registers and at the snapshot registers also hold a second flop, OAI22 and AO22, their
+flops on ``ring_clk`` and ``clk``. Every input
 is on the group's tie net, ``spare_GROUP_low``, and every output is open. The flop's clock pin
 is on a leaf of the clock tree. Instances are named ``spare_GROUP_KIND_INDEX``, for example
 ``spare_sorter_nand2_1``.
@@ -577,8 +579,73 @@ in the 1.20 GHz grade). The next base-layer revision's spare plan should hold tw
 OAI22 and two AO22 at the ring and at the snapshot registers, where both of this revision's flops
 went, and put the used flops on the scan chains.
 
+Base-layer revision 2
+---------------------
+
+Release 2.0 is base-layer revision 2 of both grades, laid out anew from the revised RTL on
+release 1.2's die, macro places, pin places, power grid and M8 feed points (the specification,
+section Base-layer revision 2). ``ID`` reads ``32'h4D41_0200``. A top that holds release 1.2 or
+1.3 takes either grade of release 2.0 in the same slot: the 1.06 GHz grade's abstract is equal to
+release 1.2's, line for line, and the 1.20 GHz grade's differs from it only by an SLVT implant
+obstruction over the whole block. Release 1.2's 1.20 GHz grade had pin places of its own (1,026
+of its 1,156 pins stand elsewhere), which release 2.0 no longer keeps: both grades now have the
+1.06 GHz grade's.
+
+What changed since release 1.3:
+
+- HELD (``STATUS`` bit 3) is in the RTL, with the same behaviour as in metal revision 1, and now
+  reads 0 whenever ``CONTROL.HOLD`` is clear, which also mends a stale HELD after a short ring
+  reset that release 1.3 had (design review R2-07).
+- Every core reset of the four-cycle minimum shows in ``STATUS`` bit 1 at any phase, and
+  ``BLOCKS`` reads its cleared value only once bit 1 has read 1 (the interface, section Core
+  reset in STATUS). The 40 ns condition of releases up to 1.3 is withdrawn. Software that must see
+  every reset reads ``STATUS`` in every ring cycle from the reset on.
+- The twelve new register bits are scan flops on the chains, and only the spare flops are off
+  them. Chain 0 holds 123 flops and the longest chain 311 (1.06 GHz) or 309 (1.20 GHz).
+- The spare plan has 29 groups and 412 cells a grade; the groups at the ring and at the snapshot
+  registers hold two flops, two OAI22 and two AO22 each, on ``ring_clk`` and ``clk``. runs/spares.txt
+  and runs/spares_1g20.txt list them.
+- Clock gates short of enable slack after the tree take a faster-threshold gate (the
+  specification, section Modes and clock gates).
+
+Figures of the recorded sign-off runs r27 and r28 beside release 1.3's (runs r21 and r22), with
+the project's checks on each:
+
+=================================  =============  =============  =============  =============
+Figure                             1.06 GHz, 1.3  1.06 GHz, 2.0  1.20 GHz, 1.3  1.20 GHz, 2.0
+=================================  =============  =============  =============  =============
+setup slack at SS, ps              +43.6          +31.1          +22.0          +21.9
+hold slack at FF, ps               +15.4          +15.0          +12.7          +12.5
+least stage (check-timing), ps     S6 +43.6       S4 +37.1       S4 +27.0       S3 +26.5
+new registers, setup / hold, ps    n/a            +261.4 / 18.5  n/a            +199.0 / 17.9
+copies of lane-group registers     2              11             7              7
+routed cells without spares        37,418         38,545         39,511         38,808
+spare cells, reach (um)            378, 22.5      412, 22.6      378, 23.9      412, 23.9
+scan flops, longest chain          7,206, 310     7,227, 311     7,206, 310     7,223, 309
+SLVT share of placed cells         0%             0%             5.0%           3.7%
+power at TT on the workload, mW    78.1           78.1           85.7           86.0
+IR drop VDD / VSS, %               0.88 / 1.14    1.07 / 1.04    1.03 / 1.23    0.77 / 0.93
+port registers from the mean, ps   23.6           24.4           20.4           17.2
+models against the block, ps       2.1            2.4            2.0            4.8
+=================================  =============  =============  =============  =============
+
+Routed cells are the standard cells of the routed netlist without fill, decaps and taps (``make
+check-slvt``), and release 2.0 has 412 spares in them against release 1.3's 378. The
+new-register row is ``make new-paths``: the worst setup at SS and hold at FF into and out of
+each register that release 2.0 adds. Release 1.3's scan row counts release 1.2's chains, which
+left its two used spare flops off. Power counts the macros as the section Power describes.
+
 Not signed off
 --------------
+
+Release 2.0's 1.20 GHz grade is signed off: the recorded run r28 read SIGNOFF PASS, and so did
+the clean checkout r30 and its release bars. The 1.06 GHz grade is not: its ``rtl`` check's random runs give 51 differences at
+interpolator registers that its 11 copies feed, where sign-off's equiv check proves the copies
+equal to the synthesized netlist. The item stands in signoff/pending as a 'tool:' row, so the
+grade reads SIGNOFF OPEN (run r29) and its release bars fail on that item alone. The DRC deck ran
+on 138 and 108 of the die's 350 windows (runs/r27_r30_release_2_0.rst), and power and IR drop are
+estimates because the macros' views are typical only. The paragraphs below are those of earlier
+releases.
 
 The 1.06 GHz grade of release 1.2 is signed off: the whole sign-off run r17 and the clean
 checkout r19 read SIGNOFF PASS, and so did the release bars. The 1.20 GHz grade of release 1.2

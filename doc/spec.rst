@@ -243,7 +243,7 @@ both bounds and 6 lanes miss them further. At 9 or 10 lanes the reads still take
 a strip and the extra lanes stand idle. ``LANES`` is therefore 8.
 
 The first synthesis at eight lanes gave 28,232 cells, 7,204 of them flops (synthesis cell
-table), and the routed layout of release 2.0 holds 37,185 cells without fill, decaps, taps
+table), and the routed layout of release 2.0 holds 38,545 cells without fill, decaps, taps
 and the 412 spare cells (run r27; 37,418 in release 1.2, run r17, and 36,794 in release 1.0,
 run r07). Both are well below the
 estimates that the block was planned with, 33,600 cells after synthesis from the unit estimates

@@ -43,9 +43,19 @@ r23    4170efe    1.06 GHz rev1, clean  +43.6     0      +15.4     n/a       0  
 r24    d4a6e21    1.20 GHz rev1, clean  +22.0     0      +12.7     n/a       0       31,197, 57.6%
 r25    4170efe    1.20 GHz 1.2, rtl     n/a       n/a    n/a       n/a       n/a     31,197
                   only
+r26    d4a6e21    release 1.3 rebuilt,  n/a       n/a    n/a       n/a       n/a     31,197
+                  revised GDS
+r27    8f8a259    1.06 GHz, release     +31.1     0      +15.0     2         0       31,197, 57%
+                  2.0, sign-off
+r28    8f8a259    1.20 GHz, release     +21.9     0      +12.5     19        0       31,197, 58%
+                  2.0, sign-off
+r29    9782104    1.06 GHz 2.0, clean   +31.1     0      +15.0     2         0       31,197, 57%
+r30    9782104    1.20 GHz 2.0, clean   +21.9     0      +12.5     19        0       31,197, 58%
 =====  =========  ====================  ========  =====  ========  ========  ======  ==============
 
-r21 to r25: runs/r21_r25_metal_revision_1.rst; the revisions are routed by the layout tool's
+r26: runs/r26_release_1_3_rebuild.rst. r27 to r30: runs/r27_r30_release_2_0.rst; the layouts of
+release 2.0, whose global routes left 2 (1.06 GHz) and 19 (1.20 GHz) gcell edges one track
+over their adjusted capacity, all with free tracks, and detailed routing ended with 0 violations. r21 to r25: runs/r21_r25_metal_revision_1.rst; the revisions are routed by the layout tool's
 edit session on release 1.2's routed databases, with no global route of their own, so the
 overflow column does not apply. r01: runs/r01_first_synthesis.rst. r02: runs/r02_first_layout.rst. r03:
 runs/r03_first_full_signoff.rst. r04: runs/r04_routed_signoff.rst. r05 and r06: runs/r05_outline_signoff.rst. r07: runs/r07_routed_signoff.rst. r08:
