@@ -147,13 +147,16 @@ All registers are 32 bits wide and live in the ring domain.
 =====  =========  ======  =======================================================================
 Addr   Name       Access  Contents
 =====  =========  ======  =======================================================================
-0x0    ID         RO      ``32'h4D41_0200`` (base-layer revision 2; below for earlier releases)
+0x0    ID         RO      ``32'h4D41_0201`` (release 2.1, metal revision 1 of base-layer
+                          revision 2; below for earlier releases)
 0x1    CONTROL    RW      bit 0 HOLD: no new block is issued while set; reset 0
 0x2    STATUS     RO      bit 0 core in reset (live), bit 1 snapshot stale, bit 2 busy
                           (a block issued and its result not yet written), bit 3 HELD
                           (drained, below), bits 12:8 templates queued, bits 17:16 results
                           queued
-0x3    ERROR      RW1C    sticky malformed-block causes, bits 6:0 as in the specification
+0x3    ERROR      RW1C    sticky malformed-block causes, bits 6:0 as in the specification;
+                          bit 7 RESET, a core reset seen (release 2.1, section Core reset flag
+                          in ERROR); writing 1 to a bit clears it
 0x4    BLOCKS     RO      results delivered since the core reset, modulo 2^32 (snapshot)
 0x5    CYCLES     RO      Tsearch of the last finished block, the cycles from the issue
                           of its first evaluation to the registering of its final centre
@@ -180,6 +183,9 @@ Release  ID                  Layout
 1.3      ``32'h4D41_0101``   metal revision 1 of base 1: HELD from spare cells, and the
                              40 ns condition on core resets below
 2.0      ``32'h4D41_0200``   base-layer revision 2: HELD and the reset report in the RTL
+2.1      ``32'h4D41_0201``   metal revision 1 of base 2: ``ERROR`` bit 7 from spare cells
+                             (section Core reset flag in ERROR); ``ERROR`` bit 7 reads 0 in
+                             releases up to 2.0
 =======  ==================  ====================================================================
 
 Core reset in STATUS
@@ -212,15 +218,56 @@ are in ring cycles of 10 ns, with the core clock at either grade's period:
   after that snapshot was taken is reported on its own, so bit 1 can read 0 for one to three ring
   cycles between the two reports (four when a synchronizer takes three cycles), with the fields
   of the earlier reset's renewed snapshot.
-- Bit 1 can read 1 for as little as one ring cycle, so software that must see every core reset
-  reads ``STATUS`` in every ring cycle from the reset on, rather than alternating it with other
-  reads.
+- Bit 1 can read 1 for as little as one ring cycle, so in release 2.0 software that must see
+  every core reset reads ``STATUS`` in every ring cycle from the reset on, rather than
+  alternating it with other reads. From release 2.1, ``ERROR`` bit 7 keeps every such reset until
+  software clears it (next section), so software may poll at any interval.
 - When a ring reset and a core reset overlap, the renewed snapshot's values read from at most
   eight ring cycles after the later of ``rst_n`` and ``ring_rst_n`` rises.
 - An error that the core raised before the reset is still in ``ERROR``.
 
 After a ring reset, bit 1 reads 1 until the first snapshot arrives, and ``STATUS``, ``BLOCKS``
 and ``CYCLES`` read 0 apart from bits 0 and 1 in that time.
+
+Core reset flag in ERROR
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 2.1, ``ERROR`` bit 7 (RESET) is a sticky flag of the core resets that ``STATUS`` bit 1
+reports, write-one-to-clear like bits 6:0. The ring computes it in its own domain from signals
+that ``STATUS`` already uses (the specification, section Metal revision 1 of base-layer revision
+2, gives the logic and the crossings). The rule, counted at the ring cycles in which this node
+serves an access:
+
+- Bit 7 reads 1 whenever the core's reset is seen by the ring (``STATUS`` bit 0), and from the
+  ring cycle after any of these: the synchronized reset report is high, the renewing flag behind
+  ``STATUS`` bit 1 is set, or the ring loads a snapshot taken in a core reset. Each of these is
+  part of the report of a core reset, and none is raised by a ring reset alone.
+- So for every core reset that meets the minimum (``rst_n`` low for four ``clk`` cycles), at any
+  phase of ``ring_clk`` and of the handshake, bit 7 reads 1 in the first read in which ``STATUS``
+  bit 1 reads 1 for that reset, or earlier, and so within bit 1's bound: five ring cycles after
+  ``rst_n`` falls (six when a synchronizer takes three cycles).
+- It then stays 1 until a write of 1 to bit 7 is served while the reset is no longer being
+  reported, or the ring is reset. A clearing write served while ``STATUS`` bit 1 reads 1 for the
+  reset leaves bit 7 set, so a clear never loses a reset that has started. The report ends with
+  the renewed snapshot: a clearing write takes effect from the ring cycle in which bit 1 first
+  reads 0, or one ring cycle later when the report's synchronizer takes a cycle more than the
+  handshake's.
+- Writing 0 to bit 7, or writing any value to another register, leaves it as it is. A write to
+  ``ERROR`` clears bits 6:0 and bit 7 each by its own data bit.
+- A ring reset clears bit 7 (it reads 0 after a ring reset alone). When a core reset is still
+  being reported as the ring reset ends, bit 7 is set again within the bounds above counted from
+  the end of the ring reset: the report is kept through the handshake's reset, so the ring sees
+  it again.
+- Two core resets reported as one (the previous section) set bit 7 once; a reset that starts
+  after the renewed snapshot of an earlier one sets it again, even if software cleared it between
+  the two.
+- Bits 6:0 and every other register read as in release 2.0.
+
+Software that must see every core reset reads ``ERROR`` at any interval, and after each read
+with bit 7 set it waits for ``STATUS`` bit 1 to read 0 and writes 1 to bit 7. A reset that starts
+between that read and the clearing write is either being reported when the write is served, so
+that the write leaves bit 7 set, or reaches the ring after the write and sets bit 7 again; in both
+cases a later read finds bit 7 set.
 
 Releases 1.0 to 1.3 showed a core reset only if ``rst_n`` stayed low for at least four ring
 cycles (40 ns): a shorter one could be missed by bits 0 and 1, with ``BLOCKS`` reading the count

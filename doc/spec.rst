@@ -797,6 +797,69 @@ crossings of their own, ahead of the entry for the other snapshot fields. All 12
 flops on the chains (section Scan chains), and the spare plan gives the groups at the ring and at
 the snapshot registers more flops, OAI22 and AO22 cells (section Spare cells).
 
+Metal revision 1 of base-layer revision 2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 is metal revision 1 of base-layer revision 2 in both grades: release 2.0's routed
+layouts changed in metal and via layers alone, with the spare cells of the ring's group and of the
+snapshot registers' group, so that every cell, its place, the clock tree, the ports, the pins and
+the layers below the change stay as released. Its reason is the open item of release 2.0 that
+``STATUS`` bit 1 can report a core reset for a single ring cycle, so that software polling at an
+ordinary interval could miss it. It adds ``ERROR`` bit 7, a sticky core-reset flag, and sets
+``ID`` to ``32'h4D41_0201`` (the interface, sections Revision in ID and Core reset flag in
+ERROR). Bits 6:0 of ``ERROR`` and every other register keep release 2.0's behaviour. In the
+register ring:
+
+- a ring register ``reset_flag``, cleared by the ring reset, and otherwise loaded in every ring
+  cycle with
+  ``core_reset_seen || reset_report_seen || status_renewing || (load && snapshot_reset)
+  || (reset_flag && !(clear_error && ring_in_data[7]))``, where ``clear_error`` is the write to
+  ``ERROR`` served at this node;
+- ``ERROR`` reads ``reset_flag || core_reset_seen`` in bit 7.
+
+The four set terms are the report of a core reset that ``STATUS`` bit 1 reads: bit 0's
+synchronizer, the reset report's synchronizer (which sets ``status_renewing`` a cycle later),
+``status_renewing`` itself (which holds until the renewed snapshot is loaded), and the load of a
+snapshot taken in the reset (which sets ``status_reset`` in the same cycle). Bit 1's third term,
+``status_reset``, is not taken as it stands, because the ring reset also sets it. Each term sets
+``reset_flag`` in the cycle in which its own part of bit 1 first reads 1, and bit 0 reads in bit 7
+directly, so bit 7 reads 1 no later than bit 1 for any core reset, whichever synchronizer resolves
+first. Every term stays 1 while bit 1 reports the reset, so a clearing write served then leaves
+the flag set. After the renewed snapshot is loaded only ``reset_report_seen`` can still be high,
+for at most one ring cycle when its synchronizer takes a cycle more than the toggle's, which is
+the one ring cycle in which a clear can be held off after bit 1 reads 0 (the interface states
+it).
+
+Signals that the flag takes and their crossings:
+
+=============================  ============  ================================================
+Signal                         Clock         Crossing
+=============================  ============  ================================================
+``core_reset_seen``            ``ring_clk``  ``core_reset_sync`` in the ring: a two-flop
+                                             synchronizer of the core's reset, ``STATUS``
+                                             bit 0, a single level
+``reset_report_seen``          ``ring_clk``  ``reset_report_sync``: a two-flop synchronizer
+                                             of the core's report level, a single level
+``status_renewing``            ``ring_clk``  none; ring side
+``snapshot_reset``             ``clk``       qualified: a snapshot field that changes only at
+                                             a capture and is read only in a load, on the
+                                             synchronized toggle, as for ``status_reset``
+``load``, ``clear_error``,     ``ring_clk``  none; ring side and ring inputs
+``ring_in_data[7]``
+``reset_flag``                 ``ring_clk``  none; the new register
+=============================  ============  ================================================
+
+No new crossing arises: each synchronizer already feeds ``STATUS``, and ``snapshot_reset`` is
+covered by the configurations' entry for the snapshot fields. The flag's flop is a spare
+``SDFHx1_ASAP7_75t_R`` of the ring's group, on the ring clock tree; its SE pin takes the scan
+enable and its SI pin the chain, so that it is a scan flop on chain 0 (section Scan chains), and
+its reset is in front of D like every other ring register's.
+
+The change is a patch against release 2.0's RTL and bench (``eco/rtl.patch``,
+``eco/tb.patch``), applied to copies in the build folder, so that ``rtl/`` and the bench keep
+building release 2.0 with its released digests. How it was made in each grade, the spares used and
+the masks that changed are in the integration notes, section Metal revision 1 of base 2.
+
 Timing budget
 ~~~~~~~~~~~~~
 

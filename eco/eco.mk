@@ -1,7 +1,8 @@
 # A metal revision of the current base: the RTL change is a patch (eco/rtl.patch, with
 # eco/tb.patch if the bench changes) applied to copies in the build folder, so that rtl/ and the
-# bench keep building the base, and the spare mappings are eco/spares_GRADE.tsv. Release 2.0 has
-# no metal revision yet; release 1.3's patches and mappings are in its commit (tag v1.3).
+# bench keep building the base, and the spare mappings are eco/spares_GRADE.tsv. This is metal
+# revision 1 of base-layer revision 2 (release 2.1); release 1.3's patches and mappings, on base 1,
+# are in its commit (tag v1.3).
 
 ECO_REVISION := eco1
 ECO_SOURCES := build/$(ECO_REVISION)/src
@@ -33,12 +34,14 @@ eco-signoff: eco
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_OUT)
 	$(MAKE) eco-signoff-checks
 
-# The revised layout keeps release 1.2's scan chains; the spares that the revision uses are held
-# off the floorplan check's tie and open rules, and their list goes to runs/ beside 1.2's.
+# The revised layout keeps release 2.0's scan chains but for the flop that the revision stitches
+# into chain 0 (the layout stage writes the revised chain list); the spares that the revision uses
+# are held off the floorplan check's tie and open rules, and their list goes to runs/ beside 2.0's.
 eco-signoff-checks: eco eco-masks $(VIEWS_DIR)/$(TOP).lef
 	$(MAKE) -k check-ir check-slvt check-floorplan check-scan check-timing check-model check-lef interface-slack spare-list \
 		CHECK_REPORTS=$(ECO_CHECKS) CHECK_NETLIST=$(ECO_PNR_DIR)/final.v CHECK_PLACED_DEF=$(ECO_PNR_DIR)/final.def \
-		CHECK_SCAN_NETLIST=$(ECO_PNR_DIR)/final.def CHECK_TIMING_DEF=$(ECO_PNR_DIR)/final.def \
+		CHECK_SCAN_NETLIST=$(ECO_PNR_DIR)/final.def CHECK_SCAN_CHAINS=$(ECO_PNR_DIR)/scan_chains.tsv \
+		CHECK_TIMING_DEF=$(ECO_PNR_DIR)/final.def \
 		CHECK_ROUTED_DEF=$(ECO_PNR_DIR)/final.def CHECK_VIEWS_DIR=$(ECO_DIR)/views CHECK_SPARES_USED=$(ECO_MAPPING) \
 		CHECK_SIGNOFF_REPORT=$(ECO_SIGNOFF_OUT)/report.json CHECK_TIMING_SIGNOFF=$(ECO_SIGNOFF_OUT) \
 		CHECK_PARASITICS=$(ECO_SIGNOFF_OUT)/parasitics SPARE_DEF=$(ECO_PNR_DIR)/final.def \
@@ -46,7 +49,7 @@ eco-signoff-checks: eco eco-masks $(VIEWS_DIR)/$(TOP).lef
 	python3 scripts/eco_changes.py $(PNR_DIR)/final.def $(ECO_PNR_DIR)/final.def --out $(ECO_DIR)/changes.tsv
 	python3 scripts/gds_digest.py $(ECO_PNR_DIR)/final.gds --report $(ECO_CHECKS)/gds_digest.txt
 	diff $(VIEWS_DIR)/maracas.lef $(ECO_DIR)/views/maracas.lef > $(ECO_CHECKS)/abstract_diff.txt \
-		&& echo "abstract equal to release 1.2's" | tee -a $(ECO_CHECKS)/abstract_diff.txt
+		&& echo "abstract equal to release 2.0's" | tee -a $(ECO_CHECKS)/abstract_diff.txt
 	$(MAKE) eco-paths
 
 # setup at SS and hold at FF of every path through the pins that the revision connects, on the
