@@ -37,7 +37,7 @@ eco-signoff: eco
 # The revised layout keeps release 2.0's scan chains but for the flop that the revision stitches
 # into chain 0 (the layout stage writes the revised chain list); the spares that the revision uses
 # are held off the floorplan check's tie and open rules, and their list goes to runs/ beside 2.0's.
-eco-signoff-checks: eco eco-masks $(VIEWS_DIR)/$(TOP).lef
+eco-signoff-checks: eco eco-masks eco-chains $(VIEWS_DIR)/$(TOP).lef
 	$(MAKE) -k check-ir check-slvt check-floorplan check-scan check-timing check-model check-lef interface-slack spare-list \
 		CHECK_REPORTS=$(ECO_CHECKS) CHECK_NETLIST=$(ECO_PNR_DIR)/final.v CHECK_PLACED_DEF=$(ECO_PNR_DIR)/final.def \
 		CHECK_SCAN_NETLIST=$(ECO_PNR_DIR)/final.def CHECK_SCAN_CHAINS=$(ECO_PNR_DIR)/scan_chains.tsv \
@@ -51,6 +51,23 @@ eco-signoff-checks: eco eco-masks $(VIEWS_DIR)/$(TOP).lef
 	diff $(VIEWS_DIR)/maracas.lef $(ECO_DIR)/views/maracas.lef > $(ECO_CHECKS)/abstract_diff.txt \
 		&& echo "abstract equal to release 2.0's" | tee -a $(ECO_CHECKS)/abstract_diff.txt
 	$(MAKE) eco-paths
+
+# the revised chain list: the base layout's chains with the spare flops that the mapping stitches in
+ECO_CHAIN_LIST = $(BUILD)/$(ECO_REVISION)/pnr/scan_chains.tsv
+
+.PHONY: eco-chains eco-chains-case
+eco-chains: $(PNR_DIR)/scan_chains.tsv
+	mkdir -p $(dir $(ECO_CHAIN_LIST))
+	python3 scripts/eco_chains.py $(PNR_DIR)/scan_chains.tsv eco/spares_$(GRADE).tsv --out $(ECO_CHAIN_LIST)
+
+# a mapping that stitches a spare flop ahead of a flop that no chain holds
+check-cases: eco-chains-case
+
+eco-chains-case:
+	mkdir -p $(CASES)/eco_chains
+	$(EXPECT_FAILURE) --exit 2 --says "ring.status_nowhere, which the mapping puts after spare_ring_sdfh_0, is on no chain" -- \
+		python3 scripts/eco_chains.py tests/cases/eco_chains_base.tsv tests/cases/eco_chain_unknown.tsv \
+		--out $(CASES)/eco_chains/scan_chains.tsv
 
 # setup at SS and hold at FF of every path through the pins that the revision connects, on the
 # revised layout and its sign-off parasitics

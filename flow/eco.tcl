@@ -86,9 +86,159 @@ proc cut_freed_pins {net shapes} {
         }
     }
 
+    set pin_shapes {}
+    foreach iterm [$net getITerms] {
+        foreach geometry [$iterm getGeometries] {
+            lassign $geometry layer rect
+            if {[$layer getName] eq "M2"} {
+                lappend pin_shapes $rect
+            }
+        }
+    }
+    lassign [prune_dead_ends $paths $pin_shapes] paths pruned
+    foreach piece $pruned {
+        lappend removed [list - {*}$piece]
+    }
     set ::tie_paths([$net getName]) $paths
     hold_paths $net $paths
     return $removed
+}
+
+# an end that no other piece meets, at its own ends or along it, and that lies on no kept pin
+proc loose_end {layer x y ends pieces self pin_shapes} {
+    if {[dict get $ends "[$layer getName],$x,$y"] != 1} {
+        return 0
+    }
+    if {[$layer getName] eq "M2"} {
+        foreach rect $pin_shapes {
+            if {[inside $x $y $rect]} {
+                return 0
+            }
+        }
+    }
+    foreach other $pieces {
+        if {$other ne $self && [lindex $other 0] eq "segment" && [lindex $other 1] eq $layer
+            && [on_segment $x $y $other]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc on_segment {x y segment} {
+    lassign $segment kind layer type x0 y0 x1 y1
+    expr {$x >= min($x0, $x1) && $x <= max($x0, $x1) && $y >= min($y0, $y1) && $y <= max($y0, $y1)}
+}
+
+# A tie net's pieces on M2 and M3, and its V2 cuts, that lead only to freed pins. Left in place
+# they hem in the pins that the revision connects. A piece ends at a kept pin where a first-level
+# cut or a pin's own M2 shape meets it, and pieces on M4 and above, the M3 under a V3 cut and the
+# V3 cuts themselves are never taken, so that every layer from V3 up stays as released.
+proc prune_dead_ends {paths pin_shapes} {
+    set pieces {}
+    foreach path $paths {
+        lassign [lindex $path 0] kind layer type
+        set last {}
+        foreach item [lrange $path 1 end] {
+            switch -- [lindex $item 0] {
+                point {
+                    lassign $item kind x y
+                    if {[llength $last]} {
+                        lappend pieces [list segment $layer $type {*}$last $x $y]
+                    }
+                    set last [list $x $y]
+                }
+                via {
+                    set via [lindex $item 1]
+                    lappend pieces [list via $layer $type {*}$last $via]
+                    if {[$via getBottomLayer] eq $layer} {
+                        set layer [$via getTopLayer]
+                    } else {
+                        set layer [$via getBottomLayer]
+                    }
+                }
+                rect {
+                    lappend pieces [list rect $layer $type {*}$last {*}[lrange $item 1 end]]
+                }
+            }
+        }
+    }
+
+    set pruned {}
+    set up {}
+    while {1} {
+        set ends {}
+        foreach piece $pieces {
+            lassign $piece kind layer type x y
+            switch -- $kind {
+                segment {
+                    lassign [lrange $piece 5 6] x1 y1
+                    dict incr ends "[$layer getName],$x,$y"
+                    dict incr ends "[$layer getName],$x1,$y1"
+                }
+                via {
+                    set via [lindex $piece 5]
+                    dict incr ends "[[$via getBottomLayer] getName],$x,$y"
+                    dict incr ends "[[$via getTopLayer] getName],$x,$y"
+                    if {[[$via getBottomLayer] getName] ni {M1 M2}} {
+                        dict set up "[[$via getBottomLayer] getName],$x,$y" 1
+                    }
+                }
+            }
+        }
+        set kept {}
+        set taken 0
+        foreach piece $pieces {
+            lassign $piece kind layer type x y
+            set loose 0
+            if {$kind eq "segment" && [$layer getName] in {M2 M3}
+                && ![dict exists $up "[$layer getName],$x,$y"] && ![dict exists $up "[$layer getName],[lindex $piece 5],[lindex $piece 6]"]} {
+                foreach {px py} [list $x $y {*}[lrange $piece 5 6]] {
+                    if {[loose_end $layer $px $py $ends $pieces $piece $pin_shapes]} { set loose 1 }
+                }
+            } elseif {$kind eq "via" && [[[lindex $piece 5] getBottomLayer] getName] eq "M2"} {
+                set via [lindex $piece 5]
+                foreach end [list [$via getBottomLayer] [$via getTopLayer]] {
+                    if {[loose_end $end $x $y $ends $pieces $piece $pin_shapes]} { set loose 1 }
+                }
+            }
+            if {$loose} {
+                lappend pruned [list [$layer getName] $x $y [lindex $piece 0]]
+                set taken 1
+            } else {
+                lappend kept $piece
+            }
+        }
+        set pieces $kept
+        if {!$taken} break
+    }
+
+    # a patch stays only where a kept piece still ends
+    set ends {}
+    foreach piece $pieces {
+        lassign $piece kind layer type x y
+        if {$kind eq "rect"} continue
+        dict set ends "[$layer getName],$x,$y" 1
+        if {$kind eq "segment"} {
+            dict set ends "[$layer getName],[lindex $piece 5],[lindex $piece 6]" 1
+        }
+    }
+    set paths {}
+    foreach piece $pieces {
+        lassign $piece kind layer type x y
+        switch -- $kind {
+            segment { lappend paths [list [list path $layer $type] [list point $x $y] [list point {*}[lrange $piece 5 6]]] }
+            via { lappend paths [list [list path $layer $type] [list point $x $y] [list via [lindex $piece 5]]] }
+            rect {
+                if {[dict exists $ends "[$layer getName],$x,$y"]} {
+                    lappend paths [list [list path $layer $type] [list point $x $y] [list rect {*}[lrange $piece 5 end]]]
+                } else {
+                    lappend pruned [list [$layer getName] $x $y rect]
+                }
+            }
+        }
+    }
+    return [list $paths $pruned]
 }
 
 proc write_paths {net paths} {
