@@ -69,3 +69,21 @@ $(PNR_DIR)/final.png: $(PNR_DIR)/final_png.sum
 	PICTURE_DEF=$(PNR_DIR)/final.def PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 		$(PNR_PICTURE_TOOL) -exit flow/picture.tcl > $(PNR_DIR)/final_picture.log 2>&1 \
 		|| { tail -20 $(PNR_DIR)/final_picture.log; exit 1; }
+
+# The floorplan stage stops on a pin file that leaves a port without a place: here release 1.2's
+# pin file less the line of ring_out_valid, read by a copy of the flow's scripts whose settings
+# name it.
+PIN_CASE = $(CASES)/floorplan_pins
+.PHONY: floorplan-pins-case
+check-cases: floorplan-pins-case
+
+floorplan-pins-case: $(PNR_NETLIST) $(PNR_SDC)
+	rm -rf $(PIN_CASE)
+	mkdir -p $(PIN_CASE)/flow $(PIN_CASE)/pnr
+	cp flow/*.tcl $(PIN_CASE)/flow/
+	grep -v -- "-pin_name {ring_out_valid} " flow/pins_release_1_2.tcl > $(PIN_CASE)/pins_missing_port.tcl
+	sed -i 's#^set pin_places .*#set pin_places $(PIN_CASE)/pins_missing_port.tcl#' $(PIN_CASE)/flow/settings.tcl
+	grep -q "^set pin_places $(PIN_CASE)/pins_missing_port.tcl" $(PIN_CASE)/flow/settings.tcl
+	$(EXPECT_FAILURE) --says "pins_missing_port.tcl gives no place for the port ring_out_valid" -- \
+		env PNR_DIR=$(PIN_CASE)/pnr PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) \
+		$(PNR_TOOL) -exit $(PIN_CASE)/flow/floorplan.tcl
