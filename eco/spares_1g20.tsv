@@ -6,7 +6,7 @@ spare_ring_ao22_0	ring	flag not kept	A1=net3962 A2=ring._0161_ B1=eco1_flag_n B2
 spare_ring_nand2_1	ring	renewing or kept	A=eco1_renewing_n B=eco1_keep_n Y=eco1_renewing_or_kept	joins the terms that need no synchronizer of their own
 spare_ring_nor2_0	ring	flag neither set nor kept	A=eco1_report_seen B=eco1_renewing_or_kept Y=eco1_flag_idle	the inverted next value before the ring reset
 spare_ring_nor2_1	ring	reset_flag next value	A=eco1_flag_idle B=ring._0303_ Y=eco1_flag_next	ring._0303_ is the ring reset (ring_reset_sync.reset) as the status registers' gates take it, so the flag clears synchronously like them
-spare_ring_sdfh_0	ring	reset_flag	D=eco1_flag_next SE=net1667 SI=ring._0020_ QN=eco1_flag_n	the group's flop is on the ring clock tree; SE takes the scan enable of ring.status_blocks[4] and SI the output of ring.status_cycles[5], its neighbour on chain 0, so that the flag sits between them on the chain
+spare_ring_sdfh_0	ring	reset_flag	D=eco1_flag_next SE=net2809 SI=ring._0020_ QN=eco1_flag_n	the group's flop is on the ring clock tree; SE takes the scan enable of ring.status_blocks[5], which runs on M2 and M3 alone, and SI the output of ring.status_cycles[5], its neighbour on chain 0, so that the flag sits between them on the chain
 ring.status_blocks[4]$_DFFE_PP_	-	chain 0 after reset_flag	SI=eco1_flag_n	moves from ring._0020_ to the flag, which now comes before it on chain 0
 spare_ring_inv_0	ring	reset_flag	A=eco1_flag_n Y=eco1_flag	the flop has only QN
 spare_ring_oai21_0	ring	bit 7 of an ERROR read, inverted	A1=eco1_flag A2=ring._0186_ B=ring._0155_ Y=eco1_flag_read_n	ring._0186_ is core_reset_seen (STATUS bit 0) and ring._0155_ decodes address 3 (ERROR)
