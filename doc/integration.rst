@@ -267,19 +267,23 @@ Scan
 The block has full scan in 24 chains, with ``scan_en``, ``scan_in[23:0]`` and
 ``scan_out[23:0]`` on the east edge. ``scan_en`` high selects shift in every scan flop and
 opens every clock gate, and both clocks then run at 10 ns. ``scan_en`` must be low in
-functional mode. The chains of the layout of run r17 are:
+functional mode. The chains of release 2.0's layouts (runs r27 and r28) and of release 2.1 are:
 
-=======  ============  =============================
-Chains   Clock         Flops
-=======  ============  =============================
-0        ``ring_clk``  119
-1 to 23  ``clk``       308 to 310 each, 7,087 in all
-=======  ============  =============================
+=======  ============  =====================  =====================  ====================
+Chains   Clock         1.06 GHz, 2.0          1.20 GHz, 2.0          2.1, both grades
+=======  ============  =====================  =====================  ====================
+0        ``ring_clk``  123                    123                    124
+1 to 23  ``clk``       307 to 311, 7,104      307 to 309, 7,100      as in 2.0
+=======  ============  =====================  =====================  ====================
 
-Every scan flop has only an inverted output, so chain 0 and the chain of 309 flops, whose
-lengths are odd, return the complement of the bits shifted in. The 1.20 GHz grade's chains
-hold 307 to 309 flops each, 7,092 in all. The spare flops are on no chain. The order and the flops of each chain are listed
-in the placement stage's chain list, and the specification gives the stitching in its section Scan chains.
+Every scan flop has only an inverted output, so a chain of odd length returns the complement of
+the bits shifted in: in release 2.0 chain 0 and every ``clk`` chain but those of 308 flops. Release
+2.1 stitches the flop of ``ERROR`` bit 7 into chain 0 in metal, ahead of ``status_cycles[7]`` in
+the 1.06 GHz grade and of ``status_blocks[4]`` in the 1.20 GHz grade, so its chain 0 holds 124
+flops and returns the bits as shifted in. Only the unused spare flops are on no chain. The order
+and the flops of each chain are listed in the placement stage's chain list (for release 2.1, the
+list that ``make eco-chains`` writes), and the specification gives the stitching in its section
+Scan chains.
 
 Register ring
 -------------

@@ -241,7 +241,8 @@ serves an access:
 - Bit 7 reads 1 whenever the core's reset is seen by the ring (``STATUS`` bit 0), and from the
   ring cycle after any of these: the synchronized reset report is high, the renewing flag behind
   ``STATUS`` bit 1 is set, or the ring loads a snapshot taken in a core reset. Each of these is
-  part of the report of a core reset, and none is raised by a ring reset alone.
+  part of the report of a core reset, and none is raised by a ring reset alone once the ring
+  reset has reached the ring's registers (below).
 - So for every core reset that meets the minimum (``rst_n`` low for four ``clk`` cycles), at any
   phase of ``ring_clk`` and of the handshake, bit 7 reads 1 in the first read in which ``STATUS``
   bit 1 reads 1 for that reset, or earlier, and so within bit 1's bound: five ring cycles after
@@ -249,12 +250,15 @@ serves an access:
 - It then stays 1 until a write of 1 to bit 7 is served while the reset is no longer being
   reported, or the ring is reset. A clearing write served while ``STATUS`` bit 1 reads 1 for the
   reset leaves bit 7 set, so a clear never loses a reset that has started. The report ends with
-  the renewed snapshot: a clearing write takes effect from the ring cycle in which bit 1 first
-  reads 0, or one ring cycle later when the report's synchronizer takes a cycle more than the
-  handshake's.
+  the renewed snapshot: a clearing write takes effect when it is served in the ring cycle in which
+  bit 1 first reads 0 or later, with synchronizers of two or of three cycles, because the report
+  level falls at the core clock edge that sends the renewed snapshot.
 - Writing 0 to bit 7, or writing any value to another register, leaves it as it is. A write to
   ``ERROR`` clears bits 6:0 and bit 7 each by its own data bit.
-- A ring reset clears bit 7 (it reads 0 after a ring reset alone). When a core reset is still
+- A ring reset clears bit 7 (it reads 0 after a ring reset alone). As for ``STATUS``, reads in the
+  four ring cycles after ``ring_rst_n`` falls, before the ring reset reaches the ring's
+  registers, may return bit 7 as 1: a snapshot load already under way can take the value that
+  the handshake's reset writes into the snapshot, which reads as taken in a reset. When a core reset is still
   being reported as the ring reset ends, bit 7 is set again within the bounds above counted from
   the end of the ring reset: the report is kept through the handshake's reset, so the ring sees
   it again.

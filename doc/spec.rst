@@ -460,6 +460,12 @@ on chain 0 with the rest of ``ring_clk``, and ``ring.reset_report``, ``ring.rese
 ``ring.snapshot_renewed`` and ``ring.snapshot_held`` on the ``clk`` chains. Only the spare flops
 are off the chains, and ``make check-scan`` shifts every chain of both layouts (runs r27 and r28).
 
+Release 2.1 (section Metal revision 1 of base-layer revision 2) stitches one spare flop, the
+``ERROR`` bit 7 flag, into chain 0 by rewiring in metal: its SI takes the output of one neighbour
+on the chain and its output drives the next one's SI, and its SE joins a scan enable net beside
+it. Chain 0 then holds 124 flops in both grades and 7,228 (1.06 GHz) and 7,224 (1.20 GHz) flops
+are on the chains; every other chain is as in release 2.0.
+
 ``SDFH`` flops have only an inverted output, so a chain of odd length returns the complement
 of the bits shifted in. The longest chain is loaded in 311 shift cycles, 3.11 us at 10 ns.
 
@@ -825,10 +831,13 @@ snapshot taken in the reset (which sets ``status_reset`` in the same cycle). Bit
 ``reset_flag`` in the cycle in which its own part of bit 1 first reads 1, and bit 0 reads in bit 7
 directly, so bit 7 reads 1 no later than bit 1 for any core reset, whichever synchronizer resolves
 first. Every term stays 1 while bit 1 reports the reset, so a clearing write served then leaves
-the flag set. After the renewed snapshot is loaded only ``reset_report_seen`` can still be high,
-for at most one ring cycle when its synchronizer takes a cycle more than the toggle's, which is
-the one ring cycle in which a clear can be held off after bit 1 reads 0 (the interface states
-it).
+the flag set. The report level falls at the core clock edge that sends the renewed snapshot's
+toggle, so with synchronizers of two or three cycles ``reset_report_seen`` is low by the ring
+cycle after the load, the first in which bit 1 reads 0, and a clear served from then on takes
+effect. A load that is under way when a ring reset starts can take the ``snapshot_reset`` that the
+handshake's reset has just written, as it can for ``status_reset``, and set the flag for the one
+to three ring cycles before the ring reset clears it (the interface, section Core reset flag in
+ERROR).
 
 Signals that the flag takes and their crossings:
 
@@ -842,8 +851,9 @@ Signal                         Clock         Crossing
                                              of the core's report level, a single level
 ``status_renewing``            ``ring_clk``  none; ring side
 ``snapshot_reset``             ``clk``       qualified: a snapshot field that changes only at
-                                             a capture and is read only in a load, on the
-                                             synchronized toggle, as for ``status_reset``
+                                             a capture or a handshake reset and is read only
+                                             in a load, on the synchronized toggle, as for
+                                             ``status_reset``
 ``load``, ``clear_error``,     ``ring_clk``  none; ring side and ring inputs
 ``ring_in_data[7]``
 ``reset_flag``                 ``ring_clk``  none; the new register
