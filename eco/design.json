@@ -63,7 +63,8 @@
       "+test=registers +verilator+rand+reset+2 +verilator+seed+11",
       "+test=result_ready",
       "+test=held",
-      "+test=short_reset"
+      "+test=short_reset",
+      "+test=reset_flag"
     ]
   },
   "spec": "doc/spec.rst",
