@@ -482,7 +482,7 @@
 +    if (first_one >= 0.0 && shown >= 0.0 && last_zero >= 0.0 && (shown - last_zero) / RING_PERIOD < flag_least_lead)
 +      flag_least_lead = (shown - last_zero) / RING_PERIOD;
 +    flag_resets_measured++;
-+    $display("%s: bit 7 read 0 window_end %0.1f and 1 from %0.1f ring cycles after rst_n fell, bit 1 1 from %0.1f to the renewed snapshot at %0.1f, %0d of %0d ERROR reads in between",
++    $display("%s: bit 7 read 0 until %0.1f and 1 from %0.1f ring cycles after rst_n fell, bit 1 1 from %0.1f to the renewed snapshot at %0.1f, %0d of %0d ERROR reads in between",
 +             what, last_zero < 0.0 ? -1.0 : (last_zero - fall) / RING_PERIOD, first_one < 0.0 ? -1.0 : (first_one - fall) / RING_PERIOD,
 +             shown < 0.0 ? -1.0 : (shown - fall) / RING_PERIOD, renewed < 0.0 ? -1.0 : (renewed - fall) / RING_PERIOD, in_report, reads);
 +  endtask
@@ -646,7 +646,7 @@
 +      if (value[6:0] !== expected_error || value[31:8] !== 24'h0)
 +        fail($sformatf("%s: ERROR read %h, the causes raised before were %h", name, value, expected_error));
 +      if (expected == FLAG_SET && value[7] !== 1'b1)
-+        fail($sformatf("%s: a clear served %0.1f ring cycles after rst_n fell, with bit 1 reading 1 window_end %0.1f, left bit 7 at 0 (ERROR %h)",
++        fail($sformatf("%s: a clear served %0.1f ring cycles after rst_n fell, with bit 1 reading 1 until %0.1f, left bit 7 at 0 (ERROR %h)",
 +                       name, (written - core_fall_time) / RING_PERIOD, (reported - core_fall_time) / RING_PERIOD, value));
 +      if (expected == FLAG_CLEAR && value[7] !== 1'b0)
 +        fail($sformatf("%s: a clear served %0.1f ring cycles after bit 1 first read 0 left bit 7 set (ERROR %h)",
