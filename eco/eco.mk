@@ -68,3 +68,62 @@ eco-paths:
 
 eco-release:
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --release --out build/signoff/release-$(ECO_SIGNOFF_NAME)
+
+# the revised bench on the revised RTL, every run of eco/design.json in both simulators, at the
+# grade's core period (0.833 ns for 1g20) or at ECO_BENCH_PERIOD_NS
+ECO_BENCH_BUILD := $(BUILD)/$(ECO_REVISION)/bench
+ECO_BENCH_PERIOD_NS ?= $(if $(filter 1g20,$(GRADE)),0.833,0.943)
+eco_design_at = python3 -c 'import json, sys; design = json.load(open("eco/design.json")); \
+	design["clocks"][0]["period_ns"] = design["clocks"][0]["target_ns"] = $(1); json.dump(design, sys.stdout, indent=2)'
+
+.PHONY: eco-bench eco-bench-case
+eco-bench: $(ECO_SOURCES)/applied
+	mkdir -p $(ECO_BENCH_BUILD)
+	$(call eco_design_at,$(ECO_BENCH_PERIOD_NS)) > $(ECO_BENCH_BUILD)/design.json
+	python3 tests/run_bench.py --design $(ECO_BENCH_BUILD)/design.json --four-state "$(BENCH_FOUR_STATE)" \
+		--jobs 4 --build $(ECO_BENCH_BUILD)
+
+# The revised bench on release 2.0's RTL, which reads ERROR bit 7 as 0 and the old ID, in both
+# simulators: the reset-flag run must fail in every case, and the registers run on its tightened
+# ERROR reads.
+ECO_BENCH_CASE := $(CASES)/eco_bench
+ECO_BENCH_CASE_PERIOD := $(shell python3 -c 'import json; print(json.load(open("eco/design.json"))["clocks"][0]["period_ns"])')
+ECO_FLAG_RUN := +test=reset_flag +period_ns=$(ECO_BENCH_CASE_PERIOD) +mismatch_lines=1000
+ECO_REGISTERS_RUN := +test=registers +verilator+rand+reset+2 +verilator+seed+11 +period_ns=$(ECO_BENCH_CASE_PERIOD) \
+	+mismatch_lines=1000
+ECO_FLAG_SAYS := --says "ID: register 0 read 4d410200" \
+	--says "ERROR after power-up, core still in reset: ERROR read 00000000, expected causes 00 under mask 7f and bit 7 1" \
+	--says "phase 0, 1.0 ns, ERROR read every 9 ring cycles: bit 7 read 1 in none of the 3 ERROR reads after rst_n fell" \
+	--says "phase 3, 8.5 ns, ERROR read every 10 ring cycles: bit 7 read 1 in none of the 3 ERROR reads after rst_n fell" \
+	--says "phase 2, 6.0 ns, ERROR and STATUS read in turn: bit 7 read 1 in none of the 5 ERROR reads after rst_n fell" \
+	--says "phase 0, 1.0 ns, bit 7 cleared in ring cycle 3: a clear served" \
+	--says "phase 1, 6.0 ns, bit 7 cleared in ring cycle 5: a clear served" \
+	--says "core resets of 4 cycles, 8 cycles apart: bit 7 read 0 after a clear served in the report" \
+	--says "core resets of 4 cycles, 24 cycles apart: bit 7 read 0 after a clear served in the report" \
+	--says "3 ring cycles after bit 7 was cleared for an earlier one: bit 7 read 1 in none of the 6 ERROR reads" \
+	--says "ERROR read 00000058 after clearing cause bit 1 in the report, expected 000000d8" \
+	--says "alone at phase 2, 1.7 ns: 2 ERROR reads wrong, the first 00000000; before the ring reset 00000080" \
+	--says "core reset of 4 cycles 37.0 ns after a ring reset of 4 cycles falls: 5 ERROR reads from 9.0 ring cycles after ring_rst_n rose were not 00000080" \
+	--says "core reset of 60 cycles -15.0 ns after a ring reset of 4 cycles falls: 5 ERROR reads from 9.0 ring cycles after ring_rst_n rose were not 00000080"
+ECO_REGISTERS_SAYS := --says "ID after a write: register 0 read 4d410200" \
+	--says "ERROR with every cause: ERROR read 0000007f, expected causes 7f under mask 7f and bit 7 1" \
+	--says "ERROR after clearing the rest: ERROR read 00000000, expected causes 00 under mask 7f and bit 7 1"
+
+check-cases: eco-bench-case
+
+eco-bench-case:
+	rm -rf $(ECO_BENCH_CASE)
+	mkdir -p $(ECO_BENCH_CASE)/src
+	cp -r rtl tb $(ECO_BENCH_CASE)/src/
+	patch -s -p1 --batch --forward -d $(ECO_BENCH_CASE)/src < eco/tb.patch
+	printf '%s\n' $(addprefix $(ECO_BENCH_CASE)/src/,$(RTL_FILES) tb/maracas_tb.sv) sim/macros/*.v sim/cells/*.v \
+		> $(ECO_BENCH_CASE)/files.f
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module maracas_tb \
+		-Mdir $(ECO_BENCH_CASE)/obj -o maracas_tb -f $(ECO_BENCH_CASE)/files.f > $(ECO_BENCH_CASE)/build.log 2>&1 \
+		|| { tail -20 $(ECO_BENCH_CASE)/build.log; exit 1; }
+	$(EXPECT_FAILURE) --exit 0 $(ECO_FLAG_SAYS) --says "BENCH FAIL" -- $(ECO_BENCH_CASE)/obj/maracas_tb $(ECO_FLAG_RUN)
+	$(EXPECT_FAILURE) --exit 0 $(ECO_FLAG_SAYS) --says "BENCH FAIL" -- \
+		$(BENCH_FOUR_STATE) -f $(ECO_BENCH_CASE)/files.f --top maracas_tb $(ECO_FLAG_RUN)
+	$(EXPECT_FAILURE) --exit 0 $(ECO_REGISTERS_SAYS) --says "BENCH FAIL" -- $(ECO_BENCH_CASE)/obj/maracas_tb $(ECO_REGISTERS_RUN)
+	$(EXPECT_FAILURE) --exit 0 $(ECO_REGISTERS_SAYS) --says "BENCH FAIL" -- \
+		$(BENCH_FOUR_STATE) -f $(ECO_BENCH_CASE)/files.f --top maracas_tb $(ECO_REGISTERS_RUN)
