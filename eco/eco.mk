@@ -127,3 +127,50 @@ eco-bench-case:
 	$(EXPECT_FAILURE) --exit 0 $(ECO_REGISTERS_SAYS) --says "BENCH FAIL" -- $(ECO_BENCH_CASE)/obj/maracas_tb $(ECO_REGISTERS_RUN)
 	$(EXPECT_FAILURE) --exit 0 $(ECO_REGISTERS_SAYS) --says "BENCH FAIL" -- \
 		$(BENCH_FOUR_STATE) -f $(ECO_BENCH_CASE)/files.f --top maracas_tb $(ECO_REGISTERS_RUN)
+
+# The ring-level bench with the checks of ERROR bit 7 (eco/ring_tb.patch, applied to copies of
+# the bench and of its synchronizer model) on the revised ring module, with each synchronizer
+# model of make check-ring and two more in which only the report's or only the toggle's
+# synchronizer takes three cycles, so that the two resolve a cycle apart.
+ECO_RING_BUILD := build/$(ECO_REVISION)/ring
+ECO_RING_MODELS := $(RING_MODELS) report_late toggle_late
+RING_LATE_report_late := +late_share=100 +late_window=100 +late_only=reset_report_sync
+RING_LATE_toggle_late := +late_share=100 +late_window=100 +late_only=toggle_sync
+
+# $(1) folder for the patched bench, $(2) ring module
+eco_ring_sources = rm -rf $(1) && mkdir -p $(1)/tb && cp $(RING_BENCH) $(RING_SLOW_SYNC) $(1)/tb/ && \
+	patch -s -p1 --batch --forward -d $(1) < eco/ring_tb.patch && \
+	$(call ring_verilate,$(1)/two,$(2) rtl/maracas_reset_sync.sv rtl/maracas_sync.sv $(1)/$(RING_BENCH)) && \
+	$(call ring_verilate,$(1)/slow,-DRING_SLOW_SYNC $(2) rtl/maracas_reset_sync.sv $(1)/$(RING_SLOW_SYNC) $(1)/$(RING_BENCH))
+
+# $(1) model, $(2) core period in ps; the shell variable failed collects the verdict
+eco_ring_sweep = log=$(ECO_RING_BUILD)/$(1)-$(2).run.log; \
+	$(ECO_RING_BUILD)/$(if $(filter two,$(1)),two,slow)/maracas_ring_tb +clock_ps=$(2) +seed=$(RING_SEED) \
+		+events=$(RING_EVENTS) $(RING_LATE_$(1)) > $$log 2>&1; \
+	status=$$?; \
+	{ echo "$(1) $(2) ps: exit $$status"; grep "^RING \|^MISMATCH" $$log; } >> $(ECO_RING_BUILD)/sweeps.txt; \
+	if [ $$status -ne 0 ] || ! grep -q "^RING PASS" $$log; then failed=1; echo "ring sweep $(1) at $(2) ps failed, see $$log"; fi;
+
+.PHONY: eco-check-ring eco-check-ring-case
+eco-check-ring: $(ECO_SOURCES)/applied eco/ring_tb.patch
+	$(call eco_ring_sources,$(ECO_RING_BUILD),$(ECO_SOURCES)/rtl/maracas_ring.sv)
+	rm -f $(ECO_RING_BUILD)/sweeps.txt
+	@failed=0; \
+	$(foreach model,$(ECO_RING_MODELS),$(foreach period,$(RING_PERIODS),$(call eco_ring_sweep,$(model),$(period)))) \
+	grep "^RING WORST\|^RING SHORTEST\|^RING LONGEST\|^RING FLAG\|^[a-z_]* [0-9]* ps" $(ECO_RING_BUILD)/sweeps.txt; \
+	exit $$failed
+
+# release 2.0's ring module, which reads ERROR bit 7 as 0, must fail the flag's checks with the
+# two-cycle model and with the report's synchronizer a cycle late
+ECO_RING_CASE := $(CASES)/eco_ring
+
+check-cases: eco-check-ring-case
+
+eco-check-ring-case:
+	$(call eco_ring_sources,$(ECO_RING_CASE),rtl/maracas_ring.sv)
+	$(EXPECT_FAILURE) --says "RING MISMATCHES flag late" --says "RING MISMATCHES flag bound" \
+		--says "after STATUS showed the report of core reset" -- \
+		$(ECO_RING_CASE)/two/maracas_ring_tb +clock_ps=943 +seed=$(RING_SEED) +events=$(RING_EVENTS)
+	$(EXPECT_FAILURE) --says "RING MISMATCHES flag late" --says "RING MISMATCHES flag bound" \
+		--says "after STATUS showed the report of core reset" -- \
+		$(ECO_RING_CASE)/slow/maracas_ring_tb +clock_ps=943 +seed=$(RING_SEED) +events=$(RING_EVENTS) $(RING_LATE_report_late)

@@ -1,0 +1,333 @@
+--- a/tb/maracas_ring_tb.sv
++++ b/tb/maracas_ring_tb.sv
+@@ -4,6 +4,10 @@
+ 
+   localparam logic [3:0] ADDRESS_CONTROL = 4'h1;
+   localparam logic [3:0] ADDRESS_STATUS = 4'h2;
++  localparam logic [3:0] ADDRESS_ERROR = 4'h3;
++  localparam logic [31:0] ERROR_RESET = 32'h0000_0080;
++  // a clear of ERROR bit 7 takes effect at most this many ring cycles after bit 1 first reads 0
++  localparam int CLEAR_ALLOWANCE = 1;
+   localparam logic [3:0] ADDRESS_BLOCKS = 4'h4;
+   localparam logic [31:0] STATUS_MASK = 32'h0003_1F0F;
+   localparam real RING_PERIOD = 10.0;
+@@ -188,6 +192,31 @@
+   int         last_epoch;
+   real        edge_time;
+ 
++  // ERROR bit 7: required from a STATUS read that shows a core reset's report, zero after a ring
++  // reset alone or after a clear served once the report had ended, free otherwise
++  bit  flag_required;
++  real flag_required_time;
++  int  flag_required_reset;
++  bit  flag_zero;
++  bit  flag_zero_ring;
++  bit  ring_zero_set [RESET_LIMIT];
++  real last_clear_time;
++  bit  error_next;
++  bit  clear_next;
++  int  clear_after_cycles;
++  bit  clear_followed;
++  bit  clear_unsure;
++  bit  clear_was_reported;
++  int  flag_reads;
++  int  flag_adjacent;
++  int  flag_bound_reads;
++  int  clears_in_report;
++  int  clears_after_report;
++  int  clears_unsure_taken;
++  int  clears_unsure_held;
++  int  ring_zero_reads;
++  real earliest_clear_after;
++
+   // trace of reads and resets between two times, for the diagnosis of a failed run
+   real trace_from;
+   real trace_to;
+@@ -251,6 +280,7 @@
+ 
+   // events of the two reset inputs
+   always @(negedge rst_n) begin
++    flag_zero = 1'b0;
+     resets++;
+     fall_time[resets] = $realtime;
+     rise_time[resets] = 1.0e18;
+@@ -265,6 +295,8 @@
+     rise_time[resets] = $realtime;
+ 
+   always @(negedge ring_rst_n) begin
++    flag_required = 1'b0;
++    flag_zero = 1'b0;
+     ring_resets++;
+     ring_fall_time[ring_resets] = $realtime;
+     ring_rise_time[ring_resets] = 1.0e18;
+@@ -331,6 +363,8 @@
+       $display("TRACE %0.3f ns  %s %s valid %b data %08h  core reset %0d (%0.3f to %0.3f)  ring reset %0d (%0.3f to %0.3f)",
+                edge_time, write ? "write" : "read ", address == ADDRESS_STATUS ? "STATUS " : address == ADDRESS_BLOCKS ? "BLOCKS " : "CONTROL",
+                ring_out_valid, ring_out_data, core, fall_time[core], rise_time[core], ring_index, ring_fall, ring_rise);
++    if (edge_time >= trace_from && edge_time <= trace_to && address == ADDRESS_ERROR)
++      $display("TRACE %0.3f ns  ERROR %s", edge_time, write ? "clear" : "read");
+     if (!ring_out_valid) begin
+       previous_status = 1'b0;
+       if (!held)
+@@ -342,17 +376,34 @@
+                address, ring_out_valid, ring_out_done, ring_out_write, ring_out_hop, ring_out_addr));
+       return;
+     end
++    // a ring reset alone clears bit 7 once it reaches the ring's registers
++    if (!settling && ring_alone[ring_index] && !ring_zero_set[ring_index] && fall_time[core] < ring_fall) begin
++      ring_zero_set[ring_index] = 1'b1;
++      flag_zero = 1'b1;
++      flag_zero_ring = 1'b1;
++      flag_required = 1'b0;
++    end
++
+     // a write served around a ring reset may be lost to it, so it is sent again
+     if (write) begin
+       if (address == ADDRESS_CONTROL && !held) begin
+         hold_pending = 1'b0;
+         hold_time = edge_time;
+       end
++      if (address == ADDRESS_ERROR)
++        flag_clear_served(core, ring_fall, ring_rise, held);
+       previous_status = 1'b0;
+       return;
+     end
+     reads++;
+ 
++    if (address == ADDRESS_ERROR) begin
++      previous_status = 1'b0;
++      if (!settling)
++        check_flag(ring_out_data, core, ring_index, ring_fall);
++      return;
++    end
++
+     if (is_status) begin
+       status_reads++;
+       bit0 = ring_out_data[0];
+@@ -367,6 +418,8 @@
+           shown[index] = 1'b1;
+       if (bit0)
+         bit0_seen[core] = 1'b1;
++      if (!held)
++        flag_status(bit0, bit1, bit1 && !bit1_seen[core], core, ring_index);
+       if (bit1 && !bit1_seen[core]) begin
+         bit1_seen[core] = 1'b1;
+         first_bit1[core] = edge_time;
+@@ -463,6 +516,9 @@
+           if (!over[core]) begin
+             over[core] = 1'b1;
+             over_time[core] = edge_time;
++            // a clear once the report has ended, in half of the reports, one or two cycles on
++            if (next_choice() % 2 == 0)
++              clear_after_cycles = 1 + next_choice() % 2;
+           end
+           hold_known = hold_time > ring_fall && edge_time >= hold_time + HELD_BOUND * RING_PERIOD;
+           if (hold_known && !bit3)
+@@ -512,6 +568,94 @@
+                (edge_time - last_release) / RING_PERIOD, ring_out_data, RENEWED_BOUND));
+   endfunction
+ 
++  // a STATUS read: bit 0, or bit 1 once a snapshot has loaded since the last ring reset, is part of
++  // a core reset's report, and bit 7 must read 1 from then on
++  function automatic void flag_status(input bit bit0, input bit bit1, input bit first, input int core,
++                                      input int ring_index);
++    if (clear_followed) begin
++      clear_followed = 1'b0;
++      if (bit1 && ring_loaded[ring_index] && clear_was_reported)
++        clears_in_report++;
++      if (clear_unsure && !bit1 && !bit0)
++        error_next = 1'b1;
++      else
++        clear_unsure = 1'b0;
++    end
++    if (bit0 || bit1 && ring_loaded[ring_index]) begin
++      if (!flag_required) begin
++        flag_required_time = edge_time;
++        flag_required_reset = core;
++      end
++      flag_required = 1'b1;
++      flag_zero = 1'b0;
++      // after the first read of bit 1, ERROR or a clear in a third of the reports each, and a
++      // clear in a tenth of the other cycles of a report
++      if (first) begin
++        case (next_choice() % 3)
++          0: error_next = 1'b1;
++          1: clear_next = 1'b1;
++          default: ;
++        endcase
++      end else if (bit1 && next_choice() % 10 == 0) begin
++        clear_next = 1'b1;
++      end
++    end
++  endfunction
++
++  function automatic void flag_clear_served(input int core, input real ring_fall, input real ring_rise, input bit held);
++    last_clear_time = edge_time;
++    clear_followed = 1'b1;
++    clear_was_reported = flag_required;
++    clear_unsure = 1'b0;
++    if (!held && over[core] && over_time[core] > ring_rise + RING_SETTLE * RING_PERIOD
++        && edge_time >= over_time[core] + CLEAR_ALLOWANCE * RING_PERIOD - 0.001) begin
++      clears_after_report++;
++      flag_zero = 1'b1;
++      flag_zero_ring = 1'b0;
++      if ((edge_time - over_time[core]) / RING_PERIOD < earliest_clear_after)
++        earliest_clear_after = (edge_time - over_time[core]) / RING_PERIOD;
++    end else begin
++      // bit 1 may have read 0 in the cycle of the clear: the next STATUS read tells
++      clear_unsure = flag_required;
++      flag_zero = 1'b0;
++    end
++    flag_required = 1'b0;
++  endfunction
++
++  function automatic void check_flag(input logic [31:0] value, input int core, input int ring_index, input real ring_fall);
++    flag_reads++;
++    if (value[31:8] != 24'd0 || value[6:0] != 7'd0)
++      mismatch("error bits", $sformatf("ERROR reads %08h, with causes that the core model never raises", value));
++    if (clear_unsure) begin
++      clear_unsure = 1'b0;
++      if (value[7])
++        clears_unsure_held++;
++      else
++        clears_unsure_taken++;
++    end
++    if (flag_required) begin
++      if (edge_time - flag_required_time < 1.5 * RING_PERIOD)
++        flag_adjacent++;
++      if (!value[7])
++        mismatch("flag late", $sformatf("ERROR bit 7 reads 0 (%08h) after STATUS showed the report of core reset %0d at %0.3f ns",
++                 value, flag_required_reset, flag_required_time));
++    end
++    if (flag_zero && value[7])
++      mismatch(flag_zero_ring ? "flag after ring reset" : "flag not cleared",
++               flag_zero_ring ? $sformatf("ERROR bit 7 reads 1 (%08h) after ring reset %0d alone", value, ring_index)
++               : $sformatf("ERROR bit 7 reads 1 (%08h) after a clear at %0.3f ns, once the report of core reset %0d had ended",
++                           value, last_clear_time, core));
++    if (flag_zero && flag_zero_ring)
++      ring_zero_reads++;
++    if (core > 1 && !overlap[core] && ring_fall < fall_time[core] && last_clear_time < fall_time[core]
++        && edge_time >= fall_time[core] + FIRST_BOUND * RING_PERIOD) begin
++      flag_bound_reads++;
++      if (!value[7])
++        mismatch("flag bound", $sformatf("ERROR bit 7 reads 0 (%08h) %0.1f ring cycles after rst_n fell for core reset %0d (bound %0d)",
++                 value, (edge_time - fall_time[core]) / RING_PERIOD, core, FIRST_BOUND));
++    end
++  endfunction
++
+   function automatic string late_setting();
+ `ifdef RING_SLOW_SYNC
+     int share = 50;
+@@ -602,20 +746,31 @@
+       // read 1 or a snapshot has loaded. STATUS carries the same snapshot as BLOCKS meanwhile.
+       write = 1'b0;
+       address = ADDRESS_STATUS;
+-      if (!ring_rst_n || !ring_loaded[ring_resets] || !rst_n || !bit1_seen[resets] && !renewed_seen[resets])
++      if (!ring_rst_n || !ring_loaded[ring_resets] || !rst_n || !bit1_seen[resets] && !renewed_seen[resets]) begin
+         address = ADDRESS_STATUS;
+-      else if (sent_address == ADDRESS_STATUS && hold_pending)
++      end else if (sent_address == ADDRESS_STATUS && hold_pending) begin
+         write = 1'b1;
+-      else if (sent_address == ADDRESS_STATUS && next_choice() % 3 == 0)
+-        address = ADDRESS_BLOCKS;
+-      if (write)
+         address = ADDRESS_CONTROL;
++      end else if (clear_next || clear_after_cycles == 1) begin
++        write = 1'b1;
++        address = ADDRESS_ERROR;
++        clear_next = 1'b0;
++      end else if (error_next) begin
++        address = ADDRESS_ERROR;
++        error_next = 1'b0;
++      end else if (sent_address == ADDRESS_STATUS && next_choice() % 3 == 0) begin
++        address = ADDRESS_BLOCKS;
++      end else if (sent_address == ADDRESS_STATUS && next_choice() % 4 == 0) begin
++        address = ADDRESS_ERROR;
++      end
++      if (clear_after_cycles > 0)
++        clear_after_cycles--;
+       ring_in_valid = 1'b1;
+       ring_in_write = write;
+       ring_in_done = 1'b0;
+       ring_in_hop = 4'd0;
+       ring_in_addr = address;
+-      ring_in_data = write ? 32'd1 : 32'hDEAD_0000;
++      ring_in_data = !write ? 32'hDEAD_0000 : address == ADDRESS_ERROR ? ERROR_RESET : 32'd1;
+       sent_address = address;
+       sent_write = write;
+     end
+@@ -737,6 +892,19 @@
+     choice_state = seed * 32'h2545_F491 + 32'h6A09_E667;
+ 
+     error_count = 0;
++    flag_required = 1'b0;
++    flag_required_time = 0.0;
++    flag_required_reset = 0;
++    flag_zero = 1'b0;
++    flag_zero_ring = 1'b0;
++    last_clear_time = -1.0e18;
++    error_next = 1'b0;
++    clear_next = 1'b0;
++    clear_after_cycles = 0;
++    clear_followed = 1'b0;
++    clear_unsure = 1'b0;
++    clear_was_reported = 1'b0;
++    earliest_clear_after = 1.0e9;
+     worst_fall_to_bit1 = 0.0;
+     worst_renewed = 0.0;
+     worst_overlap_renewed = 0.0;
+@@ -811,6 +979,8 @@
+         mismatch("coverage", $sformatf("no core reset fell %0.1f ring cycles after a snapshot load", bin * 0.5));
+     if (measured_falls == 0 || measured_renewed == 0 || measured_overlap == 0 || measured_ring == 0)
+       mismatch("coverage", "a bound was never measured");
++    if (flag_adjacent == 0 || flag_bound_reads == 0 || clears_in_report == 0 || clears_after_report == 0 || ring_zero_reads == 0)
++      mismatch("coverage", "a check of ERROR bit 7 never ran");
+ 
+     $display("RING RUN clock %0d ps, %s synchronizers%s, seed %0d, %0d events (core %0d, back-to-back %0d, ring %0d, overlapping %0d)",
+              clock_ps, SYNCHRONIZERS, late_setting(), seed, events, kind_count[KIND_CORE], kind_count[KIND_BACK_TO_BACK],
+@@ -832,6 +1002,10 @@
+     $display("RING SHORTEST report, first bit 1 to the renewed snapshot: %0.2f ring cycles (reset %0d)", shortest_report,
+              shortest_report_reset);
+     $display("RING LONGEST bits 1:0 at 00 between two resets reported apart: %0.0f ring cycles", longest_apart / RING_PERIOD + 1.0);
++    $display("RING FLAG %0d ERROR reads: %0d the cycle after bit 1 showed a report, %0d from the first bound, %0d after a ring reset alone",
++             flag_reads, flag_adjacent, flag_bound_reads, ring_zero_reads);
++    $display("RING FLAG clears: %0d in a report and kept, %0d after it and taken (the earliest %0.0f ring cycles after bits 1:0 read 00), in the cycle after the last read of bit 1 as 1: %0d taken, %0d held off",
++             clears_in_report, clears_after_report, earliest_clear_after, clears_unsure_taken, clears_unsure_held);
+     foreach (message_count[kind])
+       $display("RING MISMATCHES %s: %0d", kind, message_count[kind]);
+     if (error_count == 0) begin
+--- a/tb/maracas_sync_slow.sv
++++ b/tb/maracas_sync_slow.sv
+@@ -14,6 +14,7 @@
+   realtime period;
+   int      late_share;
+   int      late_window;
++  string   late_only;
+   int unsigned seed;
+   int unsigned state;
+   string   name;
+@@ -28,6 +29,10 @@
+     void'($value$plusargs("late_window=%d", late_window));
+     void'($value$plusargs("seed=%d", seed));
+     name = $sformatf("%m");
++    // +late_only=TEXT leaves late changes to the instances whose path holds TEXT
++    late_only = "";
++    if ($value$plusargs("late_only=%s", late_only) && !holds(name, late_only))
++      late_share = 0;
+     state = seed * 32'h9E37_79B9 + 32'h1234_5677;
+     foreach (name[index])
+       state = (state ^ name[index]) * 32'h0100_0193;
+@@ -39,6 +44,13 @@
+     period = 0.0;
+   end
+ 
++  function automatic bit holds(input string text, input string part);
++    for (int start = 0; start + part.len() <= text.len(); start++)
++      if (text.substr(start, start + part.len() - 1) == part)
++        return 1'b1;
++    return 1'b0;
++  endfunction
++
+   // each change draws once whether it resolves late
+   always @(data) begin
+     changed = $realtime;
