@@ -133,7 +133,7 @@ eco-bench-case:
 # model of make check-ring and two more in which only the report's or only the toggle's
 # synchronizer takes three cycles, so that the two resolve a cycle apart.
 ECO_RING_BUILD := build/$(ECO_REVISION)/ring
-ECO_RING_MODELS := $(RING_MODELS) report_late toggle_late
+ECO_RING_MODELS := two three near report_late toggle_late
 RING_LATE_report_late := +late_share=100 +late_window=100 +late_only=reset_report_sync
 RING_LATE_toggle_late := +late_share=100 +late_window=100 +late_only=toggle_sync
 

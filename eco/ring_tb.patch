@@ -123,7 +123,7 @@
            end
            hold_known = hold_time > ring_fall && edge_time >= hold_time + HELD_BOUND * RING_PERIOD;
            if (hold_known && !bit3)
-@@ -512,6 +568,94 @@
+@@ -512,6 +568,95 @@
                 (edge_time - last_release) / RING_PERIOD, ring_out_data, RENEWED_BOUND));
    endfunction
  
@@ -140,7 +140,8 @@
 +      else
 +        clear_unsure = 1'b0;
 +    end
-+    if (bit0 || bit1 && ring_loaded[ring_index]) begin
++    // the read is checked 1 ns after its serving edge, so a reset that fell in that time is left out
++    if ((bit0 || bit1 && ring_loaded[ring_index]) && ring_index == ring_resets) begin
 +      if (!flag_required) begin
 +        flag_required_time = edge_time;
 +        flag_required_reset = core;
@@ -166,7 +167,7 @@
 +    clear_followed = 1'b1;
 +    clear_was_reported = flag_required;
 +    clear_unsure = 1'b0;
-+    if (!held && over[core] && over_time[core] > ring_rise + RING_SETTLE * RING_PERIOD
++    if (!held && core == resets && ring_fall_time[ring_resets] < edge_time && over[core] && over_time[core] > ring_rise + RING_SETTLE * RING_PERIOD
 +        && edge_time >= over_time[core] + CLEAR_ALLOWANCE * RING_PERIOD - 0.001) begin
 +      clears_after_report++;
 +      flag_zero = 1'b1;
@@ -218,7 +219,7 @@
    function automatic string late_setting();
  `ifdef RING_SLOW_SYNC
      int share = 50;
-@@ -602,20 +746,31 @@
+@@ -602,20 +747,31 @@
        // read 1 or a snapshot has loaded. STATUS carries the same snapshot as BLOCKS meanwhile.
        write = 1'b0;
        address = ADDRESS_STATUS;
@@ -256,7 +257,7 @@
        sent_address = address;
        sent_write = write;
      end
-@@ -737,6 +892,19 @@
+@@ -737,6 +893,19 @@
      choice_state = seed * 32'h2545_F491 + 32'h6A09_E667;
  
      error_count = 0;
@@ -276,7 +277,7 @@
      worst_fall_to_bit1 = 0.0;
      worst_renewed = 0.0;
      worst_overlap_renewed = 0.0;
-@@ -811,6 +979,8 @@
+@@ -811,6 +980,8 @@
          mismatch("coverage", $sformatf("no core reset fell %0.1f ring cycles after a snapshot load", bin * 0.5));
      if (measured_falls == 0 || measured_renewed == 0 || measured_overlap == 0 || measured_ring == 0)
        mismatch("coverage", "a bound was never measured");
@@ -285,7 +286,7 @@
  
      $display("RING RUN clock %0d ps, %s synchronizers%s, seed %0d, %0d events (core %0d, back-to-back %0d, ring %0d, overlapping %0d)",
               clock_ps, SYNCHRONIZERS, late_setting(), seed, events, kind_count[KIND_CORE], kind_count[KIND_BACK_TO_BACK],
-@@ -832,6 +1002,10 @@
+@@ -832,6 +1003,10 @@
      $display("RING SHORTEST report, first bit 1 to the renewed snapshot: %0.2f ring cycles (reset %0d)", shortest_report,
               shortest_report_reset);
      $display("RING LONGEST bits 1:0 at 00 between two resets reported apart: %0.0f ring cycles", longest_apart / RING_PERIOD + 1.0);
