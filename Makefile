@@ -80,11 +80,16 @@ signoff-early: pnr-place
 
 # CI: the function checks (bench, mutants and coverage), then for each grade the flow through
 # placement with its checks, equivalence of the synthesized netlist and the early sign-off run, and
-# the project's checks on their bad inputs
+# the project's checks on their bad inputs. The revision's function checks (make eco-ci) run on
+# four cores of their own beside the 1.06 GHz grade's flow, so that CI keeps its time.
 ci:
 	signoff run signoff/maracas.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/ci/function
 	$(MAKE) check-ring
-	$(MAKE) GRADE=1g06 synth equiv pnr-place pnr-check
+	$(MAKE) eco-sources
+	mkdir -p build/ci
+	{ $(MAKE) eco-ci > build/ci/eco.log 2>&1; echo $$? > build/ci/eco.status; } & \
+	$(MAKE) GRADE=1g06 synth equiv pnr-place pnr-check; status=$$?; wait; \
+	tail -30 build/ci/eco.log; test $$status -eq 0 && test "$$(cat build/ci/eco.status)" = 0
 	signoff run signoff/maracas.toml -j $(SIGNOFF_CORES) --early build/pnr/3_place.def --out build/ci/early
 	$(MAKE) GRADE=1g06 check-floorplan check-xcheck check-offset check-cases
 	$(MAKE) GRADE=1g20 synth equiv pnr-place pnr-check

@@ -174,3 +174,12 @@ eco-check-ring-case:
 	$(EXPECT_FAILURE) --says "RING MISMATCHES flag late" --says "RING MISMATCHES flag bound" \
 		--says "after STATUS showed the report of core reset" -- \
 		$(ECO_RING_CASE)/slow/maracas_ring_tb +clock_ps=943 +seed=$(RING_SEED) +events=$(RING_EVENTS) $(RING_LATE_report_late)
+
+# the revision's function checks in CI, on four cores beside the flow: the revised bench with
+# coverage and mutants, then the ring-level bench of ERROR bit 7
+ECO_CI_CORES := 4
+
+.PHONY: eco-ci
+eco-ci: $(ECO_SOURCES)/applied
+	signoff run signoff/maracas-eco1.toml -j $(ECO_CI_CORES) --only design,bench,mutants,coverage --out build/ci/eco_function
+	$(MAKE) eco-check-ring
