@@ -366,3 +366,84 @@ MR-06  Stands as documented: reads in the four ring cycles after ``ring_rst_n`` 
 MR-07  Belongs to release 1.3's revision stage (runs r21 and r22); release 2.0 has no revision.
 MR-08  Closed: the bench is in tb/, and release 1.3's patches are in its commit.
 =====  =========================================================================================
+
+Metal revision 1 of base-layer revision 2
+-----------------------------------------
+
+Release 2.1 (the specification, section Metal revision 1 of base-layer revision 2) was read
+against the specification, the interface, release 2.0's RTL and bench, the spare lists and both
+grades' spare mappings at commit cebc986, before any sign-off run of the revised layouts. The
+reading traced every net that the mappings name to its driver in release 2.0's routed netlists,
+compared the revised routed netlists with release 2.0's pin by pin, ran release 2.0's bench on
+the patched RTL at 943 ps, and ran a ring-level checker of its own with synchronizer models of two
+and three cycles, one that resolves near the edge, and clears of bit 7 in 40% of ring cycles, at
+both periods. It ran no timing, scan shift, gate-level simulation or equivalence check of the
+revised layouts. It found the faults R21-01 to R21-06; the mappings and the patched RTL were
+found to agree in both grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - R21-01
+     - high
+     - The revision had no bench of its own: eco/design.json ran release 2.0's bench, which
+       expects ``ID`` ``32'h4D41_0200`` and ``ERROR`` bit 7 at 0, so its short-reset, core-reset,
+       registers and ring-reset runs fail on the patched RTL, and no run checked the flag's rule.
+       The ring-level testbench never read ``ERROR``.
+     - The revised bench, eco/tb.patch (the 2.1 ID, bit 7 checked in every ``ERROR`` read, the
+       reset-flag run), and the ring-level testbench's patch, eco/ring_tb.patch (tb/test_plan.rst,
+       section Metal revision 1 of base-layer revision 2).
+     - ``make eco-bench`` in both simulators at 943 and 833 ps; ``make eco-bench-case`` and
+       ``make eco-check-ring-case`` fail on release 2.0's RTL; ``make eco-check-ring``; sign-off's
+       bench, coverage, mutants and gate-level checks of runs r33 and r34.
+   * - R21-02
+     - high
+     - With the flag stitched into chain 0, chain 0 holds 124 flops and returns the bits as
+       shifted in, while the specification and the integration notes still gave 123 flops and a
+       complemented chain 0, so a test program built from them would miscompare chain 0.
+     - Both documents give release 2.1's chain 0; the revision's scan check takes the chain list
+       that ``make eco-chains`` writes.
+     - ``make check-scan`` on both revised layouts with the revised chain list (chain 0 124 flops,
+       true); with release 2.0's list on the revised 1.06 GHz layout it fails, chain 0 returning
+       128 of 256 bits wrong (layouts of commit 2440cac).
+   * - R21-03
+     - low
+     - A ring reset alone: a snapshot load already under way when the handshake's reset rewrites
+       ``snapshot_reset`` takes it, sets ``status_reset`` and the flag, and an ``ERROR`` read
+       served 2.1 to 3.0 ring cycles after ``ring_rst_n`` falls returns bit 7 as 1 until the ring
+       reset reaches the ring's registers. The interface said that no set term is raised by a
+       ring reset alone.
+     - The interface and the specification state the window, as release 2.0 does for
+       ``STATUS``; no logic change, since the ring reset clears the flag a ring cycle later and a
+       metal change cannot move the load's gate.
+     - ``test=reset_flag``, ring resets alone at four phases (bit 7 last read 1 at 3.8 ring
+       cycles after the fall, bound 4); ``make eco-check-ring``.
+   * - R21-04
+     - low
+     - The specification referred to an integration notes section, a bench patch and run
+       records of release 2.1 that did not exist yet, and runs/ held release 1.3's revision lists
+       under the names that the revision's checks write.
+     - The section, the patch and the records were written, and the revision's checks write the
+       lists of release 2.1 (``make eco-signoff-checks``).
+     - The documents and runs/ at the release commit; ``make eco-signoff-checks`` of runs r33 and
+       r34.
+   * - R21-05
+     - note
+     - No setup or hold figure of the new paths was on record.
+     - ``make eco-paths`` runs in ``make eco-signoff-checks``.
+     - Runs r33 and r34 (runs/r31_r36_release_2_1.rst).
+   * - R21-06
+     - note
+     - The interface allowed a clear to be held off one ring cycle after bit 1 first reads 0
+       when the report's synchronizer takes a cycle more than the toggle's; that cannot happen,
+       since the report level falls at the core clock edge that sends the renewed snapshot.
+     - The interface and the specification restated: a clear takes effect from the ring cycle in
+       which bit 1 first reads 0.
+     - ``test=reset_flag``, clears in each ring cycle of a report; ``make eco-check-ring`` with
+       only the report's or only the toggle's synchronizer taking three cycles.
