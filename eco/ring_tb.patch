@@ -11,7 +11,54 @@
    localparam logic [3:0] ADDRESS_BLOCKS = 4'h4;
    localparam logic [31:0] STATUS_MASK = 32'h0003_1F0F;
    localparam real RING_PERIOD = 10.0;
-@@ -188,6 +192,31 @@
+@@ -125,6 +129,46 @@
+     .hold             (hold)
+   );
+ 
++  // A second ring with the same inputs, but for a read of STATUS or ERROR, which it takes at the
++  // other of the two addresses. Reads change no register, so both rings hold the same state, and
++  // every ring cycle that reads STATUS at one of them shows ERROR bit 7 beside bits 1:0.
++  logic [3:0]  twin_in_addr;
++  logic        twin_out_valid;
++  logic        twin_out_write;
++  logic        twin_out_done;
++  logic [3:0]  twin_out_hop;
++  logic [3:0]  twin_out_addr;
++  logic [31:0] twin_out_data;
++  logic        twin_hold;
++
++  maracas_ring twin (
++    .ring_clock       (ring_clk),
++    .ring_reset       (ring_reset),
++    .ring_in_valid    (ring_in_valid),
++    .ring_in_write    (ring_in_write),
++    .ring_in_done     (ring_in_done),
++    .ring_in_hop      (ring_in_hop),
++    .ring_in_addr     (twin_in_addr),
++    .ring_in_data     (ring_in_data),
++    .ring_out_valid   (twin_out_valid),
++    .ring_out_write   (twin_out_write),
++    .ring_out_done    (twin_out_done),
++    .ring_out_hop     (twin_out_hop),
++    .ring_out_addr    (twin_out_addr),
++    .ring_out_data    (twin_out_data),
++    .clock            (clk),
++    .reset            (reset),
++    .handshake_reset  (handshake_reset),
++    .busy             (1'b0),
++    .templates_queued (epoch_tag[4:0]),
++    .results_queued   (epoch_tag[6:5]),
++    .blocks           (blocks),
++    .cycles           (count),
++    .error_valid      (1'b0),
++    .error_causes     (7'd0),
++    .hold             (twin_hold)
++  );
++
+   // The model's BLOCKS holds the number of core resets so far in its upper half and a delivery
+   // count, cleared by each core reset, in its lower half. STATUS bits 17:16 and 12:8 carry the
+   // reset number modulo 127, plus one. Every read thus names the core reset whose snapshot it shows,
+@@ -188,6 +232,41 @@
    int         last_epoch;
    real        edge_time;
  
@@ -40,10 +87,20 @@
 +  int  ring_zero_reads;
 +  real earliest_clear_after;
 +
++  // STATUS and ERROR read in the same ring cycle, one at each ring
++  logic [3:0] twin_sent_address;
++  int  pair_reads;
++  int  pair_required;
++  int  pair_first;
++  int  pair_after_clear;
++  bit  pair_previous_bit1;
++  real pair_previous_time;
++  real pair_report_since;
++
    // trace of reads and resets between two times, for the diagnosis of a failed run
    real trace_from;
    real trace_to;
-@@ -251,6 +280,7 @@
+@@ -251,6 +330,7 @@
  
    // events of the two reset inputs
    always @(negedge rst_n) begin
@@ -51,7 +108,7 @@
      resets++;
      fall_time[resets] = $realtime;
      rise_time[resets] = 1.0e18;
-@@ -265,6 +295,8 @@
+@@ -265,6 +345,8 @@
      rise_time[resets] = $realtime;
  
    always @(negedge ring_rst_n) begin
@@ -60,7 +117,7 @@
      ring_resets++;
      ring_fall_time[ring_resets] = $realtime;
      ring_rise_time[ring_resets] = 1.0e18;
-@@ -331,6 +363,8 @@
+@@ -331,6 +413,8 @@
        $display("TRACE %0.3f ns  %s %s valid %b data %08h  core reset %0d (%0.3f to %0.3f)  ring reset %0d (%0.3f to %0.3f)",
                 edge_time, write ? "write" : "read ", address == ADDRESS_STATUS ? "STATUS " : address == ADDRESS_BLOCKS ? "BLOCKS " : "CONTROL",
                 ring_out_valid, ring_out_data, core, fall_time[core], rise_time[core], ring_index, ring_fall, ring_rise);
@@ -69,7 +126,7 @@
      if (!ring_out_valid) begin
        previous_status = 1'b0;
        if (!held)
-@@ -342,17 +376,34 @@
+@@ -342,17 +426,34 @@
                 address, ring_out_valid, ring_out_done, ring_out_write, ring_out_hop, ring_out_addr));
        return;
      end
@@ -104,7 +161,7 @@
      if (is_status) begin
        status_reads++;
        bit0 = ring_out_data[0];
-@@ -367,6 +418,8 @@
+@@ -367,6 +468,8 @@
            shown[index] = 1'b1;
        if (bit0)
          bit0_seen[core] = 1'b1;
@@ -113,7 +170,7 @@
        if (bit1 && !bit1_seen[core]) begin
          bit1_seen[core] = 1'b1;
          first_bit1[core] = edge_time;
-@@ -463,6 +516,9 @@
+@@ -463,6 +566,9 @@
            if (!over[core]) begin
              over[core] = 1'b1;
              over_time[core] = edge_time;
@@ -123,7 +180,7 @@
            end
            hold_known = hold_time > ring_fall && edge_time >= hold_time + HELD_BOUND * RING_PERIOD;
            if (hold_known && !bit3)
-@@ -512,6 +568,95 @@
+@@ -512,6 +618,148 @@
                 (edge_time - last_release) / RING_PERIOD, ring_out_data, RENEWED_BOUND));
    endfunction
  
@@ -216,10 +273,71 @@
 +    end
 +  endfunction
 +
++  // The second ring must return the first one's beat, with its own address and, for a read at the
++  // other address, its own data. In the cycle of a STATUS read, bit 7 must read 1 when bit 0 does,
++  // and when bit 1 does once a snapshot has loaded since the last ring reset, as for the ERROR reads.
++  function automatic void check_twin(input logic [3:0] address, input logic write, input logic [3:0] twin_address);
++    int  core = core_reset_at(edge_time);
++    int  ring_index = ring_reset_at(edge_time);
++    real ring_fall = ring_fall_time[ring_index];
++    real ring_rise = ring_rise_time[ring_index];
++    bit  held = edge_time > ring_fall && edge_time <= ring_rise + RING_SETTLE * RING_PERIOD;
++    logic [31:0] status;
++    logic [31:0] error;
++    bit  first;
++    bit  after_clear;
++
++    if (twin_hold !== hold || twin_out_valid !== ring_out_valid || twin_out_done !== ring_out_done
++        || twin_out_write !== ring_out_write || twin_out_hop !== ring_out_hop
++        || ring_out_valid && twin_out_addr !== twin_address
++        || (twin_address == address || !ring_out_valid) && twin_out_data !== ring_out_data) begin
++      mismatch("twin", $sformatf("the second ring returned valid %b done %b write %b hop %0d address %0d data %08h hold %b beside valid %b done %b write %b hop %0d address %0d data %08h hold %b, out of step with the first",
++               twin_out_valid, twin_out_done, twin_out_write, twin_out_hop, twin_out_addr, twin_out_data, twin_hold,
++               ring_out_valid, ring_out_done, ring_out_write, ring_out_hop, ring_out_addr, ring_out_data, hold));
++      return;
++    end
++    if (!ring_out_valid || write || twin_address == address)
++      return;
++
++    status = address == ADDRESS_STATUS ? ring_out_data : twin_out_data;
++    error = address == ADDRESS_STATUS ? twin_out_data : ring_out_data;
++    pair_reads++;
++    first = status[1] && !pair_previous_bit1 && edge_time - pair_previous_time < 1.5 * RING_PERIOD;
++    pair_previous_bit1 = status[1];
++    pair_previous_time = edge_time;
++    if (!(status[0] || status[1] && !held && ring_loaded[ring_index] && ring_index == ring_resets)) begin
++      pair_report_since = 1.0e18;
++      return;
++    end
++
++    if (pair_report_since > edge_time)
++      pair_report_since = edge_time;
++    after_clear = last_clear_time > pair_report_since && last_clear_time > fall_time[core];
++    pair_required++;
++    if (first)
++      pair_first++;
++    if (after_clear && edge_time - last_clear_time < 1.5 * RING_PERIOD)
++      pair_after_clear++;
++    if (!error[7])
++      mismatch(after_clear ? "flag lost to a clear" : "flag beside bit 1",
++               $sformatf("ERROR bit 7 reads 0 (%08h) in the ring cycle in which STATUS reads %08h, bit %0d for core reset %0d%s",
++                         error, status, status[0] ? 0 : 1, core,
++                         after_clear ? $sformatf(", after a clear served at %0.3f ns in the report", last_clear_time)
++                         : first ? ", the first read of bit 1 as 1" : ""));
++  endfunction
++
    function automatic string late_setting();
  `ifdef RING_SLOW_SYNC
      int share = 50;
-@@ -602,20 +747,31 @@
+@@ -595,6 +843,7 @@
+         acknowledge_last = ring.acknowledge;
+         acknowledge_time = edge_time;
+       end
++      check_twin(sent_address, sent_write, twin_sent_address);
+       check_read(sent_address, sent_write);
+       #(RING_INPUT_DELAY - 1.0);
+       // Bit 1 can read 1 for a single ring cycle, after a core reset and in the node's first cycle
+@@ -602,22 +851,36 @@
        // read 1 or a snapshot has loaded. STATUS carries the same snapshot as BLOCKS meanwhile.
        write = 1'b0;
        address = ADDRESS_STATUS;
@@ -256,8 +374,13 @@
 +      ring_in_data = !write ? 32'hDEAD_0000 : address == ADDRESS_ERROR ? ERROR_RESET : 32'd1;
        sent_address = address;
        sent_write = write;
++      twin_in_addr = write ? address : address == ADDRESS_STATUS ? ADDRESS_ERROR
++                     : address == ADDRESS_ERROR ? ADDRESS_STATUS : address;
++      twin_sent_address = twin_in_addr;
      end
-@@ -737,6 +893,19 @@
+   end
+ 
+@@ -737,6 +1000,23 @@
      choice_state = seed * 32'h2545_F491 + 32'h6A09_E667;
  
      error_count = 0;
@@ -274,19 +397,33 @@
 +    clear_unsure = 1'b0;
 +    clear_was_reported = 1'b0;
 +    earliest_clear_after = 1.0e9;
++    twin_sent_address = ADDRESS_ERROR;
++    pair_previous_bit1 = 1'b0;
++    pair_previous_time = -1.0e18;
++    pair_report_since = 1.0e18;
      worst_fall_to_bit1 = 0.0;
      worst_renewed = 0.0;
      worst_overlap_renewed = 0.0;
-@@ -811,6 +980,8 @@
+@@ -755,6 +1035,7 @@
+     ring_in_hop = 4'd0;
+     ring_in_addr = 4'd0;
+     ring_in_data = 32'd0;
++    twin_in_addr = 4'd0;
+ 
+     // power-up: both resets from time zero, counted as the first of each
+     epoch = 16'd0;
+@@ -811,6 +1092,10 @@
          mismatch("coverage", $sformatf("no core reset fell %0.1f ring cycles after a snapshot load", bin * 0.5));
      if (measured_falls == 0 || measured_renewed == 0 || measured_overlap == 0 || measured_ring == 0)
        mismatch("coverage", "a bound was never measured");
 +    if (flag_adjacent == 0 || flag_bound_reads == 0 || clears_in_report == 0 || clears_after_report == 0 || ring_zero_reads == 0)
 +      mismatch("coverage", "a check of ERROR bit 7 never ran");
++    if (pair_first == 0 || pair_after_clear == 0)
++      mismatch("coverage", "ERROR bit 7 was never read beside the first read of bit 1 as 1, or beside bit 1 after a clear");
  
      $display("RING RUN clock %0d ps, %s synchronizers%s, seed %0d, %0d events (core %0d, back-to-back %0d, ring %0d, overlapping %0d)",
               clock_ps, SYNCHRONIZERS, late_setting(), seed, events, kind_count[KIND_CORE], kind_count[KIND_BACK_TO_BACK],
-@@ -832,6 +1003,10 @@
+@@ -832,6 +1117,12 @@
      $display("RING SHORTEST report, first bit 1 to the renewed snapshot: %0.2f ring cycles (reset %0d)", shortest_report,
               shortest_report_reset);
      $display("RING LONGEST bits 1:0 at 00 between two resets reported apart: %0.0f ring cycles", longest_apart / RING_PERIOD + 1.0);
@@ -294,6 +431,8 @@
 +             flag_reads, flag_adjacent, flag_bound_reads, ring_zero_reads);
 +    $display("RING FLAG clears: %0d in a report and kept, %0d after it and taken (the earliest %0.0f ring cycles after bits 1:0 read 00), in the cycle after the last read of bit 1 as 1: %0d taken, %0d held off",
 +             clears_in_report, clears_after_report, earliest_clear_after, clears_unsure_taken, clears_unsure_held);
++    $display("RING FLAG %0d ring cycles with STATUS and ERROR read, one at each ring: %0d with a core reset in bit 0 or 1, %0d in the first read of bit 1 as 1, %0d the cycle after a clear in the report",
++             pair_reads, pair_required, pair_first, pair_after_clear);
      foreach (message_count[kind])
        $display("RING MISMATCHES %s: %0d", kind, message_count[kind]);
      if (error_count == 0) begin
@@ -307,10 +446,14 @@
    int unsigned seed;
    int unsigned state;
    string   name;
-@@ -28,6 +29,10 @@
+@@ -28,6 +29,14 @@
      void'($value$plusargs("late_window=%d", late_window));
      void'($value$plusargs("seed=%d", seed));
      name = $sformatf("%m");
++    // the bench's second ring draws as its first one, so that the two stay in step
++    for (int start = 0; start + 6 <= name.len(); start++)
++      if (name.substr(start, start + 5) == ".twin.")
++        name = {name.substr(0, start), "ring", name.substr(start + 5, name.len() - 1)};
 +    // +late_only=TEXT leaves late changes to the instances whose path holds TEXT
 +    late_only = "";
 +    if ($value$plusargs("late_only=%s", late_only) && !holds(name, late_only))
@@ -318,7 +461,7 @@
      state = seed * 32'h9E37_79B9 + 32'h1234_5677;
      foreach (name[index])
        state = (state ^ name[index]) * 32'h0100_0193;
-@@ -39,6 +44,13 @@
+@@ -39,6 +48,13 @@
      period = 0.0;
    end
  
