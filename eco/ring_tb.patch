@@ -58,7 +58,7 @@
    // The model's BLOCKS holds the number of core resets so far in its upper half and a delivery
    // count, cleared by each core reset, in its lower half. STATUS bits 17:16 and 12:8 carry the
    // reset number modulo 127, plus one. Every read thus names the core reset whose snapshot it shows,
-@@ -188,6 +232,41 @@
+@@ -188,6 +232,42 @@
    int         last_epoch;
    real        edge_time;
  
@@ -96,11 +96,12 @@
 +  bit  pair_previous_bit1;
 +  real pair_previous_time;
 +  real pair_report_since;
++  int  pair_report_reset;
 +
    // trace of reads and resets between two times, for the diagnosis of a failed run
    real trace_from;
    real trace_to;
-@@ -251,6 +330,7 @@
+@@ -251,6 +331,7 @@
  
    // events of the two reset inputs
    always @(negedge rst_n) begin
@@ -108,7 +109,7 @@
      resets++;
      fall_time[resets] = $realtime;
      rise_time[resets] = 1.0e18;
-@@ -265,6 +345,8 @@
+@@ -265,6 +346,8 @@
      rise_time[resets] = $realtime;
  
    always @(negedge ring_rst_n) begin
@@ -117,7 +118,7 @@
      ring_resets++;
      ring_fall_time[ring_resets] = $realtime;
      ring_rise_time[ring_resets] = 1.0e18;
-@@ -331,6 +413,8 @@
+@@ -331,6 +414,8 @@
        $display("TRACE %0.3f ns  %s %s valid %b data %08h  core reset %0d (%0.3f to %0.3f)  ring reset %0d (%0.3f to %0.3f)",
                 edge_time, write ? "write" : "read ", address == ADDRESS_STATUS ? "STATUS " : address == ADDRESS_BLOCKS ? "BLOCKS " : "CONTROL",
                 ring_out_valid, ring_out_data, core, fall_time[core], rise_time[core], ring_index, ring_fall, ring_rise);
@@ -126,7 +127,7 @@
      if (!ring_out_valid) begin
        previous_status = 1'b0;
        if (!held)
-@@ -342,17 +426,34 @@
+@@ -342,17 +427,34 @@
                 address, ring_out_valid, ring_out_done, ring_out_write, ring_out_hop, ring_out_addr));
        return;
      end
@@ -161,7 +162,7 @@
      if (is_status) begin
        status_reads++;
        bit0 = ring_out_data[0];
-@@ -367,6 +468,8 @@
+@@ -367,6 +469,8 @@
            shown[index] = 1'b1;
        if (bit0)
          bit0_seen[core] = 1'b1;
@@ -170,7 +171,7 @@
        if (bit1 && !bit1_seen[core]) begin
          bit1_seen[core] = 1'b1;
          first_bit1[core] = edge_time;
-@@ -463,6 +566,9 @@
+@@ -463,6 +567,9 @@
            if (!over[core]) begin
              over[core] = 1'b1;
              over_time[core] = edge_time;
@@ -180,7 +181,7 @@
            end
            hold_known = hold_time > ring_fall && edge_time >= hold_time + HELD_BOUND * RING_PERIOD;
            if (hold_known && !bit3)
-@@ -512,6 +618,148 @@
+@@ -512,6 +619,151 @@
                 (edge_time - last_release) / RING_PERIOD, ring_out_data, RENEWED_BOUND));
    endfunction
  
@@ -310,26 +311,29 @@
 +      return;
 +    end
 +
-+    if (pair_report_since > edge_time)
++    // the message names a clear served after this core reset first showed here
++    if (pair_report_since > edge_time || pair_report_reset != core) begin
 +      pair_report_since = edge_time;
-+    after_clear = last_clear_time > pair_report_since && last_clear_time > fall_time[core];
++      pair_report_reset = core;
++    end
++    after_clear = last_clear_time > pair_report_since;
 +    pair_required++;
 +    if (first)
 +      pair_first++;
 +    if (after_clear && edge_time - last_clear_time < 1.5 * RING_PERIOD)
 +      pair_after_clear++;
 +    if (!error[7])
-+      mismatch(after_clear ? "flag lost to a clear" : "flag beside bit 1",
++      mismatch(after_clear ? "flag after a clear" : "flag beside bit 1",
 +               $sformatf("ERROR bit 7 reads 0 (%08h) in the ring cycle in which STATUS reads %08h, bit %0d for core reset %0d%s",
 +                         error, status, status[0] ? 0 : 1, core,
-+                         after_clear ? $sformatf(", after a clear served at %0.3f ns in the report", last_clear_time)
++                         after_clear ? $sformatf(", after a clear served at %0.3f ns", last_clear_time)
 +                         : first ? ", the first read of bit 1 as 1" : ""));
 +  endfunction
 +
    function automatic string late_setting();
  `ifdef RING_SLOW_SYNC
      int share = 50;
-@@ -595,6 +843,7 @@
+@@ -595,6 +847,7 @@
          acknowledge_last = ring.acknowledge;
          acknowledge_time = edge_time;
        end
@@ -337,7 +341,7 @@
        check_read(sent_address, sent_write);
        #(RING_INPUT_DELAY - 1.0);
        // Bit 1 can read 1 for a single ring cycle, after a core reset and in the node's first cycle
-@@ -602,22 +851,36 @@
+@@ -602,22 +855,36 @@
        // read 1 or a snapshot has loaded. STATUS carries the same snapshot as BLOCKS meanwhile.
        write = 1'b0;
        address = ADDRESS_STATUS;
@@ -380,7 +384,7 @@
      end
    end
  
-@@ -737,6 +1000,23 @@
+@@ -737,6 +1004,24 @@
      choice_state = seed * 32'h2545_F491 + 32'h6A09_E667;
  
      error_count = 0;
@@ -401,10 +405,11 @@
 +    pair_previous_bit1 = 1'b0;
 +    pair_previous_time = -1.0e18;
 +    pair_report_since = 1.0e18;
++    pair_report_reset = 0;
      worst_fall_to_bit1 = 0.0;
      worst_renewed = 0.0;
      worst_overlap_renewed = 0.0;
-@@ -755,6 +1035,7 @@
+@@ -755,6 +1040,7 @@
      ring_in_hop = 4'd0;
      ring_in_addr = 4'd0;
      ring_in_data = 32'd0;
@@ -412,7 +417,7 @@
  
      // power-up: both resets from time zero, counted as the first of each
      epoch = 16'd0;
-@@ -811,6 +1092,10 @@
+@@ -811,6 +1097,10 @@
          mismatch("coverage", $sformatf("no core reset fell %0.1f ring cycles after a snapshot load", bin * 0.5));
      if (measured_falls == 0 || measured_renewed == 0 || measured_overlap == 0 || measured_ring == 0)
        mismatch("coverage", "a bound was never measured");
@@ -423,7 +428,7 @@
  
      $display("RING RUN clock %0d ps, %s synchronizers%s, seed %0d, %0d events (core %0d, back-to-back %0d, ring %0d, overlapping %0d)",
               clock_ps, SYNCHRONIZERS, late_setting(), seed, events, kind_count[KIND_CORE], kind_count[KIND_BACK_TO_BACK],
-@@ -832,6 +1117,12 @@
+@@ -832,6 +1122,12 @@
      $display("RING SHORTEST report, first bit 1 to the renewed snapshot: %0.2f ring cycles (reset %0d)", shortest_report,
               shortest_report_reset);
      $display("RING LONGEST bits 1:0 at 00 between two resets reported apart: %0.0f ring cycles", longest_apart / RING_PERIOD + 1.0);
