@@ -177,8 +177,8 @@ eco-check-ring: $(ECO_SOURCES)/applied eco/ring_tb.patch
 	grep "^RING WORST\|^RING SHORTEST\|^RING LONGEST\|^RING FLAG\|^[a-z_]* [0-9]* ps" $(ECO_RING_BUILD)/sweeps.txt; \
 	exit $$failed
 
-# release 2.0's ring module, which reads ERROR bit 7 as 0, must fail the flag's checks with the
-# two-cycle model and with the report's synchronizer a cycle late
+# release 2.0's ring module, which reads ERROR bit 7 as 0, must fail the flag's checks, the check
+# beside bits 1:0 among them, with the two-cycle model and with the report's synchronizer a cycle late
 ECO_RING_CASE := $(CASES)/eco_ring
 
 check-cases: eco-check-ring-case
@@ -186,11 +186,45 @@ check-cases: eco-check-ring-case
 eco-check-ring-case:
 	$(call eco_ring_sources,$(ECO_RING_CASE),rtl/maracas_ring.sv)
 	$(EXPECT_FAILURE) --says "RING MISMATCHES flag late" --says "RING MISMATCHES flag bound" \
-		--says "after STATUS showed the report of core reset" -- \
+		--says "after STATUS showed the report of core reset" --says "RING MISMATCHES flag beside bit 1" -- \
 		$(ECO_RING_CASE)/two/maracas_ring_tb +clock_ps=943 +seed=$(RING_SEED) +events=$(RING_EVENTS)
 	$(EXPECT_FAILURE) --says "RING MISMATCHES flag late" --says "RING MISMATCHES flag bound" \
-		--says "after STATUS showed the report of core reset" -- \
+		--says "after STATUS showed the report of core reset" --says "RING MISMATCHES flag beside bit 1" -- \
 		$(ECO_RING_CASE)/slow/maracas_ring_tb +clock_ps=943 +seed=$(RING_SEED) +events=$(RING_EVENTS) $(RING_LATE_report_late)
+
+# Hand mutants of the flag (tests/cases/ring_flag_mutant_N.patch on the revised ring module) that
+# change bit 7 for one ring cycle, next to a read of bit 1: the second ring of the bench must catch
+# each one. Mutant 2 shows only when the report's synchronizer resolves a cycle after the toggle's.
+ECO_RING_MUTANTS := $(CASES)/eco_ring_mutants
+ECO_RING_MUTANT_BENCH = $(ECO_RING_MUTANTS)/$(RING_BENCH)
+eco_ring_mutant_files_two = $(1) rtl/maracas_reset_sync.sv rtl/maracas_sync.sv $(ECO_RING_MUTANT_BENCH)
+eco_ring_mutant_files_slow = -DRING_SLOW_SYNC $(1) rtl/maracas_reset_sync.sv $(ECO_RING_MUTANTS)/$(RING_SLOW_SYNC) \
+	$(ECO_RING_MUTANT_BENCH)
+ECO_MUTANT_BESIDE := --says "RING MISMATCHES flag beside bit 1" --says "in the ring cycle in which STATUS reads"
+
+# $(1) mutant, $(2) synchronizer model, $(3) messages that the run must print
+define eco_ring_mutant
+	mkdir -p $(ECO_RING_MUTANTS)/$(1)/rtl
+	cp $(ECO_SOURCES)/rtl/maracas_ring.sv $(ECO_RING_MUTANTS)/$(1)/rtl/
+	patch -s -p1 --batch --forward -d $(ECO_RING_MUTANTS)/$(1) < tests/cases/ring_flag_mutant_$(1).patch
+	$(call ring_verilate,$(ECO_RING_MUTANTS)/$(1)/obj,$(call eco_ring_mutant_files_$(if $(filter two,$(2)),two,slow),$(ECO_RING_MUTANTS)/$(1)/rtl/maracas_ring.sv))
+	$(EXPECT_FAILURE) $(3) --says "RING FAIL" -- $(ECO_RING_MUTANTS)/$(1)/obj/maracas_ring_tb +clock_ps=943 \
+		+seed=$(RING_SEED) +events=$(RING_EVENTS) $(RING_LATE_$(2))
+endef
+
+.PHONY: eco-ring-mutant-cases
+
+check-cases: eco-ring-mutant-cases
+
+eco-ring-mutant-cases: $(ECO_SOURCES)/applied eco/ring_tb.patch
+	rm -rf $(ECO_RING_MUTANTS)
+	mkdir -p $(ECO_RING_MUTANTS)/tb
+	cp $(RING_BENCH) $(RING_SLOW_SYNC) $(ECO_RING_MUTANTS)/tb/
+	patch -s -p1 --batch --forward -d $(ECO_RING_MUTANTS) < eco/ring_tb.patch
+	$(call eco_ring_mutant,1,two,$(ECO_MUTANT_BESIDE))
+	$(call eco_ring_mutant,2,report_late,$(ECO_MUTANT_BESIDE))
+	$(call eco_ring_mutant,3,two,$(ECO_MUTANT_BESIDE) --says "bit 0 for core reset")
+	$(call eco_ring_mutant,4,two,--says "RING MISMATCHES flag after a clear" --says "after a clear served at")
 
 # the revision's function checks in CI, on four cores beside the flow: the revised bench with
 # coverage and mutants, then the ring-level bench of ERROR bit 7
