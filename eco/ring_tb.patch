@@ -436,7 +436,7 @@
 +             flag_reads, flag_adjacent, flag_bound_reads, ring_zero_reads);
 +    $display("RING FLAG clears: %0d in a report and kept, %0d after it and taken (the earliest %0.0f ring cycles after bits 1:0 read 00), in the cycle after the last read of bit 1 as 1: %0d taken, %0d held off",
 +             clears_in_report, clears_after_report, earliest_clear_after, clears_unsure_taken, clears_unsure_held);
-+    $display("RING FLAG %0d ring cycles with STATUS and ERROR read, one at each ring: %0d with a core reset in bit 0 or 1, %0d in the first read of bit 1 as 1, %0d the cycle after a clear in the report",
++    $display("RING FLAG %0d ring cycles with STATUS and ERROR read, one at each ring: %0d with a core reset in bit 0 or 1, %0d in the first read of bit 1 as 1, %0d the cycle after a clear served since the reset showed",
 +             pair_reads, pair_required, pair_first, pair_after_clear);
      foreach (message_count[kind])
        $display("RING MISMATCHES %s: %0d", kind, message_count[kind]);
