@@ -315,6 +315,7 @@ class Checker:
         groups = spare_groups(self.design, settings["prefix"])
         self.spare_names = {name for names in groups.values() for name in names}
         used = used_spares(self.arguments.used) if self.arguments.used else set()
+        self.used_spares = used
         unknown = sorted(used - self.spare_names)
         if unknown:
             raise CannotRun("the revision's mapping names %s, which is no spare of the layout" % unknown[0])
@@ -461,9 +462,11 @@ class Checker:
     def scan_chains(self):
         chains = read_chains(self.arguments.chains)
 
-        flops = {name for name, component in self.design.components.items()
-                 if SCAN_FLOP.match(component["master"]) and name not in self.spare_names}
         listed = collections.Counter(name for chain in chains.values() for _, name in chain)
+        # a spare flop that a revision uses belongs on the chains only where the revision stitches it
+        flops = {name for name, component in self.design.components.items()
+                 if SCAN_FLOP.match(component["master"])
+                 and (name not in self.spare_names or (name in self.used_spares and name in listed))}
         twice = [name for name, count in listed.items() if count > 1]
         missing = sorted(flops - set(listed))
         unknown = sorted(set(listed) - flops)
