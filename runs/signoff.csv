@@ -31,31 +31,31 @@ maracas-1g20,timed_endpoints,32110
 maracas-1g20,wire_length_um,299060
 maracas-1g20-eco1,bench_block_cycles,256
 maracas-1g20-eco1,bench_latency_cycles,17
-maracas-1g20-eco1,cell_area_um2,6013.74
+maracas-1g20-eco1,cell_area_um2,5989.48
 maracas-1g20-eco1,core_area_um2,31196.5
 maracas-1g20-eco1,die_area_um2,33067.4
-maracas-1g20-eco1,excepted_endpoints,292
+maracas-1g20-eco1,excepted_endpoints,304
 maracas-1g20-eco1,exceptions,8
-maracas-1g20-eco1,hold_slack_ns,0.012722
+maracas-1g20-eco1,hold_slack_ns,0.012529
 maracas-1g20-eco1,max_delays_ns,0.833
 maracas-1g20-eco1,period_ns,0.833
-maracas-1g20-eco1,power_mw,85.7458
-maracas-1g20-eco1,setup_slack_ns,0.022027
-maracas-1g20-eco1,synth_cells,28607
-maracas-1g20-eco1,timed_endpoints,32070
-maracas-1g20-eco1,wire_length_um,299376
+maracas-1g20-eco1,power_mw,85.9567
+maracas-1g20-eco1,setup_slack_ns,0.021896
+maracas-1g20-eco1,synth_cells,28642
+maracas-1g20-eco1,timed_endpoints,32114
+maracas-1g20-eco1,wire_length_um,299196
 maracas-eco1,bench_block_cycles,256
 maracas-eco1,bench_latency_cycles,17
-maracas-eco1,cell_area_um2,5738.21
+maracas-eco1,cell_area_um2,5788.38
 maracas-eco1,core_area_um2,31196.5
 maracas-eco1,die_area_um2,33067.4
-maracas-eco1,excepted_endpoints,292
+maracas-eco1,excepted_endpoints,304
 maracas-eco1,exceptions,8
-maracas-eco1,hold_slack_ns,0.015379
+maracas-eco1,hold_slack_ns,0.015042
 maracas-eco1,max_delays_ns,0.943
 maracas-eco1,period_ns,0.943
-maracas-eco1,power_mw,78.0954
-maracas-eco1,setup_slack_ns,0.043573
-maracas-eco1,synth_cells,28206
-maracas-eco1,timed_endpoints,32050
-maracas-eco1,wire_length_um,290770
+maracas-eco1,power_mw,78.142
+maracas-eco1,setup_slack_ns,0.031088
+maracas-eco1,synth_cells,28201
+maracas-eco1,timed_endpoints,32130
+maracas-eco1,wire_length_um,288058
