@@ -101,6 +101,9 @@ check-model:
 	python3 scripts/model_check.py $(CHECK_VIEWS_DIR)/maracas_FF.lib --corner FF --def $(CHECK_ROUTED_DEF) \
 		--spef $(CHECK_PARASITICS)/FF.spef --threads $(CHECK_THREADS) \
 		--work $(CHECK_REPORTS)/model_FF --report $(CHECK_REPORTS)/model_FF.txt
+	python3 scripts/model_check.py $(CHECK_VIEWS_DIR)/maracas_TT.lib --corner TT --def $(CHECK_ROUTED_DEF) \
+		--spef $(CHECK_PARASITICS)/TT.spef --threads $(CHECK_THREADS) \
+		--work $(CHECK_REPORTS)/model_TT --report $(CHECK_REPORTS)/model_TT.txt
 
 check-lef:
 	python3 scripts/lef_pins.py $(CHECK_VIEWS_DIR)/maracas.lef --report $(CHECK_REPORTS)/lef_pins.txt
