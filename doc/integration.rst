@@ -639,8 +639,119 @@ new-register row is ``make new-paths``: the worst setup at SS and hold at FF int
 each register that release 2.0 adds. Release 1.3's scan row counts release 1.2's chains, which
 left its two used spare flops off. Power counts the macros as the section Power describes.
 
+Metal revision 1 of base 2
+--------------------------
+
+Release 2.1 is metal revision 1 of base-layer revision 2 in both grades. It adds ``ERROR`` bit 7, a
+sticky core-reset flag, and reads ``ID`` as ``32'h4D41_0201`` (the interface, sections Revision in
+ID and Core reset flag in ERROR; the specification, section Metal revision 1 of base-layer
+revision 2). Every other register reads as in release 2.0. It is made on release 2.0's routed
+layout of each grade by rewiring spare cells of the ring's group alone: ``make eco`` and ``make
+GRADE=1g20 eco`` build it into ``build/eco1`` and ``build/1g20/eco1``, with the views in
+``views/`` there, and ``make eco-signoff`` signs it off with ``signoff/maracas-eco1.toml`` or
+``signoff/maracas-1g20-eco1.toml``. The revised RTL and bench are patches in ``eco/`` applied to
+copies, so the head still builds release 2.0 with its released digests.
+
+Software sees every core reset of the specification's minimum by reading ``ERROR`` at any
+interval. Bit 7 reads 1 no later than the first read in which ``STATUS`` bit 1 reports the reset,
+and stays 1 until software writes 1 to it after the report has ended (``STATUS`` bit 1 reads 0)
+or the ring is reset. A clear served while the reset is still reported leaves it set. A ring
+reset alone leaves it 0, apart from reads in the four ring cycles after ``ring_rst_n`` falls.
+
+The flag is a spare ``SDFHx1`` of the ring's group on the ring clock tree, behind five gates of
+the group that form its next value from bit 0's synchronizer, the reset report's synchronizer,
+``status_renewing`` and the load of a snapshot taken in a reset, and its synchronous ring reset.
+An OAI21, an inverter and an AO22 put it into the next value of ``ring_out_data[7]`` on an
+``ERROR`` read, and an XOR2 sets ``ID`` bit 0 on an ``ID`` read. The flop is stitched into chain 0
+in metal: its SI takes the output of one neighbour on the chain, its output drives the next
+one's SI, and its SE joins a scan enable net beside it, so chain 0 holds 124 flops. eco/spares_1g06.tsv
+and eco/spares_1g20.tsv give every cell with its function, pins and the reason for the choice.
+
+===============================  ================================  ================================
+Item                             1.06 GHz                          1.20 GHz
+===============================  ================================  ================================
+spares used                      12 of the ring group: SDFH, two   the same 12
+                                 NAND2, two NOR2, AOI21, OAI21,
+                                 two INV, two AO22, XOR2
+other pins moved                 SI of ``status_cycles[7]``, A of  SI of ``status_blocks[4]``, A of
+                                 the hold buffer of                the hold buffers of
+                                 ``ring_out_data[7]``, D of        ``ring_out_data[7]`` and ``[0]``
+                                 ``ring_out_data[0]``
+chain link                       ``status_blocks[2]``, flag,       ``status_cycles[5]``, flag,
+                                 ``status_cycles[7]``              ``status_blocks[4]``
+nets rerouted (frozen check)     29                                30
+cells added, removed, resized,   0, 0, 0, 0                        0, 0, 0, 0
+moved
+masks changed                    V1, M2, V2, M3                    V1, M2, V2, M3
+===============================  ================================  ================================
+
+The change is routed on M2 and M3 with first-level cuts onto the pins, so the revision changes
+four masks (``make eco-masks`` compares each GDS layer with release 2.0's). Both configurations
+keep V3 and every layer above it frozen. The tie net keeps its wires but for the cuts onto the
+freed pins and the M2 and M3 stubs that led only to them, which the layout stage takes off because
+they hemmed in the pins that the revision connects. The taps were chosen so that the router's
+edits stay below V3: a chain link and a scan enable net routed on M3 and below.
+
+Figures of the recorded sign-off runs r33 and r34 beside release 2.0's (runs r27 and r28), with
+the project's checks on each (runs/r31_r36_release_2_1.rst gives the full table):
+
+===================================  ==============  ==============  ==============  ==============
+Figure                               1.06 GHz, 2.0   1.06 GHz, 2.1   1.20 GHz, 2.0   1.20 GHz, 2.1
+===================================  ==============  ==============  ==============  ==============
+setup slack at SS, ps                +31.1           +31.1           +21.9           +21.9
+hold slack at FF, ps                 +15.0           +15.0           +12.5           +12.5
+least pipeline stage, ps             S4 +37.1        S4 +37.1        S3 +26.5        S3 +26.5
+new paths, setup at SS, ps           +261.4          +664.2          +199.0          +546.7
+new paths, hold at FF, ps            +18.5           +20.1           +17.9           +20.7
+scan flops, chain 0                  7,227, 123      7,228, 124      7,223, 123      7,224, 124
+power at TT on the workload          78.1 mW         78.1 mW         86.0 mW         86.0 mW
+IR drop, VDD and VSS                 1.07, 1.04%     1.07, 1.04%     0.77, 0.93%     0.77, 0.93%
+abstract                             n/a             equal to 2.0's  n/a             equal to 2.0's
+===================================  ==============  ==============  ==============  ==============
+
+The 2.1 new-path figures are the worst through any pin that the revision connects (``make
+eco-paths``): the setup figure is the crossing from ``snapshot_reset`` into the flag under its
+bound of one core period, and the hold figure the chain link into the flag's SI. GDS digests
+(sha256, no time stamps): 1.06 GHz
+e8ef07365c78893cb505eb918f1d4c11e0a69b91e3b13410fa938fb5c374789c, 1.20 GHz
+df965d3d9af31eef8a26a9e5112979b06cc2c4a921c2d2382160c80358bc276a.
+
+The revision used 11 of the ring group's 14 gates and one of its two flops in each grade, which
+leave two OAI22, a BUF and a flop there, and the snapshot registers' group untouched.
+For each cell, the distance from the farthest register to the nearest unused spare of that cell
+is now (the floorplan check of the revision, on the layouts of r33 and r34):
+
+=========  ==========  ==========
+Cell       1.06 GHz    1.20 GHz
+=========  ==========  ==========
+INVx1      22.2 um     25.0 um
+NAND2x1    22.4 um     25.1 um
+NOR2x1     22.4 um     25.0 um
+AOI21x1    22.7 um     25.5 um
+OAI21x1    22.3 um     25.4 um
+OAI22x1    22.3 um     24.1 um
+AO22x1     22.4 um     25.2 um
+XOR2x2     22.5 um     25.4 um
+BUFx4      22.4 um     24.1 um
+SDFHx1     22.5 um     24.1 um
+=========  ==========  ==========
+
+In the 1.20 GHz grade the farthest register from an unused gate is ``ring_out_data[29]``, 25.0 to
+25.5 um from the snapshot registers' group, so a further fix at the ring takes its gates from that
+group, 9 um north of the ring's.
+
 Not signed off
 --------------
+
+Release 2.1's 1.06 GHz revision is signed off: the recorded run r33 and the clean checkout r35
+read SIGNOFF PASS, its ``rtl`` item included, and so did the release bars. The 1.20 GHz revision
+is not: its ``rtl`` check's random runs give 51 differences from cycle 280 at interpolator
+registers that copies of cloned registers feed (runs r34 and r36), where its base layout passes
+the item and the revision changes only the ring. The item stands in signoff/pending as a 'tool:'
+row for ``maracas-1g20-eco1``, beside release 2.0's 1.06 GHz row, so that revision reads SIGNOFF
+OPEN and its release bars fail on that item alone. The DRC deck ran on drawn windows only
+(runs/r31_r36_release_2_1.rst), and power and IR drop are estimates. The paragraphs below are
+those of earlier releases.
 
 Release 2.0's 1.20 GHz grade is signed off: the recorded run r28 read SIGNOFF PASS, and so did
 the clean checkout r30 and its release bars. The 1.06 GHz grade is not: its ``rtl`` check's random runs give 51 differences at

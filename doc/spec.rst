@@ -807,8 +807,8 @@ Metal revision 1 of base-layer revision 2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 2.1 is metal revision 1 of base-layer revision 2 in both grades: release 2.0's routed
-layouts changed in metal and via layers alone, with the spare cells of the ring's group and of the
-snapshot registers' group, so that every cell, its place, the clock tree, the ports, the pins and
+layouts changed in metal and via layers alone, with 12 of the 17 spare cells of the ring's group,
+so that every cell, its place, the clock tree, the ports, the pins and
 the layers below the change stay as released. Its reason is the open item of release 2.0 that
 ``STATUS`` bit 1 can report a core reset for a single ring cycle, so that software polling at an
 ordinary interval could miss it. It adds ``ERROR`` bit 7, a sticky core-reset flag, and sets
