@@ -51,9 +51,19 @@ r28    8f8a259    1.20 GHz, release     +21.9     0      +12.5     19        0  
                   2.0, sign-off
 r29    9782104    1.06 GHz 2.0, clean   +31.1     0      +15.0     2         0       31,197, 57%
 r30    9782104    1.20 GHz 2.0, clean   +21.9     0      +12.5     19        0       31,197, 58%
+r31    39ba192    1.06 GHz 2.0, clean   +31.1     0      +15.0     2         0       31,197, 57%
+r32    39ba192    1.20 GHz 2.0, clean   +21.9     0      +12.5     19        0       31,197, 58%
+r33    2440cac    1.06 GHz, metal       +31.1     0      +15.0     n/a       0       31,197, 57%
+                  revision 1 of base 2
+r34    2440cac    1.20 GHz, metal       +21.9     0      +12.5     n/a       0       31,197, 58%
+                  revision 1 of base 2
+r35    706e3b8    1.06 GHz 2.1, clean   +31.1     0      +15.0     n/a       0       31,197, 57%
+r36    706e3b8    1.20 GHz 2.1, clean   +21.9     0      +12.5     n/a       0       31,197, 58%
 =====  =========  ====================  ========  =====  ========  ========  ======  ==============
 
-r26: runs/r26_release_1_3_rebuild.rst. r27 to r30: runs/r27_r30_release_2_0.rst; the layouts of
+r31 to r36: runs/r31_r36_release_2_1.rst; the revisions of r33 to r36 are routed by the layout
+tool's edit session on release 2.0's routed databases, as r21 to r25 were on release 1.2's, so the
+overflow column does not apply. r26: runs/r26_release_1_3_rebuild.rst. r27 to r30: runs/r27_r30_release_2_0.rst; the layouts of
 release 2.0, whose global routes left 2 (1.06 GHz) and 19 (1.20 GHz) gcell edges one track
 over their adjusted capacity, all with free tracks, and detailed routing ended with 0 violations. r21 to r25: runs/r21_r25_metal_revision_1.rst; the revisions are routed by the layout tool's
 edit session on release 1.2's routed databases, with no global route of their own, so the
