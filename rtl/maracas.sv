@@ -154,6 +154,7 @@ module maracas #(
     for (genvar ram = 0; ram < 4; ram++) begin : patch_bank
       maracas_patch_ram patch_ram (
         .clock         (clk),
+        .test_enable   (scan_en),
         .write_enable  (patch_write_enable[list][ram / 2]),
         .write_address (patch_write_address[list]),
         .write_data    (patch_write_data[list][128 * (ram % 2) +: 128]),
@@ -209,6 +210,7 @@ module maracas #(
   for (genvar half = 0; half < 2; half++) begin : template_half
     maracas_template_ram template_ram (
       .clock         (clk),
+      .test_enable   (scan_en),
       .write_enable  (template_ram_write_enable),
       .write_address (template_ram_write_address),
       .write_data    (template_ram_write_data[64 * half +: 64]),
@@ -325,7 +327,8 @@ module maracas #(
   );
 
   // patch read and interpolation, one per list
-  logic [1:0]                  lane_clock;
+  logic [1:0]                  filter_clock;
+  logic [1:0]                  prediction_clock;
   logic [1:0][LANES:0][9:0]    lane_row0;
   logic [1:0][LANES:0][9:0]    lane_row1;
   logic [1:0][3:0]             lane_phase_along;
@@ -356,7 +359,8 @@ module maracas #(
       .read_enable       (patch_read_enable[list]),
       .read_address      (patch_read_address[list]),
       .read_data         (patch_read_data[list]),
-      .lane_clock        (lane_clock[list]),
+      .filter_clock      (filter_clock[list]),
+      .prediction_clock  (prediction_clock[list]),
       .lane_row0         (lane_row0[list]),
       .lane_row1         (lane_row1[list]),
       .lane_phase_along  (lane_phase_along[list]),
@@ -370,14 +374,15 @@ module maracas #(
 
     for (genvar lane = 0; lane < LANES; lane++) begin : interp_lane
       maracas_interp interp (
-        .clock        (lane_clock[list]),
-        .row0_sample  (lane_row0[list][lane]),
-        .row0_next    (lane_row0[list][lane + 1]),
-        .row1_sample  (lane_row1[list][lane]),
-        .row1_next    (lane_row1[list][lane + 1]),
-        .phase_along  (lane_phase_along[list]),
-        .phase_across (lane_phase_across[list]),
-        .prediction   (prediction[list][lane])
+        .filter_clock     (filter_clock[list]),
+        .prediction_clock (prediction_clock[list]),
+        .row0_sample      (lane_row0[list][lane]),
+        .row0_next        (lane_row0[list][lane + 1]),
+        .row1_sample      (lane_row1[list][lane]),
+        .row1_next        (lane_row1[list][lane + 1]),
+        .phase_along      (lane_phase_along[list]),
+        .phase_across     (lane_phase_across[list]),
+        .prediction       (prediction[list][lane])
       );
     end
   end

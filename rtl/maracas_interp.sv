@@ -1,5 +1,6 @@
 module maracas_interp (
-  input  logic       clock,
+  input  logic       filter_clock,
+  input  logic       prediction_clock,
   input  logic [9:0] row0_sample,
   input  logic [9:0] row0_next,
   input  logic [9:0] row1_sample,
@@ -26,7 +27,7 @@ module maracas_interp (
   logic [13:0] filtered0;
   logic [13:0] filtered1;
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge filter_clock) begin
     filtered0 <= along0;
     filtered1 <= along1;
   end
@@ -41,7 +42,7 @@ module maracas_interp (
     end
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge prediction_clock) begin
     prediction <= across[17:8];
   end
 

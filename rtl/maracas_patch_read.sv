@@ -19,7 +19,8 @@ module maracas_patch_read #(
   output logic [3:0][7:0]       read_address,
   input  logic [3:0][127:0]     read_data,
 
-  output logic                  lane_clock,
+  output logic                  filter_clock,
+  output logic                  prediction_clock,
   output logic [LANES:0][9:0]   lane_row0,
   output logic [LANES:0][9:0]   lane_row1,
   output logic [3:0]            lane_phase_along,
@@ -36,6 +37,8 @@ module maracas_patch_read #(
   localparam int WORD_BITS = 10 * WORD_SAMPLES;
   localparam int WINDOW_SAMPLES = 3 * WORD_SAMPLES;
   localparam int STARTS = WORD_SAMPLES + 7;
+
+  logic lane_clock;
 
   // evaluation registers
   logic       evaluation_buffer;
@@ -346,6 +349,22 @@ module maracas_patch_read #(
     .enable      (lane_busy),
     .test_enable (scan_enable),
     .gated_clock (lane_clock)
+  );
+
+  // interpolator stage clocks: the first filter loads only the rows of a valid group and the
+  // second only its filtered rows, so that idle slots and the cycles around a group toggle neither
+  maracas_clock_gate filter_gate (
+    .clock       (clock),
+    .enable      (aligned_valid),
+    .test_enable (scan_enable),
+    .gated_clock (filter_clock)
+  );
+
+  maracas_clock_gate prediction_gate (
+    .clock       (clock),
+    .enable      (group_valid),
+    .test_enable (scan_enable),
+    .gated_clock (prediction_clock)
   );
 
   // evaluations are issued at least E cycles apart
