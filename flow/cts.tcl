@@ -7,14 +7,23 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
 # The tree builder would give the RAMs a tree of their own, clocked well ahead of the registers,
-# so their clock pins are taken off before the tree and hung on the register tree after it.
+# so each RAM clock pin's own clock gate is taken off the tree before it is built and hung on the
+# register tree after it. A RAM pin with no gate in front is taken off itself and gets a buffer.
 set macro_clocks {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
-        lappend macro_clocks [list $iterm [$iterm getNet]]
-        $iterm disconnect
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            set gate [$driver getInst]
+            set gate_clock [$gate findITerm CLK]
+            lappend macro_clocks [list $iterm $gate $gate_clock]
+            $gate_clock disconnect
+        } else {
+            lappend macro_clocks [list $iterm "" $iterm]
+            $iterm disconnect
+        }
     }
 }
 
@@ -70,40 +79,60 @@ proc pin_arrival {iterm} {
 
 set buffers {}
 foreach macro_clock $macro_clocks {
-    lassign $macro_clock iterm old_net
+    lassign $macro_clock iterm gate hang
     lassign [$iterm getAvgXY] found x y
-    lassign [tree_net_for $x $y [expr {$macro_target - $macro_buffer_delay}]] feed feed_arrival
     set index [llength $buffers]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] "clkbuf_macro_$index"]
-    set net [odb::dbNet_create $block "clknet_macro_$index"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $net
-    $iterm connect $net
+    if {$gate eq ""} {
+        lassign [tree_net_for $x $y [expr {$macro_target - $macro_buffer_delay}]] feed feed_arrival
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] "clkbuf_macro_$index"]
+        set net [odb::dbNet_create $block "clknet_macro_$index"]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $net
+        $iterm connect $net
+        set hang [$buffer findITerm A]
+    } else {
+        # the gate alone is too weak for the RAM's clock pin, so a buffer at the pin follows it
+        lassign [tree_net_for $x $y [expr {$macro_target - $macro_buffer_delay - $macro_gate_delay}]] feed feed_arrival
+        set gated_net [$iterm getNet]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] "clkbuf_macro_$index"]
+        set net [odb::dbNet_create $block "clknet_macro_$index"]
+        $net setSigType CLOCK
+        $iterm disconnect
+        [$buffer findITerm A] connect $gated_net
+        [$buffer findITerm Y] connect $net
+        $iterm connect $net
+        $hang connect $feed
+        $gate setLocation $x $y
+        $gate setPlacementStatus PLACED
+    }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    lappend buffers [list $iterm $buffer $x $y $feed_arrival]
+    lappend buffers [list $iterm $buffer $hang $x $y $feed_arrival]
 }
 detailed_placement
 estimate_parasitics -placement
 
-# one more look, now that each buffer's own delay is known
+# one more look, now that each buffer's and gate's own delay is known
 foreach entry $buffers {
-    lassign $entry iterm buffer x y feed_arrival
+    lassign $entry iterm buffer hang x y feed_arrival
     set miss [expr {$macro_target - [pin_arrival $iterm]}]
     if {abs($miss) > $macro_clock_tolerance} {
         lassign [tree_net_for $x $y [expr {$feed_arrival + $miss}]] feed
-        [$buffer findITerm A] disconnect
-        [$buffer findITerm A] connect $feed
+        $hang disconnect
+        $hang connect $feed
     }
 }
 estimate_parasitics -placement
 set handle [open $report_dir/4_cts_macro_clocks.txt w]
 puts $handle [format "mean late register latency %.1f ps, aim at the RAM clock pins %.1f ps" [expr {$register_latency / $registers}] $macro_target]
 foreach entry $buffers {
-    lassign $entry iterm buffer
-    puts $handle [format "%-50s %6.1f ps from %s" "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" \
-        [pin_arrival $iterm] [[[$buffer findITerm A] getNet] getName]]
+    lassign $entry iterm buffer hang
+    set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set feed_name [[$hang getNet] getName]
+    set hang_arrival [pin_arrival $hang]
+    puts $handle [format "%-50s %6.1f ps, %-55s %6.1f ps from %s" $pin_name [pin_arrival $iterm] \
+        "[[$hang getInst] getName]/[[$hang getMTerm] getName]" $hang_arrival $feed_name]
 }
 close $handle
 repair_clock_nets

@@ -156,6 +156,7 @@ set macro_clock_buffer BUFx8_ASAP7_75t_L
 set macro_clock_lead 80
 set macro_clock_tolerance 10
 set macro_buffer_delay 35
+set macro_gate_delay 45
 set macro_distance_cost 0.5
 set clock_max_skew 30
 # clock gates with less enable slack than this after the tree take the LVT gate
