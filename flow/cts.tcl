@@ -131,8 +131,11 @@ foreach entry $buffers {
     set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     set feed_name [[$hang getNet] getName]
     set hang_arrival [pin_arrival $hang]
-    puts $handle [format "%-50s %6.1f ps, %-55s %6.1f ps from %s" $pin_name [pin_arrival $iterm] \
-        "[[$hang getInst] getName]/[[$hang getMTerm] getName]" $hang_arrival $feed_name]
+    set arrival [pin_arrival $iterm]
+    set miss [expr {$arrival - $macro_target}]
+    set note [expr {abs($miss) > $macro_clock_tolerance ? [format "%s by %.1f ps" [expr {$miss > 0 ? "late" : "early"}] [expr {abs($miss)}]] : ""}]
+    puts $handle [format "%-50s %6.1f ps, %-55s %6.1f ps from %s %s" $pin_name $arrival \
+        "[[$hang getInst] getName]/[[$hang getMTerm] getName]" $hang_arrival $feed_name $note]
 }
 close $handle
 repair_clock_nets

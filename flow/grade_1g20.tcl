@@ -21,3 +21,8 @@ set filler_cells [concat {*}[lmap vt $thresholds { lmap cell {FILLERxp5 FILLER D
 
 # clock gates short of enable slack after the tree take the SLVT gate, as repair takes SLVT cells
 set clock_gate_fast_cell ICGx1_ASAP7_75t_SL
+
+# The RAM clock gates and their buffers take about 85 ps, and the tree's root net arrives at about
+# 146 ps, so no RAM pin can reach 80 ps ahead of the registers' mean of about 298 ps. A 50 ps lead
+# still covers the RAMs' 50 ps input hold together with the launching register's clock-to-output.
+set macro_clock_lead 50
