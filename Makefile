@@ -13,12 +13,12 @@ endif
 export MARACAS_GRADE := $(GRADE)
 ifeq ($(GRADE),1g06)
 BUILD := build
-SIGNOFF_NAME := maracas
+SIGNOFF_NAME := maracas-base3
 GRADE_SUFFIX :=
 GRADE_SETTINGS :=
 else
 BUILD := build/$(GRADE)
-SIGNOFF_NAME := maracas-$(GRADE)
+SIGNOFF_NAME := maracas-$(GRADE)-base3
 GRADE_SUFFIX := _$(GRADE)
 GRADE_SETTINGS := flow/grade_$(GRADE).tcl
 endif
@@ -26,9 +26,8 @@ endif
 include tools/tools.mk
 include tools/pnr.mk
 include tools/views.mk
+include tb/base3.mk
 include scripts/checks.mk
-include eco/eco.mk
-include tools/eco.mk
 include tb/ring.mk
 
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
@@ -52,11 +51,15 @@ final: pnr views
 
 equiv: $(EQUIV_RESULT)
 
+# release 3.0's testbench is the patched copy in $(BENCH_DIR) that tb/base3.mk builds, so every
+# target that runs it waits for the copy
+bench-local: $(BENCH_DIR)/applied
+
 # sign-off command, whole, then the project's own checks on the routed design
-bench:
+bench: $(BENCH_DIR)/applied
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only design,bench --out build/signoff-bench
 
-signoff: final
+signoff: final $(BENCH_DIR)/applied
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)
 	$(MAKE) signoff-checks
 
@@ -65,6 +68,7 @@ signoff: final
 RUN ?= local
 signoff-checks: final bench-local
 	$(MAKE) -k check-xcheck check-latency check-ir check-slvt check-floorplan check-scan check-timing clone-report check-offset check-model check-lef drop-map interface-slack spare-list \
+		gate-timing power-report \
 		CHECK_NETLIST=$(PNR_DIR)/final.v CHECK_PLACED_DEF=$(PNR_DIR)/final.def \
 		CHECK_SCAN_NETLIST=$(PNR_DIR)/final.def CHECK_TIMING_DEF=$(PNR_DIR)/final.def \
 		CHECK_SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json CHECK_TIMING_SIGNOFF=$(SIGNOFF_OUT) \
@@ -72,26 +76,28 @@ signoff-checks: final bench-local
 		DROP_MAP_IR=$(SIGNOFF_OUT)/ir DROP_MAP_RUN=$(RUN)
 
 # the release bars, after make signoff on the same checkout
-release:
+release: $(BENCH_DIR)/applied
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --release --out build/signoff/release$(GRADE_SUFFIX)
 
-signoff-early: pnr-place
+signoff-early: pnr-place $(BENCH_DIR)/applied
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(PNR_DIR)/3_place.def --out build/signoff-early$(GRADE_SUFFIX)
 
 # CI: the function checks (bench, mutants and coverage), then for each grade the flow through
 # placement with its checks, equivalence of the synthesized netlist and the early sign-off run, and
-# the project's checks on their bad inputs. The revision's function checks (make eco-ci) run on
-# four cores of their own beside the 1.06 GHz grade's flow, so that CI keeps its time.
-ci:
-	signoff run signoff/maracas.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/ci/function
-	$(MAKE) check-ring
-	$(MAKE) eco-sources
-	mkdir -p build/ci
-	{ $(MAKE) eco-ci > build/ci/eco.log 2>&1; echo $$? > build/ci/eco.status; } & \
+# the project's checks on their bad inputs. The ring-level testbenches run beside the 1.06 GHz
+# grade's flow and the bad inputs beside the 1.20 GHz grade's, so that CI keeps its time; the bad
+# inputs need only the 1.06 GHz grade's netlist and placed layout.
+ci: $(BENCH_DIR)/applied
+	signoff run signoff/maracas-base3.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/ci/function
+	mkdir -p build/ci; rm -f build/ci/ring.status; \
+	{ $(MAKE) check-ring > build/ci/ring.log 2>&1; echo $$? > build/ci/ring.status; } & \
 	$(MAKE) GRADE=1g06 synth equiv pnr-place pnr-check; status=$$?; wait; \
-	tail -30 build/ci/eco.log; test $$status -eq 0 && test "$$(cat build/ci/eco.status)" = 0
-	signoff run signoff/maracas.toml -j $(SIGNOFF_CORES) --early build/pnr/3_place.def --out build/ci/early
-	$(MAKE) GRADE=1g06 check-floorplan check-xcheck check-offset check-cases
-	$(MAKE) GRADE=1g20 synth equiv pnr-place pnr-check
-	signoff run signoff/maracas-1g20.toml -j $(SIGNOFF_CORES) --early build/1g20/pnr/3_place.def --out build/ci/early_1g20
+	tail -30 build/ci/ring.log; test $$status -eq 0 && test "$$(cat build/ci/ring.status)" = 0
+	signoff run signoff/maracas-base3.toml -j $(SIGNOFF_CORES) --early build/pnr/3_place.def --out build/ci/early
+	$(MAKE) GRADE=1g06 check-floorplan check-xcheck check-offset
+	rm -f build/ci/cases.status; \
+	{ $(MAKE) GRADE=1g06 check-cases > build/ci/cases.log 2>&1; echo $$? > build/ci/cases.status; } & \
+	$(MAKE) GRADE=1g20 synth equiv pnr-place pnr-check; status=$$?; wait; \
+	tail -30 build/ci/cases.log; test $$status -eq 0 && test "$$(cat build/ci/cases.status)" = 0
+	signoff run signoff/maracas-1g20-base3.toml -j $(SIGNOFF_CORES) --early build/1g20/pnr/3_place.def --out build/ci/early_1g20
 	$(MAKE) GRADE=1g20 check-floorplan check-slvt CHECK_NETLIST=build/1g20/pnr/3_place.def

@@ -46,7 +46,7 @@
   "bench": {
     "top": "maracas_tb",
     "files": [
-      "tb/maracas_tb.sv"
+      "build/bench/tb/maracas_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -63,7 +63,8 @@
       "+test=registers +verilator+rand+reset+2 +verilator+seed+11",
       "+test=result_ready",
       "+test=held",
-      "+test=short_reset"
+      "+test=short_reset",
+      "+test=reset_flag"
     ]
   },
   "spec": "doc/spec.rst",

@@ -47,6 +47,47 @@ interface-slack:
 		> $(CHECK_REPORTS)/interface_slack.txt
 	cat $(CHECK_REPORTS)/interface_slack.txt
 
+# the RAM clock gates on the routed layout and a sign-off run's parasitics: each gate's insertion
+# delay, its enable slack and the RAM's input slack, setup at SS and hold at FF; a negative slack fails
+GATE_TIMING_SDC ?= constraints/maracas.sdc
+gate_timing_session = SLACK_DEF=$(CHECK_ROUTED_DEF) SLACK_SPEF=$(CHECK_PARASITICS)/$(1).spef SLACK_SDC=$(GATE_TIMING_SDC) \
+	SLACK_CORNER=$(1) SLACK_DELAY=$(2) SLACK_OUT=$(CHECK_REPORTS)/gate_timing/$(1).tsv \
+	openroad -exit -no_init -threads 1 scripts/gate_timing.tcl > $(CHECK_REPORTS)/gate_timing/$(1).log 2>&1 \
+	|| { tail -5 $(CHECK_REPORTS)/gate_timing/$(1).log; exit 1; }
+
+.PHONY: gate-timing gate-timing-case
+gate-timing:
+	mkdir -p $(CHECK_REPORTS)/gate_timing
+	rm -f $(CHECK_REPORTS)/gate_timing/*.tsv
+	$(call gate_timing_session,SS,max)
+	$(call gate_timing_session,FF,min)
+	{ echo "layout $(CHECK_ROUTED_DEF), parasitics $(CHECK_PARASITICS), mode func"; echo "setup at SS"; \
+		column -t $(CHECK_REPORTS)/gate_timing/SS.tsv; echo "hold at FF"; column -t $(CHECK_REPORTS)/gate_timing/FF.tsv; } \
+		> $(CHECK_REPORTS)/gate_timing.txt
+	cat $(CHECK_REPORTS)/gate_timing.txt
+
+# the same layout under an SDC that tightens the core clock must fail; it needs a routed layout and
+# its sign-off parasitics, so it is not among check-cases
+gate-timing-case:
+	$(EXPECT_FAILURE) --exit 2 --says "RAM clock pins fail at SS" -- \
+		$(MAKE) --no-print-directory gate-timing GATE_TIMING_SDC=tests/cases/maracas_tight.sdc CHECK_REPORTS=$(CASES)/gate_timing
+
+# power of a sign-off run by part, unit and macro, with the macros' and gates' duties
+POWER_REPORT ?= runs/power_3_0$(GRADE_SUFFIX).txt
+POWER_RUN ?= $(SIGNOFF_OUT)
+power-report:
+	python3 scripts/power_report.py $(POWER_RUN) --name $(RUN) --report $(POWER_REPORT)
+
+# an activity file with a line that the report cannot read
+check-cases: power-report-case
+
+power-report-case:
+	rm -rf $(CASES)/power_run
+	mkdir -p $(CASES)/power_run
+	cp -r tests/cases/power_run_bad/* $(CASES)/power_run/
+	$(EXPECT_FAILURE) --says "line not understood" -- \
+		python3 scripts/power_report.py $(CASES)/power_run --name case --report $(CASES)/power_report.txt
+
 # distinct windows that the DRC deck ran on, over the drc folders of several sign-off runs of one
 # layout (the whole run's and those of --only drc --seed N)
 DRC_RUNS ?=
@@ -95,13 +136,13 @@ clone-report:
 		--propagated --threads $(CHECK_THREADS) --out $(CHECK_REPORTS)/clone_timing --candidates $(CHECK_CLONE_CANDIDATES) --report runs/clone_report$(GRADE_SUFFIX).txt
 
 check-model:
-	python3 scripts/model_check.py $(CHECK_VIEWS_DIR)/maracas_SS.lib --corner SS --def $(CHECK_ROUTED_DEF) \
+	python3 scripts/model_check.py $(CHECK_VIEWS_DIR)/maracas_SS.lib --corner SS --def $(CHECK_ROUTED_DEF) --config $(SIGNOFF_CONFIG) \
 		--spef $(CHECK_PARASITICS)/SS.spef --threads $(CHECK_THREADS) \
 		--work $(CHECK_REPORTS)/model_SS --report $(CHECK_REPORTS)/model_SS.txt
-	python3 scripts/model_check.py $(CHECK_VIEWS_DIR)/maracas_FF.lib --corner FF --def $(CHECK_ROUTED_DEF) \
+	python3 scripts/model_check.py $(CHECK_VIEWS_DIR)/maracas_FF.lib --corner FF --def $(CHECK_ROUTED_DEF) --config $(SIGNOFF_CONFIG) \
 		--spef $(CHECK_PARASITICS)/FF.spef --threads $(CHECK_THREADS) \
 		--work $(CHECK_REPORTS)/model_FF --report $(CHECK_REPORTS)/model_FF.txt
-	python3 scripts/model_check.py $(CHECK_VIEWS_DIR)/maracas_TT.lib --corner TT --def $(CHECK_ROUTED_DEF) \
+	python3 scripts/model_check.py $(CHECK_VIEWS_DIR)/maracas_TT.lib --corner TT --def $(CHECK_ROUTED_DEF) --config $(SIGNOFF_CONFIG) \
 		--spef $(CHECK_PARASITICS)/TT.spef --threads $(CHECK_THREADS) \
 		--work $(CHECK_REPORTS)/model_TT --report $(CHECK_REPORTS)/model_TT.txt
 
@@ -135,12 +176,15 @@ drop-map:
 #   make build/views_driver/maracas_SS.lib VIEWS_DIR=build/views_driver VIEWS_KEEP_DRIVERS=1 \
 #     VIEWS_TOOL="openroad -no_splash -no_init" VIEWS_MODEL_SCRIPT=flow/views.tcl
 #   python3 scripts/model_check.py build/views_driver/maracas_SS.lib --corner SS --def build/pnr/final.def \
-#     --spef build/signoff/maracas/parasitics/SS.spef --work build/checks/cases/model --report build/checks/cases/model.txt
+#     --spef build/signoff/maracas-base3/parasitics/SS.spef --work build/checks/cases/model --report build/checks/cases/model.txt
 #   make build/views_joint/maracas_SS.lib VIEWS_DIR=build/views_joint VIEWS_MODEL_SCRIPT=flow/views.tcl
 #   python3 scripts/model_check.py build/views_joint/maracas_SS.lib --corner SS --def build/pnr/final.def \
-#     --spef build/signoff/maracas/parasitics/SS.spef --work build/checks/cases/model_joint \
+#     --spef build/signoff/maracas-base3/parasitics/SS.spef --work build/checks/cases/model_joint \
 #     --report build/checks/cases/model_joint.txt
 CASES := $(CHECK_REPORTS)/cases
+# The bad-input builds of the whole bench skip the C++ optimization, which takes each from several
+# minutes to under two; their runs are short enough without it.
+CASE_BUILD_OPTIONS := -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0"
 EXPECT_FAILURE := python3 scripts/expect_failure.py
 
 check-cases: check-offset-case
@@ -207,7 +251,7 @@ with_checker = python3 -c 'import json, sys; design = json.load(open("design.jso
 
 .PHONY: check-offset check-offset-case
 
-check-offset:
+check-offset: $(BENCH_DIR)/applied
 	mkdir -p $(OFFSET_BUILD)
 	$(with_checker) > $(OFFSET_BUILD)/design.json
 	python3 tests/run_bench.py --design $(OFFSET_BUILD)/design.json --four-state "$(BENCH_FOUR_STATE)" \
@@ -219,7 +263,7 @@ OFFSET_CASE := $(CASES)/offset
 OFFSET_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 OFFSET_RUN := +test=directed +period_ns=$(OFFSET_PERIOD)
 
-check-offset-case:
+check-offset-case: $(BENCH_DIR)/applied
 	rm -rf $(OFFSET_CASE)
 	mkdir -p $(OFFSET_CASE)
 	cp --parents $(RTL_FILES) $(OFFSET_CASE)
@@ -227,7 +271,7 @@ check-offset-case:
 	printf '%s\n' $(addprefix $(OFFSET_CASE)/,$(RTL_FILES)) sim/macros/*.v sim/cells/*.v $(BENCH_FILES) \
 		$(OFFSET_CHECKER) > $(OFFSET_CASE)/files.f
 	verilator --binary --timing -j $(CHECK_THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module maracas_tb \
-		-Mdir $(OFFSET_CASE)/obj -o maracas_tb -f $(OFFSET_CASE)/files.f > $(OFFSET_CASE)/build.log 2>&1 \
+		$(CASE_BUILD_OPTIONS) -Mdir $(OFFSET_CASE)/obj -o maracas_tb -f $(OFFSET_CASE)/files.f > $(OFFSET_CASE)/build.log 2>&1 \
 		|| { tail -20 $(OFFSET_CASE)/build.log; exit 1; }
 	$(EXPECT_FAILURE) --says "at offset (8, -32), which the search cannot reach" -- \
 		$(OFFSET_CASE)/obj/maracas_tb $(OFFSET_RUN)
@@ -251,7 +295,7 @@ define ring_case
 	printf '%s\n' $(RING_CASE_RTL) $(CASES)/$(1)/rtl/maracas_ring.sv sim/macros/*.v sim/cells/*.v $(BENCH_FILES) \
 		> $(CASES)/$(1)/files.f
 	verilator --binary --timing -j $(CHECK_THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module maracas_tb \
-		-Mdir $(CASES)/$(1)/obj -o maracas_tb -f $(CASES)/$(1)/files.f > $(CASES)/$(1)/build.log 2>&1 \
+		$(CASE_BUILD_OPTIONS) -Mdir $(CASES)/$(1)/obj -o maracas_tb -f $(CASES)/$(1)/files.f > $(CASES)/$(1)/build.log 2>&1 \
 		|| { tail -20 $(CASES)/$(1)/build.log; exit 1; }
 	$(EXPECT_FAILURE) --exit 0 $(4) $(5) --says "BENCH FAIL" -- \
 		$(CASES)/$(1)/obj/maracas_tb $(3) +mismatch_lines=1000
@@ -272,7 +316,7 @@ RELEASE_1.3_SAYS := --says "ID: register 0 read 4d410101" \
 	--says "core reset of 4 cycles -15.0 ns after a ring reset of 4 cycles falls: bit 3 wrong in"
 RELEASE_1.3_VERILATOR_SAYS := --says "core reset of 9 cycles at phase 2, 1.0 ns: bit 1 read 1 again"
 
-ring-case-release-1.3:
+ring-case-release-1.3: $(BENCH_DIR)/applied
 	$(call ring_case,ring_release_1.3,tests/cases/maracas_ring_metal_revision_1.sv,\
 		+test=short_reset +period_ns=$(OFFSET_PERIOD),$(RELEASE_1.3_SAYS),$(RELEASE_1.3_VERILATOR_SAYS))
 
@@ -281,7 +325,7 @@ HELD_UNMASKED_SAYS := --says "ring reset of 4 cycles at phase 1, 1.7 ns: bit 3 w
 HELD_UNMASKED_VERILATOR_SAYS := \
 	--says "core reset of 4 cycles 70.0 ns after a ring reset of 4 cycles falls: bit 3 wrong in"
 
-ring-case-held-unmasked:
+ring-case-held-unmasked: $(BENCH_DIR)/applied
 	$(call ring_case,ring_held_unmasked,tests/cases/maracas_ring_held_unmasked.sv,\
 		+test=short_reset +period_ns=$(OFFSET_PERIOD),$(HELD_UNMASKED_SAYS),$(HELD_UNMASKED_VERILATOR_SAYS))
 
@@ -290,7 +334,7 @@ REPORT_DROPPED_SAYS := \
 	--says "core reset of 4 cycles -3.0 ns after a ring reset of 4 cycles falls: 2 reads after the renewed snapshot"
 REPORT_DROPPED_VERILATOR_SAYS := --says "core reset of 9 cycles at phase 2, 6.0 ns: bit 1 read 1 again"
 
-ring-case-report-dropped:
+ring-case-report-dropped: $(BENCH_DIR)/applied
 	$(call ring_case,ring_report_dropped,tests/cases/maracas_ring_report_dropped.sv,\
 		+test=short_reset +period_ns=0.833,$(REPORT_DROPPED_SAYS),$(REPORT_DROPPED_VERILATOR_SAYS))
 
@@ -298,7 +342,7 @@ LATE_RENEWED_SAYS := \
 	--says "held: core reset of 43 cycles at phase 0, 1.0 ns: 1 reads after the renewed snapshot, or 8 ring cycles after rst_n rose" \
 	--says "held: core reset of 43 cycles at phase 2, 1.0 ns: 1 reads from 8 ring cycles after the core reset on were not"
 
-ring-case-late-renewed:
+ring-case-late-renewed: $(BENCH_DIR)/applied
 	$(call ring_case,ring_late_renewed,tests/cases/ring_late_renewed_snapshot.patch,\
 		+test=held +period_ns=$(OFFSET_PERIOD),$(LATE_RENEWED_SAYS),)
 
@@ -307,7 +351,7 @@ FIRST_SNAPSHOT_SAYS := \
 	--says "ring reset of 4 cycles, 12 ring cycles into a block: 1 reads after the ring reset read other values" \
 	--says "core resets of 9 cycles, 30 cycles apart: read 00000001"
 
-ring-case-first-snapshot:
+ring-case-first-snapshot: $(BENCH_DIR)/applied
 	$(call ring_case,ring_first_snapshot,tests/cases/ring_first_snapshot_empty.patch,\
 		+test=short_reset +period_ns=$(OFFSET_PERIOD),$(FIRST_SNAPSHOT_SAYS),)
 
@@ -315,7 +359,7 @@ RING_RESET_STALE_SAYS := \
 	--says "core reset of 60 cycles -15.0 ns after a ring reset of 4 cycles falls: STATUS read 00000000" \
 	--says "core reset of 4 cycles -3.0 ns after a ring reset of 4 cycles falls: STATUS read 00000000"
 
-ring-case-ring-reset-stale:
+ring-case-ring-reset-stale: $(BENCH_DIR)/applied
 	$(call ring_case,ring_reset_stale,tests/cases/ring_reset_without_stale.patch,\
 		+test=short_reset +period_ns=$(OFFSET_PERIOD),$(RING_RESET_STALE_SAYS),)
 
@@ -326,9 +370,56 @@ TEMPLATES_OUTSIDE_CAPTURE_SAYS := \
 	--says "held: HOLD cleared with two templates queued at phase 0: 3 STATUS reads before the result do not match one snapshot" \
 	--says "held: HOLD cleared with two templates queued at phase 1: 3 STATUS reads before the result do not match one snapshot"
 
-ring-case-templates-outside-capture:
+ring-case-templates-outside-capture: $(BENCH_DIR)/applied
 	$(call ring_case,ring_templates_outside_capture,tests/cases/ring_templates_outside_capture.patch,\
 		+test=held +period_ns=$(OFFSET_PERIOD),$(TEMPLATES_OUTSIDE_CAPTURE_SAYS),)
+
+# the bench on the RTL with release 2.0's ring module, which reads ERROR bit 7 as 0 and ID as
+# 4D41_0200: the reset-flag run must fail in every case, and the registers run on its tightened
+# ERROR reads, in both simulators
+BENCH_FLAG_CASE := $(CASES)/bench_flag
+BENCH_FLAG_RING := tests/cases/maracas_ring_release_2_0.sv
+FLAG_RUN := +test=reset_flag +period_ns=$(OFFSET_PERIOD) +mismatch_lines=1000
+FLAG_REGISTERS_RUN := +test=registers +verilator+rand+reset+2 +verilator+seed+11 +period_ns=$(OFFSET_PERIOD) \
+	+mismatch_lines=1000
+FLAG_SAYS := --says "ID: register 0 read 4d410200, expected 4d410300" \
+	--says "ERROR after power-up, core still in reset: ERROR read 00000000, expected causes 00 under mask 7f and bit 7 1" \
+	--says "phase 0, 1.0 ns, ERROR read every 9 ring cycles: bit 7 read 1 in none of the 3 ERROR reads after rst_n fell" \
+	--says "phase 3, 8.5 ns, ERROR read every 10 ring cycles: bit 7 read 1 in none of the 3 ERROR reads after rst_n fell" \
+	--says "phase 2, 6.0 ns, ERROR and STATUS read in turn: bit 7 read 1 in none of the 5 ERROR reads after rst_n fell" \
+	--says "phase 0, 1.0 ns, bit 7 cleared in ring cycle 3: a clear served" \
+	--says "phase 1, 6.0 ns, bit 7 cleared in ring cycle 5: a clear served" \
+	--says "core resets of 4 cycles, 8 cycles apart: bit 7 read 0 after a clear served in the report" \
+	--says "core resets of 4 cycles, 24 cycles apart: bit 7 read 0 after a clear served in the report" \
+	--says "3 ring cycles after bit 7 was cleared for an earlier one: bit 7 read 1 in none of the 6 ERROR reads" \
+	--says "ERROR read 00000058 after clearing cause bit 1 in the report, expected 000000d8" \
+	--says "alone at phase 2, 1.7 ns: 2 ERROR reads wrong, the first 00000000; before the ring reset 00000080" \
+	--says "core reset of 4 cycles 37.0 ns after a ring reset of 4 cycles falls: 5 ERROR reads from 9.0 ring cycles after ring_rst_n rose were not 00000080" \
+	--says "core reset of 60 cycles -15.0 ns after a ring reset of 4 cycles falls: 5 ERROR reads from 9.0 ring cycles after ring_rst_n rose were not 00000080"
+FLAG_REGISTERS_SAYS := --says "ID after a write: register 0 read 4d410200, expected 4d410300" \
+	--says "ERROR with every cause: ERROR read 0000007f, expected causes 7f under mask 7f and bit 7 1" \
+	--says "ERROR after clearing the rest: ERROR read 00000000, expected causes 00 under mask 7f and bit 7 1"
+
+.PHONY: bench-flag-case
+check-cases: bench-flag-case
+
+bench-flag-case: $(BENCH_DIR)/applied
+	rm -rf $(BENCH_FLAG_CASE)
+	mkdir -p $(BENCH_FLAG_CASE)
+	printf '%s\n' $(RING_CASE_RTL) $(BENCH_FLAG_RING) sim/macros/*.v sim/cells/*.v $(BENCH_FILES) > $(BENCH_FLAG_CASE)/files.f
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module maracas_tb \
+		$(CASE_BUILD_OPTIONS) -Mdir $(BENCH_FLAG_CASE)/obj -o maracas_tb -f $(BENCH_FLAG_CASE)/files.f > $(BENCH_FLAG_CASE)/build.log 2>&1 \
+		|| { tail -20 $(BENCH_FLAG_CASE)/build.log; exit 1; }
+	$(EXPECT_FAILURE) --exit 0 $(FLAG_SAYS) --says "BENCH FAIL" -- $(BENCH_FLAG_CASE)/obj/maracas_tb $(FLAG_RUN)
+	$(EXPECT_FAILURE) --exit 0 $(FLAG_SAYS) --says "BENCH FAIL" -- \
+		$(BENCH_FOUR_STATE) -f $(BENCH_FLAG_CASE)/files.f --top maracas_tb $(FLAG_RUN)
+	$(EXPECT_FAILURE) --exit 0 $(FLAG_REGISTERS_SAYS) --says "BENCH FAIL" -- \
+		$(BENCH_FLAG_CASE)/obj/maracas_tb $(FLAG_REGISTERS_RUN)
+	$(EXPECT_FAILURE) --exit 0 $(FLAG_REGISTERS_SAYS) --says "BENCH FAIL" -- \
+		$(BENCH_FOUR_STATE) -f $(BENCH_FLAG_CASE)/files.f --top maracas_tb $(FLAG_REGISTERS_RUN)
+
+# the gate check's bad inputs, from the bench's own make fragment
+check-cases: gate-check-cases
 
 # the bench's held and registers runs on a routed netlist, in Verilator with the kit's cell models
 # and the macro models, at the grade's core clock; the netlist's own folder takes the build and the report
@@ -339,17 +430,17 @@ GATE_JOBS := 4
 GATE_OUT = $(dir $(GATE_NETLIST))gate_bench
 
 .PHONY: gate-bench gate-bench-case
-gate-bench:
-	python3 scripts/gate_bench.py $(GATE_NETLIST) --bench tb/maracas_tb.sv --design design.json \
+gate-bench: $(BENCH_DIR)/applied
+	python3 scripts/gate_bench.py $(GATE_NETLIST) --bench $(BENCH_FILES) --design design.json \
 		--tests $(GATE_TESTS) --period $(GATE_PERIOD) --jobs $(GATE_JOBS) \
 		--build $(GATE_OUT) --report $(GATE_OUT).txt
 
 # a netlist that is not there stops the run before the build
 check-cases: gate-bench-case
 
-gate-bench-case:
+gate-bench-case: $(BENCH_DIR)/applied
 	$(EXPECT_FAILURE) --exit 2 --says "missing file tests/cases/missing_final.v" -- \
-		python3 scripts/gate_bench.py tests/cases/missing_final.v --bench tb/maracas_tb.sv --design design.json \
+		python3 scripts/gate_bench.py tests/cases/missing_final.v --bench $(BENCH_FILES) --design design.json \
 		--build $(CASES)/gate_bench --report $(CASES)/gate_bench.txt
 
 # setup at SS and hold at FF into and out of the registers that release 2.0 adds, on the routed

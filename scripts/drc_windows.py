@@ -167,7 +167,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("runs", nargs="+", help="sign-off run folders of one layout, each with report.json and drc/")
     parser.add_argument("--report", default="build/checks/drc_windows.txt")
-    parser.add_argument("--changed", help="a revision's changed routing pieces (scripts/eco_changes.py), whose windows are listed")
+    parser.add_argument("--changed", help="a revision's changed routing pieces (TSV with x0_um, y0_um, x1_um and y1_um), "
+                        "whose windows are listed")
     arguments = parser.parse_args()
     return run("drc windows", arguments.report, lambda report: check(arguments, report))
 

@@ -353,7 +353,7 @@ def main():
     parser.add_argument("--spef", type=Path, required=True, help="the sign-off run's parasitics at the corner")
     parser.add_argument("--sdc", type=Path, default=Path("constraints/maracas.sdc"))
     parser.add_argument("--mode", default="func")
-    parser.add_argument("--config", type=Path, default=Path("signoff/maracas.toml"))
+    parser.add_argument("--config", type=Path, default=Path("signoff/maracas-base3.toml"))
     parser.add_argument("--checks", help="comma-separated, from setup and hold; default by corner")
     parser.add_argument("--tolerance", type=float, default=5.0,
                         help="ps by which the model's slack may exceed the routed slack")

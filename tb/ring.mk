@@ -15,21 +15,31 @@ RING_SLOW_SYNC := tb/maracas_sync_slow.sv
 RING_TWO_FILES := rtl/maracas_ring.sv rtl/maracas_reset_sync.sv rtl/maracas_sync.sv $(RING_BENCH)
 RING_SLOW_FILES := rtl/maracas_ring.sv rtl/maracas_reset_sync.sv $(RING_SLOW_SYNC) $(RING_BENCH)
 
+# Release 3.0's ring bench, the patched copy in $(BENCH_DIR), adds the checks of ERROR bit 7 and
+# runs two more models, in which only the report's or only the toggle's synchronizer takes three
+# cycles, so that the two resolve a cycle apart.
+FLAG_BUILD := $(RING_BUILD)/flag
+FLAG_BENCH := $(BENCH_DIR)/$(RING_BENCH)
+FLAG_SLOW_SYNC := $(BENCH_DIR)/$(RING_SLOW_SYNC)
+FLAG_MODELS := $(RING_MODELS) report_late toggle_late
+RING_LATE_report_late := +late_share=100 +late_window=100 +late_only=reset_report_sync
+RING_LATE_toggle_late := +late_share=100 +late_window=100 +late_only=toggle_sync
+
 # $(1) build folder, $(2) defines and sources
 ring_verilate = rm -rf $(1) && mkdir -p $(1) && \
 	verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
 	--top-module maracas_ring_tb -Mdir $(1) -o maracas_ring_tb $(2) > $(1).log 2>&1 \
 	|| { tail -20 $(1).log; exit 1; }
 
-# $(1) model, $(2) core period in ps; the shell variable failed collects the verdict
-ring_sweep = log=$(RING_BUILD)/$(1)-$(2).run.log; \
-	$(RING_BUILD)/$(if $(filter two,$(1)),two,slow)/maracas_ring_tb +clock_ps=$(2) +seed=$(RING_SEED) \
-		+events=$(RING_EVENTS) $(RING_LATE_$(1)) > $$log 2>&1; \
+# $(1) build folder, $(2) model, $(3) core period in ps; the shell variable failed collects the verdict
+ring_sweep = log=$(1)/$(2)-$(3).run.log; \
+	$(1)/$(if $(filter two,$(2)),two,slow)/maracas_ring_tb +clock_ps=$(3) +seed=$(RING_SEED) \
+		+events=$(RING_EVENTS) $(RING_LATE_$(2)) > $$log 2>&1; \
 	status=$$?; \
-	{ echo "$(1) $(2) ps: exit $$status"; grep "^RING \|^MISMATCH" $$log; } >> $(RING_BUILD)/sweeps.txt; \
-	if [ $$status -ne 0 ] || ! grep -q "^RING PASS" $$log; then failed=1; echo "ring sweep $(1) at $(2) ps failed, see $$log"; fi;
+	{ echo "$(2) $(3) ps: exit $$status"; grep "^RING \|^MISMATCH" $$log; } >> $(1)/sweeps.txt; \
+	if [ $$status -ne 0 ] || ! grep -q "^RING PASS" $$log; then failed=1; echo "ring sweep $(2) at $(3) ps failed, see $$log"; fi;
 
-.PHONY: check-ring check-ring-case
+.PHONY: check-ring check-ring-case ring-flag-case ring-flag-mutant-cases
 
 $(RING_BUILD)/two/maracas_ring_tb: $(RING_TWO_FILES)
 	$(call ring_verilate,$(RING_BUILD)/two,$(RING_TWO_FILES))
@@ -37,12 +47,24 @@ $(RING_BUILD)/two/maracas_ring_tb: $(RING_TWO_FILES)
 $(RING_BUILD)/slow/maracas_ring_tb: $(RING_SLOW_FILES)
 	$(call ring_verilate,$(RING_BUILD)/slow,-DRING_SLOW_SYNC $(RING_SLOW_FILES))
 
-# every sweep runs before the verdict, so that one failure does not hide another
+$(FLAG_BUILD)/two/maracas_ring_tb: rtl/maracas_ring.sv rtl/maracas_reset_sync.sv rtl/maracas_sync.sv $(BENCH_DIR)/applied
+	$(call ring_verilate,$(FLAG_BUILD)/two,rtl/maracas_ring.sv rtl/maracas_reset_sync.sv rtl/maracas_sync.sv $(FLAG_BENCH))
+
+$(FLAG_BUILD)/slow/maracas_ring_tb: rtl/maracas_ring.sv rtl/maracas_reset_sync.sv $(BENCH_DIR)/applied
+	$(call ring_verilate,$(FLAG_BUILD)/slow,-DRING_SLOW_SYNC rtl/maracas_ring.sv rtl/maracas_reset_sync.sv $(FLAG_SLOW_SYNC) $(FLAG_BENCH))
+
+# release 2.0's bench with its three models, then release 3.0's with five; every sweep runs before
+# the verdict, so that one failure does not hide another
 check-ring: $(RING_BUILD)/two/maracas_ring_tb $(RING_BUILD)/slow/maracas_ring_tb
-	rm -f $(RING_BUILD)/*.run.log $(RING_BUILD)/sweeps.txt
+check-ring: $(FLAG_BUILD)/two/maracas_ring_tb $(FLAG_BUILD)/slow/maracas_ring_tb
+	rm -f $(RING_BUILD)/*.run.log $(RING_BUILD)/sweeps.txt $(FLAG_BUILD)/*.run.log $(FLAG_BUILD)/sweeps.txt
 	@failed=0; \
-	$(foreach model,$(RING_MODELS),$(foreach period,$(RING_PERIODS),$(call ring_sweep,$(model),$(period)))) \
+	$(foreach model,$(RING_MODELS),$(foreach period,$(RING_PERIODS),$(call ring_sweep,$(RING_BUILD),$(model),$(period)))) \
+	$(foreach model,$(FLAG_MODELS),$(foreach period,$(RING_PERIODS),$(call ring_sweep,$(FLAG_BUILD),$(model),$(period)))) \
+	echo "release 2.0's ring bench"; \
 	grep "^RING WORST\|^RING SHORTEST\|^RING LONGEST\|^[a-z]* [0-9]* ps" $(RING_BUILD)/sweeps.txt; \
+	echo "release 3.0's ring bench"; \
+	grep "^RING WORST\|^RING SHORTEST\|^RING LONGEST\|^RING FLAG\|^[a-z_]* [0-9]* ps" $(FLAG_BUILD)/sweeps.txt; \
 	exit $$failed
 
 # the ring of commit d697396, before the reset report's two fixes: a short reset that shows in
@@ -59,4 +81,45 @@ check-ring-case:
 	$(EXPECT_FAILURE) --says "after that reset showed" --says "STATUS bit 1 still reads 1" -- \
 		$(RING_CASE)/slow/maracas_ring_tb +clock_ps=943 +seed=$(RING_SEED) +events=$(RING_EVENTS) $(RING_LATE_three)
 
-check-cases: check-ring-case
+# release 2.0's ring module, which reads ERROR bit 7 as 0, must fail the flag's checks, the check
+# beside bits 1:0 among them, with the two-cycle model and with the report's synchronizer a cycle late
+RING_FLAG_CASE := $(CASES)/ring_flag
+RING_FLAG_CASE_RING := tests/cases/maracas_ring_release_2_0.sv
+RING_FLAG_SAYS := --says "RING MISMATCHES flag late" --says "RING MISMATCHES flag bound" \
+	--says "after STATUS showed the report of core reset" --says "RING MISMATCHES flag beside bit 1"
+
+ring-flag-case: $(BENCH_DIR)/applied
+	$(call ring_verilate,$(RING_FLAG_CASE)/two,$(RING_FLAG_CASE_RING) rtl/maracas_reset_sync.sv rtl/maracas_sync.sv $(FLAG_BENCH))
+	$(call ring_verilate,$(RING_FLAG_CASE)/slow,-DRING_SLOW_SYNC $(RING_FLAG_CASE_RING) rtl/maracas_reset_sync.sv \
+		$(FLAG_SLOW_SYNC) $(FLAG_BENCH))
+	$(EXPECT_FAILURE) $(RING_FLAG_SAYS) -- \
+		$(RING_FLAG_CASE)/two/maracas_ring_tb +clock_ps=943 +seed=$(RING_SEED) +events=$(RING_EVENTS)
+	$(EXPECT_FAILURE) $(RING_FLAG_SAYS) -- \
+		$(RING_FLAG_CASE)/slow/maracas_ring_tb +clock_ps=943 +seed=$(RING_SEED) +events=$(RING_EVENTS) $(RING_LATE_report_late)
+
+# Hand mutants of the flag (tests/cases/ring_flag_mutant_N.patch on a copy of the ring module) that
+# change bit 7 for one ring cycle, next to a read of bit 1: the second ring of the bench must catch
+# each one. Mutant 2 shows only when the report's synchronizer resolves a cycle after the toggle's.
+RING_MUTANTS := $(CASES)/ring_flag_mutants
+ring_mutant_files_two = $(1) rtl/maracas_reset_sync.sv rtl/maracas_sync.sv $(FLAG_BENCH)
+ring_mutant_files_slow = -DRING_SLOW_SYNC $(1) rtl/maracas_reset_sync.sv $(FLAG_SLOW_SYNC) $(FLAG_BENCH)
+RING_MUTANT_BESIDE := --says "RING MISMATCHES flag beside bit 1" --says "in the ring cycle in which STATUS reads"
+
+# $(1) mutant, $(2) synchronizer model, $(3) messages that the run must print
+define ring_flag_mutant
+	mkdir -p $(RING_MUTANTS)/$(1)/rtl
+	cp rtl/maracas_ring.sv $(RING_MUTANTS)/$(1)/rtl/
+	patch -s -p1 --batch --forward -d $(RING_MUTANTS)/$(1) < tests/cases/ring_flag_mutant_$(1).patch
+	$(call ring_verilate,$(RING_MUTANTS)/$(1)/obj,$(call ring_mutant_files_$(if $(filter two,$(2)),two,slow),$(RING_MUTANTS)/$(1)/rtl/maracas_ring.sv))
+	$(EXPECT_FAILURE) $(3) --says "RING FAIL" -- $(RING_MUTANTS)/$(1)/obj/maracas_ring_tb +clock_ps=943 \
+		+seed=$(RING_SEED) +events=$(RING_EVENTS) $(RING_LATE_$(2))
+endef
+
+ring-flag-mutant-cases: $(BENCH_DIR)/applied
+	rm -rf $(RING_MUTANTS)
+	$(call ring_flag_mutant,1,two,$(RING_MUTANT_BESIDE))
+	$(call ring_flag_mutant,2,report_late,$(RING_MUTANT_BESIDE))
+	$(call ring_flag_mutant,3,two,$(RING_MUTANT_BESIDE) --says "bit 0 for core reset")
+	$(call ring_flag_mutant,4,two,--says "RING MISMATCHES flag after a clear" --says "after a clear served at")
+
+check-cases: check-ring-case ring-flag-case ring-flag-mutant-cases
