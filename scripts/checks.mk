@@ -242,20 +242,27 @@ check-cases: check-offset-case
 		python3 scripts/drop_map.py --vdd tests/cases/ir_voltage_truncated.csv --vss tests/cases/ir_voltage_truncated.csv \
 		--def $(CHECK_PLACED_DEF) --run "bad input" --png $(CASES)/ir_drop.png
 
-# sign-off keeps its bench to the design's ports, so the checker bound into the sequencer joins
-# every run of the bench here instead, in both simulators
+# Sign-off keeps its bench to the design's ports, so the checkers bound into the sequencer and
+# into the macro models join every run of the bench here instead, in both simulators. Every run
+# must print the clock gate check's summary over all 12 macro clock pins.
 OFFSET_CHECKER := tb/maracas_offset_check.sv
+GATE_CHECKER := $(BENCH_DIR)/tb/maracas_gate_check.sv
 OFFSET_BUILD := $(CHECK_REPORTS)/offset
 with_checker = python3 -c 'import json, sys; design = json.load(open("design.json")); \
-	design["bench"]["files"].append("$(OFFSET_CHECKER)"); json.dump(design, sys.stdout, indent=2)'
+	design["bench"]["files"] += ["$(OFFSET_CHECKER)", "$(GATE_CHECKER)"]; json.dump(design, sys.stdout, indent=2)'
+GATE_SUMMARY := ^GATE accesses .* on 12 clock pins, gated edges
 
 .PHONY: check-offset check-offset-case
 
 check-offset: $(BENCH_DIR)/applied
 	mkdir -p $(OFFSET_BUILD)
+	rm -f $(OFFSET_BUILD)/*.log
 	$(with_checker) > $(OFFSET_BUILD)/design.json
 	python3 tests/run_bench.py --design $(OFFSET_BUILD)/design.json --four-state "$(BENCH_FOUR_STATE)" \
 		--jobs $(CHECK_THREADS) --build $(OFFSET_BUILD)
+	@runs=$$(python3 -c 'import json; print(2 * len(json.load(open("design.json"))["bench"]["plusargs"]))'); \
+	found=$$(grep -l "$(GATE_SUMMARY)" $(OFFSET_BUILD)/*_test-*.log | wc -l); \
+	echo "clock gate summary in $$found of $$runs run logs"; test "$$found" -eq "$$runs"
 
 # the same checker on a copy of the RTL whose quarter-sample round steps by 8
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')

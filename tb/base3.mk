@@ -29,7 +29,6 @@ bench-both: $(BENCH_DIR)/applied
 	$(call design_at,$(BENCH_PERIOD_NS)) > $(BENCH_RUNS)/design.json
 	python3 tests/run_bench.py --design $(BENCH_RUNS)/design.json --four-state "$(BENCH_FOUR_STATE)" \
 		--jobs 4 --build $(BENCH_RUNS)
-	grep -H "^GATE" $(BENCH_RUNS)/*.log
 
 # A gate whose enable lacks one of its access terms (tests/cases/gate_enable_*.patch on a copy of
 # rtl/) must fail the bench on its clock gate message in both simulators, and a gate held open must
@@ -47,7 +46,7 @@ define gate_case
 	mkdir -p $(GATE_CASES)/$(1)
 	cp -r rtl $(GATE_CASES)/$(1)/
 	patch -s -p1 --batch --forward -d $(GATE_CASES)/$(1) < tests/cases/$(1).patch
-	printf '%s\n' $(addprefix $(GATE_CASES)/$(1)/,$(RTL_FILES)) sim/macros/*.v sim/cells/*.v $(BENCH_FILE) \
+	printf '%s\n' $(addprefix $(GATE_CASES)/$(1)/,$(RTL_FILES)) sim/macros/*.v sim/cells/*.v $(BENCH_FILE) $(GATE_CHECKER) \
 		> $(GATE_CASES)/$(1)/files.f
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module maracas_tb \
 		$(CASE_BUILD_OPTIONS) -Mdir $(GATE_CASES)/$(1)/obj -o maracas_tb -f $(GATE_CASES)/$(1)/files.f > $(GATE_CASES)/$(1)/build.log 2>&1 \
