@@ -29,6 +29,21 @@ maracas-1g20,setup_slack_ns,0.021896
 maracas-1g20,synth_cells,28611
 maracas-1g20,timed_endpoints,32110
 maracas-1g20,wire_length_um,299060
+maracas-1g20-base3,bench_block_cycles,256
+maracas-1g20-base3,bench_latency_cycles,17
+maracas-1g20-base3,cell_area_um2,5982.12
+maracas-1g20-base3,core_area_um2,31196.5
+maracas-1g20-base3,die_area_um2,33067.4
+maracas-1g20-base3,excepted_endpoints,304
+maracas-1g20-base3,exceptions,8
+maracas-1g20-base3,hold_slack_ns,0.012848
+maracas-1g20-base3,max_delays_ns,0.833
+maracas-1g20-base3,period_ns,0.833
+maracas-1g20-base3,power_mw,66.0187
+maracas-1g20-base3,setup_slack_ns,0.016807
+maracas-1g20-base3,synth_cells,28767
+maracas-1g20-base3,timed_endpoints,32158
+maracas-1g20-base3,wire_length_um,290960
 maracas-1g20-eco1,bench_block_cycles,256
 maracas-1g20-eco1,bench_latency_cycles,17
 maracas-1g20-eco1,cell_area_um2,5989.48
@@ -44,6 +59,21 @@ maracas-1g20-eco1,setup_slack_ns,0.021896
 maracas-1g20-eco1,synth_cells,28642
 maracas-1g20-eco1,timed_endpoints,32114
 maracas-1g20-eco1,wire_length_um,299196
+maracas-base3,bench_block_cycles,256
+maracas-base3,bench_latency_cycles,17
+maracas-base3,cell_area_um2,5782.87
+maracas-base3,core_area_um2,31196.5
+maracas-base3,die_area_um2,33067.4
+maracas-base3,excepted_endpoints,304
+maracas-base3,exceptions,8
+maracas-base3,hold_slack_ns,0.014996
+maracas-base3,max_delays_ns,0.943
+maracas-base3,period_ns,0.943
+maracas-base3,power_mw,61.1132
+maracas-base3,setup_slack_ns,0.040688
+maracas-base3,synth_cells,28301
+maracas-base3,timed_endpoints,32158
+maracas-base3,wire_length_um,291450
 maracas-eco1,bench_block_cycles,256
 maracas-eco1,bench_latency_cycles,17
 maracas-eco1,cell_area_um2,5788.38
