@@ -447,3 +447,79 @@ found to agree in both grades.
        which bit 1 first reads 0.
      - ``test=reset_flag``, clears in each ring cycle of a report; ``make eco-check-ring`` with
        only the report's or only the toggle's synchronizer taking three cycles.
+
+Base-layer revision 3
+---------------------
+
+Release 3.0 (the specification, section Base-layer revision 3) was read against the
+specification, the interface, release 2.1's RTL and bench, the power plan (doc/power.rst) and the
+first layout of the 1.06 GHz grade, by a reviewer who had no part in the change. The cases were
+worked through the RTL, the macro models and Liberty views, and small simulations; no layout or
+sign-off was run for the review. The review found the faults R3-01 to R3-06. It found each RAM
+gate enabled by exactly the RAM's own enable pins, the read data held across gated cycles as with
+the enable low, no glitch at the change of ``scan_en`` in either clock phase, the stage gates
+opening a cycle before the SAD takes each group, and the plan's power arithmetic right.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - R3-01
+     - high
+     - The bench that design.json named (release 2.0's ``tb/maracas_tb.sv``) failed every run on
+       the new RTL: after power-up with the core in reset, ``ERROR`` read ``00000080`` against
+       ``00000000``, and ``ID`` read ``4d410300``. Sign-off's bench, gate-level, coverage,
+       mutant and power checks could not pass.
+     - Release 3.0's bench is release 2.1's bench with ``tb/base3.patch`` (``ID`` 4D41_0300 and
+       the clock gate check), built in build/bench, and design.json names it with release 2.1's
+       twelve runs.
+     - ``make bench-both`` at 943 and 833 ps; sign-off's bench, gatesim, coverage and mutants in
+       runs r41 and r42.
+   * - R3-02
+     - medium
+     - Release 2.1's metal-revision targets still patched ``rtl/``: ``eco/rtl.patch`` failed on
+       the new ring, so ``make ci`` stopped, the cases that expected the base ring to lack the flag
+       passed where they must fail, and two ring case patches no longer applied.
+     - The revision's patch, mappings, configurations and stage left the head (they stay in
+       commit 706e3b8). The flag's ring bench runs on ``rtl/`` in ``make check-ring``; its bad
+       input is release 2.0's ring module; the two case patches were remade.
+     - ``make check-ring``, ``make check-cases`` (``ring-flag-case``,
+       ``ring-flag-mutant-cases``, ``bench-flag-case``), ``make ci``.
+   * - R3-03
+     - medium
+     - No configuration included the limits with the power goals, so no target checked them.
+     - ``signoff/maracas-base3.toml`` and ``maracas-1g20-base3.toml`` include their own limits;
+       ``make signoff`` and ``make release`` run them.
+     - Sign-off's goals check in runs r41 and r42.
+   * - R3-04
+     - low
+     - The plan said that a RAM gate's enable path was shorter than the path into ``ce_in``. It
+       is the same net, but the gate's clock pin is ahead of the RAM pin by the gate and buffer,
+       so the enable has some 100 ps less slack: 181.9 ps at the gate of list 0's bank 0 against
+       301.2 ps at its ``ce_in``, and the template write gates read -54 ps at the clock-tree stage
+       before their LVT swap.
+     - The plan restated with these figures; ``make gate-timing`` reports every RAM gate's
+       enable slack and insertion delay at SS and FF.
+     - ``make gate-timing`` in runs r41 and r42.
+   * - R3-05
+     - low
+     - The clock-tree stage corrected each RAM pin's aim once and never reported the result: all
+       12 pins missed the 10 ps tolerance by 11 to 32 ps in the first 1.06 GHz layout, and the
+       1.20 GHz grade's 80 ps lead could not be reached at all.
+     - The report marks every pin outside the tolerance, early or late. The 1.20 GHz grade aims
+       50 ps ahead of the registers. A repeated correction was tried and moved the 1.06 GHz pins
+       later, since the tree's levels near the RAMs are some 50 ps apart, so it was dropped. Hold
+       into the RAMs is judged by sign-off and by ``make gate-timing`` at FF.
+     - ``4_cts_macro_clocks.txt`` and ``make gate-timing`` of runs r41 and r42.
+   * - R3-06
+     - note
+     - The plan said the template files were accessed four times a block (five writes and five
+       reads) and the sequencer and template queue drew under 1.1 mW (1.47 mW); the
+       specification's gate table still had 20 gates; the runs list lacked r37 and r38.
+     - Corrected.
+     - doc/power.rst, the specification's gate table, runs/runs.rst.

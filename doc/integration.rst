@@ -642,7 +642,9 @@ left its two used spare flops off. Power counts the macros as the section Power 
 Metal revision 1 of base 2
 --------------------------
 
-Release 2.1 is metal revision 1 of base-layer revision 2 in both grades. It adds ``ERROR`` bit 7, a
+The targets and files named in this section are those of release 2.1's commit 706e3b8, from which
+its layouts rebuild; release 3.0's head no longer holds them. Release 2.1 is metal revision 1 of
+base-layer revision 2 in both grades. It adds ``ERROR`` bit 7, a
 sticky core-reset flag, and reads ``ID`` as ``32'h4D41_0201`` (the interface, sections Revision in
 ID and Core reset flag in ERROR; the specification, section Metal revision 1 of base-layer
 revision 2). Every other register reads as in release 2.0. It is made on release 2.0's routed
@@ -739,6 +741,89 @@ SDFHx1     22.5 um     24.1 um
 In the 1.20 GHz grade the farthest register from an unused gate is ``ring_out_data[29]``, 25.0 to
 25.5 um from the snapshot registers' group, so a further fix at the ring takes its gates from that
 group, 9 um north of the ring's.
+
+Base-layer revision 3
+---------------------
+
+Release 3.0 is base-layer revision 3 of both grades, laid out anew from the revised RTL on
+release 2.0's die, macro places, pins, pin order, power grid and M8 feed points (the
+specification, section Base-layer revision 3). A top that holds release 2.0 or 2.1 takes either
+grade of release 3.0 in the same slot: each grade's abstract is equal to release 2.1's of the
+same grade, line for line. ``ID`` reads ``32'h4D41_0300``, ``ERROR`` bit 7 behaves as in
+release 2.1, and no port or other register changes. The block draws 61.1 mW at 943 ps and
+66.0 mW at 833 ps on the workload, against 78.1 and 86.0 mW for release 2.1, so the top's
+power budget for the slot shrinks by 17.0 and 19.9 mW.
+
+The saving comes from clock gates on the ten RAMs' clock pins, which the RAMs' Liberty views
+charge on every edge: each patch RAM's clock now runs only in the 74% of the workload's cycles
+that read or write it, and each template file's write and read clocks in 1.8%. Every gate opens
+in shift mode, so scan and the RAMs' behaviour in shift are as before. Power by part from the same
+check (runs/power_2_1.txt and runs/power_3_0.txt for the 1.06 GHz grade, the ``_1g20`` files for
+the other):
+
+=================================  ============  ============  ============  ============
+Part, mW                           1.06 GHz 2.1  1.06 GHz 3.0  1.20 GHz 2.1  1.20 GHz 3.0
+=================================  ============  ============  ============  ============
+patch RAMs, Liberty                24.46         18.55         27.61         20.75
+template files, Liberty            11.67         0.46          13.18         0.49
+macros, fixed figure               27.00         27.00         27.00         27.00
+registers                          6.94          6.90          7.87          7.77
+clock buffers and gates            2.38          2.57          3.00          2.62
+logic                              5.70          5.64          7.29          7.39
+leakage (in the rows above)        1.30          1.30          1.31          1.31
+``power_mw``                       78.14         61.11         85.96         66.02
+=================================  ============  ============  ============  ============
+
+The patch RAM gates saved 5.91 mW (1.06 GHz) and 6.86 mW (1.20 GHz), the template file gates
+11.21 and 12.69 mW, and the interpolators' stage gates 0.07 and 0.05 mW; the gates and
+the clock buffers at the RAM pins added 0.19 mW to the clock's part in the 1.06 GHz grade, where
+in the 1.20 GHz grade that part fell by 0.38 mW with its new tree. Leakage is unchanged.
+
+Each RAM gate is hung on the register tree near its RAM and drives the RAM's clock pin through a
+clock buffer at the pin (``make gate-timing``, runs r41 and r42):
+
+===================================  ======================  ======================
+Figure                               1.06 GHz                1.20 GHz
+===================================  ======================  ======================
+gate and buffer delay at SS, ps      71.4 to 87.6            62.9 to 98.6 ps
+RAM clock pins at SS, ps             203.6 to 252.9          208.8 to 245.7
+registers' mean latency at SS, ps    337.2 (flow)            298.2 (flow)
+worst gate enable slack at SS, ps    +191.6                  +135.4
+worst RAM input setup at SS, ps      +169.9                  +123.3
+worst RAM input hold at FF, ps       +25.2                   +15.8
+===================================  ======================  ======================
+
+Figures of the recorded sign-off runs r41 and r42 beside release 2.1's (runs r33 and r34), with
+the project's checks on each:
+
+=================================  ==============  ==============  ==============  ==============
+Figure                             1.06 GHz, 2.1   1.06 GHz, 3.0   1.20 GHz, 2.1   1.20 GHz, 3.0
+=================================  ==============  ==============  ==============  ==============
+setup slack at SS, ps              +31.1           +40.7           +21.9           +16.8
+hold slack at FF, ps               +15.0           +15.0           +12.5           +12.8
+least stage (check-timing), ps     S4 +37.1        S6 +40.7        S3 +26.5        S4 +16.8
+copies of lane-group registers     11              10              7               10
+routed cells without spares        38,545          38,187          38,808          38,943
+spare groups, cells, reach (um)    29, 412, 22.6   29, 412, 22.8   29, 412, 23.9   29, 412, 23.5
+scan flops, chain 0, longest       7,228, 124,     7,227, 124,     7,224, 124,     7,227, 124,
+                                   311             310             309
+SLVT share of placed cells         0%              0%              3.7%            5.0%
+IR drop VDD / VSS, %               1.07 / 1.04     0.75 / 0.65     0.77 / 0.93     0.87 / 0.86
+models against the block, ps       2.4             2.2             4.8             3.0
+power at TT on the workload, mW    78.1            61.1            86.0            66.0
+=================================  ==============  ==============  ==============  ==============
+
+Routed cells are the standard cells of the routed netlist without fill, decaps and taps (``make
+check-slvt``), less the 412 spares. The ring's spare group is whole again, since release 2.1's
+revision used 12 of its cells on release 2.0's layout; runs/spares.txt and runs/spares_1g20.txt
+list the new layouts' spares. Chain 0 holds the flag's flop by RTL now, as a scan flop like every
+ring register. GDS digests (sha256, no time stamps): 1.06 GHz
+089a306a0348fe0a7ae76ca52f1852f138a07dea7d68de6f37926a9415ffd063, 1.20 GHz
+aa1c4f5065b0e3b1684a4c04dd7a77c50131b8b18d6f4d70a8352507efb54406.
+
+Release 2.1's layouts and release 2.0's rebuild from release 2.1's commit 706e3b8 with their
+released digests (``make eco`` for release 2.1, ``make pnr-gds`` for release 2.0, each grade with
+``GRADE=1g20`` too; run r45).
 
 Not signed off
 --------------

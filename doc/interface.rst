@@ -147,16 +147,16 @@ All registers are 32 bits wide and live in the ring domain.
 =====  =========  ======  =======================================================================
 Addr   Name       Access  Contents
 =====  =========  ======  =======================================================================
-0x0    ID         RO      ``32'h4D41_0201`` (release 2.1, metal revision 1 of base-layer
-                          revision 2; below for earlier releases)
+0x0    ID         RO      ``32'h4D41_0300`` (release 3.0, base-layer revision 3; below for
+                          earlier releases)
 0x1    CONTROL    RW      bit 0 HOLD: no new block is issued while set; reset 0
 0x2    STATUS     RO      bit 0 core in reset (live), bit 1 snapshot stale, bit 2 busy
                           (a block issued and its result not yet written), bit 3 HELD
                           (drained, below), bits 12:8 templates queued, bits 17:16 results
                           queued
 0x3    ERROR      RW1C    sticky malformed-block causes, bits 6:0 as in the specification;
-                          bit 7 RESET, a core reset seen (release 2.1, section Core reset flag
-                          in ERROR); writing 1 to a bit clears it
+                          bit 7 RESET, a core reset seen (from release 2.1, section Core reset
+                          flag in ERROR); writing 1 to a bit clears it
 0x4    BLOCKS     RO      results delivered since the core reset, modulo 2^32 (snapshot)
 0x5    CYCLES     RO      Tsearch of the last finished block, the cycles from the issue
                           of its first evaluation to the registering of its final centre
@@ -186,6 +186,8 @@ Release  ID                  Layout
 2.1      ``32'h4D41_0201``   metal revision 1 of base 2: ``ERROR`` bit 7 from spare cells
                              (section Core reset flag in ERROR); ``ERROR`` bit 7 reads 0 in
                              releases up to 2.0
+3.0      ``32'h4D41_0300``   base-layer revision 3: ``ERROR`` bit 7 in the RTL, and clock gates
+                             on the RAMs' clocks, which change no port or register
 =======  ==================  ====================================================================
 
 Core reset in STATUS

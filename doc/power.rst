@@ -45,8 +45,8 @@ template file ``rclk`` (each)    0.018                   0.018
 ===============================  ==========  ==========  ==========
 
 (0.736, 0.453 and 0.283 at 833 ps.) Each patch beat writes both RAMs of its buffer's bank
-pair, so the patch RAMs are written in almost half of all cycles. The template files are
-accessed four times a block. The existing clock gates' enable duties are 0.640 for each
+pair, so the patch RAMs are written in almost half of all cycles. Each template file port
+is used five times for a 32x32 block (160 of the run's 9,001 cycles). The existing clock gates' enable duties are 0.640 for each
 list's lane clock, 0.611 for the SAD's pipeline clock, 0.455 for the patch writers' skid
 entries, 0.051 for the sorter and below 0.02 for the rest.
 
@@ -64,8 +64,9 @@ Measure                                Saving       Saving       Cost and check
 Gate on each patch RAM's clock pin,    5.96 mW      6.82 mW      Eight gates and eight clock buffers. The
 enabled by its read or write enable                              enable reaches the gate's clock pin, which
 (the macro's ``ce_in``)                                          is ahead of the RAM pin by the gate and
-                                                                 buffer delay, so the enable path is shorter
-                                                                 than the path into ``ce_in``. Checked by
+                                                                 buffer delay (about 80 ps), so the enable
+                                                                 has that much less slack than the same net
+                                                                 at ``ce_in``. Checked by
                                                                  sign-off's clock-gating setup and hold, and
                                                                  by the bench in every run.
 Gates on each template file's write    11.21 mW     12.69 mW     Four gates and four buffers. The write
@@ -76,8 +77,8 @@ Stage gates on the interpolators:      about        about        Four gates. The
 the first filter loads on the          0.2 mW       0.2 mW       then hold outside valid groups, so they
 group's valid, the second filter on                              never load rows or phases left from an
 the next stage's valid                                           earlier block or from power-up.
-Gated clocks for idle units (the       not taken    not taken    The sequencer and the template queue are
-sequencer, the template queue) and                               below 1.1 mW together, and the window
+Gated clocks for idle units (the       not taken    not taken    The sequencer and the template queue draw
+sequencer, the template queue) and                               1.47 mW together (1.67 mW), and the window
 a gate per window register                                       registers shift on every cycle of an
                                                                  evaluation, so that a finer gate saves at
                                                                  most 0.4 mW against a new proof of the

@@ -390,31 +390,41 @@ Modes and clock gates
 The modes are ``func`` and ``shift``. In ``func`` the scan enable is low and every clock gate
 follows its enable. In ``shift`` the scan enable is high, which opens every clock gate, and both
 clocks run at 10 ns. The clock gates are ICG cells behind ``maracas_clock_gate``, each with its
-test enable on ``scan_en``. The RTL has the 20 gates below, and the synthesized netlist holds
+test enable on ``scan_en``. The RTL has the 36 gates below, and the synthesized netlist holds
 exactly these (synthesis cell table).
 
-==============  ==========================  =====  ===========================  =============================
-Gate            Module                      Count  Enabled when                 Registers clocked
-==============  ==========================  =====  ===========================  =============================
-``entry_gate``  ``maracas_skid``            8      the entry takes a beat       one entry of a skid register,
-                                                                                two for each of the four
-                                                                                input streams
-``data_gate``   ``maracas_template_queue``  1      a queue word is fetched for  staging register of the
-                                                   the template copy            template copy
-``lane_gate``   ``maracas_patch_read``      2      an evaluation is issued,     the list's read, window and
-                                                   read or in the lanes         alignment registers and its
-                                                                                interpolators
-``sum_gate``    ``maracas_sad``             1      a group is in flight         template select, differences,
-                                                                                tree and cost
-``word_gate``   ``maracas_sad``             5      the copy writes that word    one 128-bit word of the
-                                                                                template register
-``sort_gate``   ``maracas_sorter``          1      a clear, an insert or reset  sorter entries
-``head_gate``   ``maracas_result``          1      the head is free or taken    result head register
-                                                   and a result waits
-``spare_gate``  ``maracas_result``          1      a result is written          second result register
-==============  ==========================  =====  ===========================  =============================
+===================  ==========================  =====  ===========================  =============================
+Gate                 Module                      Count  Enabled when                 Registers clocked
+===================  ==========================  =====  ===========================  =============================
+``entry_gate``       ``maracas_skid``            8      the entry takes a beat       one entry of a skid register,
+                                                                                     two for each of the four
+                                                                                     input streams
+``data_gate``        ``maracas_template_queue``  1      a queue word is fetched for  staging register of the
+                                                        the template copy            template copy
+``lane_gate``        ``maracas_patch_read``      2      an evaluation is issued,     the list's read, window and
+                                                        read or in the lanes         alignment registers
+``filter_gate``      ``maracas_patch_read``      2      a valid group's rows are in  the first filter of the list's
+                                                        the lane registers           eight interpolators
+``prediction_gate``  ``maracas_patch_read``      2      a valid group is in the      the second filter of the
+                                                        first filter                 list's eight interpolators
+``ram_gate``         ``maracas_patch_ram``       8      the RAM is read or written   the patch RAM's clock pin
+``write_gate``       ``maracas_template_ram``    2      the file is written          the template file's ``wclk``
+``read_gate``        ``maracas_template_ram``    2      the file is read             the template file's ``rclk``
+``sum_gate``         ``maracas_sad``             1      a group is in flight         template select, differences,
+                                                                                     tree and cost
+``word_gate``        ``maracas_sad``             5      the copy writes that word    one 128-bit word of the
+                                                                                     template register
+``sort_gate``        ``maracas_sorter``          1      a clear, an insert or reset  sorter entries
+``head_gate``        ``maracas_result``          1      the head is free or taken    result head register
+                                                        and a result waits
+``spare_gate``       ``maracas_result``          1      a result is written          second result register
+===================  ==========================  =====  ===========================  =============================
 
-The 256-bit patch entries of the skid registers therefore clock only on a transfer.
+The 256-bit patch entries of the skid registers therefore clock only on a transfer. A RAM's
+gate is enabled by exactly the enables that the RAM itself takes (``ce_in``, ``wen_in``,
+``ren_in``), so its clock runs in every cycle that accesses it and in no other, and its read
+data holds in between as it does with the enable low. The interpolators' two stage gates follow
+the group's valid bit through S3 and S4, so the filters load only the rows of a valid group.
 ``res_ready`` reaches the result head register only through the enable of its gate, which
 keeps the load of that input low.
 
@@ -423,7 +433,10 @@ The gates are synthesized as ``ICGx1_ASAP7_75t_R``. A gate sits near the root of
 port's budget left. After the tree, the layout's clock-tree stage gives every gate whose enable
 slack is under 20 ps the LVT gate (SLVT in the 1.20 GHz grade), whose setup time at SS is 16 ps
 (23 ps) shorter: both template skid entry gates in the 1.06 GHz grade, and those and the result
-head gate in the 1.20 GHz grade (runs r27 and r28). Release 2.0's
+head gate in the 1.20 GHz grade (runs r27 and r28). In release 3.0 they are both template skid
+entry gates, the sorter's gate and both template files' write gates in the 1.06 GHz grade, and
+in the 1.20 GHz grade both template skid entry gates, the sorter's, one patch writer skid entry's,
+both lanes' and the gates of three patch RAMs of list 0 (runs r41 and r42). Release 2.0's
 first layout of the 1.20 GHz grade, without this, missed setup by 9.2 ps from ``tpl_valid`` to
 the template skid's gate.
 
@@ -466,8 +479,13 @@ on the chain and its output drives the next one's SI, and its SE joins a scan en
 it. Chain 0 then holds 124 flops in both grades and 7,228 (1.06 GHz) and 7,224 (1.20 GHz) flops
 are on the chains; every other chain is as in release 2.0.
 
+Release 3.0 has the flag in the RTL and the clock gates' test enables on ``scan_en``, and clones
+10 lane-group registers in both grades. Its chains hold 7,227 flops in each grade, chain 0 124,
+and the longest chain 310 (runs r41 and r42, ``make check-scan``).
+
 ``SDFH`` flops have only an inverted output, so a chain of odd length returns the complement
-of the bits shifted in. The longest chain is loaded in 311 shift cycles, 3.11 us at 10 ns.
+of the bits shifted in. The longest chain is loaded in at most 311 shift cycles, 3.11 us at
+10 ns.
 
 Floorplan
 ---------
@@ -571,8 +589,8 @@ wants 45 nm between V6 cuts where the via rule leaves 34 nm. The static IR drop 
 3% of the supply on each rail, and the drops of block and top add. The block's grid is
 designed to 2% from the feed points to the cells, which leaves 1% for the top's own drop to
 the feed points, and a check of the project fails when sign-off reports more than 2% on either
-rail. The sign-off run r27 of release 2.0 measured 1.07% on VDD and 1.04% on VSS (7.5 mV), fed
-at the feed points (release 1.2, run r17: 0.88% and 1.14%). These are estimates, because the macros' views are typical only, and sign-off loads each
+rail. The sign-off run r41 of release 3.0 measured 0.75% on VDD and 0.65% on VSS, fed at the
+feed points (release 2.0, run r27: 1.07% and 1.04%), since the gated RAM clocks draw less. These are estimates, because the macros' views are typical only, and sign-off loads each
 macro with the power that its Liberty view gives on the workload plus the figure above (the
 integration notes, section Power, give the split).
 
@@ -865,10 +883,49 @@ covered by the configurations' entry for the snapshot fields. The flag's flop is
 enable and its SI pin the chain, so that it is a scan flop on chain 0 (section Scan chains), and
 its reset is in front of D like every other ring register's.
 
-The change is a patch against release 2.0's RTL and bench (``eco/rtl.patch``,
-``eco/tb.patch``), applied to copies in the build folder, so that ``rtl/`` and the bench keep
-building release 2.0 with its released digests. How it was made in each grade, the spares used and
-the masks that changed are in the integration notes, section Metal revision 1 of base 2.
+In release 2.1 the change was a patch against release 2.0's RTL and bench (``eco/rtl.patch``,
+``eco/tb.patch``), applied to copies in the build folder, so that ``rtl/`` and the bench kept
+building release 2.0 with its released digests; both releases rebuild from their commits. How it
+was made in each grade, the spares used and the masks that changed are in the integration notes,
+section Metal revision 1 of base 2. From release 3.0 the flag is in ``rtl/``.
+
+Base-layer revision 3
+~~~~~~~~~~~~~~~~~~~~~
+
+Base-layer revision 3 is release 3.0 of both grades, laid out anew from the revised RTL on
+release 2.0's die, macro places, pins, pin order, power grid and M8 feed points. Its aim is the
+block's power, which must be at most 85% of release 2.1's on the bench's workload: 66.4 mW at
+943 ps and 73.0 mW at 833 ps at TT, with the macros' fixed figures unchanged. Release 2.1 spent
+34.2 of its 78.1 mW (38.8 of 86.0 mW at 833 ps) on the macros' clock pins, which the Liberty
+views charge on every edge, while the patch RAMs are accessed in 74% of the workload's cycles and
+the template files in 1.8% (the power analysis in doc/power.rst). The function is release 2.1's,
+``ERROR`` bit 7 included, and ``ID`` reads ``32'h4D41_0300``; no port or other register changes.
+The RTL changes are:
+
+- a clock gate in each patch RAM's wrapper, enabled by the RAM's read or write enable, which is
+  also its ``ce_in``;
+- two gates in each template file's wrapper, one on ``wclk`` enabled by the write enable and one
+  on ``rclk`` enabled by the read enable;
+- two stage gates in each list's patch read, on ``aligned_valid`` and ``group_valid``, which clock
+  the interpolators' first and second filters in place of the lane clock;
+- release 2.1's ``reset_flag`` in ``rtl/maracas_ring.sv`` (section Metal revision 1 of
+  base-layer revision 2), now a scan flop on chain 0 like every ring register.
+
+The layout's clock-tree stage takes each RAM gate off the tree before it is built, hangs it on a
+net of the register tree near its RAM, and drives the RAM pin through a clock buffer at the pin,
+since the gate alone put the pins 110 to 150 ps late. The gate and buffer take about 85 ps at SS,
+and the pins are aimed 80 ps (1.06 GHz) or 50 ps (1.20 GHz) ahead of the registers' mean latency;
+in the 1.20 GHz grade the tree's root arrives too late for the longer lead. ``make gate-timing``
+reports each gate's insertion delay, enable slack and RAM input slack at SS and FF.
+
+Sign-off's power on the workload is 61.1 mW at 943 ps and 66.0 mW at 833 ps (runs r41 and r42),
+78% and 77% of release 2.1's. The patch RAM gates save 5.9 and 6.9 mW, the template file gates
+11.2 and 12.7 mW, and the stage gates under 0.1 mW; the integration notes, section Base-layer
+revision 3, give the split by part. Sign-off's ``rtl`` item passes in both grades (runs r41 to
+r44), where releases 1.2 to 2.1 had differences at the first filters' registers behind cloned
+``lane_phase`` registers in one grade or the other. With the stage gates those registers load
+only on a valid group, after the ``lane_phase`` registers and their copies have loaded, which fits
+the change; the check's random runs cannot be repeated to show it.
 
 Timing budget
 ~~~~~~~~~~~~~
