@@ -1,0 +1,1 @@
+// no checker: every run of make check-offset then lacks the clock gate summary
