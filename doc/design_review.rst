@@ -370,6 +370,8 @@ MR-08  Closed: the bench is in tb/, and release 1.3's patches are in its commit.
 Metal revision 1 of base-layer revision 2
 -----------------------------------------
 
+The ``make eco-*`` targets named in this section are those of release 2.1's commit 706e3b8.
+
 Release 2.1 (the specification, section Metal revision 1 of base-layer revision 2) was read
 against the specification, the interface, release 2.0's RTL and bench, the spare lists and both
 grades' spare mappings at commit cebc986, before any sign-off run of the revised layouts. The
@@ -478,8 +480,8 @@ opening a cycle before the SAD takes each group, and the plan's power arithmetic
      - Release 3.0's bench is release 2.1's bench with ``tb/base3.patch`` (``ID`` 4D41_0300 and
        the clock gate check), built in build/bench, and design.json names it with release 2.1's
        twelve runs.
-     - ``make bench-both`` at 943 and 833 ps; sign-off's bench, gatesim, coverage and mutants in
-       runs r41 and r42.
+     - ``make bench-both`` at 943 ps; sign-off's bench, gatesim, coverage and mutants in runs r41
+       to r44, the 1.20 GHz grade's at 833 ps.
    * - R3-02
      - medium
      - Release 2.1's metal-revision targets still patched ``rtl/``: ``eco/rtl.patch`` failed on

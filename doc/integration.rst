@@ -131,7 +131,10 @@ Clock         Corner  Mean insertion    Registers, first    Skew over the
 ============  ======  ================  ==================  =====================
 
 The ten RAMs' clock pins are aimed 80 ps ahead of the registers' mean arrival, and the routed
-tree puts them 69 ps ahead on average at SS (run r17's layout).
+tree puts them 69 ps ahead on average at SS (run r17's layout). From release 3.0 each RAM clock
+pin is behind its own clock gate and a buffer, aimed 80 ps ahead in the 1.06 GHz grade and 50 ps
+in the 1.20 GHz grade; the routed pins arrive at 203.6 to 252.9 ps and 208.8 to 245.7 ps at SS
+(runs r41 and r42, section Base-layer revision 3).
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous and active low, and each is synchronized inside
 the block in every domain that it resets, so the top needs no reset synchronizer. ``rst_n``
@@ -259,7 +262,9 @@ configuration gives sign-off (``power.macro_mw``) and which it adds to each macr
 loads each macro with the same sum, 6.05 to 6.08 mW for a patch RAM and 7.34 mW for a template
 RAM (its script in run r07). The power and the drop are estimates, because the macros' views
 are typical only; and where the specification's figures already cover what the Liberty views
-model, the macros are counted twice, which errs high.
+model, the macros are counted twice, which errs high. Release 3.0 gates the RAMs' clocks and
+draws 61.1 mW (1.06 GHz, run r41) and 66.0 mW (1.20 GHz, run r42); section Base-layer revision 3
+gives its split beside release 2.1's.
 
 Scan
 ----
@@ -827,6 +832,12 @@ released digests (``make eco`` for release 2.1, ``make pnr-gds`` for release 2.0
 
 Not signed off
 --------------
+
+Release 3.0 is signed off in both grades: the recorded runs r41 and r42 and the clean checkout's
+``make signoff`` (r43, r44) read SIGNOFF PASS, and so did the release bars of the clean checkout. Its
+``rtl`` items pass, so no 'tool:' row stands for it. The DRC deck ran on drawn windows only, in
+fewer than the ten draws a grade that were the target (runs/r37_r45_release_3_0.rst), and power
+and IR drop are estimates. The paragraphs below are those of earlier releases.
 
 Release 2.1's 1.06 GHz revision is signed off: the recorded run r33 and the clean checkout r35
 read SIGNOFF PASS, its ``rtl`` item included, and so did the release bars. The 1.20 GHz revision

@@ -59,7 +59,29 @@ r34    2440cac    1.20 GHz, metal       +21.9     0      +12.5     n/a       0  
                   revision 1 of base 2
 r35    706e3b8    1.06 GHz 2.1, clean   +31.1     0      +15.0     n/a       0       31,197, 57%
 r36    706e3b8    1.20 GHz 2.1, clean   +21.9     0      +12.5     n/a       0       31,197, 58%
+r37    faa2a24    1.06 GHz 2.1, power   n/a       n/a    n/a       n/a       n/a     31,197
+                  only
+r38    faa2a24    1.20 GHz 2.1, power   n/a       n/a    n/a       n/a       n/a     31,197
+                  only
+r39    55f581b    1.06 GHz 3.0, first   +40.7     0      +15.0     14        0       31,197, 57%
+                  layout, sign-off
+r40    02c5ae5    1.20 GHz 3.0, slack   +16.8     0      +12.8     7         n/a     31,197, 58%
+                  only
+r41    d593248    1.06 GHz, release     +40.7     0      +15.0     14        0       31,197, 57%
+                  3.0, sign-off
+r42    d593248    1.20 GHz, release     +16.8     0      +12.8     7         0       31,197, 58%
+                  3.0, sign-off
+r43    33389c6    1.06 GHz 3.0, clean   +40.7     0      +15.0     14        0       31,197, 57%
+r44    33389c6    1.20 GHz 3.0, clean   +16.8     0      +12.8     7         0       31,197, 58%
+r45    706e3b8    releases 2.0, 2.1     n/a       n/a    n/a       n/a       n/a     31,197
+                  rebuilt, layouts
 =====  =========  ====================  ========  =====  ========  ========  ======  ==============
+
+r37 to r45: runs/r37_r45_release_3_0.rst. r37 and r38 are sign-off's power check alone on release
+2.1's layouts. r39 and r40 are the first layouts of release 3.0, r39's judged by a whole run with
+a bench copy outside the repository; r40's overflow is that of the final 1.20 GHz layout, whose
+slack it measured. The overflow of r39 to r44 is the first global route's, which detailed routing
+cleared.
 
 r31 to r36: runs/r31_r36_release_2_1.rst; the revisions of r33 to r36 are routed by the layout
 tool's edit session on release 2.0's routed databases, as r21 to r25 were on release 1.2's, so the

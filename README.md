@@ -9,40 +9,43 @@ die of 340.20 x 97.20 um. Two grades are built from the same RTL on the same die
 pins, power grid and M8 feed points, so that a top can take either one: **1.06 GHz** (943 ps,
 `make`) and **1.20 GHz** (833 ps, `make GRADE=1g20`).
 
-| 1.06 GHz grade, release 2.1 (run r33) | 1.20 GHz grade, release 2.1 (run r34) |
+| 1.06 GHz grade, release 3.0 (run r41) | 1.20 GHz grade, release 3.0 (run r42) |
 |---|---|
-| <img src="runs/layout_eco1.png" width="420" alt="Routed layout of the 1.06 GHz grade, release 2.1"> | <img src="runs/layout_1g20_eco1.png" width="420" alt="Routed layout of the 1.20 GHz grade, release 2.1"> |
+| <img src="runs/layout.png" width="420" alt="Routed layout of the 1.06 GHz grade, release 3.0"> | <img src="runs/layout_1g20.png" width="420" alt="Routed layout of the 1.20 GHz grade, release 3.0"> |
 
 ## Targets and results
 
-Release 2.1 is metal revision 1 of base-layer revision 2 in both grades: `ERROR` bit 7, a sticky
-flag of every core reset that `STATUS` reports, and `ID` `32'h4D41_0201`, made from 12 spare cells
-of the ring's group on release 2.0's routed layouts in V1, M2, V2 and M3 alone, with the flag's
-flop stitched into scan chain 0 in metal (doc/integration.rst, section Metal revision 1 of base
-2). Figures are sign-off's unless the row names a project check; r33 and r34 are the recorded
-sign-off runs of the revisions, r35 and r36 the clean checkouts, r31 and r32 release 2.0 rebuilt
-from a clean checkout (runs/r31_r36_release_2_1.rst). Release 2.0's figures are in
-runs/r27_r30_release_2_0.rst; the revision changes none of the timing figures below.
+Release 3.0 is base-layer revision 3 of both grades: release 2.1's function, `ERROR` bit 7
+included, in the RTL, `ID` `32'h4D41_0300`, and clock gates on the ten RAMs' clock pins and on the
+interpolators' two stages, laid out anew on release 2.0's die, macro places, pins, power grid and
+feed points. The RAMs' Liberty views charge each clock pin on every edge, so the gates, which run a
+RAM's clock only in the cycles that access it, cut the block's power on the workload by 22% and
+23% (doc/power.rst gives where the power goes and the plan; doc/integration.rst, section
+Base-layer revision 3, the split by part). Figures are sign-off's unless the row names a project
+check; r41 and r42 are the recorded sign-off runs, r43 and r44 the clean checkout, r37 and r38
+sign-off's power check on release 2.1's layouts, and r45 releases 2.0 and 2.1 rebuilt from release
+2.1's commit (runs/r37_r45_release_3_0.rst).
 
-| Target (specification) | 1.06 GHz, 2.1 | 1.20 GHz, 2.1 |
+| Target (specification) | 1.06 GHz, 3.0 | 1.20 GHz, 3.0 |
 |---|---|---|
-| verdict of `make eco-signoff` | SIGNOFF PASS, 31 passed (r35) | SIGNOFF OPEN, 30 passed, `rtl` open (tool row) (r36) |
-| verdict of `make eco-release` | SIGNOFF PASS, 31 passed (r35) | SIGNOFF FAIL on `rtl` alone (r36) |
-| setup slack >= 0 at SS, `clk` 943 / 833 ps | +31.1 ps (r33) | +21.9 ps (r34) |
-| hold slack >= 6 ps at FF inside the block | +15.0 ps (r33) | +12.5 ps (r34) |
-| every pipeline stage positive (check-timing) | least S4 +37.1 ps (r33) | least S3 +26.5 ps (r34) |
-| new paths through the revision's pins, setup / hold (make eco-paths) | +664.2 / +20.1 ps (r33) | +546.7 / +20.7 ps (r34) |
-| metal-only: cells added, removed, resized, moved; masks | 0, 0, 0, 0; V1 M2 V2 M3 (r33) | 0, 0, 0, 0; V1 M2 V2 M3 (r34) |
-| base layers, placement, clock tree, ports, pins frozen (sign-off's frozen check) | pass, 29 nets rerouted (r33) | pass, 30 nets rerouted (r34) |
-| flag's flop on scan (make check-scan) | chain 0, 124 flops (r33) | chain 0, 124 flops (r34) |
-| SLVT <= 35% of placed cells | 0% (r33) | 3.7% (r34) |
-| IR drop <= 3% per rail, block share <= 2% | VDD 1.07%, VSS 1.04% (r33) | VDD 0.77%, VSS 0.93% (r34) |
-| power at TT on the workload (estimate) | 78.1 mW (r33) | 86.0 mW (r34) |
-| DRC on drawn windows, LVS, routing | 0 judged markers in 15 draws, 219 windows, all 4 changed ones; pass (r33) | 0 judged markers in 11 draws, 210 windows, all 4 changed ones; pass (r34) |
-| coverage, mutants | 100% / 100%; 29 of 30, 20 of 20 (r33) | the same (r34) |
-| hand-off models against the routed block | within 2.4 ps (r33) | within 4.8 ps (r34) |
-| abstract against release 2.0's | equal (r33) | equal (r34) |
-| release 2.0 rebuilt from a clean checkout | SIGNOFF OPEN, `rtl` open (tool row); release bars FAIL on it alone; digest equal (r31) | SIGNOFF PASS, release bars PASS; digest equal (r32) |
+| verdict of `make signoff` | SIGNOFF PASS, 30 passed (r43) | SIGNOFF PASS, 30 passed (r44) |
+| verdict of `make release` | SIGNOFF PASS, 30 passed (r43) | SIGNOFF PASS, 30 passed (r44) |
+| power at TT on the workload, goal 85% of 2.1's (estimate) | 61.1 mW, goal 66.4; 2.1: 78.1 mW (r41; r37) | 66.0 mW, goal 73.0; 2.1: 86.0 mW (r42; r38) |
+| setup slack >= 0 at SS, `clk` 943 / 833 ps | +40.7 ps (r41) | +16.8 ps (r42) |
+| hold slack >= 6 ps at FF inside the block | +15.0 ps (r41) | +12.8 ps (r42) |
+| every pipeline stage positive (check-timing) | least S6 +40.7 ps (r41) | least S4 +16.8 ps (r42) |
+| RAM clock gates: enable slack, RAM input setup / hold (make gate-timing) | +191.6; +169.9 / +25.2 ps (r41) | +135.4; +123.3 / +15.8 ps (r42) |
+| latency <= 20 cycles, a block every 256 | 17 cycles, 256 (r41) | 17 cycles, 256 (r42) |
+| SLVT <= 35% of placed cells | 0% (r41) | 5.0% (r42) |
+| IR drop <= 3% per rail, block share <= 2% | VDD 0.75%, VSS 0.65% (r41) | VDD 0.87%, VSS 0.86% (r42) |
+| full scan, every new flop and gate (make check-scan) | 7,227 scan flops, 24 chains, chain 0 124 (r41) | 7,227 scan flops, 24 chains, chain 0 124 (r42) |
+| spare plan, ring group whole | 29 groups, 412 cells, reach 22.8 um (r41) | 29 groups, 412 cells, reach 23.5 um (r42) |
+| lane-group copies from the layout's own placed timing | 10 (runs/clone_report.txt, r41) | 10 (runs/clone_report_1g20.txt, r42) |
+| abstract against release 2.1's | equal (r41) | equal (r42) |
+| DRC on drawn windows, LVS, routing | 0 judged markers in 5 draws, 161 of 350 windows; pass (r41) | 0 judged markers in 4 draws, 144 windows; pass (r42) |
+| coverage, mutants | 100% / 100%; 29 of 30, 20 of 20 (r41) | the same (r42) |
+| hand-off models against the routed block | within 2.2 ps (r41) | within 3.0 ps (r42) |
+| release 2.1 and 2.0 rebuilt from 706e3b8 | digests equal (r45) | digests equal (r45) |
 
 ## Releases
 
@@ -54,6 +57,7 @@ runs/r27_r30_release_2_0.rst; the revision changes none of the timing figures be
 | 1.3 | d4a6e21 (build and sign-off files; later commits change documents and records) | r21, r22, r23, r24, r25 | 1.06 GHz rev1: SIGNOFF PASS, release bars PASS; 1.20 GHz rev1: SIGNOFF OPEN, `rtl` open (tool row), release bars FAIL on it alone | metal revision 1 of both grades: HELD and `ID` 4D41_0101 from spare cells, four masks |
 | 2.0 | 9782104 (build and sign-off files; later commits change documents, records and a report script) | r26, r27, r28, r29, r30 | 1.06 GHz: SIGNOFF OPEN, `rtl` open (tool row), release bars FAIL on it alone; 1.20 GHz: SIGNOFF PASS, release bars PASS | base-layer revision 2 of both grades: HELD and the core reset report in the RTL, `ID` 4D41_0200, new registers on scan, 29 spare groups, release 1.2's pins |
 | 2.1 | 706e3b8 (build and sign-off files; later commits change documents, records and a project check) | r31, r32, r33, r34, r35, r36 | 1.06 GHz rev1: SIGNOFF PASS, release bars PASS; 1.20 GHz rev1: SIGNOFF OPEN, `rtl` open (tool row), release bars FAIL on it alone | metal revision 1 of base 2 in both grades: `ERROR` bit 7, a sticky core-reset flag, and `ID` 4D41_0201 from 12 spare cells, the flag's flop on chain 0, four masks |
+| 3.0 | 33389c6 (build and sign-off files; later commits change documents and records) | r37 to r45 | 1.06 GHz: SIGNOFF PASS, release bars PASS; 1.20 GHz: SIGNOFF PASS, release bars PASS | base-layer revision 3 of both grades: clock gates on the RAM clock pins and the interpolators' stages, 61.1 and 66.0 mW on the workload against 2.1's 78.1 and 86.0, `ERROR` bit 7 in the RTL, `ID` 4D41_0300 |
 
 GDS digests (sha256 of the routed GDS, which carries no time stamps from 1.1 on):
 
@@ -65,45 +69,53 @@ GDS digests (sha256 of the routed GDS, which carries no time stamps from 1.1 on)
 | 1.2 | 1.20 GHz | cdf70abb4824f1220abe6b1a818569d93fb613978c3b0a18e66976edd4f7d3c0 |
 | 1.3 | 1.06 GHz, revision 1 | 7867c2f8eb01a6b157efc77f92b44ded0d94e90051f214ce1ff7d156c2034fd4 (rebuilt in r26) |
 | 1.3 | 1.20 GHz, revision 1 | b5e2348d33a4c7ae3f0965cd28bf3b51fa5d00a5057887a5a75c7a0a4b02e7a4 (rebuilt in r26) |
-| 2.0 | 1.06 GHz | 5b66e526c3afb069343823a350100c57e49bd6ce421920f68abf07d50a3f5c61 (rebuilt in r31 and r35) |
-| 2.0 | 1.20 GHz | dc76926736886100d9916af1b32a75f39699fb62df80da8b40c88f7620c81a09 (rebuilt in r32 and r36) |
-| 2.1 | 1.06 GHz, revision 1 of base 2 | e8ef07365c78893cb505eb918f1d4c11e0a69b91e3b13410fa938fb5c374789c |
-| 2.1 | 1.20 GHz, revision 1 of base 2 | df965d3d9af31eef8a26a9e5112979b06cc2c4a921c2d2382160c80358bc276a |
+| 2.0 | 1.06 GHz | 5b66e526c3afb069343823a350100c57e49bd6ce421920f68abf07d50a3f5c61 (rebuilt in r31, r35 and r45) |
+| 2.0 | 1.20 GHz | dc76926736886100d9916af1b32a75f39699fb62df80da8b40c88f7620c81a09 (rebuilt in r32, r36 and r45) |
+| 2.1 | 1.06 GHz, revision 1 of base 2 | e8ef07365c78893cb505eb918f1d4c11e0a69b91e3b13410fa938fb5c374789c (rebuilt in r45) |
+| 2.1 | 1.20 GHz, revision 1 of base 2 | df965d3d9af31eef8a26a9e5112979b06cc2c4a921c2d2382160c80358bc276a (rebuilt in r45) |
+| 3.0 | 1.06 GHz | 089a306a0348fe0a7ae76ca52f1852f138a07dea7d68de6f37926a9415ffd063 |
+| 3.0 | 1.20 GHz | aa1c4f5065b0e3b1684a4c04dd7a77c50131b8b18d6f4d70a8352507efb54406 |
+
+The head builds release 3.0. Earlier releases rebuild from their release commits, in a checkout
+of their own with an empty build folder: releases 2.0 and 2.1 from 706e3b8 (`make pnr-gds` for
+2.0 and `make eco` for 2.1, each also with `GRADE=1g20`; run r45), release 1.3 from d4a6e21 and
+release 1.2 from 285878a.
 
 ## Closed and open
 
-Closed in release 2.1: a core reset can no longer be missed by software that polls the ring at an
-ordinary interval, since `ERROR` bit 7 keeps every reset that `STATUS` bit 1 reports until
-software clears it after the report (the interface, section Core reset flag in ERROR); the
-revised bench's reset-flag run polls `ERROR` every 9 and 10 ring cycles at every start phase of
-the short-reset run in both simulators at both periods, and the ring-level testbench compares bit 7
-with bit 1 of the same ring cycle with five synchronizer models. The revision is metal-only in both
-grades (sign-off's frozen check, four masks), its flag flop is on scan chain 0, and the 1.06 GHz
-revision passes every check, its `rtl` item included, and its release bars. The design review of
-the change (doc/design_review.rst, R21-01 to R21-06) found two faults of verification and
-documentation and four smaller ones, all fixed or restated. The floorplan stage's pin-file check
-has its bad-input case in `make check-cases` (`floorplan-pins-case`). Release 2.0's two layouts
-were rebuilt from a clean checkout with their released digests (r31, r32, and again in r35, r36).
+Closed in release 3.0: the block's power on the workload fell from 78.1 to 61.1 mW at 943 ps and
+from 86.0 to 66.0 mW at 833 ps, below the goals of 85% of release 2.1's, with the same function,
+pins and slot. Both grades pass every sign-off check, their `rtl` items included, so no 'tool:'
+row stands for release 3.0; the interpolators' first filters now load only on a valid group, after
+the cloned `lane_phase` registers, which fits the change, though the check's random runs cannot be
+repeated to show it (the 'tool:' rows of releases 2.0 and 2.1 stay with their commits). The bench checks every RAM clock gate in every run
+(`make check-offset`, with its bad inputs in `make check-cases`). The design review of the change
+(doc/design_review.rst, R3-01 to R3-06) found one fault of the bench, two of the build, and three
+smaller ones, all fixed. Release 2.1's and 2.0's layouts rebuild from release 2.1's commit with
+their released digests (r45).
 
 Open:
-- The 1.20 GHz revision is not signed off: its `rtl` random runs give 51 differences from cycle
-  280 at interpolator registers that copies of cloned registers feed (r34, and the same in r36), although the
-  revision changes only the ring and its base passes the item (r28, r30, r32). It is a 'tool:'
-  row in signoff/pending beside release 2.0's 1.06 GHz row, whose 51 differences from cycle 255
-  came again in r31; the 1.06 GHz revision passes the item (r33 and r35). Sign-off's equiv check
-  proves both revised netlists, copies and spares included, equal to the revised synthesis.
-- DRC runs on drawn windows only: 15 draws on the 1.06 GHz revision reached 219 of the
-  die's 350 windows and 11 on the 1.20 GHz revision 210, every window that the revision changed
-  among them (runs/r31_r36_release_2_1.rst).
-- Power and IR drop are estimates: the macros' views are typical only.
-- Mutants: one survivor of all modules, the template register file's write clock inverted,
-  which no port of the block can see (tb/test_plan.rst). Four hand mutants of the flag that
-  change bit 7 for a single ring cycle pass the whole-chip bench, whose ring port serves one read
-  a cycle; the ring-level testbench's second ring catches them.
-- The 1.20 GHz grade has the 1.06 GHz grade's pin places since release 2.0; a top built around
-  release 1.2's 1.20 GHz grade must take the new places (doc/integration.rst, section Base-layer
-  revision 2).
-- Release 2.0 itself keeps its single-cycle `STATUS` bit 1 report: only release 2.1 has the flag.
+- DRC runs on drawn windows only, and on fewer than the ten draws a grade that were the target:
+  5 draws on the 1.06 GHz grade reached 161 of the die's 350 windows and 4 draws, 144 windows on the
+  1.20 GHz grade, all with no judged marker (runs/r37_r45_release_3_0.rst).
+- Power and IR drop are estimates: the macros' views are typical only, and the specification's
+  fixed figure of 27.0 mW for the ten RAMs is added whatever their clocks do.
+- Sign-off's bench may not reach inside the design, so the RAM clock gate check runs only in
+  `make check-offset` and the gate cases; sign-off's mutant run cannot see a RAM gate held open and
+  reports it as its one survivor of all modules (29 of 30 in both grades), which the gate case
+  `gate_enable_always.patch` catches (tb/test_plan.rst).
+- The RAM clock pins miss their aim by up to 32 ps (1.06 GHz) and 35 ps (1.20 GHz) in the
+  clock-tree stage's report, since the tree's levels near the RAMs are some 50 ps apart; sign-off
+  and `make gate-timing` judge the result. In the 1.20 GHz grade the RAMs lead the registers by
+  50 ps, not 80.
+- The project's Verilator gate-level runs (scripts/gate_bench.py) of a synthesized release 3.0
+  netlist fail on their results, where the four-state simulator and sign-off's gate-level runs of
+  the routed netlists pass; the cause is not known (tb/test_plan.rst, section Gate-level runs).
+- Four hand mutants of `ERROR` bit 7 that change it for a single ring cycle pass the whole-chip
+  bench, whose ring port serves one read a cycle; the ring-level testbench's second ring catches
+  them.
+- The 1.20 GHz grade has the 1.06 GHz grade's pin places since release 2.0 (doc/integration.rst,
+  section Base-layer revision 2).
 
 ## Building and checking
 
@@ -116,11 +128,12 @@ for every target (build/1g20/). A layout stage is redone when its inputs' conten
 | `make equiv` | the synthesized netlist proved equal to the RTL |
 | `make signoff` | the whole sign-off run, then the project's checks on its results (`RUN=` names the run) |
 | `make release` | the sign-off run with its release bars |
-| `make eco`, `make eco-signoff`, `make eco-release` | release 2.1, metal revision 1 of base 2, of the grade on its release 2.0 routed layout (eco/ holds its RTL and bench patches and spare mappings; release 1.3's are in its commit); its sign-off and project checks; its release bars |
-| `make eco-bench`, `make eco-check-ring` | the revised bench on the revised RTL in both simulators; the ring-level testbench of `ERROR` bit 7 |
-| `make new-paths` | setup and hold into and out of each register that release 2.0 adds, on sign-off's parasitics |
-| `make check-ring` | the ring-level testbench of the core reset report, with two- and three-cycle synchronizer models |
-| `make ci` | the test command: function checks (bench, mutants, coverage) of release 2.0 and of the revision, both ring-level testbenches, both grades through placement with their checks, the checks' bad inputs |
+| `make bench-both` | the bench (build/bench: tb/ with eco/tb.patch, eco/ring_tb.patch and tb/base3.patch) on rtl/ in both simulators |
+| `make check-offset` | every bench run with the checkers bound into the sequencer and into the macro models (the RAM clock gates) |
+| `make check-ring` | the ring-level testbenches of the core reset report and of `ERROR` bit 7 |
+| `make gate-timing`, `make power-report` | each RAM gate's insertion delay and enable and RAM input slack at SS and FF; the power by part, unit and macro of a sign-off run |
+| `make check-cases` | the project's checks on their bad inputs |
+| `make ci` | the test command: function checks (bench, mutants, coverage), the ring-level testbenches, both grades through placement with their checks, the checks' bad inputs |
 
 CI runs `bash .ci/run`, which installs what it needs and calls `make ci`.
 
@@ -132,6 +145,7 @@ tools/README.rst lists. Verilator, OpenROAD, KLayout and Python 3 do the rest, a
 platform files are used where they lie under `$FLOW_HOME/platforms/asap7`.
 
 doc/spec.rst is the specification (function, timing, memories, clocks, floorplan, spares,
-grades), doc/interface.rst the ports and ring registers, doc/integration.rst the hand-off notes,
+grades), doc/interface.rst the ports and ring registers, doc/power.rst where the power goes and
+the plan of base-layer revision 3, doc/integration.rst the hand-off notes,
 doc/design_review.rst the plan's review findings, tb/test_plan.rst the bench's coverage, and
 runs/runs.rst the table of runs with a record of each.
