@@ -927,6 +927,125 @@ r44), where releases 1.2 to 2.1 had differences at the first filters' registers 
 only on a valid group, after the ``lane_phase`` registers and their copies have loaded, which fits
 the change; the check's random runs cannot be repeated to show it.
 
+Compact derivative
+~~~~~~~~~~~~~~~~~~
+
+The compact derivative is release 4.0: release 3.0's RTL and function, unchanged, laid out in
+both grades on a smaller outline of the same 3.5:1 shape, so that a top can take it in a slot of
+at most 90% of release 3.0's die (29,760 um2). The pins keep their names, edges and order. Their
+places, the macros' places, the power grid and the M8 feed points are new, and the integration
+notes give them for the top. ``make OUTLINE=compact`` builds it, in either grade, into
+``build/compact`` and ``build/1g20/compact``, from the same scripts as release 3.0, whose
+layouts ``make`` still builds; the outline's settings are in ``flow/outline_compact.tcl``.
+
+Outline of the derivative
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The die keeps the step of 2.16 um, eight rows, in its height and one step of core margin, so
+rows, the macros' M4 pins and the core's top edge stay on one grid. The tallest die of whole
+steps at 3.5:1 within 29,760 um2 has 42 steps, since 42.69 steps fill the slot exactly.
+
+=====================  ===============  ===================================================
+Quantity               Value            Derivation
+=====================  ===============  ===================================================
+largest die height     92.21 um         (29,760 um2 / 3.5) ^ 0.5
+die height             90.72 um         42 steps, the most within 92.21 um
+die width              317.52 um        3.5 x 90.72 um, 5,880 sites
+die area               28,805.4 um2     87.1% of release 3.0's 33,067.4 um2
+core                   313.20 x 86.40   die less 2 x 2.16 um
+core area              27,060.5 um2     86.7% of release 3.0's 31,196.5 um2
+macros                 11,797.6 um2     eight of 16.72 x 84.0 um, two of 8.36 x 33.6 um
+cells at the start     4,477.0 um2      synthesized netlist of the 1.06 GHz grade (4,527.6
+                                        in the 1.20 GHz grade), before scan
+starting utilization   60.1%            (4,477.0 + 11,797.6) / 27,060.5 (60.3% at 1.20 GHz)
+cells when routed      5,943 um2        release 3.0's routed cells with scan, taps, clones,
+                                        spares, repair and hold buffers (6,142 at 1.20 GHz)
+routed utilization     about 66%        (5,943 + 11,797.6) / 27,060.5, 66.3% at 1.20 GHz
+=====================  ===============  ===================================================
+
+The next smaller die, 41 steps (309.96 x 88.56 um), leaves 0.48 um below the patch RAMs and
+holds no row there, so it was not taken. The patch RAMs are 84.0 um tall and block M1 to M4,
+and the core is 86.4 um tall, so they leave 2.40 um of core below them, of which their 1.08 um
+keep-out leaves 1.32 um, four rows. The band of 8.88 um that release 3.0 had below them is gone.
+
+Floorplan of the derivative
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 3.0's layout (run r41) placed its standard cells as follows, in um2 of cell area, taps
+and fill left out. The strip east of list 1, 35.3 um wide, held only the ring, its two spare
+groups and the scan and ring pins, 190 um2 on 3,280 um2 of core.
+
+=================================  ========  ==========  ===========  =====
+Region (release 3.0, x in um)      Width um  Above band  In the band  Share
+=================================  ========  ==========  ===========  =====
+template RAMs and west, 2 to 38    35.5      346         0            6%
+list 0, 38 to 132                  94.7      997         299          22%
+centre, 132 to 208                 75.5      2,440       388          49%
+list 1, 208 to 303                 94.7      797         324          19%
+east strip, 303 to 338             35.3      189         3            3%
+=================================  ========  ==========  ===========  =====
+
+The derivative therefore keeps every macro's x place and the centre's width of 75.5 um, and
+takes the 22.68 um of width out of the east strip, which keeps 12.78 um. List 1 remains list 0's
+mirror image, about release 3.0's centre line at x = 170.04 um rather than the new core's. The
+macros stay flush with the core's north edge at y = 88.56 um, so they move 6.48 um south with it.
+The arrangement of release 3.0 is kept for the same reasons as there: each list's four RAMs
+face its two channels, the patch pins on the north edge drop straight into the channels, the
+templates and their pins are at the west edge next to the template RAMs, and the centre lies
+between the lists' interpolators and next to the candidate and result pins.
+
+=================  ============  ================  ==============  ================
+Macros             West to east  x um              y um            Orientation
+=================  ============  ================  ==============  ================
+template RAMs      0, 1          2.20 to 26.72     54.96 to 88.56  as release 3.0
+list 0 patch RAMs  0, 2, 1, 3    37.62 to 132.33   4.56 to 88.56   as release 3.0
+list 1 patch RAMs  3, 1, 2, 0    207.87 to 302.58  4.56 to 88.56   as release 3.0
+=================  ============  ================  ==============  ================
+
+The 623 um2 of cells that sat in the band under the patch RAMs, nearly all of them the patch
+reads' window-row registers (the oldest, middle, newest and lane rows that take the RAM read
+data), must find room in the channels and at the lists' inner edges. Each list keeps about
+2,000 um2 of free area, in its two channels of 11.7 um between keep-outs and its four-row band,
+for the 1,100 to 1,300 um2 of cells that release 3.0 placed in the list, so the placer is
+expected to move a share of them to the centre's edges, next to the interpolators that they
+feed. The centre keeps 6,527 um2 for its
+2,828 um2 of averaging, SAD tree, template register, sorter and sequencer, and for what the
+lists shed, about 50% to 60% of its area. The SAD tree and the sorter keep their place in the
+centre, and the one-cycle compare-and-select of the sorter keeps release 3.0's distances, since
+neither the centre's width nor its place changes and its height shrinks by 6.48 um. The
+sequencer stays in the centre beside the result pins.
+
+Without the band, every east-west wire between a list's channels and the centre crosses the
+RAMs above M4: on M6, with M5 and M7 for the drops into the channels. A patch RAM column is
+84 um tall, which holds 1,312 M6 tracks at the 64 nm pitch; its own M6 straps (0.288 um at
+4.0 um, a pair each) take about a fifth and the global router's adjustment of 0.2 a fifth of
+the rest, which leaves about 840 tracks for signals over each column. The widest crossings are
+the read data of each bank, 128 bits after the buffer select in its channel, on the way to the
+window-row registers, which release 3.0 placed in good part in the band and reached through the
+band's M2 to M4. The lane-wide controls (``lane_phase`` and its
+copies) run north-south between the lists' interpolator lanes, which the shorter core brings
+6.48 um closer together, and the lane groups and the cloning rule stay as in release 3.0, with
+copies taken from this layout's own placed timing.
+
+Pins keep their edges and order. On the north edge they keep their x places, since the channels
+keep theirs, and on the south edge too, since the centre does. The template pins on the west
+edge move 6.48 um south (135 M4 tracks) with the template RAMs, which keeps them below the
+RAMs' keep-out. The ring pins on the east edge keep their heights (32.8 to 54.8 um), which lie
+inside the shorter edge, and the scan pins are placed by the floorplan stage at the heights of
+their chains' bands, as in release 3.0.
+
+The power grid keeps release 3.0's layers, widths, pitches and offsets from the core's
+south-west corner, so the straps and the macro grids lie where they lay, less those that fell
+east of the new core or above its top. The top's M8 straps keep their 10 um pitch and offsets,
+so the feed points are the crossings of those straps with the block's M7 straps within the new
+core, ``signoff/feed_points_compact.toml``, written by the floorplan stage. The block's current
+is release 3.0's, over a core 13% smaller, so the drop is expected to rise a little from 0.75%
+and 0.87% of release 3.0, within the block's 2% share.
+
+The spare plan, the scan chains and the clock tree are those of release 3.0, run on the new
+placement: at least 29 spare groups with the ring group whole and every register within 25 um
+of a group, 24 chains, and the RAM clock gates hung on the register tree near their RAMs.
+
 Timing budget
 ~~~~~~~~~~~~~
 
