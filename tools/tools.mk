@@ -21,7 +21,7 @@ SYNTH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 
 # synthesis
-SYNTH_DIR := $(BUILD)/syn
+SYNTH_DIR := $(GRADE_BUILD)/syn
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_STAMP := $(shell date +%Y%m%d-%H%M%S)
 
@@ -40,7 +40,7 @@ $(SYNTH_NETLIST): design.json $(RTL_FILES) $(SDC_FILE) tools/synth.tcl tools/cel
 
 # equivalence of a netlist with the RTL, run in the real folder with its inputs one level below
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
-EQUIV_DIR := $(BUILD)/eqcheck
+EQUIV_DIR := $(GRADE_BUILD)/eqcheck
 EQUIV_RESULT := $(EQUIV_DIR)/passed
 EQUIV_WALL_S := 3600
 comma := ,
