@@ -429,7 +429,8 @@ bench-flag-case: $(BENCH_DIR)/applied
 check-cases: gate-check-cases
 
 # the bench's held and registers runs on a routed netlist, in Verilator with the kit's cell models
-# and the macro models, at the grade's core clock; the netlist's own folder takes the build and the report
+# (their UDP state elements replaced) and the macro models, at the grade's core clock; the netlist's
+# own folder takes the build and the report
 GATE_NETLIST ?= $(PNR_DIR)/final.v
 GATE_PERIOD := $(if $(filter 1g20,$(GRADE)),0.833,0.943)
 GATE_TESTS ?= held,registers
@@ -449,6 +450,42 @@ gate-bench-case: $(BENCH_DIR)/applied
 	$(EXPECT_FAILURE) --exit 2 --says "missing file tests/cases/missing_final.v" -- \
 		python3 scripts/gate_bench.py tests/cases/missing_final.v --bench $(BENCH_FILES) --design design.json \
 		--build $(CASES)/gate_bench --report $(CASES)/gate_bench.txt
+
+# the synthesized netlist with one patch RAM's clock gate enabled by its write enable alone must
+# fail the held run; it builds the whole netlist, so it stays out of check-cases
+GATE_FAULT_CASE := $(CASES)/gate_level_read_gate
+
+.PHONY: gate-bench-fault-case
+gate-bench-fault-case: $(BENCH_DIR)/applied
+	rm -rf $(GATE_FAULT_CASE)
+	mkdir -p $(GATE_FAULT_CASE)
+	python3 tests/cases/gate_level_read_gate.py $(SYNTH_NETLIST) $(GATE_FAULT_CASE)/final.v
+	$(EXPECT_FAILURE) --exit 1 --says "MISS +test=held: BENCH FAIL" --says "GATE BENCH FAIL" -- \
+		python3 scripts/gate_bench.py $(GATE_FAULT_CASE)/final.v --bench $(BENCH_FILES) --design design.json \
+		--tests held --period $(GATE_PERIOD) --jobs $(GATE_JOBS) \
+		--build $(GATE_FAULT_CASE)/gate_bench --report $(GATE_FAULT_CASE)/gate_bench.txt
+
+# A flop enable that also feeds a clock gate, with the kit's own models, must give the register on
+# the gated clock and the one with the enable in its logic different samples in Verilator; with the
+# models of scripts/gate_bench.py they must agree.
+GATE_RACE_CASE := $(CASES)/gate_level_enable_race
+GATE_RACE_KIT := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+gate_race_build = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --x-assign unique \
+	--x-initial unique --top-module gate_level_enable_race -Mdir $(GATE_RACE_CASE)/$(1) -o case \
+	$(2) tests/cases/gate_level_enable_race.v > $(GATE_RACE_CASE)/$(1).log 2>&1 \
+	|| { tail -20 $(GATE_RACE_CASE)/$(1).log; exit 1; }
+
+.PHONY: gate-bench-race-case
+check-cases: gate-bench-race-case
+gate-bench-race-case:
+	rm -rf $(GATE_RACE_CASE)
+	mkdir -p $(GATE_RACE_CASE)
+	$(call gate_race_build,kit,$(GATE_RACE_KIT))
+	$(EXPECT_FAILURE) --exit 0 --says "CASE FAIL" -- $(GATE_RACE_CASE)/kit/case +verilator+rand+reset+2
+	python3 scripts/gate_bench.py --write-models $(GATE_RACE_CASE)/models > /dev/null
+	$(call gate_race_build,models,$(GATE_RACE_CASE)/models/state_models.v $(GATE_RACE_CASE)/models/cells_R.v)
+	$(GATE_RACE_CASE)/models/case +verilator+rand+reset+2 | tee $(GATE_RACE_CASE)/models.out
+	grep -q "^CASE PASS" $(GATE_RACE_CASE)/models.out
 
 # setup at SS and hold at FF into and out of the registers that release 2.0 adds, on the routed
 # layout and the sign-off run's parasitics

@@ -32,20 +32,77 @@ def command(arguments, log, seconds):
     return process.returncode
 
 
+# Verilator turns the kit's sequential UDP tables into blocking logic, and runs that logic with
+# the clock edge when it feeds a clock gate's enable. A macro or flop on the same edge then samples
+# the enable flops' new values, so every UDP instance is replaced by a module that updates its
+# state with a nonblocking assignment, as a flop does in a zero-delay simulation.
+STATE_MODELS = """
+module altos_dff_model (q, v, clk, d, xcr);
+  output reg q;
+  input v, clk, d, xcr;
+  always @(posedge clk)
+    q <= d;
+endmodule
+
+module altos_dff_sr_0_model (q, v, clk, d, s, r, xcr);
+  output reg q;
+  input v, clk, d, s, r, xcr;
+  always @(posedge clk or posedge s or posedge r)
+    if (r)
+      q <= 1'b0;
+    else if (s)
+      q <= 1'b1;
+    else
+      q <= d;
+endmodule
+
+module altos_latch_model (q, v, clk, d);
+  output reg q;
+  input v, clk, d;
+  always @(clk or d)
+    if (clk)
+      q <= d;
+endmodule
+
+module altos_dff_err_model (q, clk, d);
+  output q;
+  input clk, d;
+  assign q = 1'b0;
+endmodule
+
+module altos_dff_sr_err_model (q, clk, d, s, r);
+  output q;
+  input clk, d, s, r;
+  assign q = 1'b0;
+endmodule
+"""
+
+
+def replace_primitives(text, source):
+    text = re.sub(r"^\s*primitive\b.*?^\s*endprimitive\b", "", text, flags=re.M | re.S)
+    modeled = set(re.findall(r"^module\s+(\w+)_model\b", STATE_MODELS, flags=re.M))
+    used = set(re.findall(r"^\s*(altos_\w+)\s*\(", text, flags=re.M))
+    if used - modeled:
+        raise CannotRun("%s uses the primitives %s, which have no model here" % (source, ", ".join(sorted(used - modeled))))
+    return re.sub(r"^(\s*)(altos_\w+)\s*\(", r"\1\2_model \2_state (", text, flags=re.M)
+
+
 # the kit models only its RVT cells, so the LVT and SLVT cells, which have the same functions,
-# get renamed copies of those models without a second copy of the shared primitives
+# get renamed copies of those models
 def cell_models(build, cells):
-    sources = [need_file(os.path.join(CELL_DIR, name)) for name in CELL_FILES]
-    thresholds = sorted({match.group(1) for match in (re.search(r"_ASAP7_75t_(R|L|SL)$", cell) for cell in cells)
-                         if match and match.group(1) != "R"})
-    for threshold in thresholds:
+    text = ""
+    for name in CELL_FILES:
+        source = need_file(os.path.join(CELL_DIR, name))
+        with open(source) as handle:
+            text += replace_primitives(handle.read(), source) + "\n"
+    thresholds = {match.group(1) for match in (re.search(r"_ASAP7_75t_(R|L|SL)$", cell) for cell in cells) if match}
+    sources = [os.path.join(build, "state_models.v")]
+    with open(sources[0], "w") as output:
+        output.write(STATE_MODELS.lstrip())
+    for threshold in sorted(thresholds | {"R"}):
         path = os.path.join(build, "cells_%s.v" % threshold)
         with open(path, "w") as output:
-            for source in sources[:len(CELL_FILES)]:
-                with open(source) as handle:
-                    text = handle.read()
-                text = re.sub(r"^\s*primitive\b.*?^\s*endprimitive\b", "", text, flags=re.M | re.S)
-                output.write(text.replace("_ASAP7_75t_R", "_ASAP7_75t_" + threshold) + "\n")
+            output.write(text.replace("_ASAP7_75t_R", "_ASAP7_75t_" + threshold))
         sources.append(path)
     defined = set()
     for source in sources:
@@ -139,7 +196,7 @@ def check(arguments, report):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("netlist", help="routed netlist (Verilog)")
+    parser.add_argument("netlist", nargs="?", help="routed netlist (Verilog)")
     parser.add_argument("--bench", default="tb/maracas_tb.sv", help="testbench source")
     parser.add_argument("--design", default="design.json", help="design description with the bench runs")
     parser.add_argument("--tests", default="held,registers", help="tests to run, by the name of +test=")
@@ -150,7 +207,15 @@ def main():
     parser.add_argument("--lines", type=int, default=12, help="mismatch lines quoted for each failed run")
     parser.add_argument("--build", default="build/gate_bench")
     parser.add_argument("--report", default="build/gate_bench.txt")
+    parser.add_argument("--write-models", metavar="DIR", help="write the cell models into DIR and stop")
     arguments = parser.parse_args()
+    if arguments.write_models:
+        os.makedirs(arguments.write_models, exist_ok=True)
+        sources, _ = cell_models(arguments.write_models, set())
+        print("\n".join(sources))
+        return 0
+    if not arguments.netlist:
+        parser.error("give the netlist")
     return run("gate bench", arguments.report, lambda report: check(arguments, report))
 
 
