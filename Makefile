@@ -12,15 +12,37 @@ $(error unknown GRADE '$(GRADE)', expected one of $(GRADES))
 endif
 export MARACAS_GRADE := $(GRADE)
 ifeq ($(GRADE),1g06)
-BUILD := build
-SIGNOFF_NAME := maracas-base3
+GRADE_BUILD := build
+GRADE_NAME := maracas
 GRADE_SUFFIX :=
 GRADE_SETTINGS :=
 else
-BUILD := build/$(GRADE)
-SIGNOFF_NAME := maracas-$(GRADE)-base3
+GRADE_BUILD := build/$(GRADE)
+GRADE_NAME := maracas-$(GRADE)
 GRADE_SUFFIX := _$(GRADE)
 GRADE_SETTINGS := flow/grade_$(GRADE).tcl
+endif
+
+# Outline: base (release 3.0's die, the default) or compact (release 4.0's). Both outlines of a grade
+# share its synthesized netlist; each lays it out in folders of its own, and the flow's settings take
+# the outline from MARACAS_OUTLINE.
+OUTLINE ?= base
+OUTLINES := base compact
+ifeq ($(filter $(OUTLINE),$(OUTLINES)),)
+$(error unknown OUTLINE '$(OUTLINE)', expected one of $(OUTLINES))
+endif
+export MARACAS_OUTLINE := $(OUTLINE)
+ifeq ($(OUTLINE),base)
+BUILD := $(GRADE_BUILD)
+SIGNOFF_NAME := $(GRADE_NAME)-base3
+LAYOUT_SUFFIX := $(GRADE_SUFFIX)
+RELEASE_NAME := 3_0
+else
+BUILD := $(GRADE_BUILD)/$(OUTLINE)
+SIGNOFF_NAME := $(GRADE_NAME)-$(OUTLINE)
+LAYOUT_SUFFIX := $(GRADE_SUFFIX)_$(OUTLINE)
+RELEASE_NAME := 4_0
+GRADE_SETTINGS += flow/outline_$(OUTLINE).tcl
 endif
 
 include tools/tools.mk
@@ -77,10 +99,10 @@ signoff-checks: final bench-local
 
 # the release bars, after make signoff on the same checkout
 release: $(BENCH_DIR)/applied
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --release --out build/signoff/release$(GRADE_SUFFIX)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --release --out build/signoff/release$(LAYOUT_SUFFIX)
 
 signoff-early: pnr-place $(BENCH_DIR)/applied
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(PNR_DIR)/3_place.def --out build/signoff-early$(GRADE_SUFFIX)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(PNR_DIR)/3_place.def --out build/signoff-early$(LAYOUT_SUFFIX)
 
 # CI: the function checks (bench, mutants and coverage), then for each grade the flow through
 # placement with its checks, equivalence of the synthesized netlist and the early sign-off run, and

@@ -32,6 +32,12 @@ set b [expr {-($a + 1.0) * $m}]
 set c [expr {$m * $m - $needed_area}]
 set exact_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
 set steps [expr {round($exact_height / $floorplan_step)}]
+
+# a die held to an area takes the most whole steps within it
+if {[info exists die_area_limit]} {
+    set exact_height [expr {sqrt($die_area_limit / $aspect_ratio)}]
+    set steps [expr {int(floor($exact_height / $floorplan_step + 1e-9))}]
+}
 set die_height [expr {$steps * $floorplan_step}]
 set die_width [expr {$aspect_ratio * $die_height}]
 set site_width 0
@@ -58,8 +64,9 @@ set size_lines [list \
     [format "macro area       %10.1f um2" $macro_area] \
     [format "utilization      %10.2f" $starting_utilization] \
     [format "needed core      %10.1f um2" $needed_area] \
-    [format "exact die        %10.3f x %.3f um at the aspect ratio, %d steps of %.2f um nearest" \
-        [expr {$aspect_ratio * $exact_height}] $exact_height $steps $floorplan_step] \
+    [format "exact die        %10.3f x %.3f um at the aspect ratio, %d steps of %.2f um %s" \
+        [expr {$aspect_ratio * $exact_height}] $exact_height $steps $floorplan_step \
+        [expr {[info exists die_area_limit] ? "within $die_area_limit um2" : "nearest"}]] \
     [format "die              %10.3f x %.3f um = %.1f um2, aspect %.3f" $die_width $die_height \
         [expr {$die_width * $die_height}] [expr {$die_width / $die_height}]] \
     [format "core             %10.3f x %.3f um = %.1f um2, aspect %.3f" $core_width $core_height \
@@ -130,6 +137,7 @@ set template_right [expr {$x + $template_width}]
 # west of the template RAMs' logic, list 1 is its mirror image about the core's centre line, true
 # to within the track shift above.
 set patch_bottom [expr {$core_top - $patch_height}]
+set mirror_sum [expr {[info exists list_mirror_axis] ? 2.0 * $list_mirror_axis : $core_left + $core_right}]
 set group_left [expr {ceil(($template_right + $template_gap) / $macro_step) * $macro_step}]
 set x $group_left
 foreach bank {0 1} {
@@ -138,7 +146,7 @@ foreach bank {0 1} {
         set orient [expr {$buffer ? "R0" : "MY"}]
         set mirror_orient [expr {$buffer ? "MY" : "R0"}]
         set x [place_ram [dict get $patch_rams 0 $index] $x $patch_bottom $patch_width $orient]
-        place_ram [dict get $patch_rams 1 $index] [expr {$core_left + $core_right - $x - $patch_width}] $patch_bottom \
+        place_ram [dict get $patch_rams 1 $index] [expr {$mirror_sum - $x - $patch_width}] $patch_bottom \
             $patch_width $mirror_orient
         set x [expr {$x + $patch_width + ($buffer ? $patch_back_gap : $patch_channel)}]
     }
@@ -177,13 +185,13 @@ foreach list {0 1} {
         set left [expr {$group_left + $bank * $pair_width + $patch_width - $patch_pin_overhang}]
         set right [expr {$left + $patch_channel + 2 * $patch_pin_overhang}]
         if {$list} {
-            lassign [list [expr {$core_left + $core_right - $right}] [expr {$core_left + $core_right - $left}]] left right
+            lassign [list [expr {$mirror_sum - $right}] [expr {$mirror_sum - $left}]] left right
         }
         set bits [bus_bits pat${list}_data [expr {128 * $bank}] [expr {128 * $bank + 127}]]
         set_io_pin_constraint -pin_names $bits -region top:$left-$right
     }
-    set left [expr {$list ? $core_left + $core_right - $group_right : $group_left}]
-    set right [expr {$list ? $core_left + $core_right - $group_left : $group_right}]
+    set left [expr {$list ? $mirror_sum - $group_right : $group_left}]
+    set right [expr {$list ? $mirror_sum - $group_left : $group_right}]
     set_io_pin_constraint -pin_names [ports_of [list pat${list}_valid pat${list}_ready pat${list}_last pat${list}_tag*]] \
         -region top:$left-$right
 }
@@ -205,12 +213,55 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     place_pin -pin_name "scan_out\[$chain\]" -layer $pin_layer_horizontal -location [list $die_right [expr {$y + 0.5}]] \
         -force_to_die_boundary
 }
+# Pins of a release on another outline keep their edge and order. Each edge's section of the pin
+# file moves its pins to the die's edge (edge) or along by a distance in um, on x or y.
+proc move_pins {source moves die target} {
+    lassign $die die_left die_bottom die_right die_top
+    set input [open $source]
+    set output [open $target w]
+    puts $output "# $source moved to the die $die_right x $die_top um by flow/floorplan.tcl"
+    set edge ""
+    while {[gets $input line] >= 0} {
+        if {[regexp {^#Edge: (\w+)} $line -> edge]} {
+            if {![dict exists $moves $edge]} {
+                error "no move is given for the pins of the edge $edge in $source"
+            }
+            continue
+        }
+        if {![regexp {^(place_pin .* -location \{)(\S+) (\S+)(\}.*)$} $line -> head x y tail]} {
+            if {[string match "place_pin*" $line]} {
+                error "cannot read the pin place '$line' in $source"
+            }
+            continue
+        }
+        if {$edge eq ""} {
+            error "the pin place '$line' in $source comes before any edge"
+        }
+        foreach {axis move} [dict get $moves $edge] {
+            if {$move eq "edge"} {
+                set value [expr {$axis eq "x" ? $die_right : $die_top}]
+            } else {
+                set value [expr {[set $axis] + $move}]
+            }
+            set $axis [format %.3f $value]
+        }
+        puts $output "$head$x $y$tail"
+    }
+    close $input
+    close $output
+}
+
 if {$pin_places eq ""} {
     place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
         -write_pin_placement $report_dir/1_floorplan_pins.txt
 } else {
     # a release's pins, kept so that a top can take this layout in the same slot
-    source $pin_places
+    if {[info exists pin_moves]} {
+        move_pins $pin_places $pin_moves $die $report_dir/1_floorplan_pins.tcl
+        source $report_dir/1_floorplan_pins.tcl
+    } else {
+        source $pin_places
+    }
     foreach bterm [[ord::get_db_block] getBTerms] {
         if {[$bterm getSigType] in {POWER GROUND}} continue
         set bpins [$bterm getBPins]
@@ -218,7 +269,23 @@ if {$pin_places eq ""} {
             error "$pin_places gives no place for the port [$bterm getName]"
         }
     }
-    file copy -force $pin_places $report_dir/1_floorplan_pins.txt
+    file copy -force [expr {[info exists pin_moves] ? "$report_dir/1_floorplan_pins.tcl" : $pin_places}] \
+        $report_dir/1_floorplan_pins.txt
+}
+
+# no two pins on one track of one edge
+set pin_places_taken {}
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set key [list [[$box getTechLayer] getName] [expr {([$box xMin] + [$box xMax]) / 2}] \
+                [expr {([$box yMin] + [$box yMax]) / 2}]]
+            if {[dict exists $pin_places_taken $key]} {
+                error "pins [dict get $pin_places_taken $key] and [$bterm getName] share the track at $key"
+            }
+            dict set pin_places_taken $key [$bterm getName]
+        }
+    }
 }
 
 # power grid

@@ -181,3 +181,8 @@ set layout_picture_width 2400
 if {[info exists ::env(MARACAS_GRADE)] && $::env(MARACAS_GRADE) ni {"" 1g06}} {
     source [file join [file dirname [info script]] grade_$::env(MARACAS_GRADE).tcl]
 }
+
+# An outline other than release 3.0's (MARACAS_OUTLINE) changes the floorplan's settings in a file of its own.
+if {[info exists ::env(MARACAS_OUTLINE)] && $::env(MARACAS_OUTLINE) ni {"" base}} {
+    source [file join [file dirname [info script]] outline_$::env(MARACAS_OUTLINE).tcl]
+}

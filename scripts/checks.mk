@@ -73,7 +73,7 @@ gate-timing-case:
 		$(MAKE) --no-print-directory gate-timing GATE_TIMING_SDC=tests/cases/maracas_tight.sdc CHECK_REPORTS=$(CASES)/gate_timing
 
 # power of a sign-off run by part, unit and macro, with the macros' and gates' duties
-POWER_REPORT ?= runs/power_3_0$(GRADE_SUFFIX).txt
+POWER_REPORT ?= runs/power_$(RELEASE_NAME)$(GRADE_SUFFIX).txt
 POWER_RUN ?= $(SIGNOFF_OUT)
 power-report:
 	python3 scripts/power_report.py $(POWER_RUN) --name $(RUN) --report $(POWER_REPORT)
@@ -116,6 +116,7 @@ check-ir:
 CHECK_SPARES_USED ?=
 check-floorplan:
 	python3 scripts/floorplan_check.py $(CHECK_PLACED_DEF) --chains $(CHECK_SCAN_CHAINS) \
+		$(addprefix --settings ,flow/settings.tcl $(GRADE_SETTINGS)) --outline $(OUTLINE) \
 		$(if $(CHECK_SPARES_USED),--used $(CHECK_SPARES_USED)) --report $(CHECK_REPORTS)/floorplan.txt
 
 check-scan:
@@ -133,7 +134,7 @@ clone-report:
 	python3 scripts/clone_report.py $(CHECK_CLONE_DEF) --clones $(CHECK_CLONE_LIST) \
 		--run $(or $(CHECK_CLONE_RUN),$(error clone-report needs CHECK_CLONE_RUN, the name of the layout's run)) \
 		--parasitics $(or $(CHECK_TIMING_SIGNOFF),$(error clone-report needs CHECK_TIMING_SIGNOFF, a sign-off run's folder))/parasitics/SS.spef \
-		--propagated --threads $(CHECK_THREADS) --out $(CHECK_REPORTS)/clone_timing --candidates $(CHECK_CLONE_CANDIDATES) --report runs/clone_report$(GRADE_SUFFIX).txt
+		--propagated --threads $(CHECK_THREADS) --out $(CHECK_REPORTS)/clone_timing --candidates $(CHECK_CLONE_CANDIDATES) --report runs/clone_report$(LAYOUT_SUFFIX).txt
 
 check-model:
 	python3 scripts/model_check.py $(CHECK_VIEWS_DIR)/maracas_SS.lib --corner SS --def $(CHECK_ROUTED_DEF) --config $(SIGNOFF_CONFIG) \
@@ -151,7 +152,7 @@ check-lef:
 
 # list of the routed layout's spare cells, kept in runs/ for metal-only fixes
 SPARE_DEF ?= $(PNR_DIR)/final.def
-SPARE_LIST ?= runs/spares$(GRADE_SUFFIX).txt
+SPARE_LIST ?= runs/spares$(LAYOUT_SUFFIX).txt
 
 spare-list:
 	python3 scripts/spare_list.py $(SPARE_DEF) --out $(SPARE_LIST)
@@ -159,7 +160,7 @@ spare-list:
 # picture of the static IR drop of both rails from a sign-off run's ir folder; DROP_MAP_RUN names the run
 DROP_MAP_IR ?= build/signoff/$(SIGNOFF_NAME)/ir
 DROP_MAP_DEF ?= $(PNR_DIR)/final.def
-DROP_MAP_PNG ?= runs/ir_drop$(GRADE_SUFFIX).png
+DROP_MAP_PNG ?= runs/ir_drop$(LAYOUT_SUFFIX).png
 DROP_MAP_RUN ?=
 
 drop-map:

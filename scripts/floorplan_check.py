@@ -16,6 +16,10 @@ STARTING_UTILIZATION_PCT = 52.0
 # from another netlist. Scan flops, taps and the 25 to 50% cell growth that the plan allows up to
 # routing add at most about 7 points, so above 60% the design has outgrown its outline.
 UTILIZATION_BAND_PCT = (50.0, 60.0)
+# The compact outline is held to the slot's area instead, and starts at about 60% with the same
+# growth to come.
+COMPACT_DIE_LIMIT_UM2 = 29760.0
+COMPACT_UTILIZATION_BAND_PCT = (58.0, 68.0)
 ASPECT_RATIO = 3.5
 ASPECT_TOLERANCE = 0.01
 CHANNEL_UM = 5.0
@@ -74,7 +78,10 @@ class Checker:
         self.top = layer_index(self.layers, TOP_LAYER)
         order = [name for name, _ in self.library.layers]
         self.above = set(order[order.index(TOP_LAYER) + 1:])
-        self.settings = read_settings(arguments.settings)
+        self.settings = {}
+        for path in arguments.settings:
+            self.settings.update(read_settings(path))
+        self.compact = arguments.outline == "compact"
 
     def um(self, value):
         return value / self.units
@@ -92,10 +99,14 @@ class Checker:
             self.report.miss(text)
 
     def settings_check(self):
-        self.report.line("flow settings %s" % self.arguments.settings)
-        utilization = float(setting(self.settings, "starting_utilization")) * 100
-        self.result(abs(utilization - STARTING_UTILIZATION_PCT) < 0.01,
-                    "starting utilization %.0f%% (the specification's %.0f%%)" % (utilization, STARTING_UTILIZATION_PCT))
+        self.report.line("flow settings %s, outline %s" % (", ".join(self.arguments.settings), self.arguments.outline))
+        if self.compact:
+            limit = float(setting(self.settings, "die_area_limit"))
+            self.result(limit == COMPACT_DIE_LIMIT_UM2, "die area limit setting %.0f um2 (%.0f)" % (limit, COMPACT_DIE_LIMIT_UM2))
+        else:
+            utilization = float(setting(self.settings, "starting_utilization")) * 100
+            self.result(abs(utilization - STARTING_UTILIZATION_PCT) < 0.01,
+                        "starting utilization %.0f%% (the specification's %.0f%%)" % (utilization, STARTING_UTILIZATION_PCT))
         ratio = float(setting(self.settings, "aspect_ratio"))
         self.result(ratio == ASPECT_RATIO, "aspect ratio setting %.2f (%.1f)" % (ratio, ASPECT_RATIO))
         for name in ("signal_layers", "clock_layers"):
@@ -120,6 +131,9 @@ class Checker:
         ratio = die_width / die_height
         self.result(abs(ratio - ASPECT_RATIO) <= ASPECT_TOLERANCE,
                     "die aspect ratio %.3f (%.1f within %.2f)" % (ratio, ASPECT_RATIO, ASPECT_TOLERANCE))
+        if self.compact:
+            self.result(die_width * die_height <= COMPACT_DIE_LIMIT_UM2,
+                        "die area %.1f um2 (at most %.0f)" % (die_width * die_height, COMPACT_DIE_LIMIT_UM2))
 
         areas = collections.Counter()
         unplaced = []
@@ -139,11 +153,10 @@ class Checker:
             self.report.miss("%d cells are not placed, %s first" % (len(unplaced), unplaced[0]))
         core_area = area_um2(self.core, self.units)
         utilization = 100.0 * sum(areas.values()) / core_area
-        low, high = UTILIZATION_BAND_PCT
+        low, high = COMPACT_UTILIZATION_BAND_PCT if self.compact else UTILIZATION_BAND_PCT
         self.report.line("area: cells %.1f, taps %.1f, macros %.1f um2, core %.1f um2 (fill and decaps left out)"
                          % (areas["cells"], areas["taps"], areas["macros"], core_area))
-        self.result(low <= utilization <= high, "utilization %.1f%% (%.0f%% to %.0f%%, from the %.0f%% start)"
-                    % (utilization, low, high, STARTING_UTILIZATION_PCT))
+        self.result(low <= utilization <= high, "utilization %.1f%% (%.0f%% to %.0f%%)" % (utilization, low, high))
 
     def macros(self):
         left, bottom, right, top = self.core
@@ -188,11 +201,12 @@ class Checker:
             west, east = boxes.get(patches.get((0, bank))), boxes.get(patches.get((1, bank)))
             if west is None or east is None:
                 raise CannotRun("patch RAM of bank %d missing in a list" % bank)
-            mirrored = abs((west[0] - left) - (right - east[2])) <= tolerance
+            axis_sum = self.mirror_sum(left + right)
+            mirrored = abs((west[0] + east[2]) - axis_sum) <= tolerance
             flipped = {self.design.components[patches[(0, bank)]]["orient"],
                        self.design.components[patches[(1, bank)]]["orient"]} == {"N", "FN"}
             if not (mirrored and flipped):
-                self.report.miss("patch RAMs of bank %d are not mirror images about the core's centre line" % bank)
+                self.report.miss("patch RAMs of bank %d are not mirror images about x = %.3f um" % (bank, self.um(axis_sum / 2.0)))
 
         template_boxes = [boxes[name] for name in templates]
         if min(box[0] for box in template_boxes) - left > tolerance:
@@ -205,6 +219,12 @@ class Checker:
         if len(self.report.misses) == misses:
             self.report.line("ok   macro places: list 0 west, list 1 east and mirrored, flush north, templates at the west edge "
                              "(within %.1f um), pins facing a channel of at least %.0f um" % (PLACE_TOLERANCE_UM, CHANNEL_UM))
+
+    def mirror_sum(self, core_sum):
+        # the lists' mirror line in DEF units, twice over: the core's centre line or the settings' axis
+        if self.compact:
+            return 2.0 * float(setting(self.settings, "list_mirror_axis")) * self.units
+        return core_sum
 
     def check_upright(self, name, orient):
         # N and FN keep the read data at the south end, toward the aligners
@@ -310,7 +330,7 @@ class Checker:
                              % (routed, len(self.design.special_layers), TOP_LAYER))
 
     def spares(self):
-        settings = spare_settings(self.arguments.settings)
+        settings = spare_settings(self.arguments.settings[0])
         self.wiring = Connectivity(self.design, self.library)
         groups = spare_groups(self.design, settings["prefix"])
         self.spare_names = {name for names in groups.values() for name in names}
@@ -607,10 +627,12 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", metavar="DEF", help="placed or routed DEF")
     parser.add_argument("--chains", default="build/pnr/scan_chains.tsv", help="the flow's scan chain list")
-    parser.add_argument("--settings", default="flow/settings.tcl", help="the flow's settings")
+    parser.add_argument("--settings", action="append", help="the flow's settings, and files that change them (flow/settings.tcl alone if none is given)")
+    parser.add_argument("--outline", choices=["base", "compact"], default="base")
     parser.add_argument("--report", default="build/checks/floorplan.txt")
     parser.add_argument("--used", help="a metal revision's spare mapping, whose spares are exempt from the tie and open rules")
     arguments = parser.parse_args()
+    arguments.settings = arguments.settings or ["flow/settings.tcl"]
     return run("floorplan", arguments.report, lambda report: check(arguments, report))
 
 
