@@ -963,7 +963,12 @@ cells when routed      5,943 um2        release 3.0's routed cells with scan, ta
 routed utilization     about 66%        (5,943 + 11,797.6) / 27,060.5, 66.3% at 1.20 GHz
 =====================  ===============  ===================================================
 
-The next smaller die, 41 steps (309.96 x 88.56 um), leaves 0.48 um below the patch RAMs and
+The specification's starting utilization of 52% cannot be met in this slot: 52% would need
+31,284.9 um2 of core, and the largest core within 29,760 um2 at 3.5:1 is 27,060.5 um2. The
+derivative starts at 60.1%, and the floorplan check holds its placed and routed layouts to 58% to
+68% in place of release 3.0's 50% to 60%.
+
+The next smaller die, 41 steps (309.96 x 88.56 um), leaves 0.24 um below the patch RAMs and
 holds no row there, so it was not taken. The patch RAMs are 84.0 um tall and block M1 to M4,
 and the core is 86.4 um tall, so they leave 2.40 um of core below them, of which their 1.08 um
 keep-out leaves 1.32 um, four rows. The band of 8.88 um that release 3.0 had below them is gone.
@@ -972,7 +977,7 @@ Floorplan of the derivative
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 Release 3.0's layout (run r41) placed its standard cells as follows, in um2 of cell area, taps
-and fill left out. The strip east of list 1, 35.3 um wide, held only the ring, its two spare
+and fill left out. The strip east of list 1, 35.46 um wide, held only the ring, its two spare
 groups and the scan and ring pins, 190 um2 on 3,280 um2 of core.
 
 =================================  ========  ==========  ===========  =====
@@ -982,12 +987,12 @@ template RAMs and west, 2 to 38    35.5      346         0            6%
 list 0, 38 to 132                  94.7      997         299          22%
 centre, 132 to 208                 75.5      2,440       388          49%
 list 1, 208 to 303                 94.7      797         324          19%
-east strip, 303 to 338             35.3      189         3            3%
+east strip, 303 to 338             35.5      189         3            3%
 =================================  ========  ==========  ===========  =====
 
 The derivative therefore keeps every macro's x place and the centre's width of 75.5 um, and
 takes the 22.68 um of width out of the east strip, which keeps 12.78 um. List 1 remains list 0's
-mirror image, about release 3.0's centre line at x = 170.04 um rather than the new core's. The
+mirror image, about release 3.0's centre line at x = 170.10 um rather than the new core's. The
 macros stay flush with the core's north edge at y = 88.56 um, so they move 6.48 um south with it.
 The arrangement of release 3.0 is kept for the same reasons as there: each list's four RAMs
 face its two channels, the patch pins on the north edge drop straight into the channels, the
@@ -1008,12 +1013,13 @@ data), must find room in the channels and at the lists' inner edges. Each list k
 2,000 um2 of free area, in its two channels of 11.7 um between keep-outs and its four-row band,
 for the 1,100 to 1,300 um2 of cells that release 3.0 placed in the list, so the placer is
 expected to move a share of them to the centre's edges, next to the interpolators that they
-feed. The centre keeps 6,527 um2 for its
-2,828 um2 of averaging, SAD tree, template register, sorter and sequencer, and for what the
-lists shed, about 50% to 60% of its area. The SAD tree and the sorter keep their place in the
-centre, and the one-cycle compare-and-select of the sorter keeps release 3.0's distances, since
-neither the centre's width nor its place changes and its height shrinks by 6.48 um. The
-sequencer stays in the centre beside the result pins.
+feed. Those edges hold the interpolator lanes, where the 1.20 GHz grade's least stage (S4, from
+the ``lane_phase`` registers to the predictions) lies, so that grade's placed slack there is
+compared with release 3.0's at each placement. The centre keeps 6,527 um2 for its 2,828 um2,
+mostly the interpolators (1,061 um2), the sequencer (568 um2) and the result unit (249 um2),
+and for what the lists shed, about 50% to 60% of its area. The compare-and-select of the
+search, in the sequencer, had +177.8 ps (1.06 GHz) and +141.7 ps (1.20 GHz) in release 3.0 and
+is not expected to bind.
 
 Without the band, every east-west wire between a list's channels and the centre crosses the
 RAMs above M4: on M6, with M5 and M7 for the drops into the channels. A patch RAM column is
@@ -1022,25 +1028,36 @@ RAMs above M4: on M6, with M5 and M7 for the drops into the channels. A patch RA
 the rest, which leaves about 840 tracks for signals over each column. The widest crossings are
 the read data of each bank, 128 bits after the buffer select in its channel, on the way to the
 window-row registers, which release 3.0 placed in good part in the band and reached through the
-band's M2 to M4. The lane-wide controls (``lane_phase`` and its
-copies) run north-south between the lists' interpolator lanes, which the shorter core brings
-6.48 um closer together, and the lane groups and the cloning rule stay as in release 3.0, with
-copies taken from this layout's own placed timing.
+band's M2 to M4. Counted at each RAM column's midline on release 3.0's routed layout, 327 to 415
+nets crossed over the RAM on M6 and 138 to 159 more in the band, so a column needs about 570 of
+its 840 tracks. The RAMs' read-data pins cover the south 36.6 um of each RAM, and about three
+quarters of the crossings lie in that south part, which would then be filled beyond its
+capacity; release 3.0 already overflowed there at global route by 7 to 14 tracks (over list 1's
+RAM 1 at y = 16 to 22 um). The 2.40 um band and the 2.16 um margin below it still give about
+190 tracks after adjustment. The first placement's trial global route judges this. The lane
+groups and the cloning rule stay as in release 3.0, with copies taken from this layout's own
+placed timing.
 
 Pins keep their edges and order. On the north edge they keep their x places, since the channels
 keep theirs, and on the south edge too, since the centre does. The template pins on the west
 edge move 6.48 um south (135 M4 tracks) with the template RAMs, which keeps them below the
-RAMs' keep-out. The ring pins on the east edge keep their heights (32.8 to 54.8 um), which lie
-inside the shorter edge, and the scan pins are placed by the floorplan stage at the heights of
-their chains' bands, as in release 3.0.
+RAMs' keep-out (the highest at 53.82 um, the keep-out at 53.88 um). The scan pins are placed by
+the floorplan stage at the heights of their chains' bands of the shorter core, as in release 3.0.
+At the ring pins' old heights (32.8 to 54.8 um) ``scan_in[12]`` would land on the M4 track of
+``ring_in_data[6]``, so the ring pins move 18 tracks (0.864 um) south, the nearest shift that
+leaves every scan pin a track of its own; three scan pins are then one track from a ring pin,
+as two were in release 3.0. The floorplan stage stops when two pins share a track.
 
 The power grid keeps release 3.0's layers, widths, pitches and offsets from the core's
 south-west corner, so the straps and the macro grids lie where they lay, less those that fell
 east of the new core or above its top. The top's M8 straps keep their 10 um pitch and offsets,
 so the feed points are the crossings of those straps with the block's M7 straps within the new
-core, ``signoff/feed_points_compact.toml``, written by the floorplan stage. The block's current
-is release 3.0's, over a core 13% smaller, so the drop is expected to rise a little from 0.75%
-and 0.87% of release 3.0, within the block's 2% share.
+core. The floorplan stage writes them, and ``signoff/feed_points_compact.toml`` is the committed
+copy that sign-off reads and compares with the stage's. The feed points per area are those of
+release 3.0, so the drop follows the local current density. Release 3.0's worst drop lay in list
+0's bank 0 channel, on clock leaf buffers, where the derivative puts more cells, so the drop is
+expected to rise from release 3.0's 0.75% and 0.65% (1.06 GHz) and 0.87% and 0.86% (1.20 GHz)
+on VDD and VSS, to about 1%, within the block's 2% share.
 
 The spare plan, the scan chains and the clock tree are those of release 3.0, run on the new
 placement: at least 29 spare groups with the ring group whole and every register within 25 um
