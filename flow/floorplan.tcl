@@ -273,19 +273,24 @@ if {$pin_places eq ""} {
         $report_dir/1_floorplan_pins.txt
 }
 
-# no two pins on one track of one edge
-set pin_places_taken {}
-foreach bterm [$block getBTerms] {
-    foreach bpin [$bterm getBPins] {
-        foreach box [$bpin getBoxes] {
-            set key [list [[$box getTechLayer] getName] [expr {([$box xMin] + [$box xMax]) / 2}] \
-                [expr {([$box yMin] + [$box yMax]) / 2}]]
-            if {[dict exists $pin_places_taken $key]} {
-                error "pins [dict get $pin_places_taken $key] and [$bterm getName] share the track at $key"
-            }
-            dict set pin_places_taken $key [$bterm getName]
+# The placer moves a pin off a track that another pin holds, which would change the order on the
+# edge, so every pin must lie where its file puts it along its edge.
+if {$pin_places ne ""} {
+    set placed_file [expr {[info exists pin_moves] ? "$report_dir/1_floorplan_pins.tcl" : $pin_places}]
+    set input [open $placed_file]
+    while {[gets $input line] >= 0} {
+        if {![regexp {^place_pin -pin_name \{(\S+)\} .*-location \{(\S+) (\S+)\}} $line -> name x y]} continue
+        set box [lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0]
+        set placed_x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+        set placed_y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+        set across_x [expr {abs($x) < 1.0 || abs($x - [lindex $die 2]) < 1.0}]
+        set wanted [expr {$across_x ? $y : $x}]
+        set found [expr {$across_x ? $placed_y : $placed_x}]
+        if {abs($wanted - $found) > 0.001} {
+            error "pin $name lies at $found um along its edge, not at $wanted um as $placed_file puts it: another pin holds its track"
         }
     }
+    close $input
 }
 
 # power grid
