@@ -87,3 +87,20 @@ floorplan-pins-case: $(PNR_NETLIST) $(PNR_SDC)
 	$(EXPECT_FAILURE) --says "pins_missing_port.tcl gives no place for the port ring_out_valid" -- \
 		env PNR_DIR=$(PIN_CASE)/pnr PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) \
 		$(PNR_TOOL) -exit $(PIN_CASE)/flow/floorplan.tcl
+
+# The floorplan stage stops on a pin that the placer moved off its place: here the compact outline
+# with the ring pins left at release 3.0's heights, where scan_in[12] takes the track of
+# ring_in_data[6].
+TRACK_CASE = $(CASES)/floorplan_track
+.PHONY: floorplan-track-case
+check-cases: floorplan-track-case
+
+floorplan-track-case: $(PNR_NETLIST) $(PNR_SDC)
+	rm -rf $(TRACK_CASE)
+	mkdir -p $(TRACK_CASE)/flow $(TRACK_CASE)/pnr/reports
+	cp flow/*.tcl $(TRACK_CASE)/flow/
+	sed -i 's#RIGHT {x edge y -0.864}#RIGHT {x edge}#' $(TRACK_CASE)/flow/outline_compact.tcl
+	grep -q "RIGHT {x edge} LEFT" $(TRACK_CASE)/flow/outline_compact.tcl
+	$(EXPECT_FAILURE) --says "another pin holds its track" -- \
+		env MARACAS_OUTLINE=compact PNR_DIR=$(TRACK_CASE)/pnr PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) \
+		$(PNR_TOOL) -exit $(TRACK_CASE)/flow/floorplan.tcl
