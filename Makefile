@@ -105,8 +105,9 @@ signoff-early: pnr-place $(BENCH_DIR)/applied
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(PNR_DIR)/3_place.def --out build/signoff-early$(LAYOUT_SUFFIX)
 
 # CI: the function checks (bench, mutants and coverage), then for each grade the flow through
-# placement with its checks, equivalence of the synthesized netlist and the early sign-off run, and
-# the project's checks on their bad inputs. The ring-level testbenches run beside the 1.06 GHz
+# placement with its checks, equivalence of the synthesized netlist and the early sign-off run, the
+# compact outline's 1.06 GHz grade through placement with its checks, and the project's checks on
+# their bad inputs. The ring-level testbenches run beside the 1.06 GHz
 # grade's flow and the bad inputs beside the 1.20 GHz grade's, so that CI keeps its time; the bad
 # inputs need only the 1.06 GHz grade's netlist and placed layout.
 ci: $(BENCH_DIR)/applied
@@ -117,6 +118,9 @@ ci: $(BENCH_DIR)/applied
 	tail -30 build/ci/ring.log; test $$status -eq 0 && test "$$(cat build/ci/ring.status)" = 0
 	signoff run signoff/maracas-base3.toml -j $(SIGNOFF_CORES) --early build/pnr/3_place.def --out build/ci/early
 	$(MAKE) GRADE=1g06 check-floorplan check-xcheck check-offset
+	$(MAKE) GRADE=1g06 OUTLINE=compact pnr-place pnr-check
+	signoff run signoff/maracas-compact.toml -j $(SIGNOFF_CORES) --early build/compact/pnr/3_place.def --out build/ci/early_compact
+	$(MAKE) GRADE=1g06 OUTLINE=compact check-floorplan
 	rm -f build/ci/cases.status; \
 	{ $(MAKE) GRADE=1g06 check-cases > build/ci/cases.log 2>&1; echo $$? > build/ci/cases.status; } & \
 	$(MAKE) GRADE=1g20 synth equiv pnr-place pnr-check; status=$$?; wait; \
