@@ -525,3 +525,88 @@ opening a cycle before the SAD takes each group, and the plan's power arithmetic
        specification's gate table still had 20 gates; the runs list lacked r37 and r38.
      - Corrected.
      - doc/power.rst, the specification's gate table, runs/runs.rst.
+
+Compact derivative
+------------------
+
+The outline and floorplan of the compact derivative (the specification, section Compact
+derivative) were read against the specification and release 3.0's floorplan before any layout of
+the derivative was run, by a reviewer who had no part in the plan. The cases were worked out by
+arithmetic and measured on release 3.0's placed and routed layouts (runs r41 and r42); no layout,
+timing or IR run of the derivative was made for the review. The review found the faults R4-01 to
+R4-07. It found the outline's arithmetic, the band and macro geometry, the cells by region, the
+west and north pins, the RAM read and address paths and the capacity over the RAMs right.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - R4-01
+     - high
+     - With the ring pins at release 3.0's heights, the scan pins of the shorter core's chain
+       bands land on ring pin tracks: ``scan_in[12]`` on the track of ``ring_in_data[6]`` at
+       46.668 um. The placer then moves the ring pin a track without a message, which changes
+       the edge's order, and the floorplan stage did not look.
+     - The ring pins move 18 tracks (0.864 um) south, the nearest shift that leaves every scan
+       pin a track of its own. The floorplan stage stops when a pin lies off the place that its
+       pin file gives along its edge.
+     - ``floorplan-track-case`` in ``make check-cases`` (the unshifted ring pins stop the stage);
+       the floorplans of runs r46 and r47.
+   * - R4-02
+     - medium
+     - The specification's starting utilization of 52% needs 31,284.9 um2 of core, and the
+       largest core in the slot is 27,060.5 um2, so the derivative starts at 60.1%; the plan did
+       not say so, and the floorplan check's 50% to 60% band would fail it.
+     - Stated in the specification and the README as a target that the slot cannot meet. The
+       floorplan check holds the compact outline to 58% to 68% and to the slot's area.
+     - ``make check-floorplan OUTLINE=compact`` on the placed and routed layouts of runs r46 and
+       r47.
+   * - R4-03
+     - medium
+     - The plan counted the tracks over the RAMs but not the nets: 327 to 415 crossed each RAM
+       column on M6 in release 3.0 and 138 to 159 more in the band, three quarters of them in the
+       RAMs' south part by the read-data pins, where release 3.0 already overflowed by 7 to 14
+       tracks at global route.
+     - The demand is in the specification, and the first placement's trial global route judged
+       it before any detailed routing.
+     - Trial global route of the first placements: 8 (1.06 GHz) and 1 (1.20 GHz) tracks of
+       overflow after its extra passes, 5.9% of the die above the detailed router's reach
+       against 3.3% and 2.7% in release 3.0, the tightest spot over list 1's RAM 1 as predicted;
+       the routing stage's global route ended at 4 tracks in each grade and detailed routing
+       with no violation (runs r46 and r47).
+   * - R4-04
+     - medium
+     - The cells pushed out of the lists' channels go to the centre's edges, where the 1.20 GHz
+       grade's least stage (S4, ``lane_phase`` to the predictions) lies. The plan also said that
+       the shorter core brings the lanes closer, which it does not, and put the compare-and-select
+       in the sorter.
+     - The two claims dropped; the compare-and-select is in the sequencer, with +141.7 ps in
+       release 3.0's 1.20 GHz grade. The 1.20 GHz grade's placed slack is compared with release
+       3.0's at each stage.
+     - Runs r46 and r47, section on the first layouts in their record.
+   * - R4-05
+     - low
+     - The plan mirrored list 1 about x = 170.04 um, which put its RAMs 0.096 um west of release
+       3.0's places; release 3.0's centre line is at 170.10 um.
+     - ``list_mirror_axis`` 170.10 um.
+     - The routed layouts of runs r46 and r47 have every macro at release 3.0's x place.
+   * - R4-06
+     - low
+     - Numbers in the plan: the 41-step die leaves 0.24 um below the RAMs, not 0.48 um; the east
+       strip is 35.46 um wide; the IR figures mixed the grades; the feed points' committed copy
+       was named as if the stage wrote it; the centre's cells are mostly interpolators,
+       sequencer and result unit.
+     - Corrected in the specification.
+     - The specification, section Compact derivative.
+   * - R4-07
+     - note
+     - Release 3.0's worst IR drop lay in list 0's bank 0 channel, where the derivative puts
+       more cells, so the drop follows the local current density, which rises by about a quarter
+       there; the review estimated about 1% at 1.06 GHz and 1.1% at 1.20 GHz.
+     - Stated in the specification.
+     - Sign-off's IR check in runs r46 and r47.

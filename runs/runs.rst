@@ -75,7 +75,15 @@ r43    33389c6    1.06 GHz 3.0, clean   +40.7     0      +15.0     14        0  
 r44    33389c6    1.20 GHz 3.0, clean   +16.8     0      +12.8     7         0       31,197, 58%
 r45    706e3b8    releases 2.0, 2.1     n/a       n/a    n/a       n/a       n/a     31,197
                   rebuilt, layouts
+r46    d0c7edc    1.06 GHz compact,     +24.1     0      +12.2     4         0       27,060, 65%
+                  first layout, sign-off
+r47    d0c7edc    1.20 GHz compact,     -6.7      -201   n/a       4         0       27,060, 66%
+                  first layout, slack
 =====  =========  ====================  ========  =====  ========  ========  ======  ==============
+
+r46 to r48: runs/r46_r48_compact.rst, the compact derivative's first layouts. Their overflow is
+what the routing stage's global route left, which detailed routing cleared; r47 was stopped after
+its slack check, and r48 is the 1.06 GHz grade's recorded run.
 
 r37 to r45: runs/r37_r45_release_3_0.rst. r37 and r38 are sign-off's power check alone on release
 2.1's layouts. r39 and r40 are the first layouts of release 3.0, r39's judged by a whole run with

@@ -7,7 +7,9 @@ candidates by cost and refines the best one by a cross search. It is hardened fl
 the level `maracas`, with eight 256x128 patch RAMs and two 128x64 template register files, on a
 die of 340.20 x 97.20 um. Two grades are built from the same RTL on the same die, macro places,
 pins, power grid and M8 feed points, so that a top can take either one: **1.06 GHz** (943 ps,
-`make`) and **1.20 GHz** (833 ps, `make GRADE=1g20`).
+`make`) and **1.20 GHz** (833 ps, `make GRADE=1g20`). The compact derivative, release 4.0 in
+progress, lays out the same netlists on a die of 317.52 x 90.72 um for a slot of at most 90% of
+that area (`make OUTLINE=compact`, either grade; the specification, section Compact derivative).
 
 | 1.06 GHz grade, release 3.0 (run r41) | 1.20 GHz grade, release 3.0 (run r42) |
 |---|---|
@@ -46,6 +48,27 @@ sign-off's power check on release 2.1's layouts, and r45 releases 2.0 and 2.1 re
 | coverage, mutants | 100% / 100%; 29 of 30, 20 of 20 (r41) | the same (r42) |
 | hand-off models against the routed block | within 2.2 ps (r41) | within 3.0 ps (r42) |
 | release 2.1 and 2.0 rebuilt from 706e3b8 | digests equal (r45) | digests equal (r45) |
+
+### Release 4.0, the compact derivative (in progress)
+
+Release 3.0's RTL and netlists, unchanged, on a 3.5:1 die of 28,805.4 um2 (87.1% of release
+3.0's), with release 3.0's macros at their x places, the width taken from the strip east of list
+1, and the pins in release 3.0's order on the same edges (doc/spec.rst, section Compact
+derivative; the review's findings R4-01 to R4-07 in doc/design_review.rst). First layouts, runs
+r46 to r48 (runs/r46_r48_compact.rst):
+
+| Target | 1.06 GHz, compact | 1.20 GHz, compact |
+|---|---|---|
+| die area <= 29,760 um2 at 3.5:1 | 28,805.4 um2, 317.52 x 90.72 um (r46) | the same (r47) |
+| verdict | SIGNOFF FAIL on `record` alone (no row yet), 29 passed (r46); recorded run r48 under way | setup missed by 6.7 ps at SS, template inputs into the skid (r47, stopped) |
+| setup slack >= 0 at SS | +24.1 ps (r46) | -6.7 ps (r47) |
+| hold slack >= 6 ps at FF | +12.2 ps (r46) | not reached |
+| power at TT on the workload, goal 66.4 / 73.0 mW | 61.14 mW (r46) | not reached |
+| IR drop, worst rail | 0.99% (r46) | not reached |
+| starting utilization, the specification's 52% | 60.1%: the slot cannot hold 52% (31,284.9 um2 of core against 27,060.5) | 60.3% |
+| spare groups' reach, no worse than 3.0's 22.8 / 23.5 um | 24.1 um (check-floorplan, r46's layout): worse | 24.9 um (r47's layout): worse |
+| lane-group copies | 12 (r46) | 7 (r47) |
+| DRC | 0 judged markers on 64 of 320 windows (r46) | not reached |
 
 ## Releases
 
@@ -94,6 +117,14 @@ repeated to show it (the 'tool:' rows of releases 2.0 and 2.1 stay with their co
 smaller ones, all fixed. Release 2.1's and 2.0's layouts rebuild from release 2.1's commit with
 their released digests (r45).
 
+Closed since release 3.0: the project's Verilator gate-level runs failed on release 3.0's
+netlists because the kit's state-element models let a flop that feeds a clock gate's enable
+update before the macro behind the gate sampled it; the check now writes its own cell models
+with nonblocking state elements, and the held, registers and workload runs pass on release 3.0's
+synthesized and routed netlists of both grades (tb/test_plan.rst, section Gate-level runs).
+Release 3.0's layouts rebuild from the head's files with their released digests (in the working
+build folder, not yet in a clean checkout).
+
 Open:
 - DRC runs on drawn windows only, and on fewer than the ten draws a grade that were the target:
   5 draws on the 1.06 GHz grade reached 161 of the die's 350 windows and 4 draws, 144 windows on the
@@ -108,9 +139,12 @@ Open:
   clock-tree stage's report, since the tree's levels near the RAMs are some 50 ps apart; sign-off
   and `make gate-timing` judge the result. In the 1.20 GHz grade the RAMs lead the registers by
   50 ps, not 80.
-- The project's Verilator gate-level runs (scripts/gate_bench.py) of a synthesized release 3.0
-  netlist fail on their results, where the four-state simulator and sign-off's gate-level runs of
-  the routed netlists pass; the cause is not known (tb/test_plan.rst, section Gate-level runs).
+- Release 4.0, the compact derivative, is not signed off: the 1.20 GHz grade misses setup by
+  6.7 ps on the template inputs into the skid, where five hold buffers stand in each path (r47);
+  the 1.06 GHz grade's recorded run, both grades' release bars, the hand-off views' checks, ten
+  DRC draws a grade, a clean checkout and CI's time alone are still to run; the spare groups'
+  reach (24.1 and 24.9 um) is worse than release 3.0's; the starting utilization is 60.1%, not the
+  specification's 52%, which the slot cannot hold.
 - Four hand mutants of `ERROR` bit 7 that change it for a single ring cycle pass the whole-chip
   bench, whose ring port serves one read a cycle; the ring-level testbench's second ring catches
   them.
@@ -124,6 +158,7 @@ for every target (build/1g20/). A layout stage is redone when its inputs' conten
 
 | Target | Result |
 |---|---|
+| `OUTLINE=compact` | the compact derivative's layout of the grade (build/compact/, build/1g20/compact/), judged by `signoff/maracas-compact.toml` or `maracas-1g20-compact.toml` |
 | `make synth`, `make place`, `make final` | synthesis; floorplan to placement; the routed layout, GDS, picture and hand-off views |
 | `make equiv` | the synthesized netlist proved equal to the RTL |
 | `make signoff` | the whole sign-off run, then the project's checks on its results (`RUN=` names the run) |
@@ -133,7 +168,7 @@ for every target (build/1g20/). A layout stage is redone when its inputs' conten
 | `make check-ring` | the ring-level testbenches of the core reset report and of `ERROR` bit 7 |
 | `make gate-timing`, `make power-report` | each RAM gate's insertion delay and enable and RAM input slack at SS and FF; the power by part, unit and macro of a sign-off run |
 | `make check-cases` | the project's checks on their bad inputs |
-| `make ci` | the test command: function checks (bench, mutants, coverage), the ring-level testbenches, both grades through placement with their checks, the checks' bad inputs |
+| `make ci` | the test command: function checks (bench, mutants, coverage), the ring-level testbenches, both grades through placement with their checks, the compact outline's 1.06 GHz grade through placement with its checks, the checks' bad inputs |
 
 CI runs `bash .ci/run`, which installs what it needs and calls `make ci`.
 
