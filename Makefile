@@ -45,6 +45,11 @@ RELEASE_NAME := 4_0
 GRADE_SETTINGS += flow/outline_$(OUTLINE).tcl
 endif
 
+# the compact outline's 1.20 GHz grade ends with a scripted change on its routed database
+ifeq ($(GRADE)-$(OUTLINE),1g20-compact)
+PNR_ECO := 6_eco
+endif
+
 include tools/tools.mk
 include tools/pnr.mk
 include tools/views.mk

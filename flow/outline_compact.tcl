@@ -14,3 +14,12 @@ set list_mirror_axis 170.10
 # would take the track of ring_in_data[6]; 18 tracks south (0.864 um) is the nearest shift of the
 # ring pins that leaves every scan pin a track of its own.
 set pin_moves {TOP {y edge} RIGHT {x edge y -0.864} LEFT {y -6.48} BOTTOM {}}
+
+# In the 1.20 GHz grade the template inputs into the skid, with five hold buffers each, missed setup
+# at sign-off by 6.7 ps (run r47), so that grade's routed layout gets a scripted change of threshold
+# on such buffers (flow/eco.tcl).
+if {[info exists ::env(MARACAS_GRADE)] && $::env(MARACAS_GRADE) eq "1g20"} {
+    set eco_setup_margin 15.0
+    set eco_buffer_pattern hold*
+    set eco_rounds 6
+}
