@@ -49,8 +49,21 @@ $(eval $(call pnr_stage,2_scan,flow/scan_swap.tcl $(PNR_COMMON) $(PNR_SDC) $(PNR
 $(eval $(call pnr_stage,3_place,flow/place.tcl flow/clone.tcl flow/scan_stitch.tcl flow/spares.tcl $(PNR_COMMON) $(PNR_SDC) $(PNR_DIR)/2_scan.odb,\
 	flow/place.tcl,$(PNR_DIR)/3_place.def $(PNR_DIR)/scan_chains.tsv $(PNR_DIR)/clones.tsv $(PNR_DIR)/clone_candidates.tsv))
 $(eval $(call pnr_stage,4_cts,flow/cts.tcl $(PNR_COMMON) $(PNR_SDC) $(PNR_DIR)/3_place.odb,flow/cts.tcl,$(PNR_DIR)/4_cts.def))
+ifeq ($(PNR_ECO),)
 $(eval $(call pnr_stage,5_route,flow/route.tcl $(PNR_COMMON) $(PNR_SDC) $(PNR_DIR)/4_cts.odb $(PNR_DIR)/scan_chains.tsv,\
 	flow/route.tcl,$(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final.sdc))
+else
+# a scripted change on the routed database, which then gives the final files
+$(eval $(call pnr_stage,5_route,flow/route.tcl $(PNR_COMMON) $(PNR_SDC) $(PNR_DIR)/4_cts.odb $(PNR_DIR)/scan_chains.tsv,\
+	flow/route.tcl,))
+$(eval $(call pnr_sum,6_eco_list,flow/eco_list.tcl $(PNR_COMMON) $(PNR_SDC) $(PNR_DIR)/5_route.odb))
+$(PNR_DIR)/eco_swaps.tsv: $(PNR_DIR)/6_eco_list.sum
+	@echo "layout stage 6_eco_list"
+	$(PNR_ENV) $(PNR_TOOL) -exit flow/eco_list.tcl > $(PNR_DIR)/6_eco_list.log 2>&1 \
+		|| { tail -20 $(PNR_DIR)/6_eco_list.log; rm -f $@; exit 1; }
+$(eval $(call pnr_stage,6_eco,flow/eco.tcl $(PNR_COMMON) $(PNR_SDC) $(PNR_DIR)/5_route.odb $(PNR_DIR)/eco_swaps.tsv,\
+	flow/eco.tcl,$(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final.sdc))
+endif
 
 # placed design held to its constraints, macros and supplies, as CI runs it
 pnr-check: $(PNR_DIR)/3_place.odb
