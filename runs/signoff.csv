@@ -74,6 +74,21 @@ maracas-base3,setup_slack_ns,0.040688
 maracas-base3,synth_cells,28301
 maracas-base3,timed_endpoints,32158
 maracas-base3,wire_length_um,291450
+maracas-compact,bench_block_cycles,256
+maracas-compact,bench_latency_cycles,17
+maracas-compact,cell_area_um2,5741.3
+maracas-compact,core_area_um2,27060.5
+maracas-compact,die_area_um2,28805.4
+maracas-compact,excepted_endpoints,304
+maracas-compact,exceptions,8
+maracas-compact,hold_slack_ns,0.012234
+maracas-compact,max_delays_ns,0.943
+maracas-compact,period_ns,0.943
+maracas-compact,power_mw,61.1447
+maracas-compact,setup_slack_ns,0.024119
+maracas-compact,synth_cells,28301
+maracas-compact,timed_endpoints,32166
+maracas-compact,wire_length_um,301671
 maracas-eco1,bench_block_cycles,256
 maracas-eco1,bench_latency_cycles,17
 maracas-eco1,cell_area_um2,5788.38
