@@ -830,6 +830,66 @@ Release 2.1's layouts and release 2.0's rebuild from release 2.1's commit 706e3b
 released digests (``make eco`` for release 2.1, ``make pnr-gds`` for release 2.0, each grade with
 ``GRADE=1g20`` too; run r45).
 
+Compact derivative
+------------------
+
+Release 4.0 is the compact derivative: release 3.0's RTL, netlists and function, ``ID``
+``32'h4D41_0300``, laid out in both grades for a slot of at most 29,760 um2 at 3.5:1 (the
+specification, section Compact derivative). A top takes it in place of release 3.0 with a smaller
+slot and the same pins in the same order on the same edges; only their places, the supply straps
+and the feed points change.
+
+=====================  ==============================  ==============================
+Figure                 Release 3.0                     Compact derivative
+=====================  ==============================  ==============================
+die                    340.20 x 97.20 um, 33,067.4 um2  317.52 x 90.72 um, 28,805.4 um2
+core                   335.88 x 92.88 um               313.20 x 86.40 um
+macros, x places       as release 2.0                  release 3.0's
+macros, y places       patch RAMs 11.04 to 95.04 um,   patch RAMs 4.56 to 88.56 um,
+                       template RAMs 61.44 to 95.04    template RAMs 54.96 to 88.56
+supply pins on M7      62 VDD and 63 VSS straps        58 of each
+feed points            620 VDD, 567 VSS                522 of each
+=====================  ==============================  ==============================
+
+The pins move with their edges:
+
+=========  =====  =================================================================
+Edge       Pins   Place in the compact derivative
+=========  =====  =================================================================
+north      534    release 3.0's x places, on the new edge at y = 90.72 um
+south      344    release 3.0's places
+west       139    6.48 um south of release 3.0's (135 M4 tracks), 40.57 to 53.82 um
+east       89     ring pins and ``scan_en``: 0.864 um south of release 3.0's (18 M4
+                  tracks), on the new edge at x = 317.52 um
+east       48     ``scan_in`` and ``scan_out``: 0.5 um below and above the centre of
+                  their chain's band of the shorter core, 2.16 + (chain + 0.5) x 3.6 um
+=========  =====  =================================================================
+
+The ring pins move so that no scan pin lands on a ring pin's track. The abstract differs from
+release 3.0's only in its size, these pin places and the supply straps; every pin keeps its name,
+direction and layer. The feed points are where the top's M8 straps, 10 um apart with VDD from
+y = 2.5 um and VSS 5 um above, cross the block's M7 straps (``signoff/feed_points_compact.toml``).
+
+Power by part on the workload at TT, 1.06 GHz grade (runs/power_3_0.txt of run r41 and
+runs/power_4_0.txt of run r46):
+
+=================================  ============  ============
+Part, mW                           3.0 (r41)     compact (r46)
+=================================  ============  ============
+macros, Liberty                    19.01         18.98
+macros, fixed figure               27.00         27.00
+registers                          6.90          6.91
+clock buffers and gates            2.57          2.36
+logic                              5.64          5.89
+``power_mw``                       61.11         61.14
+=================================  ============  ============
+
+The spare plan is release 3.0's: 29 groups of the same cells, six beside their units and 23
+placed where registers lie farthest from any group, the ring group whole. On the smaller die the
+farthest register lies 24.1 um from its nearest group in the 1.06 GHz grade (run r46's layout,
+runs/spares_compact.txt) and 24.9 um in the 1.20 GHz grade, within the plan's 25 um but farther
+than release 3.0's 22.8 and 23.5 um.
+
 Not signed off
 --------------
 

@@ -1063,6 +1063,23 @@ The spare plan, the scan chains and the clock tree are those of release 3.0, run
 placement: at least 29 spare groups with the ring group whole and every register within 25 um
 of a group, 24 chains, and the RAM clock gates hung on the register tree near their RAMs.
 
+The first layouts (runs r46 and r47) kept to the plan. The trial global route at placement left 8
+and 1 tracks of overflow, its tightest spot over list 1's RAM 1 by the read-data pins, and
+detailed routing ended with no violation in both grades. The placer filled the lists' channels
+and moved the SAD tree west toward the template RAMs; the region under the template RAMs stayed
+almost empty. The 1.06 GHz grade met every target at its first sign-off, with +24.1 ps of setup
+slack against release 3.0's +40.7 ps. The 1.20 GHz grade missed setup at SS by 6.7 ps on the
+template inputs into the template skid, each of which runs through five hold buffers, while the
+router's own extracted timing read +0.5 ps on the same paths.
+
+That grade's routed layout therefore ends with a scripted change (``flow/eco_list.tcl`` and
+``flow/eco.tcl``, settings in ``flow/outline_compact.tcl``). On the extracted routed layout, each
+path with less than 15 ps of setup slack has its RVT hold buffers changed, one a round, to the
+LVT cell of the same size, which keeps the footprint, the pins and every wire, as long as the
+path keeps the 12 ps hold margin at the fast corner. The list is found in one session and applied
+to the routed database in the next, since extraction drops the router's patches. It changed 228
+buffers and took the router's worst setup slack from +0.5 to +6.7 ps with hold at +12.3 ps.
+
 Timing budget
 ~~~~~~~~~~~~~
 

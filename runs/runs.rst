@@ -79,11 +79,17 @@ r46    d0c7edc    1.06 GHz compact,     +24.1     0      +12.2     4         0  
                   first layout, sign-off
 r47    d0c7edc    1.20 GHz compact,     -6.7      -201   n/a       4         0       27,060, 66%
                   first layout, slack
+r48    eb41709    1.06 GHz compact,     +24.1     0      +12.2     4         0       27,060, 65%
+                  recorded sign-off
+r49    a2593b3    1.20 GHz compact,     +2.8      0      +12.0     4         0       27,060, 66%
+                  threshold change,
+                  recorded sign-off
 =====  =========  ====================  ========  =====  ========  ========  ======  ==============
 
-r46 to r48: runs/r46_r48_compact.rst, the compact derivative's first layouts. Their overflow is
+r46 to r49: runs/r46_r49_compact.rst, the compact derivative's first layouts. Their overflow is
 what the routing stage's global route left, which detailed routing cleared; r47 was stopped after
-its slack check, and r48 is the 1.06 GHz grade's recorded run.
+its slack check, r48 and r49 are the recorded runs, r49 after the scripted threshold change on
+the 1.20 GHz grade's routed layout.
 
 r37 to r45: runs/r37_r45_release_3_0.rst. r37 and r38 are sign-off's power check alone on release
 2.1's layouts. r39 and r40 are the first layouts of release 3.0, r39's judged by a whole run with

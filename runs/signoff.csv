@@ -44,6 +44,21 @@ maracas-1g20-base3,setup_slack_ns,0.016807
 maracas-1g20-base3,synth_cells,28767
 maracas-1g20-base3,timed_endpoints,32158
 maracas-1g20-base3,wire_length_um,290960
+maracas-1g20-compact,bench_block_cycles,256
+maracas-1g20-compact,bench_latency_cycles,17
+maracas-1g20-compact,cell_area_um2,5990.25
+maracas-1g20-compact,core_area_um2,27060.5
+maracas-1g20-compact,die_area_um2,28805.4
+maracas-1g20-compact,excepted_endpoints,304
+maracas-1g20-compact,exceptions,8
+maracas-1g20-compact,hold_slack_ns,0.01201
+maracas-1g20-compact,max_delays_ns,0.833
+maracas-1g20-compact,period_ns,0.833
+maracas-1g20-compact,power_mw,66.6152
+maracas-1g20-compact,setup_slack_ns,0.002832
+maracas-1g20-compact,synth_cells,28767
+maracas-1g20-compact,timed_endpoints,32146
+maracas-1g20-compact,wire_length_um,313030
 maracas-1g20-eco1,bench_block_cycles,256
 maracas-1g20-eco1,bench_latency_cycles,17
 maracas-1g20-eco1,cell_area_um2,5989.48

@@ -54,21 +54,31 @@ sign-off's power check on release 2.1's layouts, and r45 releases 2.0 and 2.1 re
 Release 3.0's RTL and netlists, unchanged, on a 3.5:1 die of 28,805.4 um2 (87.1% of release
 3.0's), with release 3.0's macros at their x places, the width taken from the strip east of list
 1, and the pins in release 3.0's order on the same edges (doc/spec.rst, section Compact
-derivative; the review's findings R4-01 to R4-07 in doc/design_review.rst). First layouts, runs
-r46 to r48 (runs/r46_r48_compact.rst):
+derivative; the review's findings R4-01 to R4-07 in doc/design_review.rst; doc/integration.rst,
+section Compact derivative). The 1.20 GHz grade's routed layout ends with a scripted change of
+228 hold buffers to the LVT cell of the same size. Runs r46 to r49 (runs/r46_r49_compact.rst);
+r48 and r49 are the recorded sign-off runs, at commits eb41709 and a2593b3, in the working build
+folder, not a clean checkout.
 
 | Target | 1.06 GHz, compact | 1.20 GHz, compact |
 |---|---|---|
-| die area <= 29,760 um2 at 3.5:1 | 28,805.4 um2, 317.52 x 90.72 um (r46) | the same (r47) |
-| verdict | SIGNOFF FAIL on `record` alone (no row yet), 29 passed (r46); recorded run r48 under way | setup missed by 6.7 ps at SS, template inputs into the skid (r47, stopped) |
-| setup slack >= 0 at SS | +24.1 ps (r46) | -6.7 ps (r47) |
-| hold slack >= 6 ps at FF | +12.2 ps (r46) | not reached |
-| power at TT on the workload, goal 66.4 / 73.0 mW | 61.14 mW (r46) | not reached |
-| IR drop, worst rail | 0.99% (r46) | not reached |
+| verdict of the whole sign-off run | SIGNOFF PASS, 29 passed, recorded (r48) | SIGNOFF PASS, 29 passed, recorded (r49) |
+| die area <= 29,760 um2 at 3.5:1 | 28,805.4 um2, 317.52 x 90.72 um (r48) | the same (r49) |
+| power at TT on the workload, goal 66.4 / 73.0 mW (3.0) | 61.14 mW (61.11) (r48) | 66.62 mW (66.02) (r49) |
+| setup slack >= 0 at SS (3.0) | +24.1 ps (+40.7) (r48) | +2.8 ps (+16.8), template inputs (r49) |
+| hold slack >= 6 ps at FF (3.0) | +12.2 ps (+15.0) (r48) | +12.0 ps (+12.8) (r49) |
+| every pipeline stage positive (3.0) | least S4 +24.1 ps (S6 +40.7) (r46) | least S4 +12.6 ps (S4 +16.8) (r49) |
+| RAM clock gates: enable slack, RAM input setup / hold (3.0) | +165.0; +133.3 / +19.6 ps (+191.6; +169.9 / +25.2) (r46) | +120.6; +118.6 / +19.0 ps (+135.4; +123.3 / +15.8) (r49) |
+| SLVT <= 35% (3.0) | 0% (0%) (r46) | 5.0% (5.0%) (r49) |
+| IR drop <= 3% per rail, block share 2% (3.0) | VDD 0.98%, VSS 0.99% (0.75, 0.65%) (r46) | VDD 1.26%, VSS 1.26% (0.87, 0.86%) (r49) |
+| full scan (3.0) | 7,229 flops, chain 0 124, longest 310 (7,227) (r46) | 7,224 flops, chain 0 124, longest 310 (7,227) (r49) |
+| lane-group copies (3.0) | 12 (10) (r46) | 7 (10) (r49) |
+| spare plan, reach no worse than 3.0's | 29 groups, 24.1 um against 22.8: worse (r46) | 29 groups, 24.9 um against 23.5: worse (r49) |
 | starting utilization, the specification's 52% | 60.1%: the slot cannot hold 52% (31,284.9 um2 of core against 27,060.5) | 60.3% |
-| spare groups' reach, no worse than 3.0's 22.8 / 23.5 um | 24.1 um (check-floorplan, r46's layout): worse | 24.9 um (r47's layout): worse |
-| lane-group copies | 12 (r46) | 7 (r47) |
-| DRC | 0 judged markers on 64 of 320 windows (r46) | not reached |
+| DRC on drawn windows | 0 judged markers in 3 draws of 64 windows (r46, seeds 2 and 3) | 0 judged markers in 1 draw (r49) |
+| coverage, mutants | 100%; 29 of 30 (r48) | 100%; 29 of 30 (r49) |
+| hand-off models against the routed block | within 2.1 ps (r46) | within 3.4 ps (r49) |
+| release 3.0 rebuilt from the head | GDS digest equal (working build folder) | GDS digest equal (working build folder) |
 
 ## Releases
 
@@ -139,12 +149,13 @@ Open:
   clock-tree stage's report, since the tree's levels near the RAMs are some 50 ps apart; sign-off
   and `make gate-timing` judge the result. In the 1.20 GHz grade the RAMs lead the registers by
   50 ps, not 80.
-- Release 4.0, the compact derivative, is not signed off: the 1.20 GHz grade misses setup by
-  6.7 ps on the template inputs into the skid, where five hold buffers stand in each path (r47);
-  the 1.06 GHz grade's recorded run, both grades' release bars, the hand-off views' checks, ten
-  DRC draws a grade, a clean checkout and CI's time alone are still to run; the spare groups'
-  reach (24.1 and 24.9 um) is worse than release 3.0's; the starting utilization is 60.1%, not the
-  specification's 52%, which the slot cannot hold.
+- Release 4.0, the compact derivative, is not released: both grades pass whole sign-off runs
+  (r48, r49), but the release bars, a clean checkout with build/ empty, ten DRC draws a grade,
+  the project's gate-level runs on the compact netlists and CI's time alone are still to run. The
+  spare groups' reach (24.1 and 24.9 um) is worse than release 3.0's (22.8 and 23.5 um). The
+  starting utilization is 60.1%, not the specification's 52%, which the slot cannot hold. The
+  1.20 GHz grade keeps +2.8 ps of setup on its template inputs only through the threshold change
+  of its hold buffers.
 - Four hand mutants of `ERROR` bit 7 that change it for a single ring cycle pass the whole-chip
   bench, whose ring port serves one read a cycle; the ring-level testbench's second ring catches
   them.
