@@ -151,11 +151,15 @@ Open:
   50 ps, not 80.
 - Release 4.0, the compact derivative, is not released: both grades pass whole sign-off runs
   (r48, r49), but the release bars, a clean checkout with build/ empty, ten DRC draws a grade,
-  the project's gate-level runs on the compact netlists and CI's time alone are still to run. The
+  and the project's gate-level runs on the compact netlists are still to run. The
   spare groups' reach (24.1 and 24.9 um) is worse than release 3.0's (22.8 and 23.5 um). The
   starting utilization is 60.1%, not the specification's 52%, which the slot cannot hold. The
   1.20 GHz grade keeps +2.8 ps of setup on its template inputs only through the threshold change
   of its hold buffers.
+- CI takes too long: `bash .ci/run` on a fresh clone of 866e41d with an empty HOME, with nothing
+  else running on the machine, exited 0 in 3,016 s, against the aim of 20 minutes. Most of the
+  time went to the checks' bad inputs (`make check-cases`, several whole bench builds) and the
+  three early sign-off runs; they have not yet been run side by side or cut of repeats.
 - Four hand mutants of `ERROR` bit 7 that change it for a single ring cycle pass the whole-chip
   bench, whose ring port serves one read a cycle; the ring-level testbench's second ring catches
   them.
