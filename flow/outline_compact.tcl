@@ -23,3 +23,12 @@ if {[info exists ::env(MARACAS_GRADE)] && $::env(MARACAS_GRADE) eq "1g20"} {
     set eco_buffer_pattern hold*
     set eco_rounds 6
 }
+
+# Spares: with release 3.0's 23 further groups and 25 um, the greatest distance from a register to
+# its nearest group came to 24.1 um (1.06 GHz) and 24.9 um (1.20 GHz) on the shorter die, against
+# release 3.0's 22.8 and 23.5 um. One or two groups more left it at 23.2 to 24.6 um, since each
+# further group goes to the centre of the registers within the distance of the farthest one; with
+# that distance at 22.5 um and 31 further groups (37 in all, 524 cells) the placed distance is 19.4
+# and 20.6 um, and the floorplan check holds every register within 22.5 um.
+set spare_distance 22.5
+set spare_cover_groups 31
