@@ -46,19 +46,19 @@ maracas-1g20-base3,timed_endpoints,32158
 maracas-1g20-base3,wire_length_um,290960
 maracas-1g20-compact,bench_block_cycles,256
 maracas-1g20-compact,bench_latency_cycles,17
-maracas-1g20-compact,cell_area_um2,5990.25
+maracas-1g20-compact,cell_area_um2,6193.41
 maracas-1g20-compact,core_area_um2,27060.5
 maracas-1g20-compact,die_area_um2,28805.4
 maracas-1g20-compact,excepted_endpoints,304
 maracas-1g20-compact,exceptions,8
-maracas-1g20-compact,hold_slack_ns,0.01201
+maracas-1g20-compact,hold_slack_ns,0.013565
 maracas-1g20-compact,max_delays_ns,0.833
 maracas-1g20-compact,period_ns,0.833
-maracas-1g20-compact,power_mw,66.6152
-maracas-1g20-compact,setup_slack_ns,0.002832
+maracas-1g20-compact,power_mw,67.2717
+maracas-1g20-compact,setup_slack_ns,0.01452
 maracas-1g20-compact,synth_cells,28767
 maracas-1g20-compact,timed_endpoints,32146
-maracas-1g20-compact,wire_length_um,313030
+maracas-1g20-compact,wire_length_um,313454
 maracas-1g20-eco1,bench_block_cycles,256
 maracas-1g20-eco1,bench_latency_cycles,17
 maracas-1g20-eco1,cell_area_um2,5989.48
@@ -91,19 +91,19 @@ maracas-base3,timed_endpoints,32158
 maracas-base3,wire_length_um,291450
 maracas-compact,bench_block_cycles,256
 maracas-compact,bench_latency_cycles,17
-maracas-compact,cell_area_um2,5741.3
+maracas-compact,cell_area_um2,5858.45
 maracas-compact,core_area_um2,27060.5
 maracas-compact,die_area_um2,28805.4
 maracas-compact,excepted_endpoints,304
 maracas-compact,exceptions,8
-maracas-compact,hold_slack_ns,0.012234
+maracas-compact,hold_slack_ns,0.012323
 maracas-compact,max_delays_ns,0.943
 maracas-compact,period_ns,0.943
-maracas-compact,power_mw,61.1447
-maracas-compact,setup_slack_ns,0.024119
+maracas-compact,power_mw,61.3033
+maracas-compact,setup_slack_ns,0.016681
 maracas-compact,synth_cells,28301
 maracas-compact,timed_endpoints,32166
-maracas-compact,wire_length_um,301671
+maracas-compact,wire_length_um,303730
 maracas-eco1,bench_block_cycles,256
 maracas-eco1,bench_latency_cycles,17
 maracas-eco1,cell_area_um2,5788.38
