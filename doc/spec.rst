@@ -1059,9 +1059,16 @@ release 3.0, so the drop follows the local current density. Release 3.0's worst 
 expected to rise from release 3.0's 0.75% and 0.65% (1.06 GHz) and 0.87% and 0.86% (1.20 GHz)
 on VDD and VSS, to about 1%, within the block's 2% share.
 
-The spare plan, the scan chains and the clock tree are those of release 3.0, run on the new
-placement: at least 29 spare groups with the ring group whole and every register within 25 um
-of a group, 24 chains, and the RAM clock gates hung on the register tree near their RAMs.
+The scan chains and the clock tree are those of release 3.0, run on the new placement: 24
+chains, and the RAM clock gates hung on the register tree near their RAMs. The spare plan keeps
+release 3.0's cells and its six named groups with the ring group whole, and places 31 further
+groups, not 23, with every register within 22.5 um of a group, not 25 um (37 groups, 524 cells).
+With release 3.0's 23 groups and 25 um the farthest register lay 24.1 um (1.06 GHz) and 24.9 um
+(1.20 GHz) from its nearest group on the shorter die (runs r46 and r49), farther than release
+3.0's 22.8 and 23.5 um, because each further group goes to the centre of the registers within
+the distance of the farthest one, and a row of 317 um by 86 um takes more such circles at its
+edges. One or two groups more left it at 23.2 to 24.6 um; the limit of 22.5 um with 31 further
+groups gives 19.4 and 20.6 um (runs r50 and r51), for 112 cells more than release 3.0.
 
 The first layouts (runs r46 and r47) kept to the plan. The trial global route at placement left 8
 and 1 tracks of overflow, its tightest spot over list 1's RAM 1 by the read-data pins, and
@@ -1079,6 +1086,13 @@ LVT cell of the same size, which keeps the footprint, the pins and every wire, a
 path keeps the 12 ps hold margin at the fast corner. The list is found in one session and applied
 to the routed database in the next, since extraction drops the router's patches. It changed 228
 buffers and took the router's worst setup slack from +0.5 to +6.7 ps with hold at +12.3 ps.
+
+On the layouts with the new spare plan (runs r50 and r51) the trial global route at placement
+left 1 and 2 tracks of overflow, its tightest spot over list 0's second RAM (1.06 GHz) and list
+1's RAM 1 (1.20 GHz); the routing stage's global route left 16 and 1 tracks above the adjusted
+capacity, all within the free tracks, and detailed routing ended with no violation. The 1.20 GHz grade's router read +6.6 ps before the threshold change, which then
+took it to +15.0 ps; sign-off read +16.7 ps (1.06 GHz) and +14.5 ps (1.20 GHz), the template
+inputs into the skid the worst paths in both grades.
 
 Timing budget
 ~~~~~~~~~~~~~
