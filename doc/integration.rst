@@ -839,17 +839,17 @@ specification, section Compact derivative). A top takes it in place of release 3
 slot and the same pins in the same order on the same edges; only their places, the supply straps
 and the feed points change.
 
-=====================  ==============================  ==============================
-Figure                 Release 3.0                     Compact derivative
-=====================  ==============================  ==============================
-die                    340.20 x 97.20 um, 33,067.4 um2  317.52 x 90.72 um, 28,805.4 um2
-core                   335.88 x 92.88 um               313.20 x 86.40 um
-macros, x places       as release 2.0                  release 3.0's
-macros, y places       patch RAMs 11.04 to 95.04 um,   patch RAMs 4.56 to 88.56 um,
-                       template RAMs 61.44 to 95.04    template RAMs 54.96 to 88.56
-supply pins on M7      62 VDD and 63 VSS straps        58 of each
-feed points            620 VDD, 567 VSS                522 of each
-=====================  ==============================  ==============================
+=====================  ================================  ================================
+Figure                 Release 3.0                       Compact derivative
+=====================  ================================  ================================
+die                    340.20 x 97.20 um, 33,067.4 um2   317.52 x 90.72 um, 28,805.4 um2
+core                   335.88 x 92.88 um                 313.20 x 86.40 um
+macros, x places       as release 2.0                    release 3.0's
+macros, y places       patch RAMs 11.04 to 95.04 um,     patch RAMs 4.56 to 88.56 um,
+                       template RAMs 61.44 to 95.04      template RAMs 54.96 to 88.56
+supply pins on M7      62 VDD and 63 VSS straps          58 of each
+feed points            620 VDD, 567 VSS                  522 of each
+=====================  ================================  ================================
 
 The pins move with their edges:
 
@@ -870,25 +870,28 @@ release 3.0's only in its size, these pin places and the supply straps; every pi
 direction and layer. The feed points are where the top's M8 straps, 10 um apart with VDD from
 y = 2.5 um and VSS 5 um above, cross the block's M7 straps (``signoff/feed_points_compact.toml``).
 
-Power by part on the workload at TT, 1.06 GHz grade (runs/power_3_0.txt of run r41 and
-runs/power_4_0.txt of run r46):
+Power by part on the workload at TT (runs/power_3_0.txt of run r41, runs/power_4_0.txt of run
+r50, and the 1.20 GHz grade's runs/power_3_0_1g20.txt of r42 and runs/power_4_0_1g20.txt of r51):
 
-=================================  ============  ============
-Part, mW                           3.0 (r41)     compact (r46)
-=================================  ============  ============
-macros, Liberty                    19.01         18.98
-macros, fixed figure               27.00         27.00
-registers                          6.90          6.91
-clock buffers and gates            2.57          2.36
-logic                              5.64          5.89
-``power_mw``                       61.11         61.14
-=================================  ============  ============
+=================================  ==============  ==============  ==============  ==============
+Part, mW                           1.06 GHz 3.0    1.06 GHz        1.20 GHz 3.0    1.20 GHz
+                                   (r41)           compact (r50)   (r42)           compact (r51)
+=================================  ==============  ==============  ==============  ==============
+macros, Liberty                    19.01           18.98           21.24           21.23
+macros, fixed figure               27.00           27.00           27.00           27.00
+registers                          6.90            6.93            7.77            7.81
+clock buffers and gates            2.57            2.38            2.62            2.77
+logic                              5.64            6.01            7.39            8.46
+``power_mw``                       61.11           61.30           66.02           67.27
+=================================  ==============  ==============  ==============  ==============
 
-The spare plan is release 3.0's: 29 groups of the same cells, six beside their units and 23
-placed where registers lie farthest from any group, the ring group whole. On the smaller die the
-farthest register lies 24.1 um from its nearest group in the 1.06 GHz grade (run r46's layout,
-runs/spares_compact.txt) and 24.9 um in the 1.20 GHz grade, within the plan's 25 um but farther
-than release 3.0's 22.8 and 23.5 um.
+The spare plan keeps release 3.0's cells, its six named groups and the ring group whole, and
+places 31 further groups instead of 23, each register within 22.5 um of a group: 37 groups and
+524 cells a grade. With release 3.0's plan the farthest register lay 24.1 and 24.9 um from its
+nearest group on the smaller die (runs r46 and r49), farther than release 3.0's 22.8 and 23.5 um;
+with the derivative's it lies 19.4 um (1.06 GHz, run r50, runs/spares_compact.txt) and 20.6 um
+(1.20 GHz, run r51, runs/spares_1g20_compact.txt) away before the last legalization, and the
+floorplan check reads 19.4 and 20.5 um on the routed layouts.
 
 Not signed off
 --------------
