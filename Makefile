@@ -109,26 +109,84 @@ release: $(BENCH_DIR)/applied
 signoff-early: pnr-place $(BENCH_DIR)/applied
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(PNR_DIR)/3_place.def --out build/signoff-early$(LAYOUT_SUFFIX)
 
-# CI: the function checks (bench, mutants and coverage), then for each grade the flow through
-# placement with its checks, equivalence of the synthesized netlist and the early sign-off run, the
-# compact outline's 1.06 GHz grade through placement with its checks, and the project's checks on
-# their bad inputs. The ring-level testbenches run beside the 1.06 GHz
-# grade's flow and the bad inputs beside the 1.20 GHz grade's, so that CI keeps its time; the bad
-# inputs need only the 1.06 GHz grade's netlist and placed layout.
+# CI: the function checks (bench, mutants and coverage), the ring-level testbenches, each grade
+# through placement with its checks, equivalence of its synthesized netlist and its early sign-off
+# run, the compact outline's 1.06 GHz grade through placement with its checks and early sign-off
+# run, and the project's checks on their bad inputs. The parts run side by side as their inputs
+# allow, each with its log in build/ci, and their threads add up to about the machine's 15 cores.
+# CI_CORES=N scales the threads and the number of parts at a time down to a share of N cores.
+CI_CORES ?= 15
+ci_share = $(shell echo $$(( $(1) * $(CI_CORES) / 15 > 1 ? $(1) * $(CI_CORES) / 15 : 1 )))
+CI_PARTS = $(call ci_share,9)
+CI_FUNCTION_CORES = $(call ci_share,4)
+CI_EARLY_CORES = $(call ci_share,3)
+CI_CASE_JOBS = $(call ci_share,6)
+CI_CHECK_THREADS = $(call ci_share,2)
+# A make inside a part gets its own -j, since without one it would take the parts' job slots and
+# run its goals out of order. Synthesis and the layout keep their 8 threads, at which they repeat
+# the release builds exactly, so the grades' flows run one after the other.
+CI_FLOW := $(MAKE) -j 1 CHECK_THREADS=$(CI_CHECK_THREADS)
+CI_FUNCTION_CHECKS := lock,design,bench,mutants,coverage
+
+# $(1) part, $(2) command. When the part fails, the lines before each of its make errors and the end
+# of its log are shown, since a make that keeps going can leave the failure far from the end.
+define ci_part
+@start=$$(date +%s); \
+{ $(2); } > build/ci/$(1).log 2>&1; status=$$?; \
+echo "$(1): exit $$status after $$(( $$(date +%s) - start )) s" >> build/ci/times.txt; \
+if [ $$status -ne 0 ]; then grep -B 20 '^make.*\*\*\*' build/ci/$(1).log; echo "..."; tail -40 build/ci/$(1).log; \
+	echo "$(1) failed, see build/ci/$(1).log"; fi; \
+exit $$status
+endef
+
+.PHONY: ci-function ci-ring ci-offset ci-1g06 ci-equiv-1g06 ci-early-1g06 ci-cases ci-compact ci-early-compact
+.PHONY: ci-1g20 ci-equiv-1g20 ci-early-1g20
+
 ci: $(BENCH_DIR)/applied
-	signoff run signoff/maracas-base3.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/ci/function
-	mkdir -p build/ci; rm -f build/ci/ring.status; \
-	{ $(MAKE) check-ring > build/ci/ring.log 2>&1; echo $$? > build/ci/ring.status; } & \
-	$(MAKE) GRADE=1g06 synth equiv pnr-place pnr-check; status=$$?; wait; \
-	tail -30 build/ci/ring.log; test $$status -eq 0 && test "$$(cat build/ci/ring.status)" = 0
-	signoff run signoff/maracas-base3.toml -j $(SIGNOFF_CORES) --early build/pnr/3_place.def --out build/ci/early
-	$(MAKE) GRADE=1g06 check-floorplan check-xcheck check-offset
-	$(MAKE) GRADE=1g06 OUTLINE=compact pnr-place pnr-check
-	signoff run signoff/maracas-compact.toml -j $(SIGNOFF_CORES) --early build/compact/pnr/3_place.def --out build/ci/early_compact
-	$(MAKE) GRADE=1g06 OUTLINE=compact check-floorplan
-	rm -f build/ci/cases.status; \
-	{ $(MAKE) GRADE=1g06 check-cases > build/ci/cases.log 2>&1; echo $$? > build/ci/cases.status; } & \
-	$(MAKE) GRADE=1g20 synth equiv pnr-place pnr-check; status=$$?; wait; \
-	tail -30 build/ci/cases.log; test $$status -eq 0 && test "$$(cat build/ci/cases.status)" = 0
-	signoff run signoff/maracas-1g20-base3.toml -j $(SIGNOFF_CORES) --early build/1g20/pnr/3_place.def --out build/ci/early_1g20
-	$(MAKE) GRADE=1g20 check-floorplan check-slvt CHECK_NETLIST=build/1g20/pnr/3_place.def
+	mkdir -p build/ci
+	rm -f build/ci/times.txt
+	$(MAKE) --no-print-directory -k -j $(CI_PARTS) --output-sync=target ci-cases ci-function ci-early-1g06 \
+		ci-compact ci-early-compact ci-1g20 ci-early-1g20 ci-offset ci-ring ci-equiv-1g06 ci-equiv-1g20; \
+	status=$$?; cat build/ci/times.txt; exit $$status
+
+ci-function:
+	$(call ci_part,function,signoff run signoff/maracas-base3.toml -j $(CI_FUNCTION_CORES) --only $(CI_FUNCTION_CHECKS) \
+		--out build/ci/function)
+
+ci-ring:
+	$(call ci_part,ring,$(MAKE) -j 1 check-ring RING_BUILD_THREADS=$(CI_CHECK_THREADS))
+
+ci-offset:
+	$(call ci_part,offset,$(MAKE) -j 1 GRADE=1g06 check-xcheck check-offset CHECK_THREADS=$(CI_CHECK_THREADS))
+
+ci-1g06:
+	$(call ci_part,1g06,$(CI_FLOW) GRADE=1g06 synth pnr-place pnr-check check-floorplan)
+
+ci-equiv-1g06: ci-1g06
+	$(call ci_part,equiv-1g06,$(CI_FLOW) GRADE=1g06 equiv)
+
+ci-early-1g06: ci-1g06
+	$(call ci_part,early-1g06,signoff run signoff/maracas-base3.toml -j $(CI_EARLY_CORES) \
+		--early build/pnr/3_place.def --out build/ci/early)
+
+# the bad inputs need only the 1.06 GHz grade's netlist and placed layout
+ci-cases: ci-1g06
+	$(call ci_part,cases,$(MAKE) -k -j $(CI_CASE_JOBS) GRADE=1g06 check-cases CHECK_THREADS=1)
+
+ci-compact: ci-1g20
+	$(call ci_part,compact,$(CI_FLOW) GRADE=1g06 OUTLINE=compact pnr-place pnr-check check-floorplan)
+
+ci-early-compact: ci-compact
+	$(call ci_part,early-compact,signoff run signoff/maracas-compact.toml -j $(CI_EARLY_CORES) \
+		--early build/compact/pnr/3_place.def --out build/ci/early_compact)
+
+ci-1g20: ci-1g06
+	$(call ci_part,1g20,$(CI_FLOW) GRADE=1g20 synth pnr-place pnr-check check-floorplan check-slvt \
+		CHECK_NETLIST=build/1g20/pnr/3_place.def)
+
+ci-equiv-1g20: ci-1g20
+	$(call ci_part,equiv-1g20,$(CI_FLOW) GRADE=1g20 equiv)
+
+ci-early-1g20: ci-1g20
+	$(call ci_part,early-1g20,signoff run signoff/maracas-1g20-base3.toml -j $(CI_EARLY_CORES) \
+		--early build/1g20/pnr/3_place.def --out build/ci/early_1g20)

@@ -188,7 +188,11 @@ CASES := $(CHECK_REPORTS)/cases
 CASE_BUILD_OPTIONS := -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0"
 EXPECT_FAILURE := python3 scripts/expect_failure.py
 
-check-cases: check-offset-case
+.PHONY: report-cases xcheck-case scan-shift-case timing-cases
+check-cases: check-offset-case report-cases xcheck-case scan-shift-case timing-cases
+
+# checks on bad input files, each writing reports of its own names
+report-cases:
 	mkdir -p $(CASES)/gds
 	python3 tests/cases/gds_pair.py $(CASES)/gds
 	python3 scripts/gds_digest.py $(CASES)/gds/a.gds $(CASES)/gds/b.gds --report $(CASES)/gds_digest_alike.txt
@@ -202,9 +206,6 @@ check-cases: check-offset-case
 	python3 scripts/drc_windows.py $(CASES)/drc_windows/good --report $(CASES)/drc_windows_good.txt
 	$(EXPECT_FAILURE) --exit 2 --says "no tile stands out" -- \
 		python3 scripts/drc_windows.py $(CASES)/drc_windows/spread --report $(CASES)/drc_windows.txt
-	$(EXPECT_FAILURE) --says "of register 3" -- \
-		python3 scripts/xcheck.py --simulator "$(XCHECK_SIMULATOR)" --patch tests/cases/xcheck_ring_error_reset.patch \
-		--build $(CASES)/xcheck --report $(CASES)/xcheck.txt
 	$(EXPECT_FAILURE) --says "SLVT share 50.0% is above 35%" -- \
 		python3 scripts/slvt_share.py tests/cases/slvt_heavy.v --report $(CASES)/slvt_share.txt
 	$(EXPECT_FAILURE) --says "21 cycles is above 20" -- \
@@ -224,16 +225,6 @@ check-cases: check-offset-case
 		--report $(CASES)/floorplan_spares.txt
 	$(EXPECT_FAILURE) --exit 2 --says "holds no instance named spare_" -- \
 		python3 scripts/spare_list.py tests/cases/clone_bad.def --out $(CASES)/spares.txt
-	$(EXPECT_FAILURE) --says "chain 1 returns" -- \
-		python3 scripts/scan_shift.py tests/cases/scan_cut.v --chains tests/cases/scan_cut_chains.tsv \
-		--threads $(CHECK_THREADS) --build $(CASES)/scan_shift --report $(CASES)/scan_shift.txt
-	$(EXPECT_FAILURE) --says "negative setup slack" --says "match no pattern" --says "apart (at most 5.0)" -- \
-		python3 scripts/placed_timing.py $(CHECK_PLACED_DEF) --sdc tests/cases/maracas_tight.sdc \
-		--stage-map tests/cases/stage_map_incomplete.tsv --signoff-report tests/cases/signoff_slack.json \
-		--threads $(CHECK_THREADS) --out $(CASES)/timing --reports $(CASES)
-	$(EXPECT_FAILURE) --exit 2 --says "missing file tests/cases/missing_SS.spef" -- \
-		python3 scripts/placed_timing.py $(CHECK_PLACED_DEF) --parasitics tests/cases/missing_SS.spef \
-		--fast-parasitics tests/cases/missing_FF.spef --threads $(CHECK_THREADS) --out $(CASES)/timing_spef --reports $(CASES)
 	$(EXPECT_FAILURE) --says "is missing from the layout" --says "has the D other_buffer/Y" -- \
 		python3 scripts/clone_report.py tests/cases/clone_bad.def --clones tests/cases/clone_bad.tsv --run "bad input" \
 		--parasitics placement --threads $(CHECK_THREADS) --out $(CASES)/clone_timing --report $(CASES)/clone_report.txt
@@ -242,6 +233,27 @@ check-cases: check-offset-case
 	$(EXPECT_FAILURE) --exit 2 --says "line 8 of tests/cases/ir_voltage_truncated.csv has 4 fields" -- \
 		python3 scripts/drop_map.py --vdd tests/cases/ir_voltage_truncated.csv --vss tests/cases/ir_voltage_truncated.csv \
 		--def $(CHECK_PLACED_DEF) --run "bad input" --png $(CASES)/ir_drop.png
+
+xcheck-case:
+	$(EXPECT_FAILURE) --says "of register 3" -- \
+		python3 scripts/xcheck.py --simulator "$(XCHECK_SIMULATOR)" --patch tests/cases/xcheck_ring_error_reset.patch \
+		--build $(CASES)/xcheck --report $(CASES)/xcheck.txt
+
+scan-shift-case:
+	$(EXPECT_FAILURE) --says "chain 1 returns" -- \
+		python3 scripts/scan_shift.py tests/cases/scan_cut.v --chains tests/cases/scan_cut_chains.tsv \
+		--threads $(CHECK_THREADS) --build $(CASES)/scan_shift --report $(CASES)/scan_shift.txt
+
+# Both runs write reports of the same names, so each takes its own folder for them.
+timing-cases:
+	$(EXPECT_FAILURE) --says "negative setup slack" --says "match no pattern" --says "apart (at most 5.0)" -- \
+		python3 scripts/placed_timing.py $(CHECK_PLACED_DEF) --sdc tests/cases/maracas_tight.sdc \
+		--stage-map tests/cases/stage_map_incomplete.tsv --signoff-report tests/cases/signoff_slack.json \
+		--threads $(CHECK_THREADS) --out $(CASES)/timing --reports $(CASES)/timing
+	$(EXPECT_FAILURE) --exit 2 --says "missing file tests/cases/missing_SS.spef" -- \
+		python3 scripts/placed_timing.py $(CHECK_PLACED_DEF) --parasitics tests/cases/missing_SS.spef \
+		--fast-parasitics tests/cases/missing_FF.spef --threads $(CHECK_THREADS) --out $(CASES)/timing_spef \
+		--reports $(CASES)/timing_spef
 
 # Sign-off keeps its bench to the design's ports, so the checkers bound into the sequencer and
 # into the macro models join every run of the bench here instead, in both simulators. Every run
@@ -415,7 +427,7 @@ bench-flag-case: $(BENCH_DIR)/applied
 	rm -rf $(BENCH_FLAG_CASE)
 	mkdir -p $(BENCH_FLAG_CASE)
 	printf '%s\n' $(RING_CASE_RTL) $(BENCH_FLAG_RING) sim/macros/*.v sim/cells/*.v $(BENCH_FILES) > $(BENCH_FLAG_CASE)/files.f
-	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module maracas_tb \
+	verilator --binary --timing -j $(CHECK_THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module maracas_tb \
 		$(CASE_BUILD_OPTIONS) -Mdir $(BENCH_FLAG_CASE)/obj -o maracas_tb -f $(BENCH_FLAG_CASE)/files.f > $(BENCH_FLAG_CASE)/build.log 2>&1 \
 		|| { tail -20 $(BENCH_FLAG_CASE)/build.log; exit 1; }
 	$(EXPECT_FAILURE) --exit 0 $(FLAG_SAYS) --says "BENCH FAIL" -- $(BENCH_FLAG_CASE)/obj/maracas_tb $(FLAG_RUN)

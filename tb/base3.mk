@@ -48,7 +48,7 @@ define gate_case
 	patch -s -p1 --batch --forward -d $(GATE_CASES)/$(1) < tests/cases/$(1).patch
 	printf '%s\n' $(addprefix $(GATE_CASES)/$(1)/,$(RTL_FILES)) sim/macros/*.v sim/cells/*.v $(BENCH_FILE) $(GATE_CHECKER) \
 		> $(GATE_CASES)/$(1)/files.f
-	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module maracas_tb \
+	verilator --binary --timing -j $(CHECK_THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module maracas_tb \
 		$(CASE_BUILD_OPTIONS) -Mdir $(GATE_CASES)/$(1)/obj -o maracas_tb -f $(GATE_CASES)/$(1)/files.f > $(GATE_CASES)/$(1)/build.log 2>&1 \
 		|| { tail -20 $(GATE_CASES)/$(1)/build.log; exit 1; }
 	$(EXPECT_FAILURE) --exit 0 $(GATE_CASE_SAYS_$(1)) --says "BENCH FAIL" -- \
@@ -57,12 +57,14 @@ define gate_case
 		$(BENCH_FOUR_STATE) -f $(GATE_CASES)/$(1)/files.f --top maracas_tb $(GATE_CASE_RUN)
 endef
 
-.PHONY: gate-check-cases
+GATE_CASE_NAMES := gate_enable_no_write gate_enable_no_read gate_enable_template_read gate_enable_always
+GATE_CASE_TARGETS := $(addprefix gate-case-,$(GATE_CASE_NAMES))
+
+.PHONY: gate-check-cases $(GATE_CASE_TARGETS)
 
 check-cases: gate-check-cases
 
-gate-check-cases: $(BENCH_DIR)/applied
-	$(call gate_case,gate_enable_no_write)
-	$(call gate_case,gate_enable_no_read)
-	$(call gate_case,gate_enable_template_read)
-	$(call gate_case,gate_enable_always)
+gate-check-cases: $(GATE_CASE_TARGETS)
+
+$(GATE_CASE_TARGETS): gate-case-%: $(BENCH_DIR)/applied
+	$(call gate_case,$*)

@@ -25,9 +25,11 @@ FLAG_MODELS := $(RING_MODELS) report_late toggle_late
 RING_LATE_report_late := +late_share=100 +late_window=100 +late_only=reset_report_sync
 RING_LATE_toggle_late := +late_share=100 +late_window=100 +late_only=toggle_sync
 
+RING_BUILD_THREADS := 4
+
 # $(1) build folder, $(2) defines and sources
 ring_verilate = rm -rf $(1) && mkdir -p $(1) && \
-	verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+	verilator --binary --timing -j $(RING_BUILD_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
 	--top-module maracas_ring_tb -Mdir $(1) -o maracas_ring_tb $(2) > $(1).log 2>&1 \
 	|| { tail -20 $(1).log; exit 1; }
 
@@ -107,6 +109,7 @@ RING_MUTANT_BESIDE := --says "RING MISMATCHES flag beside bit 1" --says "in the 
 
 # $(1) mutant, $(2) synchronizer model, $(3) messages that the run must print
 define ring_flag_mutant
+	rm -rf $(RING_MUTANTS)/$(1)
 	mkdir -p $(RING_MUTANTS)/$(1)/rtl
 	cp rtl/maracas_ring.sv $(RING_MUTANTS)/$(1)/rtl/
 	patch -s -p1 --batch --forward -d $(RING_MUTANTS)/$(1) < tests/cases/ring_flag_mutant_$(1).patch
@@ -115,11 +118,23 @@ define ring_flag_mutant
 		+seed=$(RING_SEED) +events=$(RING_EVENTS) $(RING_LATE_$(2))
 endef
 
-ring-flag-mutant-cases: $(BENCH_DIR)/applied
-	rm -rf $(RING_MUTANTS)
+.PHONY: ring-flag-mutant-1 ring-flag-mutant-2 ring-flag-mutant-3 ring-flag-mutant-4
+ring-flag-mutant-cases: ring-flag-mutant-1 ring-flag-mutant-2 ring-flag-mutant-3 ring-flag-mutant-4
+
+ring-flag-mutant-1: $(BENCH_DIR)/applied
 	$(call ring_flag_mutant,1,two,$(RING_MUTANT_BESIDE))
+
+ring-flag-mutant-2: $(BENCH_DIR)/applied
 	$(call ring_flag_mutant,2,report_late,$(RING_MUTANT_BESIDE))
+
+ring-flag-mutant-3: $(BENCH_DIR)/applied
 	$(call ring_flag_mutant,3,two,$(RING_MUTANT_BESIDE) --says "bit 0 for core reset")
+
+ring-flag-mutant-4: $(BENCH_DIR)/applied
 	$(call ring_flag_mutant,4,two,--says "RING MISMATCHES flag after a clear" --says "after a clear served at")
 
 check-cases: check-ring-case ring-flag-case ring-flag-mutant-cases
+
+# the cases' builds run beside each other, so each takes the checks' share of threads
+check-ring-case ring-flag-case ring-flag-mutant-1 ring-flag-mutant-2 ring-flag-mutant-3 ring-flag-mutant-4: \
+	RING_BUILD_THREADS = $(CHECK_THREADS)

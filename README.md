@@ -156,10 +156,11 @@ Open:
   starting utilization is 60.1%, not the specification's 52%, which the slot cannot hold. The
   1.20 GHz grade keeps +2.8 ps of setup on its template inputs only through the threshold change
   of its hold buffers.
-- CI takes too long: `bash .ci/run` on a fresh clone of 866e41d with an empty HOME, with nothing
-  else running on the machine, exited 0 in 3,016 s, against the aim of 20 minutes. Most of the
-  time went to the checks' bad inputs (`make check-cases`, several whole bench builds) and the
-  three early sign-off runs; they have not yet been run side by side or cut of repeats.
+- CI has not been timed alone since its parts were put side by side. `bash .ci/run` on a fresh
+  clone of 866e41d with an empty HOME, with nothing else running on the machine, exited 0 in
+  3,016 s against the aim of 20 minutes, with its parts one after another and most of the time in
+  the checks' bad inputs (`make check-cases`, several whole bench builds) and the three early
+  sign-off runs. `make ci` now runs the parts side by side and the bad inputs under `make -j`.
 - Four hand mutants of `ERROR` bit 7 that change it for a single ring cycle pass the whole-chip
   bench, whose ring port serves one read a cycle; the ring-level testbench's second ring catches
   them.
@@ -182,8 +183,8 @@ for every target (build/1g20/). A layout stage is redone when its inputs' conten
 | `make check-offset` | every bench run with the checkers bound into the sequencer and into the macro models (the RAM clock gates) |
 | `make check-ring` | the ring-level testbenches of the core reset report and of `ERROR` bit 7 |
 | `make gate-timing`, `make power-report` | each RAM gate's insertion delay and enable and RAM input slack at SS and FF; the power by part, unit and macro of a sign-off run |
-| `make check-cases` | the project's checks on their bad inputs |
-| `make ci` | the test command: function checks (bench, mutants, coverage), the ring-level testbenches, both grades through placement with their checks, the compact outline's 1.06 GHz grade through placement with its checks, the checks' bad inputs |
+| `make check-cases` | the project's checks on their bad inputs, each case writing only its own files under build/checks/cases, so that `make -j N check-cases` runs N at a time |
+| `make ci` | the test command: function checks (bench, mutants, coverage), the ring-level testbenches, both grades through placement with their checks, the compact outline's 1.06 GHz grade through placement with its checks, the checks' bad inputs; the parts run side by side on the machine's 15 cores, or on fewer with `CI_CORES=N`, and each leaves its log in build/ci |
 
 CI runs `bash .ci/run`, which installs what it needs and calls `make ci`.
 
