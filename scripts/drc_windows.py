@@ -45,7 +45,8 @@ def grid(width, height, windows):
         rows = windows // columns
         splits.append((abs(width / columns - height / rows), columns, rows))
     mismatch, columns, rows = min(splits)
-    if mismatch > 0.05 * width / columns:
+    # the compact die's 32 x 10 windows are 9.92 x 9.07 um; each file must then still fall on one tile
+    if mismatch > 0.1 * width / columns:
         raise CannotRun("no split of %d windows is square on a die of %.2f x %.2f um" % (windows, width, height))
     return width / columns, height / rows, columns, rows
 

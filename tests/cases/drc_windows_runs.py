@@ -2,7 +2,8 @@
 """Writes two small sign-off run folders for the DRC window count's cases, each with a report.json
 whose drc check ran on 1 of the die's 350 windows and one window file on a 340.2 x 97.2 um die:
 good/ holds shapes around the window at column 3, row 2; spread/ holds shapes spread evenly over
-four windows, which no count can place."""
+four windows, which no count can place; prime/ is good/ on a die said to have 347 windows, which
+no split into columns and rows tiles with near-square windows."""
 
 import json
 import os
@@ -13,10 +14,10 @@ import klayout.db as klayout
 PITCH = 9.72
 
 
-def write_run(folder, boxes):
+def write_run(folder, boxes, windows=350):
     os.makedirs(os.path.join(folder, "drc"), exist_ok=True)
     report = {"checks": {"drc": {"status": "pass", "items": [],
-                                 "notes": ["the deck ran on 1 of the die's 350 windows; --seed draws others"]}}}
+                                 "notes": ["the deck ran on 1 of the die's %d windows; --seed draws others" % windows]}}}
     with open(os.path.join(folder, "report.json"), "w") as handle:
         json.dump(report, handle)
     layout = klayout.Layout()
@@ -35,3 +36,4 @@ inside = [(3 * PITCH + 0.5 + step, 2 * PITCH + 0.5 + step, 3 * PITCH + 1.0 + ste
 spread = [(column * PITCH + 2.0, 2 * PITCH + 2.0, column * PITCH + 3.0, 2 * PITCH + 3.0) for column in (3, 4, 5, 6)]
 write_run(os.path.join(root, "good"), inside)
 write_run(os.path.join(root, "spread"), spread)
+write_run(os.path.join(root, "prime"), inside, 347)
