@@ -896,6 +896,12 @@ floorplan check reads 19.4 and 20.5 um on the routed layouts.
 Not signed off
 --------------
 
+Release 4.0, the compact derivative, is signed off in both grades: the recorded runs r50 and
+r51 and the clean checkout's ``make signoff`` (r52, r53) read SIGNOFF PASS, and so did the
+release bars of the clean checkout. It starts at 60.1% utilization, not the specification's 52%,
+which the slot cannot hold. The DRC deck ran on drawn windows only (runs/r50_r53_release_4_0.rst),
+and power and IR drop are estimates, as in release 3.0.
+
 Release 3.0 is signed off in both grades: the recorded runs r41 and r42 and the clean checkout's
 ``make signoff`` (r43, r44) read SIGNOFF PASS, and so did the release bars of the clean checkout. Its
 ``rtl`` items pass, so no 'tool:' row stands for it. The DRC deck ran on drawn windows only, in

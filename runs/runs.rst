@@ -76,15 +76,32 @@ r44    33389c6    1.20 GHz 3.0, clean   +16.8     0      +12.8     7         0  
 r45    706e3b8    releases 2.0, 2.1     n/a       n/a    n/a       n/a       n/a     31,197
                   rebuilt, layouts
 r46    d0c7edc    1.06 GHz compact,     +24.1     0      +12.2     4         0       27,060, 65%
-                  first layout, sign-off
+                  first layout,
+                  sign-off
 r47    d0c7edc    1.20 GHz compact,     -6.7      -201   n/a       4         0       27,060, 66%
-                  first layout, slack
+                  first layout,
+                  slack
 r48    eb41709    1.06 GHz compact,     +24.1     0      +12.2     4         0       27,060, 65%
                   recorded sign-off
 r49    a2593b3    1.20 GHz compact,     +2.8      0      +12.0     4         0       27,060, 66%
                   threshold change,
                   recorded sign-off
+r50    80562c1    1.06 GHz compact,     +16.7     0      +12.3     16        0       27,060, 66%
+                  37 spare groups,
+                  recorded sign-off
+r51    80562c1    1.20 GHz compact,     +14.5     0      +13.6     1         0       27,060, 67%
+                  37 spare groups,
+                  recorded sign-off
+r52    8c5af90    1.06 GHz compact,     +16.7     0      +12.3     16        0       27,060, 66%
+                  clean, release 4.0
+r53    8c5af90    1.20 GHz compact,     +14.5     0      +13.6     1         0       27,060, 67%
+                  clean, release 4.0
 =====  =========  ====================  ========  =====  ========  ========  ======  ==============
+
+r50 to r53: runs/r50_r53_release_4_0.rst, release 4.0. r50 and r51 are the recorded runs of the
+layouts with the derivative's spare plan, r52 and r53 the clean checkout, whose GDS equal r50's
+and r51's. Their overflow is what the routing stage's global route left above the adjusted
+capacity, all within the free tracks.
 
 r46 to r49: runs/r46_r49_compact.rst, the compact derivative's first layouts. Their overflow is
 what the routing stage's global route left, which detailed routing cleared; r47 was stopped after
