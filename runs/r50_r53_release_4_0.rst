@@ -147,3 +147,34 @@ pins and obstruction layers (a one-off comparison, not a project check). They di
 63 VSS). All 1,156 pins keep their names, directions and layers, the 344 south pins keep their
 places, and the obstructions lie on the same layers. ``make check-lef`` (``ABSTRACT PINS PASS``)
 found every pin on its edge, layer and place and nothing on M8, M9, V7 or V8.
+
+DRC draws
+---------
+
+Each sign-off run's DRC check runs the deck on 64 of the die's 320 windows; ``--seed N`` draws
+others. ``make drc-windows`` placed every window file of the whole runs r50 and r51 and of seeds
+2 to 10 on the die's 32 x 10 windows (9.92 x 9.07 um; at least 90.5% of each file's shapes on its
+window):
+
+=====================  ==============  ==============
+Draws                  1.06 GHz        1.20 GHz
+=====================  ==============  ==============
+whole run (r50, r51)   64              64
+and seeds 2 to 5       160             162
+and seeds 2 to 10      198             198
+judged markers, each   0               0
+=====================  ==============  ==============
+
+The same seed draws nearly the same windows in both grades, so ten draws reach 198 windows, and
+the last two added four each. 122 windows of each grade were never drawn.
+
+Gate-level runs
+---------------
+
+``make OUTLINE=compact gate-bench GATE_TESTS=held,registers,workload`` and the same with
+``GRADE=1g20`` ran the held, registers and workload runs in Verilator on the routed netlists of
+r50 and r51 with the check's cell models: all six passed (tb/test_plan.rst, section Gate-level
+runs).
+The held run with the kit's cell models, by the check's earlier version, failed on both routed
+netlists with 67 mismatches from block 0 (bench cycle 836 at 943 ps, 883 at 833 ps), as it does on
+release 3.0's routed netlists.

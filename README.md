@@ -7,13 +7,15 @@ candidates by cost and refines the best one by a cross search. It is hardened fl
 the level `maracas`, with eight 256x128 patch RAMs and two 128x64 template register files, on a
 die of 340.20 x 97.20 um. Two grades are built from the same RTL on the same die, macro places,
 pins, power grid and M8 feed points, so that a top can take either one: **1.06 GHz** (943 ps,
-`make`) and **1.20 GHz** (833 ps, `make GRADE=1g20`). The compact derivative, release 4.0 in
-progress, lays out the same netlists on a die of 317.52 x 90.72 um for a slot of at most 90% of
-that area (`make OUTLINE=compact`, either grade; the specification, section Compact derivative).
+`make`) and **1.20 GHz** (833 ps, `make GRADE=1g20`). The compact derivative, release 4.0,
+lays out the same netlists on a die of 317.52 x 90.72 um for a slot of at most 90% of that area
+(`make OUTLINE=compact`, either grade; the specification, section Compact derivative).
 
 | 1.06 GHz grade, release 3.0 (run r41) | 1.20 GHz grade, release 3.0 (run r42) |
 |---|---|
 | <img src="runs/layout.png" width="420" alt="Routed layout of the 1.06 GHz grade, release 3.0"> | <img src="runs/layout_1g20.png" width="420" alt="Routed layout of the 1.20 GHz grade, release 3.0"> |
+| **1.06 GHz grade, release 4.0 compact (run r50)** | **1.20 GHz grade, release 4.0 compact (run r51)** |
+| <img src="runs/layout_compact.png" width="392" alt="Routed layout of the 1.06 GHz grade, compact derivative"> | <img src="runs/layout_1g20_compact.png" width="392" alt="Routed layout of the 1.20 GHz grade, compact derivative"> |
 
 ## Targets and results
 
@@ -49,36 +51,42 @@ sign-off's power check on release 2.1's layouts, and r45 releases 2.0 and 2.1 re
 | hand-off models against the routed block | within 2.2 ps (r41) | within 3.0 ps (r42) |
 | release 2.1 and 2.0 rebuilt from 706e3b8 | digests equal (r45) | digests equal (r45) |
 
-### Release 4.0, the compact derivative (in progress)
+### Release 4.0, the compact derivative
 
 Release 3.0's RTL and netlists, unchanged, on a 3.5:1 die of 28,805.4 um2 (87.1% of release
 3.0's), with release 3.0's macros at their x places, the width taken from the strip east of list
 1, and the pins in release 3.0's order on the same edges (doc/spec.rst, section Compact
 derivative; the review's findings R4-01 to R4-07 in doc/design_review.rst; doc/integration.rst,
-section Compact derivative). The 1.20 GHz grade's routed layout ends with a scripted change of
-228 hold buffers to the LVT cell of the same size. Runs r46 to r49 (runs/r46_r49_compact.rst);
-r48 and r49 are the recorded sign-off runs, at commits eb41709 and a2593b3, in the working build
-folder, not a clean checkout.
+section Compact derivative). The spare plan places 37 groups within 22.5 um of every register,
+and the 1.20 GHz grade's routed layout ends with a scripted change of 130 hold buffers to the
+LVT cell of the same size. r50 and r51 are the recorded sign-off runs at commit 80562c1's build
+files; r52 and r53 are a fresh clone of 8c5af90 with an empty build folder, whose GDS equal
+r50's and r51's (runs/r50_r53_release_4_0.rst; the first layouts, r46 to r49, in
+runs/r46_r49_compact.rst). Release 3.0's figures are in parentheses.
 
 | Target | 1.06 GHz, compact | 1.20 GHz, compact |
 |---|---|---|
-| verdict of the whole sign-off run | SIGNOFF PASS, 29 passed, recorded (r48) | SIGNOFF PASS, 29 passed, recorded (r49) |
-| die area <= 29,760 um2 at 3.5:1 | 28,805.4 um2, 317.52 x 90.72 um (r48) | the same (r49) |
-| power at TT on the workload, goal 66.4 / 73.0 mW (3.0) | 61.14 mW (61.11) (r48) | 66.62 mW (66.02) (r49) |
-| setup slack >= 0 at SS (3.0) | +24.1 ps (+40.7) (r48) | +2.8 ps (+16.8), template inputs (r49) |
-| hold slack >= 6 ps at FF (3.0) | +12.2 ps (+15.0) (r48) | +12.0 ps (+12.8) (r49) |
-| every pipeline stage positive (3.0) | least S4 +24.1 ps (S6 +40.7) (r46) | least S4 +12.6 ps (S4 +16.8) (r49) |
-| RAM clock gates: enable slack, RAM input setup / hold (3.0) | +165.0; +133.3 / +19.6 ps (+191.6; +169.9 / +25.2) (r46) | +120.6; +118.6 / +19.0 ps (+135.4; +123.3 / +15.8) (r49) |
-| SLVT <= 35% (3.0) | 0% (0%) (r46) | 5.0% (5.0%) (r49) |
-| IR drop <= 3% per rail, block share 2% (3.0) | VDD 0.98%, VSS 0.99% (0.75, 0.65%) (r46) | VDD 1.26%, VSS 1.26% (0.87, 0.86%) (r49) |
-| full scan (3.0) | 7,229 flops, chain 0 124, longest 310 (7,227) (r46) | 7,224 flops, chain 0 124, longest 310 (7,227) (r49) |
-| lane-group copies (3.0) | 12 (10) (r46) | 7 (10) (r49) |
-| spare plan, reach no worse than 3.0's | 29 groups, 24.1 um against 22.8: worse (r46) | 29 groups, 24.9 um against 23.5: worse (r49) |
+| verdict of `make signoff` in the clean checkout | SIGNOFF PASS, 30 passed (r52) | SIGNOFF PASS, 30 passed (r53) |
+| verdict of `make release` in the clean checkout | SIGNOFF PASS, 30 passed, release bars (r52) | SIGNOFF PASS, 30 passed, release bars (r53) |
+| die area <= 29,760 um2 at 3.5:1 | 28,805.4 um2, 317.52 x 90.72 um (r52) | the same (r53) |
+| power at TT on the workload, goal 66.4 / 73.0 mW (3.0) | 61.30 mW (61.11) (r50) | 67.27 mW (66.02) (r51) |
+| setup slack >= 0 at SS (3.0) | +16.7 ps (+40.7), template inputs (r50) | +14.5 ps (+16.8), template inputs (r51) |
+| hold slack >= 6 ps at FF (3.0) | +12.3 ps (+15.0) (r50) | +13.6 ps (+12.8) (r51) |
+| every pipeline stage positive (3.0) | least S4 +40.9 ps (S6 +40.7) (r50) | least S6 +31.6 ps (S4 +16.8) (r51) |
+| RAM clock gates: enable slack, RAM input setup / hold (3.0) | +172.9; +129.4 / +18.4 ps (+191.6; +169.9 / +25.2) (r50) | +111.8; +89.0 / +20.9 ps (+135.4; +123.3 / +15.8) (r51) |
+| latency <= 20 cycles, a block every 256 | 17 cycles, 256 (r52) | 17 cycles, 256 (r53) |
+| SLVT <= 35% (3.0) | 0% (0%) (r50) | 4.8% (5.0%) (r51) |
+| IR drop <= 3% per rail, block share 2% (3.0) | VDD 0.89%, VSS 0.94% (0.75, 0.65%) (r50) | VDD 1.10%, VSS 1.10% (0.87, 0.86%) (r51) |
+| full scan (3.0) | 7,229 flops, 24 chains, chain 0 124, longest 310 (7,227) (r50) | 7,224 flops, 24 chains, chain 0 124, longest 310 (7,227) (r51) |
+| lane-group copies from this layout's placed timing (3.0) | 12 (10) (runs/clone_report_compact.txt, r50) | 7 (10) (runs/clone_report_1g20_compact.txt, r51) |
+| spare plan, ring group whole, reach no worse than 3.0's | 37 groups, 524 cells, 19.4 um (22.8) (r50) | 37 groups, 524 cells, 20.6 um (23.5) (r51) |
 | starting utilization, the specification's 52% | 60.1%: the slot cannot hold 52% (31,284.9 um2 of core against 27,060.5) | 60.3% |
-| DRC on drawn windows | 0 judged markers in 3 draws of 64 windows (r46, seeds 2 and 3) | 0 judged markers in 1 draw (r49) |
-| coverage, mutants | 100%; 29 of 30 (r48) | 100%; 29 of 30 (r49) |
-| hand-off models against the routed block | within 2.1 ps (r46) | within 3.4 ps (r49) |
-| release 3.0 rebuilt from the head | GDS digest equal (working build folder) | GDS digest equal (working build folder) |
+| DRC on drawn windows, LVS, routing | 0 judged markers in 10 draws, 198 of 320 windows; LVS and routing pass (r50, seeds 2 to 10) | 0 judged markers in 10 draws, 198 of 320 windows; LVS and routing pass (r51, seeds 2 to 10) |
+| coverage, mutants | 100%; 29 of 30 (r50) | 100%; 29 of 30 (r51) |
+| hand-off models against the routed block | within 1.2 ps (r50) | within 5.0 ps, the check's limit (r51) |
+| project's gate-level runs on the routed netlist | held, registers, workload pass (`ee277ea9`) | held, registers, workload pass (`2b05a157`) |
+| LEF against release 3.0's | size and pin places differ, nothing else (r50) | the same (r51) |
+| release 3.0 rebuilt from 8c5af90 in the clean checkout | GDS 089a306a..., equal to the release list | GDS aa1c4f50..., equal to the release list |
 
 ## Releases
 
@@ -91,6 +99,7 @@ folder, not a clean checkout.
 | 2.0 | 9782104 (build and sign-off files; later commits change documents, records and a report script) | r26, r27, r28, r29, r30 | 1.06 GHz: SIGNOFF OPEN, `rtl` open (tool row), release bars FAIL on it alone; 1.20 GHz: SIGNOFF PASS, release bars PASS | base-layer revision 2 of both grades: HELD and the core reset report in the RTL, `ID` 4D41_0200, new registers on scan, 29 spare groups, release 1.2's pins |
 | 2.1 | 706e3b8 (build and sign-off files; later commits change documents, records and a project check) | r31, r32, r33, r34, r35, r36 | 1.06 GHz rev1: SIGNOFF PASS, release bars PASS; 1.20 GHz rev1: SIGNOFF OPEN, `rtl` open (tool row), release bars FAIL on it alone | metal revision 1 of base 2 in both grades: `ERROR` bit 7, a sticky core-reset flag, and `ID` 4D41_0201 from 12 spare cells, the flag's flop on chain 0, four masks |
 | 3.0 | 33389c6 (build and sign-off files; later commits change documents and records) | r37 to r45 | 1.06 GHz: SIGNOFF PASS, release bars PASS; 1.20 GHz: SIGNOFF PASS, release bars PASS | base-layer revision 3 of both grades: clock gates on the RAM clock pins and the interpolators' stages, 61.1 and 66.0 mW on the workload against 2.1's 78.1 and 86.0, `ERROR` bit 7 in the RTL, `ID` 4D41_0300 |
+| 4.0 | 8c5af90 (build and sign-off files; later commits change documents, records, CI and the DRC window count) | r46 to r53 | 1.06 GHz compact: SIGNOFF PASS, release bars PASS; 1.20 GHz compact: SIGNOFF PASS, release bars PASS | the compact derivative: release 3.0's RTL and netlists on a die of 317.52 x 90.72 um (28,805.4 um2, 87.1% of 3.0's), release 3.0's pins in the same order on the same edges at new places, 37 spare groups, the 1.20 GHz grade with 130 hold buffers changed to LVT on its routed database |
 
 GDS digests (sha256 of the routed GDS, which carries no time stamps from 1.1 on):
 
@@ -106,10 +115,12 @@ GDS digests (sha256 of the routed GDS, which carries no time stamps from 1.1 on)
 | 2.0 | 1.20 GHz | dc76926736886100d9916af1b32a75f39699fb62df80da8b40c88f7620c81a09 (rebuilt in r32, r36 and r45) |
 | 2.1 | 1.06 GHz, revision 1 of base 2 | e8ef07365c78893cb505eb918f1d4c11e0a69b91e3b13410fa938fb5c374789c (rebuilt in r45) |
 | 2.1 | 1.20 GHz, revision 1 of base 2 | df965d3d9af31eef8a26a9e5112979b06cc2c4a921c2d2382160c80358bc276a (rebuilt in r45) |
-| 3.0 | 1.06 GHz | 089a306a0348fe0a7ae76ca52f1852f138a07dea7d68de6f37926a9415ffd063 |
-| 3.0 | 1.20 GHz | aa1c4f5065b0e3b1684a4c04dd7a77c50131b8b18d6f4d70a8352507efb54406 |
+| 3.0 | 1.06 GHz | 089a306a0348fe0a7ae76ca52f1852f138a07dea7d68de6f37926a9415ffd063 (rebuilt from 8c5af90 in the clean checkout of r52) |
+| 3.0 | 1.20 GHz | aa1c4f5065b0e3b1684a4c04dd7a77c50131b8b18d6f4d70a8352507efb54406 (rebuilt from 8c5af90 in the clean checkout of r52) |
+| 4.0 | 1.06 GHz, compact | 89fee95aa6a46402b78562b57b4f38158009e7843e36cc0df0ab437b221d6059 (r50, r52) |
+| 4.0 | 1.20 GHz, compact | cf6ac3feb368d1be4a47f460bf017b712a3b76a95e05f418ac2c39c4bc7cfe1f (r51, r53) |
 
-The head builds release 3.0. Earlier releases rebuild from their release commits, in a checkout
+The head builds releases 3.0 (`make`) and 4.0 (`make OUTLINE=compact`), each also with `GRADE=1g20`. Earlier releases rebuild from their release commits, in a checkout
 of their own with an empty build folder: releases 2.0 and 2.1 from 706e3b8 (`make pnr-gds` for
 2.0 and `make eco` for 2.1, each also with `GRADE=1g20`; run r45), release 1.3 from d4a6e21 and
 release 1.2 from 285878a.
@@ -127,13 +138,21 @@ repeated to show it (the 'tool:' rows of releases 2.0 and 2.1 stay with their co
 smaller ones, all fixed. Release 2.1's and 2.0's layouts rebuild from release 2.1's commit with
 their released digests (r45).
 
-Closed since release 3.0: the project's Verilator gate-level runs failed on release 3.0's
-netlists because the kit's state-element models let a flop that feeds a clock gate's enable
-update before the macro behind the gate sampled it; the check now writes its own cell models
-with nonblocking state elements, and the held, registers and workload runs pass on release 3.0's
-synthesized and routed netlists of both grades (tb/test_plan.rst, section Gate-level runs).
-Release 3.0's layouts rebuild from the head's files with their released digests (in the working
-build folder, not yet in a clean checkout).
+Closed in release 4.0: release 3.0's RTL and netlists are laid out in both grades on the
+compact outline of 28,805.4 um2, within the slot's 29,760 um2, with release 3.0's pins in the same
+order on the same edges, and both grades pass sign-off and the release bars in a clean checkout
+(r52, r53), against every target of release 3.0 and the derivative's power goals. The spare
+groups reach every register within 19.4 and 20.6 um, nearer than release 3.0's 22.8 and 23.5 um.
+The 1.20 GHz grade keeps +14.5 ps of setup after the threshold change of 130 hold buffers on its
+routed database (+6.6 ps at the router before it). Release 3.0's layouts rebuild from the head's
+files with their released digests in the same clean checkout. The project's Verilator gate-level
+runs failed on release 3.0's netlists because the kit's state-element models let a flop that
+feeds a clock gate's enable update before the macro behind the gate sampled it; the check now
+writes its own cell models with nonblocking state elements, and the held, registers and workload
+runs pass on release 3.0's synthesized and routed netlists of both grades and on release 4.0's routed netlists
+(tb/test_plan.rst, section Gate-level runs). CI runs its parts side by side: `bash .ci/run` on a
+fresh clone of ab41390 with an empty HOME, with nothing else running on the machine, exited 0 in
+688 s (11.5 minutes), against 3,016 s before and the aim of 20 minutes.
 
 Open:
 - DRC runs on drawn windows only, and on fewer than the ten draws a grade that were the target:
@@ -149,18 +168,12 @@ Open:
   clock-tree stage's report, since the tree's levels near the RAMs are some 50 ps apart; sign-off
   and `make gate-timing` judge the result. In the 1.20 GHz grade the RAMs lead the registers by
   50 ps, not 80.
-- Release 4.0, the compact derivative, is not released: both grades pass whole sign-off runs
-  (r48, r49), but the release bars, a clean checkout with build/ empty, ten DRC draws a grade,
-  and the project's gate-level runs on the compact netlists are still to run. The
-  spare groups' reach (24.1 and 24.9 um) is worse than release 3.0's (22.8 and 23.5 um). The
-  starting utilization is 60.1%, not the specification's 52%, which the slot cannot hold. The
-  1.20 GHz grade keeps +2.8 ps of setup on its template inputs only through the threshold change
-  of its hold buffers.
-- CI has not been timed alone since its parts were put side by side. `bash .ci/run` on a fresh
-  clone of 866e41d with an empty HOME, with nothing else running on the machine, exited 0 in
-  3,016 s against the aim of 20 minutes, with its parts one after another and most of the time in
-  the checks' bad inputs (`make check-cases`, several whole bench builds) and the three early
-  sign-off runs. `make ci` now runs the parts side by side and the bad inputs under `make -j`.
+- Release 4.0 starts at 60.1% utilization, not the specification's 52%, which the slot cannot
+  hold (31,284.9 um2 of core against 27,060.5). Its DRC also runs on drawn windows only:
+  ten draws a grade reached 198 of the die's 320 windows, all with no judged marker
+  (runs/r50_r53_release_4_0.rst).
+- The compact 1.20 GHz grade's hand-off models read up to 5.0 ps from the routed block on
+  `tpl_tag[7]`, at the model check's limit (r51).
 - Four hand mutants of `ERROR` bit 7 that change it for a single ring cycle pass the whole-chip
   bench, whose ring port serves one read a cycle; the ring-level testbench's second ring catches
   them.
