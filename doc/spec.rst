@@ -1091,7 +1091,7 @@ On the layouts with the new spare plan (runs r50 and r51) the trial global route
 left 1 and 2 tracks of overflow, its tightest spot over list 0's second RAM (1.06 GHz) and list
 1's RAM 1 (1.20 GHz); the routing stage's global route left 16 and 1 tracks above the adjusted
 capacity, all within the free tracks, and detailed routing ended with no violation. The 1.20 GHz grade's router read +6.6 ps before the threshold change, which then
-took it to +15.0 ps; sign-off read +16.7 ps (1.06 GHz) and +14.5 ps (1.20 GHz), the template
+changed 130 buffers and took it to +15.0 ps; sign-off read +16.7 ps (1.06 GHz) and +14.5 ps (1.20 GHz), the template
 inputs into the skid the worst paths in both grades.
 
 Timing budget
