@@ -3,7 +3,7 @@ LIBERTY_DIR := $(PLATFORM_DIR)/lib/NLDM
 
 TOP := maracas
 SDC_FILE := constraints/maracas.sdc
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
 THREADS := 8
 
@@ -14,18 +14,18 @@ liberty_set = $(LIBERTY_DIR)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib \
 	$(LIBERTY_DIR)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz \
 	$(LIBERTY_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
 	$(LIBERTY_DIR)/asap7sc7p5t_OA_$(1)_SS_nldm_211120.lib.gz
-MACRO_LIBERTY := $(LIBERTY_DIR)/fakeram_256x128.lib $(LIBERTY_DIR)/fakeregfile_128x64.lib
+MACRO_LIBERTY := $(LIBERTY_DIR)/$(PATCH_RAM_CELL).lib $(LIBERTY_DIR)/fakeregfile_128x64.lib
 SYNTH_LIBERTY := $(foreach vt,$(SYNTH_THRESHOLDS),$(call liberty_set,$(vt))) $(MACRO_LIBERTY)
 SYNTH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,$(SYNTH_THRESHOLDS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt:VT=)_1x_220121a.lef) \
-	$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+	$(PLATFORM_DIR)/lef/$(PATCH_RAM_CELL).lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 
 # synthesis
-SYNTH_DIR := $(GRADE_BUILD)/syn
+SYNTH_DIR := $(SYNTH_BUILD)/syn
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_STAMP := $(shell date +%Y%m%d-%H%M%S)
 
-$(SYNTH_NETLIST): design.json $(RTL_FILES) $(SDC_FILE) tools/synth.tcl tools/cell_table.tcl
+$(SYNTH_NETLIST): $(DESIGN_JSON) $(RTL_FILES) $(SDC_FILE) tools/synth.tcl tools/cell_table.tcl
 	mkdir -p $(SYNTH_DIR)/logs
 	rm -rf $(SYNTH_DIR)/stages $(SYNTH_NETLIST)
 	@echo "gatesyn tools/synth.tcl $(SYNTH_DIR) $(THREADS) $(SDC_FILE) RTL_FILES > $(SYNTH_DIR)/logs/synth-$(SYNTH_STAMP).log"
@@ -40,7 +40,7 @@ $(SYNTH_NETLIST): design.json $(RTL_FILES) $(SDC_FILE) tools/synth.tcl tools/cel
 
 # equivalence of a netlist with the RTL, run in the real folder with its inputs one level below
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
-EQUIV_DIR := $(GRADE_BUILD)/eqcheck
+EQUIV_DIR := $(SYNTH_BUILD)/eqcheck
 EQUIV_RESULT := $(EQUIV_DIR)/passed
 EQUIV_WALL_S := 3600
 comma := ,
