@@ -23,15 +23,21 @@ GRADE_SUFFIX := _$(GRADE)
 GRADE_SETTINGS := flow/grade_$(GRADE).tcl
 endif
 
-# Outline: base (release 3.0's die, the default) or compact (release 4.0's). Both outlines of a grade
-# share its synthesized netlist; each lays it out in folders of its own, and the flow's settings take
-# the outline from MARACAS_OUTLINE.
+# Outline: base (release 3.0's die, the default), compact (release 4.0's) or low (release 5.0's
+# low-profile derivative). The base and compact outlines of a grade share its synthesized netlist;
+# the low outline has its own, since its patch RAM wrapper holds each bank in two 256x64 macros
+# (design_low.json names rtl/maracas_patch_ram_low.sv in place of rtl/maracas_patch_ram.sv). Each
+# outline lays its netlist out in folders of its own, and the flow's settings take the outline from
+# MARACAS_OUTLINE.
 OUTLINE ?= base
-OUTLINES := base compact
+OUTLINES := base compact low
 ifeq ($(filter $(OUTLINE),$(OUTLINES)),)
 $(error unknown OUTLINE '$(OUTLINE)', expected one of $(OUTLINES))
 endif
 export MARACAS_OUTLINE := $(OUTLINE)
+DESIGN_JSON := design.json
+SYNTH_BUILD := $(GRADE_BUILD)
+PATCH_RAM_CELL := fakeram_256x128
 ifeq ($(OUTLINE),base)
 BUILD := $(GRADE_BUILD)
 SIGNOFF_NAME := $(GRADE_NAME)-base3
@@ -41,8 +47,15 @@ else
 BUILD := $(GRADE_BUILD)/$(OUTLINE)
 SIGNOFF_NAME := $(GRADE_NAME)-$(OUTLINE)
 LAYOUT_SUFFIX := $(GRADE_SUFFIX)_$(OUTLINE)
-RELEASE_NAME := 4_0
 GRADE_SETTINGS += flow/outline_$(OUTLINE).tcl
+ifeq ($(OUTLINE),compact)
+RELEASE_NAME := 4_0
+else
+RELEASE_NAME := 5_0
+DESIGN_JSON := design_low.json
+SYNTH_BUILD := $(BUILD)
+PATCH_RAM_CELL := fakeram_256x64
+endif
 endif
 
 # the compact outline's 1.20 GHz grade ends with a scripted change on its routed database
@@ -56,6 +69,7 @@ include tools/views.mk
 include tb/base3.mk
 include scripts/checks.mk
 include tb/ring.mk
+include tb/low.mk
 
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 SIGNOFF_CORES := 8

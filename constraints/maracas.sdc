@@ -57,8 +57,13 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# macros with a typical view only
-set typical_only [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
+# macros with a typical view only; the low-profile outline (MARACAS_OUTLINE low) holds the patch
+# buffers in 256x64 macros
+set patch_ram_cell fakeram_256x128
+if {[info exists ::env(MARACAS_OUTLINE)] && $::env(MARACAS_OUTLINE) eq "low"} {
+    set patch_ram_cell fakeram_256x64
+}
+set typical_only [get_lib_cells [list */$patch_ram_cell */fakeregfile_128x64]]
 set_timing_derate -early 0.90 -cell_delay $typical_only
 set_timing_derate -late 1.10 -cell_delay $typical_only
 

@@ -89,10 +89,14 @@ set template_rams {}
 foreach inst [$block getInsts] {
     set cell [[$inst getMaster] getName]
     if {$cell eq $patch_ram_cell} {
-        if {![regexp $patch_ram_pattern [$inst getName] -> list index]} {
+        if {![regexp $patch_ram_pattern [$inst getName] -> list index half]} {
             error "patch RAM [$inst getName] does not match $patch_ram_pattern"
         }
-        dict set patch_rams $list $index [$inst getName]
+        if {[info exists patch_ram_halves]} {
+            dict set patch_rams $list $index $half [$inst getName]
+        } else {
+            dict set patch_rams $list $index [$inst getName]
+        }
     } elseif {$cell eq $template_ram_cell} {
         if {![regexp $template_ram_pattern [$inst getName] -> index]} {
             error "template RAM [$inst getName] does not match $template_ram_pattern"
@@ -139,20 +143,43 @@ set template_right [expr {$x + $template_width}]
 set patch_bottom [expr {$core_top - $patch_height}]
 set mirror_sum [expr {[info exists list_mirror_axis] ? 2.0 * $list_mirror_axis : $core_left + $core_right}]
 set group_left [expr {ceil(($template_right + $template_gap) / $macro_step) * $macro_step}]
-set x $group_left
-foreach bank {0 1} {
-    foreach buffer {0 1} {
-        set index [expr {2 * $buffer + $bank}]
-        set orient [expr {$buffer ? "R0" : "MY"}]
-        set mirror_orient [expr {$buffer ? "MY" : "R0"}]
-        set x [place_ram [dict get $patch_rams 0 $index] $x $patch_bottom $patch_width $orient]
-        place_ram [dict get $patch_rams 1 $index] [expr {$mirror_sum - $x - $patch_width}] $patch_bottom \
-            $patch_width $mirror_orient
-        set x [expr {$x + $patch_width + ($buffer ? $patch_back_gap : $patch_channel)}]
-    }
+if {[info exists east_strip]} {
+    set mirror_sum [expr {$group_left + $core_right - $east_strip}]
 }
-set pair_width [expr {2 * $patch_width + $patch_channel}]
-set group_right [expr {$group_left + 2 * $pair_width}]
+set x $group_left
+if {![info exists patch_ram_halves]} {
+    foreach bank {0 1} {
+        foreach buffer {0 1} {
+            set index [expr {2 * $buffer + $bank}]
+            set orient [expr {$buffer ? "R0" : "MY"}]
+            set mirror_orient [expr {$buffer ? "MY" : "R0"}]
+            set x [place_ram [dict get $patch_rams 0 $index] $x $patch_bottom $patch_width $orient]
+            place_ram [dict get $patch_rams 1 $index] [expr {$mirror_sum - $x - $patch_width}] $patch_bottom \
+                $patch_width $mirror_orient
+            set x [expr {$x + $patch_width + ($buffer ? $patch_back_gap : $patch_channel)}]
+        }
+    }
+    set pair_width [expr {2 * $patch_width + $patch_channel}]
+    set group_right [expr {$group_left + 2 * $pair_width}]
+} else {
+    # Each bank's word is split over two macros a buffer, so a bank gives two mirror pairs, one
+    # for the low halves and one for the high halves, each around a channel of its own.
+    foreach bank {0 1} {
+        foreach half $patch_ram_halves {
+            foreach buffer {0 1} {
+                set index [expr {2 * $buffer + $bank}]
+                set orient [expr {$buffer ? "R0" : "MY"}]
+                set mirror_orient [expr {$buffer ? "MY" : "R0"}]
+                set x [place_ram [dict get $patch_rams 0 $index $half] $x $patch_bottom $patch_width $orient]
+                place_ram [dict get $patch_rams 1 $index $half] [expr {$mirror_sum - $x - $patch_width}] \
+                    $patch_bottom $patch_width $mirror_orient
+                set x [expr {$x + $patch_width + ($buffer ? $patch_back_gap : $patch_channel)}]
+            }
+        }
+    }
+    set pair_width [expr {2 * (2 * $patch_width + $patch_channel + $patch_back_gap)}]
+    set group_right [expr {$x - $patch_back_gap}]
+}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         $inst setPlacementStatus FIRM
@@ -215,6 +242,22 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 # Pins of a release on another outline keep their edge and order. Each edge's section of the pin
 # file moves its pins to the die's edge (edge) or along by a distance in um, on x or y.
+# A map move takes a place along the edge by straight lines between anchors (old place, new
+# place), so the pins keep their order, and puts it on the nearest pin track.
+proc map_between {anchors value} {
+    foreach {old_a new_a} [lrange $anchors 0 end-2] {old_b new_b} [lrange $anchors 2 end] {
+        if {$old_b eq ""} break
+        if {$value >= $old_a && $value <= $old_b} {
+            return [expr {$new_a + ($value - $old_a) * ($new_b - $new_a) / ($old_b - $old_a)}]
+        }
+    }
+    error "the pin place $value lies outside the anchors $anchors"
+}
+proc snap_to_track {value} {
+    global m5_pitch m5_offset
+    return [expr {$m5_offset + round(($value - $m5_offset) / $m5_pitch) * $m5_pitch}]
+}
+
 proc move_pins {source moves die target} {
     lassign $die die_left die_bottom die_right die_top
     set input [open $source]
@@ -240,6 +283,8 @@ proc move_pins {source moves die target} {
         foreach {axis move} [dict get $moves $edge] {
             if {$move eq "edge"} {
                 set value [expr {$axis eq "x" ? $die_right : $die_top}]
+            } elseif {[lindex $move 0] eq "map"} {
+                set value [snap_to_track [map_between [lindex $move 1] [set $axis]]]
             } else {
                 set value [expr {[set $axis] + $move}]
             }
@@ -251,12 +296,59 @@ proc move_pins {source moves die target} {
     close $output
 }
 
+# Anchors of the north edge for split patch banks: the span of each bank's data pins in the pin
+# file goes to the span from its low channel to its high channel, a pin overhang beyond each.
+proc top_bank_anchors {} {
+    global pin_places die patch_width patch_channel patch_back_gap patch_pin_overhang group_left mirror_sum
+    set input [open $pin_places]
+    set text [read $input]
+    close $input
+    set spans {}
+    foreach list {0 1} {
+        foreach bank {0 1} {
+            set xs {}
+            for {set bit [expr {128 * $bank}]} {$bit < 128 * $bank + 128} {incr bit} {
+                set pattern [format {pin_name \{pat%d_data\[%d\]\} [^\n]*-location \{(\S+) } $list $bit]
+                if {![regexp $pattern $text -> x]} {
+                    error "$pin_places gives no place for pat${list}_data\[$bit\]"
+                }
+                lappend xs $x
+            }
+            set xs [lsort -real $xs]
+            set pair [expr {2 * (2 * $patch_width + $patch_channel + $patch_back_gap)}]
+            set left [expr {$group_left + $bank * $pair + $patch_width - $patch_pin_overhang}]
+            set right [expr {$group_left + $bank * $pair + 3 * $patch_width + 2 * $patch_channel + $patch_back_gap \
+                + $patch_pin_overhang}]
+            if {$list} {
+                lassign [list [expr {$mirror_sum - $right}] [expr {$mirror_sum - $left}]] left right
+            }
+            lappend spans [list [lindex $xs 0] $left [lindex $xs end] $right]
+        }
+    }
+    if {[info exists ::pin_top_extra_anchors]} {
+        foreach {old new} $::pin_top_extra_anchors {
+            lappend spans [list $old $new]
+        }
+    }
+    set anchors [list 0.0 0.0]
+    foreach span [lsort -real -index 0 $spans] {
+        lappend anchors {*}$span
+    }
+    lappend anchors $::pin_source_width [lindex $die 2]
+    return $anchors
+}
+
 if {$pin_places eq ""} {
     place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
         -write_pin_placement $report_dir/1_floorplan_pins.txt
 } else {
     # a release's pins, kept so that a top can take this layout in the same slot
     if {[info exists pin_moves]} {
+        if {[info exists pin_top_bank_map]} {
+            set pin_moves [dict replace $pin_moves TOP [list y edge x [list map [top_bank_anchors]]]]
+            puts "north pin anchors: [dict get $pin_moves TOP]"
+            set pin_moves [string map [list AXIS [format %.3f [expr {$mirror_sum / 2.0}]]] $pin_moves]
+        }
         move_pins $pin_places $pin_moves $die $report_dir/1_floorplan_pins.tcl
         source $report_dir/1_floorplan_pins.tcl
     } else {

@@ -1,0 +1,1 @@
+# checks of the low-profile derivative's patch RAM wrapper and bench
