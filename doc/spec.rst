@@ -1094,6 +1094,169 @@ capacity, all within the free tracks, and detailed routing ended with no violati
 changed 130 buffers and took it to +15.0 ps; sign-off read +16.7 ps (1.06 GHz) and +14.5 ps (1.20 GHz), the template
 inputs into the skid the worst paths in both grades.
 
+Low-profile derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+The low-profile derivative is release 5.0: release 3.0's function, ports, registers and ``ID``
+(32'h4D41_0300), with each patch bank held in two ``fakeram_256x64`` macros in place of one
+``fakeram_256x128``, in both grades, on a 5:1 die of at most the block's outline goal of
+33,160 um2. A top with such a slot offers at most 81.4 um of height, less than the 84.0 um of a
+256x128 macro, so release 3.0's memories cannot go there. The 256x64 macro is 16.72 x 42.0 um,
+with the same kind of pins at half the width and the same timing. The eight banks become 16
+macros and the block has 18, with the same 11,797.6 um2 of macro area. ``make OUTLINE=low``
+builds the derivative in either grade into ``build/low`` and ``build/1g20/low``, with its own
+synthesis. The settings are in ``flow/outline_low.tcl``.
+
+Patch RAM wrapper of the derivative
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The only RTL change is the patch RAM wrapper. The build takes ``rtl/maracas_patch_ram_low.sv``
+in place of ``rtl/maracas_patch_ram.sv`` (``design_low.json`` names it), so releases 3.0 and
+4.0 still synthesize and lay out as released. The wrapper keeps the module's name and ports. The
+bank's word is split in halves: ``ram_low`` holds bits 63 to 0 and ``ram_high`` bits 127 to 64,
+both at the same address, chip enable and write enable. A read returns both halves in the same
+cycle, so the read latency and the hold of read data between accesses are those of release 3.0.
+
+Each macro has a clock gate of its own (``ram_gate_low`` and ``ram_gate_high``), both enabled by
+the bank's accesses, so the block has 16 patch RAM gates in place of eight. The floorplan puts a
+bank's two halves in different channels, about 40 um apart (below). One shared gate would drive
+two macro clock pins that far apart through a branch of its own, with a buffer and about 40 um of
+gated clock wire that toggles on every access, and the tree could not place the gate near both
+pins. A gate beside each macro costs one ICGx1 more per bank, whose clock pin toggles in every
+cycle, and keeps each gate next to the one clock pin it drives, as in release 3.0. The power
+report gives the gates' share. The two gates of a bank have the same enable, so they open in the
+same cycles. Like release 3.0's gates they take ``scan_en`` on their test input, so every macro
+clock runs in shift mode, and the gate check and the RAM gate timing cover all 16.
+
+Outline of the low-profile derivative
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The die keeps the step of 2.16 um (eight rows) in its height and one step of core margin. The
+specification's starting utilization of 52% would need 31,295.5 um2 of core, and at 5:1 with the
+margin that is a die of 407.2 x 81.4 um, 33,390 um2, over the slot. The die is therefore the
+tallest of whole steps at 5:1 within 33,160 um2.
+
+=====================  ===============  ===================================================
+Quantity               Value            Derivation
+=====================  ===============  ===================================================
+largest die height     81.44 um         (33,160 um2 / 5) ^ 0.5
+die height             79.92 um         37 steps, the most within 81.44 um
+die width              399.60 um        5 x 79.92 um, 7,400 sites
+die area               31,936.0 um2     96.3% of the slot, 96.6% of release 3.0's
+                                        33,067.4 um2
+core                   395.28 x 75.60   die less 2 x 2.16 um
+core area              29,883.2 um2
+macros                 11,797.6 um2     16 of 16.72 x 42.0 um, two of 8.36 x 33.6 um
+cells at the start     4,476.0 um2      synthesized netlist of the 1.06 GHz grade, before
+                                        scan
+starting utilization   54.5%            (4,476.0 + 11,797.6) / 29,883.2, against the
+                                        specification's 52%
+cells when routed      about 6,000 um2  release 3.0's routed cells (5,943 and 6,142 um2)
+routed utilization     about 60%        (6,000 + 11,797.6) / 29,883.2
+=====================  ===============  ===================================================
+
+The 38-step die (410.40 x 82.08 um, 33,685.6 um2) is over the slot. The 1.20 GHz grade's
+synthesized cells are measured by its floorplan stage and start within a few tenths of a point
+of the 1.06 GHz grade's.
+
+Floorplan of the low-profile derivative
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The floorplan follows the data flow. The patch streams arrive on the north edge, so the 16 patch
+macros stand in one row flush with the core's north edge (y = 35.76 to 77.76 um), and every
+other cell lies in the band of 33.6 um below them. The template RAMs stay at the west edge by the
+template pins, flush north as in release 3.0 (y = 44.16 to 77.76 um). The ring and the scan pins
+are on the east edge and the candidate and result pins on the south edge, both next to the band.
+
+Release 3.0 put each bank's two buffers (RAMs ``2 * buffer + bank``) as a mirror pair around one
+channel of 13.824 um, where they share the write data and the buffer select of the read data.
+The derivative keeps that rule for each half: a bank gives two mirror pairs, the low halves of
+both buffers around one channel and the high halves around the next, with 0.096 um between the
+backs of neighbouring pairs. A channel now serves 64 bits of write data and twice 64 bits of read
+data, half of release 3.0's, so it is half as wide, 6.912 um, which leaves 4.75 um between the
+keep-outs for the buffer select and the write-data drivers. List 1 is list 0's mirror image.
+
+=================  ==========================  =================  ===============  ===========
+Macros             West to east                x um               y um             Orientation
+=================  ==========================  =================  ===============  ===========
+template RAMs      0, 1                        2.20 to 26.72      44.16 to 77.76   as 3.0
+list 0 patch RAMs  bank 0 low: 0, 2            37.62 to 78.01     35.76 to 77.76   MY, R0
+                   bank 0 high: 0, 2           78.13 to 118.52
+                   bank 1 low: 1, 3            118.64 to 159.03
+                   bank 1 high: 1, 3           159.15 to 199.53
+list 1 patch RAMs  mirror of list 0            218.24 to 380.15   35.76 to 77.76   R0, MY
+=================  ==========================  =================  ===============  ===========
+
+The patch macros and their channels span 342.5 um of the core's 395.28 um. What is left is the template
+region (the two template RAMs and their 7.78 um channel), 10.8 um between it and list 0 as in
+release 3.0, a gap of 18.71 um between the lists and a strip of 17.28 um east of list 1. List 1
+mirrors list 0 about x = 208.87 um, the centre of the span from list 0's first macro to that
+strip, not about the core's centre line, so the east strip is no wider than the ring and scan
+pins need to turn down into the band. The template RAMs' own area and the macros' keep-outs of
+1.08 um leave 12,855 um2 in the band (32.52 um of it clear of the keep-out) and about 3,000 um2
+in the channels, the gap, the east strip and beside the template RAMs, for about 6,000 um2 of
+cells, 40% of the placeable area, against 50% to 60% in release 3.0's centre.
+
+Each channel's drops reach the band directly, so the read data's path (macro, buffer select,
+window-row registers) runs down rather than across the RAMs, which in release 4.0 made 327 to
+415 nets cross each RAM column on M6. Here the crossing demand is the other way: every east-west
+wire between a list and the centre or the other list runs through the band, or over the macro
+row on M6 and M7. The band holds 32.5 um of M4 and M6 tracks at 48 and 64 nm pitch, about 680
+and 510, less the M6 straps. The widest east-west flows are the predictions of both lists
+(eight lanes of two 10-bit samples a list, about 320 bits) into the SAD tree and the window-row
+registers of each list into its interpolator lanes, which are expected to lie below their list.
+The first placement's trial global route judges this.
+
+The lane-wide controls of each list (the ``lane_phase`` fractional phases, the search offsets,
+the group valid and the stall) drive all eight interpolator lanes of their list. If the placer
+lays a list's lanes under its own macros, a list's lanes span up to 160 um and the two lists'
+controls, issued from the sequencer near the centre, reach up to 190 um, against about 40 um in
+release 3.0's centre. The distribution is planned as follows. The four lane groups of release
+3.0 are kept (each list's lanes 0 to 3 and 4 to 7), and the cloning rule of release 3.0 picks the
+registers from this layout's own placed timing: a register gets a copy for each further group
+when its output slack at global placement is under 50 ps and its loads spread over more than
+10 um. Each copy is placed at the centroid of its group's loads, so with the lanes under their
+list a copy drives about 40 um (half a list's lane span), against the original register's
+160 um. The plan expects 10 to 16 copies in each grade, against release 3.0's 10, and every
+placement's clone report gives each copy's group, loads, spread and placed slack, compared with
+release 3.0's. If a group's loads spread over more than 60 um, where one copy cannot serve them,
+the lane groups are split into pairs of lanes (eight groups) before the next placement. The
+least stages of release 3.0 (S6 at 1.06 GHz, S4 from ``lane_phase`` to the predictions at 1.20
+GHz) are compared with release 3.0's at each placement.
+
+Pins keep their names, edges and order at new places. Each edge's places are moved by straight
+lines between anchors, so the order holds, and put on the nearest pin track; the floorplan stage
+stops when two pins share a track. On the north edge, the span of each bank's 128 data pins in
+release 3.0 goes to the span from its low channel to its high channel, 4 um beyond each, so a
+pin lies over one of its bank's channels or the macros between them, and each list's valid,
+ready, last and tag pins keep release 3.0's spacing in the gap between the lists. On the west
+edge the template pins go from release 3.0's span below its template RAMs to the span below the
+new ones (2.16 to 44.16 um). The east pins move south as one block by 21.84 um (455 tracks), to
+11.0 to 33.0 um beside the band, the nearest such shift that leaves every scan pin a track of its
+own. The south pins keep their order about the new centre line at 208.87 um. The stage writes
+the moved pin file, and the integration notes list the places.
+
+The power grid keeps release 3.0's layers, widths, pitches and offsets, with the patch macros'
+grid of M5 and M6 straps at 4.0 um over each 256x64 macro. The top's M8 straps keep their 10 um
+pitch, so the feed points are the crossings with the block's M7 straps: 584 of VDD (73 columns
+by 8 rows) and 592 of VSS (74 by 8). ``signoff/feed_points_low.toml`` is the committed copy of the floorplan stage's.
+The feed points per area are those of release 3.0, and the current runs from the M7 straps over
+the macro row down to the band through the macro grid's vias and the core grid beside the
+macros, so the drop is expected near release 3.0's (0.75% and 0.65% at 1.06 GHz), at most 2% on
+each rail. The band under the macro row draws the most, and its lower edge is the farthest from
+the feed points above the macros; the drop map shows it.
+
+The scan chains are release 3.0's: 24 chains, chain 0 the ring's, the core's flops cut into 23
+east-west bands of equal count, each running west and back east. With the cells in the band the
+bands are about 1.4 um tall and 395 um long, and their pins keep their heights on the east edge,
+from 3.2 to 76.7 um, so most chains end with a wire up the east strip to their pins. Shift mode
+runs at 10 ns, so the length costs no timing, and the hold repair covers the shift paths as in
+release 3.0.
+
+The spare plan keeps release 3.0's cells and its six named groups with the ring group whole, and
+places 31 further groups (37 in all) with every register within 22.5 um of a group, nearer than
+release 3.0's farthest register (22.8 and 23.5 um), as in release 4.0.
+
 Timing budget
 ~~~~~~~~~~~~~
 
