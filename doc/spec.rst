@@ -779,7 +779,7 @@ the revised grades list it as a qualified crossing beside ``ring.snapshot_*``.
 
 The change was made as patches to copies of the RTL and the bench, so that ``rtl/`` and the bench
 kept building release 1.2; the patches and the spare mappings belong to release 1.3 (its commit
-in the README's release list). How it was made in each grade, the spares used and the masks that
+in the release list of the document Releases). How it was made in each grade, the spares used and the masks that
 changed are in the integration notes, section Metal revision 1. Base-layer revision 2 has the
 same logic in ``rtl/`` (next section).
 

@@ -15,7 +15,7 @@ Layout         GDS sha256 (build/eco1/pnr/final.gds, build/1g20/eco1/pnr/)      
 1.20 GHz rev1  b5e2348d33a4c7ae3f0965cd28bf3b51fa5d00a5057887a5a75c7a0a4b02e7a4    equal
 =============  ==================================================================  ==========
 
-Both digests equal those of release 1.3 in the README's release list and in runs r21 to r24
+Both digests equal those of release 1.3 in the release list (document Releases) and in runs r21 to r24
 (runs/r21_r25_metal_revision_1.rst). Sign-off was not run on the rebuild. The same clone also
 built release 1.2's hand-off views of both grades (``make views``), whose abstracts are the ones
 that release 2.0's are compared with (runs/r27_r30_release_2_0.rst).
