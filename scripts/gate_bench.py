@@ -17,6 +17,9 @@ CELL_DIR = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platform
 CELL_FILES = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v", "asap7sc7p5t_OA_RVT_TT_201020.v",
               "asap7sc7p5t_SEQ_RVT_TT_220101.v", "asap7sc7p5t_SIMPLE_RVT_TT_201020.v", "empty.v"]
 MACRO_MODELS = ["sim/macros/fakeram_256x128.v", "sim/macros/fakeregfile_128x64.v"]
+# the low-profile derivative's patch RAM halves, added only for a netlist that holds them, so that
+# other netlists build from the same files as before
+HALF_MACRO_MODELS = ["sim/macros/fakeram_256x64.v"]
 BUILD_SECONDS = 3600
 RUN_SECONDS = 3600
 
@@ -151,7 +154,9 @@ def check(arguments, report):
             raise CannotRun("the netlist has no port %s" % name)
     cells = {cell for module in modules.values() for cell, _, _ in module["instances"]} - set(modules)
     models, defined = cell_models(build, cells)
-    macro_names = {os.path.basename(path)[:-2] for path in MACRO_MODELS}
+    macros += [need_file(os.path.join(ROOT, path)) for path in HALF_MACRO_MODELS
+               if os.path.basename(path)[:-2] in cells]
+    macro_names = {os.path.basename(path)[:-2] for path in MACRO_MODELS + HALF_MACRO_MODELS}
     missing = sorted(cells - defined - macro_names)
     if missing:
         raise CannotRun("no model for the cells %s" % ", ".join(missing[:8]))
