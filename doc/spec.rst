@@ -1133,7 +1133,7 @@ Outline of the low-profile derivative
 
 The die keeps the step of 2.16 um (eight rows) in its height and one step of core margin. The
 specification's starting utilization of 52% would need 31,295.5 um2 of core, and at 5:1 with the
-margin that is a die of 407.2 x 81.4 um, 33,390 um2, over the slot. The die is therefore the
+margin that is a die of 408.6 x 81.73 um, 33,395 um2, over the slot. The die is therefore the
 tallest of whole steps at 5:1 within 33,160 um2.
 
 =====================  ===============  ===================================================
@@ -1173,8 +1173,11 @@ channel of 13.824 um, where they share the write data and the buffer select of t
 The derivative keeps that rule for each half: a bank gives two mirror pairs, the low halves of
 both buffers around one channel and the high halves around the next, with 0.096 um between the
 backs of neighbouring pairs. A channel now serves 64 bits of write data and twice 64 bits of read
-data, half of release 3.0's, so it is half as wide, 6.912 um, which leaves 4.75 um between the
-keep-outs for the buffer select and the write-data drivers. List 1 is list 0's mirror image.
+data, half of release 3.0's, so it is set to half the width, 6.912 um. Each macro then moves east
+by less than one M5 pitch to put its pin column between two tracks, as in release 3.0, so the
+channels are 6.936 um as placed and leave 4.776 um between the keep-outs for the buffer select and
+the write-data drivers, and the backs of neighbouring pairs are 0.136 um apart. List 1 is list 0's
+mirror image.
 
 =================  ==========================  =================  ===============  ===========
 Macros             West to east                x um               y um             Orientation
@@ -1188,7 +1191,7 @@ list 1 patch RAMs  mirror of list 0            218.24 to 380.15   35.76 to 77.76
 =================  ==========================  =================  ===============  ===========
 
 The patch macros and their channels span 342.5 um of the core's 395.28 um. What is left is the template
-region (the two template RAMs and their 7.78 um channel), 10.8 um between it and list 0 as in
+region (the two template RAMs and their 7.78 um channel), 10.9 um between it and list 0 as in
 release 3.0, a gap of 18.71 um between the lists and a strip of 17.28 um east of list 1. List 1
 mirrors list 0 about x = 208.87 um, the centre of the span from list 0's first macro to that
 strip, not about the core's centre line, so the east strip is no wider than the ring and scan
@@ -1199,30 +1202,47 @@ cells, 40% of the placeable area, against 50% to 60% in release 3.0's centre.
 
 Each channel's drops reach the band directly, so the read data's path (macro, buffer select,
 window-row registers) runs down rather than across the RAMs, which in release 4.0 made 327 to
-415 nets cross each RAM column on M6. Here the crossing demand is the other way: every east-west
-wire between a list and the centre or the other list runs through the band, or over the macro
-row on M6 and M7. The band holds 32.5 um of M4 and M6 tracks at 48 and 64 nm pitch, about 680
-and 510, less the M6 straps. The widest east-west flows are the predictions of both lists
-(eight lanes of two 10-bit samples a list, about 320 bits) into the SAD tree and the window-row
-registers of each list into its interpolator lanes, which are expected to lie below their list.
-The first placement's trial global route judges this.
+415 nets cross each RAM column on M6. The east-west flows now run through the band or over the
+macro row on M6, the only east-west layer there (M7 runs north-south). The band holds 32.5 um of
+M4 and M6 tracks at 48 and 64 nm pitch, about 680 and 450 clear of the M6 straps; over the macro
+row M6 gives 656 tracks, about 524 clear of the macros' own straps and about 420 after the
+router's adjustment. The widest east-west flows are these:
 
-The lane-wide controls of each list (the ``lane_phase`` fractional phases, the search offsets,
-the group valid and the stall) drive all eight interpolator lanes of their list. If the placer
-lays a list's lanes under its own macros, a list's lanes span up to 160 um and the two lists'
-controls, issued from the sequencer near the centre, reach up to 190 um, against about 40 um in
-release 3.0's centre. The distribution is planned as follows. The four lane groups of release
-3.0 are kept (each list's lanes 0 to 3 and 4 to 7), and the cloning rule of release 3.0 picks the
-registers from this layout's own placed timing: a register gets a copy for each further group
-when its output slack at global placement is under 50 ps and its loads spread over more than
-10 um. Each copy is placed at the centroid of its group's loads, so with the lanes under their
-list a copy drives about 40 um (half a list's lane span), against the original register's
-160 um. The plan expects 10 to 16 copies in each grade, against release 3.0's 10, and every
-placement's clone report gives each copy's group, loads, spread and placed slack, compared with
-release 3.0's. If a group's loads spread over more than 60 um, where one copy cannot serve them,
-the lane groups are split into pairs of lanes (eight groups) before the next placement. The
-least stages of release 3.0 (S6 at 1.06 GHz, S4 from ``lane_phase`` to the predictions at 1.20
-GHz) are compared with release 3.0's at each placement.
+- the predictions of both lists (eight lanes of two 10-bit samples a list, about 320 bits) into
+  the SAD tree;
+- the window rows of each list: every row register takes data from both banks, whose halves now
+  lie in channels 81.0 um apart (47.4 um in release 3.0), so at least 120 nets a list cross the
+  band for the bank select;
+- the template word (128 bits) from the template RAMs at the west edge across list 0's band to the
+  template register beside the SAD tree, about 180 um;
+- the patch write data: the pins keep release 3.0's order, in which the bits of a bank's two
+  halves alternate, so about half of each bank's 128 pins lie nearer the other half's channel, and
+  those bits run about 40 um east-west over the macro row before they drop (about 11,000 um of
+  wire in all, 4% of release 3.0's routed length).
+
+The first placement's trial global route judges the band under list 0 (x = 120 to 200 um), the
+bank-select crossings at x = 98 and 118.6 um and the row over the macros.
+
+The lane-wide controls of each list (the eight ``lane_phase`` registers with 216 to 325 loads
+each in release 3.0) drive all eight interpolator lanes of their list. If the placer lays a list's
+lanes under its own macros, they span up to 160 um, against about 40 um in release 3.0's centre.
+The wire alone then costs about 18 ps at 80 um, 72 ps at 160 um and 101 ps at 190 um (0.5 r c L^2
+with the kit's 32.3 ohm/um and 0.173 fF/um), against 4.5 ps at 40 um, and release 3.0's least
+stage at 1.20 GHz was S4, from ``lane_phase`` to the predictions. The distribution is therefore
+planned before the first placement:
+
+- Lane groups of two lanes (eight groups, four a list) in place of release 3.0's four groups of
+  four, since a group of four lanes under half a list spreads over about 80 um.
+- Release 3.0's rule still clones a register whose output slack at global placement is under the
+  grade's limit (50 ps, 25 ps at 1.20 GHz) with loads spread over more than 10 um. In addition,
+  a register whose loads lie in several groups and spread over more than 40 um gets copies
+  whatever its slack.
+- Each copy is placed at the centroid of its group's loads, so it drives about 20 to 40 um.
+- The 16 ``lane_phase`` registers are then expected to get up to three copies each, about 48 in
+  each grade against release 3.0's 10. Every placement's clone report gives each copy's group,
+  loads, load box and placed slack.
+- The least stages of release 3.0 (S6 at 1.06 GHz, S4 at 1.20 GHz) are compared with release
+  3.0's at each placement.
 
 Pins keep their names, edges and order at new places. Each edge's places are moved by straight
 lines between anchors, so the order holds, and put on the nearest pin track; the floorplan stage
@@ -1231,7 +1251,9 @@ release 3.0 goes to the span from its low channel to its high channel, 4 um beyo
 pin lies over one of its bank's channels or the macros between them, and each list's valid,
 ready, last and tag pins keep release 3.0's spacing in the gap between the lists. On the west
 edge the template pins go from release 3.0's span below its template RAMs to the span below the
-new ones (2.16 to 44.16 um). The east pins move south as one block by 21.84 um (455 tracks), to
+new ones (2.16 to 44.16 um). That span is 0.709 of release 3.0's, so 80 of the 138 gaps
+between neighbouring template pins are a single M4 track (48 nm), where release 3.0 had two or
+more. The east pins move south as one block by 21.84 um (455 tracks), to
 11.0 to 33.0 um beside the band, the nearest such shift that leaves every scan pin a track of its
 own. The south pins keep their order about the new centre line at 208.87 um. The stage writes
 the moved pin file, and the integration notes list the places.
@@ -1240,18 +1262,20 @@ The power grid keeps release 3.0's layers, widths, pitches and offsets, with the
 grid of M5 and M6 straps at 4.0 um over each 256x64 macro. The top's M8 straps keep their 10 um
 pitch, so the feed points are the crossings with the block's M7 straps: 584 of VDD (73 columns
 by 8 rows) and 592 of VSS (74 by 8). ``signoff/feed_points_low.toml`` is the committed copy of the floorplan stage's.
-The feed points per area are those of release 3.0, and the current runs from the M7 straps over
-the macro row down to the band through the macro grid's vias and the core grid beside the
-macros, so the drop is expected near release 3.0's (0.75% and 0.65% at 1.06 GHz), at most 2% on
-each rail. The band under the macro row draws the most, and its lower edge is the farthest from
-the feed points above the macros; the drop map shows it.
+The feed points per area are those of release 3.0, and four of the eight rows of each supply lie
+over the band (VDD at y = 2.5 to 32.5 um, VSS at 7.5 to 37.5 um). The band holds about 6,000 um2
+of cells on about 15,900 um2 of placeable area, a density of 0.38 against 0.31 for release 3.0's
+cells on its placeable area, so the drop is expected near 1% on each rail, within the block's 2%.
+The drop map shows where it lies.
 
 The scan chains are release 3.0's: 24 chains, chain 0 the ring's, the core's flops cut into 23
-east-west bands of equal count, each running west and back east. With the cells in the band the
-bands are about 1.4 um tall and 395 um long, and their pins keep their heights on the east edge,
-from 3.2 to 76.7 um, so most chains end with a wire up the east strip to their pins. Shift mode
-runs at 10 ns, so the length costs no timing, and the hold repair covers the shift paths as in
-release 3.0.
+east-west bands of equal count, each running west and back east. Most flops lie in the band, but
+the channels hold the patch skids' 1,024 flops and the template skid, so some chains run through
+the channels of the macro row. The scan pins keep their heights on the east edge, from 3.2 to
+76.7 um; 26 of the 48 lie beside list 1's macros, where their wires run down the east strip, and
+three (``scan_out[4]``, ``scan_out[5]`` and ``scan_in[8]``) lie one track from a ring pin. Shift
+mode runs at 10 ns, so the length costs no timing, and the hold repair covers the shift paths as
+in release 3.0; the scan check reports the chains.
 
 The spare plan keeps release 3.0's cells and its six named groups with the ring group whole, and
 places 31 further groups (37 in all) with every register within 22.5 um of a group, nearer than

@@ -189,6 +189,9 @@ foreach inst [$block getInsts] {
         set reason "its loads lie in [llength $groups] lane groups"
     } elseif {$clone_rule ne "timing"} {
         error "unknown clone rule '$clone_rule'"
+    } elseif {[info exists clone_spread_always] && $spread > $clone_spread_always} {
+        set decision cloned
+        set reason [format "loads spread over %.1f um, over %.1f um" $spread $clone_spread_always]
     } elseif {!$timed} {
         set decision kept
         set reason "its output has no timed path"

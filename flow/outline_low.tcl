@@ -41,3 +41,19 @@ set pin_moves {
 # (22.8 and 23.5 um), with the further groups that the longer band needs.
 set spare_distance 22.5
 set spare_cover_groups 31
+
+# Lane groups of two lanes each. Under a list of 162 um a group of four lanes would spread over
+# about 80 um, where one copy of a lane-wide register could not serve it. A register whose loads lie
+# in several groups and spread over more than 40 um gets copies whatever its slack, since its wire
+# alone costs some 18 ps at 80 um and 72 ps at 160 um.
+set lane_groups {
+    {{list 0 lanes 0-1} {^read_list\[0\]\.interp_lane\[[01]\]\.}}
+    {{list 0 lanes 2-3} {^read_list\[0\]\.interp_lane\[[23]\]\.}}
+    {{list 0 lanes 4-5} {^read_list\[0\]\.interp_lane\[[45]\]\.}}
+    {{list 0 lanes 6-7} {^read_list\[0\]\.interp_lane\[[67]\]\.}}
+    {{list 1 lanes 0-1} {^read_list\[1\]\.interp_lane\[[01]\]\.}}
+    {{list 1 lanes 2-3} {^read_list\[1\]\.interp_lane\[[23]\]\.}}
+    {{list 1 lanes 4-5} {^read_list\[1\]\.interp_lane\[[45]\]\.}}
+    {{list 1 lanes 6-7} {^read_list\[1\]\.interp_lane\[[67]\]\.}}
+}
+set clone_spread_always 40.0
