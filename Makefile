@@ -58,8 +58,9 @@ PATCH_RAM_CELL := fakeram_256x64
 endif
 endif
 
-# the compact outline's 1.20 GHz grade ends with a scripted change on its routed database
-ifeq ($(GRADE)-$(OUTLINE),1g20-compact)
+# the 1.20 GHz grade of the compact and low-profile outlines ends with a scripted change on its
+# routed database
+ifneq ($(filter 1g20-compact 1g20-low,$(GRADE)-$(OUTLINE)),)
 PNR_ECO := 6_eco
 endif
 
@@ -125,8 +126,8 @@ signoff-early: pnr-place $(BENCH_DIR)/applied
 
 # CI: the function checks (bench, mutants and coverage), the ring-level testbenches, each grade
 # through placement with its checks, equivalence of its synthesized netlist and its early sign-off
-# run, the compact outline's 1.06 GHz grade through placement with its checks and early sign-off
-# run, and the project's checks on their bad inputs. The parts run side by side as their inputs
+# run, the compact and low-profile outlines' 1.06 GHz grades through placement with their checks and
+# early sign-off runs, and the project's checks on their bad inputs. The parts run side by side as their inputs
 # allow, each with its log in build/ci, and their threads add up to about the machine's 15 cores.
 # CI_CORES=N scales the threads and the number of parts at a time down to a share of N cores.
 CI_CORES ?= 15
@@ -154,13 +155,14 @@ exit $$status
 endef
 
 .PHONY: ci-function ci-ring ci-offset ci-1g06 ci-equiv-1g06 ci-early-1g06 ci-cases ci-compact ci-early-compact
-.PHONY: ci-1g20 ci-equiv-1g20 ci-early-1g20
+.PHONY: ci-1g20 ci-equiv-1g20 ci-early-1g20 ci-low ci-early-low
 
 ci: $(BENCH_DIR)/applied
 	mkdir -p build/ci
 	rm -f build/ci/times.txt
 	$(MAKE) --no-print-directory -k -j $(CI_PARTS) --output-sync=target ci-cases ci-function ci-early-1g06 \
-		ci-compact ci-early-compact ci-1g20 ci-early-1g20 ci-offset ci-ring ci-equiv-1g06 ci-equiv-1g20; \
+		ci-compact ci-early-compact ci-low ci-early-low ci-1g20 ci-early-1g20 ci-offset ci-ring ci-equiv-1g06 \
+		ci-equiv-1g20; \
 	status=$$?; cat build/ci/times.txt; exit $$status
 
 ci-function:
@@ -193,6 +195,13 @@ ci-compact: ci-1g20
 ci-early-compact: ci-compact
 	$(call ci_part,early-compact,signoff run signoff/maracas-compact.toml -j $(CI_EARLY_CORES) \
 		--early build/compact/pnr/3_place.def --out build/ci/early_compact)
+
+ci-low: ci-compact
+	$(call ci_part,low,$(CI_FLOW) GRADE=1g06 OUTLINE=low synth pnr-place pnr-check check-floorplan)
+
+ci-early-low: ci-low
+	$(call ci_part,early-low,signoff run signoff/maracas-low.toml -j $(CI_EARLY_CORES) \
+		--early build/low/pnr/3_place.def --out build/ci/early_low)
 
 ci-1g20: ci-1g06
 	$(call ci_part,1g20,$(CI_FLOW) GRADE=1g20 synth pnr-place pnr-check check-floorplan check-slvt \

@@ -610,3 +610,97 @@ west and north pins, the RAM read and address paths and the capacity over the RA
        there; the review estimated about 1% at 1.06 GHz and 1.1% at 1.20 GHz.
      - Stated in the specification.
      - Sign-off's IR check in runs r46 and r47.
+
+Low-profile derivative
+----------------------
+
+The plan of the low-profile derivative (the specification, section Low-profile derivative) was
+read before any placement by a reviewer who had no part in it. The cases were worked out from the
+floorplan stage's DEF and moved pin file, the 256x64 macro's LEF, the feed points, the settings
+and the RTL, with short scripts of the reviewer's own, and no make target was run for the review.
+A placement of the first floorplan had been started before the plan was written and had run to
+the end; its database was deleted unread, and the review quoted its reports only as supporting
+evidence (R5-09). The review found the faults R5-01 to R5-09 and stopped there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - R5-01
+     - high
+     - The north data pins do not lie over their own half's channel. In release 3.0's pin order
+       the low and high halves of each bank alternate 51 to 68 times along the edge, so with the
+       order kept each half spreads over the bank's whole span of 55 um: 376 of the 512 pins lie
+       more than 4 um outside the channel of their macro, up to 48 um, about 11,000 um of wire
+       east-west over the macro row in all.
+     - Kept as specified: the pins keep release 3.0's order and each macro holds its half of the
+       word, both requirements of the derivative, and no split of the bits by pin place or change
+       of order was made. The cost is stated in the specification and measured.
+     - The trial global route at placement and the routed wire length of runs r54 to r57, and the
+       patch inputs' slack in the interface report of the recorded runs.
+   * - R5-02
+     - high
+     - The lane controls' rule contradicted itself: a group of four lanes under half a list
+       spreads over about 80 um, over the plan's 60 um split limit, and nothing measured it. The
+       clone rule never clones a register with 50 ps or more of slack however far its loads lie.
+     - Eight lane groups of two lanes before the first placement, and copies for any register
+       whose loads lie in several groups over more than 40 um whatever its slack
+       (``flow/outline_low.tcl``, ``flow/clone.tcl``).
+     - Clone reports of runs r54 to r57 (the ``lane_phase`` registers' loads spread over 16 to
+       27 um in both grades, so the 40 um rule cloned none; the 1.20 GHz grade's slack rule
+       cloned five registers into 15 copies).
+   * - R5-03
+     - medium
+     - Every window-row register takes data from both banks, whose same halves now lie 81.0 um
+       apart (47.4 um in release 3.0), so at least 120 nets a list cross the band for the bank
+       select, which the plan's crossing count left out.
+     - Counted in the specification; the pairs keep their order (bank 0 low and high, then bank
+       1), so each bank's write pins stay over adjacent channels.
+     - Trial global route of runs r54 and r55 (tightest spots at x = 102.6 to 107.2 um, by list
+       0's bank 0, 121% and 119%; 2.6% and 2.4% of the die above the detailed router's reach);
+       detailed routing with no violation.
+   * - R5-04
+     - medium
+     - The plan counted M7 as an east-west layer over the macro row, where only M6 runs east-west
+       (about 524 free tracks, 420 after the router's adjustment), and left out the 128-bit
+       template word that crosses list 0's band.
+     - Corrected in the specification.
+     - Trial global route of runs r54 and r55.
+   * - R5-05
+     - low
+     - The plan put the feed points over the macro row only, where half the rows lie over the
+       band, and expected release 3.0's drop, where the band's current density is 0.38 against
+       0.31.
+     - Corrected: about 1% expected.
+     - Sign-off's IR check of the recorded runs.
+   * - R5-06
+     - low
+     - Arithmetic: the 52% die is 408.6 x 81.73 um (33,395 um2), not 407.2 x 81.4 um; the channels
+       are 6.936 um as placed and the pair backs 0.136 um apart, after the macros' shift onto the
+       pin tracks; the size report calls the slot's die the exact die.
+     - Corrected in the specification.
+     - The specification, section Low-profile derivative.
+   * - R5-07
+     - low
+     - The channels hold the patch skids' 1,024 flops and the template skid, so some chains run
+       through the macro row; 26 of the 48 scan pins lie beside list 1's macros, and three lie one
+       track from a ring pin.
+     - Stated in the specification.
+     - ``make check-scan`` on the recorded runs.
+   * - R5-08
+     - note
+     - 80 of the 138 gaps between west pins fall to one M4 track; each bank's enable now drives
+       two clock gates 40.5 um apart.
+     - Stated in the specification and the integration notes; the gate timing covers all 16
+       gates.
+     - ``make gate-timing`` on the recorded runs.
+   * - R5-09
+     - note
+     - A placement of the first floorplan existed before the review.
+     - Deleted unread; the placements of record ran after the plan's revision.
+     - Runs r54 and r55 are the first placements of record.

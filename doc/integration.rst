@@ -65,6 +65,21 @@ and a top's flat timing do not. The models are now written with each input timed
 (run record Hold of the ring inputs in the hand-off models).
 ``make check-lef`` holds the abstract's pins to the edges and layers of the section Pins.
 
+Some template inputs reach their first cell over about 100 um of wire: in the compact
+derivative's 1.20 GHz grade (run r51), ``tpl_tag[1]`` and ``tpl_tag[4]`` to ``tpl_tag[7]`` carry
+11.2 to 12.6 fF and about 1.5 kohm from the west pin to a hold buffer near the template skid,
+since the placement's repair replaced the buffer that sat at the pin. A Liberty model can give
+that wire only as a lumped pin capacitance, while the flat timing sees the resistive net, whose
+far end switches sooner. The models therefore read these inputs up to 5.0 ps slower for setup
+(pessimistic) and up to 3.8 ps faster for hold (optimistic) than the routed block. The port with
+the largest hold difference has over 100 ps of hold slack at SS and 30.9 ps at FF, so no top
+check is at risk. With an ideal ramp at the port in place of the driver, model and block agree
+within 1.1 ps on these ports, so the views and the model check are right. Release 3.0's 1.20 GHz
+grade shows the same effect on ``tpl_tag[7]`` (13.3 fF, 2.9 ps). The model check samples
+``tpl_tag[7]`` only; the other template inputs were compared once, in a scratch copy of the check
+with a longer port list (compact release, 1.20 GHz, routed database of run r51 rebuilt in the
+clean checkout r53).
+
 For scan shift, the top runs ``clk`` and ``ring_clk`` at 10 ns and holds ``scan_en`` high by
 case analysis, and gives ``scan_in`` and ``scan_out`` budgets of 5 ns in and out from the mean
 clock arrival, on ``ring_clk`` for chain 0 and on ``clk`` for chains 1 to 23, as

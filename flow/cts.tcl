@@ -30,7 +30,7 @@ foreach inst [$block getInsts] {
 # clock wires are estimated on M5, where the tree is routed
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -max_skew $clock_max_skew -max_slew $clock_max_slew
+    -max_skew $clock_max_skew -max_slew $clock_max_slew {*}$clock_tree_options
 
 # Each RAM clock pin gets a buffer of its own, fed from the net of the ungated register tree that
 # brings it closest to its aim near by: ahead of the registers by the set lead, which covers the
@@ -148,6 +148,7 @@ free_repair_cells
 set_wire_rc -clock -layer $clock_wire_layer
 
 estimate_parasitics -placement
+correct_port_budgets 4_cts
 
 # A gate whose enable comes from an input port has its clock pin near the root of the tree, well
 # ahead of the registers that launch into the port's budget, and little time is left for its

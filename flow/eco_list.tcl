@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] open.tcl]
 
 open_stage 5_route 1
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+correct_port_budgets 6_eco_list
 
 # A hold buffer on a path short of setup takes the faster threshold of the same cell, which keeps
 # its footprint and wiring, as long as the path keeps the hold margin. The flow's extracted timing

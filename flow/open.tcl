@@ -40,6 +40,67 @@ proc read_constraints {} {
     }
 }
 
+# The port budgets count from the register nearest the tree's mean arrival at every corner loaded,
+# chosen when the constraints are read. In the flow that is before any parasitics and with three
+# corners at once, so the register can lie tens of ps from a corner's mean, where sign-off, one
+# corner at a time on extracted wires, takes the register at that corner's mean. Once the wires are
+# estimated, the core clock's budgets get a second constraint each, shifted by the register's
+# distance from the mean at the fast corner for hold and at the slow corner for setup, where that
+# distance makes the flow's view the lighter one, so the repair works to sign-off's view.
+proc corner_arrival {pin corner} {
+    set head "(clk ^) r "
+    with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
+        error "no arrival of clk at $pin in the corner $corner"
+    }
+    expr {($early + $late) / 2}
+}
+proc correct_port_budgets {stage} {
+    global port_budget_corners sdc_file report_dir
+    if {![info exists port_budget_corners]} return
+    lassign $port_budget_corners hold_corner setup_corner
+    set pin [lindex $::core [expr {[lsearch $::core -reference_pin] + 1}]]
+    if {$pin eq ""} {
+        error "the core clock's port budgets have no reference register"
+    }
+    set hold [expr {[corner_arrival $pin $hold_corner] - [mean_clock_arrival clk $hold_corner]}]
+    set setup [expr {[corner_arrival $pin $setup_corner] - [mean_clock_arrival clk $setup_corner]}]
+    set handle [open $report_dir/port_budget_offsets.txt a]
+    puts $handle [format "%-10s reference %s, %+.1f ps from the mean at %s, %+.1f ps at %s" $stage \
+        [get_full_name $pin] $hold $hold_corner $setup $setup_corner]
+    close $handle
+
+    set input [open $sdc_file]
+    set lines [split [read $input] \n]
+    close $input
+    set found 0
+    foreach line $lines {
+        if {![regexp {^set_port_budget \$core (\S+) (.+)$} $line -> budget patterns]} continue
+        set budget [uplevel #0 [list subst $budget]]
+        set patterns [uplevel #0 [list subst $patterns]]
+        set inputs [get_ports -quiet -filter "direction == input" $patterns]
+        set outputs [get_ports -quiet -filter "direction == output" $patterns]
+        if {[llength $inputs] && $hold > 0} {
+            set_input_delay {*}$::core -min -add_delay [expr {-$hold}] $inputs
+        }
+        if {[llength $inputs] && $setup < 0} {
+            set_input_delay {*}$::core -max -add_delay [expr {$budget - $setup}] $inputs
+        }
+        if {[llength $outputs] && $hold < 0} {
+            set_output_delay {*}$::core -min -add_delay $hold $outputs
+        }
+        if {[llength $outputs] && $setup > 0} {
+            set_output_delay {*}$::core -max -add_delay [expr {$budget + $setup}] $outputs
+        }
+        incr found
+    }
+    if {!$found} {
+        error "no port budget of the core clock found in $sdc_file"
+    }
+}
+
+
 # Timing repair after the tree may use the repair-only cells, but still none that the flow bars.
 proc free_repair_cells {} {
     global dont_use_cells repair_only_cells

@@ -57,3 +57,26 @@ set lane_groups {
     {{list 1 lanes 6-7} {^read_list\[1\]\.interp_lane\[[67]\]\.}}
 }
 set clone_spread_always 40.0
+
+# In the 1.20 GHz grade the template inputs into the skid, each through seven hold buffers, had
+# +2.5 ps in the router's timing (run r55), where release 4.0's same paths read 7 ps worse at
+# sign-off, so that grade's routed layout gets the scripted change of threshold on such buffers
+# (flow/eco.tcl), as release 4.0's does.
+if {[info exists ::env(MARACAS_GRADE)] && $::env(MARACAS_GRADE) eq "1g20"} {
+    set eco_setup_margin 15.0
+    set eco_buffer_pattern hold*
+    set eco_rounds 6
+}
+
+# The tree of this outline puts the register that the port budgets count from, chosen before any
+# parasitics with three corners loaded, 35 ps after the fast corner's mean arrival and 39 ps after
+# the slow corner's once the wires are extracted (run r54), so the flow read the template inputs'
+# hold at the fast corner 28 ps better than sign-off did. The flow therefore corrects the budgets
+# by those distances (flow/open.tcl).
+set port_budget_corners {fast slow}
+
+# On the 400 um row the tree builder left the registers' arrivals 126 ps apart at the slow corner
+# (268 to 394 ps), and sign-off's port registers 53 ps from their mean, over its 5% of the period
+# (run r54). Clustering the sinks in groups of up to 20 within 50 um brought them to 31 ps (291 to
+# 322 ps) on the same placement.
+set clock_tree_options {-sink_clustering_enable -sink_clustering_max_diameter 50 -sink_clustering_size 20}

@@ -12,6 +12,7 @@ foreach {layer adjustment} $layer_adjustment {
 # global route, then repair on its wires
 global_route -verbose -congestion_report_file $report_dir/5_route_congestion.rpt
 estimate_parasitics -global_routing
+correct_port_budgets 5_route
 repair_timing -setup_margin 0 -hold_margin $hold_margin
 detailed_placement
 global_route -start_incremental
@@ -46,6 +47,7 @@ write_sdc $build_dir/final.sdc
 
 # routed timing on extracted wires
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+correct_port_budgets 5_routed
 report_worst_slack -max -digits 1 > $report_dir/5_route_timing.txt
 report_tns -max -digits 1 >> $report_dir/5_route_timing.txt
 report_worst_slack -min -digits 1 >> $report_dir/5_route_timing.txt

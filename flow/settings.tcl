@@ -159,6 +159,7 @@ set macro_buffer_delay 35
 set macro_gate_delay 45
 set macro_distance_cost 0.5
 set clock_max_skew 30
+set clock_tree_options {}
 # clock gates with less enable slack than this after the tree take the LVT gate
 set clock_gate_cell ICGx1_ASAP7_75t_R
 set clock_gate_fast_cell ICGx1_ASAP7_75t_L
