@@ -1,3 +1,4 @@
+import json
 import os
 import sys
 import traceback
@@ -71,3 +72,16 @@ def open_text(path):
         import gzip
         return gzip.open(path, "rt")
     return open(path)
+
+
+def design_macros(path):
+    """The macro cells that a design file names, in its order."""
+    with open(need_file(path)) as handle:
+        try:
+            design = json.load(handle)
+        except json.JSONDecodeError as error:
+            raise CannotRun("%s is not JSON: %s" % (path, error))
+    macros = design.get("macros")
+    if not macros or not all(isinstance(name, str) for name in macros):
+        raise CannotRun("%s names no macros" % path)
+    return macros

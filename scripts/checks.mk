@@ -3,10 +3,19 @@ include tools/xcheck.mk
 CHECK_THREADS := 2
 CHECK_REPORTS := $(BUILD)/checks
 
+# the outline's design file names its macros, whose views the checks read
+MACRO_CELLS := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["macros"]))')
+
 # inputs of the placed design; after routing, make signoff passes CHECK_NETLIST=build/pnr/final.v,
 # CHECK_SCAN_NETLIST=build/pnr/final.def, CHECK_TIMING_DEF=build/pnr/final.def and
 # CHECK_TIMING_OPTIONS="--parasitics extract --propagated"
 CHECK_NETLIST ?= $(SYNTH_NETLIST)
+# The low-profile outline's RTL runs its bench in check-offset-low (tb/low.mk), so the latency is
+# read from that run's workload log; the other outlines share release 3.0's RTL and bench-local's log.
+ifeq ($(OUTLINE),low)
+CHECK_BENCH_LOG ?= $(LOW_OFFSET_BUILD)/verilator_test-workload.log
+check-latency: check-offset-low
+endif
 CHECK_BENCH_LOG ?= build/tb/verilator_test-workload.log
 CHECK_SIGNOFF_REPORT ?= build/signoff/$(SIGNOFF_NAME)/report.json
 CHECK_PLACED_DEF ?= $(PNR_DIR)/3_place.def
@@ -34,7 +43,7 @@ CHECK_CLONE_RUN ?=
 # worst setup slack at SS and hold slack at FF of each interface's inputs and outputs, on the
 # routed layout and a sign-off run's parasitics, in mode func
 interface_session = SLACK_DEF=$(CHECK_ROUTED_DEF) SLACK_SPEF=$(CHECK_PARASITICS)/$(1).spef SLACK_SDC=constraints/maracas.sdc \
-	SLACK_CORNER=$(1) SLACK_DELAY=$(2) SLACK_OUT=$(CHECK_REPORTS)/interface/$(1).tsv \
+	SLACK_CORNER=$(1) SLACK_DELAY=$(2) SLACK_MACROS="$(MACRO_CELLS)" SLACK_OUT=$(CHECK_REPORTS)/interface/$(1).tsv \
 	openroad -exit -no_init -threads 1 scripts/interface_slack.tcl > $(CHECK_REPORTS)/interface/$(1).log 2>&1 \
 	|| { tail -5 $(CHECK_REPORTS)/interface/$(1).log; exit 1; }
 interface-slack:
@@ -48,10 +57,12 @@ interface-slack:
 	cat $(CHECK_REPORTS)/interface_slack.txt
 
 # the RAM clock gates on the routed layout and a sign-off run's parasitics: each gate's insertion
-# delay, its enable slack and the RAM's input slack, setup at SS and hold at FF; a negative slack fails
+# delay, its enable slack and the RAM's input slack, setup at SS and hold at FF; a negative slack, a
+# gate shared by two RAM clock pins or outside the RAM's wrapper, or a macro of the design that the
+# layout does not hold fails
 GATE_TIMING_SDC ?= constraints/maracas.sdc
 gate_timing_session = SLACK_DEF=$(CHECK_ROUTED_DEF) SLACK_SPEF=$(CHECK_PARASITICS)/$(1).spef SLACK_SDC=$(GATE_TIMING_SDC) \
-	SLACK_CORNER=$(1) SLACK_DELAY=$(2) SLACK_OUT=$(CHECK_REPORTS)/gate_timing/$(1).tsv \
+	SLACK_CORNER=$(1) SLACK_DELAY=$(2) SLACK_MACROS="$(MACRO_CELLS)" SLACK_OUT=$(CHECK_REPORTS)/gate_timing/$(1).tsv \
 	openroad -exit -no_init -threads 1 scripts/gate_timing.tcl > $(CHECK_REPORTS)/gate_timing/$(1).log 2>&1 \
 	|| { tail -5 $(CHECK_REPORTS)/gate_timing/$(1).log; exit 1; }
 
@@ -72,13 +83,30 @@ gate-timing-case:
 	$(EXPECT_FAILURE) --exit 2 --says "RAM clock pins fail at SS" -- \
 		$(MAKE) --no-print-directory gate-timing GATE_TIMING_SDC=tests/cases/maracas_tight.sdc CHECK_REPORTS=$(CASES)/gate_timing
 
+# Three 256x64 macros behind two gates: one gate clocks both halves of a bank, the other a RAM of
+# another bank, and the design's template file is missing.
+GATE_GATES_CASE := $(CASES)/gate_timing_gates
+.PHONY: gate-timing-gates-case
+check-cases: gate-timing-gates-case
+
+gate-timing-gates-case:
+	mkdir -p $(GATE_GATES_CASE)
+	$(EXPECT_FAILURE) --says "ram_gate_low.gate clocks 2 RAM clock pins" \
+		--says "patch_bank\[1\].patch_ram.ram_low/clk is clocked by" --says "outside the RAM's own wrapper" \
+		--says "the layout holds no fakeregfile_128x64" --says "3 RAM clock pins fail at SS" -- \
+		env SLACK_DEF=tests/cases/gate_timing_gates.def SLACK_SPEF=tests/cases/gate_timing_gates.spef \
+		SLACK_SDC=tests/cases/gate_timing_gates.sdc SLACK_CORNER=SS SLACK_DELAY=max \
+		SLACK_MACROS="fakeram_256x64 fakeregfile_128x64" SLACK_OUT=$(GATE_GATES_CASE)/SS.tsv \
+		openroad -exit -no_init -threads 1 scripts/gate_timing.tcl
+
 # power of a sign-off run by part, unit and macro, with the macros' and gates' duties
 POWER_REPORT ?= runs/power_$(RELEASE_NAME)$(GRADE_SUFFIX).txt
 POWER_RUN ?= $(SIGNOFF_OUT)
 power-report:
-	python3 scripts/power_report.py $(POWER_RUN) --name $(RUN) --report $(POWER_REPORT)
+	python3 scripts/power_report.py $(POWER_RUN) --name $(RUN) --design $(DESIGN_JSON) --report $(POWER_REPORT)
 
-# an activity file with a line that the report cannot read
+# an activity file with a line that the report cannot read, and the same run, which holds a 256x128
+# macro, judged as one of the low-profile outline
 check-cases: power-report-case
 
 power-report-case:
@@ -87,6 +115,9 @@ power-report-case:
 	cp -r tests/cases/power_run_bad/* $(CASES)/power_run/
 	$(EXPECT_FAILURE) --says "line not understood" -- \
 		python3 scripts/power_report.py $(CASES)/power_run --name case --report $(CASES)/power_report.txt
+	$(EXPECT_FAILURE) --says "holds fakeram_256x128, which design_low.json does not name" -- \
+		python3 scripts/power_report.py $(CASES)/power_run --name case --design design_low.json \
+		--report $(CASES)/power_report_low.txt
 
 # distinct windows that the DRC deck ran on, over the drc folders of several sign-off runs of one
 # layout (the whole run's and those of --only drc --seed N)
@@ -102,7 +133,7 @@ gds-digest:
 
 check-xcheck:
 	python3 scripts/xcheck.py --simulator "$(XCHECK_SIMULATOR)" --failure-pattern "$(XCHECK_FAILURE)" \
-		--build $(CHECK_REPORTS)/xcheck --report $(CHECK_REPORTS)/xcheck.txt
+		--design $(DESIGN_JSON) --build $(CHECK_REPORTS)/xcheck --report $(CHECK_REPORTS)/xcheck.txt
 
 check-slvt:
 	python3 scripts/slvt_share.py $(CHECK_NETLIST) --report $(CHECK_REPORTS)/slvt_share.txt
@@ -116,46 +147,47 @@ check-ir:
 CHECK_SPARES_USED ?=
 check-floorplan:
 	python3 scripts/floorplan_check.py $(CHECK_PLACED_DEF) --chains $(CHECK_SCAN_CHAINS) \
-		$(addprefix --settings ,flow/settings.tcl $(GRADE_SETTINGS)) --outline $(OUTLINE) \
+		$(addprefix --settings ,flow/settings.tcl $(GRADE_SETTINGS)) --outline $(OUTLINE) --design $(DESIGN_JSON) \
 		$(if $(CHECK_SPARES_USED),--used $(CHECK_SPARES_USED)) --report $(CHECK_REPORTS)/floorplan.txt
 
 check-scan:
-	python3 scripts/scan_shift.py $(CHECK_SCAN_NETLIST) --chains $(CHECK_SCAN_CHAINS) --threads $(CHECK_THREADS) \
-		--build $(CHECK_REPORTS)/scan_shift --report $(CHECK_REPORTS)/scan_shift.txt
+	python3 scripts/scan_shift.py $(CHECK_SCAN_NETLIST) --chains $(CHECK_SCAN_CHAINS) --design $(DESIGN_JSON) \
+		--threads $(CHECK_THREADS) --build $(CHECK_REPORTS)/scan_shift --report $(CHECK_REPORTS)/scan_shift.txt
 
 check-timing:
-	python3 scripts/placed_timing.py $(CHECK_TIMING_DEF) $(CHECK_TIMING_OPTIONS) \
+	python3 scripts/placed_timing.py $(CHECK_TIMING_DEF) $(CHECK_TIMING_OPTIONS) --design $(DESIGN_JSON) \
 		$(if $(CHECK_TIMING_SIGNOFF),--parasitics $(CHECK_TIMING_SIGNOFF)/parasitics/SS.spef \
 		--fast-parasitics $(CHECK_TIMING_SIGNOFF)/parasitics/FF.spef --propagated \
 		--signoff-report $(CHECK_TIMING_SIGNOFF)/report.json) \
 		--threads $(CHECK_THREADS) --out $(CHECK_REPORTS)/timing --reports $(CHECK_REPORTS)
 
 clone-report:
-	python3 scripts/clone_report.py $(CHECK_CLONE_DEF) --clones $(CHECK_CLONE_LIST) \
+	python3 scripts/clone_report.py $(CHECK_CLONE_DEF) --clones $(CHECK_CLONE_LIST) --design $(DESIGN_JSON) \
 		--run $(or $(CHECK_CLONE_RUN),$(error clone-report needs CHECK_CLONE_RUN, the name of the layout's run)) \
 		--parasitics $(or $(CHECK_TIMING_SIGNOFF),$(error clone-report needs CHECK_TIMING_SIGNOFF, a sign-off run's folder))/parasitics/SS.spef \
 		--propagated --threads $(CHECK_THREADS) --out $(CHECK_REPORTS)/clone_timing --candidates $(CHECK_CLONE_CANDIDATES) --report runs/clone_report$(LAYOUT_SUFFIX).txt
 
 check-model:
 	python3 scripts/model_check.py $(CHECK_VIEWS_DIR)/maracas_SS.lib --corner SS --def $(CHECK_ROUTED_DEF) --config $(SIGNOFF_CONFIG) \
-		--spef $(CHECK_PARASITICS)/SS.spef --threads $(CHECK_THREADS) \
+		--design $(DESIGN_JSON) --spef $(CHECK_PARASITICS)/SS.spef --threads $(CHECK_THREADS) \
 		--work $(CHECK_REPORTS)/model_SS --report $(CHECK_REPORTS)/model_SS.txt
 	python3 scripts/model_check.py $(CHECK_VIEWS_DIR)/maracas_FF.lib --corner FF --def $(CHECK_ROUTED_DEF) --config $(SIGNOFF_CONFIG) \
-		--spef $(CHECK_PARASITICS)/FF.spef --threads $(CHECK_THREADS) \
+		--design $(DESIGN_JSON) --spef $(CHECK_PARASITICS)/FF.spef --threads $(CHECK_THREADS) \
 		--work $(CHECK_REPORTS)/model_FF --report $(CHECK_REPORTS)/model_FF.txt
 	python3 scripts/model_check.py $(CHECK_VIEWS_DIR)/maracas_TT.lib --corner TT --def $(CHECK_ROUTED_DEF) --config $(SIGNOFF_CONFIG) \
-		--spef $(CHECK_PARASITICS)/TT.spef --threads $(CHECK_THREADS) \
+		--design $(DESIGN_JSON) --spef $(CHECK_PARASITICS)/TT.spef --threads $(CHECK_THREADS) \
 		--work $(CHECK_REPORTS)/model_TT --report $(CHECK_REPORTS)/model_TT.txt
 
 check-lef:
-	python3 scripts/lef_pins.py $(CHECK_VIEWS_DIR)/maracas.lef --report $(CHECK_REPORTS)/lef_pins.txt
+	python3 scripts/lef_pins.py $(CHECK_VIEWS_DIR)/maracas.lef $(addprefix --settings ,flow/settings.tcl $(GRADE_SETTINGS)) \
+		--report $(CHECK_REPORTS)/lef_pins.txt
 
 # list of the routed layout's spare cells, kept in runs/ for metal-only fixes
 SPARE_DEF ?= $(PNR_DIR)/final.def
 SPARE_LIST ?= runs/spares$(LAYOUT_SUFFIX).txt
 
 spare-list:
-	python3 scripts/spare_list.py $(SPARE_DEF) --out $(SPARE_LIST)
+	python3 scripts/spare_list.py $(SPARE_DEF) --design $(DESIGN_JSON) --out $(SPARE_LIST)
 
 # picture of the static IR drop of both rails from a sign-off run's ir folder; DROP_MAP_RUN names the run
 DROP_MAP_IR ?= build/signoff/$(SIGNOFF_NAME)/ir
@@ -165,8 +197,8 @@ DROP_MAP_RUN ?=
 
 drop-map:
 	python3 scripts/drop_map.py --vdd $(DROP_MAP_IR)/VDD.voltage.csv --vss $(DROP_MAP_IR)/VSS.voltage.csv \
-		--def $(DROP_MAP_DEF) --run $(or $(DROP_MAP_RUN),$(error drop-map needs DROP_MAP_RUN, the name of the sign-off run)) \
-		--png $(DROP_MAP_PNG)
+		--def $(DROP_MAP_DEF) --design $(DESIGN_JSON) \
+		--run $(or $(DROP_MAP_RUN),$(error drop-map needs DROP_MAP_RUN, the name of the sign-off run)) --png $(DROP_MAP_PNG)
 
 # Every check above, run on its bad input, must fail. The model check needs a routed layout and a
 # sign-off run's parasitics, so its two failing cases are run by hand. The first is an SS model
@@ -225,16 +257,36 @@ report-cases:
 		--says "the spare spare_snapshot_sdfh_0 is clocked from ring_clk, not clk" -- \
 		python3 scripts/floorplan_check.py tests/cases/floorplan_spares_bad.def --chains tests/cases/floorplan_bad_chains.tsv \
 		--report $(CASES)/floorplan_spares.txt
+	$(EXPECT_FAILURE) --says "utilization 39.5% (52.5% to 62.5%)" --says "ok   die area 31936.0 um2 (at most 33160)" \
+		--says "patch RAMs of bank 1, high half, are not mirror images about x = 208.888 um" \
+		--says "port pat1_ready lies over the other list's half" --says "spare groups: 0 placed, 37 set" -- \
+		python3 scripts/floorplan_check.py tests/cases/floorplan_low_bad.def --chains tests/cases/floorplan_bad_chains.tsv \
+		--settings flow/settings.tcl --settings flow/outline_low.tcl --outline low --design design_low.json \
+		--report $(CASES)/floorplan_low.txt
 	$(EXPECT_FAILURE) --exit 2 --says "holds no instance named spare_" -- \
 		python3 scripts/spare_list.py tests/cases/clone_bad.def --out $(CASES)/spares.txt
 	$(EXPECT_FAILURE) --says "is missing from the layout" --says "has the D other_buffer/Y" -- \
 		python3 scripts/clone_report.py tests/cases/clone_bad.def --clones tests/cases/clone_bad.tsv --run "bad input" \
 		--parasitics placement --threads $(CHECK_THREADS) --out $(CASES)/clone_timing --report $(CASES)/clone_report.txt
+	$(EXPECT_FAILURE) --says "is cloned in tests/cases/clone_candidates_cloned.tsv but not in clones.tsv" \
+		--says "_clone1 is not in clones.tsv" -- \
+		python3 scripts/clone_report.py tests/cases/clone_bad.def --clones tests/cases/clone_empty.tsv --run "bad input" \
+		--candidates tests/cases/clone_candidates_cloned.tsv --parasitics placement --threads $(CHECK_THREADS) \
+		--out $(CASES)/clone_empty_timing --report $(CASES)/clone_empty.txt
+	$(EXPECT_FAILURE) --exit 2 --says "clone_empty.tsv lists no register" -- \
+		python3 scripts/clone_report.py tests/cases/clone_bad.def --clones tests/cases/clone_empty.tsv --run "bad input" \
+		--parasitics placement --threads $(CHECK_THREADS) --out $(CASES)/clone_empty_timing --report $(CASES)/clone_empty_alone.txt
 	$(EXPECT_FAILURE) --says "tpl_valid of the templates" --says "obstructs M8" -- \
 		python3 scripts/lef_pins.py tests/cases/lef_pins_moved.lef --report $(CASES)/lef_pins.txt
+	$(EXPECT_FAILURE) --says "pin pat1_valid of the patch stream 1 at 204.012 um lies outside 208.872 to 399.600 um" -- \
+		python3 scripts/lef_pins.py tests/cases/lef_pins_low_crossed.lef --settings flow/settings.tcl \
+		--settings flow/outline_low.tcl --report $(CASES)/lef_pins_low.txt
 	$(EXPECT_FAILURE) --exit 2 --says "line 8 of tests/cases/ir_voltage_truncated.csv has 4 fields" -- \
 		python3 scripts/drop_map.py --vdd tests/cases/ir_voltage_truncated.csv --vss tests/cases/ir_voltage_truncated.csv \
 		--def $(CHECK_PLACED_DEF) --run "bad input" --png $(CASES)/ir_drop.png
+	$(EXPECT_FAILURE) --exit 2 --says "places no fakeram_256x64" -- \
+		python3 scripts/drop_map.py --vdd tests/cases/ir_voltage_truncated.csv --vss tests/cases/ir_voltage_truncated.csv \
+		--def tests/cases/floorplan_bad.def --design design_low.json --run "bad input" --png $(CASES)/ir_drop_low.png
 
 xcheck-case:
 	$(EXPECT_FAILURE) --says "of register 3" -- \
@@ -269,6 +321,11 @@ GATE_SUMMARY := ^GATE accesses .* on 12 clock pins, gated edges
 
 .PHONY: check-offset check-offset-case
 
+# The low-profile outline's RTL runs in a copy of the bench whose clock gate check also binds to its
+# 256x64 macros, and check-offset-low (tb/low.mk) requires the summary over their 20 clock pins.
+ifeq ($(OUTLINE),low)
+check-offset: check-offset-low
+else
 check-offset: $(BENCH_DIR)/applied
 	mkdir -p $(OFFSET_BUILD)
 	rm -f $(OFFSET_BUILD)/*.log
@@ -278,6 +335,7 @@ check-offset: $(BENCH_DIR)/applied
 	@runs=$$(python3 -c 'import json; print(2 * len(json.load(open("design.json"))["bench"]["plusargs"]))'); \
 	found=$$(grep -l "$(GATE_SUMMARY)" $(OFFSET_BUILD)/*_test-*.log | wc -l); \
 	echo "clock gate summary in $$found of $$runs run logs"; test "$$found" -eq "$$runs"
+endif
 
 # the same checker on a copy of the RTL whose quarter-sample round steps by 8
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
@@ -507,7 +565,7 @@ gate-bench-race-case:
 NEW_REGISTERS := ring.reset_report* ring.reset_settle* ring.snapshot_renewed* ring.snapshot_held* \
 	ring.reset_report_sync.first* ring.reset_report_sync.second* ring.status_renewing* ring.status_held*
 new_paths_session = NEW_DEF=$(PNR_DIR)/final.def NEW_SPEF=$(SIGNOFF_OUT)/parasitics/$(1).spef \
-	NEW_SDC=constraints/maracas.sdc NEW_CORNER=$(1) NEW_DELAY=$(2) NEW_REGISTERS="$(NEW_REGISTERS)" \
+	NEW_SDC=constraints/maracas.sdc NEW_CORNER=$(1) NEW_DELAY=$(2) NEW_REGISTERS="$(NEW_REGISTERS)" NEW_MACROS="$(MACRO_CELLS)" \
 	NEW_OUT=$(CHECK_REPORTS)/new_paths/$(1).tsv openroad -exit -no_init -threads 1 scripts/new_paths.tcl \
 	> $(CHECK_REPORTS)/new_paths/$(1).log 2>&1 || { tail -5 $(CHECK_REPORTS)/new_paths/$(1).log; exit 1; }
 

@@ -8,7 +8,7 @@ import re
 import subprocess
 import sys
 
-from checklib import CannotRun, run
+from checklib import CannotRun, design_macros, run
 from layout import Connectivity, box_of, read_def, read_library
 from placed_timing import SLOW, Session, parasitics_text, read_table, run_sessions, slack
 
@@ -73,8 +73,8 @@ def merge(first, second):
 
 
 class Layout:
-    def __init__(self, path, groups):
-        self.library = read_library()
+    def __init__(self, path, groups, macros):
+        self.library = read_library(macros)
         self.design = read_def(path, self.library)
         self.wiring = Connectivity(self.design, self.library)
         self.units = float(self.design.units)
@@ -191,9 +191,9 @@ class Layout:
         raise CannotRun("the clock of %s passes more than 64 cells" % instance)
 
 
-def read_clones(path):
+def read_clones(path, allow_empty=False):
     rows = read_table(path, CLONE_COLUMNS)
-    if not rows:
+    if not rows and not allow_empty:
         raise CannotRun("%s lists no register" % path)
     clones = collections.OrderedDict()
     for row in rows:
@@ -247,9 +247,11 @@ def slack_text(value):
 def clone_report(arguments, report):
     groups, suffix = flow_settings(arguments.settings)
     groups = groups + [(name, re.compile(pattern)) for name, pattern in SAD_GROUPS]
-    clones = read_clones(arguments.clones)
+    # The timing rule can keep every candidate, so an empty list is read only beside the candidates,
+    # which must then show no register as cloned.
     candidates = read_candidates(arguments.candidates) if arguments.candidates else None
-    layout = Layout(arguments.def_file, groups)
+    clones = read_clones(arguments.clones, allow_empty=candidates is not None)
+    layout = Layout(arguments.def_file, groups, design_macros(arguments.design))
     components = layout.design.components
     copy_marker = re.compile(re.escape(suffix) + r"\d+$")
 
@@ -419,6 +421,7 @@ def main():
     parser.add_argument("--propagated", action="store_true", help="time with the built clock tree")
     parser.add_argument("--mode", default="func", help="the SDC's mode (SIGNOFF_MODE)")
     parser.add_argument("--sdc", default="constraints/maracas.sdc")
+    parser.add_argument("--design", default="design.json", help="the design file, which names the macros")
     parser.add_argument("--settings", default="flow/settings.tcl", help="the flow's settings, with the lane groups")
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--out", default="build/checks/clone_timing", help="folder of the timing session")

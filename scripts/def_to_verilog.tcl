@@ -3,7 +3,8 @@ read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
     read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform_dir/lef/fakeram_256x128.lef
-read_lef $platform_dir/lef/fakeregfile_128x64.lef
+foreach cell $::env(CHECK_MACROS) {
+    read_lef $platform_dir/lef/$cell.lef
+}
 read_def $::env(CHECK_DEF)
 write_verilog $::env(CHECK_VERILOG)

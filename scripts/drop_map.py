@@ -8,12 +8,11 @@ import struct
 import sys
 import zlib
 
-from checklib import CANNOT_RUN, CannotRun, need_file, open_text
+from checklib import CANNOT_RUN, CannotRun, design_macros, need_file, open_text
 from layout import PLATFORM, Design, Library, box_of, read_component, statements, unescape
 
 HEADER = "Instance,Terminal,Layer,X location,Y location,Voltage"
 TEMPLATE_CELL = "fakeregfile_128x64"
-MACRO_LEFS = [os.path.join(PLATFORM, "lef", name) for name in ("fakeram_256x128.lef", "fakeregfile_128x64.lef")]
 
 WHITE = (255, 255, 255)
 BLACK = (0, 0, 0)
@@ -137,6 +136,11 @@ def read_macros(def_path, lef_paths):
             raise CannotRun("macro %s is not placed" % name)
         box = tuple(value / design.units for value in box_of(design, library, name))
         macros.append({"name": name, "cell": component["master"], "box": box})
+    # A layout of another outline places macros that no LEF given here names, and they would be
+    # left out of the picture unseen, so every macro given must be placed.
+    missing = sorted(set(library.masters) - {macro["cell"] for macro in macros})
+    if missing:
+        raise CannotRun("%s places no %s" % (def_path, ", ".join(missing)))
     die = tuple(value / design.units for value in design.die)
     return die, macros
 
@@ -301,11 +305,12 @@ def draw(rails, die, macros, arguments, scale_top, title):
 
 
 def drop_map(arguments):
-    vdd = read_rail(arguments.vdd, "VDD", arguments.supply)
-    vss = read_rail(arguments.vss, "VSS", arguments.supply)
-    die, macros = read_macros(arguments.def_file, arguments.lef or MACRO_LEFS)
+    lefs = arguments.lef or [os.path.join(PLATFORM, "lef", cell + ".lef") for cell in design_macros(arguments.design)]
+    die, macros = read_macros(arguments.def_file, lefs)
     if not any(macro["cell"] == TEMPLATE_CELL for macro in macros):
         raise CannotRun("%s places no %s" % (arguments.def_file, TEMPLATE_CELL))
+    vdd = read_rail(arguments.vdd, "VDD", arguments.supply)
+    vss = read_rail(arguments.vss, "VSS", arguments.supply)
     rails = []
     for rail, points in (("VDD", vdd), ("VSS", vss)):
         outside = [point for point in points if not inside(die, point[1], point[2])]
@@ -380,7 +385,8 @@ def main():
     parser.add_argument("--vss", required=True, help="VSS.voltage.csv of sign-off's ir check")
     parser.add_argument("--def", dest="def_file", required=True, help="the routed DEF that the run judged")
     parser.add_argument("--run", required=True, help="name of the sign-off run")
-    parser.add_argument("--lef", action="append", help="LEF of a macro cell (default: both macros of the platform)")
+    parser.add_argument("--lef", action="append", help="LEF of a macro cell (default: those of the design's macros)")
+    parser.add_argument("--design", default="design.json", help="the design file, which names the macros")
     parser.add_argument("--supply", type=float, default=0.7, help="VDD supply in volts")
     parser.add_argument("--bin", type=float, default=1.08, help="bin edge in um, four rows")
     parser.add_argument("--halo", type=float, default=5.4,

@@ -7,7 +7,7 @@ import math
 import re
 import sys
 
-from checklib import CannotRun, need_file, open_text, run
+from checklib import CannotRun, design_macros, need_file, open_text, run
 from layout import Connectivity, box_of, read_def, read_library, via_layers
 from spare_cells import group_mix, spare_groups, spare_settings
 
@@ -15,12 +15,15 @@ STARTING_UTILIZATION_PCT = 52.0
 # The outline is sized for 52% from the synthesized cells, so a placed design below 50% was sized
 # from another netlist. Scan flops, taps and the 25 to 50% cell growth that the plan allows up to
 # routing add at most about 7 points, so above 60% the design has outgrown its outline.
-UTILIZATION_BAND_PCT = (50.0, 60.0)
 # The compact outline is held to the slot's area instead, and starts at about 60% with the same
 # growth to come.
-COMPACT_DIE_LIMIT_UM2 = 29760.0
-COMPACT_UTILIZATION_BAND_PCT = (58.0, 68.0)
-ASPECT_RATIO = 3.5
+# The low-profile outline is held to its slot's area at 5:1 as well. Its 16 half-width macros cover
+# the same 11,797.6 um2 as release 3.0's eight, and with the synthesized cells they fill 54.5% of
+# its 29,883 um2 core at the start, so its band lies 2 points below and 8 above that start, as the
+# others do. Release 3.0's routed cells (5,943 um2) would fill 59.4% of it.
+UTILIZATION_BAND_PCT = {"base": (50.0, 60.0), "compact": (58.0, 68.0), "low": (52.5, 62.5)}
+DIE_LIMIT_UM2 = {"compact": 29760.0, "low": 33160.0}
+ASPECT_RATIO = {"base": 3.5, "compact": 3.5, "low": 5.0}
 ASPECT_TOLERANCE = 0.01
 CHANNEL_UM = 5.0
 # macros are snapped to their own grid, so edges and mirror positions are held to half a micron
@@ -32,9 +35,8 @@ CHAIN_CLOCKS = {0: "ring_clk"}
 DEFAULT_CLOCK = "clk"
 EDGES = [("pat0_", "north"), ("pat1_", "north"), ("cand_", "south"), ("res_", "south"), ("tpl_", "west"),
          ("ring_", "east"), ("scan_", "east"), ("clk", "south"), ("rst_n", "south")]
-PATCH_CELL = "fakeram_256x128"
-TEMPLATE_CELL = "fakeregfile_128x64"
-PATCH_NAME = re.compile(r"patch_list\[(\d)\]\.patch_bank\[(\d)\]")
+PATCH_LISTS = 2
+PATCH_BANKS = 4
 SCAN_FLOP = re.compile(r"^SDFH")
 # Metal revision 1 used every flop, OAI22 and AO22 of the groups at the ring and at the snapshot
 # registers, so each of these two groups holds at least two of each, and its flops are on the
@@ -70,7 +72,7 @@ class Checker:
     def __init__(self, arguments, report):
         self.arguments = arguments
         self.report = report
-        self.library = read_library()
+        self.library = read_library(design_macros(arguments.design))
         self.design = read_def(need_file(arguments.def_file), self.library)
         self.units = self.design.units
         self.core = self.design.core()
@@ -81,7 +83,9 @@ class Checker:
         self.settings = {}
         for path in arguments.settings:
             self.settings.update(read_settings(path))
-        self.compact = arguments.outline == "compact"
+        self.outline_name = arguments.outline
+        self.aspect_ratio = ASPECT_RATIO[self.outline_name]
+        self.die_limit = DIE_LIMIT_UM2.get(self.outline_name)
 
     def um(self, value):
         return value / self.units
@@ -100,15 +104,15 @@ class Checker:
 
     def settings_check(self):
         self.report.line("flow settings %s, outline %s" % (", ".join(self.arguments.settings), self.arguments.outline))
-        if self.compact:
+        if self.die_limit:
             limit = float(setting(self.settings, "die_area_limit"))
-            self.result(limit == COMPACT_DIE_LIMIT_UM2, "die area limit setting %.0f um2 (%.0f)" % (limit, COMPACT_DIE_LIMIT_UM2))
+            self.result(limit == self.die_limit, "die area limit setting %.0f um2 (%.0f)" % (limit, self.die_limit))
         else:
             utilization = float(setting(self.settings, "starting_utilization")) * 100
             self.result(abs(utilization - STARTING_UTILIZATION_PCT) < 0.01,
                         "starting utilization %.0f%% (the specification's %.0f%%)" % (utilization, STARTING_UTILIZATION_PCT))
         ratio = float(setting(self.settings, "aspect_ratio"))
-        self.result(ratio == ASPECT_RATIO, "aspect ratio setting %.2f (%.1f)" % (ratio, ASPECT_RATIO))
+        self.result(ratio == self.aspect_ratio, "aspect ratio setting %.2f (%.1f)" % (ratio, self.aspect_ratio))
         for name in ("signal_layers", "clock_layers"):
             value = setting(self.settings, name)
             highest = value.split("-")[-1]
@@ -129,11 +133,11 @@ class Checker:
         self.report.line("core %.3f x %.3f um, die %.3f x %.3f um" % (width, height, die_width, die_height))
         # the top places the die, so the die holds the slot's aspect ratio
         ratio = die_width / die_height
-        self.result(abs(ratio - ASPECT_RATIO) <= ASPECT_TOLERANCE,
-                    "die aspect ratio %.3f (%.1f within %.2f)" % (ratio, ASPECT_RATIO, ASPECT_TOLERANCE))
-        if self.compact:
-            self.result(die_width * die_height <= COMPACT_DIE_LIMIT_UM2,
-                        "die area %.1f um2 (at most %.0f)" % (die_width * die_height, COMPACT_DIE_LIMIT_UM2))
+        self.result(abs(ratio - self.aspect_ratio) <= ASPECT_TOLERANCE,
+                    "die aspect ratio %.3f (%.1f within %.2f)" % (ratio, self.aspect_ratio, ASPECT_TOLERANCE))
+        if self.die_limit:
+            self.result(die_width * die_height <= self.die_limit,
+                        "die area %.1f um2 (at most %.0f)" % (die_width * die_height, self.die_limit))
 
         areas = collections.Counter()
         unplaced = []
@@ -153,35 +157,44 @@ class Checker:
             self.report.miss("%d cells are not placed, %s first" % (len(unplaced), unplaced[0]))
         core_area = area_um2(self.core, self.units)
         utilization = 100.0 * sum(areas.values()) / core_area
-        low, high = COMPACT_UTILIZATION_BAND_PCT if self.compact else UTILIZATION_BAND_PCT
+        low, high = UTILIZATION_BAND_PCT[self.outline_name]
         self.report.line("area: cells %.1f, taps %.1f, macros %.1f um2, core %.1f um2 (fill and decaps left out)"
                          % (areas["cells"], areas["taps"], areas["macros"], core_area))
-        self.result(low <= utilization <= high, "utilization %.1f%% (%.0f%% to %.0f%%)" % (utilization, low, high))
+        self.result(low <= utilization <= high, "utilization %.1f%% (%g%% to %g%%)" % (utilization, low, high))
 
     def macros(self):
         left, bottom, right, top = self.core
-        centre = (left + right) / 2.0
+        patch_cell = setting(self.settings, "patch_ram_cell")
+        template_cell = setting(self.settings, "template_ram_cell")
+        pattern = re.compile(setting(self.settings, "patch_ram_pattern"))
+        # an outline that splits each bank over several macros names the parts, the pattern's third group
+        parts = self.settings.get("patch_ram_halves", "").split() or [None]
         patches = {}
         templates = []
         for name, component in self.design.components.items():
-            if component["master"] == PATCH_CELL:
-                match = PATCH_NAME.search(name)
+            if component["master"] == patch_cell:
+                match = pattern.search(name)
                 if not match:
                     raise CannotRun("cannot tell the list of the patch RAM %s" % name)
-                patches[(int(match.group(1)), int(match.group(2)))] = name
-            elif component["master"] == TEMPLATE_CELL:
+                part = match.group(3) if parts != [None] else None
+                patches[(int(match.group(1)), int(match.group(2)), part)] = name
+            elif component["master"] == template_cell:
                 templates.append(name)
-        if len(patches) != 8 or len(templates) != 2:
-            raise CannotRun("expected 8 patch RAMs and 2 template RAMs, found %d and %d" % (len(patches), len(templates)))
+        expected = PATCH_LISTS * PATCH_BANKS * len(parts)
+        if len(patches) != expected or len(templates) != 2:
+            raise CannotRun("expected %d patch RAMs and 2 template RAMs, found %d and %d"
+                            % (expected, len(patches), len(templates)))
 
         misses = len(self.report.misses)
         boxes = {name: box_of(self.design, self.library, name) for name in list(patches.values()) + templates}
         tolerance = PLACE_TOLERANCE_UM * self.units
+        axis_sum = self.mirror_sum(left + right, patches, boxes)
+        self.axis = axis_sum / 2.0
         rows = []
-        for (list_index, bank), name in sorted(patches.items()):
+        for (list_index, bank, part), name in sorted(patches.items()):
             box = boxes[name]
             orient = self.design.components[name]["orient"]
-            half = "west" if box[2] <= centre else ("east" if box[0] >= centre else "centre")
+            half = "west" if box[2] <= self.axis else ("east" if box[0] >= self.axis else "centre")
             rows.append([name, orient, "%.3f" % self.um(box[0]), "%.3f" % self.um(box[1]), half])
             self.check_upright(name, orient)
             wanted = "west" if list_index == 0 else "east"
@@ -197,16 +210,17 @@ class Checker:
             self.check_upright(name, orient)
         self.report.table(["macro", "orient", "x um", "y um", "place"], rows)
 
-        for bank in range(4):
-            west, east = boxes.get(patches.get((0, bank))), boxes.get(patches.get((1, bank)))
-            if west is None or east is None:
-                raise CannotRun("patch RAM of bank %d missing in a list" % bank)
-            axis_sum = self.mirror_sum(left + right)
-            mirrored = abs((west[0] + east[2]) - axis_sum) <= tolerance
-            flipped = {self.design.components[patches[(0, bank)]]["orient"],
-                       self.design.components[patches[(1, bank)]]["orient"]} == {"N", "FN"}
-            if not (mirrored and flipped):
-                self.report.miss("patch RAMs of bank %d are not mirror images about x = %.3f um" % (bank, self.um(axis_sum / 2.0)))
+        for bank in range(PATCH_BANKS):
+            for part in parts:
+                pair = [patches.get((list_index, bank, part)) for list_index in range(PATCH_LISTS)]
+                which = "bank %d" % bank if part is None else "bank %d, %s half," % (bank, part)
+                if None in pair:
+                    raise CannotRun("patch RAM of %s missing in a list" % which)
+                west, east = boxes[pair[0]], boxes[pair[1]]
+                mirrored = abs((west[0] + east[2]) - axis_sum) <= tolerance
+                flipped = {self.design.components[name]["orient"] for name in pair} == {"N", "FN"}
+                if not (mirrored and flipped):
+                    self.report.miss("patch RAMs of %s are not mirror images about x = %.3f um" % (which, self.um(self.axis)))
 
         template_boxes = [boxes[name] for name in templates]
         if min(box[0] for box in template_boxes) - left > tolerance:
@@ -220,10 +234,14 @@ class Checker:
             self.report.line("ok   macro places: list 0 west, list 1 east and mirrored, flush north, templates at the west edge "
                              "(within %.1f um), pins facing a channel of at least %.0f um" % (PLACE_TOLERANCE_UM, CHANNEL_UM))
 
-    def mirror_sum(self, core_sum):
-        # the lists' mirror line in DEF units, twice over: the core's centre line or the settings' axis
-        if self.compact:
+    def mirror_sum(self, core_sum, patches, boxes):
+        # The lists' mirror line in DEF units, twice over: the core's centre line, the settings' axis,
+        # or the centre of the span from the first patch RAM of list 0 to the strip east of list 1.
+        if self.outline_name == "compact":
             return 2.0 * float(setting(self.settings, "list_mirror_axis")) * self.units
+        if self.outline_name == "low":
+            first = min(boxes[name][0] for key, name in patches.items() if key[0] == 0)
+            return first + self.core[2] - float(setting(self.settings, "east_strip")) * self.units
         return core_sum
 
     def check_upright(self, name, orient):
@@ -274,7 +292,7 @@ class Checker:
 
     def pin_edges(self):
         left, bottom, right, top = self.design.die
-        centre = (left + right) / 2.0
+        axis = self.axis
         tolerance = self.units
         counts = collections.Counter()
         wrong = []
@@ -293,7 +311,7 @@ class Checker:
             if distances[found] > tolerance or found != edge:
                 wrong.append("port %s at (%.3f, %.3f) um is on the %s edge, not the %s"
                              % (name, self.um(pin["x"]), self.um(pin["y"]), found, edge))
-            if name.startswith("pat0_") and pin["x"] >= centre or name.startswith("pat1_") and pin["x"] <= centre:
+            if name.startswith("pat0_") and pin["x"] >= axis or name.startswith("pat1_") and pin["x"] <= axis:
                 wrong.append("port %s lies over the other list's half" % name)
             if any(layer_index(self.layers, layer) > self.top for layer in pin["layers"]):
                 wrong.append("port %s is on %s, above %s" % (name, ",".join(sorted(pin["layers"])), TOP_LAYER))
@@ -330,7 +348,7 @@ class Checker:
                              % (routed, len(self.design.special_layers), TOP_LAYER))
 
     def spares(self):
-        settings = spare_settings(self.arguments.settings[0])
+        settings = spare_settings(self.arguments.settings[0], self.outline_name)
         self.wiring = Connectivity(self.design, self.library)
         groups = spare_groups(self.design, settings["prefix"])
         self.spare_names = {name for names in groups.values() for name in names}
@@ -628,7 +646,8 @@ def main():
     parser.add_argument("def_file", metavar="DEF", help="placed or routed DEF")
     parser.add_argument("--chains", default="build/pnr/scan_chains.tsv", help="the flow's scan chain list")
     parser.add_argument("--settings", action="append", help="the flow's settings, and files that change them (flow/settings.tcl alone if none is given)")
-    parser.add_argument("--outline", choices=["base", "compact"], default="base")
+    parser.add_argument("--outline", choices=sorted(ASPECT_RATIO), default="base")
+    parser.add_argument("--design", default="design.json", help="the design file, which names the macros")
     parser.add_argument("--report", default="build/checks/floorplan.txt")
     parser.add_argument("--used", help="a metal revision's spare mapping, whose spares are exempt from the tie and open rules")
     arguments = parser.parse_args()

@@ -1,12 +1,13 @@
 # Clock gates of the RAM clock pins on a routed layout, at one corner: each gate's insertion delay
 # (its clock pin to the RAM pin, through the buffer at the pin), the worst slack of its enable and
 # of the RAM's other input pins. openroad -exit scripts/gate_timing.tcl with the variables
-# SLACK_DEF, SLACK_SPEF, SLACK_SDC, SLACK_CORNER (SS or FF), SLACK_DELAY (max or min), SLACK_OUT.
-# A negative slack or a RAM clock pin without a gate in front fails the run.
+# SLACK_DEF, SLACK_SPEF, SLACK_SDC, SLACK_CORNER (SS or FF), SLACK_DELAY (max or min), SLACK_OUT
+# and SLACK_MACROS (the design's macro cells). A negative slack, a RAM clock pin without a gate of
+# its own in the RAM's wrapper in front, or a macro cell that the layout does not hold fails the run.
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set corner $::env(SLACK_CORNER)
 set delay $::env(SLACK_DELAY)
-set macro_cells {fakeram_256x128 fakeregfile_128x64}
+set macro_cells $::env(SLACK_MACROS)
 
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
@@ -38,10 +39,13 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set edge [expr {$delay eq "max" ? "max" : "min"}]
 set failures 0
+set gate_pins [dict create]
+set held_cells {}
 set handle [open $::env(SLACK_OUT) w]
 puts $handle "ram_pin\tgate\tgate_clock_ps\tram_clock_ps\tinsertion_ps\tenable_slack_ps\tram_input_slack_ps"
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
     if {[[$inst getMaster] getName] ni $macro_cells} continue
+    lappend held_cells [[$inst getMaster] getName]
     set ram [$inst getName]
     set worst_input 1e9
     foreach iterm [$inst getITerms] {
@@ -72,6 +76,12 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
             continue
         }
         set gate_name [$gate getName]
+        dict lappend gate_pins $gate_name $ram/$name
+        # a gate's wrapper is its name less its last two parts (the gate and its cell), a RAM's its name less the last
+        if {[join [lrange [split $gate_name .] 0 end-2] .] ne [join [lrange [split $ram .] 0 end-1] .]} {
+            puts "error: $ram/$name is clocked by $gate_name, outside the RAM's own wrapper"
+            incr failures
+        }
         set gate_clock [get_property [get_pins "$gate_name/CLK"] arrival_${edge}_rise]
         set ram_clock [get_property [get_pins "$ram/$name"] arrival_${edge}_rise]
         set enable [get_property [get_pins "$gate_name/ENA"] slack_$edge]
@@ -84,6 +94,20 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     }
 }
 close $handle
+
+# one gate for each RAM clock pin, and every macro cell of the design in the layout
+dict for {gate_name pins} $gate_pins {
+    if {[llength $pins] > 1} {
+        puts "error: $gate_name clocks [llength $pins] RAM clock pins, [join $pins {, }]"
+        incr failures
+    }
+}
+foreach cell $macro_cells {
+    if {$cell ni $held_cells} {
+        puts "error: the layout holds no $cell"
+        incr failures
+    }
+}
 if {$failures} {
     error "$failures RAM clock pins fail at $corner"
 }

@@ -1,10 +1,11 @@
 # Worst setup or hold slack of each interface's input and output ports on a routed layout, in one
 # openroad session at one corner: openroad -exit scripts/interface_slack.tcl with the variables
-# SLACK_DEF, SLACK_SPEF, SLACK_SDC, SLACK_CORNER (SS or FF), SLACK_DELAY (max or min), SLACK_OUT.
+# SLACK_DEF, SLACK_SPEF, SLACK_SDC, SLACK_CORNER (SS or FF), SLACK_DELAY (max or min), SLACK_OUT
+# and SLACK_MACROS (the design's macro cells).
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set corner $::env(SLACK_CORNER)
 set delay $::env(SLACK_DELAY)
-set macro_cells {fakeram_256x128 fakeregfile_128x64}
+set macro_cells $::env(SLACK_MACROS)
 
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {

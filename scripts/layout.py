@@ -5,13 +5,13 @@ from checklib import CannotRun, open_text
 
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 LEF_FILES = ["lef/asap7_tech_1x_201209.lef", "lef/asap7sc7p5t_28_R_1x_220121a.lef",
-             "lef/asap7sc7p5t_28_L_1x_220121a.lef", "lef/asap7sc7p5t_28_SL_1x_220121a.lef",
-             "lef/fakeram_256x128.lef", "lef/fakeregfile_128x64.lef"]
+             "lef/asap7sc7p5t_28_L_1x_220121a.lef", "lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
 ROUTING_KEYWORDS = {"ROUTED", "NEW", "FIXED", "COVER", "NOSHIELD", "SHIELD"}
 
 
-def platform_lefs():
-    return [os.path.join(PLATFORM, name) for name in LEF_FILES]
+def platform_lefs(macros):
+    lefs = [os.path.join(PLATFORM, name) for name in LEF_FILES]
+    return lefs + [os.path.join(PLATFORM, "lef", macro + ".lef") for macro in macros]
 
 
 class Library:
@@ -98,9 +98,9 @@ class Library:
         return [name for name, kind in self.layers if kind == "ROUTING"]
 
 
-def read_library(paths=None):
+def read_library(macros, paths=None):
     library = Library()
-    for path in paths or platform_lefs():
+    for path in paths or platform_lefs(macros):
         library.read(path)
     return library
 

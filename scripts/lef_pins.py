@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import math
 import os
 import re
 import sys
@@ -101,12 +102,28 @@ def layer_pitch(path, name):
     return float(pitch.group(1))
 
 
-def macro_height(path, name):
+def macro_size(path, name):
     with open_text(path) as handle:
-        match = re.search(r"MACRO %s\b.*?SIZE\s+[\d.]+\s+BY\s+([\d.]+)" % name, handle.read(), re.S)
+        match = re.search(r"MACRO %s\b.*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)" % name, handle.read(), re.S)
     if not match:
         raise CannotRun("%s gives no size for %s" % (path, name))
-    return float(match.group(1))
+    return float(match.group(1)), float(match.group(2))
+
+
+def list_axis(settings, core, width):
+    """The line about which list 1 mirrors list 0, as the floorplan stage sets it: the settings' axis,
+    the centre of the span from the first patch RAM to the strip east of list 1, or the die's centre."""
+    if "list_mirror_axis" in settings:
+        return setting(settings, "list_mirror_axis", float)
+    if "east_strip" in settings:
+        # Each RAM is moved east by under one M5 pitch onto its track, which is left out here, since
+        # the first patch RAM's place is rounded up to the macro step after the template RAMs.
+        template_width = macro_size(TEMPLATE_LEF, setting(settings, "template_ram_cell"))[0]
+        template_right = core[0] + 2 * template_width + setting(settings, "template_channel", float)
+        step = setting(settings, "macro_step", float)
+        first = math.ceil((template_right + setting(settings, "template_gap", float)) / step) * step
+        return (first + core[2] - setting(settings, "east_strip", float)) / 2.0
+    return width / 2.0
 
 
 class Rules:
@@ -124,8 +141,9 @@ class Rules:
         centre = width / 2.0
         half_span = share * (self.core[2] - self.core[0]) / 2.0
         self.centre = centre
+        self.axis = list_axis(settings, self.core, width)
         self.south_span = (centre - half_span, centre + half_span)
-        template_bottom = self.core[3] - macro_height(TEMPLATE_LEF, setting(settings, "template_ram_cell"))
+        template_bottom = self.core[3] - macro_size(TEMPLATE_LEF, setting(settings, "template_ram_cell"))[1]
         self.west_span = (self.core[1], template_bottom - setting(settings, "macro_halo", float))
         # a pin is moved to the nearest track of its layer, so at most half a pitch
         self.scan_tolerance = layer_pitch(TECH_LEF, self.horizontal) / 2.0 + 1e-6
@@ -133,9 +151,9 @@ class Rules:
     def of(self, name):
         """(interface, edge, layer, span along the edge or None) of a signal pin, or None."""
         if name.startswith("pat0_"):
-            return "patch stream 0", "north", self.vertical, (0.0, self.centre)
+            return "patch stream 0", "north", self.vertical, (0.0, self.axis)
         if name.startswith("pat1_"):
-            return "patch stream 1", "north", self.vertical, (self.centre, self.width)
+            return "patch stream 1", "north", self.vertical, (self.axis, self.width)
         if name.startswith(("cand_", "res_")) or name in ("clk", "rst_n"):
             return "candidates, results, clock and reset", "south", self.vertical, self.south_span
         if name.startswith("tpl_"):
@@ -163,7 +181,10 @@ def edges_of(rect, width, height):
 def check(arguments, report):
     macro = read_abstract(need_file(arguments.lef))
     width, height = macro["size"]
-    rules = Rules(read_settings(need_file(arguments.settings)), width, height)
+    settings = {}
+    for path in arguments.settings or ["flow/settings.tcl"]:
+        settings.update(read_settings(need_file(path)))
+    rules = Rules(settings, width, height)
     report.line("abstract %s, macro %s, %.3f x %.3f um" % (arguments.lef, macro["name"], width, height))
 
     counts = collections.Counter()
@@ -242,7 +263,8 @@ def check(arguments, report):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("lef", metavar="LEF", help="the block's abstract")
-    parser.add_argument("--settings", default="flow/settings.tcl", help="the flow's settings")
+    parser.add_argument("--settings", action="append",
+                        help="the flow's settings, and files that change them (flow/settings.tcl alone if none is given)")
     parser.add_argument("--report", default="build/checks/lef_pins.txt")
     arguments = parser.parse_args()
     return run("abstract pins", arguments.report, lambda report: check(arguments, report))

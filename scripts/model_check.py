@@ -9,7 +9,7 @@ import sys
 import tomllib
 from pathlib import Path
 
-from checklib import CannotRun, run as run_check
+from checklib import CannotRun, design_macros, run as run_check
 
 # a few ports of each interface; the scan ports are left out because the models hold the
 # functional mode, in which scan_en is held low
@@ -26,7 +26,6 @@ PORTS = {
 CHECKS = {"SS": ["setup", "hold"], "TT": ["setup", "hold"], "FF": ["hold"]}
 PATH_DELAY = {"setup": "max", "hold": "min"}
 THRESHOLDS = ["R", "L", "SL"]
-MACROS = ["fakeram_256x128", "fakeregfile_128x64"]
 
 
 # arrival of each clock's reference register, early and late
@@ -47,7 +46,7 @@ dict for {clock pin} $references {
 """
 
 
-def libraries(platform, corner):
+def libraries(platform, corner, macros):
     folder = platform / "lib" / "NLDM"
     names = []
     for vt in THRESHOLDS:
@@ -58,7 +57,7 @@ def libraries(platform, corner):
             f"asap7sc7p5t_SIMPLE_{vt}VT_{corner}_nldm_211120.lib.gz",
             f"asap7sc7p5t_SEQ_{vt}VT_{corner}_nldm_220123.lib",
         ]
-    names += [f"{macro}.lib" for macro in MACROS]
+    names += [f"{macro}.lib" for macro in macros]
     paths = [folder / name for name in names]
     for path in paths:
         if not path.is_file():
@@ -103,8 +102,9 @@ def routed_script(arguments, ports):
     platform = arguments.platform
     lines = [f"read_lef {platform / 'lef' / 'asap7_tech_1x_201209.lef'}"]
     lines += [f"read_lef {platform / 'lef' / f'asap7sc7p5t_28_{vt}_1x_220121a.lef'}" for vt in THRESHOLDS]
-    lines += [f"read_lef {platform / 'lef' / f'{macro}.lef'}" for macro in MACROS]
-    lines += [f"read_liberty {path}" for path in libraries(platform, arguments.corner)]
+    macros = design_macros(arguments.design)
+    lines += [f"read_lef {platform / 'lef' / f'{macro}.lef'}" for macro in macros]
+    lines += [f"read_liberty {path}" for path in libraries(platform, arguments.corner, macros)]
     lines += [
         f"read_def {arguments.routed_def}",
         f"read_spef {arguments.spef}",
@@ -354,6 +354,7 @@ def main():
     parser.add_argument("--sdc", type=Path, default=Path("constraints/maracas.sdc"))
     parser.add_argument("--mode", default="func")
     parser.add_argument("--config", type=Path, default=Path("signoff/maracas-base3.toml"))
+    parser.add_argument("--design", type=Path, default=Path("design.json"), help="the design file, which names the macros")
     parser.add_argument("--checks", help="comma-separated, from setup and hold; default by corner")
     parser.add_argument("--tolerance", type=float, default=5.0,
                         help="ps by which the model's slack may exceed the routed slack")
@@ -363,7 +364,7 @@ def main():
     parser.add_argument("--report", type=Path, required=True)
     parser.add_argument("--threads", type=int, default=1)
     arguments = parser.parse_args()
-    for name in ("model", "routed_def", "spef", "sdc", "config", "work", "report"):
+    for name in ("model", "routed_def", "spef", "sdc", "config", "design", "work", "report"):
         setattr(arguments, name, getattr(arguments, name).resolve())
     arguments.platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
     arguments.work.mkdir(parents=True, exist_ok=True)

@@ -1,11 +1,11 @@
 # Setup (SS, max) or hold (FF, min) slack of the worst path into and out of each register that a
 # release adds, on a routed layout and a sign-off run's parasitics in mode func: openroad -exit
 # scripts/new_paths.tcl with NEW_DEF, NEW_SPEF, NEW_SDC, NEW_CORNER, NEW_DELAY, NEW_REGISTERS
-# (patterns of cell names) and NEW_OUT.
+# (patterns of cell names), NEW_MACROS (the design's macro cells) and NEW_OUT.
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set corner $::env(NEW_CORNER)
 set delay $::env(NEW_DELAY)
-set macro_cells {fakeram_256x128 fakeregfile_128x64}
+set macro_cells $::env(NEW_MACROS)
 
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {

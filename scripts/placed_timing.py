@@ -9,7 +9,7 @@ import re
 import subprocess
 import sys
 
-from checklib import CANNOT_RUN, CannotRun, need_file, open_text, run
+from checklib import CANNOT_RUN, CannotRun, design_macros, need_file, open_text, run
 from layout import Connectivity, box_of, read_def, read_library, unescape
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -75,6 +75,7 @@ class Session:
         self.sdc = os.path.abspath(need_file(arguments.sdc))
         self.out = os.path.join(os.path.abspath(arguments.out), corner)
         self.log = os.path.join(self.out, "openroad.log")
+        self.macros = design_macros(arguments.design)
 
     def start(self):
         os.makedirs(self.out, exist_ok=True)
@@ -84,7 +85,7 @@ class Session:
         environment = dict(os.environ, CHECK_DEF=self.def_file, CHECK_OUT=self.out, CHECK_SDC=self.sdc,
                            CHECK_PARASITICS=self.parasitics,
                            CHECK_PROPAGATED="1" if self.arguments.propagated else "0", CHECK_CORNER=self.corner,
-                           CHECK_DELAY=self.delay, CHECK_MODE=self.arguments.mode,
+                           CHECK_DELAY=self.delay, CHECK_MODE=self.arguments.mode, CHECK_MACROS=" ".join(self.macros),
                            CHECK_STAGE_MAP=os.path.abspath(need_file(getattr(self.arguments, "stage_map", None)
                                                                      or os.path.join(ROOT, "scripts", "stage_map.tsv"))))
         try:
@@ -171,7 +172,7 @@ class Context:
 
     def design(self):
         if self._design is None:
-            self.library = read_library()
+            self.library = read_library(design_macros(self.arguments.design))
             self._design = read_def(self.arguments.def_file, self.library)
             self.wiring = Connectivity(self._design, self.library)
         return self._design
@@ -483,6 +484,7 @@ def main():
     parser.add_argument("--mode", default="func", help="the SDC's mode (SIGNOFF_MODE)")
     parser.add_argument("--signoff-report", help="a sign-off report.json to compare the worst slack with")
     parser.add_argument("--sdc", default="constraints/maracas.sdc")
+    parser.add_argument("--design", default="design.json", help="the design file, which names the macros")
     parser.add_argument("--stage-map", default="scripts/stage_map.tsv")
     parser.add_argument("--threads", type=int, default=2, help="threads of both corner sessions together")
     parser.add_argument("--out", default="build/checks/timing")

@@ -5,7 +5,7 @@ set delay $::env(CHECK_DELAY)
 set mode $::env(CHECK_MODE)
 set propagated $::env(CHECK_PROPAGATED)
 set thresholds {R L SL}
-set macro_cells {fakeram_256x128 fakeregfile_128x64}
+set macro_cells $::env(CHECK_MACROS)
 
 # libraries of one corner, macros with their typical view
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef

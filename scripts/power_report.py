@@ -10,9 +10,11 @@ import pathlib
 import re
 import sys
 
+from checklib import CannotRun, design_macros
+
 # top-level units by instance name; the rest are the tree, repair and spare cells of the layout
 UNITS = [
-    ("patch RAMs", r"^patch_list\[\d\]\.patch_bank\[\d\]\.patch_ram\.ram$"),
+    ("patch RAMs", r"^patch_list\[\d\]\.patch_bank\[\d\]\.patch_ram\.ram(_low|_high)?$"),
     ("template files", r"^template_half\[\d\]\.template_ram\.macro$"),
     ("patch RAM wrappers", r"^patch_list\["),
     ("template file wrappers", r"^template_half\["),
@@ -28,9 +30,10 @@ UNITS = [
     ("resets", r"^(core|ring|handshake)_reset_sync\."),
 ]
 
+# clock pins of each kind of macro, with the enable that marks an access on each
 MACRO_ACCESS = {
-    "fakeram_256x128": {"clk": ["ce_in"]},
-    "fakeregfile_128x64": {"wclk": ["wen_in"], "rclk": ["ren_in"]},
+    "fakeram": {"clk": ["ce_in"]},
+    "fakeregfile": {"wclk": ["wen_in"], "rclk": ["ren_in"]},
 }
 
 
@@ -55,8 +58,23 @@ def read_activity(path):
     return activity
 
 
-def part_of(instance, cell):
-    if cell in MACRO_ACCESS:
+def macro_access(path):
+    """The clock pins and enables of each macro cell that the design file names."""
+    try:
+        macros = design_macros(path)
+    except CannotRun as error:
+        fail(str(error))
+    access = {}
+    for cell in macros:
+        kind = cell.split("_")[0]
+        if kind not in MACRO_ACCESS:
+            fail(f"{path}: the macro {cell} is of no kind that the report knows")
+        access[cell] = MACRO_ACCESS[kind]
+    return access
+
+
+def part_of(instance, cell, access):
+    if cell in access:
         return "macros"
     if cell.startswith("ICG"):
         return "clock gates"
@@ -81,21 +99,28 @@ def main():
     parser.add_argument("run", type=pathlib.Path, help="sign-off run folder with power/ and activity/")
     parser.add_argument("--name", required=True, help="name of the run in the report")
     parser.add_argument("--report", type=pathlib.Path, required=True)
+    parser.add_argument("--design", default="design.json", help="the design file, which names the macros")
     arguments = parser.parse_args()
+    access = macro_access(arguments.design)
 
     report = json.loads((arguments.run / "report.json").read_text())
     figures = report.get("figures", {})
     for figure in ("power_mw", "macro_power_mw", "workload_ns"):
         if figure not in figures:
             fail(f"{arguments.run}/report.json has no {figure}")
+    rows = list(csv.DictReader(open(arguments.run / "power" / "instances.tsv"), delimiter="\t"))
+    if not rows:
+        fail("power/instances.tsv is empty")
+    # a run of another outline holds macros that the design file does not name, which would count as logic
+    others = sorted({row.get("cell") for row in rows if str(row.get("cell")).split("_")[0] in MACRO_ACCESS} - set(access))
+    if others:
+        fail(f"power/instances.tsv holds {', '.join(others)}, which {arguments.design} does not name")
+
     activity = read_activity(arguments.run / "activity" / "activity.tcl")
     clock_rate = activity.get("clk", (0.0, 0.0))[0]
     if clock_rate <= 0.0:
         fail("no activity on clk")
 
-    rows = list(csv.DictReader(open(arguments.run / "power" / "instances.tsv"), delimiter="\t"))
-    if not rows:
-        fail("power/instances.tsv is empty")
     fields = ("internal_w", "switching_w", "leakage_w", "total_w")
     by_part = collections.defaultdict(lambda: [0.0] * 4)
     by_unit = collections.defaultdict(lambda: [0.0] * 4)
@@ -105,11 +130,11 @@ def main():
             values = [float(row[field]) * 1e3 for field in fields]
         except (KeyError, ValueError):
             fail(f"power/instances.tsv: row not understood: {row}")
-        part = part_of(row["instance"], row["cell"])
+        part = part_of(row["instance"], row["cell"], access)
         by_part[part] = [a + b for a, b in zip(by_part[part], values)]
         unit = "clock tree" if part == "clock buffers" else unit_of(row["instance"])
         by_unit[unit] = [a + b for a, b in zip(by_unit[unit], values)]
-        if row["cell"] in MACRO_ACCESS:
+        if row["cell"] in access:
             macros.append((row["instance"], row["cell"], values))
 
     cells_mw = sum(values[3] for values in by_part.values())
@@ -133,14 +158,15 @@ def main():
 
     lines.append("macros: clock pins, their toggle rate against clk, the access duty (cycles with an access over all")
     lines.append("cycles, the enable pin's probability) and the Liberty internal power of the instance")
-    lines.append(f"{'instance':<44}{'pin':>5}{'clock':>8}{'access':>8}{'write':>8}{'read':>8}{'internal':>10}")
+    width = max([44] + [len(instance) + 2 for instance, _, _ in macros])
+    lines.append(f"{'instance':<{width}}{'pin':>5}{'clock':>8}{'access':>8}{'write':>8}{'read':>8}{'internal':>10}")
     for instance, cell, values in sorted(macros):
-        for clock_pin, enables in MACRO_ACCESS[cell].items():
+        for clock_pin, enables in access[cell].items():
             pin_rate = activity.get(f"{instance}.{clock_pin}")
             enable = activity.get(f"{instance}.{enables[0]}")
             if pin_rate is None or enable is None:
                 fail(f"no activity for {instance}.{clock_pin} or {instance}.{enables[0]}")
-            if cell == "fakeram_256x128":
+            if clock_pin == "clk":
                 write = activity.get(f"{instance}.we_in")
                 if write is None:
                     fail(f"no activity for {instance}.we_in")
@@ -150,7 +176,7 @@ def main():
                 write_duty, read_duty = enable[1], 0.0
             else:
                 write_duty, read_duty = 0.0, enable[1]
-            lines.append(f"{instance:<44}{clock_pin:>5}{pin_rate[0] / clock_rate:>8.3f}{enable[1]:>8.3f}"
+            lines.append(f"{instance:<{width}}{clock_pin:>5}{pin_rate[0] / clock_rate:>8.3f}{enable[1]:>8.3f}"
                          f"{write_duty:>8.3f}{read_duty:>8.3f}{values[0]:>10.3f}")
     lines.append("")
 

@@ -7,14 +7,14 @@ import re
 import subprocess
 import sys
 
-from checklib import CannotRun, need_file, open_text, run
+from checklib import CannotRun, design_macros, need_file, open_text, run
 from netlist import read_verilog, top_module
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 LIBRARY = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lib", "NLDM")
 LIBERTY_GROUPS = [("AO", "211120.lib.gz"), ("OA", "211120.lib.gz"), ("SIMPLE", "211120.lib.gz"),
                   ("INVBUF", "220122.lib.gz"), ("SEQ", "220123.lib")]
-MACRO_MODELS = ["sim/macros/fakeram_256x128.v", "sim/macros/fakeregfile_128x64.v"]
+MACRO_MODEL_DIR = "sim/macros"
 # the clocks differ in period, so that a chain that mixes them returns a wrong pattern
 CLOCKS = {"clk": 10.0, "ring_clk": 13.0}
 PATTERN_BITS = 256
@@ -46,13 +46,14 @@ def command(arguments, log, seconds, cwd=ROOT):
     return process.returncode
 
 
-def netlist_of(arguments, build):
+def netlist_of(arguments, build, macros):
     if not arguments.netlist.endswith(".def"):
         return need_file(arguments.netlist)
     need_file(arguments.netlist)
     verilog = os.path.join(build, "netlist.v")
     log = os.path.join(build, "def_to_verilog.log")
-    environment = dict(os.environ, CHECK_DEF=os.path.abspath(arguments.netlist), CHECK_VERILOG=verilog)
+    environment = dict(os.environ, CHECK_DEF=os.path.abspath(arguments.netlist), CHECK_VERILOG=verilog,
+                       CHECK_MACROS=" ".join(macros))
     try:
         process = subprocess.run(["openroad", "-exit", "-no_init", "-threads", str(arguments.threads),
                                   os.path.join(ROOT, "scripts", "def_to_verilog.tcl")], cwd=ROOT, env=environment,
@@ -64,7 +65,7 @@ def netlist_of(arguments, build):
     return verilog
 
 
-def cell_models(build, cells, modules):
+def cell_models(build, cells, modules, macros):
     models = os.path.join(build, "cells.v")
     if not os.path.isfile(models):
         script = os.path.join(build, "cells.ys")
@@ -81,7 +82,6 @@ def cell_models(build, cells, modules):
         defined = set(re.findall(r"^module\s+(\S+?)\s*\(", handle.read(), flags=re.M))
 
     extra = []
-    macros = {os.path.basename(path)[:-2] for path in MACRO_MODELS}
     pinless = {cell for module in modules.values() for cell, _, pins in module["instances"] if not pins}
     for cell in sorted(cells):
         if cell in defined or cell in macros or cell in modules:
@@ -204,8 +204,9 @@ def harness(path, ports, chains):
 def check(arguments, report):
     build = os.path.abspath(arguments.build)
     os.makedirs(build, exist_ok=True)
+    macros = design_macros(arguments.design)
     chains = read_chains(arguments.chains)
-    netlist = netlist_of(arguments, build)
+    netlist = netlist_of(arguments, build, macros)
     modules = read_verilog(netlist)
     top = top_module(modules)
     if top != "maracas":
@@ -218,12 +219,13 @@ def check(arguments, report):
         raise CannotRun("the chain list has %d chains, the netlist %d scan ports" % (len(chains), ports["scan_in"][1]))
 
     cells = {cell for module in modules.values() for cell, _, _ in module["instances"]}
-    models = cell_models(build, cells, modules)
+    models = cell_models(build, cells, modules, macros)
     bench = os.path.join(build, "scan_shift_tb.sv")
     harness(bench, ports, chains)
 
     objects = os.path.join(build, "obj")
-    sources = [os.path.join(ROOT, path) for path in MACRO_MODELS] + models + [os.path.abspath(netlist), bench]
+    macro_models = [need_file(os.path.join(ROOT, MACRO_MODEL_DIR, macro + ".v")) for macro in macros]
+    sources = macro_models + models + [os.path.abspath(netlist), bench]
     status = command(["verilator", "--binary", "--timing", "-j", str(arguments.threads), "--top-module", "scan_shift_tb",
                       "--x-assign", "unique", "--x-initial", "unique", "--timescale", "1ns/1ps",
                       "-Wno-fatal", "-Wno-lint", "-Wno-style", "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0",
@@ -271,6 +273,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist", help="netlist with stitched chains (Verilog, or a DEF that openroad turns into one)")
     parser.add_argument("--chains", default="build/pnr/scan_chains.tsv", help="the flow's scan chain list")
+    parser.add_argument("--design", default="design.json", help="the design file, which names the macros")
     parser.add_argument("--build", default="build/checks/scan_shift")
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--seed", type=int, default=1)

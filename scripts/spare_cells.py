@@ -20,12 +20,14 @@ foreach name $spare_extra_groups { puts "larger\\t$name" }
 """
 
 
-def spare_settings(path):
+def spare_settings(path, outline=None):
     """The spare cells' settings of the flow: prefix, tie cell, distance, cells of a group, the extra
-    cells of the larger groups, the named groups and which of them are larger."""
+    cells of the larger groups, the named groups and which of them are larger. The settings take the
+    outline's own from MARACAS_OUTLINE, which an outline given here overrides."""
+    environment = dict(os.environ, MARACAS_OUTLINE=outline) if outline else None
     try:
         process = subprocess.run(["tclsh"], input=SETTINGS_SCRIPT % path, stdout=subprocess.PIPE,
-                                 stderr=subprocess.STDOUT, text=True, cwd=ROOT, timeout=60)
+                                 stderr=subprocess.STDOUT, text=True, cwd=ROOT, env=environment, timeout=60)
     except FileNotFoundError:
         raise CannotRun("tclsh is not installed")
     if process.returncode != 0:

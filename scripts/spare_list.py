@@ -5,14 +5,14 @@ import argparse
 import collections
 import sys
 
-from checklib import CannotRun
+from checklib import CannotRun, design_macros
 from layout import Connectivity, box_of, read_def, read_library
 from spare_cells import spare_groups, spare_settings
 
 
 def spare_list(arguments):
     settings = spare_settings(arguments.settings)
-    library = read_library()
+    library = read_library(design_macros(arguments.design))
     design = read_def(arguments.def_file, library)
     groups = spare_groups(design, settings["prefix"])
     if not groups:
@@ -63,6 +63,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", metavar="DEF", help="routed DEF")
     parser.add_argument("--settings", default="flow/settings.tcl", help="the flow's settings")
+    parser.add_argument("--design", default="design.json", help="the design file, which names the macros")
     parser.add_argument("--out", required=True, help="the list to write")
     arguments = parser.parse_args()
     try:

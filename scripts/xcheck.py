@@ -21,7 +21,7 @@ RUN_SECONDS = 900
 
 
 def sources(arguments, build):
-    with open(need_file(os.path.join(ROOT, "design.json"))) as handle:
+    with open(need_file(os.path.join(ROOT, arguments.design))) as handle:
         files = json.load(handle)["files"]
     if arguments.patch:
         # the patched copy lives in the build folder and is made afresh each time
@@ -103,6 +103,7 @@ def main():
     parser.add_argument("--simulator", required=True, help="four-state simulator command with {files} and {top}")
     parser.add_argument("--failure-pattern", help="regular expression of the simulator's own error lines, to quote them")
     parser.add_argument("--patch", help="patch for patch -p1 applied to a copy of the RTL first")
+    parser.add_argument("--design", default="design.json", help="the design file, which lists the RTL")
     parser.add_argument("--build", default="build/checks/xcheck")
     parser.add_argument("--report", default="build/checks/xcheck.txt")
     arguments = parser.parse_args()
