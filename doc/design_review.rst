@@ -694,7 +694,7 @@ evidence (R5-09). The review found the faults R5-01 to R5-09 and stopped there.
      - ``make check-scan`` on the recorded runs.
    * - R5-08
      - note
-     - 80 of the 138 gaps between west pins fall to one M4 track; each bank's enable now drives
+     - 82 of the 138 gaps between west pins fall to one M4 track (80 on the first map); each bank's enable now drives
        two clock gates 40.5 um apart.
      - Stated in the specification and the integration notes; the gate timing covers all 16
        gates.

@@ -1250,10 +1250,12 @@ stops when two pins share a track. On the north edge, the span of each bank's 12
 release 3.0 goes to the span from its low channel to its high channel, 4 um beyond each, so a
 pin lies over one of its bank's channels or the macros between them, and each list's valid,
 ready, last and tag pins keep release 3.0's spacing in the gap between the lists. On the west
-edge the template pins go from release 3.0's span below its template RAMs to the span below the
-new ones (2.16 to 44.16 um). That span is 0.709 of release 3.0's, so 80 of the 138 gaps
-between neighbouring template pins are a single M4 track (48 nm), where release 3.0 had two or
-more. The east pins move south as one block by 21.84 um (455 tracks), to
+edge the template pins go from release 3.0's span below its template RAMs' keep-out (2.16 to
+60.36 um) to the span below the new keep-out (2.16 to 43.08 um), so they lie at 33.71 to 43.02
+um. That span is 0.703 of release 3.0's, so 82 of the 138 gaps between neighbouring template pins
+are a single M4 track (48 nm), where release 3.0 had two or more. The first map took the RAMs'
+edges (61.44 to 44.16 um) in place of their keep-outs and put four pins inside the new keep-out,
+which ``make check-lef`` found on run r56's abstract. The east pins move south as one block by 21.84 um (455 tracks), to
 11.0 to 33.0 um beside the band, the nearest such shift that leaves every scan pin a track of its
 own. The south pins keep their order about the new centre line at 208.87 um. The stage writes
 the moved pin file, and the integration notes list the places.
@@ -1280,6 +1282,31 @@ in release 3.0; the scan check reports the chains.
 The spare plan keeps release 3.0's cells and its six named groups with the ring group whole, and
 places 31 further groups (37 in all) with every register within 22.5 um of a group, nearer than
 release 3.0's farthest register (22.8 and 23.5 um), as in release 4.0.
+
+The first layouts (runs r54 and r55) kept to the plan. The placer kept each list's interpolator
+lanes together, so the ``lane_phase`` registers' loads spread over 16 to 27 um and the 40 um
+rule cloned none; the 1.20 GHz grade's slack rule gave 15 copies of five registers. The trial
+global route left 1 and 2 tracks of overflow, its tightest spot by list 0's bank 0 channels, and
+detailed routing ended with no violation. Sign-off then failed the 1.06 GHz grade on hold at the
+fast corner (-14.1 ps on the template inputs into the skid) and on the port registers' clock
+skew (53 ps at the slow corner, over 5% of the period), where the flow had read +14.4 ps of hold.
+
+Both came from the clock tree on the 400 um row. The tree builder left the registers' arrivals
+126 ps apart at the slow corner, against 59 ps in release 3.0, and the port budgets count from
+the register nearest the tree's mean arrival at every corner loaded, which the SDC picks when it
+is read. The flow reads it before any parasitics with three corners loaded, and that register
+lay 35 and 39 ps after the fast and slow corners' means on the extracted layout, where sign-off
+takes a register at each corner's mean. The layout of this outline therefore clusters the
+tree's sinks in groups of up to 20 within 50 um, which brings the spread to 31 ps, and the flow's
+timing stages add to each port budget of the core clock a second constraint shifted by the
+reference register's distance from the fast corner's mean (hold) and the slow corner's (setup),
+on the side where the flow's view was the lighter one (``flow/open.tcl``). The layouts so built
+(runs r56 and r57) pass sign-off; their figures are in the README and the integration notes.
+
+The macro clock pins of the 256x64 macros lie at the north end of their pin edges, 40 um above
+the band, so the gate and buffer that stand at each pin reach their aim 29 to 166 ps late in the
+tree stage's report, against up to 32 ps in release 3.0. Sign-off's slack and the RAM gate
+timing judge the result.
 
 Timing budget
 ~~~~~~~~~~~~~

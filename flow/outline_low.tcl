@@ -21,8 +21,9 @@ set east_strip 17.28
 
 # Release 3.0's pins, moved with the outline: north pins to the new edge, each patch bank's data
 # pins spread from its low channel to its high channel (flow/floorplan.tcl), west pins below the
-# template RAMs and south pins about the new centre, by straight lines between anchors of release
-# 3.0's die (340.20 x 97.20 um), so the order holds. The east pins move south as one block by
+# template RAMs' keep-out (release 3.0's 2.16 to 60.36 um to 2.16 to 43.08 um) and south pins about
+# the new centre, by straight lines between anchors of release 3.0's die (340.20 x 97.20 um), so the
+# order holds. The east pins move south as one block by
 # 21.84 um (455 tracks), into the band below the macros; that is the nearest such shift that leaves
 # every scan pin a track of its own.
 set pin_source_width 340.20
@@ -33,7 +34,7 @@ set pin_top_extra_anchors {131.00 200.00 132.30 201.30 208.00 215.50 209.30 216.
 set pin_moves {
     TOP {y edge}
     RIGHT {x edge y -21.84}
-    LEFT {y {map {0.0 0.0 2.16 2.16 61.44 44.16 97.20 79.92}}}
+    LEFT {y {map {0.0 0.0 2.16 2.16 60.36 43.08 97.20 79.92}}}
     BOTTOM {x {map {0.0 0.0 170.10 AXIS 340.20 399.60}}}
 }
 
