@@ -74,6 +74,21 @@ maracas-1g20-eco1,setup_slack_ns,0.021896
 maracas-1g20-eco1,synth_cells,28642
 maracas-1g20-eco1,timed_endpoints,32114
 maracas-1g20-eco1,wire_length_um,299196
+maracas-1g20-low,bench_block_cycles,256
+maracas-1g20-low,bench_latency_cycles,17
+maracas-1g20-low,cell_area_um2,6175.59
+maracas-1g20-low,core_area_um2,29883.2
+maracas-1g20-low,die_area_um2,31936
+maracas-1g20-low,excepted_endpoints,304
+maracas-1g20-low,exceptions,8
+maracas-1g20-low,hold_slack_ns,0.01293
+maracas-1g20-low,max_delays_ns,0.833
+maracas-1g20-low,period_ns,0.833
+maracas-1g20-low,power_mw,86.7772
+maracas-1g20-low,setup_slack_ns,0.026905
+maracas-1g20-low,synth_cells,28858
+maracas-1g20-low,timed_endpoints,32342
+maracas-1g20-low,wire_length_um,305005
 maracas-base3,bench_block_cycles,256
 maracas-base3,bench_latency_cycles,17
 maracas-base3,cell_area_um2,5782.87
@@ -119,3 +134,18 @@ maracas-eco1,setup_slack_ns,0.031088
 maracas-eco1,synth_cells,28201
 maracas-eco1,timed_endpoints,32130
 maracas-eco1,wire_length_um,288058
+maracas-low,bench_block_cycles,256
+maracas-low,bench_latency_cycles,17
+maracas-low,cell_area_um2,5882.87
+maracas-low,core_area_um2,29883.2
+maracas-low,die_area_um2,31936
+maracas-low,excepted_endpoints,304
+maracas-low,exceptions,8
+maracas-low,hold_slack_ns,0.011276
+maracas-low,max_delays_ns,0.943
+maracas-low,period_ns,0.943
+maracas-low,power_mw,79.447
+maracas-low,setup_slack_ns,0.017158
+maracas-low,synth_cells,28263
+maracas-low,timed_endpoints,32366
+maracas-low,wire_length_um,299999
