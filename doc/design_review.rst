@@ -641,7 +641,7 @@ evidence (R5-09). The review found the faults R5-01 to R5-09 and stopped there.
      - Kept as specified: the pins keep release 3.0's order and each macro holds its half of the
        word, both requirements of the derivative, and no split of the bits by pin place or change
        of order was made. The cost is stated in the specification and measured.
-     - The trial global route at placement and the routed wire length of runs r54 to r57, and the
+     - The trial global route at placement and the routed wire length of runs r54 to r58, and the
        patch inputs' slack in the interface report of the recorded runs.
    * - R5-02
      - high
@@ -651,9 +651,9 @@ evidence (R5-09). The review found the faults R5-01 to R5-09 and stopped there.
      - Eight lane groups of two lanes before the first placement, and copies for any register
        whose loads lie in several groups over more than 40 um whatever its slack
        (``flow/outline_low.tcl``, ``flow/clone.tcl``).
-     - Clone reports of runs r54 to r57 (the ``lane_phase`` registers' loads spread over 16 to
-       27 um in both grades, so the 40 um rule cloned none; the 1.20 GHz grade's slack rule
-       cloned five registers into 15 copies).
+     - Clone reports of runs r54 to r58: the ``lane_phase`` registers' loads spread over 16 to
+       28 um in both grades, so the 40 um rule cloned none; the slack rule cloned six registers
+       into 18 copies at 1.06 GHz (r57) and four into 12 at 1.20 GHz (r58).
    * - R5-03
      - medium
      - Every window-row register takes data from both banks, whose same halves now lie 81.0 um

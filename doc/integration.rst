@@ -908,8 +908,95 @@ with the derivative's it lies 19.4 um (1.06 GHz, run r50, runs/spares_compact.tx
 (1.20 GHz, run r51, runs/spares_1g20_compact.txt) away before the last legalization, and the
 floorplan check reads 19.4 and 20.5 um on the routed layouts.
 
+Low-profile derivative
+----------------------
+
+Release 5.0 is the low-profile derivative: release 3.0's function, ports, registers and ``ID``
+``32'h4D41_0300``, with each patch bank held in two 256x64 macros, laid out in both grades for a
+5:1 slot of at most 33,160 um2, whose height of 81.4 um is too low for release 3.0's 84 um
+macros (the specification, section Low-profile derivative). A top takes it with the same pins in
+the same order on the same edges; their places, the macros, the supply straps and the feed
+points change.
+
+=====================  ================================  ================================
+Figure                 Release 3.0                       Low-profile derivative
+=====================  ================================  ================================
+die                    340.20 x 97.20 um, 33,067.4 um2   399.60 x 79.92 um, 31,936.0 um2
+core                   335.88 x 92.88 um                 395.28 x 75.60 um
+patch macros           eight 256x128, 16.72 x 84.0 um    sixteen 256x64, 16.72 x 42.0 um,
+                                                         one row at y = 35.76 to 77.76 um
+template macros        two 128x64 at the west edge       the same, y = 44.16 to 77.76 um
+supply pins on M7      62 VDD and 63 VSS straps          73 VDD and 74 VSS straps
+feed points            620 VDD, 567 VSS                  584 VDD, 592 VSS
+=====================  ================================  ================================
+
+The supply straps keep release 3.0's pitch and offsets: VSS at x = 3.16 + 5.4 k um and VDD at
+x = 5.86 + 5.4 k um. The top's M8 straps keep their 10 um pitch, VDD from y = 2.5 um and VSS
+5 um above, and ``signoff/feed_points_low.toml`` lists the crossings.
+
+The pins keep their names, directions, layers and order along each edge, at these places:
+
+=========  =====  =================================================================
+Edge       Pins   Place in the low-profile derivative, um
+=========  =====  =================================================================
+north      512    ``pat0_data``: bits 0 to 127 at x = 50.3 to 105.7 and 128 to 255 at
+                  131.2 to 186.5; ``pat1_data``: 0 to 127 at 312.1 to 367.5 and 128 to
+                  255 at 231.2 to 286.5, each bank's pins from its low-half channel to
+                  its high-half channel
+north      22     ``pat0_valid``, ``_ready``, ``_last``, ``_tag`` at x = 200.2 to 201.1,
+                  ``pat1_*`` at 215.6 to 216.6, release 3.0's spacing
+south      344    ``cand_*``, ``res_*``, ``clk``, ``rst_n``: x = 127.7 to 252.1, release
+                  3.0's places mapped about the centre line at x = 208.87 um
+west       139    ``tpl_*``: y = 33.71 to 43.02, below the template RAMs' keep-out; 82 of
+                  the 138 gaps are a single M4 track (48 nm)
+east       89     ring pins and ``scan_en``: 21.84 um south of release 3.0's, y = 11.00 to
+                  32.99
+east       48     ``scan_in`` and ``scan_out``: 0.5 um below and above the centre of their
+                  chain's band, 2.16 + (chain + 0.5) x 3.15 um
+=========  =====  =================================================================
+
+The abstract differs from release 3.0's in its size, every signal pin's rectangle and the
+supply straps; the 1,156 pins keep their names, directions and layers, and the obstruction
+layers are the same (a one-off comparison of the two abstracts, not a project check; ``make
+check-lef`` passes). North data pins lie up to 48 um from the channel of their macro, since the
+two halves of a bank alternate in release 3.0's order, and those bits cross the macro row on M6.
+
+Each of the 16 patch macros has its own clock gate beside its clock pin, enabled by its bank's
+accesses, so the two halves of a bank are clocked in the same cycles. The macros' Liberty views
+charge a 256x64 macro the same energy on each clock edge as a 256x128 macro, so the patch RAMs'
+power doubles with their clock edges. Power by part on the workload at TT (runs/power_3_0.txt of
+run r41, runs/power_5_0.txt of run r57, runs/power_3_0_1g20.txt of r42 and
+runs/power_5_0_1g20.txt of r58):
+
+=================================  ==============  ==============  ==============  ==============
+Part, mW                           1.06 GHz 3.0    1.06 GHz        1.20 GHz 3.0    1.20 GHz
+                                   (r41)           low (r57)       (r42)           low (r58)
+=================================  ==============  ==============  ==============  ==============
+macros, Liberty                    19.01           37.14           21.24           41.56
+macros, fixed figure               27.00           27.00           27.00           27.00
+registers                          6.90            6.91            7.77            7.85
+clock buffers and gates            2.57            2.69            2.62            2.87
+logic                              5.64            5.71            7.39            7.50
+``power_mw``                       61.11           79.45           66.02           86.78
+=================================  ==============  ==============  ==============  ==============
+
+The static drop, fed at the feed points above, is 1.19% on VDD and 1.13% on VSS at 1.06 GHz
+(r57) and 1.18% and 1.09% at 1.20 GHz (r58), at the macros' clock buffers at the top of the row.
+
+The spare plan keeps release 3.0's cells, its six named groups and the ring group whole, and
+places 31 further groups instead of 23 within 22.5 um of every register: 37 groups and 524 cells
+a grade. The farthest register lies 21.8 um (1.06 GHz, r57, runs/spares_low.txt) and 18.8 um
+(1.20 GHz, r58, runs/spares_1g20_low.txt) from its nearest group on the routed layouts, against
+release 3.0's 22.8 and 23.5 um.
+
 Not signed off
 --------------
+
+Release 5.0, the low-profile derivative, is signed off in both grades: the recorded runs r57 and
+r58 read SIGNOFF PASS, and the clean checkout has not yet been run. Its power is 18.3 and 20.8 mW above release 3.0's, because the
+macros' views charge each of its sixteen patch macro clocks as much as one of release 3.0's eight.
+It starts at 54.5% utilization, not the specification's 52%, which the slot cannot hold. The DRC
+deck ran on drawn windows only, and power and IR drop are estimates.
 
 Release 4.0, the compact derivative, is signed off in both grades: the recorded runs r50 and
 r51 and the clean checkout's ``make signoff`` (r52, r53) read SIGNOFF PASS, and so did the

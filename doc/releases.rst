@@ -4,12 +4,11 @@ Releases
 Every release of MARACAS-ARMC is a commit whose build and sign-off files rebuild its layouts, and
 every grade of it is identified by the SHA-256 of its routed GDS.
 
-The head builds releases 3.0 (``make``) and 4.0 (``make OUTLINE=compact``), each also with
-``GRADE=1g20``. Earlier releases are rebuilt from their release commits, in a checkout of their
-own with an empty build folder. Releases 2.0 and 2.1 come from 706e3b8 (``make pnr-gds`` for 2.0
-and ``make eco`` for 2.1, each also with ``GRADE=1g20``, run r45), release 1.3 from d4a6e21 and
-release 1.2 from 285878a. The head's third outline (``make OUTLINE=low``) is the low-profile
-derivative, release 5.0, which has no recorded run yet.
+The head builds releases 3.0 (``make``), 4.0 (``make OUTLINE=compact``) and 5.0 (``make
+OUTLINE=low``), each also with ``GRADE=1g20``. Earlier releases are rebuilt from their release
+commits, in a checkout of their own with an empty build folder. Releases 2.0 and 2.1 come from
+706e3b8 (``make pnr-gds`` for 2.0 and ``make eco`` for 2.1, each also with ``GRADE=1g20``, run
+r45), release 1.3 from d4a6e21 and release 1.2 from 285878a.
 
 Release list
 ------------
@@ -79,6 +78,16 @@ Release list
        (28,805.4 um2, 87.1% of 3.0's), release 3.0's pins in the same order on the same edges
        at new places, 37 spare groups, the 1.20 GHz grade with 130 hold buffers changed to LVT
        on its routed database
+   * - 5.0
+     - e8f6ba1 (build and sign-off files of d44e954 and the recorded rows; later commits change
+       documents and records)
+     - r54 to r60
+     - 1.06 GHz low-profile: SIGNOFF PASS (r57); 1.20 GHz low-profile: SIGNOFF PASS (r58); the clean checkout and release bars not yet run
+     - the low-profile derivative: release 3.0's function with each patch bank in two 256x64
+       macros (a clock gate each), on a 5:1 die of 399.60 x 79.92 um (31,936.0 um2), release
+       3.0's pins in the same order on the same edges at new places, sinks of the clock tree
+       clustered, port budgets corrected in the flow, 37 spare groups, the 1.20 GHz grade with 6
+       hold buffers changed to LVT on its routed database
 
 GDS digests
 -----------
@@ -99,10 +108,12 @@ Release   Grade                           SHA-256                               
 2.0       1.20 GHz                        dc76926736886100d9916af1b32a75f39699fb62df80da8b40c88f7620c81a09  rebuilt in r32, r36 and r45
 2.1       1.06 GHz, revision 1 of base 2  e8ef07365c78893cb505eb918f1d4c11e0a69b91e3b13410fa938fb5c374789c  rebuilt in r45
 2.1       1.20 GHz, revision 1 of base 2  df965d3d9af31eef8a26a9e5112979b06cc2c4a921c2d2382160c80358bc276a  rebuilt in r45
-3.0       1.06 GHz                        089a306a0348fe0a7ae76ca52f1852f138a07dea7d68de6f37926a9415ffd063  rebuilt from 8c5af90 in the clean checkout of r52
-3.0       1.20 GHz                        aa1c4f5065b0e3b1684a4c04dd7a77c50131b8b18d6f4d70a8352507efb54406  rebuilt from 8c5af90 in the clean checkout of r52
-4.0       1.06 GHz, compact               89fee95aa6a46402b78562b57b4f38158009e7843e36cc0df0ab437b221d6059  r50, r52
-4.0       1.20 GHz, compact               cf6ac3feb368d1be4a47f460bf017b712a3b76a95e05f418ac2c39c4bc7cfe1f  r51, r53
+3.0       1.06 GHz                        089a306a0348fe0a7ae76ca52f1852f138a07dea7d68de6f37926a9415ffd063  rebuilt from 8c5af90 (r52) and e8f6ba1 (r59)
+3.0       1.20 GHz                        aa1c4f5065b0e3b1684a4c04dd7a77c50131b8b18d6f4d70a8352507efb54406  rebuilt from 8c5af90 (r52) and e8f6ba1 (r59)
+4.0       1.06 GHz, compact               89fee95aa6a46402b78562b57b4f38158009e7843e36cc0df0ab437b221d6059  r50, r52; not yet rebuilt from e8f6ba1
+4.0       1.20 GHz, compact               cf6ac3feb368d1be4a47f460bf017b712a3b76a95e05f418ac2c39c4bc7cfe1f  r51, r53; not yet rebuilt from e8f6ba1
+5.0       1.06 GHz, low-profile           1b7288bddc5869fa438bc9a7345c1fedfdf44e58aead73090abbdd90b80ed0a1  r57, r59
+5.0       1.20 GHz, low-profile           cea12b561ff9ed577687209dcbdbdb393a877819631ca4eea3ac5828fde330e1  r58, r60
 ========  ==============================  ================================================================  =================================================
 
 Release 3.0
@@ -171,8 +182,9 @@ sign-off runs, r43 and r44 the clean checkout, r37 and r38 sign-off's power chec
      - equal (r41)
      - equal (r42)
    * - DRC on drawn windows, LVS, routing
-     - 0 judged markers in 5 draws, 161 of 350 windows; pass (r41)
-     - 0 judged markers in 4 draws, 144 windows; pass (r42)
+     - 0 judged markers in 10 draws, 199 of 350 windows; pass (r41 and seeds 2 to 10 on the
+       layout rebuilt byte for byte, record Release 5.0)
+     - 0 judged markers in 10 draws, 201 of 350 windows; pass (r42, seeds 2 to 10 likewise)
    * - coverage, mutants
      - 100% / 100%; 29 of 30, 20 of 20 (r41)
      - the same (r42)
@@ -305,3 +317,85 @@ its SHA-256.
 CI runs its parts side by side. ``bash .ci/run`` on a fresh clone of ab41390 with an empty HOME,
 with nothing else running on the machine, exited 0 in 688 s (11.5 minutes), against 3,016 s
 before and the aim of 20 minutes.
+
+Release 5.0
+-----------
+
+Release 5.0 is the low-profile derivative for a 5:1 slot of at most 33,160 um2, whose 81.4 um of
+height cannot hold release 3.0's 84 um patch macros. Each patch bank is held in two 256x64 macros,
+the low and the high half of its word, each with a clock gate of its own, selected by the build
+(``rtl/maracas_patch_ram_low.sv``); the rest of the RTL is release 3.0's. The die is 399.60 x
+79.92 um with the sixteen patch macros in one row along the north edge and the logic in the band
+below. The specification (section Low-profile derivative), the design review (findings R5-01 to
+R5-09) and the integration notes (section Low-profile derivative) give the outline and its
+reasons.
+
+r57 and r58 are the recorded sign-off runs at commit d44e954's build files, r59 and r60 the clean
+checkout of e8f6ba1 (record Release 5.0, the low-profile derivative, runs r54 to r60). Release
+3.0's figures are in parentheses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Target (specification)
+     - 1.06 GHz, low-profile
+     - 1.20 GHz, low-profile
+   * - verdict of ``make signoff`` and ``make release``
+     - SIGNOFF PASS, 29 passed (r57); clean checkout not yet run
+     - SIGNOFF PASS, 29 passed (r58); clean checkout not yet run
+   * - die, starting utilization
+     - 31,936.0 um2 (33,067.4), 54.5% against 52%
+     - the same, 54.7%
+   * - setup slack >= 0 at SS
+     - +17.2 ps (+40.7), template inputs into the skid
+     - +26.9 ps (+16.8)
+   * - hold slack >= 6 ps at FF
+     - +11.3 ps (+15.0)
+     - +12.9 ps (+12.8)
+   * - least pipeline stage (``make check-timing``)
+     - S6 +47.4 ps (S6 +40.7)
+     - S6 +26.9 ps (S4 +16.8)
+   * - RAM clock gates (``make gate-timing``), 16 patch gates and 4 template gates
+     - enable slack at least +150.6 ps (+191.6); RAM inputs: setup +149.4, hold +21.0 ps
+     - at least +100.0 ps (+135.4); RAM inputs: setup +118.9, hold +12.9 ps
+   * - SLVT <= 35% of placed cells
+     - 0% (0%)
+     - 3.0% (5.0%)
+   * - IR drop <= 3% per rail, block share <= 2%
+     - VDD 1.19%, VSS 1.13% (0.75%, 0.65%)
+     - VDD 1.18%, VSS 1.09% (0.87%, 0.86%)
+   * - power at TT on the workload (estimate; no goal)
+     - 79.45 mW (61.11): macros 37.14 by their views and 27.00 fixed, registers 6.91, clock
+       buffers and gates 2.69, logic 5.71
+     - 86.78 mW (66.02): macros 41.56 and 27.00, registers 7.85, clock buffers and gates 2.87,
+       logic 7.50
+   * - placed cells, utilization
+     - 39,842, 59.6% (38,599, 56.9%)
+     - 41,360, 60.6% (39,355, 57.5%)
+   * - lane-group copies
+     - 18 of 6 registers (10)
+     - 12 of 4 registers (10)
+   * - full scan (``make check-scan``)
+     - 7,235 flops, 24 chains, chain 0 124, longest 310
+     - 7,229 flops, the same chains
+   * - spares, ring group whole
+     - 37 groups, 524 cells, farthest register 21.8 um (22.8)
+     - the same, 18.8 um (23.5)
+   * - hand-off models against the routed block
+     - within 1.7 ps
+     - within 1.3 ps
+   * - coverage, mutants
+     - 100% lines and branches, 30 of 30 and 20 of 20
+     - the same
+   * - DRC on drawn windows, LVS, routing
+     - 0 judged markers in the whole run's draw; LVS and routing pass (r57); further draws not yet complete
+     - the same (r58)
+   * - gate-level runs (held, registers, workload) on the synthesized and routed netlists
+     - pass on the synthesized netlist; the routed netlist not yet run
+     - the same
+
+The power rose by 18.3 and 20.8 mW over release 3.0's, all of it in the patch macros: the
+256x64 macro's Liberty view charges 2.11 mW at the workload's clock duty, as the 256x128 macro's
+does, and there are sixteen patch macro clocks in place of eight (runs/power_5_0.txt and
+runs/power_5_0_1g20.txt).

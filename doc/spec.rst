@@ -1285,7 +1285,8 @@ release 3.0's farthest register (22.8 and 23.5 um), as in release 4.0.
 
 The first layouts (runs r54 and r55) kept to the plan. The placer kept each list's interpolator
 lanes together, so the ``lane_phase`` registers' loads spread over 16 to 27 um and the 40 um
-rule cloned none; the 1.20 GHz grade's slack rule gave 15 copies of five registers. The trial
+rule cloned none; the slack rules gave 0 and 15 copies in the first layouts and 18 and 12 in
+the recorded ones. The trial
 global route left 1 and 2 tracks of overflow, its tightest spot by list 0's bank 0 channels, and
 detailed routing ended with no violation. Sign-off then failed the 1.06 GHz grade on hold at the
 fast corner (-14.1 ps on the template inputs into the skid) and on the port registers' clock
@@ -1300,8 +1301,9 @@ takes a register at each corner's mean. The layout of this outline therefore clu
 tree's sinks in groups of up to 20 within 50 um, which brings the spread to 31 ps, and the flow's
 timing stages add to each port budget of the core clock a second constraint shifted by the
 reference register's distance from the fast corner's mean (hold) and the slow corner's (setup),
-on the side where the flow's view was the lighter one (``flow/open.tcl``). The layouts so built
-(runs r56 and r57) pass sign-off; their figures are in the README and the integration notes.
+on the side where the flow's view was the lighter one (``flow/open.tcl``). The layout so built
+passed sign-off (run r56), and after the west pins' second map (above) both grades pass (runs r57
+and r58); their figures are in the README, the document Releases and the integration notes.
 
 The macro clock pins of the 256x64 macros lie at the north end of their pin edges, 40 um above
 the band, so the gate and buffer that stand at each pin reach their aim 29 to 166 ps late in the

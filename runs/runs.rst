@@ -96,7 +96,24 @@ r52    8c5af90    1.06 GHz compact,     +16.7     0      +12.3     16        0  
                   clean, release 4.0
 r53    8c5af90    1.20 GHz compact,     +14.5     0      +13.6     1         0       27,060, 67%
                   clean, release 4.0
+r54    faec2f4    1.06 GHz low-profile, +33.2     0      -14.1     2         0       29,883, 59.1%
+                  first layout,
+                  sign-off
+r55    faec2f4    1.20 GHz low-profile, +6.5      0      +11.6     2         n/a     29,883, 61%
+                  first layout, slack
+r56    8943d3a    1.06 GHz low-profile, +44.4     0      +13.2     1         0       29,883, 59.6%
+                  budgets and tree,
+                  sign-off
+r57    d44e954    1.06 GHz low-profile, +17.2     0      +11.3     2         0       29,883, 59.6%
+                  recorded sign-off
+r58    d44e954    1.20 GHz low-profile, +26.9     0      +12.9     8         0       29,883, 60.6%
+                  recorded sign-off
 =====  =========  ====================  ========  =====  ========  ========  ======  ==============
+
+r54 to r60: runs/r54_r60_release_5_0.rst, release 5.0, the low-profile derivative. r54 failed
+sign-off on hold and port skew, r55 was judged by its slack check alone, r56 passed sign-off but
+put four template pins inside the template RAMs' keep-out, r57 and r58 are the recorded runs and
+within the free tracks.
 
 r50 to r53: runs/r50_r53_release_4_0.rst, release 4.0. r50 and r51 are the recorded runs of the
 layouts with the derivative's spare plan, r52 and r53 the clean checkout, whose GDS equal r50's
