@@ -82,7 +82,7 @@ Release list
      - e8f6ba1 (build and sign-off files of d44e954 and the recorded rows; later commits change
        documents and records)
      - r54 to r60
-     - 1.06 GHz low-profile: SIGNOFF PASS (r57); 1.20 GHz low-profile: SIGNOFF PASS (r58); the clean checkout and release bars not yet run
+     - 1.06 GHz low-profile: SIGNOFF PASS, release bars PASS (r59); 1.20 GHz low-profile: SIGNOFF PASS (r58), its clean checkout not yet complete
      - the low-profile derivative: release 3.0's function with each patch bank in two 256x64
        macros (a clock gate each), on a 5:1 die of 399.60 x 79.92 um (31,936.0 um2), release
        3.0's pins in the same order on the same edges at new places, sinks of the clock tree
@@ -110,8 +110,8 @@ Release   Grade                           SHA-256                               
 2.1       1.20 GHz, revision 1 of base 2  df965d3d9af31eef8a26a9e5112979b06cc2c4a921c2d2382160c80358bc276a  rebuilt in r45
 3.0       1.06 GHz                        089a306a0348fe0a7ae76ca52f1852f138a07dea7d68de6f37926a9415ffd063  rebuilt from 8c5af90 (r52) and e8f6ba1 (r59)
 3.0       1.20 GHz                        aa1c4f5065b0e3b1684a4c04dd7a77c50131b8b18d6f4d70a8352507efb54406  rebuilt from 8c5af90 (r52) and e8f6ba1 (r59)
-4.0       1.06 GHz, compact               89fee95aa6a46402b78562b57b4f38158009e7843e36cc0df0ab437b221d6059  r50, r52; not yet rebuilt from e8f6ba1
-4.0       1.20 GHz, compact               cf6ac3feb368d1be4a47f460bf017b712a3b76a95e05f418ac2c39c4bc7cfe1f  r51, r53; not yet rebuilt from e8f6ba1
+4.0       1.06 GHz, compact               89fee95aa6a46402b78562b57b4f38158009e7843e36cc0df0ab437b221d6059  r50, r52; rebuilt from e8f6ba1 (r59)
+4.0       1.20 GHz, compact               cf6ac3feb368d1be4a47f460bf017b712a3b76a95e05f418ac2c39c4bc7cfe1f  r51, r53; rebuilt from e8f6ba1 (r59)
 5.0       1.06 GHz, low-profile           1b7288bddc5869fa438bc9a7345c1fedfdf44e58aead73090abbdd90b80ed0a1  r57, r59
 5.0       1.20 GHz, low-profile           cea12b561ff9ed577687209dcbdbdb393a877819631ca4eea3ac5828fde330e1  r58, r60
 ========  ==============================  ================================================================  =================================================
@@ -342,8 +342,8 @@ checkout of e8f6ba1 (record Release 5.0, the low-profile derivative, runs r54 to
      - 1.06 GHz, low-profile
      - 1.20 GHz, low-profile
    * - verdict of ``make signoff`` and ``make release``
-     - SIGNOFF PASS, 29 passed (r57); clean checkout not yet run
-     - SIGNOFF PASS, 29 passed (r58); clean checkout not yet run
+     - SIGNOFF PASS, 30 passed, in both (r59)
+     - SIGNOFF PASS, 29 passed (r58); the clean checkout not yet complete
    * - die, starting utilization
      - 31,936.0 um2 (33,067.4), 54.5% against 52%
      - the same, 54.7%
@@ -389,11 +389,11 @@ checkout of e8f6ba1 (record Release 5.0, the low-profile derivative, runs r54 to
      - 100% lines and branches, 30 of 30 and 20 of 20
      - the same
    * - DRC on drawn windows, LVS, routing
-     - 0 judged markers in the whole run's draw; LVS and routing pass (r57); further draws not yet complete
+     - 0 judged markers in the draws so far; LVS and routing pass (r57); ten draws not yet complete
      - the same (r58)
    * - gate-level runs (held, registers, workload) on the synthesized and routed netlists
-     - pass on the synthesized netlist; the routed netlist not yet run
-     - the same
+     - pass on both netlists (synthesized; routed of r57)
+     - pass on both netlists (synthesized; routed of r58)
 
 The power rose by 18.3 and 20.8 mW over release 3.0's, all of it in the patch macros: the
 256x64 macro's Liberty view charges 2.11 mW at the workload's clock duty, as the 256x128 macro's

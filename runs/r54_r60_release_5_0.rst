@@ -181,7 +181,7 @@ Function of the derivative
 - ``make check-offset-low``: every bench run with the offset and clock gate checkers in both
   simulators, the gate summary over 20 clock pins in 24 of 24 logs.
 - Gate-level runs (``make gate-bench-low``, held, registers and workload): GATE BENCH PASS on both
-  synthesized netlists; the routed netlists not yet run.
+  synthesized netlists; GATE BENCH PASS on the routed netlists of r57 and r58 (tb/test_plan.rst).
 
 DRC windows
 -----------
@@ -202,9 +202,15 @@ and seeds 2 to 5            161                163
 and seeds 2 to 10           199 of 350         201 of 350
 ==========================  =================  =================
 
-Release 3.0's ten draws a grade are complete (below); the low-profile derivative's further draws are not yet complete.
+The low-profile derivative's further draws are not yet complete.
 
 Clean checkout
 --------------
 
-Not yet run.
+A fresh clone of e8f6ba1 beside the project's lock, with an empty build folder, ran ``make OUTLINE=low final`` and ``make GRADE=1g20 OUTLINE=low final``, then ``make OUTLINE=low signoff RUN=r58`` (the run name given on the command line was a slip; the run is recorded here as r59, and the names in its generated reports are the only difference from r57's), and ``make OUTLINE=low release``. Beside them it rebuilt releases 3.0 and 4.0 (``make pnr``, ``make GRADE=1g20 pnr``, ``make OUTLINE=compact pnr``, ``make GRADE=1g20 OUTLINE=compact pnr``).
+
+- r59 ``make OUTLINE=low signoff``: SIGNOFF PASS maracas-low: 30 passed; not applicable: frozen, antenna, levels, faults. ``record`` passed against r57's rows. The project's checks passed, their reports equal to r57's apart from the run name.
+- ``make OUTLINE=low release``: the same line, SIGNOFF PASS.
+- GDS digests: every layout equals the working build's and the release list's (document Releases).
+
+The 1.20 GHz grade's runs (r60) were not yet complete when this was written.

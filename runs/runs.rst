@@ -108,11 +108,14 @@ r57    d44e954    1.06 GHz low-profile, +17.2     0      +11.3     2         0  
                   recorded sign-off
 r58    d44e954    1.20 GHz low-profile, +26.9     0      +12.9     8         0       29,883, 60.6%
                   recorded sign-off
+r59    e8f6ba1    1.06 GHz low-profile, +17.2     0      +11.3     2         0       29,883, 59.6%
+                  clean, release 5.0
 =====  =========  ====================  ========  =====  ========  ========  ======  ==============
 
 r54 to r60: runs/r54_r60_release_5_0.rst, release 5.0, the low-profile derivative. r54 failed
 sign-off on hold and port skew, r55 was judged by its slack check alone, r56 passed sign-off but
 put four template pins inside the template RAMs' keep-out, r57 and r58 are the recorded runs and
+r59 and r60 the clean checkout. Their overflow is what the routing stage's global route left
 within the free tracks.
 
 r50 to r53: runs/r50_r53_release_4_0.rst, release 4.0. r50 and r51 are the recorded runs of the
