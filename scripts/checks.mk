@@ -240,6 +240,10 @@ report-cases:
 		python3 scripts/drc_windows.py $(CASES)/drc_windows/spread --report $(CASES)/drc_windows.txt
 	$(EXPECT_FAILURE) --exit 2 --says "no split of 347 windows is square" -- \
 		python3 scripts/drc_windows.py $(CASES)/drc_windows/prime --report $(CASES)/drc_windows_prime.txt
+	python3 scripts/drc_windows.py $(CASES)/drc_windows/straps --report $(CASES)/drc_windows_straps.txt
+	grep -q "distinct windows: 1 of 350" $(CASES)/drc_windows_straps.txt
+	$(EXPECT_FAILURE) --exit 2 --says "no tile stands out" -- \
+		python3 scripts/drc_windows.py $(CASES)/drc_windows/bare --report $(CASES)/drc_windows_bare.txt
 	$(EXPECT_FAILURE) --says "SLVT share 50.0% is above 35%" -- \
 		python3 scripts/slvt_share.py tests/cases/slvt_heavy.v --report $(CASES)/slvt_share.txt
 	$(EXPECT_FAILURE) --says "21 cycles is above 20" -- \

@@ -96,10 +96,28 @@ def tile_of(path, die, boxes, width, height, columns, rows):
     order = numpy.argsort(counts.ravel())[::-1]
     best, second = counts.ravel()[order[0]], counts.ravel()[order[1]]
     tile = tuple(int(index) for index in numpy.unravel_index(order[0], counts.shape))
-    if best < BEST_SHARE or best - second < LEAD_SHARE:
-        raise CannotRun("%s: no tile stands out (%.1f%% of shapes on %s, %.1f%% on the next)"
-                        % (path, 100 * best, tile, 100 * second))
-    return tile, best
+    if best >= BEST_SHARE and best - second >= LEAD_SHARE:
+        return tile, best
+    # Over the macro row of the low-profile die a window holds mostly straps and macro pins that run
+    # over several tiles, so more than one tile can hold nearly all of its shapes. Each shape then
+    # counts once, shared among the tiles it overlaps, and the tile must lead that share too.
+    spans = (last_columns - first_columns + 1) * (last_rows - first_rows + 1)
+    weights = 1.0 / spans
+    shares = numpy.zeros((columns + 1, rows + 1))
+    numpy.add.at(shares, (first_columns, first_rows), weights)
+    numpy.add.at(shares, (last_columns + 1, first_rows), -weights)
+    numpy.add.at(shares, (first_columns, last_rows + 1), -weights)
+    numpy.add.at(shares, (last_columns + 1, last_rows + 1), weights)
+    shares = shares.cumsum(0).cumsum(1)[:columns, :rows] / weights.sum()
+    candidates = [index for index in order if counts.ravel()[index] >= BEST_SHARE]
+    ranked = sorted(candidates, key=lambda index: -shares.ravel()[index])
+    if len(ranked) >= 2:
+        lead = shares.ravel()[ranked[0]] - shares.ravel()[ranked[1]]
+        if lead >= LEAD_SHARE:
+            tile = tuple(int(index) for index in numpy.unravel_index(ranked[0], counts.shape))
+            return tile, counts.ravel()[ranked[0]]
+    raise CannotRun("%s: no tile stands out (%.1f%% of shapes on %s, %.1f%% on the next)"
+                    % (path, 100 * best, tile, 100 * second))
 
 
 def changed_tiles(path, die, width, height, columns, rows):

@@ -3,7 +3,10 @@
 whose drc check ran on 1 of the die's 350 windows and one window file on a 340.2 x 97.2 um die:
 good/ holds shapes around the window at column 3, row 2; spread/ holds shapes spread evenly over
 four windows, which no count can place; prime/ is good/ on a die said to have 347 windows, which
-no split into columns and rows tiles with near-square windows."""
+no split into columns and rows tiles with near-square windows. straps/ holds 40 straps running the
+die's height through column 3 and two shapes inside row 2, so every tile of the column holds over
+95% of the shapes and only the straps' shared count places the window; bare/ holds the straps
+alone, which no count can place."""
 
 import json
 import os
@@ -37,3 +40,6 @@ spread = [(column * PITCH + 2.0, 2 * PITCH + 2.0, column * PITCH + 3.0, 2 * PITC
 write_run(os.path.join(root, "good"), inside)
 write_run(os.path.join(root, "spread"), spread)
 write_run(os.path.join(root, "prime"), inside, 347)
+straps = [(3 * PITCH + 0.2 + 0.2 * index, 0.5, 3 * PITCH + 0.3 + 0.2 * index, 96.7) for index in range(40)]
+write_run(os.path.join(root, "straps"), straps + inside[:2])
+write_run(os.path.join(root, "bare"), straps)
