@@ -993,7 +993,7 @@ Not signed off
 --------------
 
 Release 5.0, the low-profile derivative, is signed off in both grades: the recorded runs r57 and
-r58 read SIGNOFF PASS, and in the clean checkout the 1.06 GHz grade's make signoff and make release read SIGNOFF PASS (r59); the 1.20 GHz grade's are not yet complete. Its power is 18.3 and 20.8 mW above release 3.0's, because the
+r58 read SIGNOFF PASS, and so did the clean checkout's make signoff and make release in both grades (r59, r60). Its power is 18.3 and 20.8 mW above release 3.0's, because the
 macros' views charge each of its sixteen patch macro clocks as much as one of release 3.0's eight.
 It starts at 54.5% utilization, not the specification's 52%, which the slot cannot hold. The DRC
 deck ran on drawn windows only, and power and IR drop are estimates.

@@ -82,7 +82,7 @@ Release list
      - e8f6ba1 (build and sign-off files of d44e954 and the recorded rows; later commits change
        documents and records)
      - r54 to r60
-     - 1.06 GHz low-profile: SIGNOFF PASS, release bars PASS (r59); 1.20 GHz low-profile: SIGNOFF PASS (r58), its clean checkout not yet complete
+     - 1.06 GHz low-profile: SIGNOFF PASS, release bars PASS; 1.20 GHz low-profile: SIGNOFF PASS, release bars PASS
      - the low-profile derivative: release 3.0's function with each patch bank in two 256x64
        macros (a clock gate each), on a 5:1 die of 399.60 x 79.92 um (31,936.0 um2), release
        3.0's pins in the same order on the same edges at new places, sinks of the clock tree
@@ -343,7 +343,7 @@ checkout of e8f6ba1 (record Release 5.0, the low-profile derivative, runs r54 to
      - 1.20 GHz, low-profile
    * - verdict of ``make signoff`` and ``make release``
      - SIGNOFF PASS, 30 passed, in both (r59)
-     - SIGNOFF PASS, 29 passed (r58); the clean checkout not yet complete
+     - SIGNOFF PASS, 30 passed, in both (r60)
    * - die, starting utilization
      - 31,936.0 um2 (33,067.4), 54.5% against 52%
      - the same, 54.7%
@@ -389,8 +389,8 @@ checkout of e8f6ba1 (record Release 5.0, the low-profile derivative, runs r54 to
      - 100% lines and branches, 30 of 30 and 20 of 20
      - the same
    * - DRC on drawn windows, LVS, routing
-     - 0 judged markers in the draws so far; LVS and routing pass (r57); ten draws not yet complete
-     - the same (r58)
+     - 0 judged markers in 10 draws, 187 of 320 windows (r57 and seeds 2 to 10); LVS and routing pass
+     - 0 judged markers in the 7 draws so far, 171 of 320 windows (r58 and seeds 2 to 7); LVS and routing pass
    * - gate-level runs (held, registers, workload) on the synthesized and routed netlists
      - pass on both netlists (synthesized; routed of r57)
      - pass on both netlists (synthesized; routed of r58)

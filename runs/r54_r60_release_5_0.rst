@@ -202,15 +202,30 @@ and seeds 2 to 5            161                163
 and seeds 2 to 10           199 of 350         201 of 350
 ==========================  =================  =================
 
-The low-profile derivative's further draws are not yet complete.
+The low-profile die is tiled into 320 windows of 9.99 x 9.99 um (40 columns, 8 rows). Over the
+macro row a window holds mostly straps and macro pins that run over several tiles, where the
+count first stopped (``no tile stands out``); each shape now counts once, shared among the tiles
+it overlaps, when more than one tile holds nearly all of a window's shapes, and every whole run's
+64 windows then fall on 64 distinct tiles. The new bad input ``bare`` (straps alone) still stops
+the count, and release 3.0's counts are unchanged.
+
+==========================  =================  =================
+Draws                       1.06 GHz, windows  1.20 GHz, windows
+==========================  =================  =================
+whole run (r57, r58)        64                 64
+and seeds 2 to 5            142                149
+and seeds 2 to 7            167                171
+and seeds 2 to 10           187 of 320         not yet complete
+==========================  =================  =================
+
+Every draw passed with no judged marker. The 1.20 GHz grade's seeds 8 to 10 were still running
+when this was written.
 
 Clean checkout
 --------------
 
-A fresh clone of e8f6ba1 beside the project's lock, with an empty build folder, ran ``make OUTLINE=low final`` and ``make GRADE=1g20 OUTLINE=low final``, then ``make OUTLINE=low signoff RUN=r58`` (the run name given on the command line was a slip; the run is recorded here as r59, and the names in its generated reports are the only difference from r57's), and ``make OUTLINE=low release``. Beside them it rebuilt releases 3.0 and 4.0 (``make pnr``, ``make GRADE=1g20 pnr``, ``make OUTLINE=compact pnr``, ``make GRADE=1g20 OUTLINE=compact pnr``).
+A fresh clone of e8f6ba1 beside the project's lock, with an empty build folder, ran ``make OUTLINE=low final`` and ``make GRADE=1g20 OUTLINE=low final``, then the sign-off runs one at a time: ``make OUTLINE=low signoff RUN=r58`` (the run name on the command line was a slip; the run is recorded here as r59, and the name in its generated reports is their only difference from r57's), ``make OUTLINE=low release``, ``make GRADE=1g20 OUTLINE=low signoff RUN=r60`` and ``make GRADE=1g20 OUTLINE=low release``, each release run beside the project's checks of the run before. Beside them it rebuilt releases 3.0 and 4.0 (``make pnr``, ``make GRADE=1g20 pnr``, ``make OUTLINE=compact pnr``, ``make GRADE=1g20 OUTLINE=compact pnr``).
 
-- r59 ``make OUTLINE=low signoff``: SIGNOFF PASS maracas-low: 30 passed; not applicable: frozen, antenna, levels, faults. ``record`` passed against r57's rows. The project's checks passed, their reports equal to r57's apart from the run name.
-- ``make OUTLINE=low release``: the same line, SIGNOFF PASS.
-- GDS digests: every layout equals the working build's and the release list's (document Releases).
-
-The 1.20 GHz grade's runs (r60) were not yet complete when this was written.
+- r59 ``make OUTLINE=low signoff``: SIGNOFF PASS maracas-low: 30 passed; not applicable: frozen, antenna, levels, faults. ``record`` passed against r57's rows, and the project's checks passed with reports equal to r57's apart from the run name. ``make OUTLINE=low release``: the same line.
+- r60 ``make GRADE=1g20 OUTLINE=low signoff``: SIGNOFF PASS maracas-1g20-low: 30 passed; not applicable: frozen, antenna, levels, faults. ``record`` passed against r58's rows. The project's checks passed, their reports equal to r58's apart from the run name. ``make GRADE=1g20 OUTLINE=low release``: the same line, SIGNOFF PASS.
+- GDS digests: releases 3.0 and 4.0 equal the release list; release 5.0's equal the working build's (document Releases).

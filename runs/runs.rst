@@ -110,6 +110,8 @@ r58    d44e954    1.20 GHz low-profile, +26.9     0      +12.9     8         0  
                   recorded sign-off
 r59    e8f6ba1    1.06 GHz low-profile, +17.2     0      +11.3     2         0       29,883, 59.6%
                   clean, release 5.0
+r60    e8f6ba1    1.20 GHz low-profile, +26.9     0      +12.9     8         0       29,883, 60.6%
+                  clean, release 5.0
 =====  =========  ====================  ========  =====  ========  ========  ======  ==============
 
 r54 to r60: runs/r54_r60_release_5_0.rst, release 5.0, the low-profile derivative. r54 failed

@@ -29,7 +29,7 @@ r57 and r58 are release 5.0's recorded runs (d44e954).
 
 | Target | 1.06 GHz, 3.0 (r41) | 1.20 GHz, 3.0 (r42) | 4.0 compact, 1.06 / 1.20 (r50 / r51) | 5.0 low-profile, 1.06 / 1.20 (r57 / r58) |
 |---|---|---|---|---|
-| `make signoff` and `make release` | SIGNOFF PASS, 30 passed (r43) | the same (r44) | the same (r52 / r53) | SIGNOFF PASS, 29 passed; clean checkout 1.06 GHz: SIGNOFF PASS, 30 passed, signoff and release (r59); 1.20 GHz: not yet run |
+| `make signoff` and `make release` | SIGNOFF PASS, 30 passed (r43) | the same (r44) | the same (r52 / r53) | SIGNOFF PASS, 29 passed; clean checkout SIGNOFF PASS, 30 passed, signoff and release in both (r59 / r60) |
 | power at TT on the workload, goal 85% of 2.1's | 61.1 mW, goal 66.4 (2.1: 78.1, r37) | 66.0 mW, goal 73.0 (2.1: 86.0, r38) | 61.30 / 67.27 mW | 79.45 / 86.78 mW, no goal (16 patch macro clocks) |
 | setup slack >= 0 at SS | +40.7 ps | +16.8 ps | +16.7 / +14.5 ps | +17.2 / +26.9 ps |
 | hold slack >= 6 ps at FF | +15.0 ps | +12.8 ps | +12.3 / +13.6 ps | +11.3 / +12.9 ps |
@@ -40,7 +40,7 @@ r57 and r58 are release 5.0's recorded runs (d44e954).
 | IR drop <= 3% per rail, block share <= 2% | VDD 0.75%, VSS 0.65% | 0.87%, 0.86% | 0.89 / 1.10%, 0.94 / 1.10% | 1.19 / 1.18%, 1.13 / 1.09% |
 | full scan (`make check-scan`) | 7,227 flops, 24 chains, chain 0 124 | the same | 7,229 / 7,224 flops | 7,235 / 7,229 flops |
 | spare plan, ring group whole | 29 groups, 412 cells, reach 22.8 um | reach 23.5 um | 37 groups, 524 cells, reach 19.4 / 20.6 um | 37 groups, 524 cells, reach 21.8 / 18.8 um |
-| DRC on drawn windows, LVS, routing | no judged marker, 10 draws, 199 of 350 windows, pass | 10 draws, 201 windows, pass | 10 draws each, 198 of 320 windows, pass | LVS and routing pass; DRC: no judged marker in the draws so far, ten a grade not yet complete |
+| DRC on drawn windows, LVS, routing | no judged marker, 10 draws, 199 of 350 windows, pass | 10 draws, 201 windows, pass | 10 draws each, 198 of 320 windows, pass | LVS and routing pass; DRC: no judged marker, 10 draws, 187 of 320 windows / 7 draws so far, 171 |
 | coverage, mutants | 100% / 100%, 29 of 30 and 20 of 20 | the same | 100%, 29 of 30 | 100%, 30 of 30 and 20 of 20 |
 | hand-off models against the routed block | within 2.2 ps | within 3.0 ps | within 1.2 / 5.0 ps | within 1.7 / 1.3 ps |
 
