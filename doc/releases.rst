@@ -399,3 +399,7 @@ The power rose by 18.3 and 20.8 mW over release 3.0's, all of it in the patch ma
 256x64 macro's Liberty view charges 2.11 mW at the workload's clock duty, as the 256x128 macro's
 does, and there are sixteen patch macro clocks in place of eight (runs/power_5_0.txt and
 runs/power_5_0_1g20.txt).
+
+CI adds the low-profile outline's 1.06 GHz grade through placement with its checks and its early
+sign-off run. ``bash .ci/run`` on a fresh clone of 540f15f with an empty HOME, with nothing else
+running, exited 0 in 641 s.

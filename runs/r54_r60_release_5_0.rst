@@ -229,3 +229,13 @@ A fresh clone of e8f6ba1 beside the project's lock, with an empty build folder, 
 - r59 ``make OUTLINE=low signoff``: SIGNOFF PASS maracas-low: 30 passed; not applicable: frozen, antenna, levels, faults. ``record`` passed against r57's rows, and the project's checks passed with reports equal to r57's apart from the run name. ``make OUTLINE=low release``: the same line.
 - r60 ``make GRADE=1g20 OUTLINE=low signoff``: SIGNOFF PASS maracas-1g20-low: 30 passed; not applicable: frozen, antenna, levels, faults. ``record`` passed against r58's rows. The project's checks passed, their reports equal to r58's apart from the run name. ``make GRADE=1g20 OUTLINE=low release``: the same line, SIGNOFF PASS.
 - GDS digests: releases 3.0 and 4.0 equal the release list; release 5.0's equal the working build's (document Releases).
+
+CI alone
+--------
+
+``bash .ci/run`` on a fresh clone of 540f15f with an empty HOME, with the two DRC draws that were
+running stopped (SIGSTOP) for the whole time and nothing else running, exited 0 in 641 s (10.7
+minutes; release 4.0's measurement was 688 s). CI now also synthesizes and places the
+low-profile outline's 1.06 GHz grade with its checks (72 s) and its early sign-off run (344 s),
+beside the other parts. A run of ``make ci`` at ``CI_CORES=4`` beside the clean checkout had
+passed in 3,349 s.

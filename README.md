@@ -57,7 +57,8 @@ within the slot's 33,160 um2. Every grade of the three passes sign-off, its `rtl
 so no 'tool:' row stands. The project's gate-level runs pass on their routed netlists with the
 check's own cell models. The compact 1.20 GHz grade's models read 5.0 ps from the routed block on
 `tpl_tag[7]` because that input reaches its first cell over 100 um of wire, which a model can
-only lump (integration notes, section Hand-off). CI on a fresh clone of ab41390 took 688 s.
+only lump (integration notes, section Hand-off). CI (`bash .ci/run` on a fresh clone of 540f15f
+with an empty HOME, nothing else running) passed in 641 s.
 
 Open:
 - DRC runs on drawn windows only (the table gives the draws and windows).
