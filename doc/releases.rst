@@ -390,7 +390,7 @@ checkout of e8f6ba1 (record Release 5.0, the low-profile derivative, runs r54 to
      - the same
    * - DRC on drawn windows, LVS, routing
      - 0 judged markers in 10 draws, 187 of 320 windows (r57 and seeds 2 to 10); LVS and routing pass
-     - 0 judged markers in the 7 draws so far, 171 of 320 windows (r58 and seeds 2 to 7); LVS and routing pass
+     - 0 judged markers in 10 draws, 188 of 320 windows (r58 and seeds 2 to 10); LVS and routing pass
    * - gate-level runs (held, registers, workload) on the synthesized and routed netlists
      - pass on both netlists (synthesized; routed of r57)
      - pass on both netlists (synthesized; routed of r58)

@@ -215,11 +215,11 @@ Draws                       1.06 GHz, windows  1.20 GHz, windows
 whole run (r57, r58)        64                 64
 and seeds 2 to 5            142                149
 and seeds 2 to 7            167                171
-and seeds 2 to 10           187 of 320         not yet complete
+and seeds 2 to 10           187 of 320         188 of 320
 ==========================  =================  =================
 
-Every draw passed with no judged marker. The 1.20 GHz grade's seeds 8 to 10 were still running
-when this was written.
+Every draw passed with no judged marker. The 1.20 GHz grade's seeds 8 and 9 were stopped (SIGSTOP)
+during CI's measurement and then resumed, and its seed 10 ran at four threads on the idle machine.
 
 Clean checkout
 --------------

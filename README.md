@@ -40,7 +40,7 @@ r57 and r58 are release 5.0's recorded runs (d44e954).
 | IR drop <= 3% per rail, block share <= 2% | VDD 0.75%, VSS 0.65% | 0.87%, 0.86% | 0.89 / 1.10%, 0.94 / 1.10% | 1.19 / 1.18%, 1.13 / 1.09% |
 | full scan (`make check-scan`) | 7,227 flops, 24 chains, chain 0 124 | the same | 7,229 / 7,224 flops | 7,235 / 7,229 flops |
 | spare plan, ring group whole | 29 groups, 412 cells, reach 22.8 um | reach 23.5 um | 37 groups, 524 cells, reach 19.4 / 20.6 um | 37 groups, 524 cells, reach 21.8 / 18.8 um |
-| DRC on drawn windows, LVS, routing | no judged marker, 10 draws, 199 of 350 windows, pass | 10 draws, 201 windows, pass | 10 draws each, 198 of 320 windows, pass | LVS and routing pass; DRC: no judged marker, 10 draws, 187 of 320 windows / 7 draws so far, 171 |
+| DRC on drawn windows, LVS, routing | no judged marker, 10 draws, 199 of 350 windows, pass | 10 draws, 201 windows, pass | 10 draws each, 198 of 320 windows, pass | no judged marker, 10 draws each, 187 / 188 of 320 windows, pass |
 | coverage, mutants | 100% / 100%, 29 of 30 and 20 of 20 | the same | 100%, 29 of 30 | 100%, 30 of 30 and 20 of 20 |
 | hand-off models against the routed block | within 2.2 ps | within 3.0 ps | within 1.2 / 5.0 ps | within 1.7 / 1.3 ps |
 
