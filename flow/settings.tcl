@@ -130,8 +130,8 @@ set spare_tie_cell TIELOx1_ASAP7_75t_R
 set spare_groups {
     {sequencer {^sequencer\.}}
     {sorter {^sorter\.}}
-    {ring {^ring\.(status_|error_sticky|control_hold|acknowledge(\$|$)|ring_out_|(toggle|core_reset|reset_report|handshake_reset)_sync\.)|^ring_reset_sync\.}}
-    {snapshot {^ring\.(snapshot_|toggle(\$|$)|pending|reset_report(\$|$)|reset_settle|(acknowledge|hold)_sync\.)|^handshake_reset_sync\.}}
+    {ring {^ring\.(status_|error_sticky|control_hold|acknowledge(\$|$)|ring_out_|(toggle|core_reset|reset_report|handshake_reset)_sync(_even|_odd)?\.)|^ring_reset_sync\.}}
+    {snapshot {^ring\.(snapshot_|toggle(\$|$)|pending|report_line|reset_line|report_parity|reset_settle|(acknowledge|hold)_sync\.)|^handshake_reset_sync\.}}
     {lanes0 {^read_list\[0\]\.patch_read\.lane_phase_}}
     {lanes1 {^read_list\[1\]\.patch_read\.lane_phase_}}
 }

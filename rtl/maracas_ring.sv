@@ -47,10 +47,16 @@ module maracas_ring (
   logic [6:0]  raised;
   logic [6:0]  pending;
   logic        reset_report;
+  logic        report_next;
+  logic        report_parity;
+  logic        parity_next;
+  logic [1:0]  report_line;
+  logic [1:0]  reset_line;
   logic [4:0]  reset_settle;
   logic        renew;
   logic        snapshot_reset;
   logic        snapshot_renewed;
+  logic        snapshot_parity;
   logic        snapshot_busy;
   logic        snapshot_held;
   logic [4:0]  snapshot_templates;
@@ -74,12 +80,39 @@ module maracas_ring (
     .synchronized (hold)
   );
 
-  // A core reset raises reset_report, a level that the ring synchronizes, and the first snapshot
-  // taken after the reset, the renewed one, lowers it. That snapshot waits until the core has been
-  // out of reset for RESET_SETTLE cycles, so that the ring sees the level however short the reset.
+  // A core reset raises reset_report, and the first snapshot taken after the reset, the renewed
+  // one, lowers it. That snapshot waits until the core has been out of reset for RESET_SETTLE
+  // cycles, so that the ring sees the report however short the reset. Successive reports alternate
+  // between two lines by parity, and the core's reset level goes to the ring on the line of its
+  // report, so that a reset reaching the core just after a renewed snapshot is never taken for
+  // the report that the snapshot ended.
   assign renew = reset_report && !reset;
   assign capture = acknowledged == toggle && !(renew && reset_settle != 5'd0);
   assign raised = error_valid ? error_causes : 7'd0;
+  assign reset_report = report_line[0] || report_line[1];
+  assign parity_next = report_parity ^ (reset && !reset_report);
+
+  always_comb begin
+    if (handshake_reset)
+      report_next = reset || reset_report;
+    else if (capture)
+      report_next = reset || (reset_report && !renew);
+    else
+      report_next = reset || reset_report;
+  end
+
+  // the ring reset moves a report under way to line 0, since the ring forgets both lines
+  always_ff @(posedge clock) begin
+    if (handshake_reset) begin
+      report_parity <= 1'b0;
+      report_line <= {1'b0, report_next};
+      reset_line <= {1'b0, reset};
+    end else begin
+      report_parity <= parity_next;
+      report_line <= {report_next && parity_next, report_next && !parity_next};
+      reset_line <= {reset && parity_next, reset && !parity_next};
+    end
+  end
 
   always_ff @(posedge clock) begin
     if (reset || handshake_reset)
@@ -92,10 +125,9 @@ module maracas_ring (
     if (handshake_reset) begin
       toggle <= 1'b0;
       pending <= 7'd0;
-      // a report raised before the handshake reset is kept, so that a renewed snapshot ends it
-      reset_report <= reset || reset_report;
       snapshot_reset <= 1'b1;
       snapshot_renewed <= 1'b0;
+      snapshot_parity <= 1'b0;
       snapshot_busy <= 1'b0;
       snapshot_held <= 1'b0;
       snapshot_templates <= 5'd0;
@@ -109,9 +141,9 @@ module maracas_ring (
       snapshot_errors <= pending | raised;
       snapshot_reset <= reset;
       snapshot_renewed <= renew;
+      snapshot_parity <= parity_next;
       // drained: HOLD has reached the core and no block is in flight; never while in reset
       snapshot_held <= hold && !busy && !reset;
-      reset_report <= reset || (reset_report && !renew);
       if (!reset) begin
         snapshot_busy <= busy;
         snapshot_templates <= templates_queued;
@@ -121,22 +153,28 @@ module maracas_ring (
       end
     end else begin
       pending <= pending | raised;
-      reset_report <= reset || reset_report;
     end
   end
 
   // ring side
   logic        toggle_seen;
+  logic [1:0]  reset_line_seen;
+  logic [1:0]  report_line_seen;
   logic        core_reset_seen;
   logic        reset_report_seen;
-  logic        status_renewing;
+  logic [1:0]  status_renewing;
+  logic [1:0]  report_active;
+  logic [1:0]  report_active_last;
+  logic [1:0]  snapshot_line;
   logic        status_stale;
   logic        handshake_reset_seen;
   logic        load;
   logic        serve;
   logic        clear_error;
+  logic        read_error;
   logic [6:0]  error_sticky;
   logic        reset_flag;
+  logic        reset_unread;
   logic        status_reset;
   logic        status_busy;
   logic        status_held;
@@ -152,16 +190,28 @@ module maracas_ring (
     .synchronized (toggle_seen)
   );
 
-  maracas_sync core_reset_sync (
+  maracas_sync core_reset_sync_even (
     .clock        (ring_clock),
-    .data         (reset),
-    .synchronized (core_reset_seen)
+    .data         (reset_line[0]),
+    .synchronized (reset_line_seen[0])
   );
 
-  maracas_sync reset_report_sync (
+  maracas_sync core_reset_sync_odd (
     .clock        (ring_clock),
-    .data         (reset_report),
-    .synchronized (reset_report_seen)
+    .data         (reset_line[1]),
+    .synchronized (reset_line_seen[1])
+  );
+
+  maracas_sync reset_report_sync_even (
+    .clock        (ring_clock),
+    .data         (report_line[0]),
+    .synchronized (report_line_seen[0])
+  );
+
+  maracas_sync reset_report_sync_odd (
+    .clock        (ring_clock),
+    .data         (report_line[1]),
+    .synchronized (report_line_seen[1])
   );
 
   maracas_sync handshake_reset_sync (
@@ -174,9 +224,15 @@ module maracas_ring (
   assign load = toggle_seen != acknowledge && !handshake_reset_seen;
   assign serve = ring_in_valid && !ring_in_done && ring_in_hop == 4'd0;
   assign clear_error = serve && ring_in_write && ring_in_addr == ADDRESS_ERROR;
+  assign read_error = serve && !ring_in_write && ring_in_addr == ADDRESS_ERROR;
+  assign core_reset_seen = reset_line_seen[0] || reset_line_seen[1];
+  assign reset_report_seen = report_line_seen[0] || report_line_seen[1];
+  assign snapshot_line = {load && snapshot_parity, load && !snapshot_parity};
+  // a report is active on its line from the first sign of it until its renewed snapshot loads
+  assign report_active = reset_line_seen | report_line_seen | status_renewing;
   // STATUS bit 1: the core is in reset, the loaded snapshot was taken in a reset, or the ring has
   // seen a core reset reported and not yet loaded the renewed snapshot that follows it
-  assign status_stale = core_reset_seen || status_reset || status_renewing;
+  assign status_stale = core_reset_seen || status_reset || status_renewing != 2'd0;
   // HELD reads only under HOLD: after a short ring reset the core side leaves its reset before the
   // ring's clears HOLD, and can take one more snapshot with the old HOLD
 
@@ -187,7 +243,7 @@ module maracas_ring (
       ADDRESS_STATUS:  read_value = {14'd0, status_results, 3'd0, status_templates, 4'd0,
                                      status_held && control_hold && !status_stale, status_busy,
                                      status_stale, core_reset_seen};
-      ADDRESS_ERROR:   read_value = {24'd0, reset_flag || core_reset_seen, error_sticky};
+      ADDRESS_ERROR:   read_value = {24'd0, reset_flag || core_reset_seen || reset_report_seen, error_sticky};
       ADDRESS_BLOCKS:  read_value = status_blocks;
       ADDRESS_CYCLES:  read_value = {16'd0, status_cycles};
       default:         read_value = 32'd0;
@@ -200,8 +256,10 @@ module maracas_ring (
       control_hold <= 1'b0;
       error_sticky <= 7'd0;
       reset_flag <= 1'b0;
+      reset_unread <= 1'b0;
+      report_active_last <= 2'd0;
       status_reset <= 1'b1;
-      status_renewing <= 1'b0;
+      status_renewing <= 2'd0;
       status_busy <= 1'b0;
       status_held <= 1'b0;
       status_templates <= 5'd0;
@@ -219,12 +277,15 @@ module maracas_ring (
         status_blocks <= snapshot_blocks;
         status_cycles <= snapshot_cycles;
       end
-      // The renewed snapshot ends the report, and wins over a report seen at the same edge, which is
-      // the one that it ended. Bit 0 sets it too, since the report reaches the ring a cycle later.
-      if (load && snapshot_renewed)
-        status_renewing <= 1'b0;
-      else if (reset_report_seen || core_reset_seen)
-        status_renewing <= 1'b1;
+      // The renewed snapshot ends the report on its line, and wins over that line seen at the same
+      // edge, which is the report that it ended. A snapshot taken in the reset sets it too, since
+      // it can load a cycle before either line is seen.
+      for (int line = 0; line < 2; line++) begin
+        if (snapshot_line[line] && snapshot_renewed)
+          status_renewing[line] <= 1'b0;
+        else if (reset_line_seen[line] || report_line_seen[line] || snapshot_line[line] && snapshot_reset)
+          status_renewing[line] <= 1'b1;
+      end
       if (serve && ring_in_write && ring_in_addr == ADDRESS_CONTROL)
         control_hold <= ring_in_data[0];
       // a cause raised in the cycle of a clear stays set
@@ -232,9 +293,13 @@ module maracas_ring (
                     | (load ? snapshot_errors : 7'd0);
       // ERROR bit 7: set by every term of a core reset's report in STATUS bit 1 (status_reset only
       // through the load of a snapshot taken in the reset, since the ring reset also sets it), so
-      // that a clear served while the reset is still being reported leaves it set
-      reset_flag <= core_reset_seen || reset_report_seen || status_renewing || (load && snapshot_reset)
-                  || (reset_flag && !(clear_error && ring_in_data[7]));
+      // that a clear served while the reset is still being reported leaves it set. A report that
+      // begins after the last read of ERROR holds off the clear, since software has not seen it.
+      // A read served at the edge at which a report begins shows it, so the read wins.
+      report_active_last <= report_active;
+      reset_unread <= !read_error && (reset_unread || (report_active & ~report_active_last) != 2'd0);
+      reset_flag <= core_reset_seen || reset_report_seen || status_renewing != 2'd0 || (load && snapshot_reset)
+                  || (reset_flag && !(clear_error && ring_in_data[7] && !reset_unread));
     end
   end
 

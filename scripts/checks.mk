@@ -564,10 +564,12 @@ gate-bench-race-case:
 	$(GATE_RACE_CASE)/models/case +verilator+rand+reset+2 | tee $(GATE_RACE_CASE)/models.out
 	grep -q "^CASE PASS" $(GATE_RACE_CASE)/models.out
 
-# setup at SS and hold at FF into and out of the registers that release 2.0 adds, on the routed
-# layout and the sign-off run's parasitics
-NEW_REGISTERS := ring.reset_report* ring.reset_settle* ring.snapshot_renewed* ring.snapshot_held* \
-	ring.reset_report_sync.first* ring.reset_report_sync.second* ring.status_renewing* ring.status_held*
+# setup at SS and hold at FF into and out of the registers of the core reset report and the drain
+# flag, on the routed layout and the sign-off run's parasitics
+NEW_REGISTERS := ring.report_line* ring.reset_line* ring.report_parity* ring.reset_settle* ring.snapshot_renewed* \
+	ring.snapshot_parity* ring.snapshot_held* ring.reset_report_sync_*.first* ring.reset_report_sync_*.second* \
+	ring.core_reset_sync_*.first* ring.core_reset_sync_*.second* ring.status_renewing* ring.status_held* \
+	ring.reset_unread* ring.report_active_last*
 new_paths_session = NEW_DEF=$(PNR_DIR)/final.def NEW_SPEF=$(SIGNOFF_OUT)/parasitics/$(1).spef \
 	NEW_SDC=constraints/maracas.sdc NEW_CORNER=$(1) NEW_DELAY=$(2) NEW_REGISTERS="$(NEW_REGISTERS)" NEW_MACROS="$(MACRO_CELLS)" \
 	NEW_OUT=$(CHECK_REPORTS)/new_paths/$(1).tsv openroad -exit -no_init -threads 1 scripts/new_paths.tcl \

@@ -51,13 +51,13 @@ reason = "ring to core: the snapshot acknowledge and the HOLD bit are single lev
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["ring.toggle", "core_reset_sync.reset", "handshake_reset_sync.reset"]
-reason = "core to ring: the snapshot toggle, the core-in-reset level and the handshake's reset level are single bits, each taken through a two-flop synchronizer"
+from = ["ring.toggle", "ring.reset_line", "handshake_reset_sync.reset"]
+reason = "core to ring: the snapshot toggle, the core-in-reset level on each of the two report lines and the handshake's reset level are single bits, each taken through a two-flop synchronizer; the ring keeps a state of its own for each line, so the two lines may resolve in either order"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["ring.reset_report"]
-reason = "core to ring: the core reset report is a single level, set by the core's reset and cleared by the renewed snapshot, high for at least 33 core cycles, taken through a two-flop synchronizer"
+from = ["ring.report_line"]
+reason = "core to ring: the core reset report is a level on the line of the report's parity, set by the core's reset and cleared by the renewed snapshot, high for at least 33 core cycles, each line taken through a two-flop synchronizer; the ring keeps a state of its own for each line, so the two lines may resolve in either order"
 
 [[crossing]]
 scheme = "qualified"
