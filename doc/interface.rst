@@ -6,7 +6,9 @@ Every stream is a valid/ready link on ``clk``. A beat is transferred in a cycle 
 included, until it is transferred. A packet ends with the beat that has ``last`` set. Every
 output, the ready outputs included, comes from a register, except that ``res_ready`` acts on
 the result queue in the cycle in which it is high. Each input stream lands in a two-entry
-skid register, so its ready output can be registered without losing throughput.
+skid register, so its ready output can be registered without losing throughput. On each of the
+four input streams, a ready output that went low because its buffer, slot or candidate store was
+full is high again within two cycles after that resource is freed.
 
 Ports
 -----
@@ -124,6 +126,12 @@ updates the register, a read replaces the data with the register's value, and th
 leaves with ``done`` set. A beat with ``done`` low and ``hop`` not zero leaves with ``hop``
 less one. A beat with ``done`` set, or with ``valid`` low, passes unchanged.
 
+A ring reset clears the node with the timing of the core's reset synchronizer (the
+specification, section Clocks, resets and modes). When ``ring_rst_n`` falls before rising edge
+k of ``ring_clk``, ``ring_out_valid`` is low after edge k + 4, and beats that arrive at edges
+k + 4 to m + 2 are dropped, where ``ring_rst_n`` rises before edge m. The beat at edge m + 3 is
+the first one that is served or passed on.
+
 Clocks, resets and scan
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -152,22 +160,29 @@ Addr   Name       Access  Contents
 0x1    CONTROL    RW      bit 0 HOLD: no new block is issued while set; reset 0
 0x2    STATUS     RO      bit 0 core in reset (live), bit 1 snapshot stale, bit 2 busy
                           (a block issued and its result not yet written), bit 3 HELD
-                          (drained, below), bits 12:8 templates queued, bits 17:16 results
-                          queued
+                          (drained, below), bits 12:8 complete templates queued, 0 to 24 (a
+                          template still arriving is not counted), bits 17:16 results queued
 0x3    ERROR      RW1C    sticky malformed-block causes, bits 6:0 as in the specification;
                           bit 7 RESET, a core reset seen (from release 2.1, section Core reset
                           flag in ERROR); writing 1 to a bit clears it
 0x4    BLOCKS     RO      results delivered since the core reset, modulo 2^32 (snapshot)
 0x5    CYCLES     RO      Tsearch of the last finished block, the cycles from the issue
                           of its first evaluation to the registering of its final centre
-                          (snapshot)
+                          (snapshot), 0 from the renewed snapshot after a core reset until a
+                          block finishes
 =====  =========  ======  =======================================================================
 
-Other addresses read 0 and ignore writes. ``STATUS``, ``BLOCKS`` and ``CYCLES`` come from the
-last snapshot, which the core refreshes continuously through the handshake; the ring loads one
-every three ring cycles while the core runs. A block's causes reach ``ERROR`` and its delivery
-reaches ``BLOCKS`` within eight ring cycles. A write to ``CONTROL`` reaches the core within four
-core cycles after the ring's own cycle.
+Other addresses read 0 and ignore writes, as do the bits that the table does not list
+(``CONTROL`` bits 31:1, ``STATUS`` bits 7:4, 15:13 and 31:18, and ``ERROR`` bits 31:8).
+``STATUS``, ``BLOCKS`` and ``CYCLES`` come from the last snapshot, which the core refreshes
+continuously through the handshake; the ring loads one every three ring cycles while the core
+runs. A block's causes reach ``ERROR`` and its delivery reaches ``BLOCKS`` within eight ring
+cycles. A write to ``CONTROL`` reaches the core within four core cycles after the ring's own
+cycle.
+
+A bound of n ring cycles after an event, here and in the sections below, means n x 10 ns after
+it, whether the event is on ``clk``, on ``rst_n`` or on the ring, and a read is counted at the
+rising edge of ``ring_clk`` at which this node serves it.
 
 Revision in ID
 ~~~~~~~~~~~~~~
@@ -206,7 +221,12 @@ are in ring cycles of 10 ns, with the core clock at either grade's period:
   snapshot first read, and not again until the next reset. It reads 1 for at least one ring
   cycle.
 - While bit 1 reads 1, ``BLOCKS``, ``CYCLES`` and bits 2 and 17:8 of ``STATUS`` hold the values
-  of the last snapshot taken before the reset, and bit 3 reads 0. From the ring cycle in which bit
+  of the last snapshot taken before the reset, and bit 3 reads 0.
+  These values come from a snapshot taken before the reset reaches the core logic, at edge k + 4
+  of ``clk`` when ``rst_n`` falls before edge k (the specification, section Clocks, resets and
+  modes). A snapshot taken after ``rst_n`` falls and before that edge can replace them once, in
+  the first ring cycles of the report, and an older snapshot never does.
+  From the ring cycle in which bit
   1 reads 0, they hold the renewed snapshot's values: ``BLOCKS`` the count since the reset, so it
   reads its cleared value only once bit 1 has read 1 and then 0, and bit 3 the HELD of a
   snapshot taken after the reset.
@@ -230,6 +250,10 @@ are in ring cycles of 10 ns, with the core clock at either grade's period:
 
 After a ring reset, bit 1 reads 1 until the first snapshot arrives, and ``STATUS``, ``BLOCKS``
 and ``CYCLES`` read 0 apart from bits 0 and 1 in that time.
+After a ring reset alone, the first snapshot's values read from at most eight ring cycles after
+``ring_rst_n`` rises. When a ring reset falls in the report of a core reset, ``STATUS`` bits 2
+and 17:8, ``BLOCKS`` and ``CYCLES`` read 0 until the renewed snapshot, in place of the values
+held before the core reset.
 
 Core reset flag in ERROR
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -264,6 +288,7 @@ serves an access:
   being reported as the ring reset ends, bit 7 is set again within the bounds above counted from
   the end of the ring reset: the report is kept through the handshake's reset, so the ring sees
   it again.
+  Those bounds then count from the rise of ``ring_rst_n``.
 - Two core resets reported as one (the previous section) set bit 7 once; a reset that starts
   after the renewed snapshot of an earlier one sets it again, even if software cleared it between
   the two.
