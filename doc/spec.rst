@@ -103,9 +103,11 @@ Bit           Cause
 1 PATCH0      the list 0 patch has other than 32 N beats, with N the candidates used
 2 PATCH1      the same for list 1
 3 TEMPLATE    the template has other than ceil(10 (W + H) / 128) beats
-4 SIZE        a size code of 3 (searched as 32)
-5 MIXED       the size fields differ between the beats of one candidate packet (the first
-              beat's are used)
+4 SIZE        a size code of 3 in the first candidate beat (searched as 32), while a code of 3
+              in a later beat sets only MIXED
+5 MIXED       the size fields of any later beat of one candidate packet, beats past the eighth
+              included, differ from the first beat's (which are used), with the codes compared
+              as written, so a 3 differs from a 2
 6 COUNT       more than eight candidate beats (the first eight are used)
 ============  ==============================================================================
 
@@ -157,12 +159,14 @@ cycles, 200 at 32x32 with eight candidates. The time depends only on W, H and N.
 
 Blocks are searched one at a time. A block is issued when its three inputs are complete, the
 previous block's result has been written, a result queue entry is free and ``CONTROL.HOLD``
-is clear. A packet's last beat is written in the cycle after it is transferred, and the block
-can be issued in the cycle after that. Its first evaluation is issued nine cycles later, once
-the five template words have been copied into the template register. The result is written
-at the end of the cycle in which the final centre is registered and is offered from the next
-cycle. For an idle engine, a block whose last input beat is transferred at rising edge k of
-``clk`` therefore has ``res_valid`` high at edge::
+is clear. A block that waits only for a result queue entry, or only for ``CONTROL.HOLD``, is
+issued within three cycles after the result that frees the entry is transferred, or after the
+cleared HOLD reaches the core. A packet's last beat is written in the cycle after it is
+transferred, and the block can be issued in the cycle after that. Its first evaluation is
+issued nine cycles later, once the five template words have been copied into the template
+register. The result is written at the end of the cycle in which the final centre is registered
+and is offered from the next cycle. For an idle engine, a block whose last input beat is
+transferred at rising edge k of ``clk`` therefore has ``res_valid`` high at edge::
 
     k + Tsearch + 12 = k + (N + 12) E + 52      (with L = E + 9)
 
@@ -325,11 +329,13 @@ the reset clears it.
 Each synchronizer samples its reset input with two flops. When ``rst_n`` falls before rising
 edge k of ``clk``, the ready outputs are low after edge k + 3 and the core logic is cleared
 from edge k + 4 on. A beat transferred at edge k + 3 or earlier is taken and then discarded
-by the reset. When ``rst_n`` rises before edge m, the logic runs from edge m + 3 and the ready
-outputs are high after it, so the first beat can be transferred at edge m + 4. Outputs are
-not defined before the first reset has taken effect. ``rst_n`` must stay low for at least
-four ``clk`` cycles, and ``ring_rst_n`` for at least four cycles of each clock, with both
-clocks running, because it also resets the core side of the status handshake.
+by the reset. ``res_valid`` is cleared with the core logic at edge k + 4, so a result can still
+be transferred at edge k + 4, and it counts as delivered. When ``rst_n`` rises before edge m,
+the logic runs from edge m + 3 and the ready outputs are high after it, so the first beat can
+be transferred at edge m + 4. Outputs are not defined before the first reset has taken effect.
+``rst_n`` must stay low for at least four ``clk`` cycles, and ``ring_rst_n`` for at least four
+cycles of each clock, with both clocks running, because it also resets the core side of the
+status handshake.
 
 The ring sees a core reset through two synchronizers and through the snapshots. Releases up to
 1.3 had only the first and the snapshots, so a reset shorter than four ``ring_clk`` cycles could
