@@ -203,6 +203,11 @@ Release  ID                  Layout
                              releases up to 2.0
 3.0      ``32'h4D41_0300``   base-layer revision 3: ``ERROR`` bit 7 in the RTL, and clock gates
                              on the RAMs' clocks, which change no port or register
+3.1      ``32'h4D41_0300``   every mask laid anew with the core reset report on two lines and
+                             the clear of ``ERROR`` bit 7 held off after an unread report
+                             (sections Core reset in STATUS and Core reset flag in ERROR), as
+                             in the derivatives 4.1 and 5.1; the ID is that of 3.0, 4.0 and
+                             5.0, so it does not tell the repaired releases apart
 =======  ==================  ====================================================================
 
 Core reset in STATUS
@@ -220,26 +225,32 @@ are in ring cycles of 10 ns, with the core clock at either grade's period:
   reset for 31 core cycles. Bit 1 then reads 0 in the same ring cycle as the fields of the renewed
   snapshot first read, and not again until the next reset. It reads 1 for at least one ring
   cycle.
+- Once bit 0 has read 1 for a reset, bit 1 reads 1 in every read until that reset's renewed
+  snapshot.
 - While bit 1 reads 1, ``BLOCKS``, ``CYCLES`` and bits 2 and 17:8 of ``STATUS`` hold the values
-  of the last snapshot taken before the reset, and bit 3 reads 0.
-  These values come from a snapshot taken before the reset reaches the core logic, at edge k + 4
-  of ``clk`` when ``rst_n`` falls before edge k (the specification, section Clocks, resets and
-  modes). A snapshot taken after ``rst_n`` falls and before that edge can replace them once, in
-  the first ring cycles of the report, and an older snapshot never does.
-  From the ring cycle in which bit
-  1 reads 0, they hold the renewed snapshot's values: ``BLOCKS`` the count since the reset, so it
-  reads its cleared value only once bit 1 has read 1 and then 0, and bit 3 the HELD of a
-  snapshot taken after the reset.
+  of the last snapshot taken before the reset, and bit 3 reads 0. These values come from a
+  snapshot taken before the reset reaches the core logic, at edge k + 4 of ``clk`` when ``rst_n``
+  falls before edge k (the specification, section Clocks, resets and modes). A snapshot taken
+  after ``rst_n`` falls and before that edge can replace them once, in the first ring cycles of
+  the report, and an older snapshot never does. From the ring cycle in which bit 1 reads 0, they
+  hold the renewed snapshot's values: ``BLOCKS`` the count since the reset, so it reads its
+  cleared value only once bit 1 has read 1 and then 0, and bit 3 the HELD of a snapshot taken
+  after the reset.
 - The renewed snapshot's values read from at most eight ring cycles after ``rst_n`` rises.
 - These bounds hold when each synchronizer on the way takes two cycles of its clock, as in
   simulation. A synchronizer whose input changes close to its clock edge can take three, which
   adds one ring cycle to the first bound and two to the second. Reads are counted at the ring
   cycle in which this node serves them.
-- A reset that starts before the renewed snapshot of an earlier one is taken is reported with
-  it: bit 1 stays 1 until the renewed snapshot that follows the later reset. A reset that starts
-  after that snapshot was taken is reported on its own, so bit 1 can read 0 for one to three ring
-  cycles between the two reports (four when a synchronizer takes three cycles), with the fields
-  of the earlier reset's renewed snapshot.
+- The core acts on a reset only once it has passed the reset synchronizer, at edge k + 4, and
+  takes no renewed snapshot while a reset is in its logic. A later reset that reaches the core
+  logic no later than the edge at which the earlier one's renewed snapshot would be taken is
+  therefore reported with the earlier one: bit 1 stays 1 until the renewed snapshot that follows
+  the later reset, and the earlier reset's renewed snapshot is never read. A later reset that
+  reaches the core logic after that snapshot was taken is reported on its own. Bit 1 can then
+  read 0 between the two reports, with the fields of the earlier reset's renewed snapshot, but
+  only in reads in which bit 0 has not yet shown the later reset. When ``rst_n`` fell more than a
+  ring cycle before that snapshot first read, this lasts at most three ring cycles (four when a
+  synchronizer takes three cycles).
 - Bit 1 can read 1 for as little as one ring cycle, so in release 2.0 software that must see
   every core reset reads ``STATUS`` in every ring cycle from the reset on, rather than
   alternating it with other reads. From release 2.1, ``ERROR`` bit 7 keeps every such reset until
@@ -264,41 +275,43 @@ that ``STATUS`` already uses (the specification, section Metal revision 1 of bas
 2, gives the logic and the crossings). The rule, counted at the ring cycles in which this node
 serves an access:
 
-- Bit 7 reads 1 whenever the core's reset is seen by the ring (``STATUS`` bit 0), and from the
-  ring cycle after any of these: the synchronized reset report is high, the renewing flag behind
-  ``STATUS`` bit 1 is set, or the ring loads a snapshot taken in a core reset. Each of these is
+- Bit 7 reads 1 whenever the core's reset is seen by the ring (``STATUS`` bit 0) or the
+  synchronized reset report is high, and from the ring cycle after the renewing flag behind
+  ``STATUS`` bit 1 is set or the ring loads a snapshot taken in a core reset. Each of these is
   part of the report of a core reset, and none is raised by a ring reset alone once the ring
   reset has reached the ring's registers (below).
 - So for every core reset that meets the minimum (``rst_n`` low for four ``clk`` cycles), at any
   phase of ``ring_clk`` and of the handshake, bit 7 reads 1 in the first read in which ``STATUS``
   bit 1 reads 1 for that reset, or earlier, and so within bit 1's bound: five ring cycles after
   ``rst_n`` falls (six when a synchronizer takes three cycles).
-- It then stays 1 until a write of 1 to bit 7 is served while the reset is no longer being
-  reported, or the ring is reset. A clearing write served while ``STATUS`` bit 1 reads 1 for the
-  reset leaves bit 7 set, so a clear never loses a reset that has started. The report ends with
-  the renewed snapshot: a clearing write takes effect when it is served in the ring cycle in which
-  bit 1 first reads 0 or later, with synchronizers of two or of three cycles, because the report
-  level falls at the core clock edge that sends the renewed snapshot.
+- It then stays 1 until a write of 1 to bit 7 clears it, or the ring is reset. A write of 1
+  clears bit 7 only when it is served after the report of every core reset has ended and no
+  report has begun since the last read of ``ERROR`` that this node served. A report begins in the
+  first ring cycle in which bit 0 or bit 7 can read 1 for it, and a read of ``ERROR`` served in
+  that cycle or later returns bit 7 as 1. So a clearing write served while ``STATUS`` bit 1 reads
+  1 for a reset leaves bit 7 set, and so does one served after a report that software has not yet
+  read. The report ends with the renewed snapshot: with synchronizers of two or of three cycles,
+  a clearing write can take effect from the ring cycle in which bit 1 first reads 0, because the
+  report level falls at the core clock edge that sends the renewed snapshot.
 - Writing 0 to bit 7, or writing any value to another register, leaves it as it is. A write to
   ``ERROR`` clears bits 6:0 and bit 7 each by its own data bit.
 - A ring reset clears bit 7 (it reads 0 after a ring reset alone). As for ``STATUS``, reads in the
   four ring cycles after ``ring_rst_n`` falls, before the ring reset reaches the ring's
   registers, may return bit 7 as 1: a snapshot load already under way can take the value that
   the handshake's reset writes into the snapshot, which reads as taken in a reset. When a core reset is still
-  being reported as the ring reset ends, bit 7 is set again within the bounds above counted from
-  the end of the ring reset: the report is kept through the handshake's reset, so the ring sees
-  it again.
-  Those bounds then count from the rise of ``ring_rst_n``.
-- Two core resets reported as one (the previous section) set bit 7 once; a reset that starts
-  after the renewed snapshot of an earlier one sets it again, even if software cleared it between
-  the two.
+  being reported as the ring reset ends, bit 7 is set again within the bounds above, counted
+  from the rise of ``ring_rst_n``: the report is kept through the handshake's reset, so the ring
+  sees it again, and it begins anew.
+- Two core resets reported as one (the previous section) are one report and set bit 7 once. A
+  reset reported on its own begins a report of its own and sets bit 7 again, even if software
+  cleared it between the two.
 - Bits 6:0 and every other register read as in release 2.0.
 
 Software that must see every core reset reads ``ERROR`` at any interval, and after each read
-with bit 7 set it waits for ``STATUS`` bit 1 to read 0 and writes 1 to bit 7. A reset that starts
-between that read and the clearing write is either being reported when the write is served, so
-that the write leaves bit 7 set, or reaches the ring after the write and sets bit 7 again; in both
-cases a later read finds bit 7 set.
+with bit 7 set it waits for ``STATUS`` bit 1 to read 0 and writes 1 to bit 7. The write clears
+only the reports that the read showed. A reset whose report begins after that read, whether it is
+still being reported when the write is served or has ended before it, leaves bit 7 set, and one
+that reaches the ring after the write sets it again. In every case a later read finds bit 7 set.
 
 Releases 1.0 to 1.3 showed a core reset only if ``rst_n`` stayed low for at least four ring
 cycles (40 ns): a shorter one could be missed by bits 0 and 1, with ``BLOCKS`` reading the count

@@ -337,46 +337,70 @@ be transferred at edge m + 4. Outputs are not defined before the first reset has
 cycles of each clock, with both clocks running, because it also resets the core side of the
 status handshake.
 
-The ring sees a core reset through two synchronizers and through the snapshots. Releases up to
-1.3 had only the first and the snapshots, so a reset shorter than four ``ring_clk`` cycles could
+The ring sees a core reset through two levels, the reset and its report, and through the
+snapshots. Releases up to 1.3 had only the first and the snapshots, so a reset shorter than four ``ring_clk`` cycles could
 be missed by ``STATUS``; from base-layer revision 2 every reset that meets the four-cycle minimum
 above is reported, at any phase of ``ring_clk`` and of the handshake:
 
-- ``core_reset_sync.reset`` crosses to the ring through a two-flop synchronizer, as before, and
-  reads as ``STATUS`` bit 0. A reset shorter than a ring cycle may not show there.
-- The core register ``ring.reset_report`` is set by the core's reset and cleared by the renewed
-  snapshot, the first snapshot taken once the core has been out of reset for 31 cycles (a
-  five-bit count, ``ring.reset_settle``, which holds back only that snapshot). The level is
-  therefore high for at least 33 core cycles, 27.5 ns at 833 ps, longer than two ring cycles at
-  either grade's period and in ``shift``. It crosses to the ring through a two-flop synchronizer
-  (``ring.reset_report_sync``): a single level, sampled high at least once a ring cycle before
-  the renewed snapshot can be loaded, since that snapshot's toggle leaves the core only as the
-  level falls and passes a synchronizer of the same length, followed by the load's register.
-- The snapshot carries ``ring.snapshot_renewed``, 1 only in the renewed snapshot, beside
-  ``ring.snapshot_reset`` (taken in the reset) and ``ring.snapshot_held``. Like the other
-  snapshot fields they change only when the core takes a snapshot and are read by the ring only
-  in the cycle in which it loads one, on the synchronized toggle: a qualified crossing.
-- The ring register ``ring.status_renewing`` is set while the synchronized report level or bit 0
-  is high, and cleared when the ring loads the renewed snapshot. The load wins when both fall in
-  one cycle, since the level seen then is the one that the renewed snapshot ended. Bit 0 sets it
-  too because the report level rises a core cycle after the reset and passes its synchronizer
-  later than the reset's own, so a short reset could otherwise show in bit 0 and then read 00
-  for a ring cycle before the report arrives. Bit 0 has fallen long before the renewed snapshot
-  is loaded, 31 core cycles and a synchronizer's delay after the reset ends.
-- A handshake reset keeps a report that is already raised, so that a renewed snapshot follows
-  it. Cleared there instead, a report still in its synchronizer could set ``status_renewing``
-  after the ring's reset with no renewed snapshot to clear it. ``STATUS`` bit 1
-  reads ``core_reset_seen || status_reset || status_renewing``, and bit 3 reads HELD only while
-  bit 1 reads 0.
+- The core register ``ring.report_parity`` alternates between successive reports: it toggles
+  when the core's reset (``core_reset_sync.reset``) rises with no report raised. Each report and
+  the reset level that belongs to it go to the ring on the line of that parity, so a reset that
+  reaches the core logic just after the renewed snapshot of an earlier one is never taken for the
+  report that the snapshot ended.
+- ``ring.reset_line`` (two bits) carries the core's reset, a core cycle late, on the line of its
+  report. Each bit crosses to the ring through a two-flop synchronizer
+  (``ring.core_reset_sync_even`` and ``_odd``), and their OR reads as ``STATUS`` bit 0. A reset
+  shorter than a ring cycle may not show there.
+- ``ring.report_line`` (two bits) carries the report level on the line of its parity. The level
+  is set by the core's reset and cleared by the renewed snapshot, the first snapshot taken once
+  the core has been out of reset for 31 cycles (a five-bit count, ``ring.reset_settle``, which
+  holds back only that snapshot). It is therefore high for at least 33 core cycles, 27.5 ns at 833
+  ps, longer than two ring cycles at either grade's period and in ``shift``. Each bit crosses to
+  the ring through a two-flop synchronizer (``ring.reset_report_sync_even`` and ``_odd``): a
+  single level, sampled high at least once a ring cycle before the renewed snapshot can be loaded,
+  since that snapshot's toggle leaves the core only as the level falls and passes a synchronizer
+  of the same length, followed by the load's register.
+- The snapshot carries ``ring.snapshot_renewed``, 1 only in the renewed snapshot, and
+  ``ring.snapshot_parity``, the parity of the report that the snapshot belongs to, beside
+  ``ring.snapshot_reset`` (taken in the reset) and ``ring.snapshot_held``. Like the other snapshot
+  fields they change only when the core takes a snapshot and are read by the ring only in the
+  cycle in which it loads one, on the synchronized toggle: a qualified crossing.
+- The ring register ``ring.status_renewing`` has a bit for each line. A bit is set while its
+  line's synchronized reset or report level is high, or when the ring loads a snapshot of that
+  parity taken in the reset, and cleared when the ring loads the renewed snapshot of that parity.
+  The load wins when both fall in one cycle, since the level seen then is the one that the
+  renewed snapshot ended. A later reset is on the other line, so it keeps its own bit set, and
+  the two lines may resolve in either order. The reset level sets the bit too because the report
+  level rises a core cycle after it, and a snapshot taken in the reset can load before either
+  level is seen. The reset level has fallen long before the renewed snapshot is loaded, 31 core
+  cycles and a synchronizer's delay after the reset ends.
+- A handshake reset keeps a report that is already raised, on line 0, so that a renewed
+  snapshot follows it. Cleared there instead, a report still in its synchronizer could set
+  ``status_renewing`` after the ring's reset with no renewed snapshot to clear it. ``STATUS`` bit
+  1 reads ``core_reset_seen || status_reset || status_renewing != 0``, and bit 3 reads HELD only
+  while bit 1 reads 0.
+- ``ERROR`` bit 7 is the register ``ring.reset_flag``, set by every term of bit 1 (``status_reset``
+  only through the load of a snapshot taken in the reset, since the ring reset also sets it) and
+  read together with the two synchronized levels. ``ring.reset_unread`` is set when a report
+  begins on either line, that is when a line's reset level, report level or renewing bit first
+  reads 1 (``ring.report_active_last`` holds the previous cycle's), and cleared by a served read
+  of ``ERROR``, which wins in the same cycle because such a read already shows the report. While
+  ``reset_unread`` is set, a write of 1 to bit 7 leaves it set.
 
 So bit 1 reads 1 from at most five ring cycles after ``rst_n`` falls until the renewed snapshot is
 loaded, at most eight ring cycles after ``rst_n`` rises, for at least one ring cycle; ``BLOCKS`` and
 the other snapshot fields keep their values from before the reset for as long as bit 1 reads 1,
 and hold the renewed snapshot's from the cycle in which it reads 0. The bounds assume that each
 synchronizer takes two cycles of its clock, as in simulation; one that takes three adds a ring
-cycle to the first and two to the second. The interface, section Core reset in STATUS, states
-the same for software, and the bench's short-reset run checks it at the four-cycle minimum
-over start phases across the handshake and ``ring_clk``.
+cycle to the first and two to the second. Once bit 0 has shown a reset, bit 1 reads 1 until that
+reset's renewed snapshot. Two resets are reported as one when the later one reaches the core
+logic (edge k + 4) no later than the edge at which the earlier one's renewed snapshot would be
+taken, since the core takes no renewed snapshot while a reset is in its logic; a later one is
+reported on its own, on the other line. The interface, sections Core reset in STATUS and Core
+reset flag in ERROR, states the same for software. The bench's short-reset run checks it at the
+four-cycle minimum over start phases across the handshake and ``ring_clk``, and the ring-level
+benches check it over the placements of a second reset around the renewed snapshot (the test
+plan, section Ring-level bench).
 
 A core reset alone empties the patch buffers, the template queue, the candidate store, the
 pipeline and the result queue; results still queued are lost. All four stream sources must
@@ -667,10 +691,11 @@ sequencer  ``clk``       the sequencer's
 sorter     ``clk``       the sorter's
 ring       ``ring_clk``  the ring side of the register ring: ``status_*``,
                          ``error_sticky``, ``control_hold``, ``acknowledge``,
-                         ``ring_out_*``, the four ``ring_clk`` synchronizers and
+                         ``ring_out_*``, the six ``ring_clk`` synchronizers and
                          ``ring_reset_sync``
 snapshot   ``clk``       the core side of the status handshake: ``snapshot_*``,
-                         ``toggle``, ``pending``, ``reset_report``, ``reset_settle``, the
+                         ``toggle``, ``pending``, the report and reset lines,
+                         ``report_parity``, ``reset_settle``, the
                          ``acknowledge`` and ``hold`` synchronizers and
                          ``handshake_reset_sync``
 lanes0     ``clk``       the ``lane_phase`` registers of list 0's patch read
@@ -893,7 +918,9 @@ In release 2.1 the change was a patch against release 2.0's RTL and bench (``eco
 ``eco/tb.patch``), applied to copies in the build folder, so that ``rtl/`` and the bench kept
 building release 2.0 with its released digests; both releases rebuild from their commits. How it
 was made in each grade, the spares used and the masks that changed are in the integration notes,
-section Metal revision 1 of base 2. From release 3.0 the flag is in ``rtl/``.
+section Metal revision 1 of base 2. From release 3.0 the flag is in ``rtl/``. The head's RTL
+carries the report on two lines by parity and holds a clearing write off after a report that
+software has not read (section Clocks, resets and modes).
 
 Base-layer revision 3
 ~~~~~~~~~~~~~~~~~~~~~
