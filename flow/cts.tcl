@@ -171,6 +171,7 @@ close $handle
 estimate_parasitics -placement
 
 repair_timing -setup_margin 0 -hold_margin $hold_margin
+restore_port_buffers 4_cts
 detailed_placement
 
 check_placement -verbose

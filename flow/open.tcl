@@ -110,6 +110,54 @@ proc free_repair_cells {} {
     }
 }
 
+proc is_buffer {inst} {
+    set master [[$inst getMaster] getName]
+    return [get_property [lindex [get_lib_cells */$master] 0] is_buffer]
+}
+
+# ports whose net meets logic with no buffer between: an input's net must drive one buffer alone,
+# and an output's net must be driven by a buffer
+proc unbuffered_ports {} {
+    set block [ord::get_db_block]
+    set ports {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {[$bterm getName] in {clk ring_clk}} continue
+        set pins [$net getITerms]
+        if {[$bterm getIoType] eq "INPUT"} {
+            if {[llength $pins] == 0} continue
+            set buffered [expr {[llength $pins] == 1 && [is_buffer [[lindex $pins 0] getInst]]}]
+        } else {
+            set buffered 0
+            foreach pin $pins {
+                if {[$pin isOutputSignal] && [is_buffer [$pin getInst]]} {
+                    set buffered [expr {[llength $pins] == 1}]
+                }
+            }
+        }
+        if {!$buffered} {
+            lappend ports [$bterm getName]
+        }
+    }
+    return $ports
+}
+
+# Setup repair takes out buffers that it finds of no use, a port's own buffer among them, while
+# every switching port must meet a buffer of its own, so such a port gets a new one.
+proc restore_port_buffers {stage} {
+    global report_dir port_buffer_cell
+    set ports [unbuffered_ports]
+    set handle [open $report_dir/${stage}_port_buffers.txt w]
+    foreach port $ports {
+        set net [[[ord::get_db_block] findBTerm $port] getNet]
+        insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] -buffer_name port_buffer
+        puts $handle "$port: buffer put back"
+    }
+    puts $handle "[llength $ports] ports without a buffer of their own after the repair"
+    close $handle
+}
+
 proc options {settings} {
     concat {*}[lmap {key value} $settings { list -$key $value }]
 }

@@ -14,6 +14,7 @@ global_route -verbose -congestion_report_file $report_dir/5_route_congestion.rpt
 estimate_parasitics -global_routing
 correct_port_budgets 5_route
 repair_timing -setup_margin 0 -hold_margin $hold_margin
+restore_port_buffers 5_route
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
@@ -32,6 +33,12 @@ detailed_route -droute_end_iter $detailed_route_iterations -output_drc $report_d
     -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1]
 repair_routed_timing -setup_margin 0 -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
+
+# the routed repair must have left every port its buffer, since none can be added here
+set ports [unbuffered_ports]
+if {[llength $ports]} {
+    error "ports without a buffer of their own after the routed repair: $ports"
+}
 
 # ASAP7's technology LEF states no antenna rules, so this finds nothing, and says so.
 check_antennas -report_file $report_dir/5_route_antennas.txt

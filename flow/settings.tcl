@@ -80,6 +80,7 @@ set synchronizer_first_stage {*sync[./]first*}
 # placement
 set place_density 0.60
 set place_seed 1
+set port_buffer_cell BUFx3_ASAP7_75t_R
 
 # Register cloning. A lane group is the interpolator lanes of one list that lie together: global
 # placement puts lanes 0 to 3 of each list south of lanes 4 to 7, about 15 um apart, so each list
