@@ -58,11 +58,8 @@ PATCH_RAM_CELL := fakeram_256x64
 endif
 endif
 
-# the 1.20 GHz grade of the compact and low-profile outlines ends with a scripted change on its
-# routed database
-ifneq ($(filter 1g20-compact 1g20-low,$(GRADE)-$(OUTLINE)),)
+# every layout ends with a scripted change on its routed database
 PNR_ECO := 6_eco
-endif
 
 include tools/tools.mk
 include tools/pnr.mk

@@ -15,15 +15,6 @@ set list_mirror_axis 170.10
 # ring pins that leaves every scan pin a track of its own.
 set pin_moves {TOP {y edge} RIGHT {x edge y -0.864} LEFT {y -6.48} BOTTOM {}}
 
-# In the 1.20 GHz grade the template inputs into the skid, with five hold buffers each, missed setup
-# at sign-off by 6.7 ps (run r47), so that grade's routed layout gets a scripted change of threshold
-# on such buffers (flow/eco.tcl).
-if {[info exists ::env(MARACAS_GRADE)] && $::env(MARACAS_GRADE) eq "1g20"} {
-    set eco_setup_margin 15.0
-    set eco_buffer_pattern hold*
-    set eco_rounds 6
-}
-
 # Spares: with release 3.0's 23 further groups and 25 um, the greatest distance from a register to
 # its nearest group came to 24.1 um (1.06 GHz) and 24.9 um (1.20 GHz) on the shorter die, against
 # release 3.0's 22.8 and 23.5 um. One or two groups more left it at 23.2 to 24.6 um, since each

@@ -59,16 +59,6 @@ set lane_groups {
 }
 set clone_spread_always 40.0
 
-# In the 1.20 GHz grade the template inputs into the skid, each through seven hold buffers, had
-# +2.5 ps in the router's timing (run r55), where release 4.0's same paths read 7 ps worse at
-# sign-off, so that grade's routed layout gets the scripted change of threshold on such buffers
-# (flow/eco.tcl), as release 4.0's does.
-if {[info exists ::env(MARACAS_GRADE)] && $::env(MARACAS_GRADE) eq "1g20"} {
-    set eco_setup_margin 15.0
-    set eco_buffer_pattern hold*
-    set eco_rounds 6
-}
-
 # The tree of this outline puts the register that the port budgets count from, chosen before any
 # parasitics with three corners loaded, 35 ps after the fast corner's mean arrival and 39 ps after
 # the slow corner's once the wires are extracted (run r54), so the flow read the template inputs'

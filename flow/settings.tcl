@@ -176,6 +176,14 @@ set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4x
 set layer_adjustment {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 set detailed_route_iterations 64
 
+# Change on the routed database. The template inputs into the skid pass several hold buffers, and
+# missed setup at sign-off by 6.7 ps (compact outline, 1.20 GHz, run r47) and 0.9 ps (base outline,
+# 1.06 GHz, the first layout of the repaired ring), so every routed layout gets the scripted change
+# of threshold on such buffers (flow/eco.tcl), which changes nothing where no path is short.
+set eco_setup_margin 15.0
+set eco_buffer_pattern hold*
+set eco_rounds 6
+
 # sign-off views
 set layout_picture_width 2400
 
