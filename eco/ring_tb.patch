@@ -58,7 +58,7 @@
    // The model's BLOCKS holds the number of core resets so far in its upper half and a delivery
    // count, cleared by each core reset, in its lower half. STATUS bits 17:16 and 12:8 carry the
    // reset number modulo 127, plus one. Every read thus names the core reset whose snapshot it shows,
-@@ -188,6 +232,42 @@
+@@ -188,6 +232,55 @@
    int         last_epoch;
    real        edge_time;
  
@@ -78,6 +78,12 @@
 +  bit  clear_unsure;
 +  bit  clear_was_reported;
 +  int  flag_reads;
++  real error_read_time;
++  bit  flag_kept;
++  real flag_kept_clear;
++  int  flag_kept_reset;
++  int  clears_kept;
++  int  kept_reads;
 +  int  flag_adjacent;
 +  int  flag_bound_reads;
 +  int  clears_in_report;
@@ -86,6 +92,13 @@
 +  int  clears_unsure_held;
 +  int  ring_zero_reads;
 +  real earliest_clear_after;
++
++  // software's clear after a reset that falls just after its read of ERROR, at the end of the run
++  bit         directed;
++  bit         directed_set;
++  logic [3:0] directed_address;
++  bit         directed_write;
++  int         directed_runs;
 +
 +  // STATUS and ERROR read in the same ring cycle, one at each ring
 +  logic [3:0] twin_sent_address;
@@ -101,7 +114,7 @@
    // trace of reads and resets between two times, for the diagnosis of a failed run
    real trace_from;
    real trace_to;
-@@ -251,6 +331,7 @@
+@@ -251,6 +344,7 @@
  
    // events of the two reset inputs
    always @(negedge rst_n) begin
@@ -109,16 +122,17 @@
      resets++;
      fall_time[resets] = $realtime;
      rise_time[resets] = 1.0e18;
-@@ -265,6 +346,8 @@
+@@ -265,6 +359,9 @@
      rise_time[resets] = $realtime;
  
    always @(negedge ring_rst_n) begin
 +    flag_required = 1'b0;
++    flag_kept = 1'b0;
 +    flag_zero = 1'b0;
      ring_resets++;
      ring_fall_time[ring_resets] = $realtime;
      ring_rise_time[ring_resets] = 1.0e18;
-@@ -331,6 +414,8 @@
+@@ -331,6 +428,8 @@
        $display("TRACE %0.3f ns  %s %s valid %b data %08h  core reset %0d (%0.3f to %0.3f)  ring reset %0d (%0.3f to %0.3f)",
                 edge_time, write ? "write" : "read ", address == ADDRESS_STATUS ? "STATUS " : address == ADDRESS_BLOCKS ? "BLOCKS " : "CONTROL",
                 ring_out_valid, ring_out_data, core, fall_time[core], rise_time[core], ring_index, ring_fall, ring_rise);
@@ -127,7 +141,7 @@
      if (!ring_out_valid) begin
        previous_status = 1'b0;
        if (!held)
-@@ -342,17 +427,34 @@
+@@ -342,17 +441,35 @@
                 address, ring_out_valid, ring_out_done, ring_out_write, ring_out_hop, ring_out_addr));
        return;
      end
@@ -154,6 +168,7 @@
  
 +    if (address == ADDRESS_ERROR) begin
 +      previous_status = 1'b0;
++      error_read_time = edge_time;
 +      if (!settling)
 +        check_flag(ring_out_data, core, ring_index, ring_fall);
 +      return;
@@ -162,7 +177,7 @@
      if (is_status) begin
        status_reads++;
        bit0 = ring_out_data[0];
-@@ -367,6 +469,8 @@
+@@ -367,6 +484,8 @@
            shown[index] = 1'b1;
        if (bit0)
          bit0_seen[core] = 1'b1;
@@ -171,17 +186,20 @@
        if (bit1 && !bit1_seen[core]) begin
          bit1_seen[core] = 1'b1;
          first_bit1[core] = edge_time;
-@@ -463,6 +567,9 @@
+@@ -463,6 +582,12 @@
            if (!over[core]) begin
              over[core] = 1'b1;
              over_time[core] = edge_time;
-+            // a clear once the report has ended, in half of the reports, one or two cycles on
-+            if (next_choice() % 2 == 0)
-+              clear_after_cycles = 1 + next_choice() % 2;
++            // in half of the reports, software reads ERROR in the next cycle and clears bit 7 one or
++            // two cycles after that read
++            if (next_choice() % 2 == 0) begin
++              error_next = 1'b1;
++              clear_after_cycles = 2 + next_choice() % 2;
++            end
            end
            hold_known = hold_time > ring_fall && edge_time >= hold_time + HELD_BOUND * RING_PERIOD;
            if (hold_known && !bit3)
-@@ -512,6 +619,151 @@
+@@ -512,6 +637,169 @@
                 (edge_time - last_release) / RING_PERIOD, ring_out_data, RENEWED_BOUND));
    endfunction
  
@@ -220,13 +238,25 @@
 +    end
 +  endfunction
 +
++  // A clear served once the report has ended takes effect if ERROR was read after the report
++  // began, which a read after the report's end was, and no report has begun since. A reset that
++  // fell after the last ERROR read, with the reports before it over at that read, keeps bit 7 set.
 +  function automatic void flag_clear_served(input int core, input real ring_fall, input real ring_rise, input bit held);
++    bit report_over = !held && core == resets && ring_fall_time[ring_resets] < edge_time && over[core]
++                      && over_time[core] > ring_rise + RING_SETTLE * RING_PERIOD
++                      && edge_time >= over_time[core] + CLEAR_ALLOWANCE * RING_PERIOD - 0.001;
 +    last_clear_time = edge_time;
 +    clear_followed = 1'b1;
 +    clear_was_reported = flag_required;
 +    clear_unsure = 1'b0;
-+    if (!held && core == resets && ring_fall_time[ring_resets] < edge_time && over[core] && over_time[core] > ring_rise + RING_SETTLE * RING_PERIOD
-+        && edge_time >= over_time[core] + CLEAR_ALLOWANCE * RING_PERIOD - 0.001) begin
++    flag_kept = report_over && core > 2 && error_read_time < fall_time[core] && error_read_time > ring_rise + RING_SETTLE * RING_PERIOD
++                && over[core - 1] && over_time[core - 1] <= error_read_time;
++    if (flag_kept) begin
++      clears_kept++;
++      flag_kept_clear = edge_time;
++      flag_kept_reset = core;
++    end
++    if (report_over && error_read_time >= over_time[core]) begin
 +      clears_after_report++;
 +      flag_zero = 1'b1;
 +      flag_zero_ring = 1'b0;
@@ -265,6 +295,12 @@
 +                           value, last_clear_time, core));
 +    if (flag_zero && flag_zero_ring)
 +      ring_zero_reads++;
++    if (flag_kept) begin
++      kept_reads++;
++      if (!value[7])
++        mismatch("flag lost", $sformatf("ERROR bit 7 reads 0 (%08h) after a clear at %0.3f ns, with core reset %0d falling after the last ERROR read before it",
++                 value, flag_kept_clear, flag_kept_reset));
++    end
 +    if (core > 1 && !overlap[core] && ring_fall < fall_time[core] && last_clear_time < fall_time[core]
 +        && edge_time >= fall_time[core] + FIRST_BOUND * RING_PERIOD) begin
 +      flag_bound_reads++;
@@ -333,7 +369,7 @@
    function automatic string late_setting();
  `ifdef RING_SLOW_SYNC
      int share = 50;
-@@ -595,6 +847,7 @@
+@@ -595,6 +883,7 @@
          acknowledge_last = ring.acknowledge;
          acknowledge_time = edge_time;
        end
@@ -341,12 +377,16 @@
        check_read(sent_address, sent_write);
        #(RING_INPUT_DELAY - 1.0);
        // Bit 1 can read 1 for a single ring cycle, after a core reset and in the node's first cycle
-@@ -602,22 +855,36 @@
+@@ -602,22 +891,40 @@
        // read 1 or a snapshot has loaded. STATUS carries the same snapshot as BLOCKS meanwhile.
        write = 1'b0;
        address = ADDRESS_STATUS;
 -      if (!ring_rst_n || !ring_loaded[ring_resets] || !rst_n || !bit1_seen[resets] && !renewed_seen[resets])
-+      if (!ring_rst_n || !ring_loaded[ring_resets] || !rst_n || !bit1_seen[resets] && !renewed_seen[resets]) begin
++      if (directed_set) begin
++        address = directed_address;
++        write = directed_write;
++        directed_set = 1'b0;
++      end else if (directed || !ring_rst_n || !ring_loaded[ring_resets] || !rst_n || !bit1_seen[resets] && !renewed_seen[resets]) begin
          address = ADDRESS_STATUS;
 -      else if (sent_address == ADDRESS_STATUS && hold_pending)
 +      end else if (sent_address == ADDRESS_STATUS && hold_pending) begin
@@ -384,7 +424,62 @@
      end
    end
  
-@@ -737,6 +1004,24 @@
+@@ -632,6 +939,54 @@
+     rst_n = 1'b1;
+   endtask
+ 
++  // the access that the master sends after this edge, served at the next one
++  task automatic directed_access(input logic [3:0] address, input bit write);
++    #2.0;
++    directed_address = address;
++    directed_write = write;
++    directed_set = 1'b1;
++    @(posedge ring_clk);
++  endtask
++
++  // Core reset A, ERROR read 20 ring cycles after it rises, B falling delay ns after that read, and
++  // software's wait for bit 1 at 0 (STATUS 6 ring cycles after the read, then every three), its
++  // clear, and ERROR two ring cycles later, which must keep bit 7. The next round's clear, after a
++  // read that showed B's report, takes effect. The master reads STATUS in every other cycle.
++  task automatic flag_after_read(input int earlier_cycles, input int later_cycles, input real delay);
++    real read_time;
++    real status_time;
++    int  kept_before = kept_reads;
++    int  cleared_before = clears_after_report;
++    directed_runs++;
++    @(posedge ring_clk);
++    #1.3 core_pulse(earlier_cycles);
++    repeat (20) @(posedge ring_clk);
++    directed_access(ADDRESS_ERROR, 1'b0);
++    read_time = $realtime;
++    #(delay) core_pulse(later_cycles);
++
++    status_time = read_time + 6 * RING_PERIOD;
++    for (int poll = 0; poll < 20; poll++) begin
++      #(status_time + 1.5 - $realtime);
++      if (ring_out_addr == ADDRESS_STATUS && ring_out_data[1] === 1'b0)
++        break;
++      status_time += 3 * RING_PERIOD;
++    end
++    directed_access(ADDRESS_ERROR, 1'b1);
++    @(posedge ring_clk);
++    directed_access(ADDRESS_ERROR, 1'b0);
++    @(posedge ring_clk);
++    directed_access(ADDRESS_ERROR, 1'b1);
++    @(posedge ring_clk);
++    directed_access(ADDRESS_ERROR, 1'b0);
++    #1.5;
++    if (kept_reads == kept_before || clears_after_report == cleared_before)
++      mismatch("coverage", $sformatf("the clears after core reset %0d, which fell %0.1f ns after an ERROR read, were not both checked",
++               resets, fall_time[resets] - read_time));
++    check_model();
++    quiet();
++  endtask
++
+   task automatic quiet();
+     #(random_time(RENEWED_BOUND * RING_PERIOD + 30.0, RENEWED_BOUND * RING_PERIOD + 80.0));
+   endtask
+@@ -737,6 +1092,28 @@
      choice_state = seed * 32'h2545_F491 + 32'h6A09_E667;
  
      error_count = 0;
@@ -401,6 +496,10 @@
 +    clear_unsure = 1'b0;
 +    clear_was_reported = 1'b0;
 +    earliest_clear_after = 1.0e9;
++    error_read_time = -1.0e18;
++    flag_kept = 1'b0;
++    directed = 1'b0;
++    directed_set = 1'b0;
 +    twin_sent_address = ADDRESS_ERROR;
 +    pair_previous_bit1 = 1'b0;
 +    pair_previous_time = -1.0e18;
@@ -409,7 +508,7 @@
      worst_fall_to_bit1 = 0.0;
      worst_renewed = 0.0;
      worst_overlap_renewed = 0.0;
-@@ -755,6 +1040,7 @@
+@@ -755,6 +1132,7 @@
      ring_in_hop = 4'd0;
      ring_in_addr = 4'd0;
      ring_in_data = 32'd0;
@@ -417,23 +516,41 @@
  
      // power-up: both resets from time zero, counted as the first of each
      epoch = 16'd0;
-@@ -811,6 +1097,10 @@
+@@ -789,6 +1167,13 @@
+     end
+     #(RENEWED_BOUND * RING_PERIOD + 50.0);
+ 
++    directed = 1'b1;
++    for (int earlier = 4; earlier <= 24; earlier += 4)
++      for (int later = 4; later <= 8; later += 2)
++        for (int point = 0; point < 4; point++)
++          flag_after_read(earlier, later, 0.5 + 3.0 * point);
++    directed = 1'b0;
++
+     for (int index = 2; index <= resets; index++) begin
+       measure(index);
+       if (!shown[index])
+@@ -811,6 +1196,12 @@
          mismatch("coverage", $sformatf("no core reset fell %0.1f ring cycles after a snapshot load", bin * 0.5));
      if (measured_falls == 0 || measured_renewed == 0 || measured_overlap == 0 || measured_ring == 0)
        mismatch("coverage", "a bound was never measured");
 +    if (flag_adjacent == 0 || flag_bound_reads == 0 || clears_in_report == 0 || clears_after_report == 0 || ring_zero_reads == 0)
 +      mismatch("coverage", "a check of ERROR bit 7 never ran");
++    if (directed_runs == 0 || clears_kept == 0 || kept_reads == 0)
++      mismatch("coverage", "no clear followed a reset that fell after the last ERROR read");
 +    if (pair_first == 0 || pair_after_clear == 0)
 +      mismatch("coverage", "ERROR bit 7 was never read beside the first read of bit 1 as 1, or beside bit 1 after a clear");
  
      $display("RING RUN clock %0d ps, %s synchronizers%s, seed %0d, %0d events (core %0d, back-to-back %0d, ring %0d, overlapping %0d)",
               clock_ps, SYNCHRONIZERS, late_setting(), seed, events, kind_count[KIND_CORE], kind_count[KIND_BACK_TO_BACK],
-@@ -832,6 +1122,12 @@
+@@ -832,6 +1223,14 @@
      $display("RING SHORTEST report, first bit 1 to the renewed snapshot: %0.2f ring cycles (reset %0d)", shortest_report,
               shortest_report_reset);
      $display("RING LONGEST bits 1:0 at 00 between two resets reported apart: %0.0f ring cycles", longest_apart / RING_PERIOD + 1.0);
 +    $display("RING FLAG %0d ERROR reads: %0d the cycle after bit 1 showed a report, %0d from the first bound, %0d after a ring reset alone",
 +             flag_reads, flag_adjacent, flag_bound_reads, ring_zero_reads);
++    $display("RING FLAG %0d resets falling after an ERROR read, %0d of them at the end of the run: bit 7 kept in %0d reads after the clear",
++             clears_kept, directed_runs, kept_reads);
 +    $display("RING FLAG clears: %0d in a report and kept, %0d after it and taken (the earliest %0.0f ring cycles after bits 1:0 read 00), in the cycle after the last read of bit 1 as 1: %0d taken, %0d held off",
 +             clears_in_report, clears_after_report, earliest_clear_after, clears_unsure_taken, clears_unsure_held);
 +    $display("RING FLAG %0d ring cycles with STATUS and ERROR read, one at each ring: %0d with a core reset in bit 0 or 1, %0d in the first read of bit 1 as 1, %0d the cycle after a clear served since the reset showed",

@@ -502,6 +502,29 @@ bench-flag-case: $(BENCH_DIR)/applied
 	$(EXPECT_FAILURE) --exit 0 $(FLAG_REGISTERS_SAYS) --says "BENCH FAIL" -- \
 		$(BENCH_FOUR_STATE) -f $(BENCH_FLAG_CASE)/files.f --top maracas_tb $(FLAG_REGISTERS_RUN)
 
+# the bench on the RTL with the ring of releases 3.0 to 5.0, which takes a clear of ERROR bit 7
+# after a report that began after software's last read of ERROR: the reset-flag run's resets that
+# fall just after such a read must fail in both simulators
+BENCH_READ_CASE := $(CASES)/bench_flag_read
+BENCH_READ_RING := tests/cases/maracas_ring_release_3_0.sv
+BENCH_READ_SAYS := --says "falling after an ERROR read, one of 4 cycles before: ERROR read 00000000 after a clear served" \
+	--says "falling after an ERROR read, one of 24 cycles before: ERROR read 00000000 after a clear served" \
+	--says "falling after an ERROR read, one of 12 cycles before: ERROR read 00000000 after a clear served"
+
+.PHONY: bench-flag-read-case
+check-cases: bench-flag-read-case
+
+bench-flag-read-case: $(BENCH_DIR)/applied
+	rm -rf $(BENCH_READ_CASE)
+	mkdir -p $(BENCH_READ_CASE)
+	printf '%s\n' $(RING_CASE_RTL) $(BENCH_READ_RING) sim/macros/*.v sim/cells/*.v $(BENCH_FILES) > $(BENCH_READ_CASE)/files.f
+	verilator --binary --timing -j $(CHECK_THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module maracas_tb \
+		$(CASE_BUILD_OPTIONS) -Mdir $(BENCH_READ_CASE)/obj -o maracas_tb -f $(BENCH_READ_CASE)/files.f > $(BENCH_READ_CASE)/build.log 2>&1 \
+		|| { tail -20 $(BENCH_READ_CASE)/build.log; exit 1; }
+	$(EXPECT_FAILURE) --exit 0 $(BENCH_READ_SAYS) --says "BENCH FAIL" -- $(BENCH_READ_CASE)/obj/maracas_tb $(FLAG_RUN)
+	$(EXPECT_FAILURE) --exit 0 $(BENCH_READ_SAYS) --says "BENCH FAIL" -- \
+		$(BENCH_FOUR_STATE) -f $(BENCH_READ_CASE)/files.f --top maracas_tb $(FLAG_RUN)
+
 # the gate check's bad inputs, from the bench's own make fragment
 check-cases: gate-check-cases
 
