@@ -24,6 +24,9 @@ check_placement -verbose
 
 save_stage 3_place
 
+# netlist for the equivalence check, less the physical-only cells
+write_verilog -remove_cells [list $tap_cell {*}$filler_cells] $build_dir/3_place.v
+
 # placed timing, slow corner
 estimate_parasitics -placement
 report_design_area > $report_dir/3_place_area.txt
