@@ -47,7 +47,8 @@ $(eval $(call pnr_stage,1_floorplan,flow/floorplan.tcl $(PNR_COMMON) $(PNR_NETLI
 	$(PNR_DIR)/1_floorplan.def $(PNR_DIR)/feed_points.toml))
 $(eval $(call pnr_stage,2_scan,flow/scan_swap.tcl $(PNR_COMMON) $(PNR_SDC) $(PNR_DIR)/1_floorplan.odb,flow/scan_swap.tcl,$(PNR_DIR)/2_scan.def))
 $(eval $(call pnr_stage,3_place,flow/place.tcl flow/clone.tcl flow/scan_stitch.tcl flow/spares.tcl $(PNR_COMMON) $(PNR_SDC) $(PNR_DIR)/2_scan.odb,\
-	flow/place.tcl,$(PNR_DIR)/3_place.def $(PNR_DIR)/scan_chains.tsv $(PNR_DIR)/clones.tsv $(PNR_DIR)/clone_candidates.tsv))
+	flow/place.tcl,$(PNR_DIR)/3_place.def $(PNR_DIR)/3_place.v $(PNR_DIR)/scan_chains.tsv $(PNR_DIR)/clones.tsv \
+	$(PNR_DIR)/clone_candidates.tsv))
 $(eval $(call pnr_stage,4_cts,flow/cts.tcl $(PNR_COMMON) $(PNR_SDC) $(PNR_DIR)/3_place.odb,flow/cts.tcl,$(PNR_DIR)/4_cts.def))
 ifeq ($(PNR_ECO),)
 $(eval $(call pnr_stage,5_route,flow/route.tcl $(PNR_COMMON) $(PNR_SDC) $(PNR_DIR)/4_cts.odb $(PNR_DIR)/scan_chains.tsv,\
@@ -69,6 +70,47 @@ endif
 pnr-check: $(PNR_DIR)/3_place.odb
 	$(PNR_ENV) $(PNR_TOOL) -exit flow/check_place.tcl > $(PNR_DIR)/3_place_checks.log 2>&1 \
 		|| { tail -20 $(PNR_DIR)/3_place_checks.log; exit 1; }
+
+# Equivalence of the placed netlist in two jobs: make equiv proves the synthesized netlist equal to
+# the RTL, and this job proves it equal to the placed netlist. The placed netlist is the golden here
+# because its register copies can power up unlike their sources, which the synthesized netlist
+# cannot follow; the job shows that every power-up of the synthesized netlist acts as one of the
+# placed netlist, with each copy starting like its source. Scan enable is held low and scan_out is
+# taken off both netlists, as in make equiv.
+EQUIV_PLACED_NETLIST ?= $(PNR_DIR)/3_place.v
+EQUIV_PLACED_DIR ?= $(BUILD)/eqcheck_place
+EQUIV_PLACED_WALL_S := 600
+
+.PHONY: equiv-place
+equiv-place: $(EQUIV_RESULT) $(EQUIV_PLACED_DIR)/passed
+
+$(EQUIV_PLACED_DIR)/passed: $(EQUIV_PLACED_NETLIST) $(SYNTH_NETLIST) tools/eqcheck_placed.yaml.in tools/strip_port.tcl
+	rm -rf $(EQUIV_PLACED_DIR)
+	mkdir -p $(EQUIV_PLACED_DIR)/in
+	tclsh tools/strip_port.tcl $(EQUIV_PLACED_NETLIST) $(EQUIV_PLACED_DIR)/in/placed.v scan_out
+	tclsh tools/strip_port.tcl $(SYNTH_NETLIST) $(EQUIV_PLACED_DIR)/in/synthesized.v scan_out
+	@sed -e "s|@TOP@|$(TOP)|g" -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e "s|@THREADS@|$(EQUIV_THREADS)|" \
+		-e "s|@WALL@|$(EQUIV_PLACED_WALL_S)|" tools/eqcheck_placed.yaml.in > $(EQUIV_PLACED_DIR)/job.yaml
+	@echo "job file $(EQUIV_PLACED_DIR)/job.yaml, threads $(EQUIV_THREADS)"
+	@start=$$(date +%s); \
+	cd $$(realpath $(EQUIV_PLACED_DIR)) && eqcheck --config job.yaml > eqcheck.out 2>&1; \
+		status=$$?; grep -h 'Verdict' eqcheck.out; echo "eqcheck exit $$status after $$(( $$(date +%s) - start )) s"; \
+		exit $$status
+	touch $@
+
+# The placed netlist with the D input of its first register copy moved to another bit's D net must
+# fail that job with a difference.
+EQUIV_PLACED_CASE = $(CASES)/equiv_placed
+.PHONY: equiv-place-case
+check-cases: equiv-place-case
+
+equiv-place-case: $(PNR_DIR)/3_place.v $(SYNTH_NETLIST)
+	rm -rf $(EQUIV_PLACED_CASE)
+	mkdir -p $(EQUIV_PLACED_CASE)
+	python3 tests/cases/netlist_copy_rewired.py $(PNR_DIR)/3_place.v $(EQUIV_PLACED_CASE)/placed.v
+	$(EXPECT_FAILURE) --exit 2 --says "Verdict: NOT-EQUIVALENT (exit 1)" -- \
+		$(MAKE) --no-print-directory $(EQUIV_PLACED_CASE)/job/passed EQUIV_PLACED_NETLIST=$(EQUIV_PLACED_CASE)/placed.v \
+		EQUIV_PLACED_DIR=$(EQUIV_PLACED_CASE)/job EQUIV_THREADS=$(CHECK_THREADS)
 
 # GDS: the cells' layouts merged into the routed DEF
 $(eval $(call pnr_sum,final_gds,$(PNR_DIR)/final.def flow/gds_merge.py flow/settings.tcl $(GRADE_SETTINGS)))

@@ -43,6 +43,7 @@ EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_DIR := $(SYNTH_BUILD)/eqcheck
 EQUIV_RESULT := $(EQUIV_DIR)/passed
 EQUIV_WALL_S := 3600
+EQUIV_THREADS := $(THREADS)
 comma := ,
 empty :=
 space := $(empty) $(empty)
@@ -61,7 +62,7 @@ $(EQUIV_RESULT): $(EQUIV_NETLIST) $(RTL_FILES) tools/eqcheck.yaml.in tools/strip
 	if grep -E '^(x|undriven|full_case|parallel_case) ' $(EQUIV_DIR)/in/reference.findings; then \
 		echo "the reference holds unknown values, so they match any value of the netlist"; golden_x=dont_care; fi; \
 	sed -e "s|@TOP@|$(TOP)|g" -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e "s|@GOLDEN_X@|$$golden_x|" \
-		-e "s|@THREADS@|$(THREADS)|" -e "s|@WALL@|$(EQUIV_WALL_S)|" \
+		-e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@WALL@|$(EQUIV_WALL_S)|" \
 		tools/eqcheck.yaml.in > $(EQUIV_DIR)/job.yaml; \
 	echo "job file $(EQUIV_DIR)/job.yaml, golden_x: $$golden_x"
 	cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml > eqcheck.out 2>&1; \
