@@ -122,10 +122,12 @@ signoff-early: pnr-place $(BENCH_DIR)/applied
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(PNR_DIR)/3_place.def --out build/signoff-early$(LAYOUT_SUFFIX)
 
 # CI: the function checks (bench, mutants and coverage), the ring-level testbenches, each grade
-# through placement with its checks, equivalence of its synthesized netlist and its early sign-off
-# run, the compact and low-profile outlines' 1.06 GHz grades through placement with their checks and
-# early sign-off runs, and the project's checks on their bad inputs. The parts run side by side as their inputs
-# allow, each with its log in build/ci, and their threads add up to about the machine's 15 cores.
+# through placement with its checks, equivalence of its synthesized and placed netlists and its early
+# sign-off run, the compact and low-profile outlines' 1.06 GHz grades through placement with their
+# checks, the equivalence of their placed netlists (and of the low-profile outline's own synthesized
+# netlist) and their early sign-off runs, and the project's checks on their bad inputs. The parts run
+# side by side as their inputs allow, each with its log in build/ci, and their threads add up to
+# about the machine's 15 cores.
 # CI_CORES=N scales the threads and the number of parts at a time down to a share of N cores.
 CI_CORES ?= 15
 ci_share = $(shell echo $$(( $(1) * $(CI_CORES) / 15 > 1 ? $(1) * $(CI_CORES) / 15 : 1 )))
@@ -134,6 +136,7 @@ CI_FUNCTION_CORES = $(call ci_share,4)
 CI_EARLY_CORES = $(call ci_share,3)
 CI_CASE_JOBS = $(call ci_share,6)
 CI_CHECK_THREADS = $(call ci_share,2)
+CI_EQUIV_THREADS = $(call ci_share,2)
 # A make inside a part gets its own -j, since without one it would take the parts' job slots and
 # run its goals out of order. Synthesis and the layout keep their 8 threads, at which they repeat
 # the release builds exactly, so the grades' flows run one after the other.
@@ -153,13 +156,15 @@ endef
 
 .PHONY: ci-function ci-ring ci-offset ci-1g06 ci-equiv-1g06 ci-early-1g06 ci-cases ci-compact ci-early-compact
 .PHONY: ci-1g20 ci-equiv-1g20 ci-early-1g20 ci-low ci-early-low
+.PHONY: ci-equiv-place-1g06 ci-equiv-place-1g20 ci-equiv-place-compact ci-equiv-low ci-equiv-place-low
 
 ci: $(BENCH_DIR)/applied
 	mkdir -p build/ci
 	rm -f build/ci/times.txt
 	$(MAKE) --no-print-directory -k -j $(CI_PARTS) --output-sync=target ci-cases ci-function ci-early-1g06 \
 		ci-compact ci-early-compact ci-low ci-early-low ci-1g20 ci-early-1g20 ci-offset ci-ring ci-equiv-1g06 \
-		ci-equiv-1g20; \
+		ci-equiv-1g20 ci-equiv-place-1g06 ci-equiv-place-1g20 ci-equiv-place-compact ci-equiv-low \
+		ci-equiv-place-low; \
 	status=$$?; cat build/ci/times.txt; exit $$status
 
 ci-function:
@@ -176,18 +181,26 @@ ci-1g06:
 	$(call ci_part,1g06,$(CI_FLOW) GRADE=1g06 synth pnr-place pnr-check check-floorplan)
 
 ci-equiv-1g06: ci-1g06
-	$(call ci_part,equiv-1g06,$(CI_FLOW) GRADE=1g06 equiv)
+	$(call ci_part,equiv-1g06,$(CI_FLOW) GRADE=1g06 equiv EQUIV_THREADS=$(CI_EQUIV_THREADS))
+
+ci-equiv-place-1g06: ci-equiv-1g06
+	$(call ci_part,equiv-place-1g06,$(CI_FLOW) GRADE=1g06 equiv-place EQUIV_THREADS=$(CI_EQUIV_THREADS))
 
 ci-early-1g06: ci-1g06
 	$(call ci_part,early-1g06,signoff run signoff/maracas-base3.toml -j $(CI_EARLY_CORES) \
 		--early build/pnr/3_place.def --out build/ci/early)
 
-# the bad inputs need only the 1.06 GHz grade's netlist and placed layout
-ci-cases: ci-1g06
+# The bad inputs need only the 1.06 GHz grade's netlist and placed layout. They wait for that
+# layout's equivalence part, because both check the layout stages' checksums, which two makes at
+# once could rewrite under each other.
+ci-cases: ci-equiv-place-1g06
 	$(call ci_part,cases,$(MAKE) -k -j $(CI_CASE_JOBS) GRADE=1g06 check-cases CHECK_THREADS=1)
 
 ci-compact: ci-1g20
 	$(call ci_part,compact,$(CI_FLOW) GRADE=1g06 OUTLINE=compact pnr-place pnr-check check-floorplan)
+
+ci-equiv-place-compact: ci-compact ci-equiv-1g06
+	$(call ci_part,equiv-place-compact,$(CI_FLOW) GRADE=1g06 OUTLINE=compact equiv-place EQUIV_THREADS=$(CI_EQUIV_THREADS))
 
 ci-early-compact: ci-compact
 	$(call ci_part,early-compact,signoff run signoff/maracas-compact.toml -j $(CI_EARLY_CORES) \
@@ -195,6 +208,12 @@ ci-early-compact: ci-compact
 
 ci-low: ci-compact
 	$(call ci_part,low,$(CI_FLOW) GRADE=1g06 OUTLINE=low synth pnr-place pnr-check check-floorplan)
+
+ci-equiv-low: ci-low
+	$(call ci_part,equiv-low,$(CI_FLOW) GRADE=1g06 OUTLINE=low equiv EQUIV_THREADS=$(CI_EQUIV_THREADS))
+
+ci-equiv-place-low: ci-equiv-low
+	$(call ci_part,equiv-place-low,$(CI_FLOW) GRADE=1g06 OUTLINE=low equiv-place EQUIV_THREADS=$(CI_EQUIV_THREADS))
 
 ci-early-low: ci-low
 	$(call ci_part,early-low,signoff run signoff/maracas-low.toml -j $(CI_EARLY_CORES) \
@@ -205,7 +224,10 @@ ci-1g20: ci-1g06
 		CHECK_NETLIST=build/1g20/pnr/3_place.def)
 
 ci-equiv-1g20: ci-1g20
-	$(call ci_part,equiv-1g20,$(CI_FLOW) GRADE=1g20 equiv)
+	$(call ci_part,equiv-1g20,$(CI_FLOW) GRADE=1g20 equiv EQUIV_THREADS=$(CI_EQUIV_THREADS))
+
+ci-equiv-place-1g20: ci-equiv-1g20
+	$(call ci_part,equiv-place-1g20,$(CI_FLOW) GRADE=1g20 equiv-place EQUIV_THREADS=$(CI_EQUIV_THREADS))
 
 ci-early-1g20: ci-1g20
 	$(call ci_part,early-1g20,signoff run signoff/maracas-1g20-base3.toml -j $(CI_EARLY_CORES) \
