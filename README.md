@@ -87,7 +87,8 @@ low-profile derivative (build/low/) for every target. A layout stage is redone w
 | Target | Result |
 |---|---|
 | `make synth`, `make place`, `make final` | synthesis, floorplan to placement, and the routed layout with its GDS, picture and hand-off views |
-| `make equiv` | the synthesized netlist proved equal to the RTL |
+| `make equiv` | the synthesized netlist proved equal to the RTL; CI proves those of both grades and the low-profile outline's 1.06 GHz netlist |
+| `make equiv-place` | the placed netlist proved equal to the synthesized one (each register copy starting like its source), which `make equiv` proves equal to the RTL; CI proves the base layouts of both grades and the compact and low-profile 1.06 GHz layouts |
 | `make signoff` | the whole sign-off run, then the project's checks on its results (`RUN=` names the run) |
 | `make release` | the sign-off run with its release bars |
 | `make bench-both` | the bench on rtl/ in both simulators |
