@@ -41,6 +41,41 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     if {!$changed} break
 }
 puts $handle "$swaps swaps in [expr {min($round, $eco_rounds)}] rounds"
+
+# A hold buffer of a faster threshold, which the repair may give a path for its setup, on a path
+# under eco_hold_margin takes the next slower threshold of the same cell, as long as the path
+# keeps eco_setup_margin of setup.
+set slower {SL L L R}
+set hold_swaps 0
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+    set changed 0
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+            -slack_max $eco_hold_margin] {
+        set endpoint [get_property $path_end endpoint]
+        foreach point [get_property $path_end points] {
+            set cell [get_cells -quiet -of_objects [get_property $point pin]]
+            if {$cell eq "" || ![string match $eco_buffer_pattern [get_full_name $cell]]} continue
+            set master [get_property $cell ref_name]
+            if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem threshold]} continue
+            set name [get_full_name $cell]
+            set hold [get_property $endpoint slack_min]
+            set target $stem[dict get $slower $threshold]
+            replace_cell $name $target
+            if {[get_property $endpoint slack_max] < $eco_setup_margin || [get_property $endpoint slack_min] <= $hold} {
+                replace_cell $name $master
+                continue
+            }
+            puts $handle [format "%-22s %-26s %-26s %9.1f %9.1f" $name $master $target \
+                [get_property $endpoint slack_max] [get_property $endpoint slack_min]]
+            puts $list "$name\t$master\t$target"
+            incr hold_swaps
+            set changed 1
+            break
+        }
+    }
+    if {!$changed} break
+}
+puts $handle "$hold_swaps swaps for hold in [expr {min($round, $eco_rounds)}] rounds"
 close $handle
 
 close $list

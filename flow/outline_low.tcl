@@ -59,13 +59,6 @@ set lane_groups {
 }
 set clone_spread_always 40.0
 
-# The tree of this outline puts the register that the port budgets count from, chosen before any
-# parasitics with three corners loaded, 35 ps after the fast corner's mean arrival and 39 ps after
-# the slow corner's once the wires are extracted (run r54), so the flow read the template inputs'
-# hold at the fast corner 28 ps better than sign-off did. The flow therefore corrects the budgets
-# by those distances (flow/open.tcl).
-set port_budget_corners {fast slow}
-
 # On the 400 um row the tree builder left the registers' arrivals 126 ps apart at the slow corner
 # (268 to 394 ps), and sign-off's port registers 53 ps from their mean, over its 5% of the period
 # (run r54). Clustering the sinks in groups of up to 20 within 50 um brought them to 31 ps (291 to

@@ -176,11 +176,21 @@ set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4x
 set layer_adjustment {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 set detailed_route_iterations 64
 
+# Port budgets. The register that they count from is chosen before any parasitics with three
+# corners loaded, and on extracted wires it lies some ps from a corner's mean arrival, where
+# sign-off takes its register: 35 and 39 ps after the fast and slow means on the low-profile
+# outline (run r54), where the flow read the template inputs' hold 28 ps better than sign-off, and
+# 7 ps on the compact outline at 1.20 GHz (hold +12.3 ps in the flow, +5.4 at sign-off, the first
+# layout of the repaired ring). Every outline therefore corrects the budgets by those distances
+# once wires are estimated (flow/open.tcl).
+set port_budget_corners {fast slow}
+
 # Change on the routed database. The template inputs into the skid pass several hold buffers, and
 # missed setup at sign-off by 6.7 ps (compact outline, 1.20 GHz, run r47) and 0.9 ps (base outline,
 # 1.06 GHz, the first layout of the repaired ring), so every routed layout gets the scripted change
 # of threshold on such buffers (flow/eco.tcl), which changes nothing where no path is short.
 set eco_setup_margin 15.0
+set eco_hold_margin 18.0
 set eco_buffer_pattern hold*
 set eco_rounds 6
 
