@@ -61,6 +61,9 @@ set clone_spread_always 40.0
 
 # On the 400 um row the tree builder left the registers' arrivals 126 ps apart at the slow corner
 # (268 to 394 ps), and sign-off's port registers 53 ps from their mean, over its 5% of the period
-# (run r54). Clustering the sinks in groups of up to 20 within 50 um brought them to 31 ps (291 to
-# 322 ps) on the same placement.
-set clock_tree_options {-sink_clustering_enable -sink_clustering_max_diameter 50 -sink_clustering_size 20}
+# (run r54). Clustering the sinks helps, but how much follows the placement: groups of up to 20
+# within 50 um gave 31 ps on that placement and 141 ps (267 to 408 ps) on the 1.06 GHz placement of
+# the repaired ring, whose port registers then lay 66 ps from their mean at sign-off (run r65's
+# first build). Groups of up to 24 within 60 um gave 31 ps there and 34 ps on the 1.20 GHz
+# placement (38 ps before), and groups within 40 um 26 and 49 ps.
+set clock_tree_options {-sink_clustering_enable -sink_clustering_max_diameter 60 -sink_clustering_size 24}
