@@ -511,7 +511,9 @@ are on the chains; every other chain is as in release 2.0.
 
 Release 3.0 has the flag in the RTL and the clock gates' test enables on ``scan_en``, and clones
 10 lane-group registers in both grades. Its chains hold 7,227 flops in each grade, chain 0 124,
-and the longest chain 310 (runs r41 and r42, ``make check-scan``).
+and the longest chain 310 (runs r41 and r42, ``make check-scan``). Release 3.1's ring has 13 flops
+more, 8 of them on ``ring_clk``, and clones 10 and 2 registers, so its chains hold 7,240 flops
+(1.06 GHz, run r61) and 7,232 (1.20 GHz, run r62), chain 0 132 and the longest chain 310.
 
 ``SDFH`` flops have only an inverted output, so a chain of odd length returns the complement
 of the bits shifted in. The longest chain is loaded in at most 311 shift cycles, 3.11 us at
@@ -1342,6 +1344,26 @@ The macro clock pins of the 256x64 macros lie at the north end of their pin edge
 the band, so the gate and buffer that stand at each pin reach their aim 29 to 166 ps late in the
 tree stage's report, against up to 32 ps in release 3.0. Sign-off's slack and the RAM gate
 timing judge the result.
+
+Core reset report repair
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Releases 3.1, 4.1 and 5.1 lay out the RTL with the repaired core reset report (section Clocks,
+resets and modes) on the floorplans, pins, power grids and feed points of releases 3.0, 4.0 and
+5.0, in both grades. Three steps of the flow now apply to every grade and outline:
+
+- The port budgets are corrected once wires are estimated by the distance of their reference
+  register from each corner's mean arrival, as the low-profile outline first needed. On the
+  compact outline at 1.20 GHz the flow had read the template inputs' hold 7 ps better than
+  sign-off did.
+- A port whose buffer a timing repair takes out gets a new one after the repairs of the tree and
+  global-route stages, and the routing stage stops if its routed repair leaves such a port.
+- The routed database gets the scripted threshold change of hold buffers on template input paths
+  short of setup, and a hold buffer of a faster threshold on a path short of hold takes the next
+  slower one where setup allows. It changes no cell where no path is short.
+
+The records of runs r61 to r66 give the first layouts' misses that led to these steps and the
+figures of the six layouts.
 
 Timing budget
 ~~~~~~~~~~~~~
