@@ -1333,12 +1333,15 @@ the register nearest the tree's mean arrival at every corner loaded, which the S
 is read. The flow reads it before any parasitics with three corners loaded, and that register
 lay 35 and 39 ps after the fast and slow corners' means on the extracted layout, where sign-off
 takes a register at each corner's mean. The layout of this outline therefore clusters the
-tree's sinks in groups of up to 20 within 50 um, which brings the spread to 31 ps, and the flow's
-timing stages add to each port budget of the core clock a second constraint shifted by the
+tree's sinks, and the flow's timing stages add to each port budget of the core clock a second constraint shifted by the
 reference register's distance from the fast corner's mean (hold) and the slow corner's (setup),
 on the side where the flow's view was the lighter one (``flow/open.tcl``). The layout so built
 passed sign-off (run r56), and after the west pins' second map (above) both grades pass (runs r57
 and r58); their figures are in the README, the document Releases and the integration notes.
+How far clustering narrows the spread follows the placement. Groups of up to 20 within 50 um
+gave 31 ps on release 5.0's placement but 141 ps on the 1.06 GHz placement of release 5.1, so
+release 5.1 clusters up to 24 sinks within 60 um, which gave 31 and 34 ps on its two grades'
+placements (``flow/outline_low.tcl``).
 
 The macro clock pins of the 256x64 macros lie at the north end of their pin edges, 40 um above
 the band, so the gate and buffer that stand at each pin reach their aim 29 to 166 ps late in the
