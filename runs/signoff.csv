@@ -31,34 +31,34 @@ maracas-1g20,timed_endpoints,32110
 maracas-1g20,wire_length_um,299060
 maracas-1g20-base3,bench_block_cycles,256
 maracas-1g20-base3,bench_latency_cycles,17
-maracas-1g20-base3,cell_area_um2,5982.12
+maracas-1g20-base3,cell_area_um2,6232.35
 maracas-1g20-base3,core_area_um2,31196.5
 maracas-1g20-base3,die_area_um2,33067.4
-maracas-1g20-base3,excepted_endpoints,304
+maracas-1g20-base3,excepted_endpoints,316
 maracas-1g20-base3,exceptions,8
-maracas-1g20-base3,hold_slack_ns,0.012848
+maracas-1g20-base3,hold_slack_ns,0.010386
 maracas-1g20-base3,max_delays_ns,0.833
 maracas-1g20-base3,period_ns,0.833
-maracas-1g20-base3,power_mw,66.0187
-maracas-1g20-base3,setup_slack_ns,0.016807
-maracas-1g20-base3,synth_cells,28767
-maracas-1g20-base3,timed_endpoints,32158
-maracas-1g20-base3,wire_length_um,290960
+maracas-1g20-base3,power_mw,66.8985
+maracas-1g20-base3,setup_slack_ns,0.02176
+maracas-1g20-base3,synth_cells,28734
+maracas-1g20-base3,timed_endpoints,32178
+maracas-1g20-base3,wire_length_um,305856
 maracas-1g20-compact,bench_block_cycles,256
 maracas-1g20-compact,bench_latency_cycles,17
-maracas-1g20-compact,cell_area_um2,6193.41
+maracas-1g20-compact,cell_area_um2,6135.41
 maracas-1g20-compact,core_area_um2,27060.5
 maracas-1g20-compact,die_area_um2,28805.4
-maracas-1g20-compact,excepted_endpoints,304
+maracas-1g20-compact,excepted_endpoints,316
 maracas-1g20-compact,exceptions,8
-maracas-1g20-compact,hold_slack_ns,0.013565
+maracas-1g20-compact,hold_slack_ns,0.008223
 maracas-1g20-compact,max_delays_ns,0.833
 maracas-1g20-compact,period_ns,0.833
-maracas-1g20-compact,power_mw,67.2717
-maracas-1g20-compact,setup_slack_ns,0.01452
-maracas-1g20-compact,synth_cells,28767
-maracas-1g20-compact,timed_endpoints,32146
-maracas-1g20-compact,wire_length_um,313454
+maracas-1g20-compact,power_mw,66.9142
+maracas-1g20-compact,setup_slack_ns,0.029769
+maracas-1g20-compact,synth_cells,28734
+maracas-1g20-compact,timed_endpoints,32206
+maracas-1g20-compact,wire_length_um,316768
 maracas-1g20-eco1,bench_block_cycles,256
 maracas-1g20-eco1,bench_latency_cycles,17
 maracas-1g20-eco1,cell_area_um2,5989.48
@@ -76,49 +76,49 @@ maracas-1g20-eco1,timed_endpoints,32114
 maracas-1g20-eco1,wire_length_um,299196
 maracas-1g20-low,bench_block_cycles,256
 maracas-1g20-low,bench_latency_cycles,17
-maracas-1g20-low,cell_area_um2,6175.59
+maracas-1g20-low,cell_area_um2,6163.11
 maracas-1g20-low,core_area_um2,29883.2
 maracas-1g20-low,die_area_um2,31936
-maracas-1g20-low,excepted_endpoints,304
+maracas-1g20-low,excepted_endpoints,316
 maracas-1g20-low,exceptions,8
-maracas-1g20-low,hold_slack_ns,0.01293
+maracas-1g20-low,hold_slack_ns,0.013139
 maracas-1g20-low,max_delays_ns,0.833
 maracas-1g20-low,period_ns,0.833
-maracas-1g20-low,power_mw,86.7772
-maracas-1g20-low,setup_slack_ns,0.026905
-maracas-1g20-low,synth_cells,28858
-maracas-1g20-low,timed_endpoints,32342
-maracas-1g20-low,wire_length_um,305005
+maracas-1g20-low,power_mw,86.7502
+maracas-1g20-low,setup_slack_ns,0.02618
+maracas-1g20-low,synth_cells,28770
+maracas-1g20-low,timed_endpoints,32382
+maracas-1g20-low,wire_length_um,304116
 maracas-base3,bench_block_cycles,256
 maracas-base3,bench_latency_cycles,17
-maracas-base3,cell_area_um2,5782.87
+maracas-base3,cell_area_um2,5806.5
 maracas-base3,core_area_um2,31196.5
 maracas-base3,die_area_um2,33067.4
-maracas-base3,excepted_endpoints,304
+maracas-base3,excepted_endpoints,316
 maracas-base3,exceptions,8
-maracas-base3,hold_slack_ns,0.014996
+maracas-base3,hold_slack_ns,0.014442
 maracas-base3,max_delays_ns,0.943
 maracas-base3,period_ns,0.943
-maracas-base3,power_mw,61.1132
-maracas-base3,setup_slack_ns,0.040688
-maracas-base3,synth_cells,28301
-maracas-base3,timed_endpoints,32158
-maracas-base3,wire_length_um,291450
+maracas-base3,power_mw,60.8435
+maracas-base3,setup_slack_ns,0.022958
+maracas-base3,synth_cells,28419
+maracas-base3,timed_endpoints,32210
+maracas-base3,wire_length_um,291912
 maracas-compact,bench_block_cycles,256
 maracas-compact,bench_latency_cycles,17
-maracas-compact,cell_area_um2,5858.45
+maracas-compact,cell_area_um2,5849.15
 maracas-compact,core_area_um2,27060.5
 maracas-compact,die_area_um2,28805.4
-maracas-compact,excepted_endpoints,304
+maracas-compact,excepted_endpoints,316
 maracas-compact,exceptions,8
-maracas-compact,hold_slack_ns,0.012323
+maracas-compact,hold_slack_ns,0.015887
 maracas-compact,max_delays_ns,0.943
 maracas-compact,period_ns,0.943
-maracas-compact,power_mw,61.3033
-maracas-compact,setup_slack_ns,0.016681
-maracas-compact,synth_cells,28301
-maracas-compact,timed_endpoints,32166
-maracas-compact,wire_length_um,303730
+maracas-compact,power_mw,61.2964
+maracas-compact,setup_slack_ns,0.03209
+maracas-compact,synth_cells,28419
+maracas-compact,timed_endpoints,32214
+maracas-compact,wire_length_um,306232
 maracas-eco1,bench_block_cycles,256
 maracas-eco1,bench_latency_cycles,17
 maracas-eco1,cell_area_um2,5788.38
@@ -136,16 +136,16 @@ maracas-eco1,timed_endpoints,32130
 maracas-eco1,wire_length_um,288058
 maracas-low,bench_block_cycles,256
 maracas-low,bench_latency_cycles,17
-maracas-low,cell_area_um2,5882.87
+maracas-low,cell_area_um2,5783.42
 maracas-low,core_area_um2,29883.2
 maracas-low,die_area_um2,31936
-maracas-low,excepted_endpoints,304
+maracas-low,excepted_endpoints,316
 maracas-low,exceptions,8
-maracas-low,hold_slack_ns,0.011276
+maracas-low,hold_slack_ns,0.010238
 maracas-low,max_delays_ns,0.943
 maracas-low,period_ns,0.943
-maracas-low,power_mw,79.447
-maracas-low,setup_slack_ns,0.017158
-maracas-low,synth_cells,28263
-maracas-low,timed_endpoints,32366
-maracas-low,wire_length_um,299999
+maracas-low,power_mw,78.971
+maracas-low,setup_slack_ns,0.045171
+maracas-low,synth_cells,28398
+maracas-low,timed_endpoints,32382
+maracas-low,wire_length_um,295492
