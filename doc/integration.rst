@@ -989,8 +989,43 @@ a grade. The farthest register lies 21.8 um (1.06 GHz, r57, runs/spares_low.txt)
 (1.20 GHz, r58, runs/spares_1g20_low.txt) from its nearest group on the routed layouts, against
 release 3.0's 22.8 and 23.5 um.
 
+Core reset report repair
+------------------------
+
+Releases 3.1, 4.1 and 5.1 are releases 3.0, 4.0 and 5.0 laid out anew in both grades from RTL
+whose register ring carries the core reset report on two lines and holds a clear of ``ERROR``
+bit 7 off after a report that software has not read (the interface, sections Core reset in
+STATUS and Core reset flag in ERROR). Each keeps its release's die, macro places, pins, power
+grid, supply straps and feed points, so a top takes it in the same slot, and ``ID`` still reads
+``32'h4D41_0300``. The synthesized netlists differ only in the ring: 13 more flops (8 on
+``ring_clk``, 5 on ``clk``) and their logic.
+
+Software sees two changes. Once ``STATUS`` bit 0 has shown a core reset, bit 1 reads 1 in every
+read until that reset's renewed snapshot. A write of 1 to ``ERROR`` bit 7 clears it only if
+``ERROR`` was read after the report began, so software that reads ``ERROR``, waits for ``STATUS``
+bit 1 to read 0 and then writes 1, as the interface's procedure asks, sees no difference, while a
+clear that no such read precedes leaves bit 7 set.
+
+Figures of the six layouts (runs r61 to r64, r66 and r67; the document Releases gives every
+target):
+
+=====================  ==============  ==============  ==============  ==============  ==============  ==============
+Figure                 3.1 1.06 GHz    3.1 1.20 GHz    4.1 1.06 GHz    4.1 1.20 GHz    5.1 1.06 GHz    5.1 1.20 GHz
+=====================  ==============  ==============  ==============  ==============  ==============  ==============
+power, mW (estimate)   60.84           66.90           61.30           66.91           78.97           86.75
+setup at SS, ps        +23.0           +21.8           +32.1           +29.8           +45.2           +26.2
+hold at FF, ps         +14.4           +10.4           +15.9           +8.2            +10.2           +13.1
+IR drop VDD / VSS, %   0.71 / 0.97     0.87 / 0.98     0.87 / 0.95     1.06 / 1.20     1.43 / 1.31     1.16 / 1.07
+placed cells           38,983          42,265          39,259          41,238          38,129          41,535
+scan flops             7,240           7,232           7,241           7,239           7,239           7,239
+=====================  ==============  ==============  ==============  ==============  ==============  ==============
+
 Not signed off
 --------------
+
+Releases 3.1, 4.1 and 5.1 are signed off in both grades by the recorded runs r61 to r64, r66 and
+r67 (section Core reset report repair); their DRC ran one draw a layout, and no clean checkout of
+their commits was built. ``ID`` does not tell them from releases 3.0, 4.0 and 5.0.
 
 Release 5.0, the low-profile derivative, is signed off in both grades: the recorded runs r57 and
 r58 read SIGNOFF PASS, and so did the clean checkout's make signoff and make release in both grades (r59, r60). Its power is 18.3 and 20.8 mW above release 3.0's, because the

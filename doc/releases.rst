@@ -4,9 +4,11 @@ Releases
 Every release of MARACAS-ARMC is a commit whose build and sign-off files rebuild its layouts, and
 every grade of it is identified by the SHA-256 of its routed GDS.
 
-The head builds releases 3.0 (``make``), 4.0 (``make OUTLINE=compact``) and 5.0 (``make
+The head builds releases 3.1 (``make``), 4.1 (``make OUTLINE=compact``) and 5.1 (``make
 OUTLINE=low``), each also with ``GRADE=1g20``. Earlier releases are rebuilt from their release
-commits, in a checkout of their own with an empty build folder. Releases 2.0 and 2.1 come from
+commits, in a checkout of their own with an empty build folder. Releases 3.0, 4.0 and 5.0 come
+from e8f6ba1 (``make``, ``make OUTLINE=compact`` and ``make OUTLINE=low``, runs r59 and r60).
+Releases 2.0 and 2.1 come from
 706e3b8 (``make pnr-gds`` for 2.0 and ``make eco`` for 2.1, each also with ``GRADE=1g20``, run
 r45), release 1.3 from d4a6e21 and release 1.2 from 285878a.
 
@@ -88,6 +90,27 @@ Release list
        3.0's pins in the same order on the same edges at new places, sinks of the clock tree
        clustered, port budgets corrected in the flow, 37 spare groups, the 1.20 GHz grade with 6
        hold buffers changed to LVT on its routed database
+   * - 3.1
+     - 73c6f03 (build and sign-off files; later commits change documents, records and the low-profile
+       outline's tree)
+     - r61, r62
+     - 1.06 GHz: SIGNOFF PASS, release bars not run; 1.20 GHz: SIGNOFF PASS, release bars not run
+     - release 3.0's die, pins and grid laid out anew from the RTL with the core reset report on two
+       lines and the clear of ``ERROR`` bit 7 held off after an unread report, ``ID`` 4D41_0300,
+       port budgets corrected and port buffers kept by the flow, the routed threshold change on
+       every layout (none needed in this release)
+   * - 4.1
+     - 73c6f03 (as 3.1)
+     - r63, r64
+     - 1.06 GHz: SIGNOFF PASS, release bars not run; 1.20 GHz: SIGNOFF PASS, release bars not run
+     - release 4.0's outline laid out anew from the same RTL, the 1.20 GHz grade with 118 hold
+       buffers changed to LVT for setup and one to RVT for hold on its routed database
+   * - 5.1
+     - 7f3c029 (build and sign-off files; later commits change documents and records)
+     - r65, r66, r67
+     - 1.06 GHz: SIGNOFF PASS, release bars not run; 1.20 GHz: SIGNOFF PASS, release bars not run
+     - release 5.0's outline laid out anew from the same RTL with the tree's sinks clustered in
+       groups of up to 24 within 60 um
 
 GDS digests
 -----------
@@ -114,7 +137,61 @@ Release   Grade                           SHA-256                               
 4.0       1.20 GHz, compact               cf6ac3feb368d1be4a47f460bf017b712a3b76a95e05f418ac2c39c4bc7cfe1f  r51, r53; rebuilt from e8f6ba1 (r59)
 5.0       1.06 GHz, low-profile           1b7288bddc5869fa438bc9a7345c1fedfdf44e58aead73090abbdd90b80ed0a1  r57, r59
 5.0       1.20 GHz, low-profile           cea12b561ff9ed577687209dcbdbdb393a877819631ca4eea3ac5828fde330e1  r58, r60
+3.1       1.06 GHz                        14d351bb57cc7ae0d2365ffa48612dda6b320ef87bbf099680fab3a73a01eac2  r61
+3.1       1.20 GHz                        06a5b8d1d4e03d298c66bdaea4d83e2c4a7a035a00c9f35f7276d9160bc5d309  r62
+4.1       1.06 GHz, compact               a75e2fc30e35bde8b756f331e5a968f91cbc580bd3c0d2c9e80e83f49b0a4352  r63
+4.1       1.20 GHz, compact               9404b6480c358c34254ea98c4b42e802bae793f511820b428a5d5a2df47bfde1  r64
+5.1       1.06 GHz, low-profile           b84ea67116fcf5f33a077046ad579bafb13fb7de769784b9a787255247183f66  r66
+5.1       1.20 GHz, low-profile           821d87f0b4e26987c095b3ebb57017be609271e6bd6d2d97e86f6c83af14ce81  r67
 ========  ==============================  ================================================================  =================================================
+
+Releases 3.1, 4.1 and 5.1
+-------------------------
+
+Releases 3.1, 4.1 and 5.1 are releases 3.0, 4.0 and 5.0 laid out anew in both grades from RTL
+whose register ring carries the core reset report on two lines and holds a clear of ``ERROR``
+bit 7 off after a report that software has not read (the interface, sections Core reset in
+STATUS and Core reset flag in ERROR). Each keeps its release's die, macro places, pins, power
+grid and feed points. The flow corrects the port budgets on every outline, puts back a port
+buffer that a repair takes out, and ends every layout with the routed threshold change, which
+now also mends short hold (the specification, section Core reset report repair). ``ID`` still
+reads ``32'h4D41_0300``.
+
+Figures are sign-off's unless the row names a project check. r61 to r64, r66 and r67 are the
+recorded whole sign-off runs with the project's checks, at commits 73c6f03 and 7f3c029 (record Releases 3.1,
+4.1 and 5.1, runs r61 to r67). r65, the first low-profile 1.06 GHz layout, failed on port skew.
+
+================================  ==============  ==============  ==============  ==============  ==============  ==============
+Figure                            r61 3.1         r62 3.1         r63 4.1         r64 4.1         r66 5.1         r67 5.1
+                                  1.06 GHz        1.20 GHz        1.06 GHz        1.20 GHz        1.06 GHz        1.20 GHz
+================================  ==============  ==============  ==============  ==============  ==============  ==============
+setup at SS, ps                   +23.0           +21.8           +32.1           +29.8           +45.2           +26.2
+hold at FF, ps                    +14.4           +10.4           +15.9           +8.2            +10.2           +13.1
+least pipeline stage, ps          S3 +39.4        S4 +27.3        S4 +32.1        S3 +48.9        S3 +45.2        S6 +29.8
+RAM gate enable slack, ps         +125.5          +152.5          +106.8          +141.4          +188.2          +65.8
+power on the workload, mW         60.84           66.90           61.30           66.91           78.97           86.75
+IR drop VDD / VSS, %              0.71 / 0.97     0.87 / 0.98     0.87 / 0.95     1.06 / 1.20     1.43 / 1.31     1.16 / 1.07
+SLVT, % of cells                  0.0             6.0             0.0             7.1             0.0             2.6
+placed cells                      38,983          42,265          39,259          41,238          38,129          41,535
+utilization, %                    56.9            58.3            65.8            66.8            59.3            60.6
+scan flops                        7,240           7,232           7,241           7,239           7,239           7,239
+chain 0, longest chain            132, 310        132, 310        132, 310        132, 311        132, 310        132, 310
+register copies                   10              2               11              9               9               9
+threshold changes, setup +        0 + 0           0 + 0           0 + 0           118 + 1         0 + 0           0 + 0
+spare reach, um                   22.4            24.4            20.5            20.6            17.9            19.1
+models against the block, ps      within 1.1      within 1.3      within 1.9      within 1.6      within 1.1      within 1.0
+routed wire, um                   291,912         305,856         306,232         316,768         295,492         304,116
+first global route overflow       16676           18517           22449           24570           9347            6441
+overflow left, tracks             3               3               6               25              5               6
+================================  ==============  ==============  ==============  ==============  ==============  ==============
+
+Every run read SIGNOFF PASS, 29 passed, with ``record`` not applicable as the runs wrote their
+rows. ``make release`` was not run on these layouts. Coverage was 100% in every run. The mutants were 29 of 30 on the base
+and compact outlines, the survivor a RAM clock gate held open, which ``gate_enable_always.patch``
+catches, and 30 of 30 on the low-profile outline, with 20 of 20 control mutants in every run.
+The DRC deck ran one draw a layout (70 of 350 windows on the base die, 64 of 320 on the compact
+and low-profile dies) with no judged marker, and no further seeds were drawn. No clean checkout
+of these runs' commit was built.
 
 Release 3.0
 -----------

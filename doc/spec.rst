@@ -400,7 +400,7 @@ reported on its own, on the other line. The interface, sections Core reset in ST
 reset flag in ERROR, states the same for software. The bench's short-reset run checks it at the
 four-cycle minimum over start phases across the handshake and ``ring_clk``, and the ring-level
 benches check it over the placements of a second reset around the renewed snapshot (the test
-plan, section Ring-level bench).
+plan, sections Ring-level bench of the core reset report and Report bench).
 
 A core reset alone empties the patch buffers, the template queue, the candidate store, the
 pipeline and the result queue; results still queued are lost. All four stream sources must

@@ -112,6 +112,26 @@ r59    e8f6ba1    1.06 GHz low-profile, +17.2     0      +11.3     2         0  
                   clean, release 5.0
 r60    e8f6ba1    1.20 GHz low-profile, +26.9     0      +12.9     8         0       29,883, 60.6%
                   clean, release 5.0
+r61    73c6f03    3.1, 1.06 GHz,        +23.0     0      +14.4     3         0       31,196.5, 56.9%
+
+r61 to r67: runs/r61_r67_release_3_1.rst, releases 3.1, 4.1 and 5.1, the repaired core reset
+report. r61 to r64 are the recorded runs of the base and compact layouts, r65 the first
+low-profile 1.06 GHz layout, which failed on port skew, and r66 and r67 the recorded low-profile
+runs after the tree's clustering changed. Their overflow is what the routing stage's global route
+left within the free tracks.
+                  recorded sign-off
+r62    73c6f03    3.1, 1.20 GHz,        +21.8     0      +10.4     3         0       31,196.5, 58.3%
+                  recorded sign-off
+r63    73c6f03    4.1 compact,          +32.1     0      +15.9     6         0       27,060.5, 65.8%
+                  1.06 GHz, recorded
+r64    73c6f03    4.1 compact,          +29.8     0      +8.2      25        0       27,060.5, 66.8%
+                  1.20 GHz, recorded
+r65    73c6f03    5.1 low-profile,      +32.2     0      +5.6      n/a       0       29,883.2, 59.2%
+                  1.06 GHz, port skew
+r66    7f3c029    5.1 low-profile,      +45.2     0      +10.2     5         0       29,883.2, 59.3%
+                  1.06 GHz, recorded
+r67    7f3c029    5.1 low-profile,      +26.2     0      +13.1     6         0       29,883.2, 60.6%
+                  1.20 GHz, recorded
 =====  =========  ====================  ========  =====  ========  ========  ======  ==============
 
 r54 to r60: runs/r54_r60_release_5_0.rst, release 5.0, the low-profile derivative. r54 failed
