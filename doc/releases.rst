@@ -108,7 +108,7 @@ Release list
    * - 5.1
      - 7f3c029 (build and sign-off files; later commits change documents and records)
      - r65, r66, r67
-     - 1.06 GHz: SIGNOFF PASS, release bars PASS; 1.20 GHz: SIGNOFF PASS, release bars not recorded
+     - 1.06 GHz: SIGNOFF PASS, release bars PASS; 1.20 GHz: SIGNOFF PASS, release bars PASS
      - release 5.0's outline laid out anew from the same RTL with the tree's sinks clustered in
        groups of up to 24 within 60 um
 
@@ -186,7 +186,7 @@ overflow left, tracks             3               3               6             
 ================================  ==============  ==============  ==============  ==============  ==============  ==============
 
 Every run read SIGNOFF PASS, 29 passed, with ``record`` not applicable as the runs wrote their
-rows. ``make release`` read SIGNOFF PASS, 30 passed, on 3.1 at 1.06 GHz, 3.1 at 1.20 GHz, 4.1 at 1.06 GHz, 4.1 at 1.20 GHz and 5.1 at 1.06 GHz. The other layouts' release runs are not recorded. Coverage was 100% in every run. The mutants were 29 of 30 on the base
+rows. ``make release`` read SIGNOFF PASS, 30 passed, on 3.1 at 1.06 GHz, 3.1 at 1.20 GHz, 4.1 at 1.06 GHz, 4.1 at 1.20 GHz, 5.1 at 1.06 GHz and 5.1 at 1.20 GHz. Coverage was 100% in every run. The mutants were 29 of 30 on the base
 and compact outlines, the survivor a RAM clock gate held open, which ``gate_enable_always.patch``
 catches, and 30 of 30 on the low-profile outline, with 20 of 20 control mutants in every run.
 The DRC deck ran one draw a layout (70 of 350 windows on the base die, 64 of 320 on the compact

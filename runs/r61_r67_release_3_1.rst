@@ -142,7 +142,7 @@ Release bars
 - ``make GRADE=1g06 OUTLINE=low release``: SIGNOFF PASS maracas-low: 30 passed; not applicable: frozen, antenna, levels, faults
 - ``make GRADE=1g20 OUTLINE=base release``: SIGNOFF PASS maracas-1g20-base3: 30 passed; not applicable: frozen, antenna, levels, faults
 - ``make GRADE=1g20 OUTLINE=compact release``: SIGNOFF PASS maracas-1g20-compact: 30 passed; not applicable: frozen, antenna, levels, faults
-- The other layouts' release runs are not recorded.
+- ``make GRADE=1g20 OUTLINE=low release``: SIGNOFF PASS maracas-1g20-low: 30 passed; not applicable: frozen, antenna, levels, faults
 
 Not run
 -------

@@ -32,7 +32,7 @@ clock tree after r65 failed on port skew (record runs/r61_r67_release_3_1.rst). 
 | Target | 3.1, 1.06 / 1.20 GHz (r61 / r62) | 4.1 compact (r63 / r64) | 5.1 low-profile (r66 / r67) |
 |---|---|---|---|
 | `make signoff` | SIGNOFF PASS, 29 passed (record written) in each | the same | the same |
-| `make release` | SIGNOFF PASS, 30 passed / SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed / SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed / not recorded |
+| `make release` | SIGNOFF PASS, 30 passed / SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed / SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed / SIGNOFF PASS, 30 passed |
 | power at TT on the workload (estimate), goal 85% of 2.1's | 60.84 / 66.90 mW, goals 66.4 / 73.0 | 61.30 / 66.91 mW, the same goals | 78.97 / 86.75 mW, no goal (16 patch macro clocks) |
 | setup slack >= 0 at SS | +23.0 / +21.8 ps | +32.1 / +29.8 ps | +45.2 / +26.2 ps |
 | hold slack >= 6 ps at FF | +14.4 / +10.4 ps | +15.9 / +8.2 ps | +10.2 / +13.1 ps |
